@@ -1,0 +1,304 @@
+Turtledove-HDR specification
+============================
+
+Turtledove-HDR is a recursive temporal HDR accumulator for a surveillance
+camera SoC. Each short-exposure frame is normalized to the accumulator's
+scale, compared with the accumulated frame held in DRAM, and blended into it
+with a weight that falls where the two disagree. Pixels that reach the
+saturation threshold leave the accumulator unchanged and age it. The blended
+accumulator is written back to DRAM and streamed out.
+
+The block is one flat macro, ``turtledove_hdr``, in IHP SG13G2. It runs at a
+120 MHz pixel clock, processes two pixels a cycle, and contains six
+single-port SRAMs. What is seen at the ports and registers is given in the
+interface description (Turtledove-HDR interface), and this document gives the
+arithmetic, the structure and the physical plan.
+
+Frames and pixels
+-----------------
+
+A frame has ``W`` columns and ``H`` rows. ``W`` is a multiple of 4 from 64 to
+1920, and ``H`` runs from 2 to 1080. Pixel ``(y, x)`` is in row ``y`` and
+column ``x``. An input beat carries columns ``2j`` and ``2j+1`` of one row,
+and an output beat carries the same two columns of the blended row.
+
+Numbers are unsigned unless stated. ``Ux.y`` is an unsigned fixed-point
+number with ``x`` integer and ``y`` fractional bits. ``>>`` is an arithmetic
+shift right (floor), so ``(v + 2^(k-1)) >> k`` rounds half up, also for
+negative ``v``. ``clamp(v, lo, hi)`` limits ``v`` to the range.
+
+Accumulator word
+~~~~~~~~~~~~~~~~
+
+Each pixel has a 32-bit accumulator word in DRAM.
+
+========  ===========  ==================================================
+Bits      Field        Meaning
+========  ===========  ==================================================
+23:0      ``value``    accumulated intensity, U16.8
+27:24     ``age``      frames for which the pixel has been held saturated
+31:28     ``motion``   motion bin of the last blend, 0 to 15
+========  ===========  ==================================================
+
+The first frame blends with whatever the buffer holds, so software clears or
+seeds the buffer before it enables the block.
+
+Arithmetic
+----------
+
+The settings named here are registers of the active bank (interface
+description, registers). ``p`` is a raw pixel, bits 11:0 of its 16-bit
+container; bits 15:12 are ignored.
+
+Gain normalization
+~~~~~~~~~~~~~~~~~~
+
+The exposure ratio ``G`` is U5.11. The normalized pixel is U16.8::
+
+    n(p) = min((p * G + 4) >> 3, 2^24 - 1)
+
+Saturation
+~~~~~~~~~~
+
+``T`` is the 13-bit saturation threshold. A pixel is saturated when
+``p >= T``. A threshold of 0 saturates every pixel and 4096 or more none.
+
+Inverse sigma
+~~~~~~~~~~~~~
+
+The noise table has 32 entries, each a U4.12 base ``B[i]`` and a signed
+16-bit slope ``S[i]``. For an accumulator value ``A`` (U16.8) the segment is
+``s = A[23:19]`` and the fraction ``f = A[18:8]`` (11 bits). The inverse
+sigma, U4.12, is::
+
+    isig(A) = clamp(B[s] + ((S[s] * f + 1024) >> 11), 0, 65535)
+
+Noise code
+~~~~~~~~~~
+
+For pixel ``(y, x)`` with raw value ``p`` and the previous frame's
+accumulator value ``A`` at the same place::
+
+    q(y, x) = min(15, (|n(p) - A| * isig(A) + 2^19) >> 20)
+
+The difference is 24 bits wide and the product 40 bits.
+
+Motion measure
+~~~~~~~~~~~~~~
+
+The motion sum ``M(y, x)`` is the sum of the nine codes ``q`` in the 3x3
+window centred on ``(y, x)``. A window position outside the frame takes the
+code of the nearest pixel inside it, so row ``-1`` reads row 0, row ``H``
+reads row ``H-1``, column ``-1`` reads column 0 and column ``W`` reads column
+``W-1``. ``M`` runs from 0 to 135. The motion bin is::
+
+    m(y, x) = min(15, M(y, x) >> 3)
+
+When a frame ends early (interface description, malformed frames), the rows
+that follow the last complete row are treated as missing in the same way
+from the column at which input stopped.
+
+Blend
+~~~~~
+
+For pixel ``(y, x)`` with raw value ``p``, accumulator word ``{motion, age,
+A}``, and motion bin ``m``, the alpha table entry ``a`` (U0.10) is the one at
+index ``4 * m + (age >> 2)``. Then:
+
+- Not saturated: ``d = n(p) - A`` (signed, 25 bits),
+  ``value' = A + ((a * d + 512) >> 10)``, ``age' = 0``.
+- Saturated: ``value' = A``, ``age' = min(15, age + 1)``.
+- In both cases ``motion' = m``.
+
+Because ``a`` is below 1, ``value'`` lies between ``A`` and ``n(p)`` and
+needs no clamp. The new word ``{motion', age', value'}`` is written back, and
+``value'`` is the output pixel.
+
+Data flow
+---------
+
+Rows stream in from the west. While row ``r+1`` arrives, the block computes
+the noise code of each of its pixels (the code path) and, one row behind,
+blends row ``r`` (the blend path), whose 3x3 window of codes is then
+complete. Row 0 produces no output while it arrives. After the last row the
+block blends it in a flush pass, during which ``s_axis_tready`` is low.
+
+An output beat carries columns ``2j`` and ``2j+1``, and the window of column
+``2j+1`` needs the code of row ``r+1``, column ``2j+2``, which comes in the
+next input beat. The blend path therefore runs one beat behind the code path.
+The last output beat of a row is completed in the next admission slot, which
+is the first beat of the next row when rows come back to back, or else the
+first cycle without an accepted beat, so that no cycle is lost at a row end.
+
+Admission
+~~~~~~~~~
+
+Admission is the only stall point. A beat is accepted only when its
+accumulator word (prefetch row) and delay-row words have already been read
+into registers, and the output FIFO and write-back FIFO have room for
+everything in flight. The pipeline behind the input therefore never stalls.
+An output FIFO entry is reserved from the admission decision until the beat
+leaves the port, and a write-back word for every two beats in flight.
+
+Sizing of the queues:
+
+- Output FIFO: 24 beats. A beat holds its entry for about 17 cycles at full
+  rate, so at least 17 beats plus the two skid entries are needed.
+- Write-back FIFO: 16 words of 128 bits. About 10 words are reserved at full
+  rate, and a whole 4-beat burst must still fit.
+
+Lane pipeline
+~~~~~~~~~~~~~
+
+The parameter ``LANES`` sets the number of lanes, each processing one pixel a
+cycle. The value is 2. The value 1 would limit the part to 1080p30.
+
+=========  ==========================================  =====================================
+Stage      Code path, row r+1                          Blend path, row r, one beat behind
+=========  ==========================================  =====================================
+1          input register, saturation compare          row-cache words held in registers
+2 to 3     gain product, round, saturate, table read   the same product for the delayed pixel
+4          difference with the accumulator,
+           inverse-sigma interpolation
+5 to 6     difference times inverse sigma, code
+7          column sums and the 3x3 sum
+8                                                      alpha index and table read, difference
+9 to 11                                                alpha times difference, round, add,
+                                                       hold if saturated
+12                                                     result register, written to both FIFOs
+13                                                     output register
+=========  ==========================================  =====================================
+
+The multipliers are 12x16 (gain, two a lane), 16x11 (interpolation), 24x16
+(noise code) and 10x25 (blend). Operands are isolated by the clock-gated
+input registers of each multiplier, so no gating logic sits on the multiplier
+paths. The saturation flag is registered in stage 1 and travels with the
+pixel, so every clock-gate enable is a flop output.
+
+Row caches
+----------
+
+Each row cache word holds four pixels. Each SRAM is read and written in
+alternate cycles.
+
+==========================  ==========================================  =========================================
+Row cache                   Macros                                      Contents of a word
+==========================  ==========================================  =========================================
+Accumulator prefetch row    two ``RM_IHPSG13_1P_512x64_c2_bm_bist``     four accumulator words of the rows ahead
+Accumulator delay row       two ``RM_IHPSG13_1P_512x64_c2_bm_bist``     four accumulator words of row r
+Pixel and code delay row    one ``RM_IHPSG13_1P_512x64_c2_bm_bist``     four raw pixels and their codes, row r
+Previous code row           one ``RM_IHPSG13_1P_512x16_c2_bm_bist``     four codes of row r-1
+==========================  ==========================================  =========================================
+
+The prefetch row is a ring of 512 words that the DRAM reader fills ahead of
+the input. The delay rows are read for row ``r`` before the same address is
+written for row ``r+1``, and every read is issued ahead of the beat that needs
+it. A 512-word row holds 2,048 pixels, so widths up to 1,920 fit. Below 24
+pixels a row's first word would be read back before it is written, and the
+lower limit of 64 leaves margin. Bit masks are tied high, the BIST inputs low
+and ``A_DLY`` high.
+
+The SRAM's clock-to-output time is 6.5 ns at the slow corner, which leaves
+under 1 ns for a single-cycle read. Reads never come in consecutive cycles
+and a plain write does not change ``A_DOUT``, so each wrapper captures read
+data two edges after the read, and the constraints set a two-cycle setup
+multicycle (hold at one cycle) on the ``A_DOUT`` pins alone. An assertion in
+the wrapper checks that no read or write-through follows a read in the next
+cycle.
+
+Clocks and modes
+----------------
+
+=============  ==========  =====================================  ==========
+Clock          Port        Mode ``func``                          Mode ``shift``
+=============  ==========  =====================================  ==========
+Pixel          pix_clk     8.333 ns, setup uncertainty 0.25 ns    40 ns
+Configuration  cfg_clk     20 ns, asynchronous to pix_clk,        40 ns
+                           setup uncertainty 0.6 ns
+=============  ==========  =====================================  ==========
+
+Hold uncertainty is 0.05 ns on both clocks. Both modes are timed at
+``slow_1p08V_125C`` with maximum RC and at ``fast_1p32V_m40C`` with minimum
+RC, with 5% early and late derates on cells and nets. In ``shift``,
+``test_mode`` and ``scan_en`` are held at 1.
+
+The clock-domain crossings are the request and acknowledge of the register
+port, the address, data and read data that they qualify, and the reset of
+each domain as seen by the other. Each single-bit crossing goes through a
+two-flop synchronizer. The qualified buses are bounded by
+``set_max_delay -ignore_clock_latency`` of one pixel clock period.
+
+Clock gating and scan
+---------------------
+
+Integrated clock gates (``sg13g2_slgcp_1``, test enable on ``scan_en``) gate
+every pipeline stage of each lane by its valid, the blend multiplier's
+operand and product registers also by the saturation flag, each FIFO entry by
+its write, and each register-file word by its write strobe. The result
+register after the hold multiplexer is gated by valid alone, because a
+saturated pixel must still load its old value with the age incremented.
+Gates drive between 16 and 64 flops and sit at the first level below the
+clock trunk, so at idle only the trunk, the gates and about 300 control flops
+toggle.
+
+Full scan uses eight chains on ``pix_clk`` (``scan_in[7:0]``) and one on
+``cfg_clk`` (``scan_in[8]``), stitched by location after global placement. No
+chain ends on the first stage of a synchronizer. In ``test_mode`` the reset
+synchronizers are bypassed.
+
+Floorplan
+---------
+
+The outline is a 4:3 rectangle whose core, less the keep-out, is filled to
+52% by standard cells and macros at the start of placement. The derivation
+from the measured synthesis area is given in the run records and repeated
+here at RTL freeze.
+
+The PLL keep-out is a 250 x 250 um square at the north-east corner, with
+placement and routing blockages on every layer. The six macros form an L
+around it. The north arm holds the four accumulator macros in two rows of two
+against the north core edge, pins facing south, with the prefetch pair in the
+inner row. The rows stand 60 um apart so that the outer row's pins have a
+channel, which opens to the core through a 60 um gap between the two columns
+of the arm and through a mouth of at least 60 um between the arm and the
+keep-out. The mouth also takes the register port pins. The east arm holds the
+pixel and code delay row and the previous code row, rotated so that their
+pins face west, stacked against the east core edge below the keep-out.
+Macros keep a 20 um halo.
+
+Each 512x64 macro is 784.48 um wide, so the north arm needs two macros, the
+60 um gap, the 60 um mouth and the 250 um keep-out, about 1,980 um of die
+width.
+
+Pins are placed by interface: the pixel input, ``pix_*`` and test ports on
+the west edge, the output stream on the east edge below the keep-out, the
+DRAM master on the south edge, and the register port and ``cfg_*`` on the
+north edge in the mouth. The lanes lie in the middle of the core from west to
+east, the register file beside them, the DRAM reader and writer along the
+south edge and the output stage at the east.
+
+Power grid and clock tree
+-------------------------
+
+Standard-cell rails are on Metal1, and the core grid is on TopMetal1
+(vertical) and TopMetal2 (horizontal). Over the SRAMs, Metal5 straps cross
+their Metal4 supply pins and TopMetal1 joins them to the grid. The block's
+supply pins are its TopMetal2 straps. A TopMetal2 strap is at most 5 um wide,
+or keeps 5 um from any parallel strap that runs beside it for over 50 um. No
+strap enters the keep-out. Signals use Metal1 to Metal5. The static drop
+stays within 3% on each rail at the workload's power.
+
+``pix_clk`` enters at the middle of the west edge and runs on a Metal5 trunk
+with double width and spacing to the centre of the core, where the tree
+starts. The insertion delay at the slow corner is at most 2.7 ns to every
+flop and SRAM clock pin, and the SRAM clocks may lead the flops by up to 1 ns
+to help the read path.
+
+Power
+-----
+
+Standard-cell power at idle (clock running, no valid input) must be at most
+15% of full load, and at one valid beat in four at most 40%. The clock trunk,
+the gates and the ungated control flops are budgeted at 8% of full load, and
+everything else scales with valid beats. The SRAMs are idle without valid
+input.

@@ -1,0 +1,7 @@
+module hdr_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic scan_en,
+  output logic gclk
+);
+endmodule
