@@ -1,0 +1,406 @@
+module hdr_blend_lane (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        in_valid,
+  input  logic [11:0] in_pixel,
+  input  logic [31:0] in_acc_word,
+  input  logic [15:0] exposure,
+  input  logic [12:0] sat_threshold,
+  input  logic [3:0]  in_motion_bin,
+  output logic [5:0]  alpha_index,
+  input  logic [9:0]  alpha_value,
+  output logic        out_valid,
+  output logic [31:0] out_word
+);
+
+  // stage valids, which are also the gate enables
+  (* keep *) logic valid_s1;
+  (* keep *) logic valid_s2;
+  (* keep *) logic valid_s3;
+  (* keep *) logic valid_s4;
+  (* keep *) logic valid_s5;
+  (* keep *) logic valid_s6;
+  (* keep *) logic valid_s7;
+  (* keep *) logic valid_s8;
+  (* keep *) logic valid_s9;
+  (* keep *) logic valid_s10;
+  (* keep *) logic valid_s11;
+  (* keep *) logic valid_s12;
+
+  // valid and not saturated, for the multiplier registers
+  (* keep *) logic blend_s7;
+  (* keep *) logic blend_s8;
+  (* keep *) logic blend_s9;
+  (* keep *) logic blend_s10;
+
+  logic clk_s1;
+  logic clk_s2;
+  logic clk_s3;
+  logic clk_s4;
+  logic clk_s5;
+  logic clk_s6;
+  logic clk_s7;
+  logic clk_s8;
+  logic clk_s8_blend;
+  logic clk_s9;
+  logic clk_s9_blend;
+  logic clk_s10;
+  logic clk_s10_blend;
+  logic clk_s11;
+  logic clk_s11_blend;
+  logic clk_s12;
+
+  logic [11:0] pixel_s1;
+  logic [23:0] acc_s1;
+  logic [3:0]  age_s1;
+
+  logic        saturated_s2;
+  logic [23:0] acc_s2;
+  logic [3:0]  age_s2;
+
+  logic [23:0] normalized_s3;
+  logic        saturated_s3;
+  logic [23:0] acc_s3;
+  logic [3:0]  age_s3;
+
+  logic [23:0] normalized_s4;
+  logic        saturated_s4;
+  logic [23:0] acc_s4;
+  logic [3:0]  age_s4;
+
+  logic [23:0] normalized_s5;
+  logic        saturated_s5;
+  logic [23:0] acc_s5;
+  logic [3:0]  age_s5;
+
+  logic [23:0] normalized_s6;
+  logic        saturated_s6;
+  logic [23:0] acc_s6;
+  logic [3:0]  age_s6;
+
+  logic [23:0] normalized_s7;
+  logic        saturated_s7;
+  logic [23:0] acc_s7;
+  logic [3:0]  age_s7;
+
+  logic signed [24:0] difference_s8;
+  logic        saturated_s8;
+  logic [23:0] acc_s8;
+  logic [3:0]  age_s8;
+  logic [3:0]  motion_s8;
+
+  logic signed [24:0] difference_s9;
+  logic [9:0]  alpha_s9;
+  logic        saturated_s9;
+  logic [23:0] acc_s9;
+  logic [3:0]  age_s9;
+  logic [3:0]  motion_s9;
+
+  logic signed [29:0] weighted_low;
+  logic [28:0] weighted_high;
+  logic [24:0] weighted_low_s10;
+  logic [28:0] weighted_high_s10;
+  logic        saturated_s10;
+  logic [23:0] acc_s10;
+  logic [3:0]  age_s10;
+  logic [3:0]  motion_s10;
+
+  logic [28:0] weighted_sum;
+  logic [23:0] step_s11;
+  logic        saturated_s11;
+  logic [23:0] acc_s11;
+  logic [3:0]  age_s11;
+  logic [3:0]  motion_s11;
+
+  logic [23:0] value_next;
+  logic [3:0]  age_next;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid_s1 <= 1'b0;
+      valid_s2 <= 1'b0;
+      valid_s3 <= 1'b0;
+      valid_s4 <= 1'b0;
+      valid_s5 <= 1'b0;
+      valid_s6 <= 1'b0;
+      valid_s7 <= 1'b0;
+      valid_s8 <= 1'b0;
+      valid_s9 <= 1'b0;
+      valid_s10 <= 1'b0;
+      valid_s11 <= 1'b0;
+      valid_s12 <= 1'b0;
+      blend_s7 <= 1'b0;
+      blend_s8 <= 1'b0;
+      blend_s9 <= 1'b0;
+      blend_s10 <= 1'b0;
+    end else begin
+      valid_s1 <= in_valid;
+      valid_s2 <= valid_s1;
+      valid_s3 <= valid_s2;
+      valid_s4 <= valid_s3;
+      valid_s5 <= valid_s4;
+      valid_s6 <= valid_s5;
+      valid_s7 <= valid_s6;
+      valid_s8 <= valid_s7;
+      valid_s9 <= valid_s8;
+      valid_s10 <= valid_s9;
+      valid_s11 <= valid_s10;
+      valid_s12 <= valid_s11;
+      blend_s7 <= valid_s6 && !saturated_s6;
+      blend_s8 <= blend_s7;
+      blend_s9 <= blend_s8;
+      blend_s10 <= blend_s9;
+    end
+  end
+
+  assign out_valid = valid_s12;
+
+  // stage 1: input register
+  hdr_clock_gate gate_s1 (
+    .clk     (clk),
+    .enable  (in_valid),
+    .scan_en (scan_en),
+    .gclk    (clk_s1)
+  );
+
+  always_ff @(posedge clk_s1) begin
+    pixel_s1 <= in_pixel;
+    acc_s1 <= in_acc_word[23:0];
+    age_s1 <= in_acc_word[27:24];
+  end
+
+  // stages 2 and 3: gain normalization
+  hdr_lane_gain gain (
+    .clk            (clk),
+    .scan_en        (scan_en),
+    .product_enable (valid_s1),
+    .result_enable  (valid_s2),
+    .pixel          (pixel_s1),
+    .exposure       (exposure),
+    .normalized     (normalized_s3)
+  );
+
+  // stage 2: saturation compare
+  hdr_clock_gate gate_s2 (
+    .clk     (clk),
+    .enable  (valid_s1),
+    .scan_en (scan_en),
+    .gclk    (clk_s2)
+  );
+
+  always_ff @(posedge clk_s2) begin
+    saturated_s2 <= {1'b0, pixel_s1} >= sat_threshold;
+    acc_s2 <= acc_s1;
+    age_s2 <= age_s1;
+  end
+
+  // stages 3 to 7: wait for the motion bin
+  hdr_clock_gate gate_s3 (
+    .clk     (clk),
+    .enable  (valid_s2),
+    .scan_en (scan_en),
+    .gclk    (clk_s3)
+  );
+
+  always_ff @(posedge clk_s3) begin
+    saturated_s3 <= saturated_s2;
+    acc_s3 <= acc_s2;
+    age_s3 <= age_s2;
+  end
+
+  hdr_clock_gate gate_s4 (
+    .clk     (clk),
+    .enable  (valid_s3),
+    .scan_en (scan_en),
+    .gclk    (clk_s4)
+  );
+
+  always_ff @(posedge clk_s4) begin
+    normalized_s4 <= normalized_s3;
+    saturated_s4 <= saturated_s3;
+    acc_s4 <= acc_s3;
+    age_s4 <= age_s3;
+  end
+
+  hdr_clock_gate gate_s5 (
+    .clk     (clk),
+    .enable  (valid_s4),
+    .scan_en (scan_en),
+    .gclk    (clk_s5)
+  );
+
+  always_ff @(posedge clk_s5) begin
+    normalized_s5 <= normalized_s4;
+    saturated_s5 <= saturated_s4;
+    acc_s5 <= acc_s4;
+    age_s5 <= age_s4;
+  end
+
+  hdr_clock_gate gate_s6 (
+    .clk     (clk),
+    .enable  (valid_s5),
+    .scan_en (scan_en),
+    .gclk    (clk_s6)
+  );
+
+  always_ff @(posedge clk_s6) begin
+    normalized_s6 <= normalized_s5;
+    saturated_s6 <= saturated_s5;
+    acc_s6 <= acc_s5;
+    age_s6 <= age_s5;
+  end
+
+  hdr_clock_gate gate_s7 (
+    .clk     (clk),
+    .enable  (valid_s6),
+    .scan_en (scan_en),
+    .gclk    (clk_s7)
+  );
+
+  always_ff @(posedge clk_s7) begin
+    normalized_s7 <= normalized_s6;
+    saturated_s7 <= saturated_s6;
+    acc_s7 <= acc_s6;
+    age_s7 <= age_s6;
+  end
+
+  // stage 8: alpha index and difference
+  hdr_clock_gate gate_s8 (
+    .clk     (clk),
+    .enable  (valid_s7),
+    .scan_en (scan_en),
+    .gclk    (clk_s8)
+  );
+
+  hdr_clock_gate gate_s8_blend (
+    .clk     (clk),
+    .enable  (blend_s7),
+    .scan_en (scan_en),
+    .gclk    (clk_s8_blend)
+  );
+
+  always_ff @(posedge clk_s8) begin
+    saturated_s8 <= saturated_s7;
+    acc_s8 <= acc_s7;
+    age_s8 <= age_s7;
+    motion_s8 <= in_motion_bin;
+  end
+
+  always_ff @(posedge clk_s8_blend) begin
+    difference_s8 <= $signed({1'b0, normalized_s7}) - $signed({1'b0, acc_s7});
+  end
+
+  assign alpha_index = {motion_s8, age_s8[3:2]};
+
+  // stage 9: alpha table entry
+  hdr_clock_gate gate_s9 (
+    .clk     (clk),
+    .enable  (valid_s8),
+    .scan_en (scan_en),
+    .gclk    (clk_s9)
+  );
+
+  hdr_clock_gate gate_s9_blend (
+    .clk     (clk),
+    .enable  (blend_s8),
+    .scan_en (scan_en),
+    .gclk    (clk_s9_blend)
+  );
+
+  always_ff @(posedge clk_s9) begin
+    saturated_s9 <= saturated_s8;
+    acc_s9 <= acc_s8;
+    age_s9 <= age_s8;
+    motion_s9 <= motion_s8;
+  end
+
+  always_ff @(posedge clk_s9_blend) begin
+    difference_s9 <= difference_s8;
+    alpha_s9 <= alpha_value;
+  end
+
+  // stage 10: alpha times difference in two parts
+  // The step is added modulo 2^24 and value' never leaves the 24-bit range, so
+  // the high part is kept modulo 2^29 only.
+  assign weighted_low = difference_s9 * $signed({1'b0, alpha_s9[4:0]});
+  assign weighted_high = difference_s9 * $signed({1'b0, alpha_s9[9:5]});
+
+  hdr_clock_gate gate_s10 (
+    .clk     (clk),
+    .enable  (valid_s9),
+    .scan_en (scan_en),
+    .gclk    (clk_s10)
+  );
+
+  hdr_clock_gate gate_s10_blend (
+    .clk     (clk),
+    .enable  (blend_s9),
+    .scan_en (scan_en),
+    .gclk    (clk_s10_blend)
+  );
+
+  always_ff @(posedge clk_s10) begin
+    saturated_s10 <= saturated_s9;
+    acc_s10 <= acc_s9;
+    age_s10 <= age_s9;
+    motion_s10 <= motion_s9;
+  end
+
+  // bits 4:0 of the low part never carry into the rounding bit
+  always_ff @(posedge clk_s10_blend) begin
+    weighted_low_s10 <= weighted_low[29:5];
+    weighted_high_s10 <= weighted_high;
+  end
+
+  // stage 11: (a * d + 512) >> 10
+  assign weighted_sum = weighted_high_s10 + {{4{weighted_low_s10[24]}}, weighted_low_s10} + 29'd16;
+
+  hdr_clock_gate gate_s11 (
+    .clk     (clk),
+    .enable  (valid_s10),
+    .scan_en (scan_en),
+    .gclk    (clk_s11)
+  );
+
+  hdr_clock_gate gate_s11_blend (
+    .clk     (clk),
+    .enable  (blend_s10),
+    .scan_en (scan_en),
+    .gclk    (clk_s11_blend)
+  );
+
+  always_ff @(posedge clk_s11) begin
+    saturated_s11 <= saturated_s10;
+    acc_s11 <= acc_s10;
+    age_s11 <= age_s10;
+    motion_s11 <= motion_s10;
+  end
+
+  always_ff @(posedge clk_s11_blend) begin
+    step_s11 <= weighted_sum[28:5];
+  end
+
+  // stage 12: add, or hold and age a saturated pixel
+  always_comb begin
+    if (saturated_s11) begin
+      value_next = acc_s11;
+      age_next = (age_s11 == 4'd15) ? 4'd15 : age_s11 + 4'd1;
+    end else begin
+      value_next = acc_s11 + step_s11;
+      age_next = 4'd0;
+    end
+  end
+
+  hdr_clock_gate gate_s12 (
+    .clk     (clk),
+    .enable  (valid_s11),
+    .scan_en (scan_en),
+    .gclk    (clk_s12)
+  );
+
+  always_ff @(posedge clk_s12) begin
+    out_word <= {motion_s11, age_next, value_next};
+  end
+
+endmodule
