@@ -1,0 +1,204 @@
+module hdr_input_stage (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic [31:0] s_axis_tdata,
+  input  logic        s_axis_tvalid,
+  output logic        s_axis_tready,
+  input  logic        s_axis_tuser,
+  input  logic        s_axis_tlast,
+
+  input  logic [9:0]  last_beat_index,
+  input  logic [10:0] last_row_index,
+
+  input  logic        frame_start,
+  input  logic        mode_run,
+  input  logic        mode_flush,
+  input  logic        mode_between,
+  input  logic        flush_next,
+  input  logic        hold_input,
+  input  logic        drop_head,
+  input  logic        first_row_ready,
+  input  logic        word_ready,
+  input  logic        out_room,
+  input  logic        wb_room,
+
+  output logic        head_valid,
+  output logic        head_user,
+  output logic [23:0] pixel_pair,
+
+  output logic        slot_enable,
+  output logic        slot_valid,
+  output logic        slot_real,
+  output logic        slot_first,
+  output logic        slot_odd,
+  output logic        slot_top,
+  output logic [10:0] row_index,
+
+  output logic        blend_valid,
+  output logic        blend_user,
+  output logic        blend_last,
+  output logic        blend_odd,
+  output logic        completion_pending,
+
+  output logic        reserve_out,
+  output logic        reserve_wb,
+
+  output logic        frame_input_done,
+  output logic        flush_done,
+  output logic        fault,
+  output logic        fault_hold,
+  output logic        stray_drop
+);
+
+  logic [23:0] head_data;
+  logic        head_last;
+  logic        second_valid;
+  logic [23:0] second_data;
+  logic        second_user;
+  logic        second_last;
+
+  logic [10:0] row;
+  logic [9:0]  beat;
+  logic        completion;
+
+  logic        push;
+  logic        pop;
+  logic        drop;
+  logic        head_valid_next;
+  logic        second_valid_next;
+
+  logic        beat_first;
+  logic        beat_last;
+  logic        row_nonzero;
+  logic        need_out;
+  logic        need_wb;
+  logic        room;
+  logic        fault_user;
+  logic        fault_early;
+  logic        fault_late;
+  logic        admit_real;
+  logic        admit_virtual;
+
+  // position in the frame
+  assign beat_first = (beat == 10'd0);
+  assign beat_last = (beat == last_beat_index);
+  assign row_nonzero = (row != 11'd0);
+  assign row_index = row;
+
+  // checks of the head beat against the counts
+  assign fault_user = head_user & ~(beat_first & ~row_nonzero);
+  assign fault_early = head_last & ~beat_last;
+  assign fault_late = ~head_last & beat_last;
+  assign fault = mode_run & head_valid & (fault_user | fault_early | fault_late);
+  assign fault_hold = fault_user;
+
+  // admission
+  assign need_out = row_nonzero;
+  assign need_wb = row_nonzero & beat[0];
+  assign room = word_ready & (~need_out | out_room) & (~need_wb | wb_room);
+  assign admit_real = mode_run & first_row_ready & head_valid & ~fault & room;
+  assign admit_virtual = mode_flush & room;
+
+  assign slot_valid = admit_real | admit_virtual;
+  assign slot_real = admit_real;
+  assign slot_first = beat_first;
+  assign slot_odd = beat[0];
+  assign slot_top = (row == 11'd1);
+
+  assign reserve_out = slot_valid & need_out;
+  assign reserve_wb = slot_valid & need_wb;
+
+  // the blend path runs one beat behind, and a row's last output beat is
+  // completed in the cycle after the row's last beat
+  assign blend_valid = (slot_valid & row_nonzero & ~beat_first) | completion;
+  assign blend_user = slot_valid & slot_top & (beat == 10'd1);
+  assign blend_last = completion;
+  assign blend_odd = completion | ~beat[0];
+  assign completion_pending = completion;
+
+  assign frame_input_done = admit_real & beat_last & (row == last_row_index);
+  assign flush_done = admit_virtual & beat_last;
+
+  // drops
+  assign stray_drop = mode_between & head_valid & ~head_user;
+  assign drop = head_valid & ((fault & ~fault_user) | stray_drop | drop_head);
+  assign pop = admit_real | drop;
+
+  // skid buffer
+  assign push = s_axis_tvalid & s_axis_tready;
+
+  always_comb begin
+    head_valid_next = head_valid;
+    second_valid_next = second_valid;
+    if (pop) begin
+      head_valid_next = second_valid | push;
+      second_valid_next = second_valid & push;
+    end else if (push) begin
+      head_valid_next = 1'b1;
+      second_valid_next = head_valid;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_valid <= 1'b0;
+      second_valid <= 1'b0;
+      s_axis_tready <= 1'b0;
+      slot_enable <= 1'b0;
+    end else begin
+      head_valid <= head_valid_next;
+      second_valid <= second_valid_next;
+      s_axis_tready <= ~(head_valid_next & second_valid_next) & ~hold_input;
+      slot_enable <= head_valid_next | flush_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pop) begin
+      if (second_valid) begin
+        head_data <= second_data;
+        head_user <= second_user;
+        head_last <= second_last;
+      end else if (push) begin
+        head_data <= {s_axis_tdata[27:16], s_axis_tdata[11:0]};
+        head_user <= s_axis_tuser;
+        head_last <= s_axis_tlast;
+      end
+    end else if (push & ~head_valid) begin
+      head_data <= {s_axis_tdata[27:16], s_axis_tdata[11:0]};
+      head_user <= s_axis_tuser;
+      head_last <= s_axis_tlast;
+    end
+    if (push & (head_valid & ~pop | second_valid)) begin
+      second_data <= {s_axis_tdata[27:16], s_axis_tdata[11:0]};
+      second_user <= s_axis_tuser;
+      second_last <= s_axis_tlast;
+    end
+  end
+
+  assign pixel_pair = head_data;
+
+  // row and column counters
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      row <= 11'd0;
+      beat <= 10'd0;
+      completion <= 1'b0;
+    end else begin
+      completion <= slot_valid & beat_last & row_nonzero;
+      if (frame_start) begin
+        row <= 11'd0;
+        beat <= 10'd0;
+      end else if (slot_valid) begin
+        if (beat_last) begin
+          row <= row + 11'd1;
+          beat <= 10'd0;
+        end else begin
+          beat <= beat + 10'd1;
+        end
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,474 @@
+module hdr_row_cache #(
+  parameter int LANES = 2
+) (
+  input  logic                clk,
+  input  logic                rst_n,
+  input  logic                scan_en,
+
+  input  logic                frame_start,
+  input  logic [8:0]          row_words,
+  input  logic [10:0]         frame_height,
+  input  logic                abort,
+  input  logic                abort_halt,
+  input  logic [10:0]         abort_row,
+
+  input  logic                slot_enable,
+  input  logic                slot_valid,
+  input  logic                slot_real,
+  input  logic                slot_odd,
+  input  logic [LANES*12-1:0] pixel_pair,
+  input  logic [LANES*4-1:0]  lane_code,
+
+  input  logic                pf_wvalid,
+  input  logic [127:0]        pf_wdata,
+  output logic                pf_wready,
+  output logic                pf_release,
+
+  output logic                first_row_ready,
+  output logic                word_ready,
+  output logic [LANES*24-1:0] code_acc,
+  output logic [LANES*4-1:0]  code_row,
+  output logic [LANES*4-1:0]  code_prev,
+  output logic [LANES*12-1:0] blend_pixel,
+  output logic [LANES*32-1:0] blend_word,
+  output logic                cache_idle
+);
+
+  localparam int ENTRIES = 3;
+  localparam int DELAY = 6;
+
+  // read schedule
+  logic        phase;
+  logic        stream_active;
+  logic        aborted;
+  logic [10:0] read_row;
+  logic [8:0]  read_word;
+  logic [10:0] last_row;
+  logic [8:0]  words_last;
+  logic        ring_needed;
+  logic        issue;
+  logic        pop;
+  logic [1:0]  occupancy;
+  logic [1:0]  occupancy_after_pop;
+  logic [1:0]  alloc_ptr;
+  logic [1:0]  head_ptr;
+  logic [ENTRIES-1:0] entry_valid;
+
+  logic        mem_read;
+  logic        ring_read;
+  logic [8:0]  read_address;
+  logic [8:0]  ring_read_address;
+  logic [1:0]  read_entry;
+
+  logic        pass_valid;
+  logic        pass_ring;
+  logic [1:0]  pass_entry;
+  logic [8:0]  pass_address;
+  logic [ENTRIES-1:0] capture_enable;
+  logic [ENTRIES-1:0] capture_ring_enable;
+  logic        capture_valid;
+  logic        capture_ring;
+  logic [1:0]  capture_entry;
+  logic [8:0]  capture_address;
+  logic        delay_write;
+  logic [1:0]  delay_write_entry;
+  logic [8:0]  delay_write_address;
+
+  // prefetch ring
+  logic [8:0]  ring_write_ptr;
+  logic [8:0]  ring_read_ptr;
+  logic [9:0]  ring_count;
+  logic [8:0]  ring_written;
+  logic        ring_write;
+
+  // word registers
+  logic [63:0]  entry_ring_low  [ENTRIES];
+  logic [63:0]  entry_ring_high [ENTRIES];
+  logic [63:0]  entry_acc_low   [ENTRIES];
+  logic [63:0]  entry_acc_high  [ENTRIES];
+  logic [127:0] head_ring;
+  logic [127:0] head_acc;
+  logic [63:0]  head_pixcode;
+  logic [15:0]  head_prev;
+  logic [63:0]  entry_pixcode [ENTRIES];
+  logic [15:0]  entry_prev    [ENTRIES];
+
+  // macro read data
+  logic [127:0] ring_data;
+  logic [127:0] acc_data;
+  logic [63:0]  pixcode_data;
+  logic [15:0]  prev_data;
+
+  // pixel and code delay row write
+  logic [DELAY:1] stage_real;
+  logic [DELAY:1] stage_odd;
+  logic [23:0]  stage_pixel [DELAY+1];
+  logic         hold_load;
+  logic         buffer_load;
+  logic [23:0]  hold_pixel;
+  logic [7:0]   hold_code;
+  logic [63:0]  pixcode_buffer;
+  logic         pixcode_pending;
+  logic         pixcode_write;
+  logic [8:0]   pixcode_write_address;
+
+  assign words_last = row_words - 9'd1;
+
+  // read issue, one word of every row cache per read edge
+  assign pop = slot_valid & slot_odd;
+  assign occupancy_after_pop = occupancy - {1'b0, pop};
+  assign ring_needed = (read_row < frame_height) & ~aborted;
+  assign issue = stream_active & ~phase & (read_row <= last_row)
+               & (occupancy_after_pop != 2'd3)
+               & (~ring_needed | (ring_count != 10'd0));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase <= 1'b0;
+      stream_active <= 1'b0;
+      aborted <= 1'b0;
+      read_row <= 11'd0;
+      read_word <= 9'd0;
+      last_row <= 11'd0;
+      occupancy <= 2'd0;
+      alloc_ptr <= 2'd0;
+      head_ptr <= 2'd0;
+      mem_read <= 1'b0;
+      ring_read <= 1'b0;
+      read_entry <= 2'd0;
+    end else begin
+      phase <= ~phase;
+      mem_read <= issue;
+      ring_read <= issue & ring_needed;
+      if (frame_start) begin
+        stream_active <= 1'b1;
+        aborted <= 1'b0;
+        read_row <= 11'd0;
+        read_word <= 9'd0;
+        last_row <= frame_height;
+        occupancy <= 2'd0;
+        alloc_ptr <= 2'd0;
+        head_ptr <= 2'd0;
+      end else begin
+        occupancy <= occupancy_after_pop + {1'b0, issue};
+        if (abort) begin
+          aborted <= 1'b1;
+          last_row <= abort_row;
+          if (abort_halt)
+            stream_active <= 1'b0;
+        end
+        if (issue) begin
+          read_entry <= alloc_ptr;
+          alloc_ptr <= (alloc_ptr == 2'd2) ? 2'd0 : alloc_ptr + 2'd1;
+          if (read_word == words_last) begin
+            read_word <= 9'd0;
+            read_row <= read_row + 11'd1;
+          end else begin
+            read_word <= read_word + 9'd1;
+          end
+        end
+        if (pop)
+          head_ptr <= (head_ptr == 2'd2) ? 2'd0 : head_ptr + 2'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      read_address <= read_word;
+      ring_read_address <= ring_read_ptr;
+    end
+  end
+
+  // capture two edges after the read, write-back of the delay rows one edge later
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pass_valid <= 1'b0;
+      pass_ring <= 1'b0;
+      capture_valid <= 1'b0;
+      capture_ring <= 1'b0;
+      capture_enable <= '0;
+      capture_ring_enable <= '0;
+      delay_write <= 1'b0;
+      entry_valid <= '0;
+    end else begin
+      pass_valid <= mem_read;
+      pass_ring <= ring_read;
+      capture_valid <= pass_valid;
+      capture_ring <= pass_ring;
+      delay_write <= capture_valid & capture_ring;
+      for (int i = 0; i < ENTRIES; i++) begin
+        capture_enable[i] <= pass_valid & (pass_entry == i[1:0]);
+        capture_ring_enable[i] <= pass_ring & (pass_entry == i[1:0]);
+      end
+      if (frame_start) begin
+        entry_valid <= '0;
+      end else begin
+        for (int i = 0; i < ENTRIES; i++) begin
+          if (capture_enable[i])
+            entry_valid[i] <= 1'b1;
+          else if (pop & (head_ptr == i[1:0]))
+            entry_valid[i] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pass_entry <= read_entry;
+    pass_address <= read_address;
+    capture_entry <= pass_entry;
+    capture_address <= pass_address;
+    delay_write_entry <= capture_entry;
+    delay_write_address <= capture_address;
+  end
+
+  // word registers, one gate per group of at most 64 flops
+  for (genvar i = 0; i < ENTRIES; i++) begin : gen_entry
+    logic gclk_ring_low;
+    logic gclk_ring_high;
+    logic gclk_acc_low;
+    logic gclk_acc_high;
+    logic gclk_pixcode;
+    logic gclk_prev;
+
+    hdr_clock_gate u_gate_ring_low  (.clk(clk), .enable(capture_ring_enable[i]), .scan_en(scan_en), .gclk(gclk_ring_low));
+    hdr_clock_gate u_gate_ring_high (.clk(clk), .enable(capture_ring_enable[i]), .scan_en(scan_en), .gclk(gclk_ring_high));
+    hdr_clock_gate u_gate_acc_low   (.clk(clk), .enable(capture_enable[i]), .scan_en(scan_en), .gclk(gclk_acc_low));
+    hdr_clock_gate u_gate_acc_high  (.clk(clk), .enable(capture_enable[i]), .scan_en(scan_en), .gclk(gclk_acc_high));
+    hdr_clock_gate u_gate_pixcode   (.clk(clk), .enable(capture_enable[i]), .scan_en(scan_en), .gclk(gclk_pixcode));
+    hdr_clock_gate u_gate_prev      (.clk(clk), .enable(capture_enable[i]), .scan_en(scan_en), .gclk(gclk_prev));
+
+    logic [63:0] ring_low;
+    logic [63:0] ring_high;
+    logic [63:0] acc_low;
+    logic [63:0] acc_high;
+    logic [63:0] pixcode;
+    logic [15:0] prev;
+
+    always_ff @(posedge gclk_ring_low)
+      ring_low <= ring_data[63:0];
+
+    always_ff @(posedge gclk_ring_high)
+      ring_high <= ring_data[127:64];
+
+    always_ff @(posedge gclk_acc_low)
+      acc_low <= acc_data[63:0];
+
+    always_ff @(posedge gclk_acc_high)
+      acc_high <= acc_data[127:64];
+
+    always_ff @(posedge gclk_pixcode)
+      pixcode <= pixcode_data;
+
+    always_ff @(posedge gclk_prev)
+      prev <= prev_data;
+
+    assign entry_ring_low[i] = ring_low;
+    assign entry_ring_high[i] = ring_high;
+    assign entry_acc_low[i] = acc_low;
+    assign entry_acc_high[i] = acc_high;
+    assign entry_pixcode[i] = pixcode;
+    assign entry_prev[i] = prev;
+  end
+
+  assign word_ready = entry_valid[head_ptr];
+
+  // prefetch ring, filled by the reader in every cycle without a ring read
+  assign pf_wready = ~ring_read;
+  assign ring_write = pf_wvalid & pf_wready;
+  assign pf_release = ring_read;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ring_write_ptr <= 9'd0;
+      ring_read_ptr <= 9'd0;
+      ring_count <= 10'd0;
+      ring_written <= 9'd0;
+      first_row_ready <= 1'b0;
+    end else if (frame_start) begin
+      ring_write_ptr <= 9'd0;
+      ring_read_ptr <= 9'd0;
+      ring_count <= 10'd0;
+      ring_written <= 9'd0;
+      first_row_ready <= 1'b0;
+    end else begin
+      if (ring_write)
+        ring_write_ptr <= ring_write_ptr + 9'd1;
+      if (issue & ring_needed)
+        ring_read_ptr <= ring_read_ptr + 9'd1;
+      ring_count <= ring_count + {9'd0, ring_write} - {9'd0, issue & ring_needed};
+      if (ring_write & ~first_row_ready) begin
+        ring_written <= ring_written + 9'd1;
+        if (ring_written == words_last)
+          first_row_ready <= 1'b1;
+      end
+    end
+  end
+
+  // macros
+  hdr_sram_512x64 u_prefetch_low (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .read       (ring_read),
+    .write      (ring_write),
+    .address    (ring_read ? ring_read_address : ring_write_ptr),
+    .write_data (pf_wdata[63:0]),
+    .read_data  (ring_data[63:0])
+  );
+
+  hdr_sram_512x64 u_prefetch_high (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .read       (ring_read),
+    .write      (ring_write),
+    .address    (ring_read ? ring_read_address : ring_write_ptr),
+    .write_data (pf_wdata[127:64]),
+    .read_data  (ring_data[127:64])
+  );
+
+  hdr_sram_512x64 u_acc_delay_low (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .read       (mem_read),
+    .write      (delay_write),
+    .address    (mem_read ? read_address : delay_write_address),
+    .write_data (entry_ring_low[delay_write_entry]),
+    .read_data  (acc_data[63:0])
+  );
+
+  hdr_sram_512x64 u_acc_delay_high (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .read       (mem_read),
+    .write      (delay_write),
+    .address    (mem_read ? read_address : delay_write_address),
+    .write_data (entry_ring_high[delay_write_entry]),
+    .read_data  (acc_data[127:64])
+  );
+
+  hdr_sram_512x64 u_pixcode_delay (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .read       (mem_read),
+    .write      (pixcode_write),
+    .address    (mem_read ? read_address : pixcode_write_address),
+    .write_data (pixcode_buffer),
+    .read_data  (pixcode_data)
+  );
+
+  hdr_sram_512x16 u_prev_code (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .read       (mem_read),
+    .write      (delay_write),
+    .address    (mem_read ? read_address : delay_write_address),
+    .write_data (entry_pixcode[delay_write_entry][63:48]),
+    .read_data  (prev_data)
+  );
+
+  // operands of the admitted beat
+  assign head_ring = {entry_ring_high[head_ptr], entry_ring_low[head_ptr]};
+  assign head_acc = {entry_acc_high[head_ptr], entry_acc_low[head_ptr]};
+  assign head_pixcode = entry_pixcode[head_ptr];
+  assign head_prev = entry_prev[head_ptr];
+
+  for (genvar l = 0; l < LANES; l++) begin : gen_operand
+    logic        gclk_blend;
+    logic [11:0] pixel;
+    logic [31:0] word;
+
+    assign code_acc[l*24 +: 24] = head_ring[slot_odd*64 + l*32 +: 24];
+    assign code_row[l*4 +: 4] = head_pixcode[48 + slot_odd*8 + l*4 +: 4];
+    assign code_prev[l*4 +: 4] = head_prev[slot_odd*8 + l*4 +: 4];
+
+    // delayed row data of the admitted beat, taken by the blend lane in the
+    // next slot
+    hdr_clock_gate u_gate_blend (.clk(clk), .enable(slot_enable), .scan_en(scan_en), .gclk(gclk_blend));
+
+    always_ff @(posedge gclk_blend) begin
+      if (slot_valid) begin
+        pixel <= head_pixcode[slot_odd*24 + l*12 +: 12];
+        word <= head_acc[slot_odd*64 + l*32 +: 32];
+      end
+    end
+
+    assign blend_pixel[l*12 +: 12] = pixel;
+    assign blend_word[l*32 +: 32] = word;
+  end
+
+  // raw pixels follow their beat until the codes leave the lanes
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_real <= '0;
+      stage_odd <= '0;
+      hold_load <= 1'b0;
+      buffer_load <= 1'b0;
+    end else begin
+      stage_real <= {stage_real[DELAY-1:1], slot_real};
+      stage_odd <= {stage_odd[DELAY-1:1], slot_odd};
+      hold_load <= stage_real[DELAY-1] & ~stage_odd[DELAY-1];
+      buffer_load <= stage_real[DELAY-1] & stage_odd[DELAY-1];
+    end
+  end
+
+  assign stage_pixel[0] = pixel_pair;
+
+  for (genvar k = 1; k <= DELAY; k++) begin : gen_stage
+    logic        gclk_stage;
+    logic        stage_enable;
+    logic [23:0] pixel;
+
+    if (k == 1) begin : gen_first
+      assign stage_enable = slot_enable;
+    end else begin : gen_later
+      assign stage_enable = stage_real[k-1];
+    end
+
+    hdr_clock_gate u_gate (.clk(clk), .enable(stage_enable), .scan_en(scan_en), .gclk(gclk_stage));
+
+    if (k == 1) begin : gen_load_first
+      always_ff @(posedge gclk_stage)
+        if (slot_real)
+          pixel <= stage_pixel[k-1];
+    end else begin : gen_load_later
+      always_ff @(posedge gclk_stage)
+        pixel <= stage_pixel[k-1];
+    end
+
+    assign stage_pixel[k] = pixel;
+  end
+
+  logic gclk_hold;
+  logic gclk_buffer;
+
+  hdr_clock_gate u_gate_hold   (.clk(clk), .enable(hold_load), .scan_en(scan_en), .gclk(gclk_hold));
+  hdr_clock_gate u_gate_buffer (.clk(clk), .enable(buffer_load), .scan_en(scan_en), .gclk(gclk_buffer));
+
+  always_ff @(posedge gclk_hold) begin
+    hold_pixel <= stage_pixel[DELAY];
+    hold_code <= lane_code;
+  end
+
+  always_ff @(posedge gclk_buffer)
+    pixcode_buffer <= {lane_code, hold_code, stage_pixel[DELAY], hold_pixel};
+
+  assign pixcode_write = pixcode_pending & ~phase;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pixcode_pending <= 1'b0;
+      pixcode_write_address <= 9'd0;
+    end else begin
+      pixcode_pending <= buffer_load | (pixcode_pending & ~pixcode_write);
+      if (frame_start)
+        pixcode_write_address <= 9'd0;
+      else if (pixcode_write)
+        pixcode_write_address <= (pixcode_write_address == words_last) ? 9'd0 : pixcode_write_address + 9'd1;
+    end
+  end
+
+  assign cache_idle = ~(mem_read | pass_valid | capture_valid | delay_write
+                      | pixcode_pending | hold_load | buffer_load | (|stage_real));
+
+endmodule
