@@ -321,8 +321,8 @@ module hdr_blend_lane (
   end
 
   // stage 10: alpha times difference in two parts
-  // The step is added modulo 2^24 and value' never leaves the 24-bit range, so
-  // the high part is kept modulo 2^29 only.
+  // the step is added modulo 2^24 and value' never leaves the 24-bit range,
+  // so the high part is kept modulo 2^29 only
   assign weighted_low = difference_s9 * $signed({1'b0, alpha_s9[4:0]});
   assign weighted_high = difference_s9 * $signed({1'b0, alpha_s9[9:5]});
 

@@ -39,8 +39,8 @@ module hdr_output_stage #(
   assign out_taken = m_axis_tvalid && m_axis_tready;
 
   // queue entries
-  // The tail entry takes every pushed beat, also one that goes straight to the
-  // output register, so that its gate enable does not depend on m_axis_tready.
+  // the tail entry takes every pushed beat, also one that goes straight to the
+  // output register, so that its gate enable does not depend on m_axis_tready
   for (genvar i = 0; i < ENTRIES; i++) begin : entries
     logic        entry_clk;
     logic [49:0] stored;
@@ -81,6 +81,8 @@ module hdr_output_stage #(
   end
 
   // output register
+  // its load depends on m_axis_tready, which no flop knows a cycle ahead, so it
+  // loads through an enable rather than behind a gate
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       m_axis_tvalid <= 1'b0;
