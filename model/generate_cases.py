@@ -99,7 +99,7 @@ class Case:
         self.write(tm.CONTROL, (tm.ENABLE if enable else 0) | (tm.COMMIT if commit else 0))
 
     def drain(self):
-        self.op(OP_DRAIN, len(self.beats), data=len(self.block.outputs))
+        self.op(OP_DRAIN, len(self.beats), data=sum(len(f["beats"]) for f in self.frames))
 
     # dram
 
