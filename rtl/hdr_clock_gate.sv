@@ -4,4 +4,12 @@ module hdr_clock_gate (
   input  logic scan_en,
   output logic gclk
 );
+
+  sg13g2_slgcp_1 u_icg (
+    .CLK(clk),
+    .GATE(enable),
+    .SCE(scan_en),
+    .GCLK(gclk)
+  );
+
 endmodule
