@@ -5,7 +5,7 @@ LAYOUT = laypnr -exit
 
 # Constraint lines that match nothing, or name a port of the wrong kind, are
 # only warnings in both tools. The flow treats them as errors.
-SDC_WARNINGS = SDC-002|STA-0366|STA-0440|STA-0473|STA-0474
+SDC_WARNINGS = SDC-002|STA-0366|STA-0440|STA-0472|STA-0473|STA-0474|STA-3486
 
 define synthesize
 	$(SYNTHESIS) $(RTL_LIST) $(SDC) $(BUILD) $(THREADS) 2>&1 | tee $(BUILD)/logs/synth.log
