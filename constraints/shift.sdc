@@ -49,7 +49,7 @@ set_output_delay {*}$cfg_outside -min 0.0 $cfg_outputs
 # Reads never come in consecutive cycles and every row-cache wrapper captures
 # A_DOUT two edges after the read, which its own assertion checks, so the
 # read data gets two cycles for setup and keeps the hold check of one.
-set sram_outputs [get_pins -of_objects [get_cells -hierarchical -filter "is_macro == true"] -filter "direction == output"]
+set sram_outputs [get_pins -hierarchical */A_DOUT*]
 set_multicycle_path -setup 2 -through $sram_outputs
 set_multicycle_path -hold 1 -through $sram_outputs
 
