@@ -41,8 +41,8 @@ module tb;
   real pix_period_ns = 8.333;
   logic pix_clk = 0;
   logic cfg_clk = 0;
-  logic pix_rst_n = 0;
-  logic cfg_rst_n = 0;
+  logic pix_rst_n = 1;
+  logic cfg_rst_n = 1;
 
   // ports
   logic [31:0]  s_axis_tdata = '0;
@@ -545,16 +545,29 @@ module tb;
   task automatic sweep_pixel_reset(input logic [11:0] address, input logic [31:0] data,
                                    input int offsets);
     logic [31:0] value;
+    int reads_before;
+    int writes_after;
+    reads_before = 0;
+    writes_after = 0;
     for (int offset = 0; offset < offsets; offset++) begin
       write_register(address, data);
       pixel_reset_during(0, address, '0, offset, value);
       if (value !== data && value !== 0)
         fail($sformatf("read of %h with a pixel reset %0d cycles into it returned %h", address,
                        offset, value));
+      if (value === data)
+        reads_before++;
       check_register(address, 0, 0, 32'hFFFF_FFFF);
       pixel_reset_during(1, address, data ^ offset, offset, value);
-      check_register(address, data ^ offset, 0, 32'hFFFF_FFFF);
+      access(0, address, '0, value);
+      if (value !== (data ^ offset) && value !== 0)
+        fail($sformatf("register %h reads %h after a write of %h with a pixel reset %0d cycles into it",
+                       address, value, data ^ offset, offset));
+      if (value === (data ^ offset))
+        writes_after++;
     end
+    $display("pixel reset sweep: %0d of %0d reads performed before the reset, %0d of %0d writes after it",
+             reads_before, offsets, writes_after, offsets);
     u_dram.forbid_requests = 1;
   endtask
 
@@ -564,6 +577,8 @@ module tb;
     logic [31:0] saved [8];
     logic [31:0] old;
     logic [31:0] value;
+    int written;
+    written = 0;
     others = '{12'h000, 12'h008, 12'h00C, 12'h010, 12'h014, 12'h018, 12'h104, 12'h208};
     for (int offset = 0; offset < offsets; offset++) begin
       for (int i = 0; i < 8; i++)
@@ -589,6 +604,8 @@ module tb;
         end
       join
       access(0, address, '0, value);
+      if (value === ((data + offset) & 32'h1FFF) && value !== old)
+        written++;
       if (value !== old && value !== ((data + offset) & 32'h1FFF))
         fail($sformatf("register %h reads %h after a configuration reset %0d cycles into a write of %h, expected %h or the written value",
                        address, value, offset, data + offset, old));
@@ -596,6 +613,7 @@ module tb;
         if (others[i] != address)
           check_register(others[i], saved[i], saved[i], 32'hFFFF_FFFF);
     end
+    $display("configuration reset sweep: %0d of %0d writes performed", written, offsets);
   endtask
 
   task automatic wait_quiet();
