@@ -6,7 +6,9 @@ module hdr_dram_reader (
   input  logic         rd_abort,
   input  logic [31:0]  acc_base,
   input  logic [31:0]  row_stride,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [10:0]  frame_width,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [10:0]  frame_height,
   input  logic         write_idle,
   output logic         rd_busy,
@@ -28,4 +30,227 @@ module hdr_dram_reader (
 
   output logic         evt_read_error
 );
+
+  localparam int BURST_WORDS = 16;
+  localparam int MAX_BURSTS = 4;
+  localparam logic [9:0] RING_WORDS = 10'd512;
+
+  logic         waiting;
+  logic         issuing;
+  logic         discard;
+  logic [10:0]  rows_left;
+  logic [8:0]   words_left;
+  logic [31:0]  row_addr;
+  logic [31:0]  burst_addr;
+  logic [9:0]   credit;
+  logic [2:0]   bursts_out;
+  logic [6:0]   beats_due;
+
+  logic [8:0]   row_words;
+  logic [4:0]   burst_len;
+  logic         row_end;
+  logic [31:0]  next_row_addr;
+  logic         ar_free;
+  logic         issue;
+  logic         capture;
+  logic         burst_done;
+
+  logic         held_valid;
+  logic [127:0] held_data;
+  logic         out_free;
+  logic         forward;
+
+  logic         waiting_next;
+  logic         issuing_next;
+  logic         discard_next;
+  logic [6:0]   beats_due_next;
+  logic         held_valid_next;
+  logic         pf_wvalid_next;
+  logic         arvalid_next;
+
+  // next burst
+  assign row_words = frame_width[10:2];
+  assign burst_len = words_left >= 9'(BURST_WORDS) ? 5'(BURST_WORDS) : words_left[4:0];
+  assign row_end = words_left == 9'(burst_len);
+  assign next_row_addr = row_addr + row_stride;
+
+  assign ar_free = !m_axi_arvalid || m_axi_arready;
+  assign issue = issuing
+              && !rd_abort
+              && ar_free
+              && bursts_out < 3'(MAX_BURSTS)
+              && credit >= 10'(burst_len);
+
+  assign capture = m_axi_rvalid && m_axi_rready;
+  assign burst_done = capture && m_axi_rlast;
+
+  // frame sequence
+  always_comb begin
+    waiting_next = waiting;
+    issuing_next = issuing;
+    if (rd_start) begin
+      waiting_next = 1'b1;
+    end else if (rd_abort) begin
+      waiting_next = 1'b0;
+    end else if (waiting && write_idle && !discard) begin
+      waiting_next = 1'b0;
+    end
+
+    if (rd_abort) begin
+      issuing_next = 1'b0;
+    end else if (waiting && write_idle && !discard && !rd_start) begin
+      issuing_next = 1'b1;
+    end else if (issue && row_end && rows_left == 11'd1) begin
+      issuing_next = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      waiting <= 1'b0;
+      issuing <= 1'b0;
+    end else begin
+      waiting <= waiting_next;
+      issuing <= issuing_next;
+    end
+  end
+
+  // row and burst counters
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rows_left <= '0;
+      words_left <= '0;
+      row_addr <= '0;
+      burst_addr <= '0;
+    end else if (rd_start) begin
+      rows_left <= frame_height;
+      words_left <= row_words;
+      row_addr <= acc_base;
+      burst_addr <= acc_base;
+    end else if (issue) begin
+      if (row_end) begin
+        rows_left <= rows_left - 11'd1;
+        words_left <= row_words;
+        row_addr <= next_row_addr;
+        burst_addr <= next_row_addr;
+      end else begin
+        words_left <= words_left - 9'(BURST_WORDS);
+        burst_addr <= burst_addr + 32'(BURST_WORDS * 16);
+      end
+    end
+  end
+
+  // ring credit
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      credit <= '0;
+    end else if (rd_start) begin
+      credit <= RING_WORDS;
+    end else begin
+      credit <= credit + 10'(pf_release) - (issue ? 10'(burst_len) : 10'd0);
+    end
+  end
+
+  // read address channel
+  assign arvalid_next = issue || (m_axi_arvalid && !m_axi_arready);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      m_axi_arvalid <= 1'b0;
+      m_axi_araddr <= '0;
+      m_axi_arlen <= '0;
+    end else begin
+      m_axi_arvalid <= arvalid_next;
+      if (issue) begin
+        m_axi_araddr <= burst_addr;
+        m_axi_arlen <= 8'(burst_len - 5'd1);
+      end
+    end
+  end
+
+  // bursts and beats in flight, counted from the address load
+  assign beats_due_next = beats_due + (issue ? 7'(burst_len) : 7'd0) - 7'(capture);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bursts_out <= '0;
+      beats_due <= '0;
+    end else begin
+      bursts_out <= bursts_out + 3'(issue) - 3'(burst_done);
+      beats_due <= beats_due_next;
+    end
+  end
+
+  // An abort discards every beat of the bursts already issued. New bursts
+  // are held back until the last of them has arrived, so a beat is never
+  // taken for the next frame.
+  assign discard_next = (discard || rd_abort) && beats_due_next != 7'd0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      discard <= 1'b0;
+    end else begin
+      discard <= discard_next;
+    end
+  end
+
+  // read data, input register and output register
+  assign out_free = !pf_wvalid || pf_wready;
+  assign forward = held_valid && out_free && !rd_abort;
+  assign held_valid_next = (capture && !discard && !rd_abort) || (held_valid && !forward && !rd_abort);
+  assign pf_wvalid_next = !rd_abort && (forward || (pf_wvalid && !pf_wready));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_valid <= 1'b0;
+      pf_wvalid <= 1'b0;
+    end else begin
+      held_valid <= held_valid_next;
+      pf_wvalid <= pf_wvalid_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (capture) begin
+      held_data <= m_axi_rdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (forward) begin
+      pf_wdata <= held_data;
+    end
+  end
+
+  // A beat can be taken only while the input register is sure to be free
+  // at the next edge, because rready is registered.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      m_axi_rready <= 1'b0;
+    end else begin
+      m_axi_rready <= beats_due_next != 7'd0 && !(held_valid_next && pf_wvalid_next);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      evt_read_error <= 1'b0;
+    end else begin
+      evt_read_error <= capture && m_axi_rresp != 2'b00;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rd_busy <= 1'b0;
+    end else begin
+      rd_busy <= waiting_next
+              || issuing_next
+              || arvalid_next
+              || beats_due_next != 7'd0
+              || held_valid_next
+              || pf_wvalid_next;
+    end
+  end
+
 endmodule

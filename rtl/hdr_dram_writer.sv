@@ -6,7 +6,9 @@ module hdr_dram_writer (
   input  logic         wr_start,
   input  logic [31:0]  acc_base,
   input  logic [31:0]  row_stride,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [10:0]  frame_width,
+  /* verilator lint_on UNUSEDSIGNAL */
 
   input  logic         wb_valid,
   input  logic [127:0] wb_data,
@@ -27,4 +29,201 @@ module hdr_dram_writer (
 
   output logic         evt_write_error
 );
+
+  localparam int DEPTH = 16;
+  localparam int BURST_WORDS = 4;
+  localparam int MAX_BURSTS = 32;
+
+  logic [DEPTH-1:0] write_slot;
+  logic [3:0]       read_pointer;
+  logic [4:0]       count;
+  logic [127:0]     entry [DEPTH];
+
+  logic [8:0]       row_words;
+  logic [8:0]       aw_words_left;
+  logic [31:0]      aw_row_addr;
+  logic [31:0]      aw_addr;
+  logic [4:0]       unassigned;
+  logic [2:0]       burst_len;
+  logic             row_end;
+  logic [31:0]      next_row_addr;
+  logic             aw_issue;
+
+  logic [4:0]       w_credit;
+  logic [8:0]       w_left;
+  logic [1:0]       w_phase;
+  logic             w_load;
+  logic             w_armed;
+  logic             gclk_w;
+
+  logic             b_done;
+  logic [5:0]       bursts_due;
+
+  logic [4:0]       count_next;
+  logic [4:0]       w_credit_next;
+  logic [5:0]       bursts_due_next;
+  logic             awvalid_next;
+  logic             wvalid_next;
+
+  assign row_words = frame_width[10:2];
+
+  // write-back FIFO, each entry gated by its own write
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic         gclk_entry;
+    logic [127:0] value;
+
+    hdr_clock_gate u_gate (
+      .clk(clk),
+      .enable(wb_valid && write_slot[i]),
+      .scan_en(scan_en),
+      .gclk(gclk_entry)
+    );
+
+    always_ff @(posedge gclk_entry) begin
+      value <= wb_data;
+    end
+
+    assign entry[i] = value;
+  end
+
+  assign count_next = count + 5'(wb_valid) - 5'(w_load);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_slot <= DEPTH'(1);
+      read_pointer <= '0;
+      count <= '0;
+      wb_free <= 5'(DEPTH);
+    end else begin
+      if (wb_valid) begin
+        write_slot <= {write_slot[DEPTH-2:0], write_slot[DEPTH-1]};
+      end
+      if (w_load) begin
+        read_pointer <= read_pointer + 4'd1;
+      end
+      count <= count_next;
+      wb_free <= 5'(DEPTH) - count_next;
+    end
+  end
+
+  // write address channel, a burst once all its words are buffered
+  assign burst_len = aw_words_left >= 9'(BURST_WORDS) ? 3'(BURST_WORDS) : aw_words_left[2:0];
+  assign row_end = aw_words_left == 9'(burst_len);
+  assign next_row_addr = aw_row_addr + row_stride;
+
+  assign aw_issue = burst_len != 3'd0
+                 && unassigned >= 5'(burst_len)
+                 && (!m_axi_awvalid || m_axi_awready)
+                 && bursts_due < 6'(MAX_BURSTS);
+
+  assign awvalid_next = aw_issue || (m_axi_awvalid && !m_axi_awready);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      aw_words_left <= '0;
+      aw_row_addr <= '0;
+      aw_addr <= '0;
+    end else if (wr_start) begin
+      aw_words_left <= row_words;
+      aw_row_addr <= acc_base;
+      aw_addr <= acc_base;
+    end else if (aw_issue) begin
+      if (row_end) begin
+        aw_words_left <= row_words;
+        aw_row_addr <= next_row_addr;
+        aw_addr <= next_row_addr;
+      end else begin
+        aw_words_left <= aw_words_left - 9'(BURST_WORDS);
+        aw_addr <= aw_addr + 32'(BURST_WORDS * 16);
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      unassigned <= '0;
+      m_axi_awvalid <= 1'b0;
+      m_axi_awaddr <= '0;
+      m_axi_awlen <= '0;
+    end else begin
+      unassigned <= unassigned + 5'(wb_valid) - (aw_issue ? 5'(burst_len) : 5'd0);
+      m_axi_awvalid <= awvalid_next;
+      if (aw_issue) begin
+        m_axi_awaddr <= aw_addr;
+        m_axi_awlen <= 8'(burst_len - 3'd1);
+      end
+    end
+  end
+
+  // write data channel, in order behind the issued addresses
+  assign w_load = w_credit != 5'd0 && (!m_axi_wvalid || m_axi_wready);
+  assign w_credit_next = w_credit + (aw_issue ? 5'(burst_len) : 5'd0) - 5'(w_load);
+  assign wvalid_next = w_load || (m_axi_wvalid && !m_axi_wready);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      w_credit <= '0;
+      w_armed <= 1'b0;
+      w_left <= '0;
+      w_phase <= '0;
+      m_axi_wvalid <= 1'b0;
+      m_axi_wlast <= 1'b0;
+    end else begin
+      w_credit <= w_credit_next;
+      w_armed <= w_credit_next != 5'd0;
+      m_axi_wvalid <= wvalid_next;
+      if (wr_start) begin
+        w_left <= row_words;
+        w_phase <= '0;
+      end else if (w_load) begin
+        m_axi_wlast <= w_left == 9'd1 || w_phase == 2'd3;
+        w_left <= w_left == 9'd1 ? row_words : w_left - 9'd1;
+        w_phase <= w_left == 9'd1 ? 2'd0 : w_phase + 2'd1;
+      end
+    end
+  end
+
+  // The data register is gated by a flop that is high whenever a load can
+  // happen, and the exact load goes through its enable.
+  hdr_clock_gate u_gate_w (
+    .clk(clk),
+    .enable(w_armed),
+    .scan_en(scan_en),
+    .gclk(gclk_w)
+  );
+
+  always_ff @(posedge gclk_w) begin
+    if (w_load) begin
+      m_axi_wdata <= entry[read_pointer];
+    end
+  end
+
+  // write responses
+  assign bursts_due_next = bursts_due + 6'(aw_issue) - 6'(b_done);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      m_axi_bready <= 1'b0;
+      b_done <= 1'b0;
+      evt_write_error <= 1'b0;
+      bursts_due <= '0;
+    end else begin
+      m_axi_bready <= 1'b1;
+      b_done <= m_axi_bvalid && m_axi_bready;
+      evt_write_error <= m_axi_bvalid && m_axi_bready && m_axi_bresp != 2'b00;
+      bursts_due <= bursts_due_next;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_idle <= 1'b1;
+    end else begin
+      write_idle <= count_next == 5'd0
+                 && !awvalid_next
+                 && !wvalid_next
+                 && bursts_due_next == 6'd0;
+    end
+  end
+
 endmodule
