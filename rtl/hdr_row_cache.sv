@@ -90,6 +90,8 @@ module hdr_row_cache #(
   logic [127:0] head_acc;
   logic [63:0]  head_pixcode;
   logic [15:0]  head_prev;
+  logic [127:0] delay_write_ring;
+  logic [15:0]  delay_write_codes;
   logic [63:0]  entry_pixcode [ENTRIES];
   logic [15:0]  entry_prev    [ENTRIES];
 
@@ -272,7 +274,7 @@ module hdr_row_cache #(
     assign entry_prev[i] = prev;
   end
 
-  assign word_ready = entry_valid[head_ptr];
+  assign word_ready = (head_ptr == 2'd0) ? entry_valid[0] : (head_ptr == 2'd1) ? entry_valid[1] : entry_valid[2];
 
   // prefetch ring, filled by the reader in every cycle without a ring read
   assign pf_wready = ~ring_read;
@@ -333,7 +335,7 @@ module hdr_row_cache #(
     .read       (mem_read),
     .write      (delay_write),
     .address    (mem_read ? read_address : delay_write_address),
-    .write_data (entry_ring_low[delay_write_entry]),
+    .write_data (delay_write_ring[63:0]),
     .read_data  (acc_data[63:0])
   );
 
@@ -343,7 +345,7 @@ module hdr_row_cache #(
     .read       (mem_read),
     .write      (delay_write),
     .address    (mem_read ? read_address : delay_write_address),
-    .write_data (entry_ring_high[delay_write_entry]),
+    .write_data (delay_write_ring[127:64]),
     .read_data  (acc_data[127:64])
   );
 
@@ -363,15 +365,51 @@ module hdr_row_cache #(
     .read       (mem_read),
     .write      (delay_write),
     .address    (mem_read ? read_address : delay_write_address),
-    .write_data (entry_pixcode[delay_write_entry][63:48]),
+    .write_data (delay_write_codes),
     .read_data  (prev_data)
   );
 
   // operands of the admitted beat
-  assign head_ring = {entry_ring_high[head_ptr], entry_ring_low[head_ptr]};
-  assign head_acc = {entry_acc_high[head_ptr], entry_acc_low[head_ptr]};
-  assign head_pixcode = entry_pixcode[head_ptr];
-  assign head_prev = entry_prev[head_ptr];
+  always_comb begin
+    case (head_ptr)
+      2'd0: begin
+        head_ring = {entry_ring_high[0], entry_ring_low[0]};
+        head_acc = {entry_acc_high[0], entry_acc_low[0]};
+        head_pixcode = entry_pixcode[0];
+        head_prev = entry_prev[0];
+      end
+      2'd1: begin
+        head_ring = {entry_ring_high[1], entry_ring_low[1]};
+        head_acc = {entry_acc_high[1], entry_acc_low[1]};
+        head_pixcode = entry_pixcode[1];
+        head_prev = entry_prev[1];
+      end
+      default: begin
+        head_ring = {entry_ring_high[2], entry_ring_low[2]};
+        head_acc = {entry_acc_high[2], entry_acc_low[2]};
+        head_pixcode = entry_pixcode[2];
+        head_prev = entry_prev[2];
+      end
+    endcase
+  end
+
+  // prefetched word and codes written back to the delay rows
+  always_comb begin
+    case (delay_write_entry)
+      2'd0: begin
+        delay_write_ring = {entry_ring_high[0], entry_ring_low[0]};
+        delay_write_codes = entry_pixcode[0][63:48];
+      end
+      2'd1: begin
+        delay_write_ring = {entry_ring_high[1], entry_ring_low[1]};
+        delay_write_codes = entry_pixcode[1][63:48];
+      end
+      default: begin
+        delay_write_ring = {entry_ring_high[2], entry_ring_low[2]};
+        delay_write_codes = entry_pixcode[2][63:48];
+      end
+    endcase
+  end
 
   for (genvar l = 0; l < LANES; l++) begin : gen_operand
     logic        gclk_blend;
