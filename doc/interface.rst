@@ -253,10 +253,14 @@ banks, so ``ENABLE`` is clear afterwards. It drops ``s_axis_tready``,
 ``m_axis_tvalid`` and every AXI valid and ready. Outstanding AXI
 transactions are abandoned, so the interconnect shares this reset
 (integration notes). After release the block waits for a beat with
-``tuser``. A register access that the register file had performed before the
-reset is acknowledged with the data it read. One that it had not performed is
-held and performed once the register file leaves reset, against the cleared
-banks.
+``tuser``. A register access in flight when the reset is asserted completes
+as if it had been performed either just before the reset or just after it,
+depending on how far the handshake had gone. In the first case its read data
+is the value from before the reset and a written value is then cleared. In
+the second case the access is held while the register file is in reset and is
+performed against the cleared banks once it leaves reset. ``reg_ack`` is
+never raised for an access that was not performed, and the read data always
+belongs to the access that it acknowledges.
 
 A configuration-domain reset clears the register port. An access in progress
 is abandoned: it is either performed once, with the address and data that the
