@@ -1,0 +1,170 @@
+Turtledove-HDR design review
+============================
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. Each fault below was shown with a concrete case,
+and the plan and then the specification were fixed. Rows R1 to R9 come from
+the first review of the plan and rows S1 to S5 from a second review of the
+fixed plan. The runs named in the last columns are those of the testbench
+(Turtledove-HDR verification, runs), and the result is that of the latest
+run against the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 7 28 18 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+     - Result
+   * - R1
+     - Rows of 1,920 pixels at full rate. An output FIFO entry is held from
+       admission until the beat leaves, 17 to 20 cycles, so a 16-entry FIFO
+       admits 16 beats in 20 cycles (1.6 pixels a cycle). The 16-word
+       write-back FIFO has about 10 words reserved and can never hold a
+       16-beat burst.
+     - high
+     - Output FIFO of 24 beats, sized by the stated rule. Write bursts of 4
+       beats, issued once all four words are buffered.
+     - workload (``pixels_per_cycle``), backpressure
+     - pass, 2.0000
+   * - R2
+     - Column ``2j+1`` needs the code of column ``2j+2`` from the next beat.
+       With 14 lane cycles and 4 row-cache cycles, the even column leaves
+       19 to 22 cycles after its beat, 22 at one beat in four.
+     - high
+     - Row-cache reads issued ahead of admission, 13 cycles from acceptance
+       to the port, blend path one beat behind. The bound is stated for a
+       next beat within 5 cycles, since no pairing of the two columns holds
+       it through a longer pause.
+     - every run (``max_latency_cycles``), workload one-in-four frame
+     - pass, 17 at most
+   * - R3
+     - Three frames in one window include two frame changes with their flush
+       passes, so the figure stays below 2.0 even with no stall.
+     - high
+     - Figure taken per frame from row 1 to the frame's last beat, lowest
+       frame reported. A separate frame gap figure is checked against the
+       1080p60 blanking.
+     - workload (``frame_gap_cycles``)
+     - pass, 1,005 cycles
+   * - R4
+     - Width 16. The first word of the pixel and code delay row is read back
+       for the next row before its write lands, so columns 0 to 3 blend
+       with stale codes. Every width below 24 fails.
+     - medium
+     - Widths are multiples of 4 from 64 to 1,920 and heights run from 2 to
+       1,080. A frame with a setting out of range is dropped and a status
+       bit is set.
+     - limits (64, 1,920, height 2, eight out-of-range settings), tall
+       (height 1,080)
+     - pass
+   * - R5
+     - A read whose acknowledge has reached the first ``cfg_clk``
+       synchronizer flop when ``pix_rst_n`` falls. The reset clears the read
+       data, and ``reg_ack`` rises with a wrong value.
+     - high
+     - Superseded by S1. The register file acknowledges an access that it
+       performed before the reset with the data it read, and holds one that
+       it had not performed until it leaves reset.
+     - reset_handshake (pixel reset 0 to 39 cycles into a read and a write)
+     - pass
+   * - R6
+     - ``pix_rst_n`` pulsed in mid-frame. Both banks clear, and the next
+       ``tuser`` starts a frame at DRAM address 0 with zero size, with no
+       sign to software.
+     - medium
+     - ``ENABLE`` is cleared by the reset. While it is clear, or a setting is
+       out of range, frames are accepted and dropped, no DRAM request is
+       issued, and a status bit says why.
+     - resets (``CONTROL`` reads 0, frame dropped with ``DROP_DISABLED``, no
+       AXI request)
+     - pass
+   * - R7
+     - Lane 0 processes an unsaturated pixel and then a saturated one. With
+       the accumulator register gated by the saturation flag, the previous
+       result is written out as the saturated pixel's value.
+     - high
+     - Only the blend multiplier's operand and product registers are gated
+       by saturation. The result register after the hold multiplexer is
+       gated by valid alone.
+     - saturation
+     - pass
+   * - R8
+     - The outer row of the north arm (about 270 nets) and the register port
+       (81 nets) leave through one 80 um gap, 350 nets on 332 vertical
+       tracks.
+     - high
+     - A 60 um gap between the columns of the arm and a mouth of at least
+       60 um beside the keep-out, 500 tracks in all. The arm needs 1,980 um
+       of die width, checked at the first synthesis.
+     - global route of the first placement, floorplan check script
+     - not run yet
+   * - R9
+     - With the blend path one beat behind, the last output beat of a row
+       needs a slot of its own, and a bubble at every row end gives 960
+       beats in 961 cycles.
+     - high
+     - The last output beat is completed in the next admission slot, the
+       next row's first beat or the first idle cycle.
+     - workload (rows back to back, and gaps after every beat of the
+       one-in-four frame), backpressure (random input gaps)
+     - pass
+   * - S1
+     - The plan's fix of R5 clears the acknowledge synchronizer
+       asynchronously with the pixel reset. A reset that falls while the
+       acknowledge is low and the request is high, or that releases in the
+       middle of the return to zero, leaves the two sides of the four-phase
+       handshake in different phases, and the port can hang.
+     - high
+     - ``pix_rst_n`` is synchronized into ``cfg_clk`` as a plain input, and
+       the acknowledge synchronizer has no asynchronous clear. The
+       handshake completes across the reset.
+     - reset_handshake (pixel reset in each cycle of a read and a write)
+     - pass
+   * - S2
+     - Widths that are not a multiple of 16 pixels, for example 68. The last
+       write burst of a row waits for four words that never come, and the
+       row end is never written.
+     - high
+     - The last burst of a row has the remaining 1 to 3 beats, and the last
+       read burst the remaining ``(W / 4) mod 16`` beats.
+     - limits (widths 68, 72 and 76), backpressure (width 200)
+     - pass
+   * - S3
+     - Software writes a new frame size and base address while a frame runs.
+       A frame that starts between the two writes copies half of the group
+       and writes the buffer at the wrong place.
+     - high
+     - Settings are copied only after ``COMMIT`` is written, and ``COMMIT``
+       is cleared by the copy. A write in the same cycle as the copy lands
+       after it.
+     - settings (half group, group in mid-frame, writes near the copy)
+     - pass
+   * - S4
+     - A configuration reset during a write. The crossing registers of the
+       address and data clear while the request is still seen in the pixel
+       domain, and the write lands at address 0 (``CONTROL``) with the wrong
+       data.
+     - high
+     - The crossing registers have no reset and are loaded only when a
+       request starts, so an abandoned write is performed once with the
+       requester's address and data or not at all.
+     - reset_handshake (configuration reset in each cycle of a write, seven
+       other registers checked), resets (configuration reset during a
+       write in mid-frame)
+     - pass
+   * - S5
+     - A short frame, one row fewer and then the next frame's ``tuser``. The
+       block waits for rows that never come, blends nothing and stalls the
+       next frame.
+     - high
+     - The malformed-frame recovery of the interface description: the frame
+       ends at its ``k`` complete rows, the last one blended with the
+       received part of the partial row, and the ``tuser`` beat starts the
+       next frame.
+     - malformed (short frame, ``tuser`` in mid-frame, ``tlast`` early and
+       late, no ``tuser``)
+     - pass

@@ -1,0 +1,335 @@
+Turtledove-HDR verification
+===========================
+
+The block is verified at its ports against a bit-exact reference model. The
+model (``model/turtledove_model.py``) is written from the specification and
+the interface description alone. A generator (``model/generate_cases.py``)
+runs it over stimulus of its own and writes each run of the testbench into
+``tests/cases/NAME/``: the register operations, the input beats, the initial
+DRAM image, and the expected output beats, final DRAM image and register
+values. The testbench (``tb/tb_turtledove_hdr.sv``, top module ``tb``) plays a
+case into ``turtledove_hdr`` and checks every result against those files.
+It writes no file, reaches into no module of the design and overrides no
+parameter. The file formats are described in ``tests/cases/README.rst``.
+
+Reference model
+---------------
+
+The model computes each frame at beat level, with no notion of cycles. It
+holds the pending and active banks, the ``COMMIT`` and ``STATUS`` bits, the
+input stage's frame state (between frames, running, dropping) and a sparse
+DRAM image of 32-bit accumulator words. A frame is blended when its last
+beat or its fault arrives, and its output beats and new accumulator words
+follow from the arithmetic of the specification.
+
+The model has a self-test of hand-worked values: gain with and without
+clamp, inverse sigma with a negative slope, a noise code, a blend upwards
+and downwards (floor shift of a negative product), a saturated hold with the
+age clamped at 15, and the motion bins of a malformed frame whose partial
+row covers two columns. It prints ``N passed, N failed`` and exits 1 on a
+failure::
+
+    python3 model/turtledove_model.py --self-test
+
+Testbench
+---------
+
+``pix_clk`` runs at the period given by ``+period_ns=`` (8.333 ns when none
+is given) and ``cfg_clk`` at 20 ns, started 3.7 ns later so that the two
+clocks drift against each other. Both resets start released and fall
+together at 1 ns, so that the asynchronous clear acts before the first clock
+edge from any start state, and are held for 200 ns. Nothing at the outputs
+is judged before the reset has been released.
+
+=====================  ======================================================================
+Part                   Function
+=====================  ======================================================================
+Input driver           offers the beats of ``in.hex`` in order, each after its idle gap and,
+                       when held, after the register sequence releases it, and keeps a beat
+                       on the port until it is accepted, through a reset as well
+Register driver        runs the operations of ``regs.hex`` on ``cfg_clk`` with a four-phase
+                       handshake (request, acknowledge, request low, acknowledge low), each
+                       after its trigger count of accepted beats
+Output monitor         compares each transferred beat with ``out.hex`` (``tuser``, ``tlast``
+                       and both values), checks that a waiting beat does not change, and
+                       measures the latency of both columns of the beat
+DRAM model             AXI4 slave (``tb/axi_dram_model.sv``) with fixed or random latency,
+                       random ready and valid stalls on every channel, and error responses
+                       at chosen burst addresses
+Watchdogs              a time-out per case, and a limit of 4,000 ``cfg_clk`` cycles on each
+                       register handshake phase
+=====================  ======================================================================
+
+The DRAM model checks every request of the master:
+
+- A read burst starts on a 256-byte boundary of a frame row and has
+  ``min(16, remaining words of the row)`` beats. A write burst starts on a
+  64-byte boundary of a row and has ``min(4, remaining words)`` beats. The
+  address lies in a row of one of the case's frames (rows are placed modulo
+  2^32). No burst crosses its boundary.
+- ``wlast`` is high on the last beat of each write burst and on no other.
+- ``araddr``, ``arlen``, ``awaddr``, ``awlen``, ``wdata`` and ``wlast`` do not
+  change, and the valid does not fall, before the ready.
+- No more than four read bursts are in flight.
+- The read of row 0, column 0 of a frame is issued only when every write
+  burst before it has had its response.
+- No request is made after a pixel reset until ``CONTROL.ENABLE`` has been
+  written to 1, nor while a case forbids requests for a dropped frame.
+
+A run passes when every input beat has been accepted, every expected output
+beat has been received with no extra one, every register read has given its
+expected value, the final DRAM image equals the model's, and no check above
+has failed. Its last line is then ``BENCH PASS``. Any failure prints the
+first ten errors and ends with ``BENCH FAIL``.
+
+Output latency
+~~~~~~~~~~~~~~
+
+For each output beat (row ``r``, columns ``2j`` and ``2j+1``) of a frame
+that is not malformed, with ``r`` below ``H-1``, the completing input beat is
+beat ``j`` of row ``r+1``. The latency is counted from the edge that
+accepted that beat to the edge after which the output beat was first
+presented. It is checked against 18 cycles when ``m_axis_tready`` was high at
+every edge from that acceptance to the presentation, and when beat ``j+1``
+of row ``r+1``, if the row has one, was accepted at most 5 cycles after beat
+``j``. The odd column, completed one beat later, then has the smaller
+latency, so the even column's value is the beat's. Every run prints
+``FIGURE max_latency_cycles``, the largest latency checked.
+
+Workload figures
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Figure
+     - Computation
+   * - ``pixels_per_cycle``
+     - for each full-rate frame, twice the beats from the first beat of row
+       1 to the last beat of the frame, divided by the cycles from the
+       first's acceptance to the last's, both counted inclusively. The
+       lowest frame is reported.
+   * - ``frame_gap_cycles``
+     - the longest time in cycles from the acceptance of a frame's last beat
+       to the acceptance of the next frame's first beat, checked against
+       963,200 cycles
+   * - ``full_from_ns``, ``full_to_ns``
+     - acceptance times of the first beat of the first full-rate frame and
+       of the last beat of the last one
+   * - ``partial_from_ns``, ``partial_to_ns``
+     - the same for the one-in-four frame
+   * - ``idle_from_ns``, ``idle_to_ns``
+     - a 20 us window after the last frame has drained, with the clocks
+       running and no valid input
+
+Runs
+----
+
+Each run is one case folder. The plusargs select it (``+test=NAME``) and,
+where stalls or latencies are random, a seed (``+seed=N``, 1 by default).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 64 22
+
+   * - Run
+     - Stimulus and checks
+     - Rule covered
+   * - workload
+     - Three frames of 1,920 x 8 at full rate (``tvalid`` and
+       ``m_axis_tready`` held high, rows back to back), one frame at one
+       valid beat in four, then 20 us with no valid input, all on one
+       buffer, so each frame reads what the previous one wrote. DRAM read
+       latency 40 cycles, write response 20 cycles. Workload figures.
+     - interface, throughput and latency
+   * - backpressure
+     - Frames of 256 x 6 and 200 x 5 (stride 1,024), random stalls of 30%
+       on ``m_axis_tready`` and on every AXI ready and valid, random DRAM
+       latency from 1 to 90 cycles, random input gaps. The 200-pixel rows
+       end in a read burst of 2 beats and a write burst of 2 beats.
+     - interface, DRAM master and output stream
+   * - settings
+     - A whole group written in mid-frame with ``COMMIT`` (used from the
+       next frame), a table entry read back while a frame runs (pending
+       value), half a group written without ``COMMIT`` (not used by the
+       next frame), ``COMMIT`` written again near a frame start with the
+       pending bank equal to the active one, and a write near a frame start
+       to an alpha entry that the frame does not use.
+     - interface, registers and requests that meet
+   * - resets
+     - ``pix_rst_n`` alone in mid-frame, ``cfg_rst_n`` alone during a
+       register write in mid-frame, and both together in mid-frame, each
+       for exactly 160 ns. After each, a beat is on the port and a register
+       request rises at the first clock edge. ``CONTROL`` reads 0 after a
+       pixel reset, the next frame is dropped with ``DROP_DISABLED`` and no
+       AXI request, and a frame after reprogramming runs correctly. The
+       interrupted frames must give a prefix of their output.
+     - interface, resets
+   * - reset_handshake
+     - ``pix_rst_n`` asserted 0 to 39 ``pix_clk`` cycles into a read and
+       into a write (the read gives the old value or 0, the write is kept or
+       cleared, never another value). ``cfg_rst_n`` asserted 0 to 39
+       ``pix_clk`` periods into a write (the target keeps its old value or
+       takes the new one, seven other registers stay unchanged). Then a
+       frame runs.
+     - interface, resets
+   * - malformed
+     - ``tlast`` early (row 2, and the first beat of row 0), ``tlast`` late
+       (row 1, and the last row), a frame without ``tuser``, ``tuser`` in
+       mid-frame (row 2, beat 7) and a short frame (one row fewer, then the
+       next frame's ``tuser``), each followed by a good frame.
+       ``FRAME_ERROR`` is read and cleared.
+     - interface, malformed frames
+   * - limits
+     - Widths 64 and 1,920 at height 2, widths 68, 72 (stride 512) and 76, a
+       buffer that wraps at 2^32, exposure ratio 0xFFFF, thresholds 4096, 0,
+       4095, and 8191 with exposure 0, and eight out-of-range settings
+       (widths 60, 66 and 1,924, heights 1 and 1,081, unaligned base and
+       stride, stride below ``4 * W``), each dropped with ``DROP_RANGE`` and
+       no AXI request.
+     - specification, frames and pixels; interface, registers
+   * - tall
+     - One frame of 64 x 1,080 on a cleared buffer.
+     - specification, frames and pixels
+   * - saturation
+     - Threshold 2048, saturated and unsaturated pixels alternating beat by
+       beat in each lane and in opposite phase in the two lanes, three
+       frames so that ages accumulate.
+     - specification, blend
+   * - axi_errors
+     - An error response on the first read burst of row 1 and on the second
+       write burst of row 2. The data is used as returned, and
+       ``READ_ERROR`` and ``WRITE_ERROR`` are read and cleared.
+     - interface, DRAM master
+
+Runs ``backpressure`` (seed 2), ``resets`` and ``reset_handshake`` are also
+given a random start state of every register (``+verilator+rand+reset+2``).
+
+Running
+-------
+
+The testbench is built from the repository root with Verilator. The SRAM
+models of the PDK are compiled with ``FUNCTIONAL`` defined, and the clock
+gate takes the kit's cell model::
+
+    SRAM=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+    CELLS=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+    verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style +define+FUNCTIONAL \
+        --top-module tb -Mdir build/bench -o tb_sim \
+        $SRAM/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+        $SRAM/RM_IHPSG13_1P_512x64_c2_bm_bist.v $SRAM/RM_IHPSG13_1P_512x16_c2_bm_bist.v \
+        $CELLS/sg13g2_udp.v $CELLS/sg13g2_stdcell.v \
+        -f rtl/rtl.f tb/axi_dram_model.sv tb/tb_turtledove_hdr.sv
+    build/bench/tb_sim +test=workload +period_ns=8.333
+    build/bench/tb_sim +test=resets +seed=3 +verilator+rand+reset+2 +verilator+seed+3
+
+``+trace`` prints each register operation as it starts. The command of the
+team's simulator is given in the tools page (``tools/README.rst``).
+
+After a change to the model or the generator, the cases are rewritten with
+``python3 model/generate_cases.py`` and committed with it.
+
+Interpretations
+---------------
+
+Where the interface description leaves a choice, the model reads it as
+follows, and the cases depend on it.
+
+- A beat with ``tlast`` low at the last column of a row is not processed,
+  so the partial row has ``W / 2 - 1`` beats.
+- A beat without ``tuser`` sets ``FRAME_ERROR`` only between frames and only
+  while ``STATUS.RUNNING`` would read 1. Beats dropped inside a frame that
+  was dropped for ``ENABLE`` or range, or after a fault, set nothing more.
+- When ``ENABLE`` is clear and a setting is also out of range, only
+  ``DROP_DISABLED`` is set. No case has both.
+- The exposure ratio is not part of the range check, so 0 is a valid ratio.
+- A write with an error response still writes its data into the DRAM
+  model, so the final image holds the blended words.
+- A register write that meets the bank copy in the same cycle cannot be
+  forced from the ports. The ``settings`` run issues writes near a frame
+  start whose two possible orders give the same frames, and checks the
+  pending bank afterwards.
+
+Results
+-------
+
+The eleven runs below were run against the RTL as it stood when this table
+was written, in Verilator 5.046 and in the team's four-state simulator (with
+a random start state of the design), and all passed. The model's self-test
+passes. Each kind of check was seen to fail once on a bad input: a changed
+output value (``BENCH FAIL`` at output beat 38), a changed word of the
+expected DRAM image, a region moved so that the writes fall outside it, a
+wrong expected ``STATUS`` value, and cases regenerated from a model without
+the blend's rounding term (276 errors). The self-test failed on a changed
+expected word.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 8 16 28
+
+   * - Plusargs
+     - Result
+     - Latency
+     - Time (Verilator, four-state)
+     - Other figures
+   * - ``+test=workload``
+     - pass
+     - 17
+     - 1.8 s, 27 s
+     - 2.0000 pixels a cycle, frame gap 1,005 cycles
+   * - ``+test=backpressure +seed=1``
+     - pass
+     - 15
+     - 0.4 s, 3.7 s
+     -
+   * - ``+test=backpressure +seed=2 +verilator+rand+reset+2``
+     - pass
+     - 16
+     - 0.3 s, 4.3 s
+     -
+   * - ``+test=settings``
+     - pass
+     - 14
+     - 0.3 s, 3.5 s
+     -
+   * - ``+test=resets +verilator+rand+reset+2``
+     - pass
+     - 14
+     - 0.4 s, 5.0 s
+     -
+   * - ``+test=reset_handshake +verilator+rand+reset+2``
+     - pass
+     - 14
+     - 0.6 s, 7.0 s
+     - 33 of 40 reads performed before the pixel reset, 8 of 40 writes
+       after it, 37 of 40 writes performed through a configuration reset
+   * - ``+test=malformed``
+     - pass
+     - 14
+     - 0.2 s, 2.3 s
+     -
+   * - ``+test=limits``
+     - pass
+     - 14
+     - 1.2 s, 17 s
+     -
+   * - ``+test=tall``
+     - pass
+     - 14
+     - 1.1 s, 16 s
+     -
+   * - ``+test=saturation``
+     - pass
+     - 14
+     - 0.1 s, 1.4 s
+     -
+   * - ``+test=axi_errors``
+     - pass
+     - 14
+     - 0.1 s, 1.3 s
+     -
+
+The latency column gives ``FIGURE max_latency_cycles`` in Verilator. The
+eleven runs take about 6.5 s together in Verilator, after a build of about
+25 s. Gate-level runs, coverage and mutants were not run with this table.
