@@ -155,7 +155,12 @@ where stalls or latencies are random, a seed (``+seed=N``, 1 by default).
        value), half a group written without ``COMMIT`` (not used by the
        next frame), ``COMMIT`` written again near a frame start with the
        pending bank equal to the active one, and a write near a frame start
-       to an alpha entry that the frame does not use.
+       to an alpha entry that the frame does not use. Then 60 frames of
+       96 x 3, each with ``COMMIT`` written in mid-frame and a write to an
+       alpha entry that none of them uses, raised 1,300 to 1,595 ns after
+       the frame's last beat in 5 ns steps, which places it from about 20
+       beats before the next frame's bank copy to 15 beats after it. The
+       entry must read back the value just written every time.
      - interface, registers and requests that meet
    * - resets
      - ``pix_rst_n`` alone in mid-frame, ``cfg_rst_n`` alone during a

@@ -434,6 +434,28 @@ def settings_case():
     case.read(tm.ALPHA_TABLE + 4 * unused, 0x155)
     case.write(tm.CONTROL, tm.ENABLE | tm.COMMIT)
     case.frame(case.scene(96, 3))
+
+    # table writes swept in 5 ns steps across the copy at each frame start
+    case.drain()
+    sweep = [case.scene(96, 3) for _ in range(60)]
+    trial = tm.Dram()
+    trial.words = dict(case.dram.words)
+    used = set()
+    for rows in sweep:
+        used |= tm.alpha_indices(case.block.active, trial, rows)
+        beats_unused, words = tm.process_frame(case.block.active, trial, rows)
+        trial.words.update(words)
+    unused = max(i for i in range(64) if i not in used)
+    for step, rows in enumerate(sweep):
+        first = case.frame(rows)
+        last = len(case.beats) - 1
+        value = (0x2A5 + 37 * step) & 0x3FF
+        case.op(OP_WRITE, first + 8, tm.CONTROL, tm.ENABLE | tm.COMMIT)
+        case.block.write(tm.CONTROL, tm.ENABLE | tm.COMMIT)
+        case.op(OP_WRITE, last, tm.ALPHA_TABLE + 4 * unused, value, param=1300 + 5 * step)
+        case.block.pending.alpha[unused] = value
+        case.op(OP_READ, last, tm.ALPHA_TABLE + 4 * unused, value)
+        case.ops_since_frame = False
     final_checks(case)
     return case
 

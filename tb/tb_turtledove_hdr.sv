@@ -729,6 +729,9 @@ module tb;
         OP_WRITE: begin
           if (parameter_value > 0)
             #(real'(parameter_value));
+          if (trace && parameter_value > 0)
+            $display("%0.1f ns: write raised after %0d ns, %0d beats accepted", $realtime,
+                     parameter_value, accepted);
           write_register(address, data);
         end
         OP_READ:
