@@ -474,6 +474,27 @@ module tb;
     u_dram.forbid_requests = 1;
   endtask
 
+  // outputs held by a reset after the first one, whose clear may wait for a
+  // clock edge when a synchronizer starts out already asserted
+  always @(posedge pix_clk) begin
+    if (monitor_on && !pix_rst_n
+        && (s_axis_tready !== 1'b0 || m_axis_tvalid !== 1'b0 || m_axi_arvalid !== 1'b0
+            || m_axi_awvalid !== 1'b0 || m_axi_wvalid !== 1'b0 || m_axi_rready !== 1'b0
+            || m_axi_bready !== 1'b0))
+      fail("a ready or valid of the pixel domain is not low during the pixel reset");
+    if (monitor_on && pix_rst_n
+        && $isunknown({s_axis_tready, m_axis_tvalid, m_axi_arvalid, m_axi_awvalid, m_axi_wvalid,
+                       m_axi_rready, m_axi_bready}))
+      fail("unknown control output of the pixel domain");
+  end
+
+  always @(posedge cfg_clk) begin
+    if (monitor_on && !cfg_rst_n && reg_ack !== 1'b0)
+      fail("reg_ack is not low during the configuration reset");
+    if (monitor_on && cfg_rst_n && $isunknown(reg_ack))
+      fail("reg_ack is unknown");
+  end
+
   // register port
   task automatic wait_cfg(input int cycles);
     repeat (cycles) @(posedge cfg_clk);
