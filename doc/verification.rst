@@ -266,8 +266,10 @@ passes. Each kind of check was seen to fail once on a bad input: a changed
 output value (``BENCH FAIL`` at output beat 38), a changed word of the
 expected DRAM image, a region moved so that the writes fall outside it, a
 wrong expected ``STATUS`` value, and cases regenerated from a model without
-the blend's rounding term (276 errors). The self-test failed on a changed
-expected word.
+the blend's rounding term (276 errors). The check that ``reg_ack`` is low
+during a configuration reset failed at the first edge of a random start
+state, before it was limited to the resets after the first. The self-test
+failed on a changed expected word.
 
 .. list-table::
    :header-rows: 1
@@ -286,48 +288,48 @@ expected word.
    * - ``+test=backpressure +seed=1``
      - pass
      - 15
-     - 0.4 s, 3.7 s
+     - 0.3 s, 4.7 s
      -
    * - ``+test=backpressure +seed=2 +verilator+rand+reset+2``
      - pass
      - 16
-     - 0.3 s, 4.3 s
+     - 0.3 s, 4.9 s
      -
    * - ``+test=settings``
      - pass
      - 14
-     - 0.3 s, 3.5 s
+     - 0.7 s, 11 s
      -
    * - ``+test=resets +verilator+rand+reset+2``
      - pass
      - 14
-     - 0.4 s, 5.0 s
+     - 0.3 s, 5.2 s
      -
    * - ``+test=reset_handshake +verilator+rand+reset+2``
      - pass
      - 14
-     - 0.6 s, 7.0 s
+     - 0.5 s, 7.7 s
      - 33 of 40 reads performed before the pixel reset, 8 of 40 writes
        after it, 37 of 40 writes performed through a configuration reset
    * - ``+test=malformed``
      - pass
      - 14
-     - 0.2 s, 2.3 s
+     - 0.2 s, 2.4 s
      -
    * - ``+test=limits``
      - pass
      - 14
-     - 1.2 s, 17 s
+     - 1.3 s, 17 s
      -
    * - ``+test=tall``
      - pass
      - 14
-     - 1.1 s, 16 s
+     - 1.1 s, 17 s
      -
    * - ``+test=saturation``
      - pass
      - 14
-     - 0.1 s, 1.4 s
+     - 0.1 s, 1.2 s
      -
    * - ``+test=axi_errors``
      - pass
@@ -336,5 +338,5 @@ expected word.
      -
 
 The latency column gives ``FIGURE max_latency_cycles`` in Verilator. The
-eleven runs take about 6.5 s together in Verilator, after a build of about
-25 s. Gate-level runs, coverage and mutants were not run with this table.
+eleven runs take about 7 s together in Verilator, after a build of about
+25 s, and about 106 s in the four-state simulator. Gate-level runs, coverage and mutants were not run with this table.
