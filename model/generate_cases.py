@@ -1,11 +1,5 @@
 #!/usr/bin/env python3
-"""Write the testbench cases of Turtledove-HDR into tests/cases/NAME/.
-
-Every file is readable by $readmemh. The layouts are described in
-tests/cases/README.rst. Run from the repository root:
-
-    python3 model/generate_cases.py [NAME ...]
-"""
+"""Testbench cases of Turtledove-HDR, written into tests/cases/NAME/."""
 
 import os
 import random

@@ -1,11 +1,5 @@
 #!/usr/bin/env python3
-"""Bit-exact reference model of Turtledove-HDR.
-
-The arithmetic follows the Turtledove-HDR specification (arithmetic) and the
-frame, register and DRAM behaviour follows the Turtledove-HDR interface
-description. The model works at beat and frame level and has no notion of
-cycles.
-"""
+"""Bit-exact reference model of Turtledove-HDR, at beat and frame level."""
 
 import sys
 
