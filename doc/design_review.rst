@@ -49,7 +49,7 @@ run against the RTL.
        frame reported. A separate frame gap figure is checked against the
        1080p60 blanking.
      - workload (``frame_gap_cycles``)
-     - pass, 1,005 cycles
+     - pass, 1,045 cycles
    * - R4
      - Width 16. The first word of the pixel and code delay row is read back
        for the next row before its write lands, so columns 0 to 3 blend

@@ -141,7 +141,8 @@ where stalls or latencies are random, a seed (``+seed=N``, 1 by default).
        ``m_axis_tready`` held high, rows back to back), one frame at one
        valid beat in four, then 20 us with no valid input, all on one
        buffer, so each frame reads what the previous one wrote. DRAM read
-       latency 40 cycles, write response 20 cycles. Workload figures.
+       latency 88 cycles (the throughput condition of the interface
+       description), write response 60 cycles. Workload figures.
      - interface, throughput and latency
    * - backpressure
      - Frames of 256 x 6 and 200 x 5 (stride 1,024), random stalls of 30%
@@ -284,7 +285,7 @@ failed on a changed expected word.
      - pass
      - 17
      - 1.8 s, 27 s
-     - 2.0000 pixels a cycle, frame gap 1,005 cycles
+     - 2.0000 pixels a cycle, frame gap 1,045 cycles
    * - ``+test=backpressure +seed=1``
      - pass
      - 15

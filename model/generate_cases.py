@@ -327,8 +327,8 @@ def final_checks(case):
 
 def workload():
     case = Case("workload", 11)
-    case.meta["flags"] = WORKLOAD
-    case.meta["timeout_us"] = 1500
+    case.meta.update(flags=WORKLOAD, timeout_us=1500, read_latency=(88, 88),
+                     write_latency=(60, 60))
     bank = settings(case.rng, 1920, 8, 0x00100000, exposure=0x1000, threshold=4000)
     case.region(bank)
     case.program(bank)
