@@ -33,7 +33,10 @@ foreach folder $includes { lappend include_options -include $folder }
 read_rtl -top turtledove_hdr {*}$include_options $sources
 
 read_sdc -read_dir /opt/signoff $sdc_file
-synthesize
+
+# inner stages, kept as hints for the equivalence check
+file delete -force $out_dir/stages
+synthesize -stages $out_dir/stages
 
 report_results > $out_dir/synth_results.rpt
 report_cell_usage > $out_dir/synth_cells.rpt
