@@ -87,9 +87,12 @@ module axi_dram_model (
   endfunction
 
   function automatic longint latency(input int unsigned low, input int unsigned high);
+    int unsigned span;
     if (!random_latency || high <= low)
       return longint'(low);
-    return longint'(low + random32() % (high - low + 1));
+    span = high - low + 1;
+    span = random32() % span;
+    return longint'(low) + longint'(span);
   endfunction
 
   function automatic void fail(input string message);

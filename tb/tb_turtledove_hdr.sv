@@ -270,8 +270,8 @@ module tb;
     $readmemh({folder, "dram_init.hex"}, image);
     load_image(meta[4]);
     for (int i = 0; i < meta[6]; i++)
-      u_dram.add_region(regions[i][127:96], regions[i][95:64], regions[i][63:48],
-                        regions[i][47:32]);
+      u_dram.add_region(regions[i][127:96], regions[i][95:64], int'(regions[i][63:48]),
+                        int'(regions[i][47:32]));
     u_dram.read_latency_min = meta[8];
     u_dram.read_latency_max = meta[9];
     u_dram.write_latency_min = meta[10];
@@ -368,7 +368,7 @@ module tb;
 
   // output stream
   logic         out_waiting = 0;
-  logic [50:0]  out_previous;
+  logic [49:0]  out_previous;
   bit           out_new = 1;
   longint       present_cycle = 0;
   longint       present_ready_low = -1;
@@ -425,14 +425,14 @@ module tb;
                      want[47:0]));
 
     // latency of both columns of the beat
-    start = frames[frame_index][127:104];
-    count = frames[frame_index][103:80];
-    half = frames[frame_index][55:44];
-    rows = frames[frame_index][43:32];
+    start = int'(frames[frame_index][127:104]);
+    count = int'(frames[frame_index][103:80]);
+    half = int'(frames[frame_index][55:44]);
+    rows = int'(frames[frame_index][43:32]);
     position = out_index - start;
     row = position / half;
     column = position % half;
-    completing = frames[frame_index][79:56] + (row + 1) * half + column;
+    completing = int'(frames[frame_index][79:56]) + (row + 1) * half + column;
     if (frames[frame_index][24 + FRAME_BOUND] && row < rows - 1 && completing < accepted) begin
       bit paced;
       paced = column == half - 1
@@ -461,8 +461,8 @@ module tb;
     while (frame_index < frame_count && int'(frames[frame_index][23:16]) < epoch) begin
       int start;
       int count;
-      start = frames[frame_index][127:104];
-      count = frames[frame_index][103:80];
+      start = int'(frames[frame_index][127:104]);
+      count = int'(frames[frame_index][103:80]);
       if (!frames[frame_index][24 + FRAME_TRUNCATE] && out_index < start + count)
         fail($sformatf("frame %0d lost output beats %0d to %0d in a pixel reset", frame_index,
                        out_index, start + count - 1));
@@ -470,7 +470,7 @@ module tb;
       out_index = start + count;
     end
     if (frame_index < frame_count)
-      out_index = frames[frame_index][127:104];
+      out_index = int'(frames[frame_index][127:104]);
     u_dram.forbid_requests = 1;
   endtask
 
@@ -671,9 +671,9 @@ module tb;
       int half;
       int rows;
       int last;
-      first = frames[f][79:56];
-      half = frames[f][55:44];
-      rows = frames[f][43:32];
+      first = int'(frames[f][79:56]);
+      half = int'(frames[f][55:44]);
+      rows = int'(frames[f][43:32]);
       last = first + rows * half - 1;
       if (last >= accepted)
         abort($sformatf("frame %0d not accepted in full for the figures", f));
@@ -734,13 +734,13 @@ module tb;
       logic [31:0] mask;
       int parameter_value;
       op = ops[i];
-      kind = op[159:152];
-      trigger = op[151:128];
+      kind = int'(op[159:152]);
+      trigger = int'(op[151:128]);
       address = op[123:112];
       data = op[111:80];
       other = op[79:48];
       mask = op[47:16];
-      parameter_value = op[15:0];
+      parameter_value = int'(op[15:0]);
       while (accepted < trigger)
         @(posedge cfg_clk);
       if (trace)
