@@ -58,7 +58,17 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=backpressure +seed=1",
+      "+test=backpressure +seed=2 +verilator+rand+reset+2",
+      "+test=settings",
+      "+test=resets +verilator+rand+reset+2",
+      "+test=reset_handshake +verilator+rand+reset+2",
+      "+test=malformed",
+      "+test=limits",
+      "+test=tall",
+      "+test=saturation",
+      "+test=axi_errors"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,0 +1,47 @@
+#!/usr/bin/env bash
+# the landing checks, in order; every step runs, and any failure fails the whole
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+config=signoff/turtledove_hdr.toml
+threads=${THREADS:-8}
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    echo "=== $name"
+    local start=$SECONDS
+    if "$@"; then
+        passed=$((passed + 1))
+        echo "=== $name passed in $((SECONDS - start)) s"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "=== $name FAILED in $((SECONDS - start)) s"
+    fi
+}
+
+signoff_verdict() {
+    local log=$1
+    shift
+    signoff run "$config" "$@" 2>&1 | tee "$log"
+    local status=${PIPESTATUS[0]}
+    [ "$status" -eq 0 ] || return 1
+    grep -qE '^SIGNOFF (PASS|OPEN|PARTIAL)' "$log"
+}
+
+mkdir -p build/ci
+
+step "sign-off: lock, design, bench, mutants" signoff_verdict build/ci/function.log --only lock,design,bench,mutants
+step "flow through global placement" make ci-flow THREADS="$threads"
+step "equivalence of the placed netlist" make eqcheck THREADS="$threads"
+step "sign-off early on the placed design" signoff_verdict build/ci/early.log --early build/turtledove_hdr/global_place.def
+step "floorplan and scan targets" make check-floorplan
+step "floorplan check rejects bad layouts" make check-floorplan-selftest
+
+echo "failed steps: ${failures[*]:-none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
