@@ -1,7 +1,11 @@
 # synthesis, layout and the checks of their logs
 
 SYNTHESIS = gatesyn tools/synth.tcl
-LAYOUT = laypnr -exit
+
+# Layout runs are pinned to a fixed set of cores, so that a stage repeats
+# exactly with the same thread count.
+CORES ?= 0-$(shell expr $(THREADS) - 1)
+LAYOUT = taskset -c $(CORES) laypnr -exit
 
 # Constraint lines that match nothing, or name a port of the wrong kind, are
 # only warnings in both tools. The flow treats them as errors.
@@ -12,7 +16,8 @@ define synthesize
 	! grep -E '$(SDC_WARNINGS)' $(BUILD)/logs/synth.log
 endef
 
+# $(3) gives further environment settings of a stage, such as its corner.
 define lay_out
-	BUILD_DIR=$(BUILD) SDC_FILE=$(SDC) THREADS=$(THREADS) $(LAYOUT) $(1) 2>&1 | tee $(BUILD)/logs/$(2).log
+	BUILD_DIR=$(BUILD) SDC_FILE=$(SDC) THREADS=$(THREADS) $(3) $(LAYOUT) $(1) 2>&1 | tee $(BUILD)/logs/$(2).log
 	! grep -E '$(SDC_WARNINGS)' $(BUILD)/logs/$(2).log
 endef
