@@ -1,0 +1,191 @@
+source [file join [file dirname [info script]] design.tcl]
+load_stage place
+source [file join [file dirname [info script]] corners.tcl]
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc microns {value} { expr {double($value) / $::dbu} }
+proc database_units {value} { expr {round($value * $::dbu)} }
+
+# clock gates and the spread of their leaf nets
+set gated_nets {}
+set longest_leaf 0.0
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_slgcp* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm GCLK] getNet]
+    lappend gated_nets [$net getName]
+    set box [$net getTermBBox]
+    set span [microns [expr {[$box dx] + [$box dy]}]]
+    if {$span > $longest_leaf} {
+        set longest_leaf $span
+        set longest_gate [$inst getName]
+    }
+}
+puts [format "clock gates: %d, longest leaf net %.1f um half perimeter (%s)" [llength $gated_nets] $longest_leaf $longest_gate]
+
+# The sram clock pins are taken off the clock before the tree is built and
+# joined to the register tree afterwards, so that they get no macro tree of
+# their own and can lead the flops.
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set pin [$inst findITerm A_CLK]
+    $pin disconnect
+    lappend sram_clock_pins $pin
+}
+
+# pix_clk trunk
+# From the pin at the middle of the west edge the clock runs east on Metal5,
+# with double width and spacing, to a root buffer at the centre of the core.
+set port [$block findBTerm pix_clk]
+set pin_box [[lindex [$port getBPins] 0] getBBox]
+set entry_y [microns [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
+set core [$block getCoreArea]
+set first_x [expr {[microns [$core xMin]] + 5.0}]
+set centre_x [expr {[microns [expr {([$core xMin] + [$core xMax]) / 2}]]}]
+set centre_y [expr {[microns [expr {([$core yMin] + [$core yMax]) / 2}]]}]
+set segment_length 350.0
+set segments [expr {int(ceil(($centre_x - $first_x) / $segment_length))}]
+
+set trunk_master [[ord::get_db] findMaster sg13g2_buf_16]
+set clock_net [$port getNet]
+set sinks [lmap term [$clock_net getITerms] { set term }]
+set trunk_nets [list $clock_net]
+set trunk_buffers {}
+set net $clock_net
+for {set index 0} {$index <= $segments} {incr index} {
+    set buffer [odb::dbInst_create $block $trunk_master pix_clk_trunk_$index]
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block pix_clk_trunk_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm X] connect $net
+    set x [expr {$first_x + $index * ($centre_x - $first_x) / $segments}]
+    set y [expr {$index == $segments ? $centre_y : $entry_y}]
+    $buffer setLocation [database_units $x] [database_units $y]
+    $buffer setPlacementStatus PLACED
+    lappend trunk_buffers $buffer
+    if {$index < $segments} { lappend trunk_nets $net }
+}
+set tap_net $net
+foreach term $sinks {
+    $term disconnect
+    $term connect $tap_net
+}
+detailed_placement
+foreach buffer $trunk_buffers {
+    $buffer setPlacementStatus FIRM
+}
+
+create_ndr -name clock_trunk -width *2 -spacing *2
+foreach net $trunk_nets {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+}
+set_net_routing -layers Metal5 [get_nets [lmap net $trunk_nets { $net getName }]]
+set_dont_touch [get_cells [lmap buffer $trunk_buffers { $buffer getName }]]
+set_dont_touch [get_nets [lmap net $trunk_nets { $net getName }]]
+puts [format "pix_clk trunk: %d buffers from x %.1f to the root at %.1f %.1f" [llength $trunk_buffers] $first_x $centre_x $centre_y]
+
+# trees behind the clock gates first, then the tree from the root and the
+# cfg_clk tree
+# The gated trees are built first so that the tree from the root sees their
+# latency and gives the gates an earlier clock. Built in one call, the gated
+# branches are not balanced and leave 1.5 ns of skew. The flags repeat the
+# kit's limits, because they replace the defaults: Liberty's fanout of 8
+# holds on clock nets too.
+set tree_options {-buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+    -root_buf sg13g2_buf_16 -sink_clustering_size 8 -distance_between_buffers 400
+    -max_slew 0.2 -no_tree_balance}
+estimate_parasitics -placement
+clock_tree_synthesis -clk_nets $gated_nets {*}$tree_options
+clock_tree_synthesis -clk_nets [list [$tap_net getName] cfg_clk] {*}$tree_options
+set_propagated_clock [all_clocks]
+
+# srams on the register tree
+# Each sram clock joins the tree a set number of levels above the leaf net
+# of the nearest ungated flop, where a net with room for one more load is
+# found, so that it leads the flops. The lead helps hold into the sram and
+# the two-cycle read.
+set sram_lead_levels 2
+proc driver_of {net} {
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} { return $term }
+    }
+    return NULL
+}
+proc load_count {net} {
+    expr {[llength [$net getITerms]] - 1}
+}
+set tree_leaves {}
+foreach inst [$block getInsts] {
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [$inst findITerm SCD] eq "NULL"} continue
+    set net [$clock getNet]
+    if {$net eq "NULL"} continue
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || ![string match sg13g2_buf* [[[$driver getInst] getMaster] getName]]} continue
+    lappend tree_leaves $inst
+}
+foreach pin $sram_clock_pins {
+    set box [$pin getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set nearest ""
+    set best 1e30
+    foreach inst $tree_leaves {
+        lassign [$inst getLocation] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$distance < $best} {
+            set best $distance
+            set nearest $inst
+        }
+    }
+    set net [[$nearest findITerm CLK] getNet]
+    for {set level 0} {$level < $sram_lead_levels} {incr level} {
+        set input [[driver_of $net] getInst]
+        set upper [[$input findITerm A] getNet]
+        if {$upper eq $tap_net || [driver_of $upper] eq "NULL"} break
+        set net $upper
+    }
+    while {[load_count $net] >= 8} {
+        set net [[[driver_of $net] getInst] findITerm A]
+        set net [$net getNet]
+    }
+    $pin connect $net
+    puts [format "sram clock %s joins %s (%d loads), %.1f um from the nearest flop" \
+        [[$pin getInst] getName] [$net getName] [load_count $net] [microns $best]]
+}
+
+# port budgets follow the tree
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+report_clock_latency -clocks pix_clk -scenes slow -digits 3
+report_scenes cts_before_repair
+
+repair_design
+repair_timing -setup -setup_margin 0.05
+repair_timing -hold -hold_margin 0.1
+detailed_placement
+global_connect
+
+estimate_parasitics -placement
+report_scenes cts
+report_cts -out_file $build/cts_tree.rpt
+report_clock_skew -digits 3
+foreach scene {slow fast} {
+    report_clock_latency -scenes $scene -digits 3
+}
+foreach pin $sram_clock_pins {
+    report_arrival -scene slow -digits 3 [get_pins [[$pin getInst] getName]/A_CLK]
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/cts_electrical.rpt
+report_design_area
+
+check_placement -verbose
+fail_on_unconstrained_loads $build/cts_unconstrained.rpt
+fail_on_macros
+fail_on_supply
+
+write_db $build/cts.odb
