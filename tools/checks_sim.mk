@@ -1,0 +1,11 @@
+# simulator and cell models of the scan shift and reset checks
+
+CHECK_SIMULATOR = poppy sim --timescale 1ns/1ps -nospecify +define+FUNCTIONAL --top tb
+CELL_MODELS = gatesyn models
+
+# Models of the cells without delays, from the slow-corner Liberty. They have
+# no clock gate, which the scan testbench brings.
+define write_cell_models
+	$(CELL_MODELS) --lib $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+		-o $(1) > $(1).log 2>&1
+endef
