@@ -61,3 +61,60 @@ clean-layout:
 	rm -f $(BUILD)/*.sum $(BUILD)/*.odb $(BUILD)/*.def
 
 FORCE:
+
+# equivalence, scan shift and reset checks
+
+CHECKS := build/checks_a
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+KIT_CELL_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v
+SRAM_MODELS := $(addprefix $(KIT)/sg13g2_sram/verilog/,RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+	RM_IHPSG13_1P_512x16_c2_bm_bist.v RM_IHPSG13_1P_core_behavioral_bm_bist.v)
+
+# the scan shift runs on the last netlist of the layout, the reset check on the synthesized one
+SCAN_NETLIST ?= $(CHECKS)/place.v
+SCAN_CHAINS ?= $(BUILD)/scan_chains.txt
+XCHECK_NETLIST ?= $(BUILD)/synth.v
+
+SCAN_SOURCES = $(CHECKS)/cell_models.v tb/scan/sg13g2_slgcp_1.sv $(SRAM_MODELS) tb/scan/tb_scan_shift.sv
+XCHECK_SOURCES = $(KIT_CELL_MODELS) $(SRAM_MODELS) tb/xcheck/tb_reset_xcheck.sv
+
+include tools/eqcheck.mk tools/checks_sim.mk
+
+.PHONY: eqcheck eqcheck-selftest scan-shift scan-shift-selftest reset-xcheck reset-xcheck-selftest
+
+$(CHECKS)/%.v: $(BUILD)/%.odb
+	@mkdir -p $(CHECKS)
+	DATABASE=$< NETLIST=$@ $(LAYOUT) scripts/write_netlist.tcl > $(CHECKS)/$*_netlist.log 2>&1
+
+$(CHECKS)/cell_models.v:
+	@mkdir -p $(CHECKS)
+	$(call write_cell_models,$@)
+
+eqcheck: $(CHECKS)/global_place.v
+	$(call prove_equal,$(CHECKS)/eqcheck,$<)
+
+# one gate of the netlist changed, which the check must reject
+eqcheck-selftest: $(CHECKS)/global_place.v
+	python3 scripts/netlist_edit.py swap-cell $< $(CHECKS)/global_place_changed.v sg13g2_nand2_1 sg13g2_nor2_1
+	$(call prove_unequal,$(CHECKS)/eqcheck_selftest,$(CHECKS)/global_place_changed.v)
+
+scan-shift: $(SCAN_NETLIST) $(CHECKS)/cell_models.v
+	python3 scripts/scan_shift.py --chains $(SCAN_CHAINS) --simulator "$(CHECK_SIMULATOR)" \
+		--work $(CHECKS)/scan_shift $(SCAN_NETLIST) $(SCAN_SOURCES)
+
+# the scan input of one flop in the middle of chain 3 tied low
+scan-shift-selftest: $(SCAN_NETLIST) $(CHECKS)/cell_models.v
+	python3 scripts/netlist_edit.py cut-scan $(SCAN_NETLIST) $(CHECKS)/scan_cut.v $(SCAN_CHAINS) 3
+	python3 scripts/scan_shift.py --chains $(SCAN_CHAINS) --simulator "$(CHECK_SIMULATOR)" \
+		--work $(CHECKS)/scan_shift_selftest --expect-failure 3 $(CHECKS)/scan_cut.v $(SCAN_SOURCES)
+
+reset-xcheck: $(XCHECK_NETLIST)
+	python3 scripts/reset_xcheck.py --simulator "$(CHECK_SIMULATOR)" --work $(CHECKS)/reset_xcheck_rtl \
+		$(RTL_FILES) $(XCHECK_SOURCES)
+	python3 scripts/reset_xcheck.py --simulator "$(CHECK_SIMULATOR)" --work $(CHECKS)/reset_xcheck_netlist \
+		$(XCHECK_NETLIST) $(XCHECK_SOURCES)
+
+# the RTL with the reset of m_axis_tvalid removed
+reset-xcheck-selftest:
+	python3 scripts/reset_xcheck.py --simulator "$(CHECK_SIMULATOR)" --work $(CHECKS)/reset_xcheck_selftest \
+		--drop-reset m_axis_tvalid $(RTL_FILES) $(XCHECK_SOURCES)
