@@ -70,7 +70,9 @@ KIT_CELL_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_
 SRAM_MODELS := $(addprefix $(KIT)/sg13g2_sram/verilog/,RM_IHPSG13_1P_512x64_c2_bm_bist.v \
 	RM_IHPSG13_1P_512x16_c2_bm_bist.v RM_IHPSG13_1P_core_behavioral_bm_bist.v)
 
-# the scan shift runs on the last netlist of the layout, the reset check on the synthesized one
+# Equivalence takes the last netlist of the CI flow, the scan shift the last
+# netlist of the layout and the reset check the synthesized one.
+EQCHECK_NETLIST ?= $(CHECKS)/global_place.v
 SCAN_NETLIST ?= $(CHECKS)/place.v
 SCAN_CHAINS ?= $(BUILD)/scan_chains.txt
 XCHECK_NETLIST ?= $(BUILD)/synth.v
@@ -90,13 +92,13 @@ $(CHECKS)/cell_models.v:
 	@mkdir -p $(CHECKS)
 	$(call write_cell_models,$@)
 
-eqcheck: $(CHECKS)/global_place.v
+eqcheck: $(EQCHECK_NETLIST)
 	$(call prove_equal,$(CHECKS)/eqcheck,$<)
 
 # one gate of the netlist changed, which the check must reject
-eqcheck-selftest: $(CHECKS)/global_place.v
-	python3 scripts/netlist_edit.py swap-cell $< $(CHECKS)/global_place_changed.v sg13g2_nand2_1 sg13g2_nor2_1
-	$(call prove_unequal,$(CHECKS)/eqcheck_selftest,$(CHECKS)/global_place_changed.v)
+eqcheck-selftest: $(EQCHECK_NETLIST)
+	python3 scripts/netlist_edit.py swap-cell $< $(CHECKS)/eqcheck_changed.v sg13g2_nand2_1 sg13g2_nor2_1
+	$(call prove_unequal,$(CHECKS)/eqcheck_selftest,$(CHECKS)/eqcheck_changed.v)
 
 scan-shift: $(SCAN_NETLIST) $(CHECKS)/cell_models.v
 	python3 scripts/scan_shift.py --chains $(SCAN_CHAINS) --simulator "$(CHECK_SIMULATOR)" \
