@@ -18,6 +18,6 @@ endef
 
 # $(3) gives further environment settings of a stage, such as its corner.
 define lay_out
-	BUILD_DIR=$(BUILD) SDC_FILE=$(SDC) THREADS=$(THREADS) $(3) $(LAYOUT) $(1) 2>&1 | tee $(BUILD)/logs/$(2).log
+	BUILD_DIR=$(BUILD) SDC_FILE=$(SDC) THREADS=$(THREADS) LAYOUT_HOOKS=tools/layout_hooks.tcl $(3) $(LAYOUT) $(1) 2>&1 | tee $(BUILD)/logs/$(2).log
 	! grep -E '$(SDC_WARNINGS)' $(BUILD)/logs/$(2).log
 endef
