@@ -1,3 +1,9 @@
+# options of the layout tool that the flow can do without
+set cts_tool_options {}
+if {[info exists ::env(LAYOUT_HOOKS)]} {
+    source $::env(LAYOUT_HOOKS)
+}
+
 # slow and fast scenes, each with its own stdcell and sram liberty
 foreach master $sram_masters {
     read_liberty [view_file lib ${master}_fast_1p32V_m55C.lib]

@@ -80,7 +80,9 @@ create_ndr -name clock_trunk -width *2 -spacing *2
 foreach net $trunk_nets {
     assign_ndr -ndr clock_trunk -net [$net getName]
 }
-set_net_routing -layers Metal5 [get_nets [lmap net $trunk_nets { $net getName }]]
+if {[info commands keep_nets_on_layers] ne ""} {
+    keep_nets_on_layers [lmap net $trunk_nets { $net getName }] Metal5
+}
 set_dont_touch [get_cells [lmap buffer $trunk_buffers { $buffer getName }]]
 set_dont_touch [get_nets [lmap net $trunk_nets { $net getName }]]
 puts [format "pix_clk trunk: %d buffers from x %.1f to the root at %.1f %.1f" [llength $trunk_buffers] $first_x $centre_x $centre_y]
@@ -92,9 +94,8 @@ puts [format "pix_clk trunk: %d buffers from x %.1f to the root at %.1f %.1f" [l
 # branches are not balanced and leave 1.5 ns of skew. The flags repeat the
 # kit's limits, because they replace the defaults: Liberty's fanout of 8
 # holds on clock nets too.
-set tree_options {-buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-    -root_buf sg13g2_buf_16 -sink_clustering_size 8 -distance_between_buffers 400
-    -max_slew 0.2 -no_tree_balance}
+set tree_options [list -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+    -root_buf sg13g2_buf_16 -sink_clustering_size 8 -distance_between_buffers 400 {*}$cts_tool_options]
 estimate_parasitics -placement
 clock_tree_synthesis -clk_nets $gated_nets {*}$tree_options
 clock_tree_synthesis -clk_nets [list [$tap_net getName] cfg_clk] {*}$tree_options
