@@ -1,0 +1,139 @@
+Turtledove-HDR equivalence, scan and reset checks
+=================================================
+
+Three checks of the project's own cover what the sign-off run does not: the
+equivalence of the last netlist of the CI flow with the RTL, a shift through
+every scan chain of the layout's netlist, and a four-state simulation of the
+resets. Each is a make target with a negative test beside it, which passes
+only when the check rejects a netlist or RTL copy that has been broken on
+purpose. The tool commands behind them are listed on the tools page.
+
+=========================  ================================  ===========================  ========
+Target                     Design under check                Negative test                Run time
+=========================  ================================  ===========================  ========
+``eqcheck``                global-placement netlist          ``eqcheck-selftest``         15 s
+``scan-shift``             placed netlist                    ``scan-shift-selftest``      2 s
+``reset-xcheck``           RTL and synthesized netlist       ``reset-xcheck-selftest``    1 s
+=========================  ================================  ===========================  ========
+
+Run times are for the checks alone at three threads, after the flow has
+built its netlist. The flow through global placement adds about 25 s, and
+the negative equivalence test takes about 90 s because the checker searches
+until it finds the difference. Every check writes into ``build/checks_a/``.
+A check that cannot run fails, as does one whose log has no result line
+(missing tool or file, crash, time-out).
+
+Equivalence
+-----------
+
+``make eqcheck`` writes the netlist of the global-placement database, with
+the scan chains stitched, and proves it equal to the RTL. The reference is
+written from the files of the RTL list, and the inner stages of the same
+synthesis run guide the proof. The claim is sequential: from any power-up of
+the netlist, its outputs follow those of some power-up of the RTL on every
+cycle, with registers matched by behaviour rather than by name. The six
+SRAMs are compared at their pins.
+
+The check holds ``scan_en`` and ``test_mode`` at 0 and leaves ``scan_out``
+out of both designs, because the RTL drives it low and the netlist drives
+it from the chain ends gated by ``scan_en``. Both clocks are declared, so
+pulses on clocks and resets and the crossings between the domains are not
+judged. The reference holds unknown values where the output FIFO would be
+read past its 23rd entry, which its wrapping pointer never does, and in the
+default arms of its multiplexers that no select reaches. Any value of the
+netlist may match such an unknown. Only an exit status of 0 passes.
+
+``EQCHECK_NETLIST`` selects another netlist. The placed netlist was also
+proved equal, in 21 s.
+
+Scan shift
+----------
+
+``make scan-shift`` simulates the netlist named by ``SCAN_NETLIST`` (the
+placed netlist until the routed one exists) in shift mode. ``test_mode`` and
+``scan_en`` are 1, both resets are released, and ``pix_clk`` and
+``cfg_clk`` run in phase at 40 ns. Every ``scan_in`` receives the same 48-bit
+pattern: 16 alternating bits, a walking one in 16 zeros and a walking zero
+in 16 ones. After the chain's length in clock edges, which is taken from the
+chain file that the stitcher writes, the pattern must come out of the
+matching ``scan_out`` bit for bit. Every bit passes through every flop of
+its chain, so each flop is seen to shift both values and both transitions.
+
+=====  =========  ======
+Chain  Clock      Flops
+=====  =========  ======
+0      pix_clk    1,448
+1 to 3 pix_clk    1,449
+4      pix_clk    1,448
+5 to 7 pix_clk    1,449
+8      cfg_clk    81
+=====  =========  ======
+
+The cells are simulated with delay-free models written from the slow-corner
+Liberty, in which flops load by non-blocking assignment. Buffers and clock
+gates on a clock path then cannot race the data of the chain, which the
+kit's primitive-based models would allow in a zero-delay run once the clock
+tree exists. The Liberty has no function for the clock gate, so the
+testbench brings a latch-and-AND model of ``sg13g2_slgcp_1``. The SRAMs use
+the kit's functional models.
+
+Reset check
+-----------
+
+``make reset-xcheck`` runs the same testbench on the RTL and on the
+synthesized netlist, in four states from an unknown start. Both clocks run at
+their functional periods, out of phase. Both resets go from unknown to low
+before the first clock edge, stay low for the minimum length of 160 ns and
+are released together between clock edges. The inputs are idle: every valid,
+``reg_req`` and every ready input is 0, ``test_mode``, ``scan_en`` and
+``scan_in`` are 0, and the payloads that a valid or request qualifies are
+unknown. For 2 us after the release, each control output is sampled at every
+falling edge of its clock and must be 0 or 1.
+
+=========  ==========================================================================
+Clock      Control outputs
+=========  ==========================================================================
+pix_clk    ``s_axis_tready``, ``m_axis_tvalid``, ``m_axis_tuser``, ``m_axis_tlast``,
+           ``m_axi_arvalid``, ``m_axi_rready``, ``m_axi_awvalid``, ``m_axi_wvalid``,
+           ``m_axi_wlast``, ``m_axi_bready``, ``scan_out[7:0]``
+cfg_clk    ``reg_ack``, ``scan_out[8]``
+=========  ==========================================================================
+
+The resets are asserted before the first clock edge because the RTL's
+assertions are disabled by a low reset but not by an unknown one, and one
+of them fires on the first edge while the reset is still unknown. The
+netlist run uses the kit's cell models without timing, which keep an
+unknown reset pessimistic.
+
+Negative tests
+--------------
+
+=============================  ================================================  =====================================
+Target                         Broken input                                      Seen
+=============================  ================================================  =====================================
+``eqcheck-selftest``           the first ``sg13g2_nand2_1`` of the netlist made  exit 1, difference at ``s_axis_tready``
+                               a ``sg13g2_nor2_1``
+``scan-shift-selftest``        scan input of the middle flop of chain 3 tied     chain 3 matched 24 of 48 bits, the
+                               low                                               other eight all 48
+``reset-xcheck-selftest``      RTL copy without the reset value of               240 unknown samples of
+                               ``m_axis_tvalid``                                 ``m_axis_tvalid``
+=============================  ================================================  =====================================
+
+Each negative test passes only when its check ran to a result and rejected
+the broken input. A run that cannot start or ends without a result fails it.
+
+Not covered
+-----------
+
+The equivalence check says nothing about test mode, the scan paths or the
+scan outputs, which the scan shift covers only in shift. Glitches on clocks
+and resets, and the crossings, are left to the sign-off's clock-domain
+check. The scan shift is a zero-delay simulation, so shift timing is left to
+the sign-off's timing in the ``shift`` mode, and it neither captures nor
+measures fault coverage. The reset check covers both resets together from one
+start, with idle inputs and in functional mode. Each reset alone, resets in
+mid-traffic, random start states and the first access after a reset are
+runs of the top-level testbench. Data outputs (``m_axis_tdata``, the AXI
+addresses and write data, ``reg_rdata``) are not checked for unknown values,
+since they are qualified by a valid or an acknowledge. The routed netlist
+has not been run through any of the three checks yet.
