@@ -103,10 +103,10 @@ set_propagated_clock [all_clocks]
 
 # srams on the register tree
 # Each sram clock joins the tree a set number of levels above the leaf net
-# of the nearest ungated flop, where a net with room for one more load is
-# found, so that it leads the flops. The lead helps hold into the sram and
+# of the nearest flop that no clock gate drives, where a net with room for
+# one more load is found, so that it leads the flops. The lead helps hold into the sram and
 # the two-cycle read.
-set sram_lead_levels 2
+set sram_lead_levels 3
 proc driver_of {net} {
     foreach term [$net getITerms] {
         if {[$term isOutputSignal]} { return $term }
@@ -116,44 +116,47 @@ proc driver_of {net} {
 proc load_count {net} {
     expr {[llength [$net getITerms]] - 1}
 }
-set tree_leaves {}
+# the chain of nets from a flop's clock pin up to the root, empty if a
+# clock gate stands on the way
+proc chain_to_root {inst} {
+    set chain [list [[$inst findITerm CLK] getNet]]
+    while 1 {
+        set driver [driver_of [lindex $chain end]]
+        if {$driver eq "NULL"} { return {} }
+        set input [[$driver getInst] findITerm A]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} { return {} }
+        if {[$input getNet] eq $::tap_net} { return $chain }
+        lappend chain [$input getNet]
+    }
+}
+set flops {}
 foreach inst [$block getInsts] {
-    set clock [$inst findITerm CLK]
-    if {$clock eq "NULL" || [$inst findITerm SCD] eq "NULL"} continue
-    set net [$clock getNet]
-    if {$net eq "NULL"} continue
-    set driver [driver_of $net]
-    if {$driver eq "NULL" || ![string match sg13g2_buf* [[[$driver getInst] getMaster] getName]]} continue
-    lappend tree_leaves $inst
+    if {[$inst findITerm SCD] ne "NULL" && [$inst findITerm CLK] ne "NULL"} {
+        lappend flops $inst
+    }
 }
 foreach pin $sram_clock_pins {
     set box [$pin getBBox]
     set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
     set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set nearest ""
-    set best 1e30
-    foreach inst $tree_leaves {
+    set ranked {}
+    foreach inst $flops {
         lassign [$inst getLocation] x y
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$distance < $best} {
-            set best $distance
-            set nearest $inst
-        }
+        lappend ranked [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $inst]
     }
-    set net [[$nearest findITerm CLK] getNet]
-    for {set level 0} {$level < $sram_lead_levels} {incr level} {
-        set input [[driver_of $net] getInst]
-        set upper [[$input findITerm A] getNet]
-        if {$upper eq $tap_net || [driver_of $upper] eq "NULL"} break
-        set net $upper
+    foreach entry [lsort -real -index 0 $ranked] {
+        lassign $entry best nearest
+        set chain [chain_to_root $nearest]
+        if {[llength $chain]} break
     }
-    while {[load_count $net] >= 8} {
-        set net [[[driver_of $net] getInst] findITerm A]
-        set net [$net getNet]
+    set level [expr {min($sram_lead_levels, [llength $chain] - 1)}]
+    while {$level < [llength $chain] - 1 && [load_count [lindex $chain $level]] >= 8} {
+        incr level
     }
+    set net [lindex $chain $level]
     $pin connect $net
-    puts [format "sram clock %s joins %s (%d loads), %.1f um from the nearest flop" \
-        [[$pin getInst] getName] [$net getName] [load_count $net] [microns $best]]
+    puts [format "sram clock %s joins %s, %d of %d levels up, (%d loads), %.1f um from the nearest flop" \
+        [[$pin getInst] getName] [$net getName] $level [expr {[llength $chain] - 1}] [load_count $net] [microns $best]]
 }
 
 # port budgets follow the tree
