@@ -6,6 +6,7 @@ RTL_LIST := rtl/rtl.f
 RTL_FILES = $(shell sed -e 's@//.*@@' -e 's@\#.*@@' $(RTL_LIST))
 SDC := constraints/func.sdc
 FLOW_COMMON := flow/design.tcl flow/libraries.tcl $(SDC)
+FLOW_TIMED := $(FLOW_COMMON) flow/corners.tcl tools/layout_hooks.tcl
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -13,11 +14,18 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 
-.PHONY: synth floorplan place ci-flow clean-layout FORCE
+.PHONY: synth floorplan place cts route eco final gds views layout ci-flow clean-layout FORCE
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/pdn.odb
 place: $(BUILD)/place.odb
+cts: $(BUILD)/cts.odb
+route: $(BUILD)/route.odb
+eco: $(BUILD)/eco.odb
+final: $(BUILD)/final.odb
+gds: $(BUILD)/final.gds
+views: $(BUILD)/views/$(DESIGN)_fast.lib
+layout: gds views
 ci-flow: $(BUILD)/global_place.odb
 
 # Each stage reruns when the checksum of its inputs changes, not their dates.
@@ -57,8 +65,48 @@ $(BUILD)/place.sum: $(BUILD)/global_place.odb FORCE
 $(BUILD)/place.odb: $(BUILD)/place.sum
 	$(call lay_out,flow/place.tcl,place)
 
+$(BUILD)/cts.sum: $(BUILD)/place.odb FORCE
+	$(call fingerprint,$@,$< flow/cts.tcl $(FLOW_TIMED))
+$(BUILD)/cts.odb: $(BUILD)/cts.sum
+	$(call lay_out,flow/cts.tcl,cts)
+
+$(BUILD)/global_route.sum: $(BUILD)/cts.odb FORCE
+	$(call fingerprint,$@,$< flow/global_route.tcl $(FLOW_TIMED))
+$(BUILD)/global_route.odb: $(BUILD)/global_route.sum
+	$(call lay_out,flow/global_route.tcl,global_route)
+
+$(BUILD)/fill.sum: $(BUILD)/global_route.odb FORCE
+	$(call fingerprint,$@,$< flow/fill.tcl $(FLOW_COMMON))
+$(BUILD)/fill.odb: $(BUILD)/fill.sum
+	$(call lay_out,flow/fill.tcl,fill)
+
+$(BUILD)/route.sum: $(BUILD)/fill.odb FORCE
+	$(call fingerprint,$@,$< flow/detail_route.tcl $(FLOW_TIMED))
+$(BUILD)/route.odb: $(BUILD)/route.sum
+	$(call lay_out,flow/detail_route.tcl,detail_route)
+
+$(BUILD)/eco.sum: $(BUILD)/route.odb FORCE
+	$(call fingerprint,$@,$< flow/eco.tcl $(FLOW_TIMED))
+$(BUILD)/eco.odb: $(BUILD)/eco.sum
+	$(call lay_out,flow/eco.tcl,eco)
+
+$(BUILD)/final.sum: $(BUILD)/eco.odb FORCE
+	$(call fingerprint,$@,$< flow/final.tcl $(FLOW_TIMED))
+$(BUILD)/final.odb: $(BUILD)/final.sum
+	$(call lay_out,flow/final.tcl,final)
+
+# the final gds: the routed def with the kit's cell layouts
+$(BUILD)/final.gds: $(BUILD)/final.odb scripts/gds_merge.py
+	klayout -b -r scripts/gds_merge.py -rd def_file=$(BUILD)/final.def -rd gds_file=$@ 2>&1 | tee $(BUILD)/logs/gds.log
+
+# timing views, one session for each corner
+$(BUILD)/views/$(DESIGN)_slow.lib: $(BUILD)/final.odb flow/views.tcl
+	$(call lay_out,flow/views.tcl,views_slow,CORNER=slow)
+$(BUILD)/views/$(DESIGN)_fast.lib: $(BUILD)/views/$(DESIGN)_slow.lib
+	$(call lay_out,flow/views.tcl,views_fast,CORNER=fast)
+
 clean-layout:
-	rm -f $(BUILD)/*.sum $(BUILD)/*.odb $(BUILD)/*.def
+	rm -f $(BUILD)/*.sum $(BUILD)/*.odb $(BUILD)/*.def $(BUILD)/*.gds
 
 FORCE:
 

@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/turtledove_hdr/synth.v"
-def = "build/turtledove_hdr/6_final.def"
-gds = "build/turtledove_hdr/6_final.gds"
+def = "build/turtledove_hdr/final.def"
+gds = "build/turtledove_hdr/final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
