@@ -54,8 +54,20 @@ included). Both SPEF files come from the platform's one extraction model, so
 the fast-corner SPEF is a copy of the slow one and holds no minimum-RC
 extraction. The sign-off extracts afresh at each corner.
 
-Open
-----
+Sign-off on run 5
+-----------------
 
-- 304 SRAM ``A_DOUT`` pins exceed their Liberty capacitance limit, which the
-  platform's view gives as 6.4e-14 pF. No buffer meets that limit.
+``signoff run --only slack,electrical,clocks`` gave slack PASS (36 of 36,
+setup +0.536 ns, hold +0.077 ns), clocks PASS (16 of 16) and electrical
+FAIL::
+
+    fail slew/func/slow_1p08V_125C: 80 pins over; worst u_row_cache.u_acc_delay_high.u_macro/A_BM[27] 0.719 ns (at most 0.5952)
+    fail capacitance/func/slow_1p08V_125C: 54 pins over; worst u_row_cache.u_acc_delay_high.u_macro/A_DOUT[24] 131.5 fF (at most 64)
+
+Both sit at the SRAMs of the north arm. The tied bit-mask inputs share tie
+cells whose wires run along the macro edge, and the read-data nets of the
+outer row cross the 60 um channel with no buffer. The layout tool reads the
+SRAM's capacitance limit as 6.4e-14 pF, a unit slip in the platform's view,
+finds no buffer that meets it and repairs none of these nets. The fix, not
+yet made, is a buffer at each read-data pin and a tie cell beside each group
+of bit-mask pins, placed by script in the ECO stage.
