@@ -118,10 +118,10 @@ KIT_CELL_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_
 SRAM_MODELS := $(addprefix $(KIT)/sg13g2_sram/verilog/,RM_IHPSG13_1P_512x64_c2_bm_bist.v \
 	RM_IHPSG13_1P_512x16_c2_bm_bist.v RM_IHPSG13_1P_core_behavioral_bm_bist.v)
 
-# Equivalence takes the last netlist of the CI flow, the scan shift the last
-# netlist of the layout and the reset check the synthesized one.
+# Equivalence takes the last netlist of the CI flow, the scan shift the final
+# routed netlist and the reset check the synthesized one.
 EQCHECK_NETLIST ?= $(CHECKS)/global_place.v
-SCAN_NETLIST ?= $(CHECKS)/place.v
+SCAN_NETLIST ?= $(CHECKS)/final.v
 SCAN_CHAINS ?= $(BUILD)/scan_chains.txt
 XCHECK_NETLIST ?= $(BUILD)/synth.v
 

@@ -12,7 +12,7 @@ purpose. The tool commands behind them are listed on the tools page.
 Target                     Design under check                Negative test                Run time
 =========================  ================================  ===========================  ========
 ``eqcheck``                global-placement netlist          ``eqcheck-selftest``         15 s
-``scan-shift``             placed netlist                    ``scan-shift-selftest``      2 s
+``scan-shift``             final routed netlist              ``scan-shift-selftest``      3 s
 ``reset-xcheck``           RTL and synthesized netlist       ``reset-xcheck-selftest``    1 s
 =========================  ================================  ===========================  ========
 
@@ -43,14 +43,16 @@ read past its 23rd entry, which its wrapping pointer never does, and in the
 default arms of its multiplexers that no select reaches. Any value of the
 netlist may match such an unknown. Only an exit status of 0 passes.
 
-``EQCHECK_NETLIST`` selects another netlist. The placed netlist was also
-proved equal, in 21 s.
+``EQCHECK_NETLIST`` selects another netlist. The placed netlist and the
+final routed netlist were also proved equal, in about 20 s each. A routed
+database whose clock tree had joined the six SRAM clock pins to gated clock
+nets was rejected, with the difference reported at their ``A_CLK`` pins.
 
 Scan shift
 ----------
 
-``make scan-shift`` simulates the netlist named by ``SCAN_NETLIST`` (the
-placed netlist until the routed one exists) in shift mode. ``test_mode`` and
+``make scan-shift`` simulates the netlist named by ``SCAN_NETLIST`` (by
+default the final routed netlist) in shift mode. ``test_mode`` and
 ``scan_en`` are 1, both resets are released, and ``pix_clk`` and
 ``cfg_clk`` run in phase at 40 ns. Every ``scan_in`` receives the same 48-bit
 pattern: 16 alternating bits, a walking one in 16 zeros and a walking zero
@@ -71,9 +73,9 @@ Chain  Clock      Flops
 
 The cells are simulated with delay-free models written from the slow-corner
 Liberty, in which flops load by non-blocking assignment. Buffers and clock
-gates on a clock path then cannot race the data of the chain, which the
-kit's primitive-based models would allow in a zero-delay run once the clock
-tree exists. The Liberty has no function for the clock gate, so the
+gates on a clock path then cannot race the data of the chain, whatever order
+the simulator takes within a time step. The kit's primitive-based models
+gave the same result on the routed netlist. The Liberty has no function for the clock gate, so the
 testbench brings a latch-and-AND model of ``sg13g2_slgcp_1``. The SRAMs use
 the kit's functional models.
 
@@ -103,7 +105,8 @@ The resets are asserted before the first clock edge because the RTL's
 assertions are disabled by a low reset but not by an unknown one, and one
 of them fires on the first edge while the reset is still unknown. The
 netlist run uses the kit's cell models without timing, which keep an
-unknown reset pessimistic.
+unknown reset pessimistic. ``XCHECK_NETLIST`` selects another netlist, and
+the final routed netlist also passed.
 
 Negative tests
 --------------
@@ -135,5 +138,5 @@ start, with idle inputs and in functional mode. Each reset alone, resets in
 mid-traffic, random start states and the first access after a reset are
 runs of the top-level testbench. Data outputs (``m_axis_tdata``, the AXI
 addresses and write data, ``reg_rdata``) are not checked for unknown values,
-since they are qualified by a valid or an acknowledge. The routed netlist
-has not been run through any of the three checks yet.
+since they are qualified by a valid or an acknowledge. The reset check has
+not been run on a netlist with parasitic delays.
