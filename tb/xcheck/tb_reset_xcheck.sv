@@ -32,7 +32,7 @@ module tb;
   wire  [31:0]  reg_rdata;
   wire  [8:0]   scan_out;
 
-  // the clocks start out of phase and never line up
+  // clocks out of phase
   initial #1.7 forever #(PIX_PERIOD / 2) pix_clk = ~pix_clk;
   initial #3.1 forever #(CFG_PERIOD / 2) cfg_clk = ~cfg_clk;
 
