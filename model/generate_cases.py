@@ -59,7 +59,8 @@ class Case:
         self.ops_since_frame = False
         self.meta = {"flags": 0, "read_latency": (40, 40), "write_latency": (20, 20),
                      "stall_percent": 0, "gap_percent": 0, "read_error": 0xFFFFFFFF,
-                     "write_error": 0xFFFFFFFF, "error_response": 2, "timeout_us": 2000}
+                     "write_error": 0xFFFFFFFF, "error_response": 2, "timeout_us": 2000,
+                     "write_hold": (0, 0)}
         self.model_frames_seen = 0
         self.phase = self.rng.randrange(1000)
 
@@ -107,7 +108,7 @@ class Case:
         gain = exposure or bank["exposure"]
         level = self.level_map(width, height)
         for y in range(height):
-            for offset in range(0, stride, 4):
+            for offset in range(0, row_span(stride, width), 4):
                 address = (base + y * stride + offset) & 0xFFFFFFFF
                 if address in self.init_words:
                     continue
@@ -262,11 +263,17 @@ class Case:
                  meta["read_latency"][0], meta["read_latency"][1],
                  meta["write_latency"][0], meta["write_latency"][1],
                  meta["stall_percent"], meta["gap_percent"], meta["read_error"],
-                 meta["write_error"], meta["error_response"], meta["timeout_us"]]
+                 meta["write_error"], meta["error_response"], meta["timeout_us"],
+                 meta["write_hold"][0], meta["write_hold"][1]]
         dump("meta.hex", [f"{word:08x}" for word in words])
         size = sum(os.path.getsize(os.path.join(folder, name)) for name in os.listdir(folder))
         print(f"{self.name}: {len(self.beats)} beats, {len(outputs)} output beats, "
               f"{len(self.frames)} frames, {len(self.ops)} operations, {size // 1024} kB")
+
+
+def row_span(stride, width):
+    """Bytes of a row that the images hold: the row and up to 256 bytes of its gap."""
+    return min(stride, 4 * width + 256)
 
 
 def image_lines(words, regions, unchecked):
@@ -278,10 +285,11 @@ def image_lines(words, regions, unchecked):
         base, stride, width, height = key
         for y in range(height):
             row = (base + y * stride) & 0xFFFFFFFF
-            if not any(((row + offset) & 0xFFFFFFFF) in words for offset in range(0, stride, 4)):
+            span = row_span(stride, width)
+            if not any(((row + offset) & 0xFFFFFFFF) in words for offset in range(0, span, 4)):
                 continue
             lines.append(f"1{0:024x}{row:08x}")
-            for offset in range(0, stride, 16):
+            for offset in range(0, span, 16):
                 value = 0
                 for lane in range(4):
                     address = (row + offset + 4 * lane) & 0xFFFFFFFF
@@ -345,7 +353,7 @@ def backpressure():
     case = Case("backpressure", 12)
     case.meta.update(flags=AXI_STALLS | OUTPUT_STALLS | INPUT_GAPS | RANDOM_LATENCY,
                      read_latency=(1, 90), write_latency=(1, 60), stall_percent=30,
-                     gap_percent=20, timeout_us=1000)
+                     gap_percent=20, timeout_us=1000, write_hold=(150, 700))
     first = settings(case.rng, 256, 6, 0x20000000, exposure=0x2000)
     second = settings(case.rng, 200, 5, 0x20010000, stride=1024, exposure=0x0C00)
     case.region(first)
@@ -571,6 +579,7 @@ def limits():
         dict(width=68, height=3, base=0x01200000),
         dict(width=72, height=3, base=0x01300000, stride=512),
         dict(width=76, height=3, base=0x01400000),
+        dict(width=128, height=3, base=0x06000000, stride=0x00200000),
         dict(width=64, height=4, base=0xFFFFFE00, stride=256),
         dict(width=64, height=4, base=0x01500000, exposure=0xFFFF, threshold=4096),
         dict(width=64, height=3, base=0x01600000, threshold=0),
@@ -660,6 +669,41 @@ def axi_errors():
     return case
 
 
+def throughput():
+    case = Case("throughput", 21)
+    case.meta.update(flags=WORKLOAD, timeout_us=400, read_latency=(88, 88),
+                     write_latency=(60, 60))
+    for index, width in enumerate((160, 224, 480)):
+        bank = settings(case.rng, width, 6, 0x05000000 + 0x100000 * index)
+        case.region(bank)
+        case.drain()
+        case.program(bank)
+        for _ in range(2):
+            case.frame(case.scene(width, 6), flags=FULL_RATE)
+    case.drain()
+    case.op(OP_FIGURES, len(case.beats))
+    final_checks(case)
+    return case
+
+
+def short_tails():
+    case = Case("short_tails", 22)
+    case.meta.update(flags=WORKLOAD, timeout_us=400, read_latency=(88, 88),
+                     write_latency=(60, 60))
+    shapes = [(68, 4), (76, 4), (84, 4), (96, 6), (200, 6)]
+    for index, (width, height) in enumerate(shapes):
+        bank = settings(case.rng, width, height, 0x05800000 + 0x100000 * index)
+        case.region(bank)
+        case.drain()
+        case.program(bank)
+        for _ in range(2):
+            case.frame(case.scene(width, height), flags=FULL_RATE)
+    case.drain()
+    case.op(OP_FIGURES, len(case.beats))
+    final_checks(case)
+    return case
+
+
 CASES = {
     "workload": workload,
     "backpressure": backpressure,
@@ -671,6 +715,8 @@ CASES = {
     "tall": tall,
     "saturation": saturation,
     "axi_errors": axi_errors,
+    "throughput": throughput,
+    "short_tails": short_tails,
 }
 
 

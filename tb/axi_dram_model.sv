@@ -45,6 +45,8 @@ module axi_dram_model (
   logic [31:0] write_error_address = 32'hFFFF_FFFF;
   logic [1:0]  error_response = 2'b10;
   bit          forbid_requests = 0;
+  int unsigned write_hold_cycles = 0;
+  int unsigned write_hold_period = 0;
   int unsigned random_state = 32'h1234_5678;
 
   logic [31:0] region_base [MAX_REGIONS];
@@ -84,6 +86,11 @@ module axi_dram_model (
 
   function automatic bit stall();
     return ready_stalls && (random32() % 100) < stall_percent;
+  endfunction
+
+  // awready and wready low for the first cycles of every period
+  function automatic bit write_held();
+    return write_hold_period != 0 && (cycle % write_hold_period) < write_hold_cycles;
   endfunction
 
   function automatic longint latency(input int unsigned low, input int unsigned high);
@@ -264,7 +271,7 @@ module axi_dram_model (
       end
       aw_waiting = awvalid && !awready;
       aw_previous = {awaddr, awlen};
-      awready <= !stall();
+      awready <= !stall() && !write_held();
 
       // write data, accepted only behind its address
       if (wvalid && wready) begin
@@ -287,7 +294,7 @@ module axi_dram_model (
       end
       w_waiting = wvalid && !wready;
       w_previous = {wlast, wdata};
-      wready <= write_address.size() != 0 && !stall();
+      wready <= write_address.size() != 0 && !stall() && !write_held();
 
       // write response
       if (bvalid && bready) begin

@@ -283,6 +283,8 @@ module tb;
     u_dram.read_error_address = meta[14];
     u_dram.write_error_address = meta[15];
     u_dram.error_response = meta[16][1:0];
+    u_dram.write_hold_cycles = meta[18];
+    u_dram.write_hold_period = meta[19];
     u_dram.random_state = random32() | 1;
     u_dram.forbid_requests = 1;
   end
@@ -681,6 +683,10 @@ module tb;
         real rate;
         rate = 2.0 * real'(last - (first + half) + 1)
                / real'(accept_cycle[last] - accept_cycle[first + half] + 1);
+        if (trace)
+          $display("frame %0d, %0d beats a row: %0.4f pixels a cycle", f, half, rate);
+        if (rate < 2.0)
+          fail($sformatf("frame %0d took %0.4f pixels a cycle from row 1 on, below 2", f, rate));
         if (rate < lowest)
           lowest = rate;
         if (full_from < 0.0)
