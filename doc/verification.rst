@@ -54,8 +54,9 @@ Output monitor         compares each transferred beat with ``out.hex`` (``tuser`
                        and both values), checks that a waiting beat does not change, and
                        measures the latency of both columns of the beat
 DRAM model             AXI4 slave (``tb/axi_dram_model.sv``) with fixed or random latency,
-                       random ready and valid stalls on every channel, and error responses
-                       at chosen burst addresses
+                       random ready and valid stalls on every channel, periodic long holds
+                       of ``awready`` and ``wready``, and error responses at chosen burst
+                       addresses
 Watchdogs              a time-out per case, and a limit of 4,000 ``cfg_clk`` cycles on each
                        register handshake phase
 =====================  ======================================================================
@@ -108,8 +109,8 @@ Workload figures
    * - ``pixels_per_cycle``
      - for each full-rate frame, twice the beats from the first beat of row
        1 to the last beat of the frame, divided by the cycles from the
-       first's acceptance to the last's, both counted inclusively. The
-       lowest frame is reported.
+       first's acceptance to the last's, both counted inclusively. A frame
+       below 2 fails the run, and the lowest frame is reported.
    * - ``frame_gap_cycles``
      - the longest time in cycles from the acceptance of a frame's last beat
        to the acceptance of the next frame's first beat, checked against
@@ -147,8 +148,10 @@ where stalls or latencies are random, a seed (``+seed=N``, 1 by default).
    * - backpressure
      - Frames of 256 x 6 and 200 x 5 (stride 1,024), random stalls of 30%
        on ``m_axis_tready`` and on every AXI ready and valid, random DRAM
-       latency from 1 to 90 cycles, random input gaps. The 200-pixel rows
-       end in a read burst of 2 beats and a write burst of 2 beats.
+       latency from 1 to 90 cycles, random input gaps. ``awready`` and
+       ``wready`` are also held low for 150 of every 700 cycles, so the
+       write-back FIFO fills and admission must wait for it. The 200-pixel
+       rows end in a read burst of 2 beats and a write burst of 2 beats.
      - interface, DRAM master and output stream
    * - settings
      - A whole group written in mid-frame with ``COMMIT`` (used from the
@@ -189,7 +192,7 @@ where stalls or latencies are random, a seed (``+seed=N``, 1 by default).
      - interface, malformed frames
    * - limits
      - Widths 64 and 1,920 at height 2, widths 68, 72 (stride 512) and 76, a
-       buffer that wraps at 2^32, exposure ratio 0xFFFF, thresholds 4096, 0,
+       stride of 2 MB (bit 21 alone above bit 8), a buffer that wraps at 2^32, exposure ratio 0xFFFF, thresholds 4096, 0,
        4095, and 8191 with exposure 0, and eight out-of-range settings
        (widths 60, 66 and 1,924, heights 1 and 1,081, unaligned base and
        stride, stride below ``4 * W``), each dropped with ``DROP_RANGE`` and
@@ -208,6 +211,12 @@ where stalls or latencies are random, a seed (``+seed=N``, 1 by default).
        write burst of row 2. The data is used as returned, and
        ``READ_ERROR`` and ``WRITE_ERROR`` are read and cleared.
      - interface, DRAM master
+   * - throughput
+     - Two frames each of 160 x 6, 224 x 6 and 480 x 6 at full rate with a
+       DRAM read latency of 88 cycles, each row ending in a read burst of 8
+       beats. Every frame must reach 2 pixels a cycle from row 1 on, which
+       also needs row 0 to wait for its whole prefetch.
+     - interface, throughput and latency
 
 Runs ``backpressure`` (seed 2), ``resets`` and ``reset_handshake`` are also
 given a random start state of every register (``+verilator+rand+reset+2``).
@@ -236,6 +245,13 @@ team's simulator is given in the tools page (``tools/README.rst``).
 After a change to the model or the generator, the cases are rewritten with
 ``python3 model/generate_cases.py`` and committed with it.
 
+A further case, ``short_tails``, is kept outside the runs of the design
+description because it fails on the current design (results below). It
+runs two frames each of 68 x 4, 76 x 4, 84 x 4, 96 x 6 and 200 x 6 at full
+rate with an 88-cycle read latency. Each row ends in a read burst of 1 to
+8 beats, and the four bursts in flight then hold too few words to cover
+the latency.
+
 Interpretations
 ---------------
 
@@ -262,7 +278,9 @@ Results
 
 The eleven runs below were run against the RTL as it stood when this table
 was written, in Verilator 5.046 and in the team's four-state simulator (with
-a random start state of the design), and all passed. The model's self-test
+a random start state of the design), and all passed. The ``backpressure``,
+``limits`` and ``throughput`` runs were then changed or added and were rerun
+in Verilator alone, where they pass, and ``short_tails`` fails. The model's self-test
 passes. Each kind of check was seen to fail once on a bad input: a changed
 output value (``BENCH FAIL`` at output beat 38), a changed word of the
 expected DRAM image, a region moved so that the writes fall outside it, a
@@ -288,13 +306,13 @@ failed on a changed expected word.
      - 2.0000 pixels a cycle, frame gap 1,045 cycles
    * - ``+test=backpressure +seed=1``
      - pass
-     - 15
-     - 0.3 s, 4.7 s
+     - 14
+     - 0.4 s, not run
      -
    * - ``+test=backpressure +seed=2 +verilator+rand+reset+2``
      - pass
-     - 16
-     - 0.3 s, 4.9 s
+     - 14
+     - 0.4 s, not run
      -
    * - ``+test=settings``
      - pass
@@ -320,7 +338,7 @@ failed on a changed expected word.
    * - ``+test=limits``
      - pass
      - 14
-     - 1.3 s, 17 s
+     - 1.0 s, not run
      -
    * - ``+test=tall``
      - pass
@@ -337,7 +355,73 @@ failed on a changed expected word.
      - 14
      - 0.1 s, 1.3 s
      -
+   * - ``+test=throughput``
+     - pass
+     - 14
+     - 0.4 s, not run
+     - 2.0000 pixels a cycle in every frame
+   * - ``+test=short_tails``
+     - fail
+     - 39
+     - 0.4 s, not run
+     - 1.6063 pixels a cycle at width 68, 1.7812 at 76, 1.9535 at 84,
+       1.8972 at 96 and 1.9011 at 200
 
 The latency column gives ``FIGURE max_latency_cycles`` in Verilator. The
-eleven runs take about 7 s together in Verilator, after a build of about
-25 s, and about 106 s in the four-state simulator. Gate-level runs, coverage and mutants were not run with this table.
+twelve passing runs take about 8 s together in Verilator, after a build of
+about 25 s. Gate-level runs and coverage were not run with this table.
+
+The ``short_tails`` failure is a fault of the design against the throughput
+and latency rules of the interface description, not of the bench. With a
+fixed 88-cycle read latency the first beat of row 1 of a 68-pixel frame
+leaves 39 cycles after its input beat, and the frame runs at 1.61 pixels a
+cycle. The reader limits itself to four bursts in flight, whatever their
+length, so a row of 17 words (a burst of 16 and one of 1) keeps as few as
+34 words in flight against the 44 that 88 cycles at two pixels a cycle
+need.
+
+Mutants
+~~~~~~~
+
+The mutant check of the sign-off draws 30 mutants over all modules and 20
+in control logic. The runs above catch every mutant that changes an output
+under legal use, except those listed below. Each of them was examined
+against the RTL and the specification, and none can be caught from the
+ports, so they are weaknesses of the check rather than of the bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Mutant
+     - Why no legal input shows it
+   * - Enable of the gain product register in a blend lane held at 1
+     - The product register then loads in every cycle, but the result
+       register takes it only in the cycle after a valid pixel, when both
+       versions hold the same product. Only power changes.
+   * - Bit 6 of the write row address held at 0
+     - ``ACC_BASE`` and ``ROW_STRIDE`` are multiples of 256 in range, and an
+       out-of-range frame issues no request, so the bit is always 0.
+   * - Bit 3 of the held noise code set in lane 0, between valid codes
+     - The motion window and the pixel and code delay row read the code
+       only in the cycle after a valid code was loaded, so the held value
+       is never used. The workload alone has every code from 0 to 15 in
+       lane 0.
+   * - Write-back pair register loaded by odd output beats as well
+     - Only complete rows are blended, and ``W / 2`` is even, so output
+       beats always come as even and odd pairs. The odd beat's word is
+       written before its own load takes effect, and the next even beat
+       reloads the register before the next odd one.
+   * - Two valid flops of a blend lane without reset
+     - Their predecessors are held at 0 by the reset, which lasts at least
+       19 ``pix_clk`` cycles with the clock running, so both are 0 before
+       release.
+   * - Frame start without waiting for the reader to go idle
+     - After a malformed frame the reader discards the beats still due and
+       issues no burst for the next frame until the last of them has
+       arrived, so data and requests are unchanged and only the moment of
+       the bank copy moves. The interface's drained condition does not name
+       reads. Malformed frames of width 128 to 1,920 with read latencies of
+       120 to 400 cycles, each followed at once by a good frame, gave the
+       same results with and without this mutant.
+
