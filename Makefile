@@ -168,3 +168,146 @@ reset-xcheck: $(XCHECK_NETLIST)
 reset-xcheck-selftest:
 	python3 scripts/reset_xcheck.py --simulator "$(CHECK_SIMULATOR)" --work $(CHECKS)/reset_xcheck_selftest \
 		--drop-reset m_axis_tvalid $(RTL_FILES) $(XCHECK_SOURCES)
+
+# floorplan check and layout measurements
+
+MEASURE := build/checks_b
+FLOW_SETTINGS = $(wildcard flow/*.tcl) tools/layout_hooks.tcl
+
+# The floorplan check reads the CI flow's last DEF, the measurements the final
+# layout. Set FLOORPLAN_LAYOUT or FINAL_LAYOUT empty to measure files as they
+# stand without rebuilding them.
+FLOORPLAN_LAYOUT ?= $(BUILD)/global_place.odb
+FLOORPLAN_DEF ?= $(BUILD)/global_place.def
+FINAL_LAYOUT ?= $(BUILD)/final.odb
+FINAL_DEF ?= $(BUILD)/final.def
+FINAL_GDS ?= $(BUILD)/final.gds
+FINAL_NETLIST ?= $(BUILD)/final.v
+FINAL_SPEF_SLOW ?= $(BUILD)/final_slow.spef
+FINAL_SPEF_FAST ?= $(BUILD)/final_fast.spef
+MEASURE_MODES ?= constraints/func.sdc constraints/shift.sdc
+
+include tools/measure.mk
+
+.PHONY: check-floorplan check-floorplan-selftest measure-keepout measure-tm2-spacing measure-clock-tree \
+	measure-power measurements measurements-selftest
+
+check-floorplan: $(FLOORPLAN_LAYOUT)
+	@mkdir -p $(MEASURE)
+	status=0; \
+	DEF_FILE=$(FLOORPLAN_DEF) FLOW_SETTINGS="$(FLOW_SETTINGS)" $(LAYOUT) scripts/check_floorplan.tcl \
+		2>&1 | tee $(MEASURE)/floorplan.log || status=1; \
+	DEF_FILE=$(FLOORPLAN_DEF) $(LAYOUT) scripts/measure_keepout.tcl 2>&1 | tee $(MEASURE)/floorplan_keepout.log || status=1; \
+	exit $$status
+
+# Each bad layout is made from the CI flow's DEF and must be rejected with the
+# line given after its name.
+FLOORPLAN_FAULTS := macro_in_keepout='cell u_row_cache.u_prev_code' \
+	pin_on_wrong_side='pin sides.*s_axis_tvalid on south.*FAIL' \
+	rotated_macro='orientation.*u_acc_delay_low.*pins face north.*FAIL' \
+	chain_on_synchronizer='chain 8.*ends on synchronizer stage.*FAIL' \
+	wire_in_keepout='wire of reg_ack'
+
+check-floorplan-selftest: $(FLOORPLAN_LAYOUT)
+	@mkdir -p $(MEASURE)/bad_layouts
+	for fault in $(FLOORPLAN_FAULTS); do \
+		name=$${fault%%=*}; \
+		BAD_CASE=$$name BAD_DIR=$(MEASURE)/bad_layouts DEF_FILE=$(FLOORPLAN_DEF) \
+			$(LAYOUT) tests/cases/bad_layouts/make_bad_layouts.tcl > $(MEASURE)/bad_layouts/$$name.log 2>&1 || exit 1; \
+		status=0; \
+		DEF_FILE=$(MEASURE)/bad_layouts/$$name.def FLOW_SETTINGS="$(FLOW_SETTINGS)" \
+			$(LAYOUT) scripts/check_floorplan.tcl > $(MEASURE)/bad_layouts/$$name.check 2>&1 || status=1; \
+		DEF_FILE=$(MEASURE)/bad_layouts/$$name.def $(LAYOUT) scripts/measure_keepout.tcl >> $(MEASURE)/bad_layouts/$$name.check 2>&1 || status=1; \
+		[ $$status = 1 ] || { echo "$$name: accepted"; exit 1; }; \
+		grep -E "$${fault#*=}" $(MEASURE)/bad_layouts/$$name.check || { echo "$$name: rejected for another reason"; exit 1; }; \
+		echo "$$name: rejected"; \
+	done
+	sed 's/-signal Metal1-Metal5/-signal Metal1-TopMetal1/' flow/design.tcl > $(MEASURE)/bad_layouts/design.tcl
+	! cmp -s flow/design.tcl $(MEASURE)/bad_layouts/design.tcl
+	! DEF_FILE=$(FLOORPLAN_DEF) FLOW_SETTINGS="$(MEASURE)/bad_layouts/design.tcl $(filter-out flow/design.tcl,$(FLOW_SETTINGS))" \
+		$(LAYOUT) scripts/check_floorplan.tcl > $(MEASURE)/bad_layouts/routing_layers.check 2>&1
+	grep -E 'routing layers.*TopMetal1.*FAIL' $(MEASURE)/bad_layouts/routing_layers.check
+	@echo "routing_layers: rejected"
+
+measure-keepout: $(FINAL_LAYOUT) $(FINAL_GDS)
+	@mkdir -p $(MEASURE)
+	status=0; \
+	DEF_FILE=$(FINAL_DEF) $(LAYOUT) scripts/measure_keepout.tcl 2>&1 | tee $(MEASURE)/keepout.log || status=1; \
+	python3 scripts/measure_keepout_gds.py $(FINAL_GDS) 2>&1 | tee $(MEASURE)/keepout_gds.log || status=1; \
+	exit $$status
+
+measure-tm2-spacing: $(FINAL_GDS)
+	@mkdir -p $(MEASURE)
+	python3 scripts/measure_tm2_spacing.py $(FINAL_GDS) 2>&1 | tee $(MEASURE)/tm2_spacing.log
+
+# insertion delay in the functional mode at the slow corner, clock slew in
+# every mode at both corners where a constraint limits it
+measure-clock-tree: $(FINAL_LAYOUT)
+	@mkdir -p $(MEASURE)
+	status=0; \
+	for sdc in $(MEASURE_MODES); do \
+		for corner in slow fast; do \
+			spef=$$([ $$corner = slow ] && echo "$(FINAL_SPEF_SLOW)" || echo "$(FINAL_SPEF_FAST)"); \
+			latency=$$([ $$sdc = $(firstword $(MEASURE_MODES)) ] && [ $$corner = slow ] && echo 1 || echo 0); \
+			CORNER=$$corner DEF_FILE=$(FINAL_DEF) SDC_FILE=$$sdc SPEF_FILE=$$spef JUDGE_LATENCY=$$latency \
+				$(LAYOUT) scripts/measure_clock_latency.tcl \
+				2>&1 | tee $(MEASURE)/clock_$$(basename $$sdc .sdc)_$$corner.log || status=1; \
+		done; \
+	done; \
+	exit $$status
+
+# Without a SPEF the power runs on the placed netlist of FINAL_DEF, with wires
+# estimated from the placement.
+POWER := $(MEASURE)/power
+POWER_SOURCES = $(POWER)/cell_models.v tb/scan/sg13g2_slgcp_1.sv $(SRAM_MODELS) $(FINAL_NETLIST) \
+	tb/axi_dram_model.sv tb/tb_turtledove_hdr.sv
+
+measure-power: $(FINAL_LAYOUT)
+	@mkdir -p $(POWER)
+	rm -f $(POWER)/*.saif $(POWER)/*.rpt
+	$(call write_cell_models,$(POWER)/cell_models.v)
+	printf '%s\n' +define+FUNCTIONAL $(POWER_SOURCES) > $(POWER)/netlist.f
+	$(call netlist_workload,$(POWER)/netlist.f,$(POWER)/workload.log)
+	for window in full partial idle; do \
+		from=$$(sed -n "s/^FIGURE $${window}_from_ns //p" $(POWER)/workload.log); \
+		to=$$(sed -n "s/^FIGURE $${window}_to_ns //p" $(POWER)/workload.log); \
+		[ -n "$$from" ] && [ -n "$$to" ] || exit 1; \
+		$(call activity_window,$(POWER)/netlist.f,$(POWER)/$$window.saif,$$from,$$to) & \
+	done; \
+	wait
+	BENCH_LOG=$(POWER)/workload.log SDC_FILE=constraints/func.sdc SPEF_FILE=$(FINAL_SPEF_SLOW) \
+		NETLIST_FILE=$(FINAL_NETLIST) DEF_FILE=$(FINAL_DEF) RESULT_DIR=$(POWER) \
+		WINDOWS="full $(POWER)/full.saif partial $(POWER)/partial.saif idle $(POWER)/idle.saif" \
+		$(LAYOUT) scripts/measure_power.tcl 2>&1 | tee $(POWER)/power.log
+
+measurements:
+	status=0; \
+	for target in measure-keepout measure-tm2-spacing measure-clock-tree measure-power; do \
+		$(MAKE) --no-print-directory $$target || status=1; \
+	done; \
+	exit $$status
+
+# Each measurement must reject its bad input. The power case reuses the
+# activity of the last measure-power run, with the full window given as idle.
+measurements-selftest: $(FLOORPLAN_LAYOUT)
+	@mkdir -p $(MEASURE)/bad_layouts
+	python3 tests/cases/bad_layouts/make_bad_gds.py $(MEASURE)/bad_layouts
+	! python3 scripts/measure_keepout_gds.py $(MEASURE)/bad_layouts/wire_in_keepout.gds > $(MEASURE)/bad_layouts/keepout_gds.check 2>&1
+	grep -E 'layer 30/0: 1 shapes inside' $(MEASURE)/bad_layouts/keepout_gds.check
+	! python3 scripts/measure_tm2_spacing.py $(MEASURE)/bad_layouts/tm2_close_lines.gds > $(MEASURE)/bad_layouts/tm2.check 2>&1
+	grep -E '^1 places under 5 um' $(MEASURE)/bad_layouts/tm2.check
+	! CORNER=slow DEF_FILE=$(FLOORPLAN_DEF) SDC_FILE=constraints/func.sdc SPEF_FILE= JUDGE_LATENCY=1 \
+		$(LAYOUT) scripts/measure_clock_latency.tcl > $(MEASURE)/bad_layouts/latency.check 2>&1
+	grep -E '^pix_clk .*FAIL' $(MEASURE)/bad_layouts/latency.check
+	cat constraints/func.sdc > $(MEASURE)/bad_layouts/clock_slew.sdc
+	echo 'set_max_transition 0.01 -clock_path [all_clocks]' >> $(MEASURE)/bad_layouts/clock_slew.sdc
+	! CORNER=fast DEF_FILE=$(FLOORPLAN_DEF) SDC_FILE=$(MEASURE)/bad_layouts/clock_slew.sdc SPEF_FILE= JUDGE_LATENCY=0 \
+		$(LAYOUT) scripts/measure_clock_latency.tcl > $(MEASURE)/bad_layouts/slew.check 2>&1
+	grep -E '^clock slew .*FAIL' $(MEASURE)/bad_layouts/slew.check
+	sed -e '/^FIGURE idle_/d' -e 's/^FIGURE full_\(from\|to\)_ns \(.*\)/&\nFIGURE idle_\1_ns \2/' \
+		$(POWER)/workload.log > $(MEASURE)/bad_layouts/workload.log
+	! BENCH_LOG=$(MEASURE)/bad_layouts/workload.log SDC_FILE=constraints/func.sdc SPEF_FILE=$(FINAL_SPEF_SLOW) \
+		NETLIST_FILE=$(FINAL_NETLIST) DEF_FILE=$(FINAL_DEF) RESULT_DIR=$(MEASURE)/bad_layouts \
+		WINDOWS="full $(POWER)/full.saif partial $(POWER)/partial.saif idle $(POWER)/full.saif" \
+		$(LAYOUT) scripts/measure_power.tcl > $(MEASURE)/bad_layouts/power.check 2>&1
+	grep -E '^idle +/ full +100.0%.*FAIL' $(MEASURE)/bad_layouts/power.check

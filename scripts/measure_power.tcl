@@ -1,0 +1,114 @@
+set corner typical
+source [file join [file dirname [info script]] measure_views.tcl]
+
+set bench_log $::env(BENCH_LOG)
+set sdc_file $::env(SDC_FILE)
+set spef_file $::env(SPEF_FILE)
+set windows $::env(WINDOWS)
+
+# workload windows, as the testbench prints them
+if {![file readable $bench_log]} { error "cannot read $bench_log" }
+set handle [open $bench_log]
+set text [read $handle]
+close $handle
+if {![regexp -line {^BENCH PASS$} $text] || [regexp -line {^BENCH FAIL} $text]} {
+    error "the workload did not pass on the netlist, see $bench_log"
+}
+set figures [dict create]
+foreach {line name value} [regexp -all -inline -line {^FIGURE (\w+) (\S+)$} $text] {
+    dict set figures $name $value
+}
+
+# design and parasitics
+# Without a SPEF the placed design is read with wires estimated from the
+# placement, which serves only while the routed layout does not exist yet.
+if {$spef_file ne ""} {
+    read_verilog $::env(NETLIST_FILE)
+    link_design turtledove_hdr
+    read_sdc $sdc_file
+    if {![file readable $spef_file]} { error "cannot read $spef_file" }
+    read_spef $spef_file
+    set_propagated_clock [all_clocks]
+    set parasitics "extracted ($spef_file)"
+    set design $::env(NETLIST_FILE)
+} else {
+    read_def $::env(DEF_FILE)
+    read_sdc $sdc_file
+    source $platform/setRC.tcl
+    estimate_parasitics -placement
+    set parasitics "estimated from the placement, not extracted"
+    set design $::env(DEF_FILE)
+}
+puts "standard-cell power of $design at the typical corner, parasitics $parasitics"
+
+# Activity comes from the simulation of every standard cell's pins. The SRAM
+# models give none, which leaves only the macros' own power estimated.
+proc annotate {saif_file} {
+    if {![file readable $saif_file]} { error "cannot read $saif_file" }
+    set handle [open $saif_file]
+    set header [read $handle 2000]
+    close $handle
+    if {![regexp {\(TIMESCALE (\d+) (\w+)\)} $header -> number unit] || ![regexp {\(DURATION (\d+)\)} $header -> duration]} {
+        error "$saif_file has no time scale or duration"
+    }
+    read_saif -scope tb/dut $saif_file
+    set unknown {}
+    foreach pin [get_pins -hierarchical *] {
+        if {[get_property [get_property [get_property $pin instance] liberty_cell] name] in $::sram_masters} continue
+        if {[lindex [get_property $pin activity] 2] ni {saif clock}} { lappend unknown [get_full_name $pin] }
+    }
+    if {[llength $unknown]} {
+        error "$saif_file gives no activity for [llength $unknown] standard-cell pins, such as [lrange $unknown 0 4]"
+    }
+    expr {$duration * $number * [dict get {fs 1e-6 ps 1e-3 ns 1.0 us 1e3} $unit]}
+}
+
+# groups of the power report, in watts
+proc power_groups {window} {
+    set report [file join $::env(RESULT_DIR) power_$window.rpt]
+    report_power -digits 6 > $report
+    set handle [open $report]
+    set text [read $handle]
+    close $handle
+    set groups [dict create]
+    foreach group {Sequential Combinational Clock Macro Pad Total} {
+        if {![regexp -line "^$group\\s+\\S+\\s+\\S+\\s+\\S+\\s+(\\S+)" $text -> value]} {
+            error "no $group row in $report"
+        }
+        dict set groups $group $value
+    }
+    return $groups
+}
+
+set power [dict create]
+foreach {window saif_file} $windows {
+    foreach edge {from to} {
+        if {![dict exists $figures ${window}_${edge}_ns]} { error "the workload printed no ${window}_${edge}_ns" }
+    }
+    set from [dict get $figures ${window}_from_ns]
+    set to [dict get $figures ${window}_to_ns]
+    set length [annotate $saif_file]
+    if {abs($length - ($to - $from)) > 8.4} {
+        error [format "%s covers %.1f ns, the %s window %.1f ns" $saif_file $length $window [expr {$to - $from}]]
+    }
+    set groups [power_groups $window]
+    dict set power $window [expr {[dict get $groups Total] - [dict get $groups Macro] - [dict get $groups Pad]}]
+    puts [format "%-8s %9.1f to %9.1f ns  %8.3f mW (clock %.3f, sequential %.3f, combinational %.3f)" \
+        $window $from $to [expr {[dict get $power $window] * 1e3}] [expr {[dict get $groups Clock] * 1e3}] \
+        [expr {[dict get $groups Sequential] * 1e3}] [expr {[dict get $groups Combinational] * 1e3}]]
+}
+
+set failures 0
+foreach {window limit} {idle 0.15 partial 0.40} {
+    set ratio [expr {[dict get $power $window] / [dict get $power full]}]
+    set met [expr {$ratio <= $limit}]
+    if {!$met} { incr failures }
+    puts [format "%-8s / full %6.1f%%  limit %2.0f%%%s" $window [expr {100.0 * $ratio}] [expr {100.0 * $limit}] \
+        [expr {$met ? "" : "  FAIL"}]]
+}
+
+if {$failures} {
+    puts "POWER FAIL"
+    exit 1
+}
+puts "POWER PASS"
