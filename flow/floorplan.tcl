@@ -10,10 +10,15 @@ proc microns {value} { expr {double($value) / $::dbu} }
 proc snap {value step} { expr {floor($value / $step + 1e-9) * $step} }
 
 # measured area
+# Flops count at the area of their scan twins, which replace them before
+# placement starts, so that the starting utilization is the one measured.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[dict exists $scan_twin [$master getName]]} {
+        set master [[ord::get_db] findMaster [dict get $scan_twin [$master getName]]]
+    }
     set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
@@ -59,10 +64,25 @@ set row_height 3.78
 set site_width 0.48
 
 # pll keep-out
+# Wells and implants of a cell reach past its outline, so no row comes within
+# a margin of the keep-out and the placement blockage covers that margin.
 set keepout_x [expr {$die_width - $keepout}]
 set keepout_y [expr {$die_height - $keepout}]
-odb::dbBlockage_create $block [expr {round($keepout_x * $dbu)}] [expr {round($keepout_y * $dbu)}] \
+set keepout_margin 2.0
+odb::dbBlockage_create $block [expr {round(($keepout_x - $keepout_margin) * $dbu)}] [expr {round(($keepout_y - $keepout_margin) * $dbu)}] \
     [expr {round($die_width * $dbu)}] [expr {round($die_height * $dbu)}]
+set row_limit [expr {round(($keepout_x - $keepout_margin) * $dbu)}]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= round(($keepout_y - $keepout_margin) * $dbu) || [$box xMax] <= $row_limit} continue
+    set site [$row getSite]
+    set sites [expr {($row_limit - [$box xMin]) / [$site getWidth]}]
+    set origin [$row getOrigin]
+    set row_name [$row getName]
+    set orient [$row getOrient]
+    odb::dbRow_destroy $row
+    odb::dbRow_create $block $row_name $site [lindex $origin 0] [lindex $origin 1] $orient HORIZONTAL $sites [$site getWidth]
+}
 set tech [ord::get_db_tech]
 foreach name {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2} {
     odb::dbObstruction_create $block [$tech findLayer $name] [expr {round($keepout_x * $dbu)}] [expr {round($keepout_y * $dbu)}] \

@@ -3,12 +3,6 @@ load_stage floorplan
 
 # Flops are swapped for their scan twins by hand, before the power grid,
 # because the stock scan replacement crashes on this kit once the grid exists.
-set scan_twin {
-    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
-    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
-    sg13g2_dfrbp_1 sg13g2_sdfrbp_1
-    sg13g2_dfrbp_2 sg13g2_sdfrbp_2
-}
 set db [ord::get_db]
 set block [ord::get_db_block]
 set scan_enable [$block findNet scan_en]
