@@ -311,3 +311,12 @@ measurements-selftest: $(FLOORPLAN_LAYOUT)
 		WINDOWS="full $(POWER)/full.saif partial $(POWER)/partial.saif idle $(POWER)/full.saif" \
 		$(LAYOUT) scripts/measure_power.tcl > $(MEASURE)/bad_layouts/power.check 2>&1
 	grep -E '^idle +/ full +100.0%.*FAIL' $(MEASURE)/bad_layouts/power.check
+
+# landing checks and the whole sign-off
+.PHONY: ci signoff
+
+ci:
+	THREADS=$(THREADS) scripts/ci.sh
+
+signoff:
+	THREADS=$(THREADS) scripts/signoff.sh

@@ -35,7 +35,7 @@ signoff_verdict() {
 
 mkdir -p build/ci
 
-step "sign-off: lock, design, bench, mutants" signoff_verdict build/ci/function.log --only lock,design,bench,mutants
+step "sign-off: lock, design, bench, coverage, mutants" signoff_verdict build/ci/function.log --only lock,design,bench,coverage,mutants
 step "flow through global placement" make ci-flow THREADS="$threads"
 step "equivalence of the placed netlist" make eqcheck THREADS="$threads"
 step "sign-off early on the placed design" signoff_verdict build/ci/early.log --early build/turtledove_hdr/global_place.def

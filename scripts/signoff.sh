@@ -1,0 +1,48 @@
+#!/usr/bin/env bash
+# the whole sign-off of the level, then the project's own checks; every step runs
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+config=signoff/turtledove_hdr.toml
+threads=${THREADS:-8}
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    echo "=== $name"
+    local start=$SECONDS
+    if "$@"; then
+        passed=$((passed + 1))
+        echo "=== $name passed in $((SECONDS - start)) s"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "=== $name FAILED in $((SECONDS - start)) s"
+    fi
+}
+
+# Only SIGNOFF PASS is signed off. OPEN leaves the pending items open, so it
+# is reported but does not stop the own checks that follow.
+whole_signoff() {
+    mkdir -p build/signoff
+    signoff run "$config" -j "$threads" 2>&1 | tee build/signoff/whole.log
+    grep -q '^SIGNOFF PASS' build/signoff/whole.log
+}
+
+step "layout to GDS and views" make layout THREADS="$threads"
+step "whole sign-off" whole_signoff
+step "scan shift through every chain" make scan-shift
+step "scan shift rejects a cut chain" make scan-shift-selftest
+step "no unknown control output after reset" make reset-xcheck
+step "reset check rejects a missing reset" make reset-xcheck-selftest
+step "equivalence rejects a changed gate" make eqcheck-selftest
+step "floorplan and scan targets" make check-floorplan
+step "keep-out, TopMetal2, clock tree and power" make measurements
+step "measurements reject bad layouts" make measurements-selftest
+
+echo "failed steps: ${failures[*]:-none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
