@@ -384,8 +384,11 @@ Mutants
 ~~~~~~~
 
 The mutant check of the sign-off draws 30 mutants over all modules and 20
-in control logic. The runs above catch every mutant that changes an output
-under legal use, except those listed below. Each of them was examined
+in control logic. With the twelve passing runs it caught 27 of 30 and 16 of
+20. The long write holds catch a lost write-back reservation, the 2 MB
+stride a range check without bit 21, and the ``throughput`` run a row 0
+that starts before its prefetch is complete. The seven survivors are listed
+below. Each of them was examined
 against the RTL and the specification, and none can be caught from the
 ports, so they are weaknesses of the check rather than of the bench.
 
