@@ -68,7 +68,8 @@
       "+test=limits",
       "+test=tall",
       "+test=saturation",
-      "+test=axi_errors"
+      "+test=axi_errors",
+      "+test=throughput"
     ]
   },
   "spec": "doc/specification.rst",
