@@ -60,7 +60,8 @@ can be transferred after the block decides to stall.
 
 A frame is started when its first beat, with ``tuser``, is at the head of the
 input and the previous frame has drained: its last output beat has entered
-the output FIFO, and the response to its last write has arrived. At that point
+the output FIFO, the response to its last write has arrived, and the last
+beat of every read burst that it issued has arrived. At that point
 the pending bank is copied to the active bank if ``COMMIT`` is set
 (registers). If the active bank then has ``ENABLE`` clear, or a setting out of
 range, the whole frame is accepted and dropped. No DRAM request is issued for
@@ -151,8 +152,11 @@ Reads
 
 Each row is read in bursts of 16 beats, and the last burst of a row has the
 remaining ``(W / 4) mod 16`` beats if that is not zero. No burst crosses a
-256-byte boundary. Rows are read in order from row 0, up to four bursts are
-in flight, and the reader stays at most 512 words ahead of the input.
+256-byte boundary. Rows are read in order from row 0, at most 64 words in at
+most eight bursts are in flight, and the reader stays at most 512 words ahead
+of the input. Sixty-four words cover a read latency of about 90 cycles at one
+word every two cycles, also where short bursts at the row ends leave fewer
+words in each burst.
 ``m_axi_rready`` is registered. Read data is used as returned, and a
 response other than OKAY sets ``STATUS.READ_ERROR``.
 
