@@ -37,14 +37,15 @@ foreach inst [$block getInsts] {
 # pix_clk trunk
 # From the pin at the middle of the west edge the clock runs east on Metal5,
 # with double width and spacing, to a root buffer at the centre of the core.
+# Every trunk buffer, the root too, stands at the height of the pin, so that
+# the trunk needs no jog on another layer.
 set port [$block findBTerm pix_clk]
 set pin_box [[lindex [$port getBPins] 0] getBBox]
 set entry_y [microns [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
 set core [$block getCoreArea]
 set first_x [expr {[microns [$core xMin]] + 5.0}]
 set centre_x [expr {[microns [expr {([$core xMin] + [$core xMax]) / 2}]]}]
-set centre_y [expr {[microns [expr {([$core yMin] + [$core yMax]) / 2}]]}]
-set segment_length 350.0
+set segment_length 550.0
 set segments [expr {int(ceil(($centre_x - $first_x) / $segment_length))}]
 
 set trunk_master [[ord::get_db] findMaster sg13g2_buf_16]
@@ -60,8 +61,7 @@ for {set index 0} {$index <= $segments} {incr index} {
     $net setSigType CLOCK
     [$buffer findITerm X] connect $net
     set x [expr {$first_x + $index * ($centre_x - $first_x) / $segments}]
-    set y [expr {$index == $segments ? $centre_y : $entry_y}]
-    $buffer setLocation [database_units $x] [database_units $y]
+    $buffer setLocation [database_units $x] [database_units $entry_y]
     $buffer setPlacementStatus PLACED
     lappend trunk_buffers $buffer
     if {$index < $segments} { lappend trunk_nets $net }
@@ -85,7 +85,7 @@ if {[info commands keep_nets_on_layers] ne ""} {
 }
 set_dont_touch [get_cells [lmap buffer $trunk_buffers { $buffer getName }]]
 set_dont_touch [get_nets [lmap net $trunk_nets { $net getName }]]
-puts [format "pix_clk trunk: %d buffers from x %.1f to the root at %.1f %.1f" [llength $trunk_buffers] $first_x $centre_x $centre_y]
+puts [format "pix_clk trunk: %d buffers from x %.1f to the root at %.1f %.1f" [llength $trunk_buffers] $first_x $centre_x $entry_y]
 
 # trees behind the clock gates first, then the tree from the root and the
 # cfg_clk tree
@@ -157,6 +157,26 @@ foreach pin $sram_clock_pins {
     $pin connect $net
     puts [format "sram clock %s joins %s, %d of %d levels up, (%d loads), %.1f um from the nearest flop" \
         [[$pin getInst] getName] [$net getName] $level [expr {[llength $chain] - 1}] [load_count $net] [microns $best]]
+}
+
+# clock buffers in front of the srams
+# The ungated flops nearest to the north arm can lie over 600 um from an SRAM,
+# too far for the clock pin's slew limit. Each SRAM clock pin gets a buffer
+# just beyond its halo, and one more halfway where the tree is over 300 um away.
+set halo 20.0
+foreach pin $sram_clock_pins {
+    set macro [[$pin getInst] getName]
+    lassign [[[driver_of [$pin getNet]] getInst] getLocation] driver_x driver_y
+    lassign [in_front_of $pin $halo] x y
+    set front [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins $macro/A_CLK] \
+        -location [list [microns $x] [microns $y]] -buffer_name sram_clock -net_name sram_clock]
+    set length [microns [expr {abs($driver_x - $x) + abs($driver_y - $y)}]]
+    if {$length > 300.0} {
+        insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins [get_full_name $front]/A] \
+            -location [list [microns [expr {($driver_x + $x) / 2}]] [microns [expr {($driver_y + $y) / 2}]]] \
+            -buffer_name sram_clock -net_name sram_clock
+    }
+    puts [format "sram clock %s: %.1f um from the tree, %d buffers" $macro $length [expr {$length > 300.0 ? 2 : 1}]]
 }
 
 # port budgets follow the tree

@@ -48,3 +48,21 @@ proc fail_on_macros {} {
         lappend macros $inst
     }
 }
+
+# a point 1 um beyond the halo of a macro, in front of one of its pins, in
+# database units
+proc in_front_of {term halo} {
+    set box [[$term getInst] getBBox]
+    set pin [$term getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set gap [expr {round(($halo + 1.0) * [[ord::get_db_block] getDbUnitsPerMicron])}]
+    set edges [list [expr {$x - [$box xMin]}] west [expr {[$box xMax] - $x}] east \
+        [expr {$y - [$box yMin]}] south [expr {[$box yMax] - $y}] north]
+    switch [lindex [lsort -stride 2 -integer -index 0 $edges] 1] {
+        west { return [list [expr {[$box xMin] - $gap}] $y] }
+        east { return [list [expr {[$box xMax] + $gap}] $y] }
+        south { return [list $x [expr {[$box yMin] - $gap}]] }
+        north { return [list $x [expr {[$box yMax] + $gap}]] }
+    }
+}

@@ -167,7 +167,8 @@ cut_rows -halo_width_x $halo -halo_width_y $halo -row_min_width 80
 # pins by interface
 set middle [expr {$die_height / 2.0}]
 set west_pins [concat [get_ports s_axis_*] [get_ports {pix_rst_n test_mode scan_en scan_in* scan_out*}]]
-set_io_pin_constraint -pin_names [get_ports pix_clk] -region [format "left:%.2f-%.2f" [expr {$middle - 5}] [expr {$middle + 5}]]
+# pix_clk on Metal5, the layer of its trunk, with a pin as wide as the trunk wire
+place_pin -pin_name pix_clk -layer Metal5 -location [list 0.0 $middle] -pin_size {1.0 0.8} -force_to_die_boundary
 set_io_pin_constraint -pin_names $west_pins -region left:*
 set_io_pin_constraint -pin_names [get_ports m_axis_*] -region [format "right:%.2f-%.2f" $core_ly [expr {$keepout_y - $halo}]]
 set_io_pin_constraint -pin_names [get_ports m_axi_*] -region bottom:*

@@ -3,6 +3,121 @@ load_stage global_place
 
 global_placement -timing_driven -incremental -density 0.62 -random_seed 1
 
+# a buffer at every port that switches
+buffer_ports -inputs -outputs
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set macros [lmap inst [$block getInsts] { if {![[$inst getMaster] isBlock]} continue; set inst }]
+
+# The channel between the rows of the north arm was kept free through global
+# placement. It is opened now so that the cells in front of the outer row's
+# pins can be placed there.
+set macro_tops [lmap inst $macros { [$inst getBBox] yMax }]
+set macro_bottoms [lmap inst $macros { [$inst getBBox] yMin }]
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$box yMin] in $macro_tops && [$box yMax] in $macro_bottoms} {
+        odb::dbBlockage_destroy $blockage
+    }
+}
+
+# sram pins
+# Every tied input of an SRAM gets a tie cell of its own, and every read-data
+# pin a buffer, placed just beyond the halo in front of the pin. The synthesized
+# constants reach the SRAMs through long shared trees of tie cells and
+# inverters, and the read data of the outer row runs hundreds of microns out of
+# the channel, both over the SRAM pins' slew and capacitance limits.
+set halo 20.0
+proc driver_of {net} {
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} { return $term }
+    }
+    return NULL
+}
+proc constant_of {net} {
+    set inverted 0
+    while 1 {
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} { return "" }
+        switch -glob [[[$driver getInst] getMaster] getName] {
+            sg13g2_tiehi { return [expr {!$inverted}] }
+            sg13g2_tielo { return $inverted }
+            sg13g2_inv_* { set inverted [expr {!$inverted}] }
+            sg13g2_buf_* {}
+            default { return "" }
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+}
+proc place_beside {inst term} {
+    lassign [in_front_of $term $::halo] x y
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+}
+
+set db [ord::get_db]
+set tie_master(1) [$db findMaster sg13g2_tiehi]
+set tie_master(0) [$db findMaster sg13g2_tielo]
+set buffer_master [$db findMaster sg13g2_buf_4]
+set pin_cells {}
+set pin_nets {}
+set abandoned {}
+foreach inst $macros {
+    foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+        if {[$term isInputSignal]} {
+            set value [constant_of $net]
+            if {$value eq ""} continue
+            set tie [odb::dbInst_create $block $tie_master($value) sram_tie_[llength $pin_cells]]
+            set tie_net [odb::dbNet_create $block sram_tie_[llength $pin_cells]]
+            $term disconnect
+            $term connect $tie_net
+            foreach output [$tie getITerms] {
+                if {[$output isOutputSignal]} { $output connect $tie_net }
+            }
+            place_beside $tie $term
+            lappend pin_cells $tie
+            lappend pin_nets $tie_net
+            lappend abandoned [$net getName]
+        } elseif {[string match A_DOUT* [[$term getMTerm] getName]] && [llength [$net getITerms]] > 1} {
+            set buffer [odb::dbInst_create $block $buffer_master sram_read_[llength $pin_cells]]
+            set read_net [odb::dbNet_create $block sram_read_[llength $pin_cells]]
+            $term disconnect
+            $term connect $read_net
+            [$buffer findITerm A] connect $read_net
+            [$buffer findITerm X] connect $net
+            place_beside $buffer $term
+            lappend pin_cells $buffer
+            lappend pin_nets $read_net
+        }
+    }
+}
+
+# constant trees left without loads
+set removed 0
+while {[llength $abandoned]} {
+    set net [$block findNet [lindex $abandoned 0]]
+    set abandoned [lrange $abandoned 1 end]
+    if {$net eq "NULL" || [llength [$net getITerms]] > 1 || [llength [$net getBTerms]]} continue
+    set driver [driver_of $net]
+    if {$driver ne "NULL"} {
+        set inst [$driver getInst]
+        set input [$inst findITerm A]
+        if {$input ne "NULL" && [$input getNet] ne "NULL"} { lappend abandoned [[$input getNet] getName] }
+        odb::dbInst_destroy $inst
+        incr removed
+    }
+    odb::dbNet_destroy $net
+}
+set pin_masters [lmap cell $pin_cells { [$cell getMaster] getName }]
+puts [format "sram pins: %d tie cells, %d read buffers, %d cells of the old constant trees removed" \
+    [llength [lsearch -all $pin_masters sg13g2_tie*]] [llength [lsearch -all $pin_masters sg13g2_buf_4]] $removed]
+detailed_placement
+set_dont_touch [get_cells [lmap cell $pin_cells { $cell getName }]]
+set_dont_touch [get_nets [lmap net $pin_nets { $net getName }]]
+
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 0.1

@@ -11,8 +11,9 @@ read_db $build/final.odb
 
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+# the kit's SRAM views, as in the flow
 proc liberty_file {name} {
-    if {[file exists $::platform/lib/$name]} {
+    if {[file exists $::platform/lib/$name] && ![string match RM_* $name]} {
         return $::platform/lib/$name
     }
     if {[string match sg13g2_* $name]} {
