@@ -24,8 +24,17 @@ set pix_outside [at_mean_arrival pix_clk]
 set cfg_outside [at_mean_arrival cfg_clk]
 
 # pixel input stream, west edge
-set_input_delay {*}$pix_outside -max 3.3 [get_ports {s_axis_tdata* s_axis_tvalid s_axis_tuser s_axis_tlast}]
-set_input_delay {*}$pix_outside -min 0.0 [get_ports {s_axis_tdata* s_axis_tvalid s_axis_tuser s_axis_tlast}]
+# Bits 15:12 and 31:28 of the containers are ignored and reach no logic. They
+# keep the budget, counted from the clock edge, because the timer lists an
+# input without loads as an unconstrained endpoint when its delay has a
+# reference pin.
+set pixel_bits [lmap bit {0 1 2 3 4 5 6 7 8 9 10 11 16 17 18 19 20 21 22 23 24 25 26 27} { format {s_axis_tdata[%d]} $bit }]
+set pixel_inputs [get_ports [concat $pixel_bits {s_axis_tvalid s_axis_tuser s_axis_tlast}]]
+set container_bits [get_ports {s_axis_tdata[12] s_axis_tdata[13] s_axis_tdata[14] s_axis_tdata[15] s_axis_tdata[28] s_axis_tdata[29] s_axis_tdata[30] s_axis_tdata[31]}]
+set_input_delay {*}$pix_outside -max 3.3 $pixel_inputs
+set_input_delay {*}$pix_outside -min 0.0 $pixel_inputs
+set_input_delay -clock pix_clk -max 3.3 $container_bits
+set_input_delay -clock pix_clk -min 0.0 $container_bits
 set_output_delay {*}$pix_outside -max 3.3 [get_ports s_axis_tready]
 set_output_delay {*}$pix_outside -min 0.0 [get_ports s_axis_tready]
 
@@ -44,8 +53,15 @@ set_output_delay {*}$pix_outside -max 4.6 $axi_outputs
 set_output_delay {*}$pix_outside -min 0.0 $axi_outputs
 
 # register port
-set_input_delay {*}$cfg_outside -max 10.0 [get_ports {reg_req reg_we reg_addr* reg_wdata*}]
-set_input_delay {*}$cfg_outside -min 0.0 [get_ports {reg_req reg_we reg_addr* reg_wdata*}]
+# reg_addr[1:0] is ignored and reaches no logic, so its budget too is counted
+# from the clock edge.
+set word_address [lmap bit {2 3 4 5 6 7 8 9 10 11} { format {reg_addr[%d]} $bit }]
+set register_inputs [get_ports [concat $word_address {reg_req reg_we reg_wdata*}]]
+set byte_offset [get_ports {reg_addr[0] reg_addr[1]}]
+set_input_delay {*}$cfg_outside -max 10.0 $register_inputs
+set_input_delay {*}$cfg_outside -min 0.0 $register_inputs
+set_input_delay -clock cfg_clk -max 10.0 $byte_offset
+set_input_delay -clock cfg_clk -min 0.0 $byte_offset
 set_output_delay {*}$cfg_outside -max 10.0 [get_ports {reg_ack reg_rdata*}]
 set_output_delay {*}$cfg_outside -min 0.0 [get_ports {reg_ack reg_rdata*}]
 

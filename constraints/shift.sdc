@@ -31,19 +31,29 @@ set cfg_outside [at_mean_arrival cfg_clk]
 # ports
 # Every port is held to the tester's budget of 10 ns in this mode, the scan
 # ports on the clock of their chain.
-set pix_inputs [get_ports {s_axis_tdata* s_axis_tvalid s_axis_tuser s_axis_tlast m_axis_tready m_axi_arready m_axi_rdata* m_axi_rresp* m_axi_rlast m_axi_rvalid m_axi_awready m_axi_wready m_axi_bresp* m_axi_bvalid scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set pix_inputs [get_ports {s_axis_tdata[0] s_axis_tdata[1] s_axis_tdata[2] s_axis_tdata[3] s_axis_tdata[4] s_axis_tdata[5] s_axis_tdata[6] s_axis_tdata[7] s_axis_tdata[8] s_axis_tdata[9] s_axis_tdata[10] s_axis_tdata[11] s_axis_tdata[16] s_axis_tdata[17] s_axis_tdata[18] s_axis_tdata[19] s_axis_tdata[20] s_axis_tdata[21] s_axis_tdata[22] s_axis_tdata[23] s_axis_tdata[24] s_axis_tdata[25] s_axis_tdata[26] s_axis_tdata[27] s_axis_tvalid s_axis_tuser s_axis_tlast m_axis_tready m_axi_arready m_axi_rdata* m_axi_rresp* m_axi_rlast m_axi_rvalid m_axi_awready m_axi_wready m_axi_bresp* m_axi_bvalid scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set pix_outputs [get_ports {s_axis_tready m_axis_tdata* m_axis_tvalid m_axis_tuser m_axis_tlast m_axi_araddr* m_axi_arlen* m_axi_arvalid m_axi_rready m_axi_awaddr* m_axi_awlen* m_axi_awvalid m_axi_wdata* m_axi_wlast m_axi_wvalid m_axi_bready scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 set_input_delay {*}$pix_outside -max 10.0 $pix_inputs
 set_input_delay {*}$pix_outside -min 0.0 $pix_inputs
 set_output_delay {*}$pix_outside -max 10.0 $pix_outputs
 set_output_delay {*}$pix_outside -min 0.0 $pix_outputs
 
-set cfg_inputs [get_ports {reg_req reg_we reg_addr* reg_wdata* scan_in[8]}]
+set cfg_inputs [get_ports {reg_req reg_we reg_addr[2] reg_addr[3] reg_addr[4] reg_addr[5] reg_addr[6] reg_addr[7] reg_addr[8] reg_addr[9] reg_addr[10] reg_addr[11] reg_wdata* scan_in[8]}]
 set cfg_outputs [get_ports {reg_ack reg_rdata* scan_out[8]}]
 set_input_delay {*}$cfg_outside -max 10.0 $cfg_inputs
 set_input_delay {*}$cfg_outside -min 0.0 $cfg_inputs
 set_output_delay {*}$cfg_outside -max 10.0 $cfg_outputs
 set_output_delay {*}$cfg_outside -min 0.0 $cfg_outputs
+
+# The ignored container bits and reg_addr[1:0] reach no logic. Their budget is
+# counted from the clock edge, because the timer lists an input without loads
+# as an unconstrained endpoint when its delay has a reference pin.
+set container_bits [get_ports {s_axis_tdata[12] s_axis_tdata[13] s_axis_tdata[14] s_axis_tdata[15] s_axis_tdata[28] s_axis_tdata[29] s_axis_tdata[30] s_axis_tdata[31]}]
+set byte_offset [get_ports {reg_addr[0] reg_addr[1]}]
+set_input_delay -clock pix_clk -max 10.0 $container_bits
+set_input_delay -clock pix_clk -min 0.0 $container_bits
+set_input_delay -clock cfg_clk -max 10.0 $byte_offset
+set_input_delay -clock cfg_clk -min 0.0 $byte_offset
 
 # sram reads
 # Reads never come in consecutive cycles and every row-cache wrapper captures

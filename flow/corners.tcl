@@ -34,25 +34,3 @@ proc report_scenes {stage} {
     report_tns -digits 3
     report_tns -min -digits 3
 }
-
-# Once the port budgets refer to a register of the tree, an input port that
-# drives nothing (the ignored bits of the pixel containers and the register
-# address) is listed as an unconstrained endpoint. Only those are let pass.
-proc fail_on_unconstrained_loads {report} {
-    check_setup -unconstrained_endpoints -verbose > $report
-    set handle [open $report]
-    set lines [split [read $handle] \n]
-    close $handle
-    set block [ord::get_db_block]
-    set open_ends {}
-    foreach line [lrange $lines 1 end] {
-        set name [string trim $line]
-        if {$name eq ""} continue
-        set port [$block findBTerm $name]
-        if {$port ne "NULL" && [$port getIoType] eq "INPUT" && [llength [[$port getNet] getITerms]] == 0} continue
-        lappend open_ends $name
-    }
-    if {[llength $open_ends]} {
-        error "unconstrained endpoints: [lrange $open_ends 0 9], see $report"
-    }
-}

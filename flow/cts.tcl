@@ -208,7 +208,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/ct
 report_design_area
 
 check_placement -verbose
-fail_on_unconstrained_loads $build/cts_unconstrained.rpt
+fail_on_unconstrained $build/cts_unconstrained.rpt
 fail_on_macros
 fail_on_supply
 

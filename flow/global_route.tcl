@@ -36,7 +36,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/gl
 report_design_area
 
 check_placement -verbose
-fail_on_unconstrained_loads $build/global_route_unconstrained.rpt
+fail_on_unconstrained $build/global_route_unconstrained.rpt
 fail_on_supply
 
 write_db $build/global_route.odb
