@@ -1,6 +1,7 @@
 module hdr_dram_reader (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         rd_start,
   input  logic         rd_abort,
@@ -68,6 +69,10 @@ module hdr_dram_reader (
   logic         pf_wvalid_next;
   logic         arvalid_next;
 
+  logic         gclk_row;
+  logic         gclk_burst;
+  logic         gclk_address;
+
   // next burst
   assign row_words = frame_width[10:2];
   assign burst_len = words_left >= 9'(BURST_WORDS) ? 5'(BURST_WORDS) : words_left[4:0];
@@ -116,22 +121,45 @@ module hdr_dram_reader (
   end
 
   // row and burst counters
-  always_ff @(posedge clk or negedge rst_n) begin
+  // they load only at the frame start or while bursts are issued, so their
+  // clock runs only while either flop is high
+  hdr_clock_gate u_gate_row (
+    .clk     (clk),
+    .enable  (rd_start || issuing),
+    .scan_en (scan_en),
+    .gclk    (gclk_row)
+  );
+
+  hdr_clock_gate u_gate_burst (
+    .clk     (clk),
+    .enable  (rd_start || issuing),
+    .scan_en (scan_en),
+    .gclk    (gclk_burst)
+  );
+
+  always_ff @(posedge gclk_row or negedge rst_n) begin
     if (!rst_n) begin
       rows_left <= '0;
-      words_left <= '0;
       row_addr <= '0;
-      burst_addr <= '0;
     end else if (rd_start) begin
       rows_left <= frame_height;
-      words_left <= row_words;
       row_addr <= acc_base;
+    end else if (issue && row_end) begin
+      rows_left <= rows_left - 11'd1;
+      row_addr <= next_row_addr;
+    end
+  end
+
+  always_ff @(posedge gclk_burst or negedge rst_n) begin
+    if (!rst_n) begin
+      words_left <= '0;
+      burst_addr <= '0;
+    end else if (rd_start) begin
+      words_left <= row_words;
       burst_addr <= acc_base;
     end else if (issue) begin
       if (row_end) begin
-        rows_left <= rows_left - 11'd1;
         words_left <= row_words;
-        row_addr <= next_row_addr;
         burst_addr <= next_row_addr;
       end else begin
         words_left <= words_left - 9'(BURST_WORDS);
@@ -157,14 +185,25 @@ module hdr_dram_reader (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       m_axi_arvalid <= 1'b0;
-      m_axi_araddr <= '0;
-      m_axi_arlen <= '0;
     end else begin
       m_axi_arvalid <= arvalid_next;
-      if (issue) begin
-        m_axi_araddr <= burst_addr;
-        m_axi_arlen <= 8'(burst_len - 5'd1);
-      end
+    end
+  end
+
+  hdr_clock_gate u_gate_address (
+    .clk     (clk),
+    .enable  (issuing),
+    .scan_en (scan_en),
+    .gclk    (gclk_address)
+  );
+
+  always_ff @(posedge gclk_address or negedge rst_n) begin
+    if (!rst_n) begin
+      m_axi_araddr <= '0;
+      m_axi_arlen <= '0;
+    end else if (issue) begin
+      m_axi_araddr <= burst_addr;
+      m_axi_arlen <= 8'(burst_len - 5'd1);
     end
   end
 
@@ -210,16 +249,42 @@ module hdr_dram_reader (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (capture) begin
-      held_data <= m_axi_rdata;
-    end
-  end
+  // data registers in halves of 64 flops, the input register clocked only
+  // while rready is up and the output register only while a beat is held
+  for (genvar h = 0; h < 2; h++) begin : gen_data
+    logic        gclk_held;
+    logic        gclk_forward;
+    logic [63:0] held_half;
+    logic [63:0] forward_half;
 
-  always_ff @(posedge clk) begin
-    if (forward) begin
-      pf_wdata <= held_data;
+    hdr_clock_gate u_gate_held (
+      .clk     (clk),
+      .enable  (m_axi_rready),
+      .scan_en (scan_en),
+      .gclk    (gclk_held)
+    );
+
+    hdr_clock_gate u_gate_forward (
+      .clk     (clk),
+      .enable  (held_valid),
+      .scan_en (scan_en),
+      .gclk    (gclk_forward)
+    );
+
+    always_ff @(posedge gclk_held) begin
+      if (capture) begin
+        held_half <= m_axi_rdata[h*64 +: 64];
+      end
     end
+
+    always_ff @(posedge gclk_forward) begin
+      if (forward) begin
+        forward_half <= held_data[h*64 +: 64];
+      end
+    end
+
+    assign held_data[h*64 +: 64] = held_half;
+    assign pf_wdata[h*64 +: 64] = forward_half;
   end
 
   // A beat can be taken only while the input register is sure to be free

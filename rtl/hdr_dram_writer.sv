@@ -48,6 +48,11 @@ module hdr_dram_writer (
   logic             row_end;
   logic [31:0]      next_row_addr;
   logic             aw_issue;
+  logic [4:0]       unassigned_next;
+  logic             aw_armed;
+  logic             gclk_row;
+  logic             gclk_burst;
+  logic             gclk_address;
 
   logic [4:0]       w_credit;
   logic [8:0]       w_left;
@@ -118,40 +123,82 @@ module hdr_dram_writer (
 
   assign awvalid_next = aw_issue || (m_axi_awvalid && !m_axi_awready);
 
+  // A burst needs at least one unassigned word, so aw_armed, which is high
+  // exactly while unassigned is not zero, covers every issue and lets the
+  // address registers stop with the last burst of a frame.
+  assign unassigned_next = unassigned + 5'(wb_valid) - (aw_issue ? 5'(burst_len) : 5'd0);
+
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      unassigned <= '0;
+      aw_armed <= 1'b0;
+      m_axi_awvalid <= 1'b0;
+    end else begin
+      unassigned <= unassigned_next;
+      aw_armed <= unassigned_next != 5'd0;
+      m_axi_awvalid <= awvalid_next;
+    end
+  end
+
+  hdr_clock_gate u_gate_row (
+    .clk(clk),
+    .enable(wr_start || aw_armed),
+    .scan_en(scan_en),
+    .gclk(gclk_row)
+  );
+
+  hdr_clock_gate u_gate_burst (
+    .clk(clk),
+    .enable(wr_start || aw_armed),
+    .scan_en(scan_en),
+    .gclk(gclk_burst)
+  );
+
+  always_ff @(posedge gclk_row or negedge rst_n) begin
     if (!rst_n) begin
       aw_words_left <= '0;
       aw_row_addr <= '0;
-      aw_addr <= '0;
     end else if (wr_start) begin
       aw_words_left <= row_words;
       aw_row_addr <= acc_base;
-      aw_addr <= acc_base;
     end else if (aw_issue) begin
       if (row_end) begin
         aw_words_left <= row_words;
         aw_row_addr <= next_row_addr;
-        aw_addr <= next_row_addr;
       end else begin
         aw_words_left <= aw_words_left - 9'(BURST_WORDS);
+      end
+    end
+  end
+
+  always_ff @(posedge gclk_burst or negedge rst_n) begin
+    if (!rst_n) begin
+      aw_addr <= '0;
+    end else if (wr_start) begin
+      aw_addr <= acc_base;
+    end else if (aw_issue) begin
+      if (row_end) begin
+        aw_addr <= next_row_addr;
+      end else begin
         aw_addr <= aw_addr + 32'(BURST_WORDS * 16);
       end
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  hdr_clock_gate u_gate_address (
+    .clk(clk),
+    .enable(aw_armed),
+    .scan_en(scan_en),
+    .gclk(gclk_address)
+  );
+
+  always_ff @(posedge gclk_address or negedge rst_n) begin
     if (!rst_n) begin
-      unassigned <= '0;
-      m_axi_awvalid <= 1'b0;
       m_axi_awaddr <= '0;
       m_axi_awlen <= '0;
-    end else begin
-      unassigned <= unassigned + 5'(wb_valid) - (aw_issue ? 5'(burst_len) : 5'd0);
-      m_axi_awvalid <= awvalid_next;
-      if (aw_issue) begin
-        m_axi_awaddr <= aw_addr;
-        m_axi_awlen <= 8'(burst_len - 3'd1);
-      end
+    end else if (aw_issue) begin
+      m_axi_awaddr <= aw_addr;
+      m_axi_awlen <= 8'(burst_len - 3'd1);
     end
   end
 

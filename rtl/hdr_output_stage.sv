@@ -30,6 +30,9 @@ module hdr_output_stage #(
   logic load_head;
   logic bypass;
   logic push;
+  logic [COUNT_WIDTH-1:0] count_next;
+  logic occupied;
+  logic gclk_data;
 
   assign fifo_empty = (count == '0);
   assign output_free = !m_axis_tvalid || m_axis_tready;
@@ -65,6 +68,7 @@ module hdr_output_stage #(
       write_select <= ENTRIES'(1);
       read_index <= '0;
       count <= '0;
+      occupied <= 1'b0;
     end else begin
       if (push) begin
         write_select <= {write_select[ENTRIES-2:0], write_select[ENTRIES-1]};
@@ -72,17 +76,24 @@ module hdr_output_stage #(
       if (load_head) begin
         read_index <= (read_index == INDEX_WIDTH'(ENTRIES - 1)) ? '0 : read_index + 1'b1;
       end
-      if (push && !load_head) begin
-        count <= count + 1'b1;
-      end else if (load_head && !push) begin
-        count <= count - 1'b1;
-      end
+      count <= count_next;
+      occupied <= count_next != '0;
+    end
+  end
+
+  always_comb begin
+    count_next = count;
+    if (push && !load_head) begin
+      count_next = count + 1'b1;
+    end else if (load_head && !push) begin
+      count_next = count - 1'b1;
     end
   end
 
   // output register
-  // its load depends on m_axis_tready, which no flop knows a cycle ahead, so it
-  // loads through an enable rather than behind a gate
+  // its exact load depends on m_axis_tready, which no flop knows a cycle
+  // ahead, so it goes through an enable, and the data gate only covers every
+  // cycle in which a load can happen
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       m_axis_tvalid <= 1'b0;
@@ -101,7 +112,14 @@ module hdr_output_stage #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  hdr_clock_gate gate_data (
+    .clk     (clk),
+    .enable  (occupied || in_valid),
+    .scan_en (scan_en),
+    .gclk    (gclk_data)
+  );
+
+  always_ff @(posedge gclk_data) begin
     if (load_head) begin
       m_axis_tdata <= entry[read_index][47:0];
     end else if (bypass) begin

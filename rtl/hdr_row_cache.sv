@@ -53,6 +53,11 @@ module hdr_row_cache #(
   logic [1:0]  alloc_ptr;
   logic [1:0]  head_ptr;
   logic [ENTRIES-1:0] entry_valid;
+  logic        stream_active_next;
+  logic [10:0] read_row_next;
+  logic [10:0] last_row_next;
+  logic        reading;
+  logic        gclk_read;
 
   logic        mem_read;
   logic        ring_read;
@@ -73,6 +78,8 @@ module hdr_row_cache #(
   logic        delay_write;
   logic [1:0]  delay_write_entry;
   logic [8:0]  delay_write_address;
+  logic        address_shift;
+  logic        gclk_address;
 
   // prefetch ring
   logic [8:0]  ring_write_ptr;
@@ -124,14 +131,46 @@ module hdr_row_cache #(
                & (occupancy_after_pop != 2'd3)
                & (~ring_needed | (ring_count != 10'd0));
 
+  // reading is high exactly while stream_active is set and read_row is not
+  // past last_row, which every issue needs
+  always_comb begin
+    stream_active_next = stream_active;
+    read_row_next = read_row;
+    last_row_next = last_row;
+    if (frame_start) begin
+      stream_active_next = 1'b1;
+      read_row_next = 11'd0;
+      last_row_next = frame_height;
+    end else begin
+      if (abort) begin
+        last_row_next = abort_row;
+        if (abort_halt)
+          stream_active_next = 1'b0;
+      end
+      if (issue & (read_word == words_last))
+        read_row_next = read_row + 11'd1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stream_active <= 1'b0;
+      read_row <= 11'd0;
+      last_row <= 11'd0;
+      reading <= 1'b0;
+    end else begin
+      stream_active <= stream_active_next;
+      read_row <= read_row_next;
+      last_row <= last_row_next;
+      reading <= stream_active_next & (read_row_next <= last_row_next);
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       phase <= 1'b0;
-      stream_active <= 1'b0;
       aborted <= 1'b0;
-      read_row <= 11'd0;
       read_word <= 9'd0;
-      last_row <= 11'd0;
       occupancy <= 2'd0;
       alloc_ptr <= 2'd0;
       head_ptr <= 2'd0;
@@ -143,28 +182,20 @@ module hdr_row_cache #(
       mem_read <= issue;
       ring_read <= issue & ring_needed;
       if (frame_start) begin
-        stream_active <= 1'b1;
         aborted <= 1'b0;
-        read_row <= 11'd0;
         read_word <= 9'd0;
-        last_row <= frame_height;
         occupancy <= 2'd0;
         alloc_ptr <= 2'd0;
         head_ptr <= 2'd0;
       end else begin
         occupancy <= occupancy_after_pop + {1'b0, issue};
-        if (abort) begin
+        if (abort)
           aborted <= 1'b1;
-          last_row <= abort_row;
-          if (abort_halt)
-            stream_active <= 1'b0;
-        end
         if (issue) begin
           read_entry <= alloc_ptr;
           alloc_ptr <= (alloc_ptr == 2'd2) ? 2'd0 : alloc_ptr + 2'd1;
           if (read_word == words_last) begin
             read_word <= 9'd0;
-            read_row <= read_row + 11'd1;
           end else begin
             read_word <= read_word + 9'd1;
           end
@@ -175,7 +206,9 @@ module hdr_row_cache #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  hdr_clock_gate u_gate_read (.clk(clk), .enable(reading), .scan_en(scan_en), .gclk(gclk_read));
+
+  always_ff @(posedge gclk_read) begin
     if (issue) begin
       read_address <= read_word;
       ring_read_address <= ring_read_ptr;
@@ -192,8 +225,10 @@ module hdr_row_cache #(
       capture_enable <= '0;
       capture_ring_enable <= '0;
       delay_write <= 1'b0;
+      address_shift <= 1'b0;
       entry_valid <= '0;
     end else begin
+      address_shift <= issue | mem_read | pass_valid;
       pass_valid <= mem_read;
       pass_ring <= ring_read;
       capture_valid <= pass_valid;
@@ -218,10 +253,19 @@ module hdr_row_cache #(
 
   always_ff @(posedge clk) begin
     pass_entry <= read_entry;
-    pass_address <= read_address;
     capture_entry <= pass_entry;
-    capture_address <= pass_address;
     delay_write_entry <= capture_entry;
+  end
+
+  // Each address stage can only change in the cycle after the stage before
+  // it took a new read address, so the stages share one gate that is open
+  // while any of mem_read, pass_valid and capture_valid is high. The entry
+  // indices stay on the free clock because they leave reset at zero.
+  hdr_clock_gate u_gate_address (.clk(clk), .enable(address_shift), .scan_en(scan_en), .gclk(gclk_address));
+
+  always_ff @(posedge gclk_address) begin
+    pass_address <= read_address;
+    capture_address <= pass_address;
     delay_write_address <= capture_address;
   end
 

@@ -441,6 +441,7 @@ module turtledove_hdr #(
   hdr_dram_reader u_reader (
     .clk            (pix_clk),
     .rst_n          (pix_rst_n_sync),
+    .scan_en        (scan_en),
     .rd_start       (rd_start),
     .rd_abort       (rd_abort),
     .acc_base       (acc_base),
