@@ -212,10 +212,12 @@ where stalls or latencies are random, a seed (``+seed=N``, 1 by default).
        ``READ_ERROR`` and ``WRITE_ERROR`` are read and cleared.
      - interface, DRAM master
    * - throughput
-     - Two frames each of 160 x 6, 224 x 6 and 480 x 6 at full rate with a
-       DRAM read latency of 88 cycles, each row ending in a read burst of 8
-       beats. Every frame must reach 2 pixels a cycle from row 1 on, which
-       also needs row 0 to wait for its whole prefetch.
+     - Two frames each of 160 x 6, 224 x 6, 480 x 6, 68 x 4, 76 x 4, 84 x 4,
+       96 x 6 and 200 x 6 at full rate with a DRAM read latency of 88
+       cycles. The first three end each row in a read burst of 8 beats, the
+       others in bursts of 1 to 8 beats, which leave fewer words in each
+       burst in flight. Every frame must reach 2 pixels a cycle from row 1
+       on, which also needs row 0 to wait for its whole prefetch.
      - interface, throughput and latency
 
 Runs ``backpressure`` (seed 2), ``resets`` and ``reset_handshake`` are also
@@ -245,13 +247,6 @@ team's simulator is given in the tools page (``tools/README.rst``).
 After a change to the model or the generator, the cases are rewritten with
 ``python3 model/generate_cases.py`` and committed with it.
 
-A further case, ``short_tails``, is kept outside the runs of the design
-description because it fails on the current design (results below). It
-runs two frames each of 68 x 4, 76 x 4, 84 x 4, 96 x 6 and 200 x 6 at full
-rate with an 88-cycle read latency. Each row ends in a read burst of 1 to
-8 beats, and the four bursts in flight then hold too few words to cover
-the latency.
-
 Interpretations
 ---------------
 
@@ -280,7 +275,7 @@ The eleven runs below were run against the RTL as it stood when this table
 was written, in Verilator 5.046 and in the team's four-state simulator (with
 a random start state of the design), and all passed. The ``backpressure``,
 ``limits`` and ``throughput`` runs were then changed or added and were rerun
-in Verilator alone, where they pass, and ``short_tails`` fails. The model's self-test
+in Verilator alone, where they pass. The model's self-test
 passes. Each kind of check was seen to fail once on a bad input: a changed
 output value (``BENCH FAIL`` at output beat 38), a changed word of the
 expected DRAM image, a region moved so that the writes fall outside it, a
@@ -358,27 +353,23 @@ failed on a changed expected word.
    * - ``+test=throughput``
      - pass
      - 14
-     - 0.4 s, not run
+     - 0.9 s, not run
      - 2.0000 pixels a cycle in every frame
-   * - ``+test=short_tails``
-     - fail
-     - 39
-     - 0.4 s, not run
-     - 1.6063 pixels a cycle at width 68, 1.7812 at 76, 1.9535 at 84,
-       1.8972 at 96 and 1.9011 at 200
 
 The latency column gives ``FIGURE max_latency_cycles`` in Verilator. The
 twelve passing runs take about 8 s together in Verilator, after a build of
 about 25 s. Gate-level runs and coverage were not run with this table.
 
-The ``short_tails`` failure is a fault of the design against the throughput
-and latency rules of the interface description, not of the bench. With a
-fixed 88-cycle read latency the first beat of row 1 of a 68-pixel frame
-leaves 39 cycles after its input beat, and the frame runs at 1.61 pixels a
-cycle. The reader limits itself to four bursts in flight, whatever their
-length, so a row of 17 words (a burst of 16 and one of 1) keeps as few as
-34 words in flight against the 44 that 88 cycles at two pixels a cycle
-need.
+The short-tail widths of the ``throughput`` run first ran as a case of
+their own and failed: with a fixed 88-cycle read latency the first beat of
+row 1 of a 68-pixel frame left 39 cycles after its input beat, and the
+frames ran at 1.61 (width 68), 1.78 (76), 1.95 (84), 1.90 (96) and 1.90
+(200) pixels a cycle. The reader then allowed four bursts in flight
+whatever their length, so a row of 17 words (a burst of 16 and one of 1)
+kept as few as 34 words in flight against the 44 that 88 cycles at two
+pixels a cycle need. The reader now allows 64 words in at most eight
+bursts, and the widths were folded into the ``throughput`` run, which the
+earlier reader fails (latency up to 39 cycles) and the current one passes.
 
 Mutants
 ~~~~~~~

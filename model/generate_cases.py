@@ -671,28 +671,12 @@ def axi_errors():
 
 def throughput():
     case = Case("throughput", 21)
-    case.meta.update(flags=WORKLOAD, timeout_us=400, read_latency=(88, 88),
+    case.meta.update(flags=WORKLOAD, timeout_us=800, read_latency=(88, 88),
                      write_latency=(60, 60))
-    for index, width in enumerate((160, 224, 480)):
-        bank = settings(case.rng, width, 6, 0x05000000 + 0x100000 * index)
-        case.region(bank)
-        case.drain()
-        case.program(bank)
-        for _ in range(2):
-            case.frame(case.scene(width, 6), flags=FULL_RATE)
-    case.drain()
-    case.op(OP_FIGURES, len(case.beats))
-    final_checks(case)
-    return case
-
-
-def short_tails():
-    case = Case("short_tails", 22)
-    case.meta.update(flags=WORKLOAD, timeout_us=400, read_latency=(88, 88),
-                     write_latency=(60, 60))
-    shapes = [(68, 4), (76, 4), (84, 4), (96, 6), (200, 6)]
+    # rows that end in a short read burst leave fewer words in each burst in flight
+    shapes = [(160, 6), (224, 6), (480, 6), (68, 4), (76, 4), (84, 4), (96, 6), (200, 6)]
     for index, (width, height) in enumerate(shapes):
-        bank = settings(case.rng, width, height, 0x05800000 + 0x100000 * index)
+        bank = settings(case.rng, width, height, 0x05000000 + 0x100000 * index)
         case.region(bank)
         case.drain()
         case.program(bank)
@@ -716,7 +700,6 @@ CASES = {
     "saturation": saturation,
     "axi_errors": axi_errors,
     "throughput": throughput,
-    "short_tails": short_tails,
 }
 
 

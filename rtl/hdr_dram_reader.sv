@@ -33,7 +33,8 @@ module hdr_dram_reader (
 );
 
   localparam int BURST_WORDS = 16;
-  localparam int MAX_BURSTS = 4;
+  localparam int MAX_BURSTS = 8;
+  localparam int MAX_WORDS = 64;
   localparam logic [9:0] RING_WORDS = 10'd512;
 
   logic         waiting;
@@ -44,7 +45,7 @@ module hdr_dram_reader (
   logic [31:0]  row_addr;
   logic [31:0]  burst_addr;
   logic [9:0]   credit;
-  logic [2:0]   bursts_out;
+  logic [3:0]   bursts_out;
   logic [6:0]   beats_due;
 
   logic [8:0]   row_words;
@@ -83,7 +84,8 @@ module hdr_dram_reader (
   assign issue = issuing
               && !rd_abort
               && ar_free
-              && bursts_out < 3'(MAX_BURSTS)
+              && bursts_out < 4'(MAX_BURSTS)
+              && beats_due + 7'(burst_len) <= 7'(MAX_WORDS)
               && credit >= 10'(burst_len);
 
   assign capture = m_axi_rvalid && m_axi_rready;
@@ -215,7 +217,7 @@ module hdr_dram_reader (
       bursts_out <= '0;
       beats_due <= '0;
     end else begin
-      bursts_out <= bursts_out + 3'(issue) - 3'(burst_done);
+      bursts_out <= bursts_out + 4'(issue) - 4'(burst_done);
       beats_due <= beats_due_next;
     end
   end

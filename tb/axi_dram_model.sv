@@ -28,7 +28,8 @@ module axi_dram_model (
 );
 
   localparam int MAX_REGIONS = 64;
-  localparam int MAX_READS = 4;
+  localparam int MAX_READS = 8;
+  localparam int MAX_READ_WORDS = 64;
 
   logic [127:0] memory [logic [27:0]];
 
@@ -234,6 +235,8 @@ module axi_dram_model (
         read_due.push_back(cycle + latency(read_latency_min, read_latency_max));
         if (read_address.size() > MAX_READS)
           fail($sformatf("%0d read bursts in flight", read_address.size()));
+        if (read_beats_left.sum() > MAX_READ_WORDS)
+          fail($sformatf("%0d read words in flight", read_beats_left.sum()));
       end
       ar_waiting = arvalid && !arready;
       ar_previous = {araddr, arlen};
