@@ -5,7 +5,9 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. Each fault below was shown with a concrete case,
 and the plan and then the specification were fixed. Rows R1 to R9 come from
 the first review of the plan and rows S1 to S5 from a second review of the
-fixed plan. The runs named in the last columns are those of the testbench
+fixed plan. Rows T1 and T2 are faults that a test and a measurement found
+later, whose fixes changed the plan, and which were reviewed in the same
+way. The runs named in the last columns are those of the testbench
 (Turtledove-HDR verification, runs), and the result is that of the latest
 run against the RTL.
 
@@ -168,3 +170,25 @@ run against the RTL.
      - malformed (short frame, ``tuser`` in mid-frame, ``tlast`` early and
        late, no ``tuser``)
      - pass
+   * - T1
+     - Found by a test after the fixes above. A 68-pixel frame at full rate
+       with an 88-cycle read latency. Each row is a burst of 16 words and one
+       of 1, so four bursts in flight hold as few as 34 words, where 88
+       cycles at one word every two cycles need 44. The frame runs at 1.61
+       pixels a cycle, and latency reaches 39 cycles.
+     - high
+     - Reads in flight are limited to 64 words in at most eight bursts.
+     - throughput (widths 68, 76, 84, 96 and 200 beside 160, 224 and 480)
+     - pass, 2.0000
+   * - T2
+     - Found by the power measurement of the first routed layout. At idle,
+       1,302 flops still see the clock and the clock tree has to reach each
+       of them, so idle power is 19.1% of full load against 15%, and one
+       beat in four 43.0% against 40%.
+     - high
+     - The reader's data, address and count registers, the writer's
+       address registers, the output data register and the row-cache
+       address registers are clock-gated by enables that are flops (586
+       flops behind 13 more gates).
+     - power measurement on the routed layout
+     - see the run records
