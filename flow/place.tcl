@@ -111,6 +111,27 @@ while {[llength $abandoned]} {
     }
     odb::dbNet_destroy $net
 }
+# scan outputs
+# buffer_ports leaves out the ports that the functional constraints hold
+# constant, as they hold the scan outputs, which switch in shift mode. Each
+# gets a buffer at its pin, and the port keeps its net.
+set port_buffer_master [$db findMaster sg13g2_buf_1]
+foreach port [$block getBTerms] {
+    if {![string match scan_out* [$port getName]]} continue
+    set net [$port getNet]
+    set driver [driver_of $net]
+    set buffer [odb::dbInst_create $block $port_buffer_master scan_output_[llength $pin_cells]]
+    set inner_net [odb::dbNet_create $block scan_output_[llength $pin_cells]]
+    $driver disconnect
+    $driver connect $inner_net
+    [$buffer findITerm A] connect $inner_net
+    [$buffer findITerm X] connect $net
+    set box [$port getBBox]
+    $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $buffer setPlacementStatus PLACED
+    lappend pin_cells $buffer
+}
+
 set pin_masters [lmap cell $pin_cells { [$cell getMaster] getName }]
 puts [format "sram pins: %d tie cells, %d read buffers, %d cells of the old constant trees removed" \
     [llength [lsearch -all $pin_masters sg13g2_tie*]] [llength [lsearch -all $pin_masters sg13g2_buf_4]] $removed]
