@@ -37,8 +37,9 @@ foreach inst [$block getInsts] {
 # pix_clk trunk
 # From the pin at the middle of the west edge the clock runs east on Metal5,
 # with double width and spacing, to a root buffer at the centre of the core.
-# Every trunk buffer, the root too, stands at the height of the pin, so that
-# the trunk needs no jog on another layer.
+# Every trunk buffer, the root too, is fixed in the row of the pin before
+# legalization, which moves the cells under it away, so that the trunk needs no
+# jog on another layer.
 set port [$block findBTerm pix_clk]
 set pin_box [[lindex [$port getBPins] 0] getBBox]
 set entry_y [microns [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
@@ -48,6 +49,13 @@ set centre_x [expr {[microns [expr {([$core xMin] + [$core xMax]) / 2}]]}]
 set segment_length 550.0
 set segments [expr {int(ceil(($centre_x - $first_x) / $segment_length))}]
 
+proc row_at {x y} {
+    foreach row [$::block getRows] {
+        set box [$row getBBox]
+        if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} { return $row }
+    }
+    error "no row at [microns $x] [microns $y]"
+}
 set trunk_master [[ord::get_db] findMaster sg13g2_buf_16]
 set clock_net [$port getNet]
 set sinks [lmap term [$clock_net getITerms] { set term }]
@@ -60,9 +68,13 @@ for {set index 0} {$index <= $segments} {incr index} {
     set net [odb::dbNet_create $block pix_clk_trunk_$index]
     $net setSigType CLOCK
     [$buffer findITerm X] connect $net
-    set x [expr {$first_x + $index * ($centre_x - $first_x) / $segments}]
-    $buffer setLocation [database_units $x] [database_units $entry_y]
-    $buffer setPlacementStatus PLACED
+    set x [database_units [expr {$first_x + $index * ($centre_x - $first_x) / $segments}]]
+    set row [row_at $x [database_units $entry_y]]
+    set row_box [$row getBBox]
+    set site_width [[$row getSite] getWidth]
+    $buffer setOrient [$row getOrient]
+    $buffer setLocation [expr {[$row_box xMin] + ($x - [$row_box xMin]) / $site_width * $site_width}] [$row_box yMin]
+    $buffer setPlacementStatus FIRM
     lappend trunk_buffers $buffer
     if {$index < $segments} { lappend trunk_nets $net }
 }
@@ -72,9 +84,6 @@ foreach term $sinks {
     $term connect $tap_net
 }
 detailed_placement
-foreach buffer $trunk_buffers {
-    $buffer setPlacementStatus FIRM
-}
 
 create_ndr -name clock_trunk -width *2 -spacing *2
 foreach net $trunk_nets {
