@@ -16,11 +16,22 @@ Run    Record              Stage reached  WNS         TNS     Hold    Overflow  
 3      02_clock_tree       clock tree     +0.515      0       +0.100                    62%           3d2ac2b
 4      03_route_to_final   final          +0.807      0       -0.289  0 (47)     0      62%           172aaa7
 5      03_route_to_final   final          +0.608      0       +0.063  0 (47)     0      62%           3d4b67b
+6      04_electrical       final          +0.666      0       +0.052  0 (0)      0                    e28b235
+7      04_electrical       final          +0.541      0       +0.069             0      56%           6052b5f
+8      04_electrical       final          +0.581      0       +0.047  0 (0)      0      56%           ee28007
+9      04_electrical       final          +0.580      0       +0.054  0 (0)      0      56%           4c8e468
+10     04_electrical       final          +0.596      0       +0.060  0 (0)      0      56%           9d4db44
 =====  ==================  =============  ==========  ======  ======  =========  =====  ============  =======
 
 Run 2 had a pixel-clock latency of 2.59 to 4.48 ns and was not routed. Run 4
 had SRAM clocks behind a clock gate, and its hold figure came from a timer
-without the extraction. Run 5 is the current layout: insertion delay 1.24 to
-2.42 ns at the slow corner, 0.55 to 1.05 ns at the fast corner.
+without the extraction. Run 5 met timing at sign-off and failed its
+electrical limits. Runs 6 to 10 are on the larger outline of ``e28b235``.
+Run 6 carried the first SRAM pin cells before they were committed, and its
+SRAM clock pins broke the slew limit. Runs 6 to 8 were synthesized from RTL
+edits that were committed later, one of them in another form. Run 10 is the
+current layout: insertion delay 1.49 to 2.08 ns at the slow corner, and
+sign-off setup +0.607 ns and hold +0.042 ns with every timing, electrical
+and layout group passed, DRC and LVS not run.
 
-``layout.png`` shows run 5 (``scripts/layout_picture.py`` on the final DEF).
+``layout.png`` shows run 10 (``scripts/layout_picture.py`` on the final DEF).
