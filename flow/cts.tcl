@@ -65,7 +65,7 @@ set net $clock_net
 for {set index 0} {$index <= $segments} {incr index} {
     set buffer [odb::dbInst_create $block $trunk_master pix_clk_trunk_$index]
     [$buffer findITerm A] connect $net
-    set net [odb::dbNet_create $block pix_clk_trunk_$index]
+    set net [odb::dbNet_create $block pix_clk_trunk_net_$index]
     $net setSigType CLOCK
     [$buffer findITerm X] connect $net
     set x [database_units [expr {$first_x + $index * ($centre_x - $first_x) / $segments}]]
@@ -178,12 +178,12 @@ foreach pin $sram_clock_pins {
     lassign [[[driver_of [$pin getNet]] getInst] getLocation] driver_x driver_y
     lassign [in_front_of $pin $halo] x y
     set front [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins $macro/A_CLK] \
-        -location [list [microns $x] [microns $y]] -buffer_name sram_clock -net_name sram_clock]
+        -location [list [microns $x] [microns $y]] -buffer_name sram_clock -net_name sram_clock_net]
     set length [microns [expr {abs($driver_x - $x) + abs($driver_y - $y)}]]
     if {$length > 300.0} {
         insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins [get_full_name $front]/A] \
             -location [list [microns [expr {($driver_x + $x) / 2}]] [microns [expr {($driver_y + $y) / 2}]]] \
-            -buffer_name sram_clock -net_name sram_clock
+            -buffer_name sram_clock -net_name sram_clock_net
     }
     puts [format "sram clock %s: %.1f um from the tree, %d buffers" $macro $length [expr {$length > 300.0 ? 2 : 1}]]
 }

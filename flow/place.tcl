@@ -71,7 +71,7 @@ foreach inst $macros {
             set value [constant_of $net]
             if {$value eq ""} continue
             set tie [odb::dbInst_create $block $tie_master($value) sram_tie_[llength $pin_cells]]
-            set tie_net [odb::dbNet_create $block sram_tie_[llength $pin_cells]]
+            set tie_net [odb::dbNet_create $block sram_tie_net_[llength $pin_cells]]
             $term disconnect
             $term connect $tie_net
             foreach output [$tie getITerms] {
@@ -83,7 +83,7 @@ foreach inst $macros {
             lappend abandoned [$net getName]
         } elseif {[string match A_DOUT* [[$term getMTerm] getName]] && [llength [$net getITerms]] > 1} {
             set buffer [odb::dbInst_create $block $buffer_master sram_read_[llength $pin_cells]]
-            set read_net [odb::dbNet_create $block sram_read_[llength $pin_cells]]
+            set read_net [odb::dbNet_create $block sram_read_net_[llength $pin_cells]]
             $term disconnect
             $term connect $read_net
             [$buffer findITerm A] connect $read_net
@@ -121,7 +121,7 @@ foreach port [$block getBTerms] {
     set net [$port getNet]
     set driver [driver_of $net]
     set buffer [odb::dbInst_create $block $port_buffer_master scan_output_[llength $pin_cells]]
-    set inner_net [odb::dbNet_create $block scan_output_[llength $pin_cells]]
+    set inner_net [odb::dbNet_create $block scan_output_net_[llength $pin_cells]]
     $driver disconnect
     $driver connect $inner_net
     [$buffer findITerm A] connect $inner_net
