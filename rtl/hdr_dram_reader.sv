@@ -53,6 +53,7 @@ module hdr_dram_reader (
   logic         row_end;
   logic [31:0]  next_row_addr;
   logic         ar_free;
+  logic         issue_allowed;
   logic         issue;
   logic         capture;
   logic         burst_done;
@@ -81,12 +82,11 @@ module hdr_dram_reader (
   assign next_row_addr = row_addr + row_stride;
 
   assign ar_free = !m_axi_arvalid || m_axi_arready;
-  assign issue = issuing
-              && !rd_abort
-              && ar_free
-              && bursts_out < 4'(MAX_BURSTS)
-              && beats_due + 7'(burst_len) <= 7'(MAX_WORDS)
-              && credit >= 10'(burst_len);
+  assign issue_allowed = issuing
+                      && bursts_out < 4'(MAX_BURSTS)
+                      && beats_due + 7'(burst_len) <= 7'(MAX_WORDS)
+                      && credit >= 10'(burst_len);
+  assign issue = issue_allowed && !rd_abort && ar_free;
 
   assign capture = m_axi_rvalid && m_axi_rready;
   assign burst_done = capture && m_axi_rlast;
@@ -123,18 +123,16 @@ module hdr_dram_reader (
   end
 
   // row and burst counters
-  // they load only at the frame start or while bursts are issued, so their
-  // clock runs only while either flop is high
   hdr_clock_gate u_gate_row (
     .clk     (clk),
-    .enable  (rd_start || issuing),
+    .enable  (rd_start || issue_allowed),
     .scan_en (scan_en),
     .gclk    (gclk_row)
   );
 
   hdr_clock_gate u_gate_burst (
     .clk     (clk),
-    .enable  (rd_start || issuing),
+    .enable  (rd_start || issue_allowed),
     .scan_en (scan_en),
     .gclk    (gclk_burst)
   );
@@ -194,7 +192,7 @@ module hdr_dram_reader (
 
   hdr_clock_gate u_gate_address (
     .clk     (clk),
-    .enable  (issuing),
+    .enable  (issue_allowed),
     .scan_en (scan_en),
     .gclk    (gclk_address)
   );
@@ -251,17 +249,20 @@ module hdr_dram_reader (
     end
   end
 
-  // data registers in halves of 64 flops, the input register clocked only
-  // while rready is up and the output register only while a beat is held
+  // data registers in halves of 64 flops
   for (genvar h = 0; h < 2; h++) begin : gen_data
     logic        gclk_held;
     logic        gclk_forward;
     logic [63:0] held_half;
     logic [63:0] forward_half;
 
+    // The input register is gated by the beat handshake itself, with
+    // rvalid from the port through one gate level, because rready alone is
+    // high for the whole read latency. The port budget leaves the time for
+    // the gate's setup.
     hdr_clock_gate u_gate_held (
       .clk     (clk),
-      .enable  (m_axi_rready),
+      .enable  (capture),
       .scan_en (scan_en),
       .gclk    (gclk_held)
     );
@@ -274,9 +275,7 @@ module hdr_dram_reader (
     );
 
     always_ff @(posedge gclk_held) begin
-      if (capture) begin
-        held_half <= m_axi_rdata[h*64 +: 64];
-      end
+      held_half <= m_axi_rdata[h*64 +: 64];
     end
 
     always_ff @(posedge gclk_forward) begin

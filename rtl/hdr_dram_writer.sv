@@ -47,9 +47,9 @@ module hdr_dram_writer (
   logic [2:0]       burst_len;
   logic             row_end;
   logic [31:0]      next_row_addr;
+  logic             aw_issue_allowed;
   logic             aw_issue;
   logic [4:0]       unassigned_next;
-  logic             aw_armed;
   logic             gclk_row;
   logic             gclk_burst;
   logic             gclk_address;
@@ -59,7 +59,6 @@ module hdr_dram_writer (
   logic [1:0]       w_phase;
   logic             w_load;
   logic             w_armed;
-  logic             gclk_w;
 
   logic             b_done;
   logic [5:0]       bursts_due;
@@ -116,40 +115,35 @@ module hdr_dram_writer (
   assign row_end = aw_words_left == 9'(burst_len);
   assign next_row_addr = aw_row_addr + row_stride;
 
-  assign aw_issue = burst_len != 3'd0
-                 && unassigned >= 5'(burst_len)
-                 && (!m_axi_awvalid || m_axi_awready)
-                 && bursts_due < 6'(MAX_BURSTS);
+  assign aw_issue_allowed = burst_len != 3'd0
+                         && unassigned >= 5'(burst_len)
+                         && bursts_due < 6'(MAX_BURSTS);
+  assign aw_issue = aw_issue_allowed && (!m_axi_awvalid || m_axi_awready);
 
   assign awvalid_next = aw_issue || (m_axi_awvalid && !m_axi_awready);
 
-  // A burst needs at least one unassigned word, so aw_armed, which is high
-  // exactly while unassigned is not zero, covers every issue and lets the
-  // address registers stop with the last burst of a frame.
   assign unassigned_next = unassigned + 5'(wb_valid) - (aw_issue ? 5'(burst_len) : 5'd0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       unassigned <= '0;
-      aw_armed <= 1'b0;
       m_axi_awvalid <= 1'b0;
     end else begin
       unassigned <= unassigned_next;
-      aw_armed <= unassigned_next != 5'd0;
       m_axi_awvalid <= awvalid_next;
     end
   end
 
   hdr_clock_gate u_gate_row (
     .clk(clk),
-    .enable(wr_start || aw_armed),
+    .enable(wr_start || aw_issue_allowed),
     .scan_en(scan_en),
     .gclk(gclk_row)
   );
 
   hdr_clock_gate u_gate_burst (
     .clk(clk),
-    .enable(wr_start || aw_armed),
+    .enable(wr_start || aw_issue_allowed),
     .scan_en(scan_en),
     .gclk(gclk_burst)
   );
@@ -187,7 +181,7 @@ module hdr_dram_writer (
 
   hdr_clock_gate u_gate_address (
     .clk(clk),
-    .enable(aw_armed),
+    .enable(aw_issue_allowed),
     .scan_en(scan_en),
     .gclk(gclk_address)
   );
@@ -232,17 +226,24 @@ module hdr_dram_writer (
 
   // The data register is gated by a flop that is high whenever a load can
   // happen, and the exact load goes through its enable.
-  hdr_clock_gate u_gate_w (
-    .clk(clk),
-    .enable(w_armed),
-    .scan_en(scan_en),
-    .gclk(gclk_w)
-  );
+  for (genvar h = 0; h < 2; h++) begin : gen_wdata
+    logic        gclk_w;
+    logic [63:0] data_half;
 
-  always_ff @(posedge gclk_w) begin
-    if (w_load) begin
-      m_axi_wdata <= entry[read_pointer];
+    hdr_clock_gate u_gate_w (
+      .clk(clk),
+      .enable(w_armed),
+      .scan_en(scan_en),
+      .gclk(gclk_w)
+    );
+
+    always_ff @(posedge gclk_w) begin
+      if (w_load) begin
+        data_half <= entry[read_pointer][h*64 +: 64];
+      end
     end
+
+    assign m_axi_wdata[h*64 +: 64] = data_half;
   end
 
   // write responses

@@ -57,6 +57,7 @@ module hdr_row_cache #(
   logic [10:0] read_row_next;
   logic [10:0] last_row_next;
   logic        reading;
+  logic        read_allowed;
   logic        gclk_read;
 
   logic        mem_read;
@@ -206,7 +207,11 @@ module hdr_row_cache #(
     end
   end
 
-  hdr_clock_gate u_gate_read (.clk(clk), .enable(reading), .scan_en(scan_en), .gclk(gclk_read));
+  // The gate drops the ring term of issue and takes slot_enable for
+  // slot_valid, so its enable is a cover of issue made from flops alone.
+  assign read_allowed = reading & ~phase & ((occupancy != 2'd3) | (slot_enable & slot_odd));
+
+  hdr_clock_gate u_gate_read (.clk(clk), .enable(read_allowed), .scan_en(scan_en), .gclk(gclk_read));
 
   always_ff @(posedge gclk_read) begin
     if (issue) begin
