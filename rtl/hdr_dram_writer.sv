@@ -59,6 +59,7 @@ module hdr_dram_writer (
   logic [1:0]       w_phase;
   logic             w_load;
   logic             w_armed;
+  logic             gclk_fifo;
 
   logic             b_done;
   logic [5:0]       bursts_due;
@@ -92,16 +93,29 @@ module hdr_dram_writer (
 
   assign count_next = count + 5'(wb_valid) - 5'(w_load);
 
+  // FIFO pointers and the data-channel counters change only on a push, a
+  // data load or the frame start, and w_armed covers every data load.
+  hdr_clock_gate u_gate_fifo (
+    .clk(clk),
+    .enable(wr_start || wb_valid || w_armed),
+    .scan_en(scan_en),
+    .gclk(gclk_fifo)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_slot <= DEPTH'(1);
+    end else if (wb_valid) begin
+      write_slot <= {write_slot[DEPTH-2:0], write_slot[DEPTH-1]};
+    end
+  end
+
+  always_ff @(posedge gclk_fifo or negedge rst_n) begin
+    if (!rst_n) begin
       read_pointer <= '0;
       count <= '0;
       wb_free <= 5'(DEPTH);
     end else begin
-      if (wb_valid) begin
-        write_slot <= {write_slot[DEPTH-2:0], write_slot[DEPTH-1]};
-      end
       if (w_load) begin
         read_pointer <= read_pointer + 4'd1;
       end
@@ -205,14 +219,20 @@ module hdr_dram_writer (
     if (!rst_n) begin
       w_credit <= '0;
       w_armed <= 1'b0;
-      w_left <= '0;
-      w_phase <= '0;
       m_axi_wvalid <= 1'b0;
-      m_axi_wlast <= 1'b0;
     end else begin
       w_credit <= w_credit_next;
       w_armed <= w_credit_next != 5'd0;
       m_axi_wvalid <= wvalid_next;
+    end
+  end
+
+  always_ff @(posedge gclk_fifo or negedge rst_n) begin
+    if (!rst_n) begin
+      w_left <= '0;
+      w_phase <= '0;
+      m_axi_wlast <= 1'b0;
+    end else begin
       if (wr_start) begin
         w_left <= row_words;
         w_phase <= '0;

@@ -72,6 +72,10 @@ module hdr_reg_file #(
   logic                   row_stride_write;
   logic [NOISE_WORDS-1:0] noise_write;
   logic [ALPHA_WORDS-1:0] alpha_write;
+  logic                   write_strobed;
+  logic                   gclk_strobe;
+  logic                   gclk_table_strobe;
+  logic                   gclk_read_data;
 
   // pending bank
   logic        pending_enable;
@@ -122,7 +126,31 @@ module hdr_reg_file #(
   assign noise_sel = xfer_addr[6:2];
   assign alpha_sel = xfer_addr[7:2];
 
+  // The strobes change only in the cycle of an access and the cycle after a
+  // write, so their clock runs only then.
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_strobed <= 1'b0;
+    end else begin
+      write_strobed <= perform && xfer_we;
+    end
+  end
+
+  hdr_clock_gate u_gate_strobe (
+    .clk(clk),
+    .enable(perform || write_strobed),
+    .scan_en(scan_en),
+    .gclk(gclk_strobe)
+  );
+
+  hdr_clock_gate u_gate_table_strobe (
+    .clk(clk),
+    .enable(perform || write_strobed),
+    .scan_en(scan_en),
+    .gclk(gclk_table_strobe)
+  );
+
+  always_ff @(posedge gclk_strobe or negedge rst_n) begin
     if (!rst_n) begin
       control_write <= 1'b0;
       status_write <= 1'b0;
@@ -132,7 +160,6 @@ module hdr_reg_file #(
       acc_base_write <= 1'b0;
       row_stride_write <= 1'b0;
       noise_write <= '0;
-      alpha_write <= '0;
     end else begin
       control_write <= perform && xfer_we && word == WORD_CONTROL;
       status_write <= perform && xfer_we && word == WORD_STATUS;
@@ -144,6 +171,13 @@ module hdr_reg_file #(
       for (int i = 0; i < NOISE_WORDS; i++) begin
         noise_write[i] <= perform && xfer_we && noise_hit && noise_sel == i[4:0];
       end
+    end
+  end
+
+  always_ff @(posedge gclk_table_strobe or negedge rst_n) begin
+    if (!rst_n) begin
+      alpha_write <= '0;
+    end else begin
       for (int i = 0; i < ALPHA_WORDS; i++) begin
         alpha_write[i] <= perform && xfer_we && alpha_hit && alpha_sel == i[5:0];
       end
@@ -173,7 +207,14 @@ module hdr_reg_file #(
 
   // The read data has no reset, so a read performed just before a pixel
   // reset still returns its value to the configuration side.
-  always_ff @(posedge clk) begin
+  hdr_clock_gate u_gate_read_data (
+    .clk(clk),
+    .enable(perform),
+    .scan_en(scan_en),
+    .gclk(gclk_read_data)
+  );
+
+  always_ff @(posedge gclk_read_data) begin
     if (perform && !xfer_we) begin
       xfer_rdata <= read_value;
     end
