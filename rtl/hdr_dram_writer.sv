@@ -73,22 +73,25 @@ module hdr_dram_writer (
   assign row_words = frame_width[10:2];
 
   // write-back FIFO, each entry gated by its own write
+  // entries in halves of 64 flops, one gate each
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-    logic         gclk_entry;
-    logic [127:0] value;
+    for (genvar h = 0; h < 2; h++) begin : g_half
+      logic        gclk_entry;
+      logic [63:0] value;
 
-    hdr_clock_gate u_gate (
-      .clk(clk),
-      .enable(wb_valid && write_slot[i]),
-      .scan_en(scan_en),
-      .gclk(gclk_entry)
-    );
+      hdr_clock_gate u_gate (
+        .clk(clk),
+        .enable(wb_valid && write_slot[i]),
+        .scan_en(scan_en),
+        .gclk(gclk_entry)
+      );
 
-    always_ff @(posedge gclk_entry) begin
-      value <= wb_data;
+      always_ff @(posedge gclk_entry) begin
+        value <= wb_data[h*64 +: 64];
+      end
+
+      assign entry[i][h*64 +: 64] = value;
     end
-
-    assign entry[i] = value;
   end
 
   assign count_next = count + 5'(wb_valid) - 5'(w_load);
