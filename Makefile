@@ -1,6 +1,7 @@
 DESIGN := turtledove_hdr
 BUILD := build/$(DESIGN)
 THREADS ?= 4
+RECORD ?= 0
 
 RTL_LIST := rtl/rtl.f
 RTL_FILES = $(shell sed -e 's@//.*@@' -e 's@\#.*@@' $(RTL_LIST))
@@ -319,4 +320,4 @@ ci:
 	THREADS=$(THREADS) scripts/ci.sh
 
 signoff:
-	THREADS=$(THREADS) scripts/signoff.sh
+	THREADS=$(THREADS) RECORD=$(RECORD) scripts/signoff.sh

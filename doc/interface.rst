@@ -8,8 +8,8 @@ the specification (Turtledove-HDR specification, arithmetic).
 Ports
 -----
 
-Every output is driven straight from a flop, and every input goes first to a
-flop or to logic that ends in flops of its own clock.
+Every output is driven from a flop through a buffer at its pin, and every
+input goes first to a flop or to logic that ends in flops of its own clock.
 
 =====================  =====  ======  =========  ==============================================
 Port                   Dir    Width   Clock      Function

@@ -237,9 +237,18 @@ operand and product registers also by the saturation flag, each FIFO entry by
 its write, and each register-file word by its write strobe. The result
 register after the hold multiplexer is gated by valid alone, because a
 saturated pixel must still load its old value with the age incremented.
+Beyond the lanes, the DRAM reader's and writer's address, count and data
+registers, the output data register, the row-cache address registers and the
+register file's strobes and read data are gated by enables that are high only
+in the cycles in which they load. The reader's input register is the one gate
+whose enable comes from a port: it loads on the read handshake
+(``m_axi_rvalid`` and ``m_axi_rready``), because ``m_axi_rready`` stays high
+through the whole read latency, and the port's 4.6 ns budget leaves time for
+the gate's setup. No gate enable comes from a flop on another gated clock.
 Gates drive between 16 and 64 flops and sit at the first level below the
-clock trunk, so at idle only the trunk, the gates and about 300 control flops
-toggle.
+clock trunk. At idle the flops that still see the clock are the valid and
+control flops of every unit, the counters that a frame start clears, and the
+skid buffer of the pixel input, which loads on the input's own valid.
 
 Full scan uses eight chains on ``pix_clk`` (``scan_in[7:0]``) and one on
 ``cfg_clk`` (``scan_in[8]``), stitched by location after global placement. No
@@ -250,9 +259,24 @@ Floorplan
 ---------
 
 The outline is a 4:3 rectangle whose core, less the keep-out, is filled to
-52% by standard cells and macros at the start of placement. The derivation
-from the measured synthesis area is given in the run records and repeated
-here at RTL freeze.
+52% by standard cells and macros at the start of placement. It was fixed at
+RTL freeze from the netlist of that commit:
+
+==========================================  ==================
+Item                                        Value
+==========================================  ==================
+standard cells, flops at scan-flop area     1,001,396 um2
+five 512x64 and one 512x16 SRAM             795,821 um2
+sum over 0.52, core less keep-out           3,456,187 um2
+core margin                                 10 um
+keep-out inside the core, 240 x 240 um      57,600 um2
+die, height on the row grid, 4:3            2,188.32 x 1,640.94 um
+starting utilization                        52.0%
+==========================================  ==================
+
+Flops are counted at the area of their scan equivalents, because they are
+swapped before placement starts. The floorplan script prints the derivation
+from each netlist and keeps the frozen outline.
 
 The PLL keep-out is a 250 x 250 um square at the north-east corner, with
 placement and routing blockages on every layer. The six macros form an L
@@ -267,8 +291,8 @@ pins face west, stacked against the east core edge below the keep-out.
 Macros keep a 20 um halo.
 
 Each 512x64 macro is 784.48 um wide, so the north arm needs two macros, the
-60 um gap, the 60 um mouth and the 250 um keep-out, about 1,980 um of die
-width.
+60 um gap, the 60 um mouth, the 250 um keep-out, a 20 um halo and the core
+margin, 1,968.96 um of die width against the 2,188.32 um of the outline.
 
 Pins are placed by interface: the pixel input, ``pix_*`` and test ports on
 the west edge, the output stream on the east edge below the keep-out, the

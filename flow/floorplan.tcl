@@ -44,6 +44,13 @@ set die_width [expr {ceil($die_height * 4.0 / 3.0 / 0.48) * 0.48}]
 puts [format "outline: cells %.0f um2, macros %.0f um2, die %.2f x %.2f um (%.3f mm2), core margin %.1f um" \
     $cell_area $macro_area $die_width $die_height [expr {$die_width * $die_height / 1e6}] $core_margin]
 
+# The outline was fixed at RTL freeze from the area above, so later netlists
+# keep it and the floorplan check holds their utilization to the target.
+set die_width 2188.32
+set die_height 1640.94
+puts [format "frozen outline: die %.2f x %.2f um, utilization %.1f%%" $die_width $die_height \
+    [expr {100.0 * ($cell_area + $macro_area) / (($die_width - 2 * $core_margin) * ($die_height - 2 * $core_margin) - pow($keepout - $core_margin, 2))}]]
+
 initialize_floorplan -site CoreSite \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]

@@ -24,11 +24,16 @@ step() {
     fi
 }
 
-# Only SIGNOFF PASS is signed off. OPEN leaves the pending items open, so it
+# Only SIGNOFF PASS is signed off. RECORD=1 renews runs/signoff.csv, which a
+# later run is held to. OPEN leaves the pending items open, so it
 # is reported but does not stop the own checks that follow.
 whole_signoff() {
     mkdir -p build/signoff
-    signoff run "$config" -j "$threads" 2>&1 | tee build/signoff/whole.log
+    local record=()
+    if [ "${RECORD:-0}" = 1 ]; then
+        record=(--record)
+    fi
+    signoff run "$config" -j "$threads" "${record[@]}" 2>&1 | tee build/signoff/whole.log
     grep -q '^SIGNOFF PASS' build/signoff/whole.log
 }
 
