@@ -259,8 +259,9 @@ Floorplan
 ---------
 
 The outline is a 4:3 rectangle whose core, less the keep-out, is filled to
-52% by standard cells and macros at the start of placement. It was fixed at
-RTL freeze from the netlist of that commit:
+52% by standard cells and macros at the start of placement. The RTL is
+frozen at commit ``5355cfe``, and the outline was fixed then from the
+netlist of that commit:
 
 ==========================================  ==================
 Item                                        Value
@@ -274,8 +275,9 @@ die, height on the row grid, 4:3            2,188.32 x 1,640.94 um
 starting utilization                        52.0%
 ==========================================  ==================
 
-Flops are counted at the area of their scan equivalents, because they are
-swapped before placement starts. The floorplan script prints the derivation
+A change of the RTL after the freeze needs a reason from a report, a review
+finding or a failing test. Flops are counted at the area of their scan
+equivalents, because they are swapped before placement starts. The floorplan script prints the derivation
 from each netlist and keeps the frozen outline.
 
 The PLL keep-out is a 250 x 250 um square at the north-east corner, with

@@ -21,6 +21,8 @@ Run    Record              Stage reached  WNS         TNS     Hold    Overflow  
 8      04_electrical       final          +0.581      0       +0.047  0 (0)      0      56%           ee28007
 9      04_electrical       final          +0.580      0       +0.054  0 (0)      0      56%           4c8e468
 10     04_electrical       final          +0.596      0       +0.060  0 (0)      0      56%           9d4db44
+11     06_signoff          sign-off       +0.595      0       +0.042  0 (3)      0      56.4%         b8ad57d
+12     06_signoff          sign-off       +0.458      0       +0.039  0 (2)      0      56.4%         40040cb
 =====  ==================  =============  ==========  ======  ======  =========  =====  ============  =======
 
 Run 2 had a pixel-clock latency of 2.59 to 4.48 ns and was not routed. Run 4
@@ -29,9 +31,11 @@ without the extraction. Run 5 met timing at sign-off and failed its
 electrical limits. Runs 6 to 10 are on the larger outline of ``e28b235``.
 Run 6 carried the first SRAM pin cells before they were committed, and its
 SRAM clock pins broke the slew limit. Runs 6 to 8 were synthesized from RTL
-edits that were committed later, one of them in another form. Run 10 is the
-current layout: insertion delay 1.49 to 2.08 ns at the slow corner, and
-sign-off setup +0.607 ns and hold +0.042 ns with every timing, electrical
-and layout group passed, DRC and LVS not run.
+edits that were committed later, one of them in another form. Run 10 had
+every timing, electrical and layout group of the sign-off passed, with DRC
+and LVS not run. Runs 11 and 12 are whole sign-off runs, with figures from
+the sign-off's own extraction (setup at the slow corner, hold at the fast
+corner, both modes). Run 12 is the layout of the frozen RTL (``5355cfe``)
+and gave SIGNOFF PASS.
 
-``layout.png`` shows run 10 (``scripts/layout_picture.py`` on the final DEF).
+``layout.png`` shows run 12 (``scripts/layout_picture.py`` on the final DEF).
