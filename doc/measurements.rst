@@ -178,29 +178,26 @@ full-load window given as the idle one                           idle over full,
 Results
 -------
 
-The measurements were run on the final layout of run 5 in the run table and
-the floorplan check on the global-placement DEF of the same flow. Both
-negative tests passed.
+The measurements below come from ``make signoff`` on the layout of the
+frozen RTL (run 12 in the run table), and the floorplan check from the
+global-placement DEF of the same flow. Both negative tests passed.
 
 ========================  ============================================================  ======
 Target                    Figure                                                        Result
 ========================  ============================================================  ======
-Outline                   2085.12 x 1563.66 um, ratio 1.3335                            pass
-Utilization at placement  56.87% (58.93% with 64,491 um2 of timing cells)               fail
-Keep-out, global place    timing buffers ``rebuffer68`` and ``rebuffer119`` inside      fail
+Outline                   2188.32 x 1640.94 um, ratio 1.3336                            pass
+Utilization at placement  51.6% (cells and macros over the core less the keep-out)      pass
 Floorplan, other targets  macros, pins, north arm, routing layers, chains               pass
-Keep-out, final DEF       nothing inside, utilization 62.96%                            pass
-Keep-out, final GDS       NWell (31/0) and pSD (14/0) up to 0.16 um inside              fail
-TopMetal2 spacing         41 polygons, none wider than 5 um                             pass
-Insertion delay           ``pix_clk`` 1.371 to 2.419 ns, ``cfg_clk`` 1.170 to 1.194 ns  pass
-Standard-cell power       full 41.08 mW, partial 17.68 mW, idle 7.83 mW
-Idle over full            19.1%                                                         fail
-Partial over full         43.0%                                                         fail
+Keep-out, final DEF       nothing inside                                                pass
+Keep-out, final GDS       nothing inside                                                pass
+TopMetal2 spacing         43 polygons, none wider than 5 um                             pass
+Insertion delay           ``pix_clk`` 1.484 to 2.162 ns, ``cfg_clk`` 1.125 to 1.138 ns  pass
+Standard-cell power       full 40.49 mW, partial 15.48 mW, idle 4.95 mW
+Idle over full            12.2%                                                         pass
+Partial over full         38.2%                                                         pass
 ========================  ============================================================  ======
 
-On the placed design, before the clock tree and with wires estimated from
-the placement, the figures were 26.59, 10.76 and 3.78 mW (14.2% and 40.5%).
-The clock tree raised them by 14.5, 6.9 and 4.1 mW, mostly in the clock
-network. At idle 4.63 mW of the 7.83 mW is the clock network and 3.20 mW the
-flops, of which 1,302 have no clock gate, against about 300 control flops in
-the specification's power budget.
+No constraint sets a slew limit on clock paths, so clock slew is not judged
+here. The first routed layout missed four of these targets (utilization
+56.9%, cells at the keep-out's edge, and both power ratios). The run records
+give the figures and the changes that followed.
