@@ -5,24 +5,7 @@ cd "$(dirname "$0")/.."
 
 config=signoff/turtledove_hdr.toml
 threads=${THREADS:-8}
-passed=0
-failed=0
-failures=()
-
-step() {
-    local name=$1
-    shift
-    echo "=== $name"
-    local start=$SECONDS
-    if "$@"; then
-        passed=$((passed + 1))
-        echo "=== $name passed in $((SECONDS - start)) s"
-    else
-        failed=$((failed + 1))
-        failures+=("$name")
-        echo "=== $name FAILED in $((SECONDS - start)) s"
-    fi
-}
+source scripts/steps.sh
 
 signoff_verdict() {
     local log=$1
@@ -42,6 +25,4 @@ step "sign-off early on the placed design" signoff_verdict build/ci/early.log --
 step "floorplan and scan targets" make check-floorplan
 step "floorplan check rejects bad layouts" make check-floorplan-selftest
 
-echo "failed steps: ${failures[*]:-none}"
-echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+summary

@@ -5,24 +5,7 @@ cd "$(dirname "$0")/.."
 
 config=signoff/turtledove_hdr.toml
 threads=${THREADS:-8}
-passed=0
-failed=0
-failures=()
-
-step() {
-    local name=$1
-    shift
-    echo "=== $name"
-    local start=$SECONDS
-    if "$@"; then
-        passed=$((passed + 1))
-        echo "=== $name passed in $((SECONDS - start)) s"
-    else
-        failed=$((failed + 1))
-        failures+=("$name")
-        echo "=== $name FAILED in $((SECONDS - start)) s"
-    fi
-}
+source scripts/steps.sh
 
 # Only SIGNOFF PASS is signed off. RECORD=1 renews runs/signoff.csv, which a
 # later run is held to. OPEN leaves the pending items open, so it
@@ -48,6 +31,4 @@ step "floorplan and scan targets" make check-floorplan
 step "keep-out, TopMetal2, clock tree and power" make measurements
 step "measurements reject bad layouts" make measurements-selftest
 
-echo "failed steps: ${failures[*]:-none}"
-echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+summary
