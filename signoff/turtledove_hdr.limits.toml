@@ -60,3 +60,7 @@ output_ns = [0.0, 10.0]
 [[goal]]
 figure = "bench_pixels_per_cycle"
 min = 2.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 3590910
