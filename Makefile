@@ -121,7 +121,7 @@ SRAM_MODELS := $(addprefix $(KIT)/sg13g2_sram/verilog/,RM_IHPSG13_1P_512x64_c2_b
 
 # Equivalence takes the last netlist of the CI flow, the scan shift the final
 # routed netlist and the reset check the synthesized one.
-EQCHECK_NETLIST ?= $(CHECKS)/global_place.v
+EQUIVALENCE_NETLIST ?= $(CHECKS)/global_place.v
 SCAN_NETLIST ?= $(CHECKS)/final.v
 SCAN_CHAINS ?= $(BUILD)/scan_chains.txt
 XCHECK_NETLIST ?= $(BUILD)/synth.v
@@ -129,9 +129,9 @@ XCHECK_NETLIST ?= $(BUILD)/synth.v
 SCAN_SOURCES = $(CHECKS)/cell_models.v tb/scan/sg13g2_slgcp_1.sv $(SRAM_MODELS) tb/scan/tb_scan_shift.sv
 XCHECK_SOURCES = $(KIT_CELL_MODELS) $(SRAM_MODELS) tb/xcheck/tb_reset_xcheck.sv
 
-include tools/eqcheck.mk tools/checks_sim.mk
+include tools/equivalence.mk tools/checks_sim.mk
 
-.PHONY: eqcheck eqcheck-selftest scan-shift scan-shift-selftest reset-xcheck reset-xcheck-selftest
+.PHONY: equivalence equivalence-selftest scan-shift scan-shift-selftest reset-xcheck reset-xcheck-selftest
 
 $(CHECKS)/%.v: $(BUILD)/%.odb
 	@mkdir -p $(CHECKS)
@@ -141,13 +141,13 @@ $(CHECKS)/cell_models.v:
 	@mkdir -p $(CHECKS)
 	$(call write_cell_models,$@)
 
-eqcheck: $(EQCHECK_NETLIST)
-	$(call prove_equal,$(CHECKS)/eqcheck,$<)
+equivalence: $(EQUIVALENCE_NETLIST)
+	$(call prove_equal,$(CHECKS)/equivalence,$<)
 
 # one gate of the netlist changed, which the check must reject
-eqcheck-selftest: $(EQCHECK_NETLIST)
-	python3 scripts/netlist_edit.py swap-cell $< $(CHECKS)/eqcheck_changed.v sg13g2_nand2_1 sg13g2_nor2_1
-	$(call prove_unequal,$(CHECKS)/eqcheck_selftest,$(CHECKS)/eqcheck_changed.v)
+equivalence-selftest: $(EQUIVALENCE_NETLIST)
+	python3 scripts/netlist_edit.py swap-cell $< $(CHECKS)/equivalence_changed.v sg13g2_nand2_1 sg13g2_nor2_1
+	$(call prove_unequal,$(CHECKS)/equivalence_selftest,$(CHECKS)/equivalence_changed.v)
 
 scan-shift: $(SCAN_NETLIST) $(CHECKS)/cell_models.v
 	python3 scripts/scan_shift.py --chains $(SCAN_CHAINS) --simulator "$(CHECK_SIMULATOR)" \

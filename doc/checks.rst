@@ -11,7 +11,7 @@ purpose. The tool commands behind them are listed on the tools page.
 =========================  ================================  ===========================  ========
 Target                     Design under check                Negative test                Run time
 =========================  ================================  ===========================  ========
-``eqcheck``                global-placement netlist          ``eqcheck-selftest``         15 s
+``equivalence``            global-placement netlist          ``equivalence-selftest``     15 s
 ``scan-shift``             final routed netlist              ``scan-shift-selftest``      3 s
 ``reset-xcheck``           RTL and synthesized netlist       ``reset-xcheck-selftest``    1 s
 =========================  ================================  ===========================  ========
@@ -26,7 +26,7 @@ A check that cannot run fails, as does one whose log has no result line
 Equivalence
 -----------
 
-``make eqcheck`` writes the netlist of the global-placement database, with
+``make equivalence`` writes the netlist of the global-placement database, with
 the scan chains stitched, and proves it equal to the RTL. The reference is
 written from the files of the RTL list, and the inner stages of the same
 synthesis run guide the proof. The claim is sequential: from any power-up of
@@ -43,7 +43,7 @@ read past its 23rd entry, which its wrapping pointer never does, and in the
 default arms of its multiplexers that no select reaches. Any value of the
 netlist may match such an unknown. Only an exit status of 0 passes.
 
-``EQCHECK_NETLIST`` selects another netlist. The placed netlist and the
+``EQUIVALENCE_NETLIST`` selects another netlist. The placed netlist and the
 final routed netlist were also proved equal, in about 20 s each. A routed
 database whose clock tree had joined the six SRAM clock pins to gated clock
 nets was rejected, with the difference reported at their ``A_CLK`` pins.
@@ -114,7 +114,7 @@ Negative tests
 =============================  ================================================  =====================================
 Target                         Broken input                                      Seen
 =============================  ================================================  =====================================
-``eqcheck-selftest``           the first ``sg13g2_nand2_1`` of the netlist made  exit 1, difference at ``s_axis_tready``
+``equivalence-selftest``       the first ``sg13g2_nand2_1`` of the netlist made  exit 1, difference at ``s_axis_tready``
                                a ``sg13g2_nor2_1``
 ``scan-shift-selftest``        scan input of the middle flop of chain 3 tied     chain 3 matched 24 of 48 bits, the
                                low                                               other eight all 48

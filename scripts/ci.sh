@@ -20,7 +20,7 @@ mkdir -p build/ci
 
 step "sign-off: lock, design, bench, coverage, mutants" signoff_verdict build/ci/function.log --only lock,design,bench,coverage,mutants
 step "flow through global placement" make ci-flow THREADS="$threads"
-step "equivalence of the placed netlist" make eqcheck THREADS="$threads"
+step "equivalence of the placed netlist" make equivalence THREADS="$threads"
 step "sign-off early on the placed design" signoff_verdict build/ci/early.log --early build/turtledove_hdr/global_place.def
 step "floorplan and scan targets" make check-floorplan
 step "floorplan check rejects bad layouts" make check-floorplan-selftest

@@ -26,7 +26,7 @@ step "scan shift through every chain" make scan-shift
 step "scan shift rejects a cut chain" make scan-shift-selftest
 step "no unknown control output after reset" make reset-xcheck
 step "reset check rejects a missing reset" make reset-xcheck-selftest
-step "equivalence rejects a changed gate" make eqcheck-selftest
+step "equivalence rejects a changed gate" make equivalence-selftest
 step "floorplan and scan targets" make check-floorplan
 step "keep-out, TopMetal2, clock tree and power" make measurements
 step "measurements reject bad layouts" make measurements-selftest
