@@ -151,7 +151,13 @@ Lane pipeline
 ~~~~~~~~~~~~~
 
 The parameter ``LANES`` sets the number of lanes, each processing one pixel a
-cycle. The value is 2. The value 1 would limit the part to 1080p30.
+cycle. The value is 2, and it stays 2 although the block is larger than first
+estimated (size, below). Two lanes give the sustained two pixels a cycle, and
+only that rate takes a 1080p60 input, 1,036,800 beats in the 2,000,000 cycles
+of a frame. One lane would limit the part to 1080p30. The partial-load power
+target, one valid beat in four, stands for 1080p30 on two lanes. The
+row-cache word layout and the motion window are also written for two lanes,
+and ``LANES = 1`` is not implemented.
 
 =========  ==========================================  =====================================
 Stage      Code path, row r+1                          Blend path, row r, one beat behind
@@ -254,6 +260,85 @@ Full scan uses eight chains on ``pix_clk`` (``scan_in[7:0]``) and one on
 ``cfg_clk`` (``scan_in[8]``), stitched by location after global placement. No
 chain ends on the first stage of a synchronizer. In ``test_mode`` the reset
 synchronizers are bypassed.
+
+Size
+----
+
+The requirements estimated about 30,000 placed cells with two lanes. The
+frozen RTL (commit ``5355cfe``) synthesizes to 37,883 standard cells, of which
+11,676 are flops and 292 clock gates, and its layout places 49,961 cells (run
+12 of the layout runs, built at commit ``40040cb``). These measured figures are
+the planned size. The specification's ceiling is 60,000 cells.
+
+The cells of each unit come from a second synthesis of the same RTL and
+constraints that keeps every module but optimizes across their borders, so
+that it contains the cells of the flat netlist grouped by module. The flow's
+netlist is not taken from it. Both netlists have the same number of cells of
+every type except ``sg13g2_buf_1`` (1,063 more in the counting synthesis) and
+``sg13g2_inv_1`` (2 more), so the two differ in buffering alone, and those
+1,065 cells are taken off in one row. The flops of each unit equal the
+registers that bear its instance name in the flat netlist. Gates are the
+clock gates.
+
+========================================  =======  ======  =====
+Unit                                        Cells   Flops  Gates
+========================================  =======  ======  =====
+register file, banks and tables             6,102   3,705    133
+write-back FIFO and DRAM writer             5,472   2,354     38
+output queue                                2,748   1,235     24
+row-cache word queues and SRAM wrappers     3,431   1,452     30
+lane 0, code path                           4,045     275      6
+lane 0, code path gain stage                1,127      66      2
+lane 0, blend path                          2,627     628     16
+lane 0, blend path gain stage               1,121      66      2
+lane 1, code path                           4,017     275      6
+lane 1, code path gain stage                1,129      66      2
+lane 1, blend path                          2,638     628     16
+lane 1, blend path gain stage               1,111      66      2
+motion window                                 504     153      7
+result packing                                118     113      1
+DRAM reader                                 1,480     410      7
+input stage and frame control                 426     101      0
+register port and reset synchronizers         267      83      0
+top level                                     585       0      0
+buffering of the counting synthesis        -1,065
+flat synthesis                             37,883  11,676    292
+========================================  =======  ======  =====
+
+A lane holds 8,920 cells (lane 0) or 8,895 (lane 1), 1,035 of them flops.
+The storage outside the lanes, in the register file, the write-back FIFO, the
+output queue and the row-cache word queues, holds 8,746 flops, three quarters
+of the total.
+
+The layout adds the cells below. The sign-off counts as placed cells every
+standard cell of the final layout but fill, decap and tap cells, so antenna
+diodes count and the 112,500 fill cells and six SRAMs do not. The layout
+scripts and the layout tool name each added cell by its kind, and synthesized
+cells that the repair removes or replaces are missing from the final layout.
+
+================================================  =======
+Layout step                                         Cells
+================================================  =======
+synthesized standard cells                         37,883
+synthesized cells removed or replaced by repair    -2,351
+tie cells at SRAM inputs                            1,098
+buffers at SRAM read-data pins                        320
+port buffers                                          470
+scan output buffers and gates                          18
+clock tree buffers                                  2,603
+clock trunk buffers                                     3
+SRAM clock buffers                                     12
+timing and electrical repair                        9,224
+hold repair                                           665
+antenna diodes                                         16
+placed cells                                       49,961
+================================================  =======
+
+Of the repair cells, 8,899 are already in place at the end of placement,
+where the repair also removes the 2,351 synthesized cells. Both tables are
+rebuilt by ``scripts/count_cells.py`` from the counting synthesis, the flat
+netlist and the final DEF, and the script fails unless the layout steps sum
+to the sign-off's placed cells.
 
 Floorplan
 ---------
