@@ -201,3 +201,102 @@ No constraint sets a slew limit on clock paths, so clock slew is not judged
 here. The first routed layout missed four of these targets (utilization
 56.9%, cells at the keep-out's edge, and both power ratios). The run records
 give the figures and the changes that followed.
+
+Hand-off views read back
+------------------------
+
+``make check-views`` reads the hand-off views back as an integrator does,
+with ``scripts/check_views.tcl`` in a fresh session of the layout tool for
+each corner. The session reads the kit's technology LEF and the macro's LEF,
+and holds the LEF's size to the frozen outline and every signal pin to the
+edge of its interface, by the rule table of the floorplan check. East pins
+must lie below the keep-out and north pins west of it, and no shape may lie
+outside the die. The pins of the LEF and of the corner's Liberty model are
+compared by name and direction with the ports of the signed-off layout.
+
+The Liberty model is then read into a wrapper netlist that ties every pin of
+``turtledove_hdr`` to a top port of the same name, and the functional
+constraints are read at that boundary with the clocks propagated and the
+corner's standard-cell library for the input drivers. A black box has no
+register to which a budget can be referred, so every budget that the
+constraints count from the mean clock arrival is moved by the mean arrival
+that the sign-off reports for the same clock and corner: input delays are
+made later by it and output delays earlier. The views' slacks and the
+sign-off's then count from the same instant. Budgets counted from the clock
+edge stay as they are.
+
+The check fails when a view cannot be read, a port is missing from a view or
+has another direction, a pin is on the wrong edge, past the keep-out or
+outside the die, the size differs from the outline, or the worst setup or
+hold slack of an interface's inputs or outputs is negative. ``VIEWS_DIR``
+names the views and ``SIGNOFF_REPORTS`` the sign-off's timing reports of the
+functional mode. The sign-off's port figures are printed beside the views'
+and are not judged. For inputs they are the worst over the endpoints whose
+worst path starts at an input of the interface, because the sign-off records
+one path for each endpoint. ``make check-views-selftest`` writes views with
+``m_axis_tvalid`` on the west edge and a slow model without ``m_axi_bvalid``
+(``tests/cases/bad_views/make_bad_views.tcl``), and passes only when the
+check fails with a line naming each fault::
+
+      pins           543 ports signed off, 543 in the LEF, 542 in the Liberty {m_axi_bvalid missing from the slow Liberty}  FAIL
+      pin sides      543 signal pins, 1 misplaced {m_axis_tvalid on west at (0.00, 245.18)}  FAIL
+
+The views below are those that the flow of run 12 wrote from its final
+database, and the sign-off figures come from the same run. Both passed. Each
+corner takes under a second. The LEF's size, the 543 ports and their sides
+were found correct at both corners. The mean arrivals were 2.052 ns
+(``pix_clk``) and 1.131 ns (``cfg_clk``) at the slow corner and 0.899 ns and
+0.464 ns at the fast corner.
+
+Slacks are in ns. Slow corner (``slow_1p08V_125C``):
+
+=============  =======  ===========  ==============  ==========  =============
+Interface      Ports    Setup views  Setup sign-off  Hold views  Hold sign-off
+=============  =======  ===========  ==============  ==========  =============
+pixel input    inputs   1.429        1.353           0.802       0.625
+pixel input    outputs  3.272        3.163           1.005       1.288
+output stream  inputs   1.142        1.020           0.850       0.692
+output stream  outputs  2.462        2.303           0.703       0.908
+DRAM master    inputs   0.508        0.458           0.433       0.267
+DRAM master    outputs  2.601        2.605           0.293       0.488
+register port  inputs   6.567        6.416           0.935       1.152
+register port  outputs  7.970        7.872           0.756       0.910
+=============  =======  ===========  ==============  ==========  =============
+
+Fast corner (``fast_1p32V_m40C``):
+
+=============  =======  ===========  ==============  ==========  =============
+Interface      Ports    Setup views  Setup sign-off  Hold views  Hold sign-off
+=============  =======  ===========  ==============  ==========  =============
+pixel input    inputs   3.382        3.412           0.307       0.207
+pixel input    outputs  4.180        4.216           0.362       0.421
+output stream  inputs   3.277        3.329           0.341       0.264
+output stream  outputs  3.844        3.908           0.236       0.282
+DRAM master    inputs   2.234        2.245           0.139       0.039
+DRAM master    outputs  3.130        3.147           0.077       0.145
+register port  inputs   8.286        8.327           0.318       0.366
+register port  outputs  8.794        8.840           0.297       0.308
+=============  =======  ===========  ==============  ==========  =============
+
+The views differ from the sign-off by up to 0.28 ns, in both directions. At
+the slow corner the layout was also timed flat from the final database, with
+the flow's own extraction and the functional constraints, at the ports that
+are worst in the sign-off. Its input setup and output hold slacks came within
+0.05 ns of the views' (``m_axis_tready`` setup 1.101 ns, ``m_axis_tvalid``
+hold 0.736 ns), so those differences come from the flow's timing of the
+layout, which the views inherit. The flow times the layout on its own
+extraction, and the sign-off extracts afresh: the flow's mean ``pix_clk``
+arrival was 1.961 ns against the sign-off's 2.052 ns. Because the budgets are
+moved by the sign-off's arrival while the model's clock-to-output times come
+from the flow's extraction, the views' output setup is 0.07 to 0.08 ns above
+the flat timing. Input hold is 0.15 ns above it (``m_axi_rdata[52]`` 0.284 ns
+flat against 0.433 ns for the DRAM inputs in the views), because the timer
+writes the model's setup and hold margins without the 5% derates, and a
+derate at the boundary does not reach a check arc. At the fast corner the
+views were written from the same parasitics file as the slow ones, since the
+flow writes one extraction for both corners, while the sign-off uses minimum
+RC there. The fast differences were not broken down by a flat timing.
+
+The check does not judge the pin layers, the bound of the north pins to the
+mouth beside the north arm, the supply pins or the keep-out obstructions of
+the LEF, the timing of the reset, scan and test ports, or the shift mode.
