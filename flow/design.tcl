@@ -66,3 +66,76 @@ proc in_front_of {term halo} {
         north { return [list $x [expr {[$box yMax] + $gap}]] }
     }
 }
+
+# extraction at the slow, typical and fast corners
+# The platform's rules hold one nominal model, so its capacitance tables are
+# scaled by 1.12 for max RC and by 0.88 for min RC, the corners that the
+# sign-off extracts. Cut resistances are set back to the technology LEF's for
+# the extraction, because the wire estimate lowers them tenfold. The typical
+# extraction serves the power measurement.
+proc extract_corners {name} {
+    set tech [ord::get_db_tech]
+    set estimate {}
+    dict for {layer ohms} [lef_cut_resistance] {
+        dict set estimate $layer [[$tech findLayer $layer] getResistance]
+        [$tech findLayer $layer] setResistance $ohms
+    }
+    set nominal $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+    foreach {corner factor} {slow 1.12 typical 1.0 fast 0.88} {
+        set rules $::build/rc_$corner.rules
+        write_scaled_rules $nominal $rules $factor
+        define_process_corner -ext_model_index 0 $rules
+        extract_parasitics -ext_model_file $rules
+        write_spef $::build/${name}_$corner.spef
+    }
+    dict for {layer ohms} $estimate {
+        [$tech findLayer $layer] setResistance $ohms
+    }
+    foreach corner {slow fast} {
+        read_spef -corner $corner $::build/${name}_$corner.spef
+    }
+}
+
+proc lef_cut_resistance {} {
+    set handle [open [view_file lef sg13g2_tech.lef]]
+    set cuts {}
+    set layer ""
+    while {[gets $handle line] >= 0} {
+        set words [regexp -all -inline {\S+} $line]
+        switch -- [lindex $words 0] {
+            LAYER { set layer [lindex $words 1]; set cut 0 }
+            TYPE { set cut [expr {[lindex $words 1] eq "CUT"}] }
+            RESISTANCE {
+                if {$layer ne "" && $cut && [string is double -strict [lindex $words 1]]} {
+                    dict set cuts $layer [lindex $words 1]
+                }
+            }
+            END { set layer "" }
+        }
+    }
+    close $handle
+    if {[dict size $cuts] == 0} { error "no cut resistance in the technology LEF" }
+    return $cuts
+}
+
+# Rows of four numbers outside the resistance tables give distance, coupling
+# and ground capacitance, and resistance; the two capacitances are scaled.
+proc write_scaled_rules {source target factor} {
+    set input [open $source]
+    set output [open $target w]
+    set table ""
+    while {[gets $input line] >= 0} {
+        set words [regexp -all -inline {\S+} $line]
+        if {[lindex $words 0] eq "Metal"} {
+            set table [lindex $words 2]
+        }
+        if {$table ne "RESOVER" && [llength $words] == 4 && [string is double -strict [lindex $words 1]] && [string is double -strict [lindex $words 2]]} {
+            lset words 1 [expr {[lindex $words 1] * $factor}]
+            lset words 2 [expr {[lindex $words 2] * $factor}]
+            set line [join $words]
+        }
+        puts $output $line
+    }
+    close $input
+    close $output
+}

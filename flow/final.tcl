@@ -10,14 +10,8 @@ write_def $build/final.def
 write_verilog $build/final.v
 write_verilog -include_pwr_gnd $build/final_power.v
 
-# parasitics of each corner
-# The platform's rules hold one model, so both corners are extracted from it.
-set rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-define_process_corner -ext_model_index 0 $rules
-extract_parasitics -ext_model_file $rules
-write_spef $build/final_slow.spef
-file copy -force $build/final_slow.spef $build/final_fast.spef
-read_spef $build/final_slow.spef
+# parasitics at max rc for the slow corner and min rc for the fast one
+extract_corners final
 write_sdc $build/final.sdc
 
 # timing, tree and limits of the extracted layout
