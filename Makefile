@@ -15,7 +15,7 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 
-.PHONY: synth floorplan place cts route eco final gds views layout ci-flow clean-layout FORCE
+.PHONY: synth floorplan place cts route eco final gds views layout handoff ci-flow clean-layout FORCE
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/pdn.odb
@@ -25,7 +25,8 @@ route: $(BUILD)/route.odb
 eco: $(BUILD)/eco.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
-views: $(BUILD)/views/$(DESIGN)_fast.lib
+HANDOFF := $(BUILD)/handoff
+views: $(HANDOFF)/$(DESIGN)_fast.lib $(HANDOFF)/$(DESIGN)_func.sdc $(HANDOFF)/$(DESIGN)_shift.sdc
 layout: gds views
 ci-flow: $(BUILD)/global_place.odb
 
@@ -100,11 +101,21 @@ $(BUILD)/final.odb: $(BUILD)/final.sum
 $(BUILD)/final.gds: $(BUILD)/final.odb scripts/gds_merge.py
 	klayout -b -r scripts/gds_merge.py -rd def_file=$(BUILD)/final.def -rd gds_file=$@ 2>&1 | tee $(BUILD)/logs/gds.log
 
-# timing views, one session for each corner
-$(BUILD)/views/$(DESIGN)_slow.lib: $(BUILD)/final.odb flow/views.tcl
+# timing views, one session for each corner, and the constraints of each mode
+$(HANDOFF)/$(DESIGN)_slow.lib: $(BUILD)/final.odb flow/views.tcl
 	$(call lay_out,flow/views.tcl,views_slow,CORNER=slow)
-$(BUILD)/views/$(DESIGN)_fast.lib: $(BUILD)/views/$(DESIGN)_slow.lib
+$(HANDOFF)/$(DESIGN)_fast.lib: $(HANDOFF)/$(DESIGN)_slow.lib
 	$(call lay_out,flow/views.tcl,views_fast,CORNER=fast)
+$(HANDOFF)/$(DESIGN)_%.sdc: $(BUILD)/final.odb constraints/%.sdc flow/write_constraints.tcl
+	$(call lay_out,flow/write_constraints.tcl,constraints_$*,SDC_FILE=constraints/$*.sdc MODE=$*)
+
+# the hand-off set: layout, views, constraints and the power reports
+handoff: layout
+	$(MAKE) --no-print-directory measure-power
+	cp $(BUILD)/final.gds $(HANDOFF)/$(DESIGN).gds
+	rm -rf $(HANDOFF)/power
+	mkdir -p $(HANDOFF)/power
+	cp $(POWER)/power_full.rpt $(POWER)/power_partial.rpt $(POWER)/power_idle.rpt $(POWER)/power_summary.rpt $(HANDOFF)/power/
 
 clean-layout:
 	rm -f $(BUILD)/*.sum $(BUILD)/*.odb $(BUILD)/*.def $(BUILD)/*.gds
@@ -186,6 +197,7 @@ FINAL_GDS ?= $(BUILD)/final.gds
 FINAL_NETLIST ?= $(BUILD)/final.v
 FINAL_SPEF_SLOW ?= $(BUILD)/final_slow.spef
 FINAL_SPEF_FAST ?= $(BUILD)/final_fast.spef
+FINAL_SPEF_TYPICAL ?= $(BUILD)/final_typical.spef
 MEASURE_MODES ?= constraints/func.sdc constraints/shift.sdc
 
 include tools/measure.mk
@@ -241,15 +253,15 @@ measure-tm2-spacing: $(FINAL_GDS)
 	@mkdir -p $(MEASURE)
 	python3 scripts/measure_tm2_spacing.py $(FINAL_GDS) 2>&1 | tee $(MEASURE)/tm2_spacing.log
 
-# insertion delay in the functional mode at the slow corner, clock slew in
-# every mode at both corners where a constraint limits it
+# insertion delay in the functional mode at both corners, judged at the slow
+# one, and clock slew in every mode at both corners where a constraint limits it
 measure-clock-tree: $(FINAL_LAYOUT)
 	@mkdir -p $(MEASURE)
 	status=0; \
 	for sdc in $(MEASURE_MODES); do \
 		for corner in slow fast; do \
 			spef=$$([ $$corner = slow ] && echo "$(FINAL_SPEF_SLOW)" || echo "$(FINAL_SPEF_FAST)"); \
-			latency=$$([ $$sdc = $(firstword $(MEASURE_MODES)) ] && [ $$corner = slow ] && echo 1 || echo 0); \
+			latency=$$([ $$sdc = $(firstword $(MEASURE_MODES)) ] && echo 1 || echo 0); \
 			CORNER=$$corner DEF_FILE=$(FINAL_DEF) SDC_FILE=$$sdc SPEF_FILE=$$spef JUDGE_LATENCY=$$latency \
 				$(LAYOUT) scripts/measure_clock_latency.tcl \
 				2>&1 | tee $(MEASURE)/clock_$$(basename $$sdc .sdc)_$$corner.log || status=1; \
@@ -276,7 +288,7 @@ measure-power: $(FINAL_LAYOUT)
 		$(call activity_window,$(POWER)/netlist.f,$(POWER)/$$window.saif,$$from,$$to) & \
 	done; \
 	wait
-	BENCH_LOG=$(POWER)/workload.log SDC_FILE=constraints/func.sdc SPEF_FILE=$(FINAL_SPEF_SLOW) \
+	BENCH_LOG=$(POWER)/workload.log SDC_FILE=constraints/func.sdc SPEF_FILE=$(FINAL_SPEF_TYPICAL) \
 		NETLIST_FILE=$(FINAL_NETLIST) DEF_FILE=$(FINAL_DEF) RESULT_DIR=$(POWER) \
 		WINDOWS="full $(POWER)/full.saif partial $(POWER)/partial.saif idle $(POWER)/idle.saif" \
 		$(LAYOUT) scripts/measure_power.tcl 2>&1 | tee $(POWER)/power.log
@@ -307,7 +319,7 @@ measurements-selftest: $(FLOORPLAN_LAYOUT)
 	grep -E '^clock slew .*FAIL' $(MEASURE)/bad_layouts/slew.check
 	sed -e '/^FIGURE idle_/d' -e 's/^FIGURE full_\(from\|to\)_ns \(.*\)/&\nFIGURE idle_\1_ns \2/' \
 		$(POWER)/workload.log > $(MEASURE)/bad_layouts/workload.log
-	! BENCH_LOG=$(MEASURE)/bad_layouts/workload.log SDC_FILE=constraints/func.sdc SPEF_FILE=$(FINAL_SPEF_SLOW) \
+	! BENCH_LOG=$(MEASURE)/bad_layouts/workload.log SDC_FILE=constraints/func.sdc SPEF_FILE=$(FINAL_SPEF_TYPICAL) \
 		NETLIST_FILE=$(FINAL_NETLIST) DEF_FILE=$(FINAL_DEF) RESULT_DIR=$(MEASURE)/bad_layouts \
 		WINDOWS="full $(POWER)/full.saif partial $(POWER)/partial.saif idle $(POWER)/full.saif" \
 		$(LAYOUT) scripts/measure_power.tcl > $(MEASURE)/bad_layouts/power.check 2>&1
@@ -321,3 +333,42 @@ ci:
 
 signoff:
 	THREADS=$(THREADS) RECORD=$(RECORD) scripts/signoff.sh
+
+# hand-off views read back in a fresh session, beside the sign-off's port slacks
+VIEWS_CHECK := build/views_check
+VIEWS_DIR ?= $(HANDOFF)
+SIGNOFF_REPORTS ?= build/signoff/$(DESIGN)/timing/func
+
+.PHONY: check-views check-views-selftest
+
+check-views:
+	@mkdir -p $(VIEWS_CHECK)
+	status=0; \
+	for corner in slow fast; do \
+		CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR) SIGNOFF_REPORTS=$(SIGNOFF_REPORTS) SDC_FILE=$(SDC) WORK_DIR=$(VIEWS_CHECK) \
+			$(LAYOUT) scripts/check_views.tcl 2>&1 | tee $(VIEWS_CHECK)/views_$$corner.log || status=1; \
+	done; \
+	exit $$status
+
+# m_axis_tvalid moved to the west edge and m_axi_bvalid left out of the slow model
+check-views-selftest:
+	@mkdir -p $(VIEWS_CHECK)/bad_views
+	tclsh tests/cases/bad_views/make_bad_views.tcl $(VIEWS_DIR) $(VIEWS_CHECK)/bad_views
+	! CORNER=slow VIEWS_DIR=$(VIEWS_CHECK)/bad_views SIGNOFF_REPORTS=$(SIGNOFF_REPORTS) SDC_FILE=$(SDC) \
+		WORK_DIR=$(VIEWS_CHECK)/bad_views $(LAYOUT) scripts/check_views.tcl > $(VIEWS_CHECK)/bad_views/views.check 2>&1
+	grep -E '^  pins .*m_axi_bvalid missing from the slow Liberty.*FAIL' $(VIEWS_CHECK)/bad_views/views.check
+	grep -E '^  pin sides .*m_axis_tvalid on west.*FAIL' $(VIEWS_CHECK)/bad_views/views.check
+
+# cells and flops by unit, and the cells that the layout adds
+
+include tools/units.mk
+
+UNITS := build/units
+
+.PHONY: count-cells
+count-cells: $(BUILD)/synth.v
+	@mkdir -p $(UNITS)
+	$(UNIT_SYNTHESIS) $(RTL_LIST) $(SDC) $(UNITS) $(THREADS) 2>&1 | tee $(UNITS)/synth.log
+	! grep -E '$(SDC_WARNINGS)' $(UNITS)/synth.log
+	python3 scripts/count_cells.py --units $(UNITS)/units.v --flat $(BUILD)/synth.v \
+		--def $(BUILD)/final.def --report build/signoff/$(DESIGN)/report.json | tee $(UNITS)/cells.txt

@@ -4,8 +4,9 @@ set_thread_count $::env(THREADS)
 set build $::env(BUILD_DIR)
 set corner $::env(CORNER)
 set design turtledove_hdr
-set views $build/views
-file mkdir $views
+set views $build/handoff
+set work $build/views
+file mkdir $views $work
 
 read_db $build/final.odb
 
@@ -33,7 +34,7 @@ foreach master {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist}
 set handle [open $::env(SDC_FILE)]
 set constraints [read $handle]
 close $handle
-set handle [open $views/${design}_$corner.sdc w]
+set handle [open $work/${design}_$corner.sdc w]
 foreach line [split $constraints \n] {
     if {![string match "set_driving_cell *" [string trim $line]]} {
         puts $handle $line
@@ -41,17 +42,45 @@ foreach line [split $constraints \n] {
 }
 close $handle
 set ::clock_tree_built 1
-read_sdc $views/${design}_$corner.sdc
+read_sdc $work/${design}_$corner.sdc
 set_propagated_clock [all_clocks]
 read_spef $build/final_$corner.spef
 
 write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
-report_checks -path_delay min_max -digits 3 > $views/${design}_$corner.rpt
-
-# abstract, netlist, parasitics and constraints, once
-if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $views/$design.lef
-    write_verilog $views/$design.v
-    file copy -force $build/final.sdc $views/$design.sdc
-}
+report_checks -path_delay min_max -digits 3 > $work/${design}_$corner.rpt
 file copy -force $build/final_$corner.spef $views/${design}_$corner.spef
+
+# abstract and netlists, once
+if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $work/$design.lef
+    write_verilog $views/$design.v
+    write_verilog -include_pwr_gnd $views/${design}_power.v
+
+    # The abstract blocks only the layers that the block uses. The keep-out
+    # is blocked on every routing and cut layer besides, so that nothing of
+    # the SoC is routed over the PLL through the macro's outline.
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set die [$block getDieArea]
+    set keepout {}
+    foreach obstruction [$block getObstructions] {
+        set box [$obstruction getBBox]
+        if {[[$box getTechLayer] getName] ne "Metal1" || [$box xMax] != [$die xMax] || [$box yMax] != [$die yMax]} continue
+        set keepout [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {double($value) / $dbu} }]
+    }
+    if {$keepout eq ""} { error "no keep-out obstruction at the north-east corner in the final database" }
+    set shapes ""
+    foreach layer [[ord::get_db_tech] getLayers] {
+        if {[$layer getType] ni {ROUTING CUT}} continue
+        append shapes [format "    LAYER %s ;\n     RECT  %s ;\n" [$layer getName] [join $keepout " "]]
+    }
+    set handle [open $work/$design.lef]
+    set abstract [read $handle]
+    close $handle
+    set closing "  END\nEND $design"
+    set at [string last $closing $abstract]
+    if {$at < 0 || ![string match "*\n  OBS\n*" $abstract]} { error "no obstruction section in $work/$design.lef" }
+    set handle [open $views/$design.lef w]
+    puts -nonewline $handle "[string range $abstract 0 [expr {$at - 1}]]$shapes[string range $abstract $at end]"
+    close $handle
+}

@@ -28,8 +28,10 @@ puts "clock tree of $def_file at the $corner corner under $sdc_file, parasitics 
 set failures 0
 
 # insertion delay to every flop and SRAM clock pin
+# The limit is the slow corner's, and the fast corner's range is reported for
+# the integration notes.
 set latency_limit 2.7
-set judged_clocks {pix_clk}
+set judged_clocks [expr {$corner eq "slow" ? {pix_clk} : {}}]
 if {$::env(JUDGE_LATENCY)} {
     set arrivals [dict create]
     set unclocked {}

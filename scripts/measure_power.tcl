@@ -64,11 +64,22 @@ proc annotate {saif_file} {
 }
 
 # groups of the power report, in watts
-proc power_groups {window} {
+# Each report opens with what it was computed from, so that it can be read
+# on its own in the hand-off.
+proc power_groups {window from to saif_file} {
     set report [file join $::env(RESULT_DIR) power_$window.rpt]
-    report_power -digits 6 > $report
-    set handle [open $report]
-    set text [read $handle]
+    with_output_to_variable text {report_power -digits 6}
+    set handle [open $report w]
+    puts $handle "design      turtledove_hdr, $::design"
+    puts $handle [format "window      %s, %.1f to %.1f ns of the workload testbench run" $window $from $to]
+    puts $handle "activity    $saif_file, from a delay-free simulation of the netlist, so glitches are left out"
+    puts $handle "corner      typical, 1.20 V, 25 C"
+    puts $handle "liberty     [join $::liberty_files "\n            "]"
+    puts $handle "parasitics  $::parasitics"
+    puts $handle "groups      Macro is the six SRAMs, reported apart. The targets count standard-cell"
+    puts $handle "            power, the total less the Macro and Pad groups."
+    puts $handle ""
+    puts $handle $text
     close $handle
     set groups [dict create]
     foreach group {Sequential Combinational Clock Macro Pad Total} {
@@ -91,7 +102,7 @@ foreach {window saif_file} $windows {
     if {abs($length - ($to - $from)) > 8.4} {
         error [format "%s covers %.1f ns, the %s window %.1f ns" $saif_file $length $window [expr {$to - $from}]]
     }
-    set groups [power_groups $window]
+    set groups [power_groups $window $from $to $saif_file]
     dict set power $window [expr {[dict get $groups Total] - [dict get $groups Macro] - [dict get $groups Pad]}]
     puts [format "%-8s %9.1f to %9.1f ns  %8.3f mW (clock %.3f, sequential %.3f, combinational %.3f)" \
         $window $from $to [expr {[dict get $power $window] * 1e3}] [expr {[dict get $groups Clock] * 1e3}] \
@@ -99,13 +110,21 @@ foreach {window saif_file} $windows {
 }
 
 set failures 0
+set summary [open [file join $::env(RESULT_DIR) power_summary.rpt] w]
+puts $summary "standard-cell power of $design at the typical corner, parasitics $parasitics"
+foreach window {full partial idle} {
+    puts $summary [format "%-8s %8.3f mW  (power_%s.rpt)" $window [expr {[dict get $power $window] * 1e3}] $window]
+}
 foreach {window limit} {idle 0.15 partial 0.40} {
     set ratio [expr {[dict get $power $window] / [dict get $power full]}]
     set met [expr {$ratio <= $limit}]
     if {!$met} { incr failures }
-    puts [format "%-8s / full %6.1f%%  limit %2.0f%%%s" $window [expr {100.0 * $ratio}] [expr {100.0 * $limit}] \
+    set line [format "%-8s / full %6.1f%%  limit %2.0f%%%s" $window [expr {100.0 * $ratio}] [expr {100.0 * $limit}] \
         [expr {$met ? "" : "  FAIL"}]]
+    puts $line
+    puts $summary $line
 }
+close $summary
 
 if {$failures} {
     puts "POWER FAIL"

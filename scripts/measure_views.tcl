@@ -30,7 +30,10 @@ read_lef [view_file lef sg13g2_stdcell.lef]
 foreach master $sram_masters {
     read_lef [view_file lef $master.lef]
 }
-read_liberty [view_file lib sg13g2_stdcell_$cell_corner.lib]
+set liberty_files [list [view_file lib sg13g2_stdcell_$cell_corner.lib]]
 foreach master $sram_masters {
-    read_liberty [view_file lib ${master}_$sram_corner.lib]
+    lappend liberty_files [view_file lib ${master}_$sram_corner.lib]
+}
+foreach file $liberty_files {
+    read_liberty $file
 }

@@ -20,15 +20,18 @@ whole_signoff() {
     grep -q '^SIGNOFF PASS' build/signoff/whole.log
 }
 
-step "layout to GDS and views" make layout THREADS="$threads"
+step "hand-off set, with the power measurement" make handoff THREADS="$threads"
 step "whole sign-off" whole_signoff
+step "hand-off views read back" make check-views
+step "view check rejects a moved pin" make check-views-selftest
+step "cells by unit and layout step" make count-cells
 step "scan shift through every chain" make scan-shift
 step "scan shift rejects a cut chain" make scan-shift-selftest
 step "no unknown control output after reset" make reset-xcheck
 step "reset check rejects a missing reset" make reset-xcheck-selftest
 step "equivalence rejects a changed gate" make equivalence-selftest
 step "floorplan and scan targets" make check-floorplan
-step "keep-out, TopMetal2, clock tree and power" make measurements
+step "keep-out, TopMetal2 and clock tree" make -k measure-keepout measure-tm2-spacing measure-clock-tree
 step "measurements reject bad layouts" make measurements-selftest
 
 summary

@@ -1,10 +1,13 @@
 include = "signoff/turtledove_hdr.limits.toml"
 design = "design.json"
 
+[vars]
+layout = "build/turtledove_hdr"
+
 [files]
-synth = "build/turtledove_hdr/synth.v"
-def = "build/turtledove_hdr/final.def"
-gds = "build/turtledove_hdr/final.gds"
+synth = "$layout/synth.v"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
