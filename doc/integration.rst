@@ -7,6 +7,43 @@ buffer in DRAM, and a register port on its own clock. Its ports are listed
 in the interface description (Turtledove-HDR interface, ports). This
 document gives what the SoC must provide around it.
 
+Placement
+---------
+
+The macro is a 2,188.32 x 1,640.94 um rectangle (3,590,896 um2) and is placed
+in orientation N only, because the pin sides and the keep-out below assume
+it. Its pins lie on the edges by interface:
+
+=============  ======================================================
+Edge           Pins
+=============  ======================================================
+west           pixel input stream, ``pix_clk``, ``pix_rst_n``, ``test_mode``,
+               ``scan_en``, ``scan_in``, ``scan_out``
+east           output stream, below the keep-out
+south          AXI4 master
+north          register port, ``cfg_clk``, ``cfg_rst_n``, west of the keep-out
+=============  ======================================================
+
+A 250 x 250 um square at the north-east corner of the outline is kept free
+for the SoC's video PLL. The block has no cell, wire, via or supply strap in
+it on any layer, and the LEF abstract blocks it on every routing and cut
+layer, so the SoC places the PLL there and routes nothing of its own over
+it through the macro. The rest of the outline is blocked on Metal1 to
+TopMetal2, apart from the pins.
+
+Supply
+------
+
+``VDD`` and ``VSS`` are the block's TopMetal2 straps, 2.2 um wide and
+horizontal, 75.6 um apart on each net (``VDD`` from y = 61.64 um, ``VSS`` from
+y = 23.84 um). They run from 10.08 um inside the west edge to 10.08 um inside
+the east edge, and end 2 um short of the keep-out in its rows. The SoC grid
+must join every strap of both nets at its ends or along its length on
+TopMetal2. The static drop inside the block is 0.115% of the supply at the
+workload's power with every strap fed ideally (whole sign-off run 12), so the
+drop of the SoC grid up to the straps adds to it, and the sum must stay within
+the specification's 3% on each rail.
+
 Clocks
 ------
 
@@ -19,7 +56,51 @@ Clock        Frequency  Period       Use
 
 Both clocks must run whenever either reset is asserted or released. The
 register handshake crosses between the two clocks inside the block, so the
-SoC needs no relation between them. In scan shift both clocks run at 40 ns.
+SoC needs no relation between them. In scan shift both clocks run at 40 ns
+(25 MHz).
+
+The insertion delay from the clock pin to the block's flops and SRAM clock
+pins, measured on the extracted layout of layout run 13 (the project's
+clock-tree measurement), is what the sensor front end must be matched to:
+
+===========  ======================  ======================  ===============
+Clock        Slow corner             Fast corner             Pin load
+===========  ======================  ======================  ===============
+``pix_clk``  1.574 to 2.280 ns       0.685 to 0.999 ns       19.7 fF (slow)
+``cfg_clk``  1.195 to 1.208 ns       0.486 to 0.494 ns       50.4 fF (slow)
+===========  ======================  ======================  ===============
+
+The specification limits the ``pix_clk`` insertion delay to 2.7 ns at the
+slow corner. Each clock pin drives one buffer, and the pin loads are those of
+the Liberty models.
+
+Port timing
+-----------
+
+The budgets below are the time that the SoC takes outside the block, out of
+each clock period. They count from the mean clock arrival at the block's
+registers (2.05 ns for ``pix_clk`` and 1.13 ns for ``cfg_clk`` at the slow
+corner, whole sign-off run 12), not from the clock pin, so that the SoC's
+clock, delayed as the block's insertion delay, launches and captures at the
+boundary. Inputs are driven by an ``sg13g2_buf_1`` and outputs see 20 fF. The
+minimum delay is 0 on every port.
+
+=====================  ==========  =============  =====================
+Interface              Edge        ``func``       ``shift`` (40 ns)
+=====================  ==========  =============  =====================
+pixel input stream     west        3.3 ns         10 ns
+output stream          east        3.3 ns         10 ns
+AXI4 master            south       4.6 ns         10 ns
+register port          north       10 ns          10 ns
+scan inputs            west        3.3 ns         10 ns
+=====================  ==========  =============  =====================
+
+The constraints of both modes are handed off with every figure resolved
+(``turtledove_hdr_func.sdc`` and ``turtledove_hdr_shift.sdc``). The Liberty
+models give the block's own setup, hold and clock-to-output at each port.
+Their check arcs are written without the 5% on-chip variation that the
+block's sign-off applies, so input hold read from the models is about 0.05 to
+0.15 ns wider than the sign-off's flat figure.
 
 Resets
 ------
@@ -41,7 +122,29 @@ A configuration-domain reset clears the register port only. An access in
 progress may or may not have been performed, and the requester must be
 reset with ``cfg_rst_n`` or must repeat the access.
 
-``test_mode`` and ``scan_en`` are tied to 0 in functional use.
+Test
+----
+
+Full scan has nine chains, and every flop is on one of them:
+
+=====  ===========  ================  =================  ==============
+Chain  Clock        Input             Output             Flops
+=====  ===========  ================  =================  ==============
+0-7    ``pix_clk``  ``scan_in[7:0]``  ``scan_out[7:0]``  1,449 or 1,450
+8      ``cfg_clk``  ``scan_in[8]``    ``scan_out[8]``    81
+=====  ===========  ================  =================  ==============
+
+In shift both clocks run at 25 MHz with ``test_mode`` and ``scan_en`` at 1
+and both resets released. ``test_mode`` bypasses the reset synchronizers, and
+``scan_en`` sets the test enable of every clock gate. ``scan_out`` is low while
+``scan_en`` is 0. In functional use ``test_mode`` and ``scan_en`` must be
+tied to 0.
+
+The SRAMs' BIST ports are tied inactive inside the block (``A_BIST_EN`` and
+the other BIST inputs at 0), their bit masks to all ones, and ``A_DLY`` to 1.
+The block delivers no memory BIST, no scan compression and no test patterns.
+The SRAMs are outside the scan chains, so their contents are not tested by
+scan.
 
 AXI4 master
 -----------
@@ -70,8 +173,9 @@ interconnect must return read data in the order of the requests.
 Read bursts have up to 16 beats and never cross a 256-byte boundary. Write
 bursts have up to 4 beats and never cross a 64-byte boundary. At full rate
 the block reads and writes 8 bytes a cycle each (960 MB/s each way at
-120 MHz). Up to four read bursts are in flight, which covers a read latency
-of about 90 cycles. A longer latency stalls the input. An error response
+120 MHz). At most 64 words in at most eight read bursts are in flight, which
+covers a read latency of about 90 cycles. A longer latency stalls the
+input. An error response
 sets ``STATUS.READ_ERROR`` or ``STATUS.WRITE_ERROR``, and the data is used
 as returned.
 
@@ -128,3 +232,47 @@ setting out of range is dropped with ``STATUS.DROP_RANGE``, without any DRAM
 access. The error bits of ``STATUS`` are sticky and are cleared by writing 1.
 ``STATUS.BUSY`` reads 0 when no frame is in progress or draining, which is
 the time to move the buffer or read it out.
+
+Hand-off views
+--------------
+
+``make handoff`` builds the set below into ``build/turtledove_hdr/handoff/``
+from a clean checkout. The slow corner is 1.08 V and 125 C with max-RC
+parasitics, the fast corner 1.32 V and -40 C (SRAMs at -55 C, their nearest
+view) with min-RC parasitics.
+
+==============================  ===============  ==========================================
+File                            Corner           Made and checked
+==============================  ===============  ==========================================
+``turtledove_hdr.gds``          none             routed layout merged with the kit's cell
+                                                 and SRAM layouts; DRC and LVS of the
+                                                 sign-off
+``turtledove_hdr.lef``          none             abstract of the final database, with the
+                                                 keep-out blocked on every layer; outline
+                                                 and pin sides read back by
+                                                 ``make check-views``
+``turtledove_hdr_slow.lib``     slow             timing model written from the slow SPEF
+                                                 in a session with only slow libraries;
+                                                 port slacks read back against the
+                                                 sign-off's
+``turtledove_hdr_fast.lib``     fast             as the slow model, from the fast SPEF
+``turtledove_hdr.v``            none             gate netlist; equivalence of the flow's
+                                                 netlists with the RTL, and the sign-off's
+                                                 gate-level bench
+``turtledove_hdr_power.v``      none             the same netlist with supply pins
+``turtledove_hdr_slow.spef``    slow, max RC     extraction of the final layout
+``turtledove_hdr_fast.spef``    fast, min RC     extraction of the final layout
+``turtledove_hdr_func.sdc``     both             functional constraints as the final
+                                                 database resolves them
+``turtledove_hdr_shift.sdc``    both             scan-shift constraints, likewise
+``power/power_*.rpt``           typical          standard-cell and macro power of the
+                                                 full, partial and idle windows of the
+                                                 workload, with a summary of the ratios
+==============================  ===============  ==========================================
+
+The flow's extraction scales the capacitance of its one nominal model by 1.12
+for max RC and by 0.88 for min RC, as the sign-off does with its own
+extraction, so the two SPEF files differ in capacitance and share their
+resistance. The constraint files name the block's internal clock pins as the
+reference of the port budgets, so they serve timing of the flat netlist, and
+an integrator who times the Liberty models applies the budgets above instead.

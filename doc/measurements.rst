@@ -23,7 +23,10 @@ Target                   Reads                               Negative test      
 run times are at three threads after the flow has built its files. The
 layout tool runs the Tcl scripts, and the GDS scripts use KLayout's Python
 module. The file names are make variables (``FLOORPLAN_DEF``, ``FINAL_DEF``,
-``FINAL_GDS``, ``FINAL_NETLIST``, ``FINAL_SPEF_SLOW``, ``FINAL_SPEF_FAST``).
+``FINAL_GDS``, ``FINAL_NETLIST``, ``FINAL_SPEF_SLOW``, ``FINAL_SPEF_FAST``,
+``FINAL_SPEF_TYPICAL``). ``make signoff`` runs the power measurement as part of
+``make handoff``, which copies its reports into the hand-off set, and the
+other three after the sign-off.
 Setting ``FLOORPLAN_LAYOUT`` or ``FINAL_LAYOUT`` empty measures the files as
 they stand instead of rebuilding them.
 
@@ -104,10 +107,11 @@ Clock tree
 ``scripts/measure_clock_latency.tcl`` reads the final DEF, the constraints
 of one mode and the SPEF of one corner, with propagated clocks, in one
 session for each mode and corner (``MEASURE_MODES``, slow and fast). In the
-first mode (``func``) at the slow corner it takes the late rising arrival,
-derates included, at every flop and SRAM clock pin, and fails if a
-``pix_clk`` pin is over 2.7 ns or a register clock pin has no clock. The
-``cfg_clk`` figures are printed without a bar.
+first mode (``func``) at both corners it takes the late rising arrival,
+derates included, at every flop and SRAM clock pin, and fails if a register
+clock pin has no clock or, at the slow corner, a ``pix_clk`` pin is over
+2.7 ns. The fast corner's range and the ``cfg_clk`` figures are printed
+without a bar, for the integration notes.
 
 Clock slew is judged only where a constraint file sets
 ``set_max_transition`` with ``-clock_path``. Every pin that carries a clock,
@@ -132,11 +136,15 @@ instance as SAIF, each from the start of its window to its end, where the
 run is stopped. The testbench writes no file.
 
 ``scripts/measure_power.tcl`` reads the typical-corner Liberty, the netlist,
-the extracted SPEF, the functional constraints with propagated clocks, and
+the typical extraction (nominal RC), the functional constraints with
+propagated clocks, and
 each SAIF under the scope ``tb/dut``. It checks that each file covers its
 window within one clock period and that every pin of every standard cell has
 an activity from the file. Standard-cell power is the total of the report
-less the macro and pad groups.
+less the macro and pad groups. Each window's report (``power_full.rpt``,
+``power_partial.rpt``, ``power_idle.rpt``) opens with its window, activity
+file, corner, Liberty files and parasitics, and ``power_summary.rpt`` gives
+the three figures and the two ratios.
 
 ======================  ======
 Ratio                   Limit
