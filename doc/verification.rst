@@ -54,6 +54,7 @@ Output monitor         compares each transferred beat with ``out.hex`` (``tuser`
                        and both values), checks that a waiting beat does not change, and
                        measures the latency of both columns of the beat
 DRAM model             AXI4 slave (``tb/axi_dram_model.sv``) with fixed or random latency,
+                       which the register sequence can change between frames,
                        random ready and valid stalls on every channel, periodic long holds
                        of ``awready`` and ``wready``, and error responses at chosen burst
                        addresses
@@ -71,7 +72,7 @@ The DRAM model checks every request of the master:
 - ``wlast`` is high on the last beat of each write burst and on no other.
 - ``araddr``, ``arlen``, ``awaddr``, ``awlen``, ``wdata`` and ``wlast`` do not
   change, and the valid does not fall, before the ready.
-- No more than four read bursts are in flight.
+- No more than 64 read words, in at most eight bursts, are in flight.
 - The read of row 0, column 0 of a frame is issued only when every write
   burst before it has had its response.
 - No request is made after a pixel reset until ``CONTROL.ENABLE`` has been
@@ -187,7 +188,15 @@ where stalls or latencies are random, a seed (``+seed=N``, 1 by default).
      - ``tlast`` early (row 2, and the first beat of row 0), ``tlast`` late
        (row 1, and the last row), a frame without ``tuser``, ``tuser`` in
        mid-frame (row 2, beat 7) and a short frame (one row fewer, then the
-       next frame's ``tuser``), each followed by a good frame.
+       next frame's ``tuser``), each followed by a good frame. Then a
+       frame of 256 x 4 with a DRAM read latency of 1,000 cycles whose
+       ``tuser`` comes at row 2, beat 100. Once that beat is held and the
+       broken frame's output and writes are done, a new exposure ratio and
+       threshold and ``COMMIT`` are written, and the next frame must run
+       with them. The testbench checks that the held beat had been
+       accepted and a read burst of the broken frame was in flight when the
+       writes began, and that the last acknowledge came at least 32 cycles
+       before the last read beat of the broken frame (853 in the run).
        ``FRAME_ERROR`` is read and cleared.
      - interface, malformed frames
    * - limits
@@ -271,94 +280,102 @@ follows, and the cases depend on it.
 Results
 -------
 
-The eleven runs below were run against the RTL as it stood when this table
-was written, in Verilator 5.046 and in the team's four-state simulator (with
-a random start state of the design), and all passed. The ``backpressure``,
-``limits`` and ``throughput`` runs were then changed or added and were rerun
-in Verilator alone, where they pass. The model's self-test
-passes. Each kind of check was seen to fail once on a bad input: a changed
-output value (``BENCH FAIL`` at output beat 38), a changed word of the
-expected DRAM image, a region moved so that the writes fall outside it, a
-wrong expected ``STATUS`` value, and cases regenerated from a model without
-the blend's rounding term (276 errors). The check that ``reg_ack`` is low
-during a configuration reset failed at the first edge of a random start
-state, before it was limited to the resets after the first. The self-test
-failed on a changed expected word.
+The twelve runs below were run against the frozen RTL in Verilator 5.046
+through the sign-off command's bench and coverage checks, and all passed.
+Coverage reached 99.8% of lines (940 of 942) and 99.4% of branches (332 of
+334). The model's self-test passes. An earlier version of the runs also
+passed in the team's four-state simulator with a random start state of the
+design. Those runs were not repeated for this table.
+
+Each kind of check was seen to fail once on a bad input: a changed output
+value (``BENCH FAIL`` at output beat 38), a changed word of the expected DRAM
+image, a region moved so that the writes fall outside it, a wrong expected
+``STATUS`` value, and cases regenerated from a model without the blend's
+rounding term (276 errors). The check that ``reg_ack`` is low during a
+configuration reset failed at the first edge of a random start state, before
+it was limited to the resets after the first. The self-test failed on a
+changed expected word. The window checks of the ``malformed`` run failed on
+a version of the case whose ``tuser`` came at row 2, beat 7, where the last
+read beat of the broken frame arrives before its writes are done (no read
+burst of the broken frame in flight when the window opens). The same run
+fails (517 errors, from the first output beat of the next frame) on the RTL
+with the frame start no longer waiting for the reader.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 8 8 16 28
+   :widths: 46 10 10 12 22
 
    * - Plusargs
      - Result
      - Latency
-     - Time (Verilator, four-state)
+     - Time
      - Other figures
    * - ``+test=workload``
      - pass
      - 17
-     - 1.8 s, 27 s
+     - 1.1 s
      - 2.0000 pixels a cycle, frame gap 1,045 cycles
    * - ``+test=backpressure +seed=1``
      - pass
      - 14
-     - 0.4 s, not run
+     - 0.2 s
      -
    * - ``+test=backpressure +seed=2 +verilator+rand+reset+2``
      - pass
      - 14
-     - 0.4 s, not run
+     - 0.3 s
      -
    * - ``+test=settings``
      - pass
      - 14
-     - 0.7 s, 11 s
+     - 0.4 s
      -
    * - ``+test=resets +verilator+rand+reset+2``
      - pass
      - 14
-     - 0.3 s, 5.2 s
+     - 0.3 s
      -
    * - ``+test=reset_handshake +verilator+rand+reset+2``
      - pass
      - 14
-     - 0.5 s, 7.7 s
+     - 0.3 s
      - 33 of 40 reads performed before the pixel reset, 8 of 40 writes
        after it, 37 of 40 writes performed through a configuration reset
    * - ``+test=malformed``
      - pass
      - 14
-     - 0.2 s, 2.4 s
-     -
+     - 0.2 s
+     - writes acknowledged 853 cycles before the last read beat
    * - ``+test=limits``
      - pass
      - 14
-     - 1.0 s, not run
+     - 0.6 s
      -
    * - ``+test=tall``
      - pass
      - 14
-     - 1.1 s, 17 s
+     - 0.7 s
      -
    * - ``+test=saturation``
      - pass
      - 14
-     - 0.1 s, 1.2 s
+     - 0.1 s
      -
    * - ``+test=axi_errors``
      - pass
      - 14
-     - 0.1 s, 1.3 s
+     - 0.1 s
      -
    * - ``+test=throughput``
      - pass
      - 14
-     - 0.9 s, not run
+     - 0.5 s
      - 2.0000 pixels a cycle in every frame
 
-The latency column gives ``FIGURE max_latency_cycles`` in Verilator. The
-twelve passing runs take about 8 s together in Verilator, after a build of
-about 25 s. Gate-level runs and coverage were not run with this table.
+The latency column gives ``FIGURE max_latency_cycles``, and the time column
+the simulation's wall time. The twelve runs take about 5 s together, and the
+bench check 22 s with its build. Gate-level runs were not run with this
+table.
 
 The short-tail widths of the ``throughput`` run first ran as a case of
 their own and failed: with a fixed 88-cycle read latency the first beat of
@@ -375,47 +392,59 @@ Mutants
 ~~~~~~~
 
 The mutant check of the sign-off draws 30 mutants over all modules and 20
-in control logic. With the twelve passing runs it caught 27 of 30 and 16 of
-20. The long write holds catch a lost write-back reservation, the 2 MB
-stride a range check without bit 21, and the ``throughput`` run a row 0
-that starts before its prefetch is complete. The seven survivors are listed
-below. Each of them was examined
-against the RTL and the specification, and none can be caught from the
-ports, so they are weaknesses of the check rather than of the bench.
+in control logic. With the twelve runs above it caught 29 of 30 and 16 of
+20. Of the draw, one mutant was proved to change no output, and two (bit 3
+of a held noise code, and a valid flop of a blend lane without reset) were
+set aside by the check's own rule and redrawn. The ``malformed`` run now
+catches the frame start that does not wait for the reader to go idle, which
+survived every earlier version of the bench. The long write holds catch a
+lost write-back reservation, and the 2 MB stride a range check without bit
+21.
+
+The five survivors are listed below. Three of them cannot be told apart
+from the RTL by any legal input. The other two are weaknesses of the bench,
+and a run that shows each is described.
 
 .. list-table::
    :header-rows: 1
-   :widths: 35 65
+   :widths: 30 12 58
 
    * - Mutant
-     - Why no legal input shows it
-   * - Enable of the gain product register in a blend lane held at 1
-     - The product register then loads in every cycle, but the result
-       register takes it only in the cycle after a valid pixel, when both
-       versions hold the same product. Only power changes.
-   * - Bit 6 of the write row address held at 0
-     - ``ACC_BASE`` and ``ROW_STRIDE`` are multiples of 256 in range, and an
-       out-of-range frame issues no request, so the bit is always 0.
-   * - Bit 3 of the held noise code set in lane 0, between valid codes
-     - The motion window and the pixel and code delay row read the code
-       only in the cycle after a valid code was loaded, so the held value
-       is never used. The workload alone has every code from 0 to 15 in
-       lane 0.
+     - Verdict
+     - Reason
+   * - Bit 6 of the write row address held at 0 where the frame start loads
+       ``ACC_BASE``
+     - no legal input
+     - ``ACC_BASE`` is a multiple of 256 in every frame that runs, and a
+       frame with an out-of-range setting never starts the writer, so the
+       bit is 0 whenever it is loaded.
    * - Write-back pair register loaded by odd output beats as well
+     - no legal input
      - Only complete rows are blended, and ``W / 2`` is even, so output
-       beats always come as even and odd pairs. The odd beat's word is
-       written before its own load takes effect, and the next even beat
-       reloads the register before the next odd one.
-   * - Two valid flops of a blend lane without reset
-     - Their predecessors are held at 0 by the reset, which lasts at least
-       19 ``pix_clk`` cycles with the clock running, so both are 0 before
+       beats always come as even and odd pairs, also in a malformed frame
+       and after a pixel reset. The odd beat's word is written in the cycle
+       of its own load, before the load takes effect, and the next even
+       beat reloads the register before the next odd one.
+   * - Valid flop of stage 7 of blend lane 1 without reset
+     - no legal input
+     - Its predecessor is held at 0 by the reset, which lasts at least 19
+       ``pix_clk`` cycles with the clock running, so the flop is 0 before
        release.
-   * - Frame start without waiting for the reader to go idle
-     - After a malformed frame the reader discards the beats still due and
-       issues no burst for the next frame until the last of them has
-       arrived, so data and requests are unchanged and only the moment of
-       the bank copy moves. The interface's drained condition does not name
-       reads. Malformed frames of width 128 to 1,920 with read latencies of
-       120 to 400 cycles, each followed at once by a good frame, gave the
-       same results with and without this mutant.
-
+   * - Count of the first row's prefetch taken in every cycle instead of at
+       every prefetch write
+     - weakness
+     - Row 0 is then released a fixed number of cycles after the frame
+       start, before its prefetch is complete, so beats of row 0 are
+       accepted before the last read beat of row 0 has arrived. The
+       interface description says that the block waits for the prefetch of
+       the first row, but no check of the bench compares the two, and the
+       rate from row 1 on still reaches 2 pixels a cycle in every run.
+   * - Write bursts issued without the limit of 32 bursts awaiting their
+       response
+     - weakness
+     - The count of bursts awaiting a response has six bits. With 64 of
+       them unanswered it reads 0, the writer reports idle, and the next
+       frame's first read goes out before those responses, which the DRAM
+       model flags. No run holds write responses long enough for that (the
+       longest write latency is 60 cycles, under ten bursts due), so a run
+       with write responses slower than about 500 cycles is needed.

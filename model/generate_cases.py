@@ -25,6 +25,9 @@ OP_SWEEP_PIX = 9
 OP_SWEEP_CFG = 10
 OP_FIGURES = 11
 OP_NO_AXI = 12
+OP_READ_LATENCY = 13
+OP_WINDOW_OPEN = 14
+OP_WINDOW_CLOSE = 15
 
 # meta flags
 AXI_STALLS = 1 << 0
@@ -561,6 +564,7 @@ def malformed():
     case.frame(scene())
     case.frame(scene(), fault=("late", 3))
     case.frame(scene())
+    commit_window(case)
     case.drain()
     case.read(tm.STATUS, status_of(case), mask=0x31F)
     case.write(tm.STATUS, tm.FRAME_ERROR)
@@ -568,6 +572,32 @@ def malformed():
     case.frame(scene())
     final_checks(case)
     return case
+
+
+def commit_window(case):
+    """New settings and COMMIT written between a held tuser and the last read beat."""
+    bank = settings(case.rng, 256, 4, 0x00680000, exposure=0x1000, threshold=4000)
+    case.region(bank)
+    case.drain()
+    case.program(bank)
+    case.frame(case.scene(256, 4))
+
+    # Reads of 1,000 cycles leave the bursts of row 3 due long after the
+    # broken frame's output and writes are done. The next frame may start
+    # only after their last beat, so it runs with the new settings.
+    case.op(OP_READ_LATENCY, len(case.beats), data=1000)
+    case.frame(case.scene(256, 4), cut=(2, 100))
+    held = len(case.beats)
+    outputs = sum(len(f["beats"]) for f in case.frames) + 2 * 128
+    case.op(OP_WINDOW_OPEN, held + 1, data=outputs, alt=held)
+    for address, data in ((tm.EXPOSURE, 0x1C00), (tm.SAT_THRESHOLD, 3000),
+                          (tm.CONTROL, tm.ENABLE | tm.COMMIT)):
+        case.op(OP_WRITE, held + 1, address, data)
+        case.block.write(address, data)
+    case.op(OP_WINDOW_CLOSE, held + 1, param=32)
+    case.op(OP_READ_LATENCY, held + 1, data=40)
+    case.ops_since_frame = False
+    case.frame(case.scene(256, 4))
 
 
 def limits():

@@ -63,6 +63,7 @@ module axi_dram_model (
   logic [31:0] read_address [$];
   int unsigned read_beats_left [$];
   longint      read_due [$];
+  realtime     read_issued [$];
   logic [31:0] write_address [$];
   int unsigned write_beats [$];
   int unsigned write_beat = 0;
@@ -141,6 +142,20 @@ module axi_dram_model (
         && response_address.size() == 0 && !arvalid && !awvalid && !wvalid;
   endfunction
 
+  function automatic bit writes_idle();
+    return write_address.size() == 0 && response_address.size() == 0 && !awvalid && !wvalid;
+  endfunction
+
+  // read bursts in flight that were issued no later than a given time
+  function automatic int reads_issued_by(input realtime limit);
+    int count;
+    count = 0;
+    foreach (read_issued[i])
+      if (read_issued[i] <= limit)
+        count++;
+    return count;
+  endfunction
+
   // burst checks against the rows of every region
 
   function automatic void check_burst(input logic [31:0] address, input logic [7:0] length,
@@ -202,6 +217,7 @@ module axi_dram_model (
       read_address.delete();
       read_beats_left.delete();
       read_due.delete();
+      read_issued.delete();
       write_address.delete();
       write_beats.delete();
       write_beat = 0;
@@ -233,6 +249,7 @@ module axi_dram_model (
         read_address.push_back(araddr);
         read_beats_left.push_back(int'(arlen) + 1);
         read_due.push_back(cycle + latency(read_latency_min, read_latency_max));
+        read_issued.push_back($realtime);
         if (read_address.size() > MAX_READS)
           fail($sformatf("%0d read bursts in flight", read_address.size()));
         if (read_beats_left.sum() > MAX_READ_WORDS)
@@ -250,6 +267,7 @@ module axi_dram_model (
           void'(read_address.pop_front());
           void'(read_beats_left.pop_front());
           void'(read_due.pop_front());
+          void'(read_issued.pop_front());
         end
       end
       if (!rvalid || rready) begin

@@ -25,6 +25,9 @@ module tb;
   localparam int OP_SWEEP_CFG = 10;
   localparam int OP_FIGURES = 11;
   localparam int OP_NO_AXI = 12;
+  localparam int OP_READ_LATENCY = 13;
+  localparam int OP_WINDOW_OPEN = 14;
+  localparam int OP_WINDOW_CLOSE = 15;
 
   localparam int FLAG_AXI_STALLS = 0;
   localparam int FLAG_OUTPUT_STALLS = 1;
@@ -188,6 +191,11 @@ module tb;
   int max_latency = 0;
   int latency_checked = 0;
   longint ready_low_cycle = -1;
+  longint ack_cycle = -1;
+  longint window_ack = -1;
+  int window_margin = 0;
+  realtime window_held = 0;
+  int windows_checked = 0;
   bit finished = 0;
   bit trace = 0;
   event never;
@@ -517,6 +525,7 @@ module tb;
       if (waited > 4000)
         abort($sformatf("no reg_ack for the access to %h", address));
     end while (reg_ack !== 1'b1);
+    ack_cycle = cycle;
     read_data = reg_rdata;
     reg_req <= 0;
     waited = 0;
@@ -638,6 +647,49 @@ module tb;
     end
     $display("configuration reset sweep: %0d of %0d writes performed", written, offsets);
   endtask
+
+  // writes that must be acknowledged while the reads of a broken frame are due
+  task automatic open_window(input int outputs, input int held);
+    int quiet;
+    while (out_index < outputs)
+      @(posedge pix_clk);
+    quiet = 0;
+    while (quiet < 32) begin
+      @(posedge pix_clk);
+      if (u_dram.writes_idle())
+        quiet++;
+      else
+        quiet = 0;
+    end
+    if (accepted <= held || !beats[held][33]) begin
+      fail($sformatf("beat %0d with tuser is not at the input when the window opens", held));
+    end else begin
+      window_held = accept_time[held];
+      if (u_dram.reads_issued_by(window_held) == 0)
+        fail("no read burst of the broken frame in flight when the window opens");
+    end
+  endtask
+
+  task automatic close_window(input int margin);
+    if (u_dram.reads_issued_by(window_held) == 0) begin
+      fail("the last read beat of the broken frame arrived before the writes were acknowledged");
+    end else begin
+      window_ack = ack_cycle;
+      window_margin = margin;
+    end
+  endtask
+
+  always @(posedge pix_clk) begin
+    if (window_ack >= 0 && u_dram.reads_issued_by(window_held) == 0) begin
+      if (cycle - window_ack < window_margin)
+        fail($sformatf("write acknowledged only %0d cycles before the last read beat, below %0d",
+                       cycle - window_ack, window_margin));
+      $display("window: write acknowledged %0d cycles before the last read beat",
+               cycle - window_ack);
+      window_ack = -1;
+      windows_checked++;
+    end
+  end
 
   task automatic wait_quiet();
     int quiet;
@@ -809,6 +861,14 @@ module tb;
           print_figures(real'(data));
         OP_NO_AXI:
           u_dram.forbid_requests = data[0];
+        OP_READ_LATENCY: begin
+          u_dram.read_latency_min = data;
+          u_dram.read_latency_max = data;
+        end
+        OP_WINDOW_OPEN:
+          open_window(int'(data), int'(other));
+        OP_WINDOW_CLOSE:
+          close_window(parameter_value);
         OP_END: begin
           while (out_index < output_count)
             @(posedge pix_clk);
@@ -818,10 +878,12 @@ module tb;
             fail($sformatf("%0d of %0d input beats accepted", accepted, beat_count));
           if (out_index != output_count)
             fail($sformatf("%0d of %0d output beats received", out_index, output_count));
+          if (window_ack >= 0)
+            fail("the reads of the last window never completed");
           $readmemh({"tests/cases/", test_name, "/dram_expect.hex"}, image);
           check_image(meta[5]);
-          $display("checked %0d output beats, %0d latencies, %0d DRAM lines", out_index,
-                   latency_checked, meta[5]);
+          $display("checked %0d output beats, %0d latencies, %0d DRAM lines, %0d windows",
+                   out_index, latency_checked, meta[5], windows_checked);
           finished = 1;
           finish_run();
         end
