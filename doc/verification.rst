@@ -36,10 +36,18 @@ Testbench
 
 ``pix_clk`` runs at the period given by ``+period_ns=`` (8.333 ns when none
 is given) and ``cfg_clk`` at 20 ns, started 3.7 ns later so that the two
-clocks drift against each other. Both resets start released and fall
-together at 1 ns, so that the asynchronous clear acts before the first clock
-edge from any start state, and are held for 200 ns. Nothing at the outputs
-is judged before the reset has been released.
+clocks drift against each other. Both resets start released and the
+power-up resets begin at 1 ns, so that the asynchronous clear acts before
+the first clock edge from any start state. The case chooses them: both low
+for 200 ns (most runs), both low together for exactly 160 ns, or
+``pix_rst_n`` alone for 160 ns and then ``cfg_rst_n`` alone for 160 ns. The
+DRAM model shares the pixel reset and is held in reset until the power-up
+resets have ended. During a power-up reset the readies and valids of the
+pixel domain and ``reg_ack`` must be low from the second clock edge of the
+reset on, because from a random start a reset synchronizer that is already
+asserted gives no reset edge and its flops clear at the first clock edge.
+Nothing else at the outputs is judged before the power-up resets have
+ended.
 
 =====================  ======================================================================
 Part                   Function
@@ -168,7 +176,8 @@ where stalls or latencies are random, a seed (``+seed=N``, 1 by default).
        entry must read back the value just written every time.
      - interface, registers and requests that meet
    * - resets
-     - ``pix_rst_n`` alone in mid-frame, ``cfg_rst_n`` alone during a
+     - Power-up with both resets together for exactly 160 ns. Then
+       ``pix_rst_n`` alone in mid-frame, ``cfg_rst_n`` alone during a
        register write in mid-frame, and both together in mid-frame, each
        for exactly 160 ns. After each, a beat is on the port and a register
        request rises at the first clock edge. ``CONTROL`` reads 0 after a
@@ -177,12 +186,19 @@ where stalls or latencies are random, a seed (``+seed=N``, 1 by default).
        interrupted frames must give a prefix of their output.
      - interface, resets
    * - reset_handshake
-     - ``pix_rst_n`` asserted 0 to 39 ``pix_clk`` cycles into a read and
-       into a write (the read gives the old value or 0, the write is kept or
-       cleared, never another value). ``cfg_rst_n`` asserted 0 to 39
-       ``pix_clk`` periods into a write (the target keeps its old value or
-       takes the new one, seven other registers stay unchanged). Then a
-       frame runs.
+     - Power-up with ``pix_rst_n`` alone and then ``cfg_rst_n`` alone, each
+       for exactly 160 ns. ``pix_rst_n`` asserted 0 to 39 ``pix_clk``
+       cycles into a read and into a write (the read gives the old value or
+       0, the write is kept or cleared, never another value). ``cfg_rst_n``
+       asserted 0 to 39 ``pix_clk`` periods into a write (the target keeps
+       its old value or takes the new one, seven other registers stay
+       unchanged) and into a read of ``ROW_STRIDE``, each followed at the
+       first edge after release by a read of ``ACC_BASE`` that must return
+       its own value. Both resets asserted together 0 to 39 ``pix_clk``
+       cycles into a write (the target reads 0 or the written value, and
+       ``CONTROL`` and ``STATUS`` read 0). Before each sweep an undisturbed
+       access is timed, and the sweep fails unless its offsets reach past
+       the access's last phase. Then a frame runs.
      - interface, resets
    * - malformed
      - ``tlast`` early (row 2, and the first beat of row 0), ``tlast`` late
@@ -232,6 +248,81 @@ where stalls or latencies are random, a seed (``+seed=N``, 1 by default).
 Runs ``backpressure`` (seed 2), ``resets`` and ``reset_handshake`` are also
 given a random start state of every register (``+verilator+rand+reset+2``).
 
+Reset cases
+~~~~~~~~~~~
+
+The requirements ask for each reset alone in mid-traffic, an access in the
+first cycle after each reset ends, the resets at their minimum length
+(160 ns, Turtledove-HDR interface, resets) alone and together from a random
+start state, and a reset in each cycle of a transfer between the clocks.
+The table maps each case to the run and the part of it that drives the
+case. In every run the readies and valids of the pixel domain must be low
+during a pixel reset and ``reg_ack`` low during a configuration reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 54
+
+   * - Case
+     - Run
+     - What the run drives
+   * - ``pix_rst_n`` alone in mid-traffic
+     - resets
+     - 160 ns at input beat 100 of a frame of 128 x 6, with reads and
+       writes in flight. The frame gives a prefix of its output,
+       ``CONTROL`` reads 0, the next frame is dropped with ``DROP_DISABLED``
+       and no AXI request, and a reprogrammed frame matches the model.
+   * - ``cfg_rst_n`` alone in mid-traffic
+     - resets
+     - 160 ns from 37 ns into a write of ``EXPOSURE`` raised at input beat
+       90 of a running frame. The register holds the old or the new value,
+       two others are unchanged, and the frame matches the model.
+   * - Both resets together in mid-traffic
+     - resets
+     - 160 ns at input beat 200 of a frame, then as for ``pix_rst_n``.
+   * - Stream beat in the first cycle after ``pix_rst_n``
+     - resets
+     - The beat after each pixel reset (alone and together) is held on the
+       port through the reset and is offered from the first ``pix_clk``
+       edge after release.
+   * - Stream beat in the first cycle after ``cfg_rst_n``
+     - resets
+     - The frame runs at full rate through the configuration reset, so a
+       beat is on the port in every cycle before, during and after it.
+   * - Register access in the first cycle after ``pix_rst_n``
+     - resets, reset_handshake
+     - A read of ``CONTROL`` raised at the first ``cfg_clk`` edge after each
+       mid-frame pixel reset (resets), and the request held through every
+       pixel reset of the sweep, served once the register file leaves reset
+       (reset_handshake).
+   * - Register access in the first cycle after ``cfg_rst_n``
+     - resets, reset_handshake
+     - A read of ``EXPOSURE`` at the first ``cfg_clk`` edge after the
+       mid-frame configuration reset (resets), and a read at the first edge
+       after every configuration reset of both sweeps, which in the read
+       sweep must return the other register's value (reset_handshake).
+   * - Resets at 160 ns, alone, from a random start
+     - reset_handshake
+     - Power-up with ``pix_rst_n`` alone for 160 ns and then ``cfg_rst_n``
+       alone for 160 ns, each taken while its domain is still in its random
+       start state. Outputs low from the second edge of each, then the
+       sweeps and a frame that matches the model.
+   * - Resets at 160 ns, together, from a random start
+     - resets
+     - Power-up with both resets together for 160 ns, then the whole run.
+   * - ``pix_rst_n`` in each cycle of a transfer
+     - reset_handshake
+     - Asserted 0 to 39 ``pix_clk`` cycles after the request of a read and
+       of a write rises. An undisturbed access takes 14 to 19 cycles.
+   * - ``cfg_rst_n`` in each cycle of a transfer
+     - reset_handshake
+     - Asserted 0 to 39 ``pix_clk`` periods after the request of a write
+       and of a read rises.
+   * - Both resets in each cycle of a transfer
+     - reset_handshake
+     - Asserted together 0 to 39 ``pix_clk`` cycles after the request of a
+       write rises.
+
 Running
 -------
 
@@ -272,6 +363,10 @@ follows, and the cases depend on it.
 - The exposure ratio is not part of the range check, so 0 is a valid ratio.
 - A write with an error response still writes its data into the DRAM
   model, so the final image holds the blended words.
+- At power-up the pixel reset comes first or together with the
+  configuration reset. Before its first reset the pixel domain's state is
+  undefined, its AXI outputs with it, and the interconnect that shares the
+  reset would not see them.
 - A register write that meets the bank copy in the same cycle cannot be
   forced from the ports. The ``settings`` run issues writes near a frame
   start whose two possible orders give the same frames, and checks the
@@ -300,6 +395,17 @@ read beat of the broken frame arrives before its writes are done (no read
 burst of the broken frame in flight when the window opens). The same run
 fails (517 errors, from the first output beat of the next frame) on the RTL
 with the frame start no longer waiting for the reader.
+
+The reset cases were seen to fail as follows. With the pixel input's
+``s_axis_tready`` reset to 1 in a copy of the RTL, the ``resets`` run failed
+at the second edge of the power-up reset (ready not low). With the read
+sweep's expectation changed to the abandoned read's value, every offset
+failed, and with the both-resets sweep's expectation changed to the written
+value alone, every offset failed (the register reads 0). Sweeps cut to 10
+offsets failed the timing of the undisturbed access (14 to 19 cycles). A
+power-up reset of 2 ns instead of 160 ns still passed, because the reset
+synchronizers hold the internal resets for two clock edges after release,
+so these runs do not show that the minimum length is needed.
 
 .. list-table::
    :header-rows: 1
@@ -333,14 +439,15 @@ with the frame start no longer waiting for the reader.
    * - ``+test=resets +verilator+rand+reset+2``
      - pass
      - 14
-     - 0.3 s
+     - 0.2 s
      -
    * - ``+test=reset_handshake +verilator+rand+reset+2``
      - pass
      - 14
      - 0.3 s
-     - 33 of 40 reads performed before the pixel reset, 8 of 40 writes
-       after it, 37 of 40 writes performed through a configuration reset
+     - 34 of 40 reads performed before the pixel reset, 8 of 40 writes
+       after it, 37 of 40 writes performed through a configuration reset,
+       none kept through both resets
    * - ``+test=malformed``
      - pass
      - 14
@@ -393,7 +500,8 @@ Mutants
 
 The mutant check of the sign-off draws 30 mutants over all modules and 20
 in control logic. With the twelve runs above it caught 29 of 30 and 16 of
-20. Of the draw, one mutant was proved to change no output, and two (bit 3
+20, against 29 of 30 and 15 of 20 for the bench before the ``malformed``
+run's window case. Of the draw, one mutant was proved to change no output, and two (bit 3
 of a held noise code, and a valid flop of a blend lane without reset) were
 set aside by the check's own rule and redrawn. The ``malformed`` run now
 catches the frame start that does not wait for the reader to go idle, which

@@ -28,6 +28,13 @@ OP_NO_AXI = 12
 OP_READ_LATENCY = 13
 OP_WINDOW_OPEN = 14
 OP_WINDOW_CLOSE = 15
+OP_SWEEP_CFG_READ = 16
+OP_SWEEP_BOTH = 17
+
+# power-up resets
+POWER_UP_LONG = 0
+POWER_UP_TOGETHER = 1
+POWER_UP_PIX_FIRST = 2
 
 # meta flags
 AXI_STALLS = 1 << 0
@@ -63,7 +70,7 @@ class Case:
         self.meta = {"flags": 0, "read_latency": (40, 40), "write_latency": (20, 20),
                      "stall_percent": 0, "gap_percent": 0, "read_error": 0xFFFFFFFF,
                      "write_error": 0xFFFFFFFF, "error_response": 2, "timeout_us": 2000,
-                     "write_hold": (0, 0)}
+                     "write_hold": (0, 0), "power_up": POWER_UP_LONG}
         self.model_frames_seen = 0
         self.phase = self.rng.randrange(1000)
 
@@ -267,7 +274,7 @@ class Case:
                  meta["write_latency"][0], meta["write_latency"][1],
                  meta["stall_percent"], meta["gap_percent"], meta["read_error"],
                  meta["write_error"], meta["error_response"], meta["timeout_us"],
-                 meta["write_hold"][0], meta["write_hold"][1]]
+                 meta["write_hold"][0], meta["write_hold"][1], meta["power_up"]]
         dump("meta.hex", [f"{word:08x}" for word in words])
         size = sum(os.path.getsize(os.path.join(folder, name)) for name in os.listdir(folder))
         print(f"{self.name}: {len(self.beats)} beats, {len(outputs)} output beats, "
@@ -467,7 +474,7 @@ def settings_case():
 
 def resets():
     case = Case("resets", 14)
-    case.meta["timeout_us"] = 800
+    case.meta.update(timeout_us=800, power_up=POWER_UP_TOGETHER)
     banks = [settings(case.rng, 128, 6, 0x00400000 + 0x10000 * i) for i in range(5)]
     for bank in banks:
         case.region(bank)
@@ -526,13 +533,19 @@ def resets():
 
 def reset_handshake():
     case = Case("reset_handshake", 15)
-    case.meta["timeout_us"] = 600
+    case.meta.update(timeout_us=600, power_up=POWER_UP_PIX_FIRST)
     bank = settings(case.rng, 64, 4, 0x00500000)
     case.region(bank)
     case.op(OP_SWEEP_PIX, 0, tm.EXPOSURE, 0x1234, param=40)
     case.block.abandon()
     case.epoch += 1
     case.op(OP_SWEEP_CFG, 0, tm.SAT_THRESHOLD, 0x0ABC, param=40)
+    case.write(tm.ROW_STRIDE, 0x00012300)
+    case.write(tm.ACC_BASE, 0x00ABCD00)
+    case.op(OP_SWEEP_CFG_READ, 0, tm.ROW_STRIDE, tm.ACC_BASE, param=40)
+    case.op(OP_SWEEP_BOTH, 0, tm.EXPOSURE, 0x2460, param=40)
+    case.block.abandon()
+    case.epoch += 1
     case.program(bank)
     case.frame(case.scene(64, 4))
     final_checks(case)

@@ -28,6 +28,11 @@ module tb;
   localparam int OP_READ_LATENCY = 13;
   localparam int OP_WINDOW_OPEN = 14;
   localparam int OP_WINDOW_CLOSE = 15;
+  localparam int OP_SWEEP_CFG_READ = 16;
+  localparam int OP_SWEEP_BOTH = 17;
+
+  localparam int POWER_UP_TOGETHER = 1;
+  localparam int POWER_UP_PIX_FIRST = 2;
 
   localparam int FLAG_AXI_STALLS = 0;
   localparam int FLAG_OUTPUT_STALLS = 1;
@@ -46,6 +51,7 @@ module tb;
   logic cfg_clk = 0;
   logic pix_rst_n = 1;
   logic cfg_rst_n = 1;
+  logic dram_rst_n;
 
   // ports
   logic [31:0]  s_axis_tdata = '0;
@@ -135,7 +141,7 @@ module tb;
 
   axi_dram_model u_dram (
     .clk     (pix_clk),
-    .rst_n   (pix_rst_n),
+    .rst_n   (dram_rst_n),
     .araddr  (m_axi_araddr),
     .arlen   (m_axi_arlen),
     .arvalid (m_axi_arvalid),
@@ -244,6 +250,10 @@ module tb;
   end
 
   always @(posedge pix_clk) cycle <= cycle + 1;
+
+  // the DRAM shares the pixel reset, and waits for the end of the power-up
+  // resets so that it never sees the pixel outputs of a random start state
+  assign dram_rst_n = pix_rst_n && monitor_on;
 
   // case files
   initial begin
@@ -498,6 +508,26 @@ module tb;
       fail("unknown control output of the pixel domain");
   end
 
+  // From a random start a synchronizer that is already asserted gives no
+  // reset edge, so the flops clear at the first clock edge of the reset.
+  // The outputs of a power-up reset are judged from the second edge on.
+  int pix_reset_edges = 0;
+  int cfg_reset_edges = 0;
+
+  always @(posedge pix_clk) begin
+    pix_reset_edges = pix_rst_n ? 0 : pix_reset_edges + 1;
+    if (!monitor_on && pix_reset_edges >= 2
+        && {s_axis_tready, m_axis_tvalid, m_axi_arvalid, m_axi_awvalid, m_axi_wvalid,
+            m_axi_rready, m_axi_bready} !== 7'd0)
+      fail("a ready or valid of the pixel domain is not low during the power-up reset");
+  end
+
+  always @(posedge cfg_clk) begin
+    cfg_reset_edges = cfg_rst_n ? 0 : cfg_reset_edges + 1;
+    if (!monitor_on && cfg_reset_edges >= 2 && reg_ack !== 1'b0)
+      fail("reg_ack is not low during the power-up configuration reset");
+  end
+
   always @(posedge cfg_clk) begin
     if (monitor_on && !cfg_rst_n && reg_ack !== 1'b0)
       fail("reg_ack is not low during the configuration reset");
@@ -581,6 +611,7 @@ module tb;
     int writes_after;
     reads_before = 0;
     writes_after = 0;
+    measure_access(address, offsets);
     for (int offset = 0; offset < offsets; offset++) begin
       write_register(address, data);
       pixel_reset_during(0, address, '0, offset, value);
@@ -612,6 +643,7 @@ module tb;
     int written;
     written = 0;
     others = '{12'h000, 12'h008, 12'h00C, 12'h010, 12'h014, 12'h018, 12'h104, 12'h208};
+    measure_access(address, offsets);
     for (int offset = 0; offset < offsets; offset++) begin
       for (int i = 0; i < 8; i++)
         if (others[i] != address)
@@ -646,6 +678,99 @@ module tb;
           check_register(others[i], saved[i], saved[i], 32'hFFFF_FFFF);
     end
     $display("configuration reset sweep: %0d of %0d writes performed", written, offsets);
+  endtask
+
+  // a sweep must reach past the end of an undisturbed handshake
+  task automatic measure_access(input logic [11:0] address, input int offsets);
+    longint rise;
+    logic [31:0] unused;
+    fork
+      access(0, address, '0, unused);
+      begin
+        @(posedge reg_req);
+        rise = cycle;
+      end
+    join
+    if (offsets <= cycle - rise)
+      fail($sformatf("a sweep of %0d offsets is shorter than the handshake of %0d pix_clk cycles",
+                     offsets, cycle - rise));
+    $display("handshake of %0d pix_clk cycles, swept over %0d", cycle - rise, offsets);
+  endtask
+
+  task automatic sweep_configuration_reset_read(input logic [11:0] address,
+                                                input logic [11:0] other, input int offsets);
+    logic [31:0] want;
+    logic [31:0] other_want;
+    logic [31:0] value;
+    access(0, address, '0, want);
+    access(0, other, '0, other_want);
+    if (want === other_want)
+      fail($sformatf("registers %h and %h must differ for the read sweep", address, other));
+    measure_access(address, offsets);
+    for (int offset = 0; offset < offsets; offset++) begin
+      fork
+        begin
+          @(posedge cfg_clk);
+          reg_req <= 1;
+          reg_we <= 0;
+          reg_addr <= address;
+        end
+        begin
+          @(posedge reg_req);
+          repeat (offset) @(posedge pix_clk);
+          #1.3;
+          cfg_rst_n = 0;
+          reg_req = 0;
+          #(RESET_NS);
+          cfg_rst_n = 1;
+        end
+      join
+      access(0, other, '0, value);
+      if (value !== other_want)
+        fail($sformatf("read of %h after a configuration reset %0d cycles into a read of %h returned %h, expected %h",
+                       other, offset, address, value, other_want));
+    end
+    check_register(address, want, want, 32'hFFFF_FFFF);
+  endtask
+
+  task automatic sweep_both_resets(input logic [11:0] address, input logic [31:0] data,
+                                   input int offsets);
+    logic [31:0] value;
+    int performed;
+    performed = 0;
+    measure_access(address, offsets);
+    for (int offset = 0; offset < offsets; offset++) begin
+      fork
+        begin
+          @(posedge cfg_clk);
+          reg_req <= 1;
+          reg_we <= 1;
+          reg_addr <= address;
+          reg_wdata <= data ^ offset;
+        end
+        begin
+          @(posedge reg_req);
+          repeat (offset) @(posedge pix_clk);
+          #0.9;
+          pix_rst_n = 0;
+          cfg_rst_n = 0;
+          reg_req = 0;
+          #(RESET_NS);
+          pix_rst_n = 1;
+          cfg_rst_n = 1;
+        end
+      join
+      access(0, address, '0, value);
+      if (value !== 0 && value !== (data ^ offset))
+        fail($sformatf("register %h reads %h after both resets %0d cycles into a write of %h",
+                       address, value, offset, data ^ offset));
+      if (value !== 0)
+        performed++;
+      check_register(12'h000, 0, 0, 32'hFFFF_FFFF);
+      check_register(12'h004, 0, 0, 32'hFFFF_FFFF);
+    end
+    $display("both resets sweep: %0d of %0d writes kept", performed, offsets);
+    u_dram.forbid_requests = 1;
   endtask
 
   // writes that must be acknowledged while the reads of a broken frame are due
@@ -772,15 +897,41 @@ module tb;
     $display("FIGURE idle_to_ns %0.1f", $realtime);
   endtask
 
+  // power-up resets, from whatever state the design starts in
+  task automatic power_up(input int mode);
+    case (mode)
+      POWER_UP_TOGETHER: begin
+        pix_rst_n = 0;
+        cfg_rst_n = 0;
+        #(RESET_NS);
+        pix_rst_n = 1;
+        cfg_rst_n = 1;
+      end
+      POWER_UP_PIX_FIRST: begin
+        pix_rst_n = 0;
+        #(RESET_NS);
+        pix_rst_n = 1;
+        #50.0;
+        cfg_rst_n = 0;
+        #(RESET_NS);
+        cfg_rst_n = 1;
+      end
+      default: begin
+        pix_rst_n = 0;
+        cfg_rst_n = 0;
+        #(RESET_NS + 40.0);
+        cfg_rst_n = 1;
+        #5.1;
+        pix_rst_n = 1;
+      end
+    endcase
+    $display("power-up resets done at %0.1f ns (mode %0d)", $realtime, mode);
+  endtask
+
   // register sequence
   initial begin
     #1;
-    pix_rst_n = 0;
-    cfg_rst_n = 0;
-    #(RESET_NS + 40.0);
-    cfg_rst_n = 1;
-    #5.1;
-    pix_rst_n = 1;
+    power_up(int'(meta[20]));
     monitor_on = 1;
     for (int i = 0; i < op_count; i++) begin
       logic [159:0] op;
@@ -861,6 +1012,12 @@ module tb;
           print_figures(real'(data));
         OP_NO_AXI:
           u_dram.forbid_requests = data[0];
+        OP_SWEEP_CFG_READ:
+          sweep_configuration_reset_read(address, data[11:0], parameter_value);
+        OP_SWEEP_BOTH: begin
+          pixel_reset_seen();
+          sweep_both_resets(address, data, parameter_value);
+        end
         OP_READ_LATENCY: begin
           u_dram.read_latency_min = data;
           u_dram.read_latency_max = data;
