@@ -108,7 +108,9 @@ Resets
 ``pix_rst_n`` and ``cfg_rst_n`` are active low. They may be asserted at any
 time, in any order, and may overlap. Each must be held low for at least
 160 ns, which covers eight ``cfg_clk`` and nineteen ``pix_clk`` cycles, with
-both clocks running. Release is synchronized inside the block.
+both clocks running. Release is synchronized inside the block. At power-up
+``pix_rst_n`` must be asserted no later than ``cfg_rst_n``, since the pixel
+domain has no defined state before its first reset.
 
 A pixel-domain reset clears the datapath, the FIFOs, ``STATUS`` and both
 register banks, so ``CONTROL.ENABLE`` reads 0 afterwards and every frame is
