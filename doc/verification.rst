@@ -106,6 +106,19 @@ of row ``r+1``, if the row has one, was accepted at most 5 cycles after beat
 latency, so the even column's value is the beat's. Every run prints
 ``FIGURE max_latency_cycles``, the largest latency checked.
 
+First row
+~~~~~~~~~
+
+Before row 0 the block waits for the prefetch of the whole row
+(Turtledove-HDR interface, throughput), and its skid buffer takes at most two
+beats after it has decided to stall (interface, pixel input). The testbench
+assigns each read burst to the last frame whose first input beat was accepted
+before the burst was issued, and notes the edge at which the read beat of
+the last word of that frame's row 0 arrives. For every frame that gives
+output, the frame's third input beat must be accepted at a later edge. Every
+run prints the number of frames checked and the smallest distance in cycles
+between the two edges.
+
 Workload figures
 ~~~~~~~~~~~~~~~~
 

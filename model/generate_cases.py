@@ -212,22 +212,24 @@ class Case:
             frame_flags = flags
             if not record["malformed"]:
                 frame_flags |= BOUND
-            self.add_output(record["first"], record["beats"], record["width"],
+            self.add_output(record["first"], record["beats"], record["bank"],
                             record["rows"], frame_flags)
 
-    def add_output(self, first, beats, width, rows, flags):
+    def add_output(self, first, beats, bank, rows, flags):
         if not beats:
             return
         start = sum(len(f["beats"]) for f in self.frames)
-        self.frames.append({"first": first, "beats": beats, "half": width // 2, "rows": rows,
-                            "flags": flags, "epoch": self.epoch, "start": start})
+        region = self.regions.index((bank.base, bank.stride, bank.width, bank.height))
+        self.frames.append({"first": first, "beats": beats, "half": bank.width // 2,
+                            "rows": rows, "flags": flags, "epoch": self.epoch, "start": start,
+                            "region": region})
 
     def lose_frame(self, rows, first):
         """A pixel reset in mid-frame: the frame is abandoned."""
         frame = self.block.frame
         bank = frame["bank"]
         beats, words = tm.process_frame(bank, self.dram, rows)
-        self.add_output(first, beats, bank.width, len(rows), TRUNCATE)
+        self.add_output(first, beats, bank, len(rows), TRUNCATE)
         key = (bank.base, bank.stride, bank.width, bank.height)
         self.unchecked.add(key)
         self.op(OP_PIX_RESET, len(self.beats), param=RESET_NS)
@@ -258,7 +260,7 @@ class Case:
                           for kind, trigger, address, data, alt, mask, param in self.ops])
         dump("out.hex", [f"{tuser << 1 | tlast:01x}{tdata:012x}" for tuser, tlast, tdata in outputs])
         dump("frames.hex", [f"{f['start']:06x}{len(f['beats']):06x}{f['first']:06x}"
-                            f"{f['half']:03x}{f['rows']:03x}{f['flags']:02x}{f['epoch']:02x}0000"
+                            f"{f['half']:03x}{f['rows']:03x}{f['flags']:02x}{f['epoch']:02x}{f['region']:04x}"
                             for f in self.frames])
         dump("regions.hex", [f"{base:08x}{stride:08x}{width:04x}{height:04x}00000000"
                              for base, stride, width, height in self.regions])
@@ -515,7 +517,7 @@ def resets():
             if y * 64 + j == 200:
                 bank = case.block.frame["bank"]
                 beats, words = tm.process_frame(bank, case.dram, rows)
-                case.add_output(first, beats, 128, 6, TRUNCATE)
+                case.add_output(first, beats, bank, 6, TRUNCATE)
                 case.unchecked.add((bank.base, bank.stride, bank.width, bank.height))
                 case.pixel_reset(OP_BOTH_RESET)
             case.emit(row[2 * j] | row[2 * j + 1] << 16, 1 if y == 0 and j == 0 else 0,

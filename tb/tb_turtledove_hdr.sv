@@ -386,6 +386,82 @@ module tb;
     end
   end
 
+  // Each read burst belongs to the last frame whose first beat was accepted
+  // before the burst was issued. The skid buffer lets the block take two
+  // beats of a frame before the read beat that completes its row 0 arrives.
+  logic [31:0] burst_address [$];
+  int          burst_beats [$];
+  int          burst_frame [$];
+  int          burst_beat = 0;
+  int          owner_frame = -1;
+  longint      prefetch_done [0:MAX_FRAMES-1];
+  int          prefetch_checked = 0;
+  longint      prefetch_margin = -1;
+
+  initial
+    foreach (prefetch_done[f])
+      prefetch_done[f] = -1;
+
+  function automatic logic [31:0] row0_last_word(input int f);
+    logic [127:0] region;
+    region = regions[frames[f][15:0]];
+    return region[127:96] + 32'(8 * int'(frames[f][55:44])) - 32'd16;
+  endfunction
+
+  always @(posedge pix_clk) begin
+    while (owner_frame + 1 < frame_count && accepted > int'(frames[owner_frame + 1][79:56])
+           && accept_cycle[int'(frames[owner_frame + 1][79:56])] < cycle)
+      owner_frame++;
+    if (!dram_rst_n) begin
+      burst_address.delete();
+      burst_beats.delete();
+      burst_frame.delete();
+      burst_beat = 0;
+    end else begin
+      if (m_axi_rvalid && m_axi_rready && burst_address.size() != 0) begin
+        logic [31:0] address;
+        int f;
+        address = burst_address[0] + 32'(16 * burst_beat);
+        f = burst_frame[0];
+        if (f >= 0 && prefetch_done[f] < 0 && address == row0_last_word(f))
+          prefetch_done[f] = cycle;
+        burst_beat++;
+        if (burst_beat == burst_beats[0]) begin
+          void'(burst_address.pop_front());
+          void'(burst_beats.pop_front());
+          void'(burst_frame.pop_front());
+          burst_beat = 0;
+        end
+      end
+      if (m_axi_arvalid && m_axi_arready) begin
+        burst_address.push_back(m_axi_araddr);
+        burst_beats.push_back(int'(m_axi_arlen) + 1);
+        burst_frame.push_back(owner_frame);
+      end
+    end
+  end
+
+  task automatic check_prefetch();
+    for (int f = 0; f < frame_count; f++) begin
+      int first;
+      first = int'(frames[f][79:56]);
+      if (first + 2 >= accepted)
+        continue;
+      if (prefetch_done[f] < 0) begin
+        if (!frames[f][24 + FRAME_TRUNCATE])
+          fail($sformatf("frame %0d: the last read beat of row 0 (%h) never arrived", f,
+                         row0_last_word(f)));
+      end else begin
+        prefetch_checked++;
+        if (prefetch_margin < 0 || accept_cycle[first + 2] - prefetch_done[f] < prefetch_margin)
+          prefetch_margin = accept_cycle[first + 2] - prefetch_done[f];
+        if (accept_cycle[first + 2] <= prefetch_done[f])
+          fail($sformatf("frame %0d: input beat %0d accepted %0d cycles before the last read beat of row 0",
+                         f, first + 2, prefetch_done[f] - accept_cycle[first + 2]));
+      end
+    end
+  endtask
+
   // output stream
   logic         out_waiting = 0;
   logic [49:0]  out_previous;
@@ -1039,8 +1115,11 @@ module tb;
             fail("the reads of the last window never completed");
           $readmemh({"tests/cases/", test_name, "/dram_expect.hex"}, image);
           check_image(meta[5]);
+          check_prefetch();
           $display("checked %0d output beats, %0d latencies, %0d DRAM lines, %0d windows",
                    out_index, latency_checked, meta[5], windows_checked);
+          $display("checked %0d first-row prefetches, third beat at least %0d cycles after the last read beat of row 0",
+                   prefetch_checked, prefetch_margin);
           finished = 1;
           finish_run();
         end
