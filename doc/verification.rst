@@ -62,7 +62,8 @@ Output monitor         compares each transferred beat with ``out.hex`` (``tuser`
                        and both values), checks that a waiting beat does not change, and
                        measures the latency of both columns of the beat
 DRAM model             AXI4 slave (``tb/axi_dram_model.sv``) with fixed or random latency,
-                       which the register sequence can change between frames,
+                       which the register sequence can change between frames, and whose
+                       memory takes a write burst's data only when its response is given,
                        random ready and valid stalls on every channel, periodic long holds
                        of ``awready`` and ``wready``, and error responses at chosen burst
                        addresses
@@ -247,8 +248,15 @@ where stalls or latencies are random, a seed (``+seed=N``, 1 by default).
    * - axi_errors
      - An error response on the first read burst of row 1 and on the second
        write burst of row 2. The data is used as returned, and
-       ``READ_ERROR`` and ``WRITE_ERROR`` are read and cleared.
-     - interface, DRAM master
+       ``READ_ERROR`` and ``WRITE_ERROR`` are read and cleared. Then two
+       frames of 1,024 x 2 at one valid beat in five with write responses
+       of 1,000 cycles. About 25 bursts await their response during the
+       input, so admission never waits for the write-back FIFO, and the
+       flush pass adds 64 more while the next frame's ``tuser`` waits at
+       the input. The next frame starts one row lower, so its row 0 is the
+       row that the flush pass wrote, and it must not be read before every
+       one of those bursts has had its response.
+     - interface, DRAM master and ordering
    * - throughput
      - Two frames each of 160 x 6, 224 x 6, 480 x 6, 68 x 4, 76 x 4, 84 x 4,
        96 x 6 and 200 x 6 at full rate with a DRAM read latency of 88
@@ -375,7 +383,8 @@ follows, and the cases depend on it.
   ``DROP_DISABLED`` is set. No case has both.
 - The exposure ratio is not part of the range check, so 0 is a valid ratio.
 - A write with an error response still writes its data into the DRAM
-  model, so the final image holds the blended words.
+  model when the response is given, so the final image holds the blended
+  words.
 - At power-up the pixel reset comes first or together with the
   configuration reset. Before its first reset the pixel domain's state is
   undefined, its AXI outputs with it, and the interconnect that shares the

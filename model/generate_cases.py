@@ -30,6 +30,7 @@ OP_WINDOW_OPEN = 14
 OP_WINDOW_CLOSE = 15
 OP_SWEEP_CFG_READ = 16
 OP_SWEEP_BOTH = 17
+OP_WRITE_LATENCY = 18
 
 # power-up resets
 POWER_UP_LONG = 0
@@ -710,6 +711,24 @@ def axi_errors():
     case.read(tm.STATUS, status_of(case), mask=0x31F)
     case.write(tm.STATUS, tm.READ_ERROR | tm.WRITE_ERROR)
     case.read(tm.STATUS, status_of(case), mask=0x31F)
+
+    # Write responses of 1,000 cycles with one beat in five keep about 25
+    # bursts unanswered during the input, so admission never waits for the
+    # write-back FIFO. The flush pass then adds 64 bursts, and the next
+    # frame's tuser waits at the input for their responses. That frame
+    # starts one row lower, so its row 0 is the row that the flush wrote.
+    slow = settings(case.rng, 1024, 2, 0x04100000)
+    lower = dict(slow, base=slow["base"] + slow["stride"])
+    case.region(slow)
+    case.region(lower)
+    case.program(slow)
+    case.op(OP_WRITE_LATENCY, len(case.beats), data=1000)
+    first = case.frame(case.scene(1024, 2), gap=4)
+    case.write(tm.ACC_BASE, lower["base"], after=first + 8)
+    case.write(tm.CONTROL, tm.ENABLE | tm.COMMIT, after=first + 8)
+    case.frame(case.scene(1024, 2), gap=4)
+    case.drain()
+    case.op(OP_WRITE_LATENCY, len(case.beats), data=20)
     final_checks(case)
     return case
 

@@ -69,6 +69,9 @@ module axi_dram_model (
   int unsigned write_beat = 0;
   logic [31:0] response_address [$];
   longint      response_due [$];
+  int unsigned response_words [$];
+  logic [27:0] unanswered_key [$];
+  logic [127:0] unanswered_data [$];
   int unsigned writes_outstanding = 0;
 
   // previous cycle for the stability checks
@@ -223,6 +226,9 @@ module axi_dram_model (
       write_beat = 0;
       response_address.delete();
       response_due.delete();
+      response_words.delete();
+      unanswered_key.delete();
+      unanswered_data.delete();
       writes_outstanding = 0;
       ar_waiting = 0;
       aw_waiting = 0;
@@ -299,7 +305,8 @@ module axi_dram_model (
         if (write_address.size() == 0) begin
           fail("write data without a write address");
         end else begin
-          memory[write_address[0][31:4] + 28'(write_beat)] = wdata;
+          unanswered_key.push_back(write_address[0][31:4] + 28'(write_beat));
+          unanswered_data.push_back(wdata);
           write_beat++;
           if (wlast != (write_beat == write_beats[0]))
             fail($sformatf("wlast %0d on beat %0d of a %0d-beat burst at %h", wlast, write_beat,
@@ -307,6 +314,7 @@ module axi_dram_model (
           if (write_beat == write_beats[0]) begin
             response_address.push_back(write_address[0]);
             response_due.push_back(cycle + latency(write_latency_min, write_latency_max));
+            response_words.push_back(write_beats[0]);
             void'(write_address.pop_front());
             void'(write_beats.pop_front());
             write_beat = 0;
@@ -317,10 +325,15 @@ module axi_dram_model (
       w_previous = {wlast, wdata};
       wready <= write_address.size() != 0 && !stall() && !write_held();
 
-      // write response
+      // write response, which is when the burst's data lands, so that a read
+      // issued before it returns the old words
       if (bvalid && bready) begin
+        repeat (response_words[0]) begin
+          memory[unanswered_key.pop_front()] = unanswered_data.pop_front();
+        end
         void'(response_address.pop_front());
         void'(response_due.pop_front());
+        void'(response_words.pop_front());
         writes_outstanding--;
       end
       if (!bvalid || bready) begin

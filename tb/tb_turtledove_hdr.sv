@@ -30,6 +30,7 @@ module tb;
   localparam int OP_WINDOW_CLOSE = 15;
   localparam int OP_SWEEP_CFG_READ = 16;
   localparam int OP_SWEEP_BOTH = 17;
+  localparam int OP_WRITE_LATENCY = 18;
 
   localparam int POWER_UP_TOGETHER = 1;
   localparam int POWER_UP_PIX_FIRST = 2;
@@ -1097,6 +1098,10 @@ module tb;
         OP_READ_LATENCY: begin
           u_dram.read_latency_min = data;
           u_dram.read_latency_max = data;
+        end
+        OP_WRITE_LATENCY: begin
+          u_dram.write_latency_min = data;
+          u_dram.write_latency_max = data;
         end
         OP_WINDOW_OPEN:
           open_window(int'(data), int'(other));
