@@ -124,8 +124,11 @@ row.
 The latency is at most 18 cycles for every column of rows 0 to ``H-2`` when
 ``m_axis_tready`` is high from the acceptance of the beat to the presentation
 of the output, and the next input beat of the same row, if there is one, is
-accepted at most 5 cycles after the beat that carries the column. A longer
-pause in a row delays column ``2j`` beyond the bound, because that column
+accepted at most 5 cycles after the beat that carries the column, and the
+DRAM answers within about 90 cycles, as in the throughput condition below.
+Write responses held for hundreds of cycles fill the write-back FIFO, and
+beats already taken into the skid buffer then wait for admission beyond the
+bound. A longer pause in a row delays column ``2j`` beyond the bound, because that column
 leaves in the same beat as column ``2j+1``, which waits for the code of column
 ``2j+2``. The last row of a frame is blended in the flush pass and is not
 bound.
