@@ -364,6 +364,7 @@ check-views-selftest:
 include tools/units.mk
 
 UNITS := build/units
+SIGNOFF_REPORT ?= build/signoff/$(DESIGN)/report.json
 
 .PHONY: count-cells
 count-cells: $(BUILD)/synth.v
@@ -371,4 +372,4 @@ count-cells: $(BUILD)/synth.v
 	$(UNIT_SYNTHESIS) $(RTL_LIST) $(SDC) $(UNITS) $(THREADS) 2>&1 | tee $(UNITS)/synth.log
 	! grep -E '$(SDC_WARNINGS)' $(UNITS)/synth.log
 	python3 scripts/count_cells.py --units $(UNITS)/units.v --flat $(BUILD)/synth.v \
-		--def $(BUILD)/final.def --report build/signoff/$(DESIGN)/report.json | tee $(UNITS)/cells.txt
+		--def $(BUILD)/final.def --report $(SIGNOFF_REPORT) | tee $(UNITS)/cells.txt
