@@ -10,7 +10,7 @@ document gives what the SoC must provide around it.
 Placement
 ---------
 
-The macro is a 2,188.32 x 1,640.94 um rectangle (3,590,896 um2) and is placed
+The macro is a 2,188.32 x 1,640.94 um rectangle (3,590,902 um2) and is placed
 in orientation N only, because the pin sides and the keep-out below assume
 it. Its pins lie on the edges by interface:
 

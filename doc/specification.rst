@@ -266,8 +266,8 @@ Size
 
 The requirements estimated about 30,000 placed cells with two lanes. The
 frozen RTL (commit ``5355cfe``) synthesizes to 37,883 standard cells, of which
-11,676 are flops and 292 clock gates, and its layout places 49,961 cells (run
-12 of the layout runs, built at commit ``40040cb``). These measured figures are
+11,676 are flops and 292 clock gates, and its layout places 51,918 cells (run
+13 of the layout runs, built at commit ``797aac4``). These measured figures are
 the planned size. The specification's ceiling is 60,000 cells.
 
 The cells of each unit come from a second synthesis of the same RTL and
@@ -312,7 +312,7 @@ of the total.
 
 The layout adds the cells below. The sign-off counts as placed cells every
 standard cell of the final layout but fill, decap and tap cells, so antenna
-diodes count and the 112,500 fill cells and six SRAMs do not. The layout
+diodes count and the 112,114 fill cells and six SRAMs do not. The layout
 scripts and the layout tool name each added cell by its kind, and synthesized
 cells that the repair removes or replaces are missing from the final layout.
 
@@ -329,13 +329,15 @@ clock tree buffers                                  2,603
 clock trunk buffers                                     3
 SRAM clock buffers                                     12
 timing and electrical repair                        9,224
-hold repair                                           665
+hold repair                                         2,622
 antenna diodes                                         16
-placed cells                                       49,961
+placed cells                                       51,918
 ================================================  =======
 
 Of the repair cells, 8,899 are already in place at the end of placement,
-where the repair also removes the 2,351 synthesized cells. Both tables are
+where the repair also removes the 2,351 synthesized cells. Of the hold
+buffers, 1,957 are added after routing by the ECO stage, which repairs hold
+to a margin of 0.1 ns on the extracted layout. Both tables are
 rebuilt by ``scripts/count_cells.py`` from the counting synthesis, the flat
 netlist and the final DEF, and the script fails unless the layout steps sum
 to the sign-off's placed cells.

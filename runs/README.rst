@@ -23,6 +23,7 @@ Run    Record              Stage reached  WNS         TNS     Hold    Overflow  
 10     04_electrical       final          +0.596      0       +0.060  0 (0)      0      56%           9d4db44
 11     06_signoff          sign-off       +0.595      0       +0.042  0 (3)      0      56.4%         b8ad57d
 12     06_signoff          sign-off       +0.458      0       +0.039  0 (2)      0      56.4%         40040cb
+13     07_closure          sign-off       +0.451      0       +0.120  0 (2)      0      56.8%         797aac4
 =====  ==================  =============  ==========  ======  ======  =========  =====  ============  =======
 
 Run 2 had a pixel-clock latency of 2.59 to 4.48 ns and was not routed. Run 4
@@ -36,6 +37,9 @@ every timing, electrical and layout group of the sign-off passed, with DRC
 and LVS not run. Runs 11 and 12 are whole sign-off runs, with figures from
 the sign-off's own extraction (setup at the slow corner, hold at the fast
 corner, both modes). Run 12 is the layout of the frozen RTL (``5355cfe``)
-and gave SIGNOFF PASS.
+and gave SIGNOFF PASS. Run 13 is the same RTL and outline with max- and
+min-RC extraction and hold repaired to 0.1 ns after routing, and also gave
+SIGNOFF PASS.
 
 ``layout.png`` shows run 12 (``scripts/layout_picture.py`` on the final DEF).
+The hold buffers of run 13 do not show at its scale.
