@@ -59,3 +59,47 @@ ideal supply, which is how the SoC grid feeds the block's supply pins; it
 leaves out the drop in the SoC's own grid. DRC ran the kit's main and extra
 rules; density was not checked. The SRAMs are black boxes in LVS, and their
 timing rests on the kit's Liberty at each corner.
+
+Worst paths of run 12
+~~~~~~~~~~~~~~~~~~~~~
+
+From the sign-off's own reports, with the clock tree's lines left out. Setup
+in ``func`` at the slow corner is limited by the AXI4 input budget: 4.6 ns
+from the mean arrival of 2.16 ns leaves 3.7 ns for the ten levels of write
+credit logic behind ``m_axi_awready``::
+
+    Startpoint: m_axi_awready (input port clocked by pix_clk)
+    Endpoint: u_writer.w_armed$_DFF_PP0_
+                                  4.6000    6.7551 ^ input external delay
+                                            9.2038   data arrival time
+                        0.1352    0.0023   10.2386 ^ u_writer.w_armed$_DFF_PP0_/CLK (sg13g2_sdfrbpq_1)
+                                 -0.3267    9.6619   library setup time
+                                            0.4581   slack (MET)
+
+Setup in ``shift`` at the slow corner is limited by the register-port
+crossing, which its ``set_max_delay`` bounds to one pixel clock period in
+every mode::
+
+    Startpoint: u_reg_port.xfer_addr[6]$_DFFE_PP_ (clocked by cfg_clk)
+    Endpoint: u_reg_file.xfer_rdata[1]$_DFFE_PP_ (clocked by pix_clk)
+                                            6.6499   data arrival time
+                                  8.3330    8.3330   max_delay
+                                 -0.3728    7.9602   library setup time
+                                            1.3103   slack (MET)
+
+Hold at the fast corner, the same in both modes, is limited by the DRAM read
+data, whose minimum budget of 0 counts from the mean arrival of 0.85 ns
+while the reader's input register is clocked 0.11 ns later, behind its clock
+gate::
+
+    Startpoint: m_axi_rdata[106] (input port clocked by pix_clk)
+    Endpoint: u_reader.gen_data[1].held_half[42]$_DFF_P_
+                                  0.0000    0.8539 v input external delay
+         1   36.3264    0.0808    0.0847    0.9440 v input13035/X (sg13g2_buf_1)
+                                            0.9492   data arrival time
+                        0.0164    0.0025    0.9677 ^ u_reader.gen_data[1].held_half[42]$_DFF_P_/CLK (sg13g2_sdfrbpq_1)
+                                 -0.1079    0.9098   library hold time
+                                            0.0394   slack (MET)
+
+Into the SRAMs the least hold was +0.057 ns at the fast corner, at ``A_DIN``
+of the pixel and code delay row. Run 13 widened both (``07_closure``).
