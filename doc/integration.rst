@@ -40,7 +40,7 @@ y = 23.84 um). They run from 10.08 um inside the west edge to 10.08 um inside
 the east edge, and end 2 um short of the keep-out in its rows. The SoC grid
 must join every strap of both nets at its ends or along its length on
 TopMetal2. The static drop inside the block is 0.115% of the supply at the
-workload's power with every strap fed ideally (whole sign-off run 12), so the
+workload's power with every strap fed ideally (whole sign-off run 14), so the
 drop of the SoC grid up to the straps adds to it, and the sum must stay within
 the specification's 3% on each rail.
 
@@ -60,7 +60,7 @@ SoC needs no relation between them. In scan shift both clocks run at 40 ns
 (25 MHz).
 
 The insertion delay from the clock pin to the block's flops and SRAM clock
-pins, measured on the extracted layout of layout run 13 (the project's
+pins, measured on the extracted layout of layout run 14 (the project's
 clock-tree measurement), is what the sensor front end must be matched to:
 
 ===========  ======================  ======================  ===============
@@ -80,7 +80,7 @@ Port timing
 The budgets below are the time that the SoC takes outside the block, out of
 each clock period. They count from the mean clock arrival at the block's
 registers (2.05 ns for ``pix_clk`` and 1.13 ns for ``cfg_clk`` at the slow
-corner, whole sign-off run 12), not from the clock pin, so that the SoC's
+corner, whole sign-off run 14), not from the clock pin, so that the SoC's
 clock, delayed as the block's insertion delay, launches and captures at the
 boundary. Inputs are driven by an ``sg13g2_buf_1`` and outputs see 20 fF. The
 minimum delay is 0 on every port.
@@ -99,8 +99,10 @@ The constraints of both modes are handed off with every figure resolved
 (``turtledove_hdr_func.sdc`` and ``turtledove_hdr_shift.sdc``). The Liberty
 models give the block's own setup, hold and clock-to-output at each port.
 Their check arcs are written without the 5% on-chip variation that the
-block's sign-off applies, so input hold read from the models is about 0.05 to
-0.15 ns wider than the sign-off's flat figure.
+block's sign-off applies, so the setup and hold of the pixel-clock inputs
+read from the models are up to 0.09 ns wider than the sign-off's flat
+figures, and the outputs up to 0.13 ns narrower (Turtledove-HDR
+measurements, hand-off views read back).
 
 Resets
 ------

@@ -186,9 +186,9 @@ full-load window given as the idle one                           idle over full,
 Results
 -------
 
-The measurements below come from ``make signoff`` on the layout of the
-frozen RTL (run 12 in the run table), and the floorplan check from the
-global-placement DEF of the same flow. Both negative tests passed.
+The measurements below come from ``make signoff`` on a clean checkout of the
+release commit ``945923e`` (run 14 in the run table), and the floorplan check
+from the global-placement DEF of the same flow. Both negative tests passed.
 
 ========================  ============================================================  ======
 Target                    Figure                                                        Result
@@ -199,8 +199,9 @@ Floorplan, other targets  macros, pins, north arm, routing layers, chains       
 Keep-out, final DEF       nothing inside                                                pass
 Keep-out, final GDS       nothing inside                                                pass
 TopMetal2 spacing         43 polygons, none wider than 5 um                             pass
-Insertion delay           ``pix_clk`` 1.484 to 2.162 ns, ``cfg_clk`` 1.125 to 1.138 ns  pass
-Standard-cell power       full 40.49 mW, partial 15.48 mW, idle 4.95 mW
+Insertion delay, slow     ``pix_clk`` 1.574 to 2.280 ns, ``cfg_clk`` 1.195 to 1.208 ns  pass
+Insertion delay, fast     ``pix_clk`` 0.685 to 0.999 ns, ``cfg_clk`` 0.486 to 0.494 ns
+Standard-cell power       full 40.63 mW, partial 15.52 mW, idle 4.95 mW
 Idle over full            12.2%                                                         pass
 Partial over full         38.2%                                                         pass
 ========================  ============================================================  ======
@@ -249,61 +250,56 @@ check fails with a line naming each fault::
       pins           543 ports signed off, 543 in the LEF, 542 in the Liberty {m_axi_bvalid missing from the slow Liberty}  FAIL
       pin sides      543 signal pins, 1 misplaced {m_axis_tvalid on west at (0.00, 245.18)}  FAIL
 
-The views below are those that the flow of run 12 wrote from its final
-database, and the sign-off figures come from the same run. Both passed. Each
-corner takes under a second. The LEF's size, the 543 ports and their sides
-were found correct at both corners. The mean arrivals were 2.052 ns
-(``pix_clk``) and 1.131 ns (``cfg_clk``) at the slow corner and 0.899 ns and
-0.464 ns at the fast corner.
+The views below are those of the hand-off set of run 14, and the sign-off
+figures come from the same run. Both corners passed in under a second each.
+The LEF's size, the 543 ports and their sides were found correct at both
+corners. The mean arrivals were 2.053 ns (``pix_clk``) and 1.131 ns
+(``cfg_clk``) at the slow corner and 0.899 ns and 0.464 ns at the fast
+corner.
 
-Slacks are in ns. Slow corner (``slow_1p08V_125C``):
-
-=============  =======  ===========  ==============  ==========  =============
-Interface      Ports    Setup views  Setup sign-off  Hold views  Hold sign-off
-=============  =======  ===========  ==============  ==========  =============
-pixel input    inputs   1.429        1.353           0.802       0.625
-pixel input    outputs  3.272        3.163           1.005       1.288
-output stream  inputs   1.142        1.020           0.850       0.692
-output stream  outputs  2.462        2.303           0.703       0.908
-DRAM master    inputs   0.508        0.458           0.433       0.267
-DRAM master    outputs  2.601        2.605           0.293       0.488
-register port  inputs   6.567        6.416           0.935       1.152
-register port  outputs  7.970        7.872           0.756       0.910
-=============  =======  ===========  ==============  ==========  =============
-
-Fast corner (``fast_1p32V_m40C``):
+Slacks are in ns. Slow corner (``slow_1p08V_125C``, max RC):
 
 =============  =======  ===========  ==============  ==========  =============
 Interface      Ports    Setup views  Setup sign-off  Hold views  Hold sign-off
 =============  =======  ===========  ==============  ==========  =============
-pixel input    inputs   3.382        3.412           0.307       0.207
-pixel input    outputs  4.180        4.216           0.362       0.421
-output stream  inputs   3.277        3.329           0.341       0.264
-output stream  outputs  3.844        3.908           0.236       0.282
-DRAM master    inputs   2.234        2.245           0.139       0.039
-DRAM master    outputs  3.130        3.147           0.077       0.145
-register port  inputs   8.286        8.327           0.318       0.366
-register port  outputs  8.794        8.840           0.297       0.308
+pixel input    inputs   1.446        1.353           0.709       0.625
+pixel input    outputs  3.035        3.160           1.208       1.291
+output stream  inputs   1.087        1.017           0.789       0.695
+output stream  outputs  2.176        2.302           0.833       0.908
+DRAM master    inputs   0.537        0.451           0.449       0.363
+DRAM master    outputs  2.353        2.481           0.495       0.575
+register port  inputs   6.468        6.416           0.916       1.152
+register port  outputs  7.807        7.873           0.871       0.910
 =============  =======  ===========  ==============  ==========  =============
 
-The views differ from the sign-off by up to 0.28 ns, in both directions. At
-the slow corner the layout was also timed flat from the final database, with
-the flow's own extraction and the functional constraints, at the ports that
-are worst in the sign-off. Its input setup and output hold slacks came within
-0.05 ns of the views' (``m_axis_tready`` setup 1.101 ns, ``m_axis_tvalid``
-hold 0.736 ns), so those differences come from the flow's timing of the
-layout, which the views inherit. The flow times the layout on its own
-extraction, and the sign-off extracts afresh: the flow's mean ``pix_clk``
-arrival was 1.961 ns against the sign-off's 2.052 ns. Because the budgets are
-moved by the sign-off's arrival while the model's clock-to-output times come
-from the flow's extraction, the views' output setup is 0.07 to 0.08 ns above
-the flat timing. Input hold is 0.15 ns above it (``m_axi_rdata[52]`` 0.284 ns
-flat against 0.433 ns for the DRAM inputs in the views), because the timer
-writes the model's setup and hold margins without the 5% derates, and a
-derate at the boundary does not reach a check arc. At the fast corner the
-views were written from the same parasitics file as the slow ones, since the
-flow writes one extraction for both corners, while the sign-off uses minimum
-RC there. The fast differences were not broken down by a flat timing.
+Fast corner (``fast_1p32V_m40C``, min RC):
+
+=============  =======  ===========  ==============  ==========  =============
+Interface      Ports    Setup views  Setup sign-off  Hold views  Hold sign-off
+=============  =======  ===========  ==============  ==========  =============
+pixel input    inputs   3.448        3.412           0.251       0.207
+pixel input    outputs  4.168        4.215           0.378       0.421
+output stream  inputs   3.359        3.328           0.311       0.265
+output stream  outputs  3.861        3.908           0.241       0.282
+DRAM master    inputs   2.282        2.246           0.164       0.120
+DRAM master    outputs  3.066        3.116           0.158       0.200
+register port  inputs   8.352        8.327           0.285       0.366
+register port  outputs  8.811        8.840           0.295       0.308
+=============  =======  ===========  ==============  ==========  =============
+
+The views and the sign-off differ by up to 0.24 ns, in both directions.
+Pixel-clock inputs read 0.03 to 0.09 ns wider in the views, because the
+timer writes the model's setup and hold margins without the 5% derates, and
+a derate at the boundary does not reach a check arc. Outputs read 0.01 to
+0.13 ns narrower, because the budgets are moved by the sign-off's mean
+arrival while the model's clock-to-output times come from the flow's own
+extraction, whose capacitance is about 2% above the sign-off's (563 against
+552 pF at max RC). The register port's input hold reads 0.08 to 0.24 ns
+narrower in the views, which was not broken down further. Both corners
+differ by similar amounts now that the flow extracts min RC for the fast
+one. The same check on run 12's views, whose fast SPEF was the slow one,
+read fast-corner input hold 0.10 ns wider than the sign-off (DRAM inputs
+0.139 against 0.039 ns).
 
 The check does not judge the pin layers, the bound of the north pins to the
 mouth beside the north arm, the supply pins or the keep-out obstructions of

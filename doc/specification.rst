@@ -267,7 +267,8 @@ Size
 The requirements estimated about 30,000 placed cells with two lanes. The
 frozen RTL (commit ``5355cfe``) synthesizes to 37,883 standard cells, of which
 11,676 are flops and 292 clock gates, and its layout places 51,918 cells (run
-13 of the layout runs, built at commit ``797aac4``). These measured figures are
+14 of the layout runs, built from a clean checkout of commit ``945923e``, whose
+layout equals that of run 13). These measured figures are
 the planned size. The specification's ceiling is 60,000 cells.
 
 The cells of each unit come from a second synthesis of the same RTL and

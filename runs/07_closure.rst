@@ -108,3 +108,34 @@ with a hold buffer after the port buffer::
                         0.0155    0.0013    0.9017 ^ u_reader.gen_data[0].held_half[57]$_DFF_P_/CLK (sg13g2_sdfrbpq_1)
                                  -0.0955    0.8562   library hold time
                                             0.1203   slack (MET)
+
+Run 14, the release
+-------------------
+
+``make signoff THREADS=8 RECORD=1`` on a clean checkout of ``945923e``, with
+``build/`` linked to an empty folder, rebuilt the layout from RTL in about
+three minutes with the power measurement, and ran the whole sign-off and the
+project's own checks in 45 minutes. The final DEF equals run 13's, so every
+layout figure is the same, and the bench, coverage and mutant figures are
+those of the testbench of the release::
+
+    PASS  slack        36 of 36 items passed, 152 s
+    PASS  mutants      2 of 2 items passed, 678 s
+    PASS  lvs          11 of 11 items passed, 789 s
+    PASS  drc          3 of 3 items passed, 2424 s
+    PASS  goals        2 of 2 items passed, 0 s
+    SIGNOFF PASS turtledove_hdr: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    13 passed, 0 failed
+
+================================  ===========  ===========
+Figure                            Run 13       Run 14
+================================  ===========  ===========
+mutants caught, all               29 of 30     29 of 30
+mutants caught, control           16 of 20     18 of 20
+largest latency over all runs     17 cycles    18 cycles
+coverage, lines and branches      99.8, 99.4%  99.8, 99.4%
+================================  ===========  ===========
+
+The largest latency of 18 cycles, exactly the bound, is in the run with write
+responses held for 1,000 cycles at one beat in five. DRC ran the kit's main
+and extra rules without density. The SRAMs are black boxes in LVS.

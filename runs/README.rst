@@ -24,6 +24,7 @@ Run    Record              Stage reached  WNS         TNS     Hold    Overflow  
 11     06_signoff          sign-off       +0.595      0       +0.042  0 (3)      0      56.4%         b8ad57d
 12     06_signoff          sign-off       +0.458      0       +0.039  0 (2)      0      56.4%         40040cb
 13     07_closure          sign-off       +0.451      0       +0.120  0 (2)      0      56.8%         797aac4
+14     07_closure          sign-off       +0.451      0       +0.120  0 (2)      0      56.8%         945923e
 =====  ==================  =============  ==========  ======  ======  =========  =====  ============  =======
 
 Run 2 had a pixel-clock latency of 2.59 to 4.48 ns and was not routed. Run 4
@@ -39,7 +40,7 @@ the sign-off's own extraction (setup at the slow corner, hold at the fast
 corner, both modes). Run 12 is the layout of the frozen RTL (``5355cfe``)
 and gave SIGNOFF PASS. Run 13 is the same RTL and outline with max- and
 min-RC extraction and hold repaired to 0.1 ns after routing, and also gave
-SIGNOFF PASS.
+SIGNOFF PASS. Run 14 is ``make signoff RECORD=1`` on a clean checkout of the
+release commit, whose layout equals run 13's, and signs off release 1.0.
 
-``layout.png`` shows run 12 (``scripts/layout_picture.py`` on the final DEF).
-The hold buffers of run 13 do not show at its scale.
+``layout.png`` shows run 14 (``scripts/layout_picture.py`` on the final DEF).
