@@ -11,6 +11,13 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -cell_delay 1.05
 set_timing_derate -late -net_delay 1.05
 
+# transition limits
+# Clock pins are held to 0.5 ns and every other pin to 1.263 ns, the last
+# index but one of the kit's delay tables, so that no delay is read from the
+# tables' last segment.
+set_max_transition 0.5 -clock_path [all_clocks]
+set_max_transition 1.263 [current_design]
+
 # functional use holds the test controls low
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
