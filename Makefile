@@ -15,11 +15,12 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 
-.PHONY: synth floorplan place cts route eco final gds views layout handoff ci-flow clean-layout FORCE
+.PHONY: synth floorplan place spares cts route eco final gds views layout handoff ci-flow clean-layout FORCE
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/pdn.odb
 place: $(BUILD)/place.odb
+spares: $(BUILD)/spares.odb
 cts: $(BUILD)/cts.odb
 route: $(BUILD)/route.odb
 eco: $(BUILD)/eco.odb
@@ -67,7 +68,12 @@ $(BUILD)/place.sum: $(BUILD)/global_place.odb FORCE
 $(BUILD)/place.odb: $(BUILD)/place.sum
 	$(call lay_out,flow/place.tcl,place)
 
-$(BUILD)/cts.sum: $(BUILD)/place.odb FORCE
+$(BUILD)/spares.sum: $(BUILD)/place.odb FORCE
+	$(call fingerprint,$@,$< flow/spares.tcl $(FLOW_COMMON))
+$(BUILD)/spares.odb: $(BUILD)/spares.sum
+	$(call lay_out,flow/spares.tcl,spares)
+
+$(BUILD)/cts.sum: $(BUILD)/spares.odb FORCE
 	$(call fingerprint,$@,$< flow/cts.tcl $(FLOW_TIMED))
 $(BUILD)/cts.odb: $(BUILD)/cts.sum
 	$(call lay_out,flow/cts.tcl,cts)
@@ -373,3 +379,4 @@ count-cells: $(BUILD)/synth.v
 	! grep -E '$(SDC_WARNINGS)' $(UNITS)/synth.log
 	python3 scripts/count_cells.py --units $(UNITS)/units.v --flat $(BUILD)/synth.v \
 		--def $(BUILD)/final.def --report $(SIGNOFF_REPORT) | tee $(UNITS)/cells.txt
+

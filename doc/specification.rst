@@ -228,6 +228,17 @@ Hold uncertainty is 0.05 ns on both clocks. Both modes are timed at
 RC, with 5% early and late derates on cells and nets. In ``shift``,
 ``test_mode`` and ``scan_en`` are held at 1.
 
+Both modes limit transitions to 0.5 ns at every clock pin and to 1.263 ns at
+every other pin. The kit's delay tables are indexed by input transition at
+0.0186, 0.0966, 0.174, 0.329, 0.641, 1.263 and 2.507 ns, and a transition
+beyond 1.263 ns is read from the tables' last and widest segment, where the
+interpolation is coarsest, so the data limit is the last index but one. The
+flops' setup, hold and clock-to-output tables have their first two indices at
+0.0186 and 0.516 ns, and a clock pin held within 0.5 ns is read from the first
+segment, where the flops were characterized most finely, with little skew
+added by the slope of the edge. The tree is built to a transition of 0.2 ns,
+and the limits hold at both corners.
+
 The clock-domain crossings are the request and acknowledge of the register
 port, the address, data and read data that they qualify, and the reset of
 each domain as seen by the other. Each single-bit crossing goes through a
@@ -260,6 +271,56 @@ Full scan uses eight chains on ``pix_clk`` (``scan_in[7:0]``) and one on
 ``cfg_clk`` (``scan_in[8]``), stitched by location after global placement. No
 chain ends on the first stage of a synchronizer. In ``test_mode`` the reset
 synchronizers are bypassed.
+
+Spare cells
+-----------
+
+Spare cells in the base layers let a later fix be made in metal alone. They
+stand in ten clusters, each at the centre of the registers of one unit that a
+fix might touch: the code path and the blend path of each lane, the register
+file, the DRAM reader, the DRAM writer with its write-back FIFO, the output
+queue, the row-cache wrappers, and the frame control with the input stage.
+Every cluster holds the same cells.
+
+==========  ====================  =======  =================================
+Kind        Cell                  Count    Use
+==========  ====================  =======  =================================
+nand2       ``sg13g2_nand2_1``    8        any small logic
+nor2        ``sg13g2_nor2_1``     8        any small logic
+inv         ``sg13g2_inv_1``      6        inversion
+mux2        ``sg13g2_mux2_1``     3        select, hold or bypass
+a21o        ``sg13g2_a21o_1``     3        AND-OR term
+buf2        ``sg13g2_buf_2``      3        buffering
+buf8        ``sg13g2_buf_8``      3        buffering a long or loaded net
+flop        ``sg13g2_sdfrbpq_1``  8        a register, with reset and scan
+tielo       ``sg13g2_tielo``      13       ties the spare inputs low
+tiehi       ``sg13g2_tiehi``      1        unloaded, for a fix that needs a one
+==========  ====================  =======  =================================
+
+A cell is named ``spare_<cluster>_<kind>_<index>``, for example
+``spare_lane1_blend_mux2_2``, and the clusters are ``lane0_code``,
+``lane0_blend``, ``lane1_code``, ``lane1_blend``, ``reg_file``, ``reader``,
+``writer``, ``output``, ``row_cache`` and ``frame``. A tie net is named
+``spare_<cluster>_low_<index>``. Every input of a spare is tied low by a tie
+cell of its cluster that has at most eight loads, and every output is left
+open. A spare flop has its clock, data, scan data, scan enable and reset
+inputs tied low, so that it is held in reset with its output low and loads no
+clock net. It is on no scan chain.
+
+In a fix, a spare flop takes its clock from the nearest leaf net of the clock
+tree that has fewer than eight loads, the kit's fanout limit, and its reset
+from the reset net of the unit whose register it joins. The fix's own sign-off
+then times the new clock pin with the rest of the tree. A spare gate's inputs
+are moved from the tie net to the nets of the function, and the gate that it
+replaces is tied off in the same way. The metal-only ECO stage makes such a
+change from a short change file and leaves the cells, their places and the
+fill unchanged.
+
+The spares are inserted by a stage of their own after placement and before
+the clock tree, legalized with the other cells and then fixed. The spare gates,
+the tie cells and the tie nets are marked so that timing repair neither sizes
+nor removes them. The spare flops carry no such mark, because the tree builder
+refuses a marked register, but they are fixed and have no timing path.
 
 Size
 ----

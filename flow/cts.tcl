@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] design.tcl]
-load_stage place
+load_stage spares
 source [file join [file dirname [info script]] corners.tcl]
 
 set block [ord::get_db_block]
