@@ -103,7 +103,7 @@ puts [format "pix_clk trunk: %d buffers from x %.1f to the root at %.1f %.1f" [l
 # branches are not balanced and leave 1.5 ns of skew. The flags repeat the
 # kit's limits, because they replace the defaults: Liberty's fanout of 8
 # holds on clock nets too.
-set tree_options [list -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+set tree_options [list -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
     -root_buf sg13g2_buf_16 -sink_clustering_size 8 -distance_between_buffers 400 {*}$cts_tool_options]
 estimate_parasitics -placement
 clock_tree_synthesis -clk_nets $gated_nets {*}$tree_options
