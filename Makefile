@@ -380,3 +380,8 @@ count-cells: $(BUILD)/synth.v
 	python3 scripts/count_cells.py --units $(UNITS)/units.v --flat $(BUILD)/synth.v \
 		--def $(BUILD)/final.def --report $(SIGNOFF_REPORT) | tee $(UNITS)/cells.txt
 
+# decap cells of the final layout and their capacitance
+.PHONY: measure-decaps
+measure-decaps: $(FINAL_LAYOUT)
+	@mkdir -p $(MEASURE)
+	python3 scripts/measure_decaps.py $(FINAL_DEF) 2>&1 | tee $(MEASURE)/decaps.log

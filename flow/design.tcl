@@ -139,3 +139,87 @@ proc write_scaled_rules {source target factor} {
     close $input
     close $output
 }
+
+# decoupling cells
+# They fill the gaps beside every clock buffer and gate first, and then every
+# gap among the lanes' cells, found on a 20 um grid of the lanes' registers. A
+# gap counts only between two cells of one row, so that no decap lands in a
+# halo or a blockage. Plain fill takes the rest.
+proc place_decaps {} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set masters [lmap name {sg13g2_decap_8 sg13g2_decap_4} { $db findMaster $name }]
+    set bin [expr {20 * [$block getDbUnitsPerMicron]}]
+
+    set rows {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        dict set rows [$box yMin] [list $row {}]
+    }
+    set lane_bins {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || ![$inst isPlaced]} continue
+        set box [$inst getBBox]
+        set y [$box yMin]
+        if {![dict exists $rows $y]} continue
+        set kind cell
+        if {[string match sg13g2_slgcp* [$master getName]] || [is_clock_cell $inst]} {
+            set kind clock
+        }
+        dict set rows $y [list [lindex [dict get $rows $y] 0] \
+            [linsert [lindex [dict get $rows $y] 1] end [list [$box xMin] [$box xMax] $kind]]]
+        if {[string match {gen_lane*} [$inst getName]] && [$master isSequential]} {
+            dict set lane_bins "[expr {[$box xMin] / $bin}] [expr {$y / $bin}]" 1
+        }
+    }
+
+    set gaps {beside_clock {} in_lanes {}}
+    dict for {y entry} $rows {
+        lassign $entry row cells
+        set cells [lsort -integer -index 0 $cells]
+        for {set index 1} {$index < [llength $cells]} {incr index} {
+            lassign [lindex $cells [expr {$index - 1}]] left_min left_max left_kind
+            lassign [lindex $cells $index] right_min right_max right_kind
+            if {$right_min <= $left_max} continue
+            if {$left_kind eq "clock" || $right_kind eq "clock"} {
+                dict lappend gaps beside_clock [list $row $left_max $right_min]
+            } elseif {[dict exists $lane_bins "[expr {$left_max / $bin}] [expr {$y / $bin}]"]} {
+                dict lappend gaps in_lanes [list $row $left_max $right_min]
+            }
+        }
+    }
+
+    set placed {}
+    dict for {place list} $gaps {
+        set count 0
+        foreach gap $list {
+            lassign $gap row from to
+            set site [[$row getSite] getWidth]
+            set x $from
+            foreach master $masters {
+                set width [$master getWidth]
+                while {$x + $width <= $to} {
+                    set decap [odb::dbInst_create $block $master decap_[dict size $placed]]
+                    $decap setOrient [$row getOrient]
+                    $decap setLocation $x [[$row getBBox] yMin]
+                    $decap setPlacementStatus PLACED
+                    dict set placed [$decap getName] [$master getName]
+                    set x [expr {$x + $width}]
+                    incr count
+                }
+            }
+        }
+        puts "decaps $place: $count"
+    }
+    return [dict size $placed]
+}
+
+proc is_clock_cell {inst} {
+    foreach term [$inst getITerms] {
+        if {[$term isOutputSignal] && [$term getNet] ne "NULL" && [[$term getNet] getSigType] eq "CLOCK"} {
+            return 1
+        }
+    }
+    return 0
+}

@@ -29,6 +29,7 @@ if {$missed} {
     detailed_placement
     global_connect
     global_route -end_incremental
+    place_decaps
     filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
     global_connect
     detailed_route -output_drc $build/eco_drc.rpt -verbose 1
