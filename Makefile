@@ -275,6 +275,19 @@ POWER := $(MEASURE)/power
 POWER_SOURCES = $(POWER)/cell_models.v tb/scan/sg13g2_slgcp_1.sv $(SRAM_MODELS) $(FINAL_NETLIST) \
 	tb/axi_dram_model.sv tb/tb_turtledove_hdr.sv
 
+# The ratios are judged at the typical corner and at the slow one, where the
+# specification sets its targets, from the same activity.
+POWER_CORNERS := typical slow
+POWER_SPEF_typical = $(FINAL_SPEF_TYPICAL)
+POWER_SPEF_slow = $(FINAL_SPEF_SLOW)
+POWER_WINDOWS = full $(POWER)/full.saif partial $(POWER)/partial.saif idle $(POWER)/idle.saif
+
+# $(1) corner, $(2) workload log with the windows, $(3) window and activity
+# pairs, $(4) report folder
+define power_at_corner
+CORNER=$(1) BENCH_LOG=$(2) SDC_FILE=constraints/func.sdc SPEF_FILE=$(POWER_SPEF_$(1)) NETLIST_FILE=$(FINAL_NETLIST) DEF_FILE=$(FINAL_DEF) RESULT_DIR=$(4) WINDOWS="$(3)" $(LAYOUT) scripts/measure_power.tcl
+endef
+
 measure-power: $(FINAL_LAYOUT)
 	@mkdir -p $(POWER)
 	rm -f $(POWER)/*.saif $(POWER)/*.rpt
@@ -288,10 +301,11 @@ measure-power: $(FINAL_LAYOUT)
 		$(call activity_window,$(POWER)/netlist.f,$(POWER)/$$window.saif,$$from,$$to) & \
 	done; \
 	wait
-	BENCH_LOG=$(POWER)/workload.log SDC_FILE=constraints/func.sdc SPEF_FILE=$(FINAL_SPEF_TYPICAL) \
-		NETLIST_FILE=$(FINAL_NETLIST) DEF_FILE=$(FINAL_DEF) RESULT_DIR=$(POWER) \
-		WINDOWS="full $(POWER)/full.saif partial $(POWER)/partial.saif idle $(POWER)/idle.saif" \
-		$(LAYOUT) scripts/measure_power.tcl 2>&1 | tee $(POWER)/power.log
+	status=0; \
+	$(foreach corner,$(POWER_CORNERS),$(call power_at_corner,$(corner),$(POWER)/workload.log,$(POWER_WINDOWS),$(POWER)) \
+		2>&1 | tee $(POWER)/power_$(corner).log || status=1;) \
+	cat $(foreach corner,$(POWER_CORNERS),$(POWER)/power_summary_$(corner).rpt) > $(POWER)/power_summary.rpt || status=1; \
+	exit $$status
 
 measurements:
 	status=0; \
@@ -301,7 +315,10 @@ measurements:
 	exit $$status
 
 # Each measurement must reject its bad input. The power case reuses the
-# activity of the last measure-power run, with the full window given as idle.
+# activity of the last measure-power run, with the full window given as idle,
+# at each corner of the power measurement.
+BAD_POWER_WINDOWS = full $(POWER)/full.saif partial $(POWER)/partial.saif idle $(POWER)/full.saif
+
 measurements-selftest: $(FLOORPLAN_LAYOUT)
 	@mkdir -p $(MEASURE)/bad_layouts
 	python3 tests/cases/bad_layouts/make_bad_gds.py $(MEASURE)/bad_layouts
@@ -319,11 +336,10 @@ measurements-selftest: $(FLOORPLAN_LAYOUT)
 	grep -E '^clock slew .*FAIL' $(MEASURE)/bad_layouts/slew.check
 	sed -e '/^FIGURE idle_/d' -e 's/^FIGURE full_\(from\|to\)_ns \(.*\)/&\nFIGURE idle_\1_ns \2/' \
 		$(POWER)/workload.log > $(MEASURE)/bad_layouts/workload.log
-	! BENCH_LOG=$(MEASURE)/bad_layouts/workload.log SDC_FILE=constraints/func.sdc SPEF_FILE=$(FINAL_SPEF_TYPICAL) \
-		NETLIST_FILE=$(FINAL_NETLIST) DEF_FILE=$(FINAL_DEF) RESULT_DIR=$(MEASURE)/bad_layouts \
-		WINDOWS="full $(POWER)/full.saif partial $(POWER)/partial.saif idle $(POWER)/full.saif" \
-		$(LAYOUT) scripts/measure_power.tcl > $(MEASURE)/bad_layouts/power.check 2>&1
-	grep -E '^idle +/ full +100.0%.*FAIL' $(MEASURE)/bad_layouts/power.check
+	$(foreach corner,$(POWER_CORNERS),! $(call power_at_corner,$(corner),$(MEASURE)/bad_layouts/workload.log,$(BAD_POWER_WINDOWS),$(MEASURE)/bad_layouts) \
+		> $(MEASURE)/bad_layouts/power_$(corner).check 2>&1 && \
+		grep -E '^idle +/ full +100.0%.*FAIL' $(MEASURE)/bad_layouts/power_$(corner).check && \
+		grep -E '^POWER FAIL \($(corner)\)' $(MEASURE)/bad_layouts/power_$(corner).check || exit 1;)
 
 # landing checks and the whole sign-off
 .PHONY: ci signoff

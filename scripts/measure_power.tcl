@@ -1,5 +1,9 @@
-set corner typical
+set corner $::env(CORNER)
 source [file join [file dirname [info script]] measure_views.tcl]
+set conditions [dict get {typical {1.20 V, 25 C} slow {1.08 V, 125 C} fast {1.32 V, -40 C}} $corner]
+
+# the typical reports keep their plain names, the hand-off's first set
+set suffix [expr {$corner eq "typical" ? "" : "_$corner"}]
 
 set bench_log $::env(BENCH_LOG)
 set sdc_file $::env(SDC_FILE)
@@ -39,7 +43,7 @@ if {$spef_file ne ""} {
     set parasitics "estimated from the placement, not extracted"
     set design $::env(DEF_FILE)
 }
-puts "standard-cell power of $design at the typical corner, parasitics $parasitics"
+puts "standard-cell power of $design at the $corner corner ($conditions), parasitics $parasitics"
 
 # Activity comes from the simulation of every standard cell's pins. The SRAM
 # models give none, which leaves only the macros' own power estimated.
@@ -67,13 +71,13 @@ proc annotate {saif_file} {
 # Each report opens with what it was computed from, so that it can be read
 # on its own in the hand-off.
 proc power_groups {window from to saif_file} {
-    set report [file join $::env(RESULT_DIR) power_$window.rpt]
+    set report [file join $::env(RESULT_DIR) power_$window$::suffix.rpt]
     with_output_to_variable text {report_power -digits 6}
     set handle [open $report w]
     puts $handle "design      turtledove_hdr, $::design"
     puts $handle [format "window      %s, %.1f to %.1f ns of the workload testbench run" $window $from $to]
     puts $handle "activity    $saif_file, from a delay-free simulation of the netlist, so glitches are left out"
-    puts $handle "corner      typical, 1.20 V, 25 C"
+    puts $handle "corner      $::corner, $::conditions"
     puts $handle "liberty     [join $::liberty_files "\n            "]"
     puts $handle "parasitics  $::parasitics"
     puts $handle "groups      Macro is the six SRAMs, reported apart. The targets count standard-cell"
@@ -110,10 +114,10 @@ foreach {window saif_file} $windows {
 }
 
 set failures 0
-set summary [open [file join $::env(RESULT_DIR) power_summary.rpt] w]
-puts $summary "standard-cell power of $design at the typical corner, parasitics $parasitics"
+set summary [open [file join $::env(RESULT_DIR) power_summary_$corner.rpt] w]
+puts $summary "standard-cell power of $design at the $corner corner ($conditions), parasitics $parasitics"
 foreach window {full partial idle} {
-    puts $summary [format "%-8s %8.3f mW  (power_%s.rpt)" $window [expr {[dict get $power $window] * 1e3}] $window]
+    puts $summary [format "%-8s %8.3f mW  (power_%s%s.rpt)" $window [expr {[dict get $power $window] * 1e3}] $window $suffix]
 }
 foreach {window limit} {idle 0.15 partial 0.40} {
     set ratio [expr {[dict get $power $window] / [dict get $power full]}]
@@ -127,7 +131,7 @@ foreach {window limit} {idle 0.15 partial 0.40} {
 close $summary
 
 if {$failures} {
-    puts "POWER FAIL"
+    puts "POWER FAIL ($corner)"
     exit 1
 }
-puts "POWER PASS"
+puts "POWER PASS ($corner)"
