@@ -254,7 +254,8 @@ measure-tm2-spacing: $(FINAL_GDS)
 	python3 scripts/measure_tm2_spacing.py $(FINAL_GDS) 2>&1 | tee $(MEASURE)/tm2_spacing.log
 
 # insertion delay in the functional mode at both corners, judged at the slow
-# one, and clock slew in every mode at both corners where a constraint limits it
+# one and given apart for flops, SRAMs and clock gates, and clock slew in every
+# mode at both corners where a constraint limits it
 measure-clock-tree: $(FINAL_LAYOUT)
 	@mkdir -p $(MEASURE)
 	status=0; \
@@ -330,7 +331,7 @@ measurements-selftest: $(FLOORPLAN_LAYOUT)
 		$(LAYOUT) scripts/measure_clock_latency.tcl > $(MEASURE)/bad_layouts/latency.check 2>&1
 	grep -E '^pix_clk .*FAIL' $(MEASURE)/bad_layouts/latency.check
 	cat constraints/func.sdc > $(MEASURE)/bad_layouts/clock_slew.sdc
-	echo 'set_max_transition 0.01 -clock_path [all_clocks]' >> $(MEASURE)/bad_layouts/clock_slew.sdc
+	printf '%s\n' 'set clock_slew 0.01' 'set_max_transition $$clock_slew -clock_path [all_clocks]' >> $(MEASURE)/bad_layouts/clock_slew.sdc
 	! CORNER=fast DEF_FILE=$(FLOORPLAN_DEF) SDC_FILE=$(MEASURE)/bad_layouts/clock_slew.sdc SPEF_FILE= JUDGE_LATENCY=0 \
 		$(LAYOUT) scripts/measure_clock_latency.tcl > $(MEASURE)/bad_layouts/slew.check 2>&1
 	grep -E '^clock slew .*FAIL' $(MEASURE)/bad_layouts/slew.check
