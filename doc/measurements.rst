@@ -16,11 +16,12 @@ Target                   Reads                               Negative test      
 ``measure-keepout``      final DEF and GDS                   both selftests                5 s
 ``measure-tm2-spacing``  final GDS                           ``measurements-selftest``     4 s
 ``measure-clock-tree``   final DEF and SPEF, both modes      ``measurements-selftest``     9 s
-``measure-power``        final netlist and SPEF, workload    ``measurements-selftest``     76 s
+``measure-power``        final netlist and SPEF, workload    ``measurements-selftest``     71 s
 =======================  ==================================  ============================  ========
 
 ``make measurements`` runs the four measurements and fails if any fails. The
-run times are at three threads after the flow has built its files. The
+run times were taken after the flow had built its files, at four threads for
+the clock tree and power and at three for the others. The
 layout tool runs the Tcl scripts, and the GDS scripts use KLayout's Python
 module. The file names are make variables (``FLOORPLAN_DEF``, ``FINAL_DEF``,
 ``FINAL_GDS``, ``FINAL_NETLIST``, ``FINAL_SPEF_SLOW``, ``FINAL_SPEF_FAST``,
@@ -113,11 +114,24 @@ clock pin has no clock or, at the slow corner, a ``pix_clk`` pin is over
 2.7 ns. The fast corner's range and the ``cfg_clk`` figures are printed
 without a bar, for the integration notes.
 
-Clock slew is judged only where a constraint file sets
-``set_max_transition`` with ``-clock_path``. Every pin that carries a clock,
-the clock ports, buffers, gates and register clock pins, is then held to the
-smallest such limit of that file, in every mode at both corners. No
-constraint file sets one at present, and the output says so.
+The SRAM clocks join the register tree above the flops' leaf nets, so the
+range over all sinks starts at the SRAMs and says little about the skew
+among the flops. The same session therefore prints the range and spread
+of each kind of sink on its own: the flops, the SRAM clock pins (each SRAM's
+arrival listed), and the clock pins of the clock gates. It also gives the
+lead of the SRAM clocks over the flops, from the latest SRAM against the
+earliest flop to the earliest SRAM against the latest flop. These figures
+have no bar.
+
+Clock slew is judged only where the constraints set ``set_max_transition``
+with ``-clock_path``. Each such call is recorded as the constraints are read,
+so a limit given through a variable, over several lines or in a sourced file
+is found with its value and clocks resolved. As in the timer, a later limit
+replaces an earlier one for the same clock and edge, and a limit that names
+no clock is taken for every clock. Every pin that carries a limited clock,
+the clock ports, buffers, gates and register clock pins, is held to its
+clock's limit for the rising and the falling slew, in every mode at both
+corners. Where no constraint sets such a limit, the output says so.
 
 Without a SPEF the wires are estimated from the placement, and the output
 says so. That served only while the routed layout did not exist.
@@ -135,16 +149,30 @@ then write the activity of every net and cell pin under the ``dut``
 instance as SAIF, each from the start of its window to its end, where the
 run is stopped. The testbench writes no file.
 
-``scripts/measure_power.tcl`` reads the typical-corner Liberty, the netlist,
-the typical extraction (nominal RC), the functional constraints with
-propagated clocks, and
-each SAIF under the scope ``tb/dut``. It checks that each file covers its
-window within one clock period and that every pin of every standard cell has
-an activity from the file. Standard-cell power is the total of the report
-less the macro and pad groups. Each window's report (``power_full.rpt``,
-``power_partial.rpt``, ``power_idle.rpt``) opens with its window, activity
-file, corner, Liberty files and parasitics, and ``power_summary.rpt`` gives
-the three figures and the two ratios.
+``scripts/measure_power.tcl`` reads one corner's Liberty of the standard
+cells and SRAMs, the netlist, that corner's extraction, the functional
+constraints with propagated clocks, and each SAIF under the scope
+``tb/dut``. It runs once at the typical corner (1.20 V, 25 C, nominal RC)
+and once at the slow corner (1.08 V, 125 C, max RC), at which the
+specification sets its targets, from the same three activity files. It
+checks that each file covers its window within one clock period and that
+every pin of every standard cell has an activity from the file.
+Standard-cell power is the total of the report less the macro and pad
+groups. Each window's report opens with its window, activity file, corner,
+Liberty files and parasitics.
+
+=========  ======================================================  ===========================
+Corner     Window reports                                          Summary
+=========  ======================================================  ===========================
+typical    ``power_full.rpt``, ``power_partial.rpt``,              ``power_summary_typical.rpt``
+           ``power_idle.rpt``
+slow       ``power_full_slow.rpt``, ``power_partial_slow.rpt``,    ``power_summary_slow.rpt``
+           ``power_idle_slow.rpt``
+=========  ======================================================  ===========================
+
+``power_summary.rpt`` joins both summaries, each with the three figures and
+the two ratios. ``make measure-power`` fails when a ratio misses its limit at
+either corner.
 
 ======================  ======
 Ratio                   Limit
@@ -165,7 +193,8 @@ Negative tests
 DEF with ``tests/cases/bad_layouts/make_bad_layouts.tcl`` and passes only
 when the check fails with the line that names the fault.
 ``make measurements-selftest`` does the same for the measurements. Its power
-case reuses the activity of the last ``measure-power`` run.
+case reuses the activity of the last ``measure-power`` run and is judged at
+both corners.
 
 ===============================================================  ========================================
 Bad input                                                        Rejected by
@@ -178,9 +207,10 @@ Metal4 wire of ``reg_ack`` in the keep-out                       keep-out conten
 signal routing up to TopMetal1 in a copy of the flow's settings  routing layers
 Metal3 wire 10 um into a keep-out (GDS)                          GDS keep-out, layer 30/0
 TopMetal2 4 um beside a 6 um line over 100 um                    TopMetal2 spacing, one place at 4.000 um
-global-placement DEF, no clock tree                              insertion delay, 35 to 54 ns
-clock-path slew limit of 0.01 ns, same DEF                       clock slew, worst 43.6 ns
-full-load window given as the idle one                           idle over full, 100%
+global-placement DEF, no clock tree                              insertion delay, 21.1 to 37.2 ns
+clock-path slew limit of 0.01 ns through a variable, same DEF    clock slew, worst 37.1 ns
+full-load window given as the idle one                           idle over full, 100%, at the
+                                                                 typical and the slow corner
 ===============================================================  ========================================
 
 Results
@@ -189,6 +219,10 @@ Results
 The measurements below come from ``make signoff`` on a clean checkout of the
 release commit ``945923e`` (run 14 in the run table), and the floorplan check
 from the global-placement DEF of the same flow. Both negative tests passed.
+The slow-corner power and the insertion ranges by kind of sink were measured
+later on run 14's final layout, with ``make measure-power``,
+``make measure-clock-tree`` and ``make measurements-selftest`` at four
+threads. The typical power figures of that run equal the release's.
 
 ========================  ============================================================  ======
 Target                    Figure                                                        Result
@@ -201,15 +235,61 @@ Keep-out, final GDS       nothing inside                                        
 TopMetal2 spacing         43 polygons, none wider than 5 um                             pass
 Insertion delay, slow     ``pix_clk`` 1.574 to 2.280 ns, ``cfg_clk`` 1.195 to 1.208 ns  pass
 Insertion delay, fast     ``pix_clk`` 0.685 to 0.999 ns, ``cfg_clk`` 0.486 to 0.494 ns
-Standard-cell power       full 40.63 mW, partial 15.52 mW, idle 4.95 mW
-Idle over full            12.2%                                                         pass
-Partial over full         38.2%                                                         pass
+Idle / full, slow         11.9%                                                         pass
+Partial / full, slow      38.1%                                                         pass
+Idle / full, typical      12.2%                                                         pass
+Partial / full, typical   38.2%                                                         pass
 ========================  ============================================================  ======
 
-No constraint sets a slew limit on clock paths, so clock slew is not judged
-here. The first routed layout missed four of these targets (utilization
-56.9%, cells at the keep-out's edge, and both power ratios). The run records
-give the figures and the changes that followed.
+Standard-cell power of the three windows, in mW:
+
+=======================  ======  =======  =====  ============  ===============
+Corner                   Full    Partial  Idle   Idle / full   Partial / full
+=======================  ======  =======  =====  ============  ===============
+slow, 1.08 V, 125 C      33.74   12.84    4.03   11.9%         38.1%
+typical, 1.20 V, 25 C    40.63   15.52    4.95   12.2%         38.2%
+=======================  ======  =======  =====  ============  ===============
+
+The slow corner draws 17% to 19% less in each window, because the lower
+supply lowers the internal and switching energy. Leakage rises about
+fivefold at 125 C but is still 0.08 mW, 1.9% of the idle figure, so the
+ratios move by only a few tenths of a point. The clock group is 41% of the
+full-load figure at the slow corner and 43% at typical.
+
+Late rising arrivals of ``pix_clk`` at each kind of sink, in ns, ``func``
+mode:
+
+============================  ==============  =======  ==============  =======
+Sinks                         Slow            Spread   Fast            Spread
+============================  ==============  =======  ==============  =======
+11,595 flops                  2.059 to 2.280  0.221    0.873 to 0.999  0.126
+6 SRAM clock pins             1.574 to 1.887  0.313    0.685 to 0.824  0.139
+292 clock gates               1.014 to 1.700  0.686    0.441 to 0.736  0.294
+SRAM lead over the flops      0.173 to 0.706           0.049 to 0.314
+============================  ==============  =======  ==============  =======
+
+=========================  ==========  ==========
+SRAM                       Slow        Fast
+=========================  ==========  ==========
+``u_prefetch_low``         1.574       0.688
+``u_prefetch_high``        1.582       0.685
+``u_pixcode_delay``        1.588       0.700
+``u_prev_code``            1.600       0.707
+``u_acc_delay_high``       1.871       0.815
+``u_acc_delay_low``        1.887       0.824
+=========================  ==========  ==========
+
+The 81 ``cfg_clk`` flops span 1.195 to 1.208 ns at the slow corner and
+0.486 to 0.494 ns at the fast one. The SRAM clocks lead every flop by at
+most 0.706 ns, within the 1 ns that the specification allows them.
+
+No constraint of run 14 sets a slew limit on clock paths, so clock slew was
+not judged in that run. With ``set_max_transition 0.5 -clock_path
+[all_clocks]`` added to copies of both modes' constraints, the worst slew at
+the 17,504 pins of the tree was 0.326 ns at the slow corner and 0.125 ns at
+the fast one, in both modes. The first routed layout missed four of these
+targets (utilization 56.9%, cells at the keep-out's edge, and both power
+ratios). The run records give the figures and the changes that followed.
 
 Hand-off views read back
 ------------------------
