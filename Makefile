@@ -315,9 +315,10 @@ measurements:
 	done; \
 	exit $$status
 
-# Each measurement must reject its bad input. The power case reuses the
-# activity of the last measure-power run, with the full window given as idle,
-# at each corner of the power measurement.
+# Each measurement must reject its bad input. A clock-path slew limit that
+# the constraints skip stands for one that the reading did not record. The
+# power case reuses the activity of the last measure-power run, with the full
+# window given as idle, at each corner of the power measurement.
 BAD_POWER_WINDOWS = full $(POWER)/full.saif partial $(POWER)/partial.saif idle $(POWER)/full.saif
 
 measurements-selftest: $(FLOORPLAN_LAYOUT)
@@ -335,6 +336,11 @@ measurements-selftest: $(FLOORPLAN_LAYOUT)
 	! CORNER=fast DEF_FILE=$(FLOORPLAN_DEF) SDC_FILE=$(MEASURE)/bad_layouts/clock_slew.sdc SPEF_FILE= JUDGE_LATENCY=0 \
 		$(LAYOUT) scripts/measure_clock_latency.tcl > $(MEASURE)/bad_layouts/slew.check 2>&1
 	grep -E '^clock slew .*FAIL' $(MEASURE)/bad_layouts/slew.check
+	cat constraints/func.sdc > $(MEASURE)/bad_layouts/clock_slew_unread.sdc
+	printf '%s\n' 'if {0} {' '    set_max_transition 0.5 -clock_path [all_clocks]' '}' >> $(MEASURE)/bad_layouts/clock_slew_unread.sdc
+	! CORNER=fast DEF_FILE=$(FLOORPLAN_DEF) SDC_FILE=$(MEASURE)/bad_layouts/clock_slew_unread.sdc SPEF_FILE= JUDGE_LATENCY=0 \
+		$(LAYOUT) scripts/measure_clock_latency.tcl > $(MEASURE)/bad_layouts/slew_unread.check 2>&1
+	grep -E 'clock-path slew limit that was not recorded.*FAIL' $(MEASURE)/bad_layouts/slew_unread.check
 	sed -e '/^FIGURE idle_/d' -e 's/^FIGURE full_\(from\|to\)_ns \(.*\)/&\nFIGURE idle_\1_ns \2/' \
 		$(POWER)/workload.log > $(MEASURE)/bad_layouts/workload.log
 	$(foreach corner,$(POWER_CORNERS),! $(call power_at_corner,$(corner),$(MEASURE)/bad_layouts/workload.log,$(BAD_POWER_WINDOWS),$(MEASURE)/bad_layouts) \

@@ -128,10 +128,11 @@ with ``-clock_path``. Each such call is recorded as the constraints are read,
 so a limit given through a variable, over several lines or in a sourced file
 is found with its value and clocks resolved. As in the timer, a later limit
 replaces an earlier one for the same clock and edge, and a limit that names
-no clock is taken for every clock. Every pin that carries a limited clock,
-the clock ports, buffers, gates and register clock pins, is held to its
-clock's limit for the rising and the falling slew, in every mode at both
-corners. Where no constraint sets such a limit, the output says so.
+no clock is taken for every clock. The check fails if the constraint file
+names a clock-path limit that no recorded call gave. Every pin that carries
+a limited clock, the clock ports, buffers, gates and register clock pins, is
+held to its clock's limit for the rising and the falling slew, in every mode
+at both corners. Where no constraint sets such a limit, the output says so.
 
 Without a SPEF the wires are estimated from the placement, and the output
 says so. That served only while the routed layout did not exist.
@@ -209,6 +210,7 @@ Metal3 wire 10 um into a keep-out (GDS)                          GDS keep-out, l
 TopMetal2 4 um beside a 6 um line over 100 um                    TopMetal2 spacing, one place at 4.000 um
 global-placement DEF, no clock tree                              insertion delay, 21.1 to 37.2 ns
 clock-path slew limit of 0.01 ns through a variable, same DEF    clock slew, worst 37.1 ns
+clock-path slew limit in a branch that never runs, same DEF      limit not recorded as it was read
 full-load window given as the idle one                           idle over full, 100%, at the
                                                                  typical and the slow corner
 ===============================================================  ========================================

@@ -166,7 +166,14 @@ foreach call $transition_calls {
         }
     }
 }
-if {[dict size $slew_limits] == 0} {
+# a limit in the text that no recorded call gave would otherwise pass unseen
+set handle [open $sdc_file]
+set text [read $handle]
+close $handle
+if {[dict size $slew_limits] == 0 && [regexp -line {^\s*set_max_transition\s.*-clock_path} [string map [list "\\\n" " "] $text]]} {
+    puts "$sdc_file sets a clock-path slew limit that was not recorded as it was read  FAIL"
+    incr failures
+} elseif {[dict size $slew_limits] == 0} {
     puts "no clock-path slew limit in $sdc_file, clock slew not judged"
 } else {
     dict for {name limits} $slew_limits {
