@@ -121,7 +121,8 @@ handoff: layout
 	cp $(BUILD)/final.gds $(HANDOFF)/$(DESIGN).gds
 	rm -rf $(HANDOFF)/power
 	mkdir -p $(HANDOFF)/power
-	cp $(POWER)/power_full.rpt $(POWER)/power_partial.rpt $(POWER)/power_idle.rpt $(POWER)/power_summary.rpt $(HANDOFF)/power/
+	cp $(POWER)/power_full.rpt $(POWER)/power_partial.rpt $(POWER)/power_idle.rpt $(POWER)/power_full_slow.rpt \
+		$(POWER)/power_partial_slow.rpt $(POWER)/power_idle_slow.rpt $(POWER)/power_summary.rpt $(HANDOFF)/power/
 
 clean-layout:
 	rm -f $(BUILD)/*.sum $(BUILD)/*.odb $(BUILD)/*.def $(BUILD)/*.gds

@@ -37,6 +37,14 @@ puts "clock tree of $def_file at the $corner corner under $sdc_file, parasitics 
 
 set failures 0
 
+# A spare flop's clock pin is driven by a low tie cell until a fix uses it.
+proc clock_tied_low {pin} {
+    foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] {
+        if {[get_property [get_cells -of_objects $driver] ref_name] eq "sg13g2_tielo"} { return 1 }
+    }
+    return 0
+}
+
 # insertion delay to every flop and SRAM clock pin
 # The limit is the slow corner's, and the fast corner's range is reported for
 # the integration notes.
@@ -45,16 +53,24 @@ set judged_clocks [expr {$corner eq "slow" ? {pix_clk} : {}}]
 if {$::env(JUDGE_LATENCY)} {
     set arrivals [dict create]
     set unclocked {}
+    set tied 0
     foreach pin [all_registers -clock_pins] {
         set clocks [get_property $pin clocks]
         if {[llength $clocks] == 0} {
-            lappend unclocked [get_full_name $pin]
+            if {[clock_tied_low $pin]} {
+                incr tied
+            } else {
+                lappend unclocked [get_full_name $pin]
+            }
             continue
         }
         set arrival [get_property $pin arrival_max_rise]
         foreach clock $clocks {
             dict lappend arrivals [get_name $clock] [list $arrival [get_full_name $pin]]
         }
+    }
+    if {$tied} {
+        puts "$tied spare flops with the clock pin tied low, left out"
     }
     if {[llength $unclocked]} {
         puts "[llength $unclocked] register clock pins reached by no clock: [lrange $unclocked 0 4]"
