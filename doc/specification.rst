@@ -236,8 +236,9 @@ interpolation is coarsest, so the data limit is the last index but one. The
 flops' setup, hold and clock-to-output tables have their first two indices at
 0.0186 and 0.516 ns, and a clock pin held within 0.5 ns is read from the first
 segment, where the flops were characterized most finely, with little skew
-added by the slope of the edge. The tree is built to a transition of 0.2 ns,
-and the limits hold at both corners.
+added by the slope of the edge. The tree builder aims at 0.2 ns, and its
+buffers have four drives or more, because a two-drive buffer with five clock
+loads gave 0.43 ns edges. Both limits hold at both corners.
 
 The clock-domain crossings are the request and acknowledge of the register
 port, the address, data and read data that they qualify, and the reset of
@@ -462,6 +463,13 @@ supply pins are its TopMetal2 straps. A TopMetal2 strap is at most 5 um wide,
 or keeps 5 um from any parallel strap that runs beside it for over 50 um. No
 strap enters the keep-out. Signals use Metal1 to Metal5. The static drop
 stays within 3% on each rail at the workload's power.
+
+Decap cells (``sg13g2_decap_8`` and ``sg13g2_decap_4``) are placed in the fill
+stage, before detailed routing, first in the gaps beside every clock buffer
+and clock gate, where the supply current comes in the sharpest edges, and then
+in every gap among the lanes' cells, which switch most at full load. Plain
+fill takes the rest of the rows. Decaps count neither as placed cells nor in
+the utilization.
 
 ``pix_clk`` enters at the middle of the west edge and runs on a Metal5 trunk
 with double width and spacing to the centre of the core, where the tree
