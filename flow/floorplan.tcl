@@ -169,7 +169,7 @@ foreach inst [concat $delay_row $prefetch_row $code_delay_row $previous_code_row
 }
 odb::dbBlockage_create $block [expr {round($west_x * $dbu)}] [expr {round(($inner_y + $macro_height) * $dbu)}] \
     [expr {round(($east_x + $macro_width) * $dbu)}] [expr {round($outer_y * $dbu)}]
-cut_rows -halo_width_x $halo -halo_width_y $halo -row_min_width 80
+cut_rows -halo_width_x $halo -halo_width_y $halo -row_min_width 30
 
 # pins by interface
 set middle [expr {$die_height / 2.0}]
