@@ -60,14 +60,14 @@
     "plusargs": [
       "+test=workload",
       "+test=backpressure +seed=1",
-      "+test=backpressure +seed=2 +verilator+rand+reset+2",
+      "+test=backpressure +seed=2 +verilator+rand+reset+2 +verilator+seed+2 +pix_reset_delay_ns=100",
       "+test=settings",
       "+test=resets +verilator+rand+reset+2",
       "+test=reset_handshake +verilator+rand+reset+2",
-      "+test=malformed",
+      "+test=malformed +verilator+rand+reset+2 +verilator+seed+4 +pix_reset_delay_ns=2000",
       "+test=limits",
       "+test=tall",
-      "+test=saturation",
+      "+test=saturation +verilator+rand+reset+2 +verilator+seed+3 +pix_reset_delay_ns=165",
       "+test=axi_errors",
       "+test=throughput"
     ]

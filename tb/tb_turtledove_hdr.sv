@@ -34,6 +34,7 @@ module tb;
 
   localparam int POWER_UP_TOGETHER = 1;
   localparam int POWER_UP_PIX_FIRST = 2;
+  localparam int POWER_UP_CFG_FIRST = 3;
 
   localparam int FLAG_AXI_STALLS = 0;
   localparam int FLAG_OUTPUT_STALLS = 1;
@@ -205,6 +206,12 @@ module tb;
   int windows_checked = 0;
   bit finished = 0;
   bit trace = 0;
+  real pix_reset_delay_ns = -1.0;
+  int power_up_mode = 0;
+  int outputs_compared = 0;
+  realtime first_output_at = -1.0;
+  int commits_acknowledged = 0;
+  realtime first_commit_at = -1.0;
   event never;
 
   function automatic int unsigned random32();
@@ -263,6 +270,7 @@ module tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     trace = $test$plusargs("trace");
+    void'($value$plusargs("pix_reset_delay_ns=%f", pix_reset_delay_ns));
     random_state = random_state ^ (seed * 32'h0101_0101) ^ 32'h5bd1_e995;
     if (random_state == 0)
       random_state = 1;
@@ -516,6 +524,9 @@ module tb;
       return;
     end
     want = expected[out_index];
+    if (outputs_compared == 0)
+      first_output_at = $realtime;
+    outputs_compared++;
     if ({m_axis_tuser, m_axis_tlast, m_axis_tdata} !== {want[49:48], want[47:0]})
       fail($sformatf("output beat %0d: tuser %b tlast %b tdata %h, expected tuser %b tlast %b tdata %h",
                      out_index, m_axis_tuser, m_axis_tlast, m_axis_tdata, want[49], want[48],
@@ -599,10 +610,43 @@ module tb;
       fail("a ready or valid of the pixel domain is not low during the power-up reset");
   end
 
+  // no request is raised before the power-up ends, so reg_ack stays low from
+  // the second edge of the first configuration reset on, also while the pixel
+  // domain has not yet been reset
+  bit cfg_domain_reset = 0;
+
   always @(posedge cfg_clk) begin
     cfg_reset_edges = cfg_rst_n ? 0 : cfg_reset_edges + 1;
-    if (!monitor_on && cfg_reset_edges >= 2 && reg_ack !== 1'b0)
-      fail("reg_ack is not low during the power-up configuration reset");
+    if (cfg_reset_edges >= 2)
+      cfg_domain_reset = 1;
+    if (!monitor_on && cfg_domain_reset && reg_ack !== 1'b0)
+      fail($sformatf("reg_ack is not low during the power-up, configuration reset %s",
+                     cfg_rst_n ? "released" : "asserted"));
+  end
+
+  // Nothing in a domain is defined before its first reset. The pixel side is
+  // judged from that reset on: its outputs from the reset's second edge, and
+  // the design's assertions, which all belong to the pixel domain, from its
+  // release. The configuration side is judged from its own first reset.
+  realtime pix_reset_at = -1.0;
+  realtime pix_release_at = -1.0;
+  realtime cfg_reset_at = -1.0;
+  realtime cfg_release_at = -1.0;
+
+  initial begin
+    $assertoff;
+    wait (pix_rst_n === 1'b0);
+    pix_reset_at = $realtime;
+    wait (pix_rst_n === 1'b1);
+    pix_release_at = $realtime;
+    $asserton;
+  end
+
+  initial begin
+    wait (cfg_rst_n === 1'b0);
+    cfg_reset_at = $realtime;
+    wait (cfg_rst_n === 1'b1);
+    cfg_release_at = $realtime;
   end
 
   always @(posedge cfg_clk) begin
@@ -644,6 +688,11 @@ module tb;
     end while (reg_ack !== 1'b0);
     if (write && address == 12'h000 && data[0])
       u_dram.forbid_requests = 0;
+    if (write && address == 12'h000 && data[1]) begin
+      if (commits_acknowledged == 0)
+        first_commit_at = $realtime;
+      commits_acknowledged++;
+    end
   endtask
 
   task automatic write_register(input logic [11:0] address, input logic [31:0] data);
@@ -977,6 +1026,19 @@ module tb;
   // power-up resets, from whatever state the design starts in
   task automatic power_up(input int mode);
     case (mode)
+      POWER_UP_CFG_FIRST: begin
+        cfg_rst_n = 0;
+        fork
+          begin
+            #(RESET_NS);
+            cfg_rst_n = 1;
+          end
+          begin
+            #(pix_reset_delay_ns);
+            pulse_pixel_reset(RESET_NS);
+          end
+        join
+      end
       POWER_UP_TOGETHER: begin
         pix_rst_n = 0;
         cfg_rst_n = 0;
@@ -1005,10 +1067,44 @@ module tb;
     $display("power-up resets done at %0.1f ns (mode %0d)", $realtime, mode);
   endtask
 
+  // the configuration reset first, and the pixel reset within it or after it
+  task automatic check_power_up_order();
+    wait (pix_release_at >= 0.0 && cfg_release_at >= 0.0);
+    $display("power-up: cfg_rst_n low from %0.1f to %0.1f ns, pix_rst_n low from %0.1f to %0.1f ns",
+             cfg_reset_at, cfg_release_at, pix_reset_at, pix_release_at);
+    if (cfg_reset_at < 0.0 || pix_reset_at < 0.0 || cfg_release_at < 0.0 || pix_release_at < 0.0)
+      fail("a power-up reset was not applied");
+    if (cfg_release_at - cfg_reset_at < RESET_NS || pix_release_at - pix_reset_at < RESET_NS)
+      fail("a power-up reset is shorter than 160 ns");
+    if (pix_reset_at <= cfg_reset_at)
+      fail("pix_rst_n was asserted no later than cfg_rst_n");
+    if (pix_reset_delay_ns >= RESET_NS && pix_reset_at < cfg_release_at)
+      fail("pix_rst_n was asserted before cfg_rst_n was released");
+    if (pix_reset_delay_ns < RESET_NS && pix_reset_at >= cfg_release_at)
+      fail("pix_rst_n was not asserted within cfg_rst_n");
+  endtask
+
+  // a COMMIT acknowledged after the power-up, then a whole frame compared
+  task automatic check_power_up_effect();
+    int first_frame;
+    first_frame = frame_count > 0 ? int'(frames[0][103:80]) : 0;
+    $display("power-up: first COMMIT acknowledged at %0.1f ns, %0d output beats compared from %0.1f ns, %0d in the first frame",
+             first_commit_at, outputs_compared, first_output_at, first_frame);
+    if (commits_acknowledged == 0 || first_commit_at < pix_release_at)
+      fail("no COMMIT write was acknowledged after the power-up");
+    if (first_frame == 0 || outputs_compared < first_frame)
+      fail("no whole frame was compared after the power-up");
+    if (first_output_at < first_commit_at)
+      fail("output compared before the first COMMIT was acknowledged");
+  endtask
+
   // register sequence
   initial begin
     #1;
-    power_up(int'(meta[20]));
+    power_up_mode = pix_reset_delay_ns > 0.0 ? POWER_UP_CFG_FIRST : int'(meta[20]);
+    power_up(power_up_mode);
+    if (power_up_mode == POWER_UP_CFG_FIRST)
+      check_power_up_order();
     monitor_on = 1;
     for (int i = 0; i < op_count; i++) begin
       logic [159:0] op;
@@ -1121,6 +1217,8 @@ module tb;
           $readmemh({"tests/cases/", test_name, "/dram_expect.hex"}, image);
           check_image(meta[5]);
           check_prefetch();
+          if (power_up_mode == POWER_UP_CFG_FIRST)
+            check_power_up_effect();
           $display("checked %0d output beats, %0d latencies, %0d DRAM lines, %0d windows",
                    out_index, latency_checked, meta[5], windows_checked);
           $display("checked %0d first-row prefetches, third beat at least %0d cycles after the last read beat of row 0",
