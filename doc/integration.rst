@@ -111,8 +111,9 @@ Resets
 time, in any order, and may overlap. Each must be held low for at least
 160 ns, which covers eight ``cfg_clk`` and nineteen ``pix_clk`` cycles, with
 both clocks running. Release is synchronized inside the block. At power-up
-``pix_rst_n`` must be asserted no later than ``cfg_rst_n``, since the pixel
-domain has no defined state before its first reset.
+the two resets may also be asserted and released in any order, each held for
+at least that time. The outputs of each domain are undefined until its first
+reset.
 
 A pixel-domain reset clears the datapath, the FIFOs, ``STATUS`` and both
 register banks, so ``CONTROL.ENABLE`` reads 0 afterwards and every frame is

@@ -253,9 +253,9 @@ Resets
 through two-flop synchronizers in their own domains. Each must be held low for
 at least 160 ns, which is eight ``cfg_clk`` cycles and nineteen ``pix_clk``
 cycles, with both clocks running. The two resets may be asserted in any order
-and may overlap. At power-up the pixel domain has no defined state until its
-first reset, so ``pix_rst_n`` must be asserted no later than ``cfg_rst_n``,
-as it is when the interconnect's reset drives it from power-on.
+and may overlap. At power-up they may also be asserted and released in any
+order, each for at least this minimum length. A domain has no defined state
+before its first reset, so its outputs are undefined until then.
 
 A pixel-domain reset clears the pipeline, the FIFOs, the status and both
 banks, so ``ENABLE`` is clear afterwards. It drops ``s_axis_tready``,

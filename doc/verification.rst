@@ -36,18 +36,26 @@ Testbench
 
 ``pix_clk`` runs at the period given by ``+period_ns=`` (8.333 ns when none
 is given) and ``cfg_clk`` at 20 ns, started 3.7 ns later so that the two
-clocks drift against each other. Both resets start released and the
-power-up resets begin at 1 ns, so that the asynchronous clear acts before
-the first clock edge from any start state. The case chooses them: both low
-for 200 ns (most runs), both low together for exactly 160 ns, or
-``pix_rst_n`` alone for 160 ns and then ``cfg_rst_n`` alone for 160 ns. The
-DRAM model shares the pixel reset and is held in reset until the power-up
-resets have ended. During a power-up reset the readies and valids of the
+clocks drift against each other. Both resets start released and the first
+power-up reset begins at 1 ns. The case chooses the power-up: both low for
+200 ns (most runs), both low together for exactly 160 ns, or ``pix_rst_n``
+alone for 160 ns and then ``cfg_rst_n`` alone for 160 ns. The plusarg
+``+pix_reset_delay_ns=N`` replaces it with ``cfg_rst_n`` alone for 160 ns
+and ``pix_rst_n`` for 160 ns from N ns after it, so that the pixel reset
+comes within the configuration reset or after its release. The DRAM model
+shares the pixel reset and is held in reset until the power-up resets have
+ended.
+
+A domain has no defined state before its first reset, so nothing in it is
+judged until then. During a power-up reset the readies and valids of the
 pixel domain and ``reg_ack`` must be low from the second clock edge of the
 reset on, because from a random start a reset synchronizer that is already
 asserted gives no reset edge and its flops clear at the first clock edge.
-Nothing else at the outputs is judged before the power-up resets have
-ended.
+``reg_ack`` must then stay low until the power-up ends, also while the
+pixel domain has not yet been reset, because no request is raised before.
+The design's assertions all belong to the pixel domain and are switched off
+until its first reset has been released. Nothing else at the outputs is
+judged before the power-up resets have ended.
 
 =====================  ======================================================================
 Part                   Function
@@ -266,8 +274,12 @@ where stalls or latencies are random, a seed (``+seed=N``, 1 by default).
        on, which also needs row 0 to wait for its whole prefetch.
      - interface, throughput and latency
 
-Runs ``backpressure`` (seed 2), ``resets`` and ``reset_handshake`` are also
-given a random start state of every register (``+verilator+rand+reset+2``).
+Runs ``backpressure`` (seed 2), ``resets``, ``reset_handshake``,
+``malformed`` and ``saturation`` are also given a random start state of
+every register (``+verilator+rand+reset+2``), the last three with a start
+of their own (``+verilator+seed+N``). Runs ``backpressure`` (seed 2),
+``saturation`` and ``malformed`` power up with the configuration reset
+first (reset cases below).
 
 Reset cases
 ~~~~~~~~~~~
@@ -331,6 +343,18 @@ during a pixel reset and ``reg_ack`` low during a configuration reset.
    * - Resets at 160 ns, together, from a random start
      - resets
      - Power-up with both resets together for 160 ns, then the whole run.
+   * - ``cfg_rst_n`` first at power-up, ``pix_rst_n`` within it or after
+       it, from a random start
+     - backpressure (seed 2), saturation, malformed
+     - ``cfg_rst_n`` alone from 1 ns for 160 ns, and ``pix_rst_n`` for
+       160 ns from 100 ns (backpressure, within the configuration reset),
+       165 ns (saturation, 5 ns after its release) and 2,000 ns
+       (malformed, 1,840 ns after its release), each from a start of its
+       own. ``reg_ack`` is low from the second edge of the configuration
+       reset to the end of the power-up. A run fails unless the resets came
+       in that order and at that length, a ``COMMIT`` write was
+       acknowledged after them, and a whole frame was then compared with
+       the model beat by beat.
    * - ``pix_rst_n`` in each cycle of a transfer
      - reset_handshake
      - Asserted 0 to 39 ``pix_clk`` cycles after the request of a read and
@@ -385,10 +409,10 @@ follows, and the cases depend on it.
 - A write with an error response still writes its data into the DRAM
   model when the response is given, so the final image holds the blended
   words.
-- At power-up the pixel reset comes first or together with the
-  configuration reset. Before its first reset the pixel domain's state is
-  undefined, its AXI outputs with it, and the interconnect that shares the
-  reset would not see them.
+- The design's assertions are part of the pixel domain, so they are judged
+  from the release of its first reset, as its outputs are. The DRAM model
+  stands for an interconnect that shares the pixel reset, so it sees no
+  AXI output of the pixel domain before that reset either.
 - A register write that meets the bank copy in the same cycle cannot be
   forced from the ports. The ``settings`` run issues writes near a frame
   start whose two possible orders give the same frames, and checks the
@@ -399,10 +423,14 @@ Results
 
 The twelve runs below were run against the frozen RTL in Verilator 5.046
 through the sign-off command's bench and coverage checks, and all passed.
-Coverage reached 99.8% of lines (940 of 942) and 99.4% of branches (332 of
-334). The model's self-test passes. An earlier version of the runs also
-passed in the team's four-state simulator with a random start state of the
-design. Those runs were not repeated for this table.
+Coverage reached 100% of lines (942 of 942) and 99.7% of branches (333 of
+334). The branch left is the scan bypass of the reset synchronizer, since
+the testbench holds ``test_mode`` low. The frame control's recovery from an
+unused state code was first reached with the random starts of the three
+power-ups with the configuration reset first. The model's self-test passes.
+An earlier version of the runs also passed in the team's four-state
+simulator with a random start state of the design. Those runs were not
+repeated for this table.
 
 Each kind of check was seen to fail once on a bad input: a changed output
 value (``BENCH FAIL`` at output beat 38), a changed word of the expected DRAM
@@ -449,6 +477,23 @@ power-up reset of 2 ns instead of 160 ns still passed, because the reset
 synchronizers hold the internal resets for two clock edges after release,
 so these runs do not show that the minimum length is needed.
 
+The power-ups with the configuration reset first were run on a copy of the
+testbench with one broken expectation at a time, in ``saturation`` and
+``malformed``. With ``pix_rst_n`` asserted together with ``cfg_rst_n`` both
+runs failed at the end of the power-up (the pixel reset asserted no later
+than the configuration reset, and before its release). With the
+configuration reset held for 3 us both failed on the pixel reset asserted
+before its release. With ``COMMIT`` taken from the wrong bit both failed on
+no ``COMMIT`` acknowledged after the power-up, and with the compared beats
+not counted on no whole frame compared. A changed expected value failed
+``saturation`` at output beat 40. With the design's assertions left on from
+the start, ``saturation`` and ``malformed`` stopped at 4 ns on the lane
+valid assertion, at the first ``pix_clk`` edge and before ``pix_rst_n`` had
+been asserted. The same power-up passed with the pixel reset 40, 100, 165,
+400 and 2,000 ns after the configuration reset in ``saturation`` from five
+starts each, and with 100, 165 and 2,000 ns from one start each in every
+other case, both seeds of ``backpressure`` included.
+
 .. list-table::
    :header-rows: 1
    :widths: 46 10 10 12 22
@@ -461,64 +506,67 @@ so these runs do not show that the minimum length is needed.
    * - ``+test=workload``
      - pass
      - 17
-     - 1.1 s
+     - 1.5 s
      - 2.0000 pixels a cycle, frame gap 1,045 cycles
    * - ``+test=backpressure +seed=1``
      - pass
      - 14
-     - 0.2 s
-     -
-   * - ``+test=backpressure +seed=2 +verilator+rand+reset+2``
-     - pass
-     - 14
      - 0.3 s
+     -
+   * - ``+test=backpressure +seed=2 +verilator+rand+reset+2
+       +verilator+seed+2 +pix_reset_delay_ns=100``
+     - pass
+     - 15
+     - 0.2 s
      -
    * - ``+test=settings``
      - pass
      - 14
-     - 0.4 s
+     - 0.3 s
      -
    * - ``+test=resets +verilator+rand+reset+2``
      - pass
      - 14
-     - 0.2 s
+     - 0.3 s
      -
    * - ``+test=reset_handshake +verilator+rand+reset+2``
      - pass
      - 14
-     - 0.3 s
+     - 0.5 s
      - 34 of 40 reads performed before the pixel reset, 8 of 40 writes
        after it, 37 of 40 writes performed through a configuration reset,
        none kept through both resets
-   * - ``+test=malformed``
+   * - ``+test=malformed +verilator+rand+reset+2 +verilator+seed+4
+       +pix_reset_delay_ns=2000``
      - pass
      - 14
-     - 0.2 s
+     - 0.3 s
      - writes acknowledged 853 cycles before the last read beat
    * - ``+test=limits``
      - pass
      - 14
-     - 0.6 s
+     - 0.9 s
      -
    * - ``+test=tall``
      - pass
      - 14
-     - 0.7 s
+     - 1.0 s
      -
-   * - ``+test=saturation``
+   * - ``+test=saturation +verilator+rand+reset+2 +verilator+seed+3
+       +pix_reset_delay_ns=165``
      - pass
      - 14
-     - 0.1 s
+     - 0.04 s
      -
    * - ``+test=axi_errors``
      - pass
      - 18
-     - 0.6 s
+     - 0.4 s
      -
    * - ``+test=throughput``
      - pass
      - 14
-     - 0.5 s
+     - 0.6 s
      - 2.0000 pixels a cycle in every frame
 
 The latency column gives ``FIGURE max_latency_cycles``, and the time column
