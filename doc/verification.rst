@@ -602,6 +602,10 @@ cycles after the frame start (first in ``saturation``), and the slow write
 responses of ``axi_errors`` a writer without its limit on bursts awaiting a
 response, whose six-bit count then wraps to 0 with 64 bursts unanswered.
 
+The check was run again after three runs were given power-ups with the
+configuration reset first and random starts of their own, and it gave the
+same figures and the same survivors.
+
 The three survivors are listed below. None of them can be told apart from
 the RTL by any legal input.
 
