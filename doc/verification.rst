@@ -571,8 +571,9 @@ other case, both seeds of ``backpressure`` included.
 
 The latency column gives ``FIGURE max_latency_cycles``, and the time column
 the simulation's wall time. The twelve runs take about 6 s together, and the
-bench check 30 s with its build. Gate-level runs were not run with this
-table.
+bench check 30 s with its build. The sign-off's gate-level check then passed
+every run on the synthesized and the final netlist of the current layout,
+from three random starts and from all ones, in 136 s.
 
 The short-tail widths of the ``throughput`` run first ran as a case of
 their own and failed: with a fixed 88-cycle read latency the first beat of
