@@ -373,3 +373,5 @@ count-cells: $(BUILD)/synth.v
 	! grep -E '$(SDC_WARNINGS)' $(UNITS)/synth.log
 	python3 scripts/count_cells.py --units $(UNITS)/units.v --flat $(BUILD)/synth.v \
 		--def $(BUILD)/final.def --report $(SIGNOFF_REPORT) | tee $(UNITS)/cells.txt
+
+include tools/warnings.mk

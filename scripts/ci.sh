@@ -20,6 +20,9 @@ mkdir -p build/ci
 
 step "sign-off: lock, design, bench, coverage, mutants" signoff_verdict build/ci/function.log --only lock,design,bench,coverage,mutants
 step "flow through global placement" make ci-flow THREADS="$threads"
+step "warnings of the flow have a disposition" make check-warnings STAGES=ci
+step "warning check rejects bad logs" make check-warnings-selftest
+step "output queue index stays within its entries" make prove-output-queue
 step "equivalence of the placed netlist" make equivalence THREADS="$threads"
 step "sign-off early on the placed design" signoff_verdict build/ci/early.log --early build/turtledove_hdr/global_place.def
 step "floorplan and scan targets" make check-floorplan

@@ -21,6 +21,10 @@ whole_signoff() {
 }
 
 step "hand-off set, with the power measurement" make handoff THREADS="$threads"
+step "warnings of every stage have a disposition" make check-warnings
+step "warning check rejects bad logs" make check-warnings-selftest
+step "output queue index stays within its entries" make prove-output-queue
+step "index proof rejects a late wrap" make prove-output-queue-selftest
 step "whole sign-off" whole_signoff
 step "hand-off views read back" make check-views
 step "view check rejects a moved pin" make check-views-selftest
