@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import collections
+import glob
 import os
 import re
 import sys
@@ -10,6 +11,22 @@ CODED = re.compile(r"^\s*(?:\[(?:WARNING|ERROR)\s+([A-Z]+-\d+)\]|(?:Warning|Erro
 UNCODED = re.compile(r"^\s*(?:\[(?:WARNING|ERROR)\b|(?:Warning|WARNING|Error|ERROR)\s*:)|(?<![\w/.-])(?:warning|error)s?\b[^/]*$",
                      re.IGNORECASE)
 NOT_A_MESSAGE = re.compile(r"^\s*(\[INFO\b|Note:|wrote |read |generated-by:)")
+
+
+def flow_stages(makefiles):
+    # every stage log that the flow writes, in the order of the make files
+    stages = []
+    for path in makefiles:
+        with open(path) as handle:
+            text = handle.read()
+        for found in re.finditer(r"logs/(\w+)\.log|call lay_out,[^,]+,(\w+)(\$\*)?", text):
+            name = found.group(1) or found.group(2)
+            names = [name]
+            if found.group(3):
+                modes = sorted(os.path.basename(sdc)[:-4] for sdc in glob.glob("constraints/*.sdc"))
+                names = [name + mode for mode in modes]
+            stages += [name for name in names if name not in stages]
+    return stages
 
 
 def load_table(path, doc_path):
@@ -78,13 +95,28 @@ def main():
     parser.add_argument("--table", required=True)
     parser.add_argument("--doc", required=True)
     parser.add_argument("--logs", required=True, help="folder of the stage logs, STAGE.log")
-    parser.add_argument("--stages", default="all", help="stage names, or a set of the table (all, ci)")
+    parser.add_argument("--stages", default="all",
+                        help="stage names, a set of the table such as ci, or all the stages of the flow")
+    parser.add_argument("--flow", nargs="+", default=["tools/tools.mk", "Makefile"],
+                        help="make files whose stage logs make up all")
     arguments = parser.parse_args()
 
     table, classes, failures = load_table(arguments.table, arguments.doc)
     stages = []
+    every_stage = False
     for word in arguments.stages.split():
-        stages += table["stages"].get(word, [word])
+        if word == "all":
+            every_stage = True
+            stages += flow_stages(arguments.flow)
+        else:
+            stages += table["stages"].get(word, [word])
+
+    # a log of a stage that the flow no longer or not yet names
+    if every_stage and os.path.isdir(arguments.logs):
+        for log in sorted(glob.glob(os.path.join(arguments.logs, "*.log"))):
+            stage = os.path.basename(log)[:-4]
+            if stage not in stages:
+                failures.append(f"{stage}: log of a stage that the make files do not write ({log})")
 
     print(f"{'class':<24} {'stage':<18} {'count':>5}  disposition")
     seen = set()
