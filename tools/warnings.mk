@@ -19,7 +19,8 @@ BAD_LOGS := $(WARNINGS_CHECK)/bad_logs
 
 check-warnings-selftest:
 	rm -rf $(BAD_LOGS)
-	mkdir -p $(BAD_LOGS)/unknown_class $(BAD_LOGS)/missing_log $(BAD_LOGS)/other_instance $(BAD_LOGS)/extra_instance
+	mkdir -p $(BAD_LOGS)/unknown_class $(BAD_LOGS)/missing_log $(BAD_LOGS)/other_instance $(BAD_LOGS)/extra_instance \
+		$(BAD_LOGS)/unknown_stage
 	cat $(LOGS)/synth.log tests/cases/bad_logs/unknown_class.log > $(BAD_LOGS)/unknown_class/synth.log
 	! $(CHECK_WARNINGS) --logs $(BAD_LOGS)/unknown_class --stages synth > $(BAD_LOGS)/unknown_class.check 2>&1
 	grep -E '^FAIL synth: class XYZ-0917 has no disposition: synth.log:[0-9]+: \[WARNING XYZ-0917\]' $(BAD_LOGS)/unknown_class.check
@@ -31,6 +32,9 @@ check-warnings-selftest:
 	sed '0,/\[WARNING PDN-0110\]/{/\[WARNING PDN-0110\]/p}' $(LOGS)/pdn.log > $(BAD_LOGS)/extra_instance/pdn.log
 	! $(CHECK_WARNINGS) --logs $(BAD_LOGS)/extra_instance --stages pdn > $(BAD_LOGS)/extra_instance.check 2>&1
 	grep -E '^FAIL pdn: class PDN-0110 \(east-strap-vias\) has 14 instances, its disposition covers 13' $(BAD_LOGS)/extra_instance.check
+	cp $(LOGS)/synth.log $(BAD_LOGS)/unknown_stage/retime.log
+	! $(CHECK_WARNINGS) --logs $(BAD_LOGS)/unknown_stage --stages all > $(BAD_LOGS)/unknown_stage.check 2>&1
+	grep -E '^FAIL retime: log of a stage that the make files do not write' $(BAD_LOGS)/unknown_stage.check
 
 # k-induction on the output queue alone
 FORMAL := build/formal
