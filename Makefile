@@ -409,3 +409,6 @@ count-cells: $(BUILD)/synth.v
 measure-decaps: $(FINAL_LAYOUT)
 	@mkdir -p $(MEASURE)
 	python3 scripts/measure_decaps.py $(FINAL_DEF) 2>&1 | tee $(MEASURE)/decaps.log
+
+# warnings of every stage
+include tools/warnings.mk
