@@ -36,6 +36,7 @@ step "reset check rejects a missing reset" make reset-xcheck-selftest
 step "equivalence rejects a changed gate" make equivalence-selftest
 step "floorplan and scan targets" make check-floorplan
 step "keep-out, TopMetal2 and clock tree" make -k measure-keepout measure-tm2-spacing measure-clock-tree
+step "decaps and their capacitance" make measure-decaps
 step "measurements reject bad layouts" make measurements-selftest
 
 summary
