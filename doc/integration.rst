@@ -130,7 +130,8 @@ reset with ``cfg_rst_n`` or must repeat the access.
 Test
 ----
 
-Full scan has nine chains, and every flop is on one of them:
+Full scan has nine chains, and every flop of the design is on one of them.
+The 80 spare flops, held in reset with their clocks tied low, are on none:
 
 =====  ===========  ================  =================  ==============
 Chain  Clock        Input             Output             Flops
@@ -143,7 +144,9 @@ In shift both clocks run at 25 MHz with ``test_mode`` and ``scan_en`` at 1
 and both resets released. ``test_mode`` bypasses the reset synchronizers, and
 ``scan_en`` sets the test enable of every clock gate. ``scan_out`` is low while
 ``scan_en`` is 0. In functional use ``test_mode`` and ``scan_en`` must be
-tied to 0.
+tied to 0. ``test_mode`` selects each reset port in place of its
+synchronizer, so it should change only while both resets are asserted, and
+both domains must be reset after test before functional use.
 
 The SRAMs' BIST ports are tied inactive inside the block (``A_BIST_EN`` and
 the other BIST inputs at 0), their bit masks to all ones, and ``A_DLY`` to 1.
@@ -270,9 +273,10 @@ File                            Corner           Made and checked
 ``turtledove_hdr_func.sdc``     both             functional constraints as the final
                                                  database resolves them
 ``turtledove_hdr_shift.sdc``    both             scan-shift constraints, likewise
-``power/power_*.rpt``           typical          standard-cell and macro power of the
+``power/power_*.rpt``           typical, slow    standard-cell and macro power of the
                                                  full, partial and idle windows of the
-                                                 workload, with a summary of the ratios
+                                                 workload at each corner, with a summary
+                                                 of the ratios
 ==============================  ===============  ==========================================
 
 The flow's extraction scales the capacitance of its one nominal model by 1.12
@@ -281,3 +285,8 @@ extraction, so the two SPEF files differ in capacitance and share their
 resistance. The constraint files name the block's internal clock pins as the
 reference of the port budgets, so they serve timing of the flat netlist, and
 an integrator who times the Liberty models applies the budgets above instead.
+
+Every warning that synthesis, the layout stages, the view writing and the GDS
+merge give for the block has a written disposition in the flow's warnings
+table (``tools/warnings.rst``), and the block's sign-off fails on a warning
+without one.
