@@ -203,21 +203,36 @@ proc clock_leaf {where inst clock} {
     return [lindex $best 1]
 }
 
+# A spare tie cell whose output has no net yet gets one, named as the others.
 proc tie_net {where inst value} {
+    set master [dict get $::tie_cells $value]
     set best ""
-    foreach net [$::block getNets] {
-        if {![string match "spare_*_[dict get $::tie_nets $value]_*" [$net getName]]} continue
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    foreach tie [$::block getInsts] {
+        if {[[$tie getMaster] getName] ne $master} continue
+        if {![regexp {^spare_(.+)_tie(lo|hi)_([0-9]+)$} [$tie getName] -> cluster - index]} continue
+        set output ""
+        foreach iterm [$tie getITerms] {
+            if {[$iterm isOutputSignal]} { set output $iterm }
         }
-        if {$driver eq "" || [[$driver getMaster] getName] ne [dict get $::tie_cells $value]} continue
-        if {[lindex [drivers_and_loads $net] 1] >= $::fanout_limit} continue
-        set gap [distance $inst $driver]
-        if {$best eq "" || $gap < [lindex $best 0]} { set best [list $gap $net] }
+        set net [$output getNet]
+        if {$net ne "NULL" && [lindex [drivers_and_loads $net] 1] >= $::fanout_limit} continue
+        set gap [distance $inst $tie]
+        if {$best eq "" || $gap < [lindex $best 0]} {
+            set best [list $gap $output spare_${cluster}_[dict get $::tie_nets $value]_$index]
+        }
     }
-    if {$best eq ""} { change_error $where "no spare tie net at $value with fewer than $::fanout_limit loads" }
-    return [lindex $best 1]
+    if {$best eq ""} { change_error $where "no spare tie cell at $value with fewer than $::fanout_limit loads" }
+    lassign $best gap output name
+    set net [$output getNet]
+    if {$net eq "NULL"} {
+        if {[$::block findNet $name] ne "NULL"} { change_error $where "net $name exists without its tie cell" }
+        set net [odb::dbNet_create $::block $name]
+        lift_dont_touch inst [$output getInst]
+        $output connect $net
+        dict set ::touched_cells [[$output getInst] getName] $master
+        puts "metal_eco: [pin_name $output] on new net $name"
+    }
+    return $net
 }
 
 # slack through the nets that the change file names, at the start
@@ -260,6 +275,16 @@ if {[file exists $start_folder/final_slow.spef] && [file exists $start_folder/fi
 }
 
 # edits
+# The spares and their tie nets carry dont_touch against the repairs of the
+# main flow. The mark is lifted for each edit and set again afterwards.
+set held {}
+proc lift_dont_touch {kind object} {
+    if {$object ne "NULL" && [$object isDoNotTouch]} {
+        $object setDoNotTouch 0
+        dict set ::held [list $kind [$object getName]] 1
+    }
+}
+
 global_route -start_incremental
 
 set touched_cells {}
@@ -273,6 +298,8 @@ foreach change $changes {
     set inst [$block findInst $inst_name]
     set iterm [$inst findITerm $pin]
     set old [$iterm getNet]
+    lift_dont_touch inst $inst
+    lift_dont_touch net $old
     if {$verb eq "disconnect"} {
         if {$old eq "NULL"} { change_error $where "$inst_name/$pin is not connected" }
         $iterm disconnect
@@ -285,6 +312,7 @@ foreach change $changes {
             tie { set net [tie_net $where $inst $value] }
             clock { set net [clock_leaf $where $inst $value] }
         }
+        lift_dont_touch net $net
         $iterm connect $net
         dict set touched_nets [$net getName] 1
         puts "metal_eco: $inst_name/$pin on [$net getName]"
@@ -305,6 +333,13 @@ foreach name [dict keys $touched_nets] {
     }
     if {$drivers > 1} { error "metal_eco: net $name has $drivers drivers" }
     if {$drivers == 0 && $loads > 0} { error "metal_eco: net $name has $loads loads and no driver" }
+}
+foreach held_object [dict keys $held] {
+    lassign $held_object kind name
+    set object [expr {$kind eq "inst" ? [$block findInst $name] : [$block findNet $name]}]
+    if {$object ne "NULL"} {
+        $object setDoNotTouch 1
+    }
 }
 foreach name [dict keys $touched_cells] {
     foreach iterm [[$block findInst $name] getITerms] {
@@ -331,11 +366,22 @@ foreach name [lsort [dict keys $touched_nets]] {
     puts "  $name $loads loads"
 }
 
-# Only the touched nets lost their wires, so the router routes them alone and
-# keeps the other wires where it can. Antennas are cured with metal alone,
-# because a diode or repeater would change the base layers.
+# The router would move wires of other nets to make way, so every other
+# signal net is held by its wire type during the route and given its own type
+# back afterwards. Antennas are cured with metal alone, because a diode or
+# repeater would change the base layers.
 global_route -end_incremental
+set wire_types {}
+foreach net [$block getNets] {
+    if {[dict exists $touched_nets [$net getName]] || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+    lappend wire_types $net [$net getWireType]
+    $net setWireType FIXED
+}
+puts "metal_eco: [expr {[llength $wire_types] / 2}] other nets held"
 detailed_route -bridge_antennas -output_drc $build/metal_eco_drc.rpt -verbose 1
+foreach {net type} $wire_types {
+    $net setWireType $type
+}
 check_antennas -report_file $build/metal_eco_antennas.rpt
 if {[info commands count_wiring_faults] ne ""} {
     puts "wiring faults: [count_wiring_faults]"
