@@ -62,8 +62,10 @@ Line                        Change
 ``net NAME``                A new net, for a connection between two spares.
 ``disconnect CELL PIN``     The pin leaves its net.
 ``connect CELL PIN NET``    An open pin joins the net.
-``tie CELL PIN 0|1``        An open pin joins the nearest spare tie net of
-                            that value that has fewer than 8 loads.
+``tie CELL PIN 0|1``        An open pin joins the net of the nearest spare
+                            tie cell of that value that has fewer than 8
+                            loads. A tie cell without a net gets one, named
+                            as the others.
 ``clock CELL PIN CLOCK``    An open pin joins the nearest leaf net of the
                             clock's tree with fewer than 8 loads and no clock
                             gate above it, which is how a spare flop gets its
@@ -81,9 +83,12 @@ After the edits it stops on a net with two drivers, on a net with loads and
 no driver, and on an input of a touched cell that is left open. A net that is
 left with no pin is removed.
 
-Only the wires of the touched nets are removed, so the router routes those
-nets alone around the wiring in place. It cures antennas with metal, because a
-diode would be a new cell. The stage places, moves and removes no cell, and
-the fill stays. It prints the cells and nets that it touched, and the slack
+Only the wires of the touched nets are removed. The wires of every other
+signal net are held fixed during the route, because the router would
+otherwise move some of them to make way, so the touched nets are the only
+ones rerouted. The router cures antennas with metal, because a diode would be
+a new cell. The stage places, moves and removes no cell, and the fill stays.
+The spares and tie nets keep their dont_touch mark, which is lifted only
+while they are edited. It prints the cells and nets that it touched, and the slack
 through each net that the change file names, at the start and after
 extraction.
