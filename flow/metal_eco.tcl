@@ -70,8 +70,9 @@ proc distance {inst other} {
     return [expr {abs($x - $other_x) + abs($y - $other_y)}]
 }
 
+# as the timer names a pin, without the escapes of the database
 proc pin_name {iterm} {
-    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    return [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
 }
 
 # change file
@@ -153,7 +154,8 @@ if {[llength $changes] == 0} {
     error "metal_eco: $::env(ECO_FILE) holds no change"
 }
 
-# leaf nets of each clock tree that no clock gate drives
+# leaf nets of each clock tree that no clock gate drives, and that clock
+# no SRAM
 set register_clock_pins {}
 foreach pin [all_registers -clock_pins] {
     dict set register_clock_pins [get_full_name $pin] 1
@@ -189,7 +191,10 @@ proc clock_leaf {where inst clock} {
         set leaf 1
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} continue
-            if {![dict exists $::register_clock_pins [pin_name $iterm]]} { set leaf 0; break }
+            if {![dict exists $::register_clock_pins [pin_name $iterm]] || [[[$iterm getInst] getMaster] isBlock]} {
+                set leaf 0
+                break
+            }
             lappend loads [$iterm getInst]
         }
         if {!$leaf || [llength $loads] == 0 || [llength $loads] >= $::fanout_limit} continue
