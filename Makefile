@@ -101,6 +101,25 @@ $(BUILD)/final.odb: $(BUILD)/final.sum
 $(BUILD)/final.gds: $(BUILD)/final.odb scripts/gds_merge.py
 	klayout -b -r scripts/gds_merge.py -rd def_file=$(BUILD)/final.def -rd gds_file=$@ 2>&1 | tee $(BUILD)/logs/gds.log
 
+# metal-only ECO on the routed database, in a build folder of its own
+# Only the metal layers change, so the stage starts from the final layout as
+# it stands. Give make -o $(BUILD)/final.odb to use that layout without
+# rebuilding it from the sources.
+ECO ?= eco/rehearsal.eco
+ECO_BUILD := build/$(DESIGN)_$(basename $(notdir $(ECO)))
+
+.PHONY: metal-eco
+metal-eco: $(ECO_BUILD)/final.gds
+
+$(ECO_BUILD)/final.odb: $(BUILD)/final.odb $(ECO) flow/metal_eco.tcl $(FLOW_TIMED)
+	@mkdir -p $(ECO_BUILD)/logs
+	BUILD_DIR=$(ECO_BUILD) START_DB=$< ECO_FILE=$(ECO) SDC_FILE=$(SDC) THREADS=$(THREADS) \
+		LAYOUT_HOOKS=tools/layout_hooks.tcl $(LAYOUT) flow/metal_eco.tcl 2>&1 | tee $(ECO_BUILD)/logs/metal_eco.log
+	! grep -E '$(SDC_WARNINGS)' $(ECO_BUILD)/logs/metal_eco.log
+
+$(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.odb scripts/gds_merge.py
+	klayout -b -r scripts/gds_merge.py -rd def_file=$(ECO_BUILD)/final.def -rd gds_file=$@ 2>&1 | tee $(ECO_BUILD)/logs/gds.log
+
 # timing views, one session for each corner, and the constraints of each mode
 $(HANDOFF)/$(DESIGN)_slow.lib: $(BUILD)/final.odb flow/views.tcl
 	$(call lay_out,flow/views.tcl,views_slow,CORNER=slow)
@@ -373,22 +392,3 @@ count-cells: $(BUILD)/synth.v
 	! grep -E '$(SDC_WARNINGS)' $(UNITS)/synth.log
 	python3 scripts/count_cells.py --units $(UNITS)/units.v --flat $(BUILD)/synth.v \
 		--def $(BUILD)/final.def --report $(SIGNOFF_REPORT) | tee $(UNITS)/cells.txt
-
-# metal-only ECO on the routed database, in a build folder of its own
-# Only the metal layers change, so the stage starts from the final layout as
-# it stands. Give make -o $(BUILD)/final.odb to use that layout without
-# rebuilding it from the sources.
-ECO ?= eco/rehearsal.eco
-ECO_BUILD := build/$(DESIGN)_$(basename $(notdir $(ECO)))
-
-.PHONY: metal-eco
-metal-eco: $(ECO_BUILD)/final.gds
-
-$(ECO_BUILD)/final.odb: $(BUILD)/final.odb $(ECO) flow/metal_eco.tcl $(FLOW_TIMED)
-	@mkdir -p $(ECO_BUILD)/logs
-	BUILD_DIR=$(ECO_BUILD) START_DB=$< ECO_FILE=$(ECO) SDC_FILE=$(SDC) THREADS=$(THREADS) \
-		LAYOUT_HOOKS=tools/layout_hooks.tcl $(LAYOUT) flow/metal_eco.tcl 2>&1 | tee $(ECO_BUILD)/logs/metal_eco.log
-	! grep -E '$(SDC_WARNINGS)' $(ECO_BUILD)/logs/metal_eco.log
-
-$(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.odb scripts/gds_merge.py
-	klayout -b -r scripts/gds_merge.py -rd def_file=$(ECO_BUILD)/final.def -rd gds_file=$@ 2>&1 | tee $(ECO_BUILD)/logs/gds.log
