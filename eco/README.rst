@@ -86,8 +86,9 @@ left with no pin is removed.
 Only the wires of the touched nets are removed. The wires of every other
 signal net are held fixed during the route, because the router would
 otherwise move some of them to make way, so the touched nets are the only
-ones rerouted. The router cures antennas with metal, because a diode would be
-a new cell. The stage places, moves and removes no cell, and the fill stays.
+ones rerouted. The router must cure antennas with metal alone, because a
+diode would be a new cell, and the layout tool's hooks (``tools/``) ask it
+for that. The stage places, moves and removes no cell, and the fill stays.
 The spares and tie nets keep their dont_touch mark, which is lifted only
 while they are edited. It prints the cells and nets that it touched, and the slack
 through each net that the change file names, at the start and after

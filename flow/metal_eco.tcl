@@ -7,6 +7,8 @@ read_db $start
 read_sdc $::env(SDC_FILE)
 set_routing_layers -signal Metal1-Metal5 -clock Metal1-Metal5
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+# router options of the layout tool, which its hooks may set
+set eco_route_options {}
 source [file join [file dirname [info script]] corners.tcl]
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
@@ -373,8 +375,8 @@ foreach name [lsort [dict keys $touched_nets]] {
 
 # The router would move wires of other nets to make way, so every other
 # signal net is held by its wire type during the route and given its own type
-# back afterwards. Antennas are cured with metal alone, because a diode or
-# repeater would change the base layers.
+# back afterwards. Antennas must be cured with metal alone, because a diode or
+# repeater would change the base layers, and the hooks ask the router for that.
 global_route -end_incremental
 set wire_types {}
 foreach net [$block getNets] {
@@ -383,7 +385,7 @@ foreach net [$block getNets] {
     $net setWireType FIXED
 }
 puts "metal_eco: [expr {[llength $wire_types] / 2}] other nets held"
-detailed_route -bridge_antennas -output_drc $build/metal_eco_drc.rpt -verbose 1
+detailed_route {*}$eco_route_options -output_drc $build/metal_eco_drc.rpt -verbose 1
 foreach {net type} $wire_types {
     $net setWireType $type
 }

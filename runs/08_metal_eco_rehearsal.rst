@@ -144,7 +144,9 @@ Not run and open
 Only the logic and timing groups and the routing check were run on the
 rehearsal. The function group (bench, gate-level simulation, coverage,
 mutants), placement, macros, grid, antenna, power, drop, DRC and LVS were not.
-The stage's own antenna check found no violation.
+The stage's own antenna check found no violation, and the route gave the
+same DEF with and without the router's option that cures antennas with metal
+alone.
 
 The ``[frozen]`` table names the start's DEF, not its database. The sign-off
 tool cannot read the layout tool's database (a newer schema), and the DEF is
