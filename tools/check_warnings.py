@@ -14,12 +14,13 @@ NOT_A_MESSAGE = re.compile(r"^\s*(\[INFO\b|Note:|wrote |read |generated-by:)")
 
 
 def flow_stages(makefiles):
-    # every stage log that the flow writes, in the order of the make files
+    # every stage log that the flow writes into the main build, in the order of
+    # the make files; a variant build such as a metal-only ECO is checked by name
     stages = []
     for path in makefiles:
         with open(path) as handle:
             text = handle.read()
-        for found in re.finditer(r"logs/(\w+)\.log|call lay_out,[^,]+,(\w+)(\$\*)?", text):
+        for found in re.finditer(r"\$\(BUILD\)/logs/(\w+)\.log|call lay_out,[^,]+,(\w+)(\$\*)?", text):
             name = found.group(1) or found.group(2)
             names = [name]
             if found.group(3):

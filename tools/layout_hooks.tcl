@@ -12,3 +12,6 @@ proc keep_nets_on_layers {nets layers} {
 proc count_wiring_faults {} {
     check_wiring
 }
+
+# metal-only ECO route: antennas are cured in metal, never with a new diode
+set eco_route_options {-bridge_antennas}
