@@ -362,7 +362,7 @@ measurements-selftest: $(FLOORPLAN_LAYOUT)
 	! CORNER=fast DEF_FILE=$(FLOORPLAN_DEF) SDC_FILE=$(MEASURE)/bad_layouts/clock_slew.sdc SPEF_FILE= JUDGE_LATENCY=0 \
 		$(LAYOUT) scripts/measure_clock_latency.tcl > $(MEASURE)/bad_layouts/slew.check 2>&1
 	grep -E '^clock slew .*FAIL' $(MEASURE)/bad_layouts/slew.check
-	cat constraints/func.sdc > $(MEASURE)/bad_layouts/clock_slew_unread.sdc
+	sed /set_max_transition/d constraints/func.sdc > $(MEASURE)/bad_layouts/clock_slew_unread.sdc
 	printf '%s\n' 'if {0} {' '    set_max_transition 0.5 -clock_path [all_clocks]' '}' >> $(MEASURE)/bad_layouts/clock_slew_unread.sdc
 	! CORNER=fast DEF_FILE=$(FLOORPLAN_DEF) SDC_FILE=$(MEASURE)/bad_layouts/clock_slew_unread.sdc SPEF_FILE= JUDGE_LATENCY=0 \
 		$(LAYOUT) scripts/measure_clock_latency.tcl > $(MEASURE)/bad_layouts/slew_unread.check 2>&1
