@@ -126,6 +126,18 @@ $(ECO_BUILD)/final.odb: $(BUILD)/final.odb $(ECO) flow/metal_eco.tcl $(FLOW_TIME
 $(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.odb scripts/gds_merge.py
 	klayout -b -r scripts/gds_merge.py -rd def_file=$(ECO_BUILD)/final.def -rd gds_file=$@ 2>&1 | tee $(ECO_BUILD)/logs/gds.log
 
+# The rehearsal of the stage on the release layout, judged by its own sign-off
+# configuration, one group a run. The logic run also judges the goals on its
+# frozen figures.
+.PHONY: eco-rehearsal
+eco-rehearsal:
+	$(MAKE) --no-print-directory metal-eco ECO=eco/rehearsal.eco
+	$(MAKE) --no-print-directory check-warnings LOGS=$(ECO_BUILD)/logs STAGES="metal_eco gds"
+	for groups in logic,goals timing routing; do \
+		signoff run signoff/turtledove_hdr_rehearsal.toml -j $(THREADS) --only $$groups \
+			--out build/rehearsal_$${groups%%,*} || exit 1; \
+	done
+
 # timing views, one session for each corner, and the constraints of each mode
 $(HANDOFF)/$(DESIGN)_slow.lib: $(BUILD)/final.odb flow/views.tcl
 	$(call lay_out,flow/views.tcl,views_slow,CORNER=slow)

@@ -49,6 +49,7 @@ LAYOUT_KINDS = [
     ("timing and electrical repair", r"(rebuffer|fanout|load_slew|split|wire|max_length|remap|clone)\d+$"),
     ("hold repair", r"hold\d+$"),
     ("antenna diodes", r"ANTENNA_\d+$"),
+    ("tie cells split by the repair, one a load", None),
 ]
 
 
@@ -149,7 +150,9 @@ def count_layout(def_file, flat_netlist):
         elif name in synthesized:
             present.add(name)
         else:
-            kind = next((label for label, pattern in LAYOUT_KINDS if re.match(pattern, name)), "other")
+            kind = next((label for label, pattern in LAYOUT_KINDS if pattern and re.match(pattern, name)), "other")
+            if kind == "other" and re.match(r"sg13g2_tie(hi|lo)$", master) and re.search(r"_\d+$", name):
+                kind = "tie cells split by the repair, one a load"
             added[kind] += 1
     gone = [name for name, master in synthesized.items() if not MACRO.match(master) and name not in present]
     placed = len(components) - fill - macros
@@ -219,7 +222,7 @@ def main():
     total = layout["synthesized"] - layout["removed"] + sum(layout["added"].values())
     output.append(["placed cells", number(total)])
     print(table(output, [48, 7]))
-    print(f"\nnot counted: {number(layout['fill'])} fill cells, {layout['macros']} SRAM macros")
+    print(f"\nnot counted: {number(layout['fill'])} fill and decap cells, {layout['macros']} SRAM macros")
     if layout["added"]["other"]:
         print(f"FAIL: {layout['added']['other']} added cells of no known kind")
         status = 1
