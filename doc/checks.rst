@@ -1,20 +1,23 @@
 Turtledove-HDR equivalence, scan and reset checks
 =================================================
 
-Three checks of the project's own cover what the sign-off run does not: the
+Five checks of the project's own cover what the sign-off run does not: the
 equivalence of the last netlist of the CI flow with the RTL, a shift through
-every scan chain of the layout's netlist, and a four-state simulation of the
-resets. Each is a make target with a negative test beside it, which passes
+every scan chain of the layout's netlist, a four-state simulation of the
+resets, the disposition of every warning in the flow's logs, and a proof
+that the output queue's read index stays within its entries. Each is a make target with a negative test beside it, which passes
 only when the check rejects a netlist or RTL copy that has been broken on
 purpose. The tool commands behind them are listed on the tools page.
 
-=========================  ================================  ===========================  ========
-Target                     Design under check                Negative test                Run time
-=========================  ================================  ===========================  ========
-``equivalence``            global-placement netlist          ``equivalence-selftest``     15 s
-``scan-shift``             final routed netlist              ``scan-shift-selftest``      3 s
-``reset-xcheck``           RTL and synthesized netlist       ``reset-xcheck-selftest``    1 s
-=========================  ================================  ===========================  ========
+=========================  ================================  ===============================  ========
+Target                     Design under check                Negative test                    Run time
+=========================  ================================  ===============================  ========
+``equivalence``            global-placement netlist          ``equivalence-selftest``         15 s
+``scan-shift``             final routed netlist              ``scan-shift-selftest``          3 s
+``reset-xcheck``           RTL and synthesized netlist       ``reset-xcheck-selftest``        1 s
+``check-warnings``         logs of every stage of the flow   ``check-warnings-selftest``      1 s
+``prove-output-queue``     output stage RTL                  ``prove-output-queue-selftest``  1 s
+=========================  ================================  ===============================  ========
 
 Run times are for the checks alone at three threads, after the flow has
 built its netlist. The flow through global placement adds about 25 s, and
@@ -61,15 +64,17 @@ chain file that the stitcher writes, the pattern must come out of the
 matching ``scan_out`` bit for bit. Every bit passes through every flop of
 its chain, so each flop is seen to shift both values and both transitions.
 
-=====  =========  ======
-Chain  Clock      Flops
-=====  =========  ======
-0      pix_clk    1,448
-1 to 3 pix_clk    1,449
-4      pix_clk    1,448
-5 to 7 pix_clk    1,449
-8      cfg_clk    81
-=====  =========  ======
+=======  =========  ======
+Chain    Clock      Flops
+=======  =========  ======
+0, 1     pix_clk    1,449
+2        pix_clk    1,450
+3, 4     pix_clk    1,449
+5        pix_clk    1,450
+6        pix_clk    1,449
+7        pix_clk    1,450
+8        cfg_clk    81
+=======  =========  ======
 
 The cells are simulated with delay-free models written from the slow-corner
 Liberty, in which flops load by non-blocking assignment. Buffers and clock
@@ -108,19 +113,40 @@ netlist run uses the kit's cell models without timing, which keep an
 unknown reset pessimistic. ``XCHECK_NETLIST`` selects another netlist, and
 the final routed netlist also passed.
 
+Warnings and the output queue index
+-----------------------------------
+
+``make check-warnings`` reads the log of every stage that the make files
+write, from synthesis to the views and the GDS merge, and holds each warning
+class to its disposition in the flow's warnings table (``tools/warnings.rst``,
+with its patterns in ``tools/warnings.toml``). It fails on a class without a
+disposition, on a line outside the instances that the disposition names, on
+more lines than it covers, on a missing log and on a log of an unknown stage.
+``STAGES=ci`` limits it to synthesis through global placement, as CI runs it.
+
+One disposition, that the output queue never reads past its 23 entries,
+rests on ``make prove-output-queue``: a k-induction proof with SymbiYosys
+and z3, at depth 6, that ``read_index`` of ``hdr_output_stage`` stays at 22
+or below from reset. Its negative test moves the wrap to 23 and must see the
+induction fail.
+
 Negative tests
 --------------
 
-=============================  ================================================  =====================================
-Target                         Broken input                                      Seen
-=============================  ================================================  =====================================
-``equivalence-selftest``       the first ``sg13g2_nand2_1`` of the netlist made  exit 1, difference at ``s_axis_tready``
-                               a ``sg13g2_nor2_1``
-``scan-shift-selftest``        scan input of the middle flop of chain 3 tied     chain 3 matched 24 of 48 bits, the
-                               low                                               other eight all 48
-``reset-xcheck-selftest``      RTL copy without the reset value of               240 unknown samples of
-                               ``m_axis_tvalid``                                 ``m_axis_tvalid``
-=============================  ================================================  =====================================
+=================================  ================================================  =====================================
+Target                             Broken input                                      Seen
+=================================  ================================================  =====================================
+``equivalence-selftest``           the first ``sg13g2_nand2_1`` of the netlist made  exit 1, difference at ``s_axis_tready``
+                                   a ``sg13g2_nor2_1``
+``scan-shift-selftest``            scan input of the middle flop of chain 3 tied     chain 3 matched 24 of 48 bits, the
+                                   low                                               other eight all 48
+``reset-xcheck-selftest``          RTL copy without the reset value of               240 unknown samples of
+                                   ``m_axis_tvalid``                                 ``m_axis_tvalid``
+``check-warnings-selftest``        a class unknown to the table, a missing log,      each rejected with the line that
+                                   FLOW-064 at another register, one PDN-0110 line   names it
+                                   too many, a log of an unknown stage
+``prove-output-queue-selftest``    wrap of the read index moved to 23                induction failed on the bound
+=================================  ================================================  =====================================
 
 Each negative test passes only when its check ran to a result and rejected
 the broken input. A run that cannot start or ends without a result fails it.

@@ -39,8 +39,8 @@ horizontal, 75.6 um apart on each net (``VDD`` from y = 61.64 um, ``VSS`` from
 y = 23.84 um). They run from 10.08 um inside the west edge to 10.08 um inside
 the east edge, and end 2 um short of the keep-out in its rows. The SoC grid
 must join every strap of both nets at its ends or along its length on
-TopMetal2. The static drop inside the block is 0.115% of the supply at the
-workload's power with every strap fed ideally (whole sign-off run 14), so the
+TopMetal2. The static drop inside the block is 0.134% of the supply at the
+workload's power with every strap fed ideally (whole sign-off run 18), so the
 drop of the SoC grid up to the straps adds to it, and the sum must stay within
 the specification's 3% on each rail.
 
@@ -60,27 +60,31 @@ SoC needs no relation between them. In scan shift both clocks run at 40 ns
 (25 MHz).
 
 The insertion delay from the clock pin to the block's flops and SRAM clock
-pins, measured on the extracted layout of layout run 14 (the project's
+pins, measured on the extracted layout of layout run 18 (the project's
 clock-tree measurement), is what the sensor front end must be matched to:
 
 ===========  ======================  ======================  ===============
 Clock        Slow corner             Fast corner             Pin load
 ===========  ======================  ======================  ===============
-``pix_clk``  1.574 to 2.280 ns       0.685 to 0.999 ns       19.7 fF (slow)
-``cfg_clk``  1.195 to 1.208 ns       0.486 to 0.494 ns       50.4 fF (slow)
+``pix_clk``  1.844 to 2.479 ns       0.808 to 1.034 ns       19.6 fF (slow)
+``cfg_clk``  0.994 to 1.004 ns       0.434 to 0.441 ns       24.9 fF (slow)
 ===========  ======================  ======================  ===============
 
 The specification limits the ``pix_clk`` insertion delay to 2.7 ns at the
 slow corner. Each clock pin drives one buffer, and the pin loads are those of
-the Liberty models.
+the Liberty models. The ``pix_clk`` flops alone span 2.051 to 2.479 ns at the
+slow corner and 0.885 to 1.034 ns at the fast one. The SRAM clock pins
+(1.844 to 2.259 ns, slow) lead most of them by design, and the clock gates
+are clocked earlier still (Turtledove-HDR measurements, results). Every clock
+pin sees an edge within 0.5 ns (0.296 ns at most, slow).
 
 Port timing
 -----------
 
 The budgets below are the time that the SoC takes outside the block, out of
 each clock period. They count from the mean clock arrival at the block's
-registers (2.05 ns for ``pix_clk`` and 1.13 ns for ``cfg_clk`` at the slow
-corner, whole sign-off run 14), not from the clock pin, so that the SoC's
+registers (2.05 ns for ``pix_clk`` and 0.95 ns for ``cfg_clk`` at the slow
+corner, whole sign-off run 18), not from the clock pin, so that the SoC's
 clock, delayed as the block's insertion delay, launches and captures at the
 boundary. Inputs are driven by an ``sg13g2_buf_1`` and outputs see 20 fF. The
 minimum delay is 0 on every port.
@@ -99,10 +103,10 @@ The constraints of both modes are handed off with every figure resolved
 (``turtledove_hdr_func.sdc`` and ``turtledove_hdr_shift.sdc``). The Liberty
 models give the block's own setup, hold and clock-to-output at each port.
 Their check arcs are written without the 5% on-chip variation that the
-block's sign-off applies, so the setup and hold of the pixel-clock inputs
-read from the models are up to 0.09 ns wider than the sign-off's flat
-figures, and the outputs up to 0.13 ns narrower (Turtledove-HDR
-measurements, hand-off views read back).
+block's sign-off applies, so the setup and hold of the inputs read from the
+models are up to 0.10 ns wider than the sign-off's flat figures, and the
+outputs up to 0.13 ns narrower (Turtledove-HDR measurements, hand-off views
+read back).
 
 Resets
 ------

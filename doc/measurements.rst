@@ -3,8 +3,8 @@ Turtledove-HDR measurements
 
 The layout is held to the targets of the specification that the sign-off
 run does not measure: the floorplan and scan structure at every landing, and
-the keep-out, the TopMetal2 spacing rule, the clock insertion delay and the
-power ratios on the final layout. Each is a make target that prints its
+the keep-out, the TopMetal2 spacing rule, the clock insertion delay and
+transition, the power ratios and the decaps on the final layout. Each is a make target that prints its
 figures and ends with a line ``NAME PASS`` or ``NAME FAIL``. It fails when a
 target is missed and when it cannot run (missing tool or file, crash,
 unread report or activity). Every target writes into ``build/checks_b/``.
@@ -17,9 +17,11 @@ Target                   Reads                               Negative test      
 ``measure-tm2-spacing``  final GDS                           ``measurements-selftest``     4 s
 ``measure-clock-tree``   final DEF and SPEF, both modes      ``measurements-selftest``     9 s
 ``measure-power``        final netlist and SPEF, workload    ``measurements-selftest``     71 s
+``measure-decaps``       final DEF, the kit's SPICE netlist  a DEF without decaps          2 s
 =======================  ==================================  ============================  ========
 
-``make measurements`` runs the four measurements and fails if any fails. The
+``make measurements`` runs the first four measurements and fails if any
+fails. The
 run times were taken after the flow had built its files, at four threads for
 the clock tree and power and at three for the others. The
 layout tool runs the Tcl scripts, and the GDS scripts use KLayout's Python
@@ -27,7 +29,7 @@ module. The file names are make variables (``FLOORPLAN_DEF``, ``FINAL_DEF``,
 ``FINAL_GDS``, ``FINAL_NETLIST``, ``FINAL_SPEF_SLOW``, ``FINAL_SPEF_FAST``,
 ``FINAL_SPEF_TYPICAL``). ``make signoff`` runs the power measurement as part of
 ``make handoff``, which copies its reports into the hand-off set, and the
-other three after the sign-off.
+others after the sign-off.
 Setting ``FLOORPLAN_LAYOUT`` or ``FINAL_LAYOUT`` empty measures the files as
 they stand instead of rebuilding them.
 
@@ -187,6 +189,16 @@ and take no part in the ratios. Without a SPEF the placed design is read
 from ``FINAL_DEF`` with wires estimated from the placement, and the output
 says so.
 
+Decaps
+------
+
+``make measure-decaps`` counts the decap cells of the final DEF by kind and
+simulates each kind's capacitance between its supply pins from the kit's
+SPICE netlist at the typical corner (1.2 V), from the imaginary part of the
+supply current at 1 MHz. ``sg13g2_decap_8`` gives 35.5 fF and
+``sg13g2_decap_4`` 17.9 fF. It fails on a DEF without decaps, as the
+release 1.0 layout showed, and on a simulation without a result.
+
 Negative tests
 --------------
 
@@ -219,12 +231,9 @@ Results
 -------
 
 The measurements below come from ``make signoff`` on a clean checkout of the
-release commit ``945923e`` (run 14 in the run table), and the floorplan check
-from the global-placement DEF of the same flow. Both negative tests passed.
-The slow-corner power and the insertion ranges by kind of sink were measured
-later on run 14's final layout, with ``make measure-power``,
-``make measure-clock-tree`` and ``make measurements-selftest`` at four
-threads. The typical power figures of that run equal the release's.
+release 1.1 commit (run 18 in the run table), and the floorplan check from
+the global-placement DEF of the same flow. Every negative test passed. The
+figures of release 1.0 (run 14) are in the release notes.
 
 ========================  ============================================================  ======
 Target                    Figure                                                        Result
@@ -235,12 +244,14 @@ Floorplan, other targets  macros, pins, north arm, routing layers, chains       
 Keep-out, final DEF       nothing inside                                                pass
 Keep-out, final GDS       nothing inside                                                pass
 TopMetal2 spacing         43 polygons, none wider than 5 um                             pass
-Insertion delay, slow     ``pix_clk`` 1.574 to 2.280 ns, ``cfg_clk`` 1.195 to 1.208 ns  pass
-Insertion delay, fast     ``pix_clk`` 0.685 to 0.999 ns, ``cfg_clk`` 0.486 to 0.494 ns
-Idle / full, slow         11.9%                                                         pass
-Partial / full, slow      38.1%                                                         pass
-Idle / full, typical      12.2%                                                         pass
-Partial / full, typical   38.2%                                                         pass
+Insertion delay, slow     ``pix_clk`` 1.844 to 2.479 ns, ``cfg_clk`` 0.994 to 1.004 ns  pass
+Insertion delay, fast     ``pix_clk`` 0.808 to 1.034 ns, ``cfg_clk`` 0.434 to 0.441 ns
+Clock-pin transition      0.296 ns at the slow corner, 0.114 ns at the fast one         pass
+Idle / full, slow         12.4%                                                         pass
+Partial / full, slow      38.3%                                                         pass
+Idle / full, typical      12.7%                                                         pass
+Partial / full, typical   38.5%                                                         pass
+Decaps                    17,864 cells, 592.9 pF at 1.2 V
 ========================  ============================================================  ======
 
 Standard-cell power of the three windows, in mW:
@@ -248,15 +259,16 @@ Standard-cell power of the three windows, in mW:
 =======================  ======  =======  =====  ============  ===============
 Corner                   Full    Partial  Idle   Idle / full   Partial / full
 =======================  ======  =======  =====  ============  ===============
-slow, 1.08 V, 125 C      33.74   12.84    4.03   11.9%         38.1%
-typical, 1.20 V, 25 C    40.63   15.52    4.95   12.2%         38.2%
+slow, 1.08 V, 125 C      34.37   13.18    4.25   12.4%         38.3%
+typical, 1.20 V, 25 C    41.42   15.95    5.25   12.7%         38.5%
 =======================  ======  =======  =====  ============  ===============
 
-The slow corner draws 17% to 19% less in each window, because the lower
+The slow corner draws about 17% less in each window, because the lower
 supply lowers the internal and switching energy. Leakage rises about
-fivefold at 125 C but is still 0.08 mW, 1.9% of the idle figure, so the
-ratios move by only a few tenths of a point. The clock group is 41% of the
-full-load figure at the slow corner and 43% at typical.
+fivefold at 125 C but stays near 2% of the idle figure, so the ratios move by
+only a few tenths of a point. Against release 1.0 the full load rose by
+0.8 mW at typical, with the clock tree's buffers of four drives and more and
+the larger number of hold buffers, and the ratios by half a point.
 
 Late rising arrivals of ``pix_clk`` at each kind of sink, in ns, ``func``
 mode:
@@ -264,34 +276,39 @@ mode:
 ============================  ==============  =======  ==============  =======
 Sinks                         Slow            Spread   Fast            Spread
 ============================  ==============  =======  ==============  =======
-11,595 flops                  2.059 to 2.280  0.221    0.873 to 0.999  0.126
-6 SRAM clock pins             1.574 to 1.887  0.313    0.685 to 0.824  0.139
-292 clock gates               1.014 to 1.700  0.686    0.441 to 0.736  0.294
-SRAM lead over the flops      0.173 to 0.706           0.049 to 0.314
+11,595 flops                  2.051 to 2.479  0.428    0.885 to 1.034  0.149
+6 SRAM clock pins             1.844 to 2.259  0.415    0.808 to 0.968  0.160
+292 clock gates               1.012 to 1.727  0.715    0.450 to 0.757  0.308
+SRAM lead over the flops      -0.208 to 0.635          -0.083 to 0.225
 ============================  ==============  =======  ==============  =======
 
 =========================  ==========  ==========
 SRAM                       Slow        Fast
 =========================  ==========  ==========
-``u_prefetch_low``         1.574       0.688
-``u_prefetch_high``        1.582       0.685
-``u_pixcode_delay``        1.588       0.700
-``u_prev_code``            1.600       0.707
-``u_acc_delay_high``       1.871       0.815
-``u_acc_delay_low``        1.887       0.824
+``u_prefetch_high``        1.844       0.808
+``u_acc_delay_high``       1.978       0.871
+``u_prefetch_low``         2.108       0.899
+``u_pixcode_delay``        2.116       0.899
+``u_prev_code``            2.148       0.918
+``u_acc_delay_low``        2.259       0.968
 =========================  ==========  ==========
 
-The 81 ``cfg_clk`` flops span 1.195 to 1.208 ns at the slow corner and
-0.486 to 0.494 ns at the fast one. The SRAM clocks lead every flop by at
-most 0.706 ns, within the 1 ns that the specification allows them.
+The 81 ``cfg_clk`` flops span 0.994 to 1.004 ns at the slow corner and
+0.434 to 0.441 ns at the fast one. The 80 spare flops have their clock pins
+tied low and are left out. Each SRAM clock leads the latest flops by up to
+0.635 ns, within the 1 ns that the specification allows them, but the SRAM
+clocks no longer lead every flop: ``u_acc_delay_low`` is clocked 0.208 ns
+after the earliest flop at the slow corner. The sign-off's timing, which
+includes the two-cycle SRAM reads and the hold into the SRAM inputs, passes
+with it.
 
-No constraint of run 14 sets a slew limit on clock paths, so clock slew was
-not judged in that run. With ``set_max_transition 0.5 -clock_path
-[all_clocks]`` added to copies of both modes' constraints, the worst slew at
-the 17,504 pins of the tree was 0.326 ns at the slow corner and 0.125 ns at
-the fast one, in both modes. The first routed layout missed four of these
-targets (utilization 56.9%, cells at the keep-out's edge, and both power
-ratios). The run records give the figures and the changes that followed.
+Both modes limit the clock-pin transition to 0.5 ns, and the measurement
+reads every pin of the tree (17,600 of them) at both corners in both modes.
+Run 14 had no such limit. With it added to copies of its constraints, the
+worst was 0.326 ns at the slow corner and 0.125 ns at the fast one. The first
+routed layout missed four of these targets (utilization 56.9%, cells at the
+keep-out's edge, and both power ratios). The run records give the figures
+and the changes that followed.
 
 Hand-off views read back
 ------------------------
@@ -332,11 +349,11 @@ check fails with a line naming each fault::
       pins           543 ports signed off, 543 in the LEF, 542 in the Liberty {m_axi_bvalid missing from the slow Liberty}  FAIL
       pin sides      543 signal pins, 1 misplaced {m_axis_tvalid on west at (0.00, 245.18)}  FAIL
 
-The views below are those of the hand-off set of run 14, and the sign-off
+The views below are those of the hand-off set of run 18, and the sign-off
 figures come from the same run. Both corners passed in under a second each.
 The LEF's size, the 543 ports and their sides were found correct at both
-corners. The mean arrivals were 2.053 ns (``pix_clk``) and 1.131 ns
-(``cfg_clk``) at the slow corner and 0.899 ns and 0.464 ns at the fast
+corners. The mean arrivals were 2.047 ns (``pix_clk``) and 0.949 ns
+(``cfg_clk``) at the slow corner and 0.900 ns and 0.415 ns at the fast
 corner.
 
 Slacks are in ns. Slow corner (``slow_1p08V_125C``, max RC):
@@ -344,14 +361,14 @@ Slacks are in ns. Slow corner (``slow_1p08V_125C``, max RC):
 =============  =======  ===========  ==============  ==========  =============
 Interface      Ports    Setup views  Setup sign-off  Hold views  Hold sign-off
 =============  =======  ===========  ==============  ==========  =============
-pixel input    inputs   1.446        1.353           0.709       0.625
-pixel input    outputs  3.035        3.160           1.208       1.291
-output stream  inputs   1.087        1.017           0.789       0.695
-output stream  outputs  2.176        2.302           0.833       0.908
-DRAM master    inputs   0.537        0.451           0.449       0.363
-DRAM master    outputs  2.353        2.481           0.495       0.575
-register port  inputs   6.468        6.416           0.916       1.152
-register port  outputs  7.807        7.873           0.871       0.910
+pixel input    inputs   1.743        1.648           0.716       0.657
+pixel input    outputs  3.262        3.379           1.088       1.178
+output stream  inputs   1.400        1.317           0.850       0.762
+output stream  outputs  2.124        2.257           0.889       0.971
+DRAM master    inputs   0.814        0.721           0.449       0.361
+DRAM master    outputs  2.300        2.415           0.497       0.578
+register port  inputs   7.066        7.015           0.681       0.647
+register port  outputs  8.045        8.099           0.707       0.752
 =============  =======  ===========  ==============  ==========  =============
 
 Fast corner (``fast_1p32V_m40C``, min RC):
@@ -359,29 +376,28 @@ Fast corner (``fast_1p32V_m40C``, min RC):
 =============  =======  ===========  ==============  ==========  =============
 Interface      Ports    Setup views  Setup sign-off  Hold views  Hold sign-off
 =============  =======  ===========  ==============  ==========  =============
-pixel input    inputs   3.448        3.412           0.251       0.207
-pixel input    outputs  4.168        4.215           0.378       0.421
-output stream  inputs   3.359        3.328           0.311       0.265
-output stream  outputs  3.861        3.908           0.241       0.282
-DRAM master    inputs   2.282        2.246           0.164       0.120
-DRAM master    outputs  3.066        3.116           0.158       0.200
-register port  inputs   8.352        8.327           0.285       0.366
-register port  outputs  8.811        8.840           0.295       0.308
+pixel input    inputs   3.544        3.505           0.267       0.221
+pixel input    outputs  4.246        4.289           0.336       0.383
+output stream  inputs   3.480        3.446           0.318       0.272
+output stream  outputs  3.859        3.905           0.269       0.313
+DRAM master    inputs   2.367        2.329           0.164       0.118
+DRAM master    outputs  3.038        3.083           0.175       0.217
+register port  inputs   8.509        8.483           0.227       0.213
+register port  outputs  8.886        8.911           0.247       0.266
 =============  =======  ===========  ==============  ==========  =============
 
-The views and the sign-off differ by up to 0.24 ns, in both directions.
-Pixel-clock inputs read 0.03 to 0.09 ns wider in the views, because the
-timer writes the model's setup and hold margins without the 5% derates, and
-a derate at the boundary does not reach a check arc. Outputs read 0.01 to
-0.13 ns narrower, because the budgets are moved by the sign-off's mean
-arrival while the model's clock-to-output times come from the flow's own
-extraction, whose capacitance is about 2% above the sign-off's (563 against
-552 pF at max RC). The register port's input hold reads 0.08 to 0.24 ns
-narrower in the views, which was not broken down further. Both corners
-differ by similar amounts now that the flow extracts min RC for the fast
-one. The same check on run 12's views, whose fast SPEF was the slow one,
-read fast-corner input hold 0.10 ns wider than the sign-off (DRAM inputs
-0.139 against 0.039 ns).
+The views and the sign-off differ by up to 0.13 ns, in both directions.
+Inputs read 0.01 to 0.10 ns wider in the views, because the timer writes the
+model's setup and hold margins without the 5% derates, and a derate at the
+boundary does not reach a check arc. Outputs read 0.03 to 0.13 ns narrower,
+because the budgets are moved by the sign-off's mean arrival while the
+model's clock-to-output times come from the flow's own extraction, whose
+capacitance is about 2% above the sign-off's. In run 14 the register port's
+input hold read 0.08 to 0.24 ns narrower in the views, while its input
+buffers stood 230 um from the pins at the end of unbuffered port nets. In
+run 18, with the buffers at the pins, it reads 0.01 to 0.03 ns wider like
+the other inputs, so the long port nets were the likely cause, although the
+difference was never broken down path by path.
 
 The check does not judge the pin layers, the bound of the north pins to the
 mouth beside the north arm, the supply pins or the keep-out obstructions of

@@ -328,10 +328,10 @@ Size
 
 The requirements estimated about 30,000 placed cells with two lanes. The
 frozen RTL (commit ``5355cfe``) synthesizes to 37,883 standard cells, of which
-11,676 are flops and 292 clock gates, and its layout places 51,918 cells (run
-14 of the layout runs, built from a clean checkout of commit ``945923e``, whose
-layout equals that of run 13). These measured figures are
-the planned size. The specification's ceiling is 60,000 cells.
+11,676 are flops and 292 clock gates, and its layout places 53,492 cells with
+the spare cells (run 18 of the layout runs, release 1.1, built from a clean
+checkout). These measured figures are the planned size. The specification's
+ceiling is 60,000 cells.
 
 The cells of each unit come from a second synthesis of the same RTL and
 constraints that keeps every module but optimizes across their borders, so
@@ -375,7 +375,8 @@ of the total.
 
 The layout adds the cells below. The sign-off counts as placed cells every
 standard cell of the final layout but fill, decap and tap cells, so antenna
-diodes count and the 112,114 fill cells and six SRAMs do not. The layout
+diodes count and the 113,507 fill and decap cells (17,864 decaps) and six
+SRAMs do not. The layout
 scripts and the layout tool name each added cell by its kind, and synthesized
 cells that the repair removes or replaces are missing from the final layout.
 
@@ -383,24 +384,28 @@ cells that the repair removes or replaces are missing from the final layout.
 Layout step                                         Cells
 ================================================  =======
 synthesized standard cells                         37,883
-synthesized cells removed or replaced by repair    -2,351
+synthesized cells removed or replaced by repair    -2,594
 tie cells at SRAM inputs                            1,098
 buffers at SRAM read-data pins                        320
-port buffers                                          470
+port buffers                                          454
 scan output buffers and gates                          18
-clock tree buffers                                  2,603
+spare cells                                           420
+tie cells of the spare cells                          140
+clock tree buffers                                  2,651
 clock trunk buffers                                     3
 SRAM clock buffers                                     12
-timing and electrical repair                        9,224
-hold repair                                         2,622
-antenna diodes                                         16
-placed cells                                       51,918
+timing and electrical repair                       10,014
+hold repair                                         3,058
+antenna diodes                                         12
+tie cells split by the repair, one a load               3
+placed cells                                       53,492
 ================================================  =======
 
-Of the repair cells, 8,899 are already in place at the end of placement,
-where the repair also removes the 2,351 synthesized cells. Of the hold
-buffers, 1,957 are added after routing by the ECO stage, which repairs hold
-to a margin of 0.1 ns on the extracted layout. Both tables are
+Of the repair cells, 9,993 are already in place at the end of placement,
+where the repair also removes 2,521 of the synthesized cells. Of the hold
+buffers, 2,082 are added after routing by the ECO stage, which repairs hold
+to a margin of 0.1 ns on the extracted layout. The spare cells and their tie
+cells are 1.0% of the placed cells. Both tables are
 rebuilt by ``scripts/count_cells.py`` from the counting synthesis, the flat
 netlist and the final DEF, and the script fails unless the layout steps sum
 to the sign-off's placed cells.

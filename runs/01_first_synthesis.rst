@@ -9,14 +9,14 @@ corner Liberty, the synthesis script in ``tools/``) gave the following counts
     registers 11671
     area 1627276.001
 
-===============================  ============  ==============
-Item                             Count         Area (um2)
-===============================  ============  ==============
-Standard cells                   38,066        831,454
-Flops (all ``sg13g2_dfrbpq_1``)  11,647
-Clock gates (``sg13g2_slgcp_1``) 258
-SRAM macros                      6             795,821
-===============================  ============  ==============
+================================  ============  ==============
+Item                              Count         Area (um2)
+================================  ============  ==============
+Standard cells                    38,066        831,454
+Flops (all ``sg13g2_dfrbpq_1``)   11,647
+Clock gates (``sg13g2_slgcp_1``)  258
+SRAM macros                       6             795,821
+================================  ============  ==============
 
 The largest register groups, from the unit syntheses, are the register file
 (3,705 flops, both banks of the settings and of both tables), the write-back

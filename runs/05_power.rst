@@ -32,16 +32,16 @@ burst-issue condition), and also gate the register file's strobes and read
 data and the writer's counters. ``5355cfe`` splits the write-back entries to
 two gates of 64 flops each.
 
-==================  ==========  ==========  ==========  ==========
-Figure              Run 5       Run 11      After       Frozen RTL
-                                            ``f5bcde9`` ``5355cfe``
-==================  ==========  ==========  ==========  ==========
-full                41.08 mW    42.61 mW    40.28 mW    40.5 mW
-partial             17.68 mW    18.21 mW    15.45 mW    15.5 mW
-idle                7.83 mW     5.59 mW     4.96 mW     4.95 mW
-idle / full         19.1%       13.1%       12.3%       12.2%
-partial / full      43.0%       42.7%       38.4%       38.2%
-==================  ==========  ==========  ==========  ==========
+==================  ==========  ==========  ===========  ===========
+Figure              Run 5       Run 11      After        Frozen RTL
+                                            ``f5bcde9``  ``5355cfe``
+==================  ==========  ==========  ===========  ===========
+full                41.08 mW    42.61 mW    40.28 mW     40.5 mW
+partial             17.68 mW    18.21 mW    15.45 mW     15.5 mW
+idle                7.83 mW     5.59 mW     4.96 mW      4.95 mW
+idle / full         19.1%       13.1%       12.3%        12.2%
+partial / full      43.0%       42.7%       38.4%        38.2%
+==================  ==========  ==========  ===========  ===========
 
 The column after ``f5bcde9`` was measured in a separate build folder; the
 last column is the layout of the frozen RTL built in ``build/freeze``. The
