@@ -127,13 +127,14 @@ $(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.odb scripts/gds_merge.py
 	klayout -b -r scripts/gds_merge.py -rd def_file=$(ECO_BUILD)/final.def -rd gds_file=$@ 2>&1 | tee $(ECO_BUILD)/logs/gds.log
 
 # The rehearsal of the stage on the release layout, judged by its own sign-off
-# configuration, one group a run. The logic run also judges the goals on its
-# frozen figures.
+# configuration, one group a run. The goals need the frozen figures of the
+# logic run and the figures of the locked goals, from placement and the bench,
+# in the same run.
 .PHONY: eco-rehearsal
 eco-rehearsal:
 	$(MAKE) --no-print-directory metal-eco ECO=eco/rehearsal.eco
 	$(MAKE) --no-print-directory check-warnings LOGS=$(ECO_BUILD)/logs STAGES="metal_eco gds"
-	for groups in logic,goals timing routing; do \
+	for groups in logic,placement,bench,goals timing routing; do \
 		signoff run signoff/turtledove_hdr_rehearsal.toml -j $(THREADS) --only $$groups \
 			--out build/rehearsal_$${groups%%,*} || exit 1; \
 	done
