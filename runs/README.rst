@@ -8,24 +8,28 @@ against the real track capacity, with the count against the adjusted capacity
 in brackets. DRC is the router's own count. Area is the standard-cell and
 macro area over the core.
 
-=====  ==================  =============  ==========  ======  ======  =========  =====  ============  =======
-Run    Record              Stage reached  WNS         TNS     Hold    Overflow   DRC    Area (util.)  Commit
-=====  ==================  =============  ==========  ======  ======  =========  =====  ============  =======
-1      01_first_synthesis  synthesis
-2      02_clock_tree       clock tree     +0.106      0       +0.100                    63.4%         3d2ac2b
-3      02_clock_tree       clock tree     +0.515      0       +0.100                    62%           3d2ac2b
-4      03_route_to_final   final          +0.807      0       -0.289  0 (47)     0      62%           172aaa7
-5      03_route_to_final   final          +0.608      0       +0.063  0 (47)     0      62%           3d4b67b
-6      04_electrical       final          +0.666      0       +0.052  0 (0)      0                    e28b235
-7      04_electrical       final          +0.541      0       +0.069             0      56%           6052b5f
-8      04_electrical       final          +0.581      0       +0.047  0 (0)      0      56%           ee28007
-9      04_electrical       final          +0.580      0       +0.054  0 (0)      0      56%           4c8e468
-10     04_electrical       final          +0.596      0       +0.060  0 (0)      0      56%           9d4db44
-11     06_signoff          sign-off       +0.595      0       +0.042  0 (3)      0      56.4%         b8ad57d
-12     06_signoff          sign-off       +0.458      0       +0.039  0 (2)      0      56.4%         40040cb
-13     07_closure          sign-off       +0.451      0       +0.120  0 (2)      0      56.8%         797aac4
-14     07_closure          sign-off       +0.451      0       +0.120  0 (2)      0      56.8%         945923e
-=====  ==================  =============  ==========  ======  ======  =========  =====  ============  =======
+=====  ======================  =============  ==========  ======  ======  =========  =====  ============  =======
+Run    Record                  Stage reached  WNS         TNS     Hold    Overflow   DRC    Area (util.)  Commit
+=====  ======================  =============  ==========  ======  ======  =========  =====  ============  =======
+1      01_first_synthesis      synthesis
+2      02_clock_tree           clock tree     +0.106      0       +0.100                    63.4%         3d2ac2b
+3      02_clock_tree           clock tree     +0.515      0       +0.100                    62%           3d2ac2b
+4      03_route_to_final       final          +0.807      0       -0.289  0 (47)     0      62%           172aaa7
+5      03_route_to_final       final          +0.608      0       +0.063  0 (47)     0      62%           3d4b67b
+6      04_electrical           final          +0.666      0       +0.052  0 (0)      0                    e28b235
+7      04_electrical           final          +0.541      0       +0.069             0      56%           6052b5f
+8      04_electrical           final          +0.581      0       +0.047  0 (0)      0      56%           ee28007
+9      04_electrical           final          +0.580      0       +0.054  0 (0)      0      56%           4c8e468
+10     04_electrical           final          +0.596      0       +0.060  0 (0)      0      56%           9d4db44
+11     06_signoff              sign-off       +0.595      0       +0.042  0 (3)      0      56.4%         b8ad57d
+12     06_signoff              sign-off       +0.458      0       +0.039  0 (2)      0      56.4%         40040cb
+13     07_closure              sign-off       +0.451      0       +0.120  0 (2)      0      56.8%         797aac4
+14     07_closure              sign-off       +0.451      0       +0.120  0 (2)      0      56.8%         945923e
+15     09_release_1_1          final          +0.581      0       +0.124             0      58%           e7887fa
+16     09_release_1_1          sign-off       +0.555      0       +0.107  0 (1)      0      58%           e7887fa
+17     09_release_1_1          sign-off       +0.708      0       +0.109  0 (5)      0      57.4%         98e2dea
+18     09_release_1_1          sign-off       +0.708      0       +0.109  0 (5)      0      57.4%         47e2539
+=====  ======================  =============  ==========  ======  ======  =========  =====  ============  =======
 
 Run 2 had a pixel-clock latency of 2.59 to 4.48 ns and was not routed. Run 4
 had SRAM clocks behind a clock gate, and its hold figure came from a timer
@@ -43,4 +47,14 @@ min-RC extraction and hold repaired to 0.1 ns after routing, and also gave
 SIGNOFF PASS. Run 14 is ``make signoff RECORD=1`` on a clean checkout of the
 release commit, whose layout equals run 13's, and signs off release 1.0.
 
-``layout.png`` shows run 14 (``scripts/layout_picture.py`` on the final DEF).
+Run 15 is the first layout with spare cells, decaps and transition limits, and
+ran the flow of ``e7887fa`` with the two-drive buffer still in the clock
+tree's list. Its figures are the flow's own, and its insertion delay missed
+the specification. Run 16 passed the sign-off's logic and timing groups and
+its DRC. Run 17 keeps rows in the mouth beside the keep-out, and its whole
+sign-off failed only the record of release 1.0's figures. Run 18 is
+``make signoff RECORD=1`` on a clean checkout of ``47e2539``, whose layout
+equals run 17's, and passed the whole sign-off and every check of the
+project's own.
+
+``layout.png`` shows run 18 (``scripts/layout_picture.py`` on the final DEF).
