@@ -1,6 +1,88 @@
 Turtledove-HDR release notes
 ============================
 
+Release 1.1
+-----------
+
+Release 1.1 is commit ``47e2539``, the frozen RTL of commit ``5355cfe``
+laid out by the flow of that commit. ``make signoff RECORD=1`` built it from
+a clean checkout, with ``build/`` linked to an empty folder, as layout run
+18, in 45 minutes at eight threads. The sign-off command gave
+SIGNOFF PASS (29 checks passed), and the project's own checks
+passed ("18 passed, 0 failed"). The release is signed off, and nothing is open in
+``signoff/pending``. Release 1.0 (commit ``945923e``, run 14) stays as
+released.
+
+What changed:
+
+- Spare cells in the base layers: ten clusters of 56 cells (NAND, NOR,
+  inverter, mux, AND-OR, buffers of two drives, scan flops with reset, and
+  their tie cells), one beside each unit that a fix might touch, inserted by
+  a stage of their own after placement and fixed (Turtledove-HDR
+  specification, spare cells).
+- A metal-only ECO stage (``flow/metal_eco.tcl``, ``make metal-eco``) that
+  reconnects spare cells from a short change file and reroutes only the nets
+  that it touched, with its own sign-off configuration. Its rehearsal, a
+  gate moved to a spare of its cluster with the function kept, is a variant
+  build outside the release (run 19).
+- Decaps before detailed routing, beside every clock buffer and gate and
+  among the lanes. The sign-off's DRC is clean with them.
+- Transition limits in both modes: 0.5 ns at clock pins and 1.263 ns
+  elsewhere. The tree is built of buffers of four drives and more.
+- Power is measured at the slow corner as well as at typical, and the slow
+  corner's ratios are the targets' figures.
+- The floorplan keeps rows in the 40 um mouth beside the keep-out, so that
+  the register port's input buffers stand at their pins and the
+  ``cfg_rst_n`` net no longer runs 225 um unbuffered beside switching nets.
+- Every warning class of the flow's logs has a disposition, and the sign-off
+  script fails on a class without one. The output queue's read index is
+  proved by k-induction never to pass its last entry.
+- The testbench powers up with the configuration reset first, and the
+  interface now lets the two resets come in any order at power-up.
+
+================================  =====================  ===========  ===========
+Target                            Specification          Run 14       Run 18
+================================  =====================  ===========  ===========
+setup, ``func``, slow corner      120 MHz                +0.451 ns    +0.708 ns
+setup, ``shift``, slow corner     25 MHz                 +1.312 ns    +1.866 ns
+hold, both modes, fast corner     met                    +0.120 ns    +0.109 ns
+pixel-clock insertion, slow       at most 2.7 ns         1.574-2.280  1.844-2.479
+clock-pin transition, slow        at most 0.5 ns         0.326 ns     0.296 ns
+static IR drop per rail           at most 3%             0.115%       0.134%
+idle over full load, slow         at most 15%            11.9%        12.4%
+one beat in four, slow            at most 40%            38.1%        38.3%
+idle over full load, typical      at most 15%            12.2%        12.7%
+one beat in four, typical         at most 40%            38.2%        38.5%
+die area                          at most 3,590,910 um2  3,590,902    3,590,902
+placed cells                      at most 60,000         51,918       53,492
+DRC, LVS, antennas                clean                  pass         pass
+================================  =====================  ===========  ===========
+
+Run 14's slow-corner power and clock-pin transition were measured on its
+layout after the release. The power rose with the clock tree's larger
+buffers (41.42 mW at full load, typical, against 40.63 mW), and the hold
+buffers of the ECO stage with the new placement (3,058 against 2,622).
+
+Known limits of release 1.1, besides those of release 1.0 below that still
+hold:
+
+- The rehearsal's change file names nets of this release's layout. A layout
+  built by another flow commit names its repair nets afresh.
+- The spare tie nets carry eight loads each but the last of each cluster, so
+  a fix that ties a freed gate's inputs uses the room that its own spare
+  left, or the cluster's last tie net, or the unloaded high tie.
+- The noise estimate that found the reset-port coupling is the layout
+  tool's, and the sign-off has no noise check.
+- The power-up case with the configuration reset first is tested at three
+  gaps in the sign-off's bench runs and at more by hand (Turtledove-HDR
+  verification plan).
+- The Liberty models' check arcs still leave out the 5% on-chip variation,
+  so inputs read from them are up to 0.10 ns wider and outputs up to
+  0.13 ns narrower than the sign-off's flat figures (run 18).
+- The spare flops are outside the scan chains, as their clocks are tied
+  low, and a fix that uses one adds an unscanned flop unless it also
+  restitches a chain.
+
 Release 1.0
 -----------
 
@@ -72,4 +154,4 @@ Known limits
   and ``test_mode`` at 0.
 - Three mutants of the sign-off's draw survive (29 of 30 caught in all, 18 of 20 in control logic). The verification plan argues for each that no legal input tells it apart.
 - At power-up, a configuration reset before the pixel reset is outside the
-  specification and is not tested.
+  specification and is not tested (tested and allowed from release 1.1).
