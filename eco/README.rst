@@ -50,7 +50,10 @@ Change file
 -----------
 
 A change file holds one change a line, applied in order. A ``#`` starts a
-comment. CELL, PIN and NET are names as the routed database gives them.
+comment. CELL, PIN and NET are names as the routed database gives them. The
+names of synthesized gates and of the nets that the repair adds belong to one
+layout, so a change file is written against the layout that it applies to,
+and the stage stops on a name that the layout lacks.
 
 ==========================  ==================================================
 Line                        Change
