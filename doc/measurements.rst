@@ -231,7 +231,7 @@ Results
 -------
 
 The measurements below come from ``make signoff`` on a clean checkout of the
-release 1.1 commit (run 18 in the run table), and the floorplan check from
+release 1.1 commit ``97000cc`` (run 19 in the run table), and the floorplan check from
 the global-placement DEF of the same flow. Every negative test passed. The
 figures of release 1.0 (run 14) are in the release notes.
 
@@ -349,7 +349,7 @@ check fails with a line naming each fault::
       pins           543 ports signed off, 543 in the LEF, 542 in the Liberty {m_axi_bvalid missing from the slow Liberty}  FAIL
       pin sides      543 signal pins, 1 misplaced {m_axis_tvalid on west at (0.00, 245.18)}  FAIL
 
-The views below are those of the hand-off set of run 18, and the sign-off
+The views below are those of the hand-off set of run 19, and the sign-off
 figures come from the same run. Both corners passed in under a second each.
 The LEF's size, the 543 ports and their sides were found correct at both
 corners. The mean arrivals were 2.047 ns (``pix_clk``) and 0.949 ns
@@ -395,7 +395,7 @@ model's clock-to-output times come from the flow's own extraction, whose
 capacitance is about 2% above the sign-off's. In run 14 the register port's
 input hold read 0.08 to 0.24 ns narrower in the views, while its input
 buffers stood 230 um from the pins at the end of unbuffered port nets. In
-run 18, with the buffers at the pins, it reads 0.01 to 0.03 ns wider like
+run 19, with the buffers at the pins, it reads 0.01 to 0.03 ns wider like
 the other inputs, so the long port nets were the likely cause, although the
 difference was never broken down path by path.
 

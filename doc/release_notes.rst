@@ -4,10 +4,12 @@ Turtledove-HDR release notes
 Release 1.1
 -----------
 
-Release 1.1 is commit ``47e2539``, the frozen RTL of commit ``5355cfe``
+Release 1.1 is commit ``97000cc``, the frozen RTL of commit ``5355cfe``
 laid out by the flow of that commit. ``make signoff RECORD=1`` built it from
 a clean checkout, with ``build/`` linked to an empty folder, as layout run
-18, in 45 minutes at eight threads. The sign-off command gave
+19, in 51 minutes at eight threads. Its final DEF and its sign-off record
+equal those of run 18, the same check of the candidate ``47e2539``, whose
+flow was the same. The sign-off command gave
 SIGNOFF PASS (29 checks passed), and the project's own checks
 passed ("18 passed, 0 failed"). The release is signed off, and nothing is open in
 ``signoff/pending``. Release 1.0 (commit ``945923e``, run 14) stays as
@@ -24,7 +26,7 @@ What changed:
   reconnects spare cells from a short change file and reroutes only the nets
   that it touched, with its own sign-off configuration. Its rehearsal, a
   gate moved to a spare of its cluster with the function kept, is a variant
-  build outside the release (run 19).
+  build outside the release (run 20).
 - Decaps before detailed routing, beside every clock buffer and gate and
   among the lanes. The sign-off's DRC is clean with them.
 - Transition limits in both modes: 0.5 ns at clock pins and 1.263 ns
@@ -41,7 +43,7 @@ What changed:
   interface now lets the two resets come in any order at power-up.
 
 ================================  =====================  ===========  ===========
-Target                            Specification          Run 14       Run 18
+Target                            Specification          Run 14       Run 19
 ================================  =====================  ===========  ===========
 setup, ``func``, slow corner      120 MHz                +0.451 ns    +0.708 ns
 setup, ``shift``, slow corner     25 MHz                 +1.312 ns    +1.866 ns
@@ -78,7 +80,7 @@ hold:
   verification plan).
 - The Liberty models' check arcs still leave out the 5% on-chip variation,
   so inputs read from them are up to 0.10 ns wider and outputs up to
-  0.13 ns narrower than the sign-off's flat figures (run 18).
+  0.13 ns narrower than the sign-off's flat figures (run 19).
 - The spare flops are outside the scan chains, as their clocks are tied
   low, and a fix that uses one adds an unscanned flop unless it also
   restitches a chain.

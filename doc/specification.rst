@@ -329,7 +329,7 @@ Size
 The requirements estimated about 30,000 placed cells with two lanes. The
 frozen RTL (commit ``5355cfe``) synthesizes to 37,883 standard cells, of which
 11,676 are flops and 292 clock gates, and its layout places 53,492 cells with
-the spare cells (run 18 of the layout runs, release 1.1, built from a clean
+the spare cells (run 19 of the layout runs, release 1.1, built from a clean
 checkout). These measured figures are the planned size. The specification's
 ceiling is 60,000 cells.
 

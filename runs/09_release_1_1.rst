@@ -1,7 +1,7 @@
 Spare cells, decaps and transition limits
 =========================================
 
-Runs 15 to 18 build release 1.1 from the frozen RTL (``5355cfe``) and the
+Runs 15 to 19 build release 1.1 from the frozen RTL (``5355cfe``) and the
 frozen outline. The flow gained a spare-cell stage between placement and the
 clock tree (ten clusters of 56 cells), decaps in the fill stage, and
 transition limits in both modes' constraints (0.5 ns on clock pins, 1.263 ns
@@ -88,8 +88,8 @@ extraction. The others are on the final layouts with the sign-off's timing,
 and the power is the project's measurement. Full-load power rose with the
 larger clock buffers.
 
-Run 18, the release
--------------------
+Runs 18 and 19, the release
+---------------------------
 
 ``make signoff THREADS=8 RECORD=1`` on a clean checkout of ``47e2539``, with
 ``build/`` linked to an empty folder, rebuilt the layout from RTL, ran the
@@ -110,3 +110,12 @@ starts of the power-up runs, and the mutant check caught 29 of 30 and 18 of
 disposition of every warning class of the 18 stage logs, the proof of the
 output queue's index and the decap count. DRC ran the kit's main and extra
 rules without density, and the SRAMs are black boxes in LVS.
+
+The ECO rehearsal's make target then failed on the goals, which need the
+figures of the locked goals from placement and the bench in the same run,
+and the next commit judged them in one run with the logic group. Run 19 is
+the same ``make signoff THREADS=8 RECORD=1`` on a clean checkout of
+``97000cc``, which adds that change and the documents, and signs off release
+1.1. It took 51 minutes (3,050 s, DRC 2,747 s), gave SIGNOFF PASS with 29
+checks passed and "18 passed, 0 failed", and its final DEF and renewed
+record equal run 18's.

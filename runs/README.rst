@@ -29,6 +29,8 @@ Run    Record                  Stage reached  WNS         TNS     Hold    Overfl
 16     09_release_1_1          sign-off       +0.555      0       +0.107  0 (1)      0      58%           e7887fa
 17     09_release_1_1          sign-off       +0.708      0       +0.109  0 (5)      0      57.4%         98e2dea
 18     09_release_1_1          sign-off       +0.708      0       +0.109  0 (5)      0      57.4%         47e2539
+19     09_release_1_1          sign-off       +0.708      0       +0.109  0 (5)      0      57.4%         97000cc
+20     08_metal_eco_rehearsal  ECO sign-off   +0.708      0       +0.109  0 (5)      0      57.4%         97000cc
 =====  ======================  =============  ==========  ======  ======  =========  =====  ============  =======
 
 Run 2 had a pixel-clock latency of 2.59 to 4.48 ns and was not routed. Run 4
@@ -55,6 +57,9 @@ its DRC. Run 17 keeps rows in the mouth beside the keep-out, and its whole
 sign-off failed only the record of release 1.0's figures. Run 18 is
 ``make signoff RECORD=1`` on a clean checkout of ``47e2539``, whose layout
 equals run 17's, and passed the whole sign-off and every check of the
-project's own.
+project's own. Run 19 is the same on the release commit, with the same
+layout, and signs off release 1.1. Run 20 is the metal-only ECO rehearsal on
+run 19's layout, a variant build outside the release, judged by its own
+configuration's logic, timing and routing groups, with its goals.
 
-``layout.png`` shows run 18 (``scripts/layout_picture.py`` on the final DEF).
+``layout.png`` shows run 19 (``scripts/layout_picture.py`` on the final DEF).
