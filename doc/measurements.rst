@@ -273,14 +273,14 @@ the larger number of hold buffers, and the ratios by half a point.
 Late rising arrivals of ``pix_clk`` at each kind of sink, in ns, ``func``
 mode:
 
-============================  ==============  =======  ==============  =======
-Sinks                         Slow            Spread   Fast            Spread
-============================  ==============  =======  ==============  =======
-11,595 flops                  2.051 to 2.479  0.428    0.885 to 1.034  0.149
-6 SRAM clock pins             1.844 to 2.259  0.415    0.808 to 0.968  0.160
-292 clock gates               1.012 to 1.727  0.715    0.450 to 0.757  0.308
-SRAM lead over the flops      -0.208 to 0.635          -0.083 to 0.225
-============================  ==============  =======  ==============  =======
+============================  ===============  =======  ===============  =======
+Sinks                         Slow             Spread   Fast             Spread
+============================  ===============  =======  ===============  =======
+11,595 flops                  2.051 to 2.479   0.428    0.885 to 1.034   0.149
+6 SRAM clock pins             1.844 to 2.259   0.415    0.808 to 0.968   0.160
+292 clock gates               1.012 to 1.727   0.715    0.450 to 0.757   0.308
+SRAM lead over the flops      -0.208 to 0.635           -0.083 to 0.225
+============================  ===============  =======  ===============  =======
 
 =========================  ==========  ==========
 SRAM                       Slow        Fast

@@ -75,24 +75,27 @@ moved, and at most six nets rerouted. The goals are judged in the run of the
 logic group, together with the placement and bench checks, which give the
 figures of the locked goals. Every check of the three runs passed::
 
-    PASS  bench        16 of 16 items passed, 20 s
-    PASS  structure    7 of 7 items passed, 28 s
+    PASS  bench        16 of 16 items passed, 22 s
+    PASS  structure    7 of 7 items passed, 23 s
     PASS  placement    3 of 3 items passed, 37 s
-    PASS  crossings    7 of 7 items passed, 74 s
-    PASS  equiv        6 of 6 items passed, 77 s
-    PASS  frozen       11 of 11 items passed, 135 s
-    PASS  rtl          7 of 7 items passed, 316 s
+    PASS  crossings    7 of 7 items passed, 77 s
+    PASS  equiv        6 of 6 items passed, 78 s
+    PASS  frozen       11 of 11 items passed, 138 s
+    PASS  rtl          7 of 7 items passed, 332 s
     PASS  goals        7 of 7 items passed, 0 s
-    PASS  slack        36 of 36 items passed, 169 s
-    PASS  clocks       16 of 16 items passed, 319 s
-    PASS  sdc          21 of 21 items passed, 320 s
-    PASS  routing      6 of 6 items passed, 544 s
+    PASS  slack        36 of 36 items passed, 184 s
+    PASS  clocks       16 of 16 items passed, 342 s
+    PASS  sdc          21 of 21 items passed, 342 s
+    PASS  routing      6 of 6 items passed, 567 s
 
 The frozen check counted no cell added, removed, resized or moved, and four
 nets rerouted.
 
-The touched nets' slack was read with the sign-off's parasitics of the start
-and of the rehearsal, by the layout tool's timer. The worst setup path
+``make eco-rehearsal`` ran these on the release checkout after its
+``make signoff`` (run 19), in 21 minutes at four threads. The same stage and
+runs on run 18's identical layout gave the same figures. The touched nets'
+slack was read with the sign-off's parasitics of the start and of the
+rehearsal of run 18's layout, by the layout tool's timer. The worst setup path
 through ``_25804_`` on the pixel clock starts at the register file's
 acknowledge and ends at ``u_reg_file.noise_write[19]``.
 
