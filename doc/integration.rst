@@ -44,6 +44,23 @@ workload's power with every strap fed ideally (whole sign-off run 19), so the
 drop of the SoC grid up to the straps adds to it, and the sum must stay within
 the specification's 3% on each rail.
 
+The standard cells draw the power below on the testbench's workload (project
+power measurement on the final layout of run 19, activity from a simulation
+without cell delays, so glitches are left out). The slow corner's ratios are
+the specification's figures. The six SRAMs come on top and are reported
+apart, as estimates.
+
+=======================  =========  ===========  ========  ===========  ==============
+Corner                   Full load  Partial      Idle      Idle / full  Partial / full
+=======================  =========  ===========  ========  ===========  ==============
+slow, 1.08 V, 125 C      34.37 mW   13.18 mW     4.25 mW   12.4%        38.3%
+typical, 1.20 V, 25 C    41.42 mW   15.95 mW     5.25 mW   12.7%        38.5%
+=======================  =========  ===========  ========  ===========  ==============
+
+Partial load is one valid input beat in four, and idle is the clock running
+with no valid input. The fill stage places 17,864 decaps (593 pF at 1.2 V)
+beside the clock tree and among the lanes.
+
 Clocks
 ------
 
