@@ -59,12 +59,12 @@ $(BUILD)/pdn.odb: $(BUILD)/pdn.sum
 	$(call lay_out,flow/pdn.tcl,pdn)
 
 $(BUILD)/global_place.sum: $(BUILD)/pdn.odb FORCE
-	$(call fingerprint,$@,$< flow/global_place.tcl flow/scan_stitch.tcl $(FLOW_COMMON))
+	$(call fingerprint,$@,$< flow/global_place.tcl flow/scan_stitch.tcl flow/scan_common.tcl flow/control_nets.tcl flow/clusters.tcl $(FLOW_COMMON))
 $(BUILD)/global_place.odb: $(BUILD)/global_place.sum
 	$(call lay_out,flow/global_place.tcl,global_place)
 
 $(BUILD)/place.sum: $(BUILD)/global_place.odb FORCE
-	$(call fingerprint,$@,$< flow/place.tcl $(FLOW_COMMON))
+	$(call fingerprint,$@,$< flow/place.tcl flow/control_nets.tcl flow/clusters.tcl $(FLOW_COMMON))
 $(BUILD)/place.odb: $(BUILD)/place.sum
 	$(call lay_out,flow/place.tcl,place)
 
@@ -74,7 +74,7 @@ $(BUILD)/spares.odb: $(BUILD)/spares.sum
 	$(call lay_out,flow/spares.tcl,spares)
 
 $(BUILD)/cts.sum: $(BUILD)/spares.odb FORCE
-	$(call fingerprint,$@,$< flow/cts.tcl $(FLOW_TIMED))
+	$(call fingerprint,$@,$< flow/cts.tcl flow/scan_reorder.tcl flow/scan_common.tcl flow/gated_trees.tcl flow/clusters.tcl $(FLOW_TIMED))
 $(BUILD)/cts.odb: $(BUILD)/cts.sum
 	$(call lay_out,flow/cts.tcl,cts)
 
@@ -173,7 +173,7 @@ SRAM_MODELS := $(addprefix $(KIT)/sg13g2_sram/verilog/,RM_IHPSG13_1P_512x64_c2_b
 # routed netlist and the reset check the synthesized one.
 EQUIVALENCE_NETLIST ?= $(CHECKS)/global_place.v
 SCAN_NETLIST ?= $(CHECKS)/final.v
-SCAN_CHAINS ?= $(BUILD)/scan_chains.txt
+SCAN_CHAINS ?= $(BUILD)/scan_chains_cts.txt
 XCHECK_NETLIST ?= $(BUILD)/synth.v
 
 SCAN_SOURCES = $(CHECKS)/cell_models.v tb/scan/sg13g2_slgcp_1.sv $(SRAM_MODELS) tb/scan/tb_scan_shift.sv

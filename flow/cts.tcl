@@ -99,14 +99,13 @@ puts [format "pix_clk trunk: %d buffers from x %.1f to the root at %.1f %.1f" [l
 # trees behind the clock gates first, then the tree from the root and the
 # cfg_clk tree
 # The gated trees are built first so that the tree from the root sees their
-# latency and gives the gates an earlier clock. Built in one call, the gated
-# branches are not balanced and leave 1.5 ns of skew. The flags repeat the
-# kit's limits, because they replace the defaults: Liberty's fanout of 8
-# holds on clock nets too.
+# latency and gives the gates an earlier clock. The flags repeat the kit's
+# limits, because they replace the defaults: Liberty's fanout of 8 holds on
+# clock nets too.
+source [file join [file dirname [info script]] gated_trees.tcl]
 set tree_options [list -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
     -root_buf sg13g2_buf_16 -sink_clustering_size 8 -distance_between_buffers 400 {*}$cts_tool_options]
 estimate_parasitics -placement
-clock_tree_synthesis -clk_nets $gated_nets {*}$tree_options
 clock_tree_synthesis -clk_nets [list [$tap_net getName] cfg_clk] {*}$tree_options
 set_propagated_clock [all_clocks]
 
@@ -115,7 +114,7 @@ set_propagated_clock [all_clocks]
 # of the nearest flop that no clock gate drives, where a net with room for
 # one more load is found, so that it leads the flops. The lead helps hold into the sram and
 # the two-cycle read.
-set sram_lead_levels 3
+set sram_lead_levels 5
 proc driver_of {net} {
     foreach term [$net getITerms] {
         if {[$term isOutputSignal]} { return $term }
@@ -187,6 +186,51 @@ foreach pin $sram_clock_pins {
     }
     puts [format "sram clock %s: %.1f um from the tree, %d buffers" $macro $length [expr {$length > 300.0 ? 2 : 1}]]
 }
+
+# sizes of the leaf buffers from the root
+# The tree builder makes nearly every buffer a sg13g2_buf_16, whose clock
+# edges at the gates and registers stand near 50 ps against an aim of 200.
+# Each leaf buffer is made the smallest of the tree's sizes that keeps the
+# edges at its loads within the aim, since these buffers run in every window,
+# idle included. Made smaller on every level, the tree came 0.6 ns later.
+proc clock_leaf {inst} {
+    foreach term [[[$inst findITerm X] getNet] getITerms] {
+        if {[$term isInputSignal] && [string match clkbuf* [[$term getInst] getName]]} { return 0 }
+    }
+    return 1
+}
+proc worst_edge_at_loads {inst} {
+    set worst 0.0
+    foreach term [[[$inst findITerm X] getNet] getITerms] {
+        set pin [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]]
+        set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    }
+    return $worst
+}
+set clock_edge_aim 0.2
+estimate_parasitics -placement
+set leaves 0
+set resized 0
+foreach inst [$block getInsts] {
+    if {![string match clkbuf* [$inst getName]] || [string match clkbuf_gate_* [$inst getName]] || ![clock_leaf $inst]} continue
+    incr leaves
+    set current [$inst getMaster]
+    foreach size {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} {
+        if {$size eq [$current getName]} break
+        $inst swapMaster [[ord::get_db] findMaster $size]
+        if {[worst_edge_at_loads $inst] <= $clock_edge_aim} {
+            incr resized
+            break
+        }
+        $inst swapMaster $current
+    }
+}
+puts "leaf buffers from the root: $leaves, $resized made smaller"
+
+# scan chains by clock arrival
+estimate_parasitics -placement
+source [file join [file dirname [info script]] scan_reorder.tcl]
+reorder_scan_chains $build/scan_chains.txt $build/scan_chains_cts.txt
 
 # port budgets follow the tree
 set ::clock_tree_built 1

@@ -1,7 +1,15 @@
 source [file join [file dirname [info script]] design.tcl]
 load_stage pdn
 
-global_placement -timing_driven -density 0.62 -random_seed 1
+# control nets from the loads of a first placement
+# The timing-driven placement repairs and times nets as it goes, so a net of
+# thousands of loads has to stand buffered before it starts.
+set block [ord::get_db_block]
+global_placement -density 0.62 -random_seed 1
+source [file join [file dirname [info script]] control_nets.tcl]
+build_control_nets
+
+global_placement -timing_driven -skip_initial_place -density 0.62 -random_seed 1
 
 source [file join [file dirname [info script]] scan_stitch.tcl]
 global_connect

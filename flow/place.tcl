@@ -23,12 +23,14 @@ foreach blockage [$block getBlockages] {
 }
 
 # sram pins
-# Every tied input of an SRAM gets a tie cell of its own, and every read-data
-# pin a buffer, placed just beyond the halo in front of the pin. The synthesized
-# constants reach the SRAMs through long shared trees of tie cells and
-# inverters, and the read data of the outer row runs hundreds of microns out of
-# the channel, both over the SRAM pins' slew and capacitance limits.
+# Tied inputs of an SRAM share a tie cell, at most eight neighbouring pins of
+# one value within 40 um, and every read-data pin gets a buffer, each placed
+# just beyond the halo in front of its pin. The synthesized constants reach
+# the SRAMs through long shared trees of tie cells and inverters, and the read
+# data of the outer row runs hundreds of microns out of the channel, both over
+# the SRAM pins' slew and capacitance limits.
 set halo 20.0
+set tie_reach 40.0
 proc driver_of {net} {
     foreach term [$net getITerms] {
         if {[$term isOutputSignal]} { return $term }
@@ -55,6 +57,10 @@ proc place_beside {inst term} {
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
 }
+proc pin_centre {term} {
+    set box [$term getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
 
 set db [ord::get_db]
 set tie_master(1) [$db findMaster sg13g2_tiehi]
@@ -64,22 +70,14 @@ set pin_cells {}
 set pin_nets {}
 set abandoned {}
 foreach inst $macros {
+    set tied {}
     foreach term [$inst getITerms] {
         set net [$term getNet]
         if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
         if {[$term isInputSignal]} {
             set value [constant_of $net]
             if {$value eq ""} continue
-            set tie [odb::dbInst_create $block $tie_master($value) sram_tie_[llength $pin_cells]]
-            set tie_net [odb::dbNet_create $block sram_tie_net_[llength $pin_cells]]
-            $term disconnect
-            $term connect $tie_net
-            foreach output [$tie getITerms] {
-                if {[$output isOutputSignal]} { $output connect $tie_net }
-            }
-            place_beside $tie $term
-            lappend pin_cells $tie
-            lappend pin_nets $tie_net
+            lappend tied [list $term $value {*}[pin_centre $term]]
             lappend abandoned [$net getName]
         } elseif {[string match A_DOUT* [[$term getMTerm] getName]] && [llength [$net getITerms]] > 1} {
             set buffer [odb::dbInst_create $block $buffer_master sram_read_[llength $pin_cells]]
@@ -92,6 +90,39 @@ foreach inst $macros {
             lappend pin_cells $buffer
             lappend pin_nets $read_net
         }
+    }
+
+    # runs of neighbouring pins of one value, eight at most
+    set runs {}
+    foreach value {0 1} {
+        set run {}
+        foreach pin [lsort -integer -index 3 [lsort -integer -index 2 [lsearch -all -inline -index 1 $tied $value]]] {
+            if {[llength $run]} {
+                lassign [lindex $run 0] - - first_x first_y
+                lassign $pin - - x y
+                if {[llength $run] == 8 || abs($x - $first_x) + abs($y - $first_y) > $tie_reach * $dbu} {
+                    lappend runs $run
+                    set run {}
+                }
+            }
+            lappend run $pin
+        }
+        if {[llength $run]} { lappend runs $run }
+    }
+    foreach run $runs {
+        set tie [odb::dbInst_create $block $tie_master([lindex $run 0 1]) sram_tie_[llength $pin_cells]]
+        set tie_net [odb::dbNet_create $block sram_tie_net_[llength $pin_cells]]
+        foreach output [$tie getITerms] {
+            if {[$output isOutputSignal]} { $output connect $tie_net }
+        }
+        foreach pin $run {
+            set term [lindex $pin 0]
+            $term disconnect
+            $term connect $tie_net
+        }
+        place_beside $tie [lindex $run [expr {[llength $run] / 2}] 0]
+        lappend pin_cells $tie
+        lappend pin_nets $tie_net
     }
 }
 

@@ -3,27 +3,7 @@
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-proc driver_of {net} {
-    foreach term [$net getITerms] {
-        if {[$term isOutputSignal]} { return $term }
-    }
-    return NULL
-}
-
-# The clock port behind a flop, traced back through buffers and clock gates.
-proc clock_root {net} {
-    for {set depth 0} {$depth < 32} {incr depth} {
-        foreach port [$net getBTerms] { return [$port getName] }
-        set driver [driver_of $net]
-        if {$driver eq "NULL"} { return "" }
-        set inst [$driver getInst]
-        set input [$inst findITerm CLK]
-        if {$input eq "NULL"} { set input [$inst findITerm A] }
-        if {$input eq "NULL" || [$input getNet] eq "NULL"} { return "" }
-        set net [$input getNet]
-    }
-    return ""
-}
+source [file join [file dirname [info script]] scan_common.tcl]
 
 set flops {}
 foreach inst [$block getInsts] {
@@ -36,24 +16,6 @@ dict for {root members} $flops {
 }
 foreach root [dict keys $flops] {
     if {$root ni {pix_clk cfg_clk}} { error "flops clocked from '$root' belong to no chain" }
-}
-
-# First stages of synchronizers: a flop whose data comes straight from a port,
-# a constant or a flop of the other clock. A chain must not end on one.
-proc first_stage {inst} {
-    set net [[$inst findITerm D] getNet]
-    if {$net eq "NULL"} { return 1 }
-    if {[llength [$net getBTerms]]} { return 1 }
-    set driver [driver_of $net]
-    if {$driver eq "NULL"} { return 1 }
-    set source [$driver getInst]
-    if {[string match sg13g2_tie* [[$source getMaster] getName]]} { return 1 }
-    if {[$source findITerm SCD] ne "NULL"} {
-        set own [clock_root [[$inst findITerm CLK] getNet]]
-        set other [clock_root [[$source findITerm CLK] getNet]]
-        if {$own ne $other} { return 1 }
-    }
-    return 0
 }
 
 # Serpentine order: the flops are cut into horizontal strips of equal count,

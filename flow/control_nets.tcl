@@ -1,0 +1,136 @@
+# constants, scan enable and resets
+# These nets reach thousands of pins. Left to the placer's repair, they got
+# up to a fifth more buffers than the kit's fanout limit of eight needs, and a
+# tie cell drove 7,332 reset pins through 1,350 buffers. They are kept from
+# that repair through global placement and built here from the placed loads:
+# a tie cell for every eight loads, and for the others a tree whose every net
+# drives at most eight loads of one cluster.
+
+source [file join [file dirname [info script]] clusters.tcl]
+
+proc net_driver {net} {
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} { return $term }
+    }
+    return NULL
+}
+
+proc net_loads {net} {
+    set loads {}
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal] || [[[$term getInst] getMaster] isBlock]} continue
+        set box [$term getBBox]
+        lappend loads [list $term [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    return $loads
+}
+
+# nets of each kind, by what drives them and what they reach
+proc control_nets {} {
+    set ties {}
+    set trees {}
+    foreach net [$::block getNets] {
+        if {[$net getSigType] ne "SIGNAL"} continue
+        set count [llength [$net getITerms]]
+        if {$count <= 9} continue
+        if {[$net getName] eq "scan_en"} {
+            lappend trees $net
+            continue
+        }
+        set driver [net_driver $net]
+        if {$driver eq "NULL"} continue
+        if {[string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+            if {[llength [net_loads $net]] > 8} { lappend ties $net }
+            continue
+        }
+        if {$count <= 65} continue
+        set resets 0
+        foreach term [$net getITerms] {
+            if {[[$term getMTerm] getName] eq "RESET_B"} { incr resets }
+        }
+        if {$resets >= 0.9 * ($count - 1)} { lappend trees $net }
+    }
+    list $ties $trees
+}
+
+proc split_tie {net index} {
+    set driver [net_driver $net]
+    set master [[$driver getInst] getMaster]
+    set output [[$driver getMTerm] getName]
+    set cells {}
+    set count 0
+    foreach group [cluster_loads [net_loads $net] 8] {
+        lassign [load_centre $group] x y
+        set tie [odb::dbInst_create $::block $master control_tie_${index}_$count]
+        set tie_net [odb::dbNet_create $::block control_tie_${index}_${count}_net]
+        [$tie findITerm $output] connect $tie_net
+        foreach load $group {
+            [lindex $load 0] disconnect
+            [lindex $load 0] connect $tie_net
+        }
+        $tie setLocation $x $y
+        $tie setPlacementStatus PLACED
+        lappend cells $tie
+        incr count
+    }
+    if {[llength [$net getITerms]] == 1} {
+        odb::dbInst_destroy [$driver getInst]
+        odb::dbNet_destroy $net
+    }
+    return $cells
+}
+
+# Buffers grow with the level, as their clusters spread.
+proc build_signal_level {prefix loads level} {
+    if {[llength $loads] <= 8} { return $loads }
+    set master [lindex {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} [expr {min($level, 3)}]]
+    set next {}
+    set count 0
+    foreach group [cluster_loads $loads 8] {
+        lassign [load_centre $group] x y
+        set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster $master] ${prefix}_$count]
+        set net [odb::dbNet_create $::block ${prefix}_net_$count]
+        [$buffer findITerm X] connect $net
+        foreach load $group {
+            [lindex $load 0] disconnect
+            [lindex $load 0] connect $net
+        }
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        lappend next [list [$buffer findITerm A] $x $y]
+        incr count
+    }
+    build_signal_level ${prefix}_up $next [expr {$level + 1}]
+}
+
+proc build_signal_tree {net index} {
+    set top [build_signal_level control_tree_$index [net_loads $net] 0]
+    foreach load $top {
+        set term [lindex $load 0]
+        if {[$term getNet] ne $net} {
+            $term disconnect
+            $term connect $net
+        }
+    }
+}
+
+proc build_control_nets {} {
+    lassign [control_nets] tie_nets tree_nets
+    set ties {}
+    set index 0
+    foreach net $tie_nets {
+        lappend ties {*}[split_tie $net $index]
+        incr index
+    }
+    foreach net $tree_nets {
+        build_signal_tree $net $index
+        incr index
+    }
+    set buffers [get_cells control_tree_*]
+    set_dont_touch [get_cells [lmap cell $ties { $cell getName }]]
+    set_dont_touch [get_nets [lmap cell $ties { string cat [$cell getName] _net }]]
+    set_dont_touch $buffers
+    set_dont_touch [get_nets control_tree_*]
+    puts [format "control nets: %d tie nets into %d tie cells, %d nets into trees of %d buffers" \
+        [llength $tie_nets] [llength $ties] [llength $tree_nets] [llength $buffers]]
+}
