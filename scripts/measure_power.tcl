@@ -95,6 +95,60 @@ proc power_groups {window from to saif_file} {
     return $groups
 }
 
+# Each instance's power, when INSTANCE_POWER is 1, goes to a TSV beside the
+# window's report. The group column follows the report's own rule: a cell
+# whose every output is on a clock network (a cell without outputs too)
+# counts as Clock, ahead of Sequential.
+set instance_power [expr {[info exists ::env(INSTANCE_POWER)] && $::env(INSTANCE_POWER) eq "1"}]
+if {$instance_power} {
+    set cells [get_cells *]
+    set clock_outputs [dict create]
+    set other_outputs [dict create]
+    foreach pin [get_pins -hierarchical * -filter "direction==output"] {
+        set name [get_full_name [get_property $pin instance]]
+        if {[sta::is_clock $pin]} {
+            dict set clock_outputs $name 1
+        } else {
+            dict set other_outputs $name 1
+        }
+    }
+    set instance_rows [dict create]
+    foreach cell $cells {
+        set name [get_full_name $cell]
+        set master [get_property $cell ref_name]
+        if {$master in $sram_masters || [get_property $cell is_macro] || [get_property $cell is_memory]} {
+            set group Macro
+        } elseif {![dict exists $other_outputs $name]} {
+            set group Clock
+        } elseif {[get_property $cell is_sequential]} {
+            set group Sequential
+        } else {
+            set group Combinational
+        }
+        dict set instance_rows $name [list $master $group [dict exists $clock_outputs $name]]
+    }
+}
+
+proc write_instance_power {window} {
+    set table [file join $::env(RESULT_DIR) power_$window$::suffix.tsv]
+    with_output_to_variable text {report_power -instances $::cells -digits 6}
+    set handle [open $table w]
+    puts $handle "instance\tmaster\tgroup\tclock_output\tinternal\tswitching\tleakage\ttotal"
+    set count 0
+    foreach {line internal switching leakage total name} \
+        [regexp -all -inline -line {^\s*(\S+e[-+]\d+) (\S+e[-+]\d+) (\S+e[-+]\d+) (\S+e[-+]\d+) (\S+)$} $text] {
+        set name [string map {\\ ""} $name]
+        lassign [dict get $::instance_rows $name] master group clock_output
+        puts $handle [join [list $name $master $group $clock_output $internal $switching $leakage $total] \t]
+        incr count
+    }
+    close $handle
+    if {$count != [llength $::cells]} {
+        error "$table holds $count instances of [llength $::cells]"
+    }
+    puts "wrote $table, $count instances"
+}
+
 set power [dict create]
 foreach {window saif_file} $windows {
     foreach edge {from to} {
@@ -107,6 +161,7 @@ foreach {window saif_file} $windows {
         error [format "%s covers %.1f ns, the %s window %.1f ns" $saif_file $length $window [expr {$to - $from}]]
     }
     set groups [power_groups $window $from $to $saif_file]
+    if {$instance_power} { write_instance_power $window }
     dict set power $window [expr {[dict get $groups Total] - [dict get $groups Macro] - [dict get $groups Pad]}]
     puts [format "%-8s %9.1f to %9.1f ns  %8.3f mW (clock %.3f, sequential %.3f, combinational %.3f)" \
         $window $from $to [expr {[dict get $power $window] * 1e3}] [expr {[dict get $groups Clock] * 1e3}] \
