@@ -442,5 +442,32 @@ measure-decaps: $(FINAL_LAYOUT)
 	@mkdir -p $(MEASURE)
 	python3 scripts/measure_decaps.py $(FINAL_DEF) 2>&1 | tee $(MEASURE)/decaps.log
 
+# standard-cell power at the slow corner by group and by unit
+
+# The slow corner is measured again from the activity of the last measure-power
+# run, with a table of every instance, and its reports must equal that run's.
+# The split must then reject a full-window table without its highest cell.
+POWER_SPLIT := $(POWER)/split
+POWER_SPLIT_ARGUMENTS = --results $(POWER_SPLIT) --corner slow --def $(FINAL_DEF) --synth $(BUILD)/synth.v \
+	--lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
+	$(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_512x16_c2_bm_bist.lef
+
+.PHONY: power-split
+power-split:
+	@mkdir -p $(POWER_SPLIT)
+	INSTANCE_POWER=1 $(call power_at_corner,slow,$(POWER)/workload.log,$(POWER_WINDOWS),$(POWER_SPLIT)) \
+		> $(POWER_SPLIT)/measure.log 2>&1 || grep -q '^POWER FAIL (slow)' $(POWER_SPLIT)/measure.log
+	for window in full partial idle; do \
+		cmp $(POWER)/power_$${window}_slow.rpt $(POWER_SPLIT)/power_$${window}_slow.rpt || exit 1; \
+	done
+	python3 scripts/power_split.py $(POWER_SPLIT_ARGUMENTS) | tee $(POWER_SPLIT)/power_split_slow.rst
+	highest=$$(awk -F'\t' 'NR > 1 && $$3 != "Macro" && $$8 > most { most = $$8; row = NR } END { print row }' \
+		$(POWER_SPLIT)/power_full_slow.tsv); \
+	awk -v row=$$highest 'NR != row' $(POWER_SPLIT)/power_full_slow.tsv > $(POWER_SPLIT)/missing_cell.tsv
+	! python3 scripts/power_split.py $(POWER_SPLIT_ARGUMENTS) --table $(POWER_SPLIT)/missing_cell.tsv \
+		> $(POWER_SPLIT)/missing_cell.check 2>&1
+	grep -E '^FAIL: the groups sum to' $(POWER_SPLIT)/missing_cell.check
+	grep -E '^FAIL: the units sum to' $(POWER_SPLIT)/missing_cell.check
+
 # warnings of every stage
 include tools/warnings.mk
