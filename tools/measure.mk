@@ -18,3 +18,49 @@ define activity_window
 		--activity-from $$(awk -v ns=$(3) 'BEGIN { printf "%d", ns * 1000 }') \
 		-timeout $$(awk -v ns=$(4) 'BEGIN { printf "%d", ns * 1000 }') > $(2:.saif=.log) 2>&1 || true
 endef
+
+# where the layout spends its cells
+# Every stage database is dumped as it stands, and the final one is timed at
+# the fast corner on its own extraction. Set STAGE_LAYOUTS empty to read the
+# stage databases without rebuilding them.
+LAYOUT_SPEND := build/layout_spend
+SPEND_STAGES := floorplan scan pdn global_place place spares cts global_route fill route eco final
+STAGE_LAYOUTS ?= $(BUILD)/%.odb
+SPEND_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
+SPEND_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SPEND_VIEWS = --lef $(SPEND_PLATFORM)/lef/sg13g2_stdcell.lef \
+	--lef $(SPEND_PLATFORM)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
+	--lef $(SPEND_KIT)/lef/RM_IHPSG13_1P_512x16_c2_bm_bist.lef \
+	--liberty $(SPEND_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	--liberty $(SPEND_KIT)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
+	--liberty $(SPEND_KIT)/lib/RM_IHPSG13_1P_512x16_c2_bm_bist_slow_1p08V_125C.lib
+
+define layout_spend
+	python3 scripts/layout_spend.py --dumps $(1) --flat $(BUILD)/synth.v --def $(FINAL_DEF) \
+		--placed-def $(BUILD)/global_place.def --hold-paths $(2) $(SPEND_VIEWS)
+endef
+
+$(LAYOUT_SPEND)/dumps/%.txt: $(STAGE_LAYOUTS) scripts/dump_instances.tcl
+	@mkdir -p $(@D)
+	DB_FILE=$(BUILD)/$*.odb DUMP_FILE=$@ $(LAYOUT) scripts/dump_instances.tcl > $(@:.txt=.log) 2>&1
+
+$(LAYOUT_SPEND)/hold_paths.txt: $(FINAL_LAYOUT) scripts/dump_hold_paths.tcl
+	@mkdir -p $(@D)
+	BUILD_DIR=$(BUILD) SDC_FILE=$(SDC) THREADS=$(THREADS) LAYOUT_HOOKS=tools/layout_hooks.tcl \
+		SPEF_FILE=$(FINAL_SPEF_FAST) DUMP_FILE=$@ $(LAYOUT) scripts/dump_hold_paths.tcl > $(@:.txt=.log) 2>&1
+
+.PHONY: layout-spend layout-spend-selftest
+layout-spend: $(SPEND_STAGES:%=$(LAYOUT_SPEND)/dumps/%.txt) $(LAYOUT_SPEND)/hold_paths.txt scripts/layout_spend.py
+	$(call layout_spend,$(LAYOUT_SPEND)/dumps,$(LAYOUT_SPEND)/hold_paths.txt) | tee $(LAYOUT_SPEND)/layout_spend.rst
+
+# The tables must not add up when the final dump loses a cell, nor when a
+# hold cell has no timed path.
+layout-spend-selftest: $(SPEND_STAGES:%=$(LAYOUT_SPEND)/dumps/%.txt) $(LAYOUT_SPEND)/hold_paths.txt
+	rm -rf $(LAYOUT_SPEND)/bad && mkdir -p $(LAYOUT_SPEND)/bad/dumps
+	cp $(SPEND_STAGES:%=$(LAYOUT_SPEND)/dumps/%.txt) $(LAYOUT_SPEND)/bad/dumps
+	sed -i '0,/^hold[0-9]* /{/^hold[0-9]* /d}' $(LAYOUT_SPEND)/bad/dumps/final.txt
+	! $(call layout_spend,$(LAYOUT_SPEND)/bad/dumps,$(LAYOUT_SPEND)/hold_paths.txt) > $(LAYOUT_SPEND)/bad/dump.check 2>&1
+	grep -E '^FAIL: the stages sum to [0-9]+ cells, the final DEF holds' $(LAYOUT_SPEND)/bad/dump.check
+	sed '0,/^hold[0-9]* /{/^hold[0-9]* /d}' $(LAYOUT_SPEND)/hold_paths.txt > $(LAYOUT_SPEND)/bad/hold_paths.txt
+	! $(call layout_spend,$(LAYOUT_SPEND)/dumps,$(LAYOUT_SPEND)/bad/hold_paths.txt) > $(LAYOUT_SPEND)/bad/hold.check 2>&1
+	grep -E '^FAIL: 1 hold cells with no timed path through them' $(LAYOUT_SPEND)/bad/hold.check
