@@ -604,6 +604,40 @@ def print_reasons(layout, origin, capacitance, wire_capacitance, top, where, che
           f"({number(sum(r['cells'] for r in roots if r['loads'] <= FANOUT_LIMIT))} cells). "
           f"The floor sums to {number(sum(r['floor'] for r in roots))}.")
 
+    groups = collections.OrderedDict((label, collections.Counter()) for label in (
+        "constant nets (tie cells)", "scan enable", "resets", "other nets of more than 8 loads",
+        "nets of 8 loads or fewer"))
+    for entry in roots:
+        signal = signal_of(layout, entry["root"], False)
+        pins = collections.Counter(pin for _, pin in entry["leaves"])
+        if signal.startswith("tie "):
+            label = "constant nets (tie cells)"
+        elif pins and pins.most_common(1)[0][0] == "SCE":
+            label = "scan enable"
+        elif pins and pins.most_common(1)[0][0] == "RESET_B" and entry["loads"] > FANOUT_LIMIT:
+            label = "resets"
+        elif entry["loads"] > FANOUT_LIMIT:
+            label = "other nets of more than 8 loads"
+        else:
+            label = "nets of 8 loads or fewer"
+        group = groups[label]
+        group["roots"] += 1
+        group["loads"] += entry["loads"]
+        group["cells"] += entry["cells"]
+        group["floor"] += min(entry["floor"], entry["cells"])
+    output = [["Root", "Roots", "Loads", "Cells", "Floor", "Above the floor"]]
+    for label, group in groups.items():
+        output.append([label, number(group["roots"]), number(group["loads"]), number(group["cells"]),
+                       number(group["floor"]), number(group["cells"] - group["floor"])])
+    cells = sum(group["cells"] for group in groups.values())
+    output.append(["electrical repair", number(sum(group["roots"] for group in groups.values())),
+                   number(sum(group["loads"] for group in groups.values())), number(cells),
+                   number(sum(group["floor"] for group in groups.values())),
+                   number(cells - sum(group["floor"] for group in groups.values()))])
+    check(cells == sum(r["cells"] for r in roots), f"the kinds of root lose cells at the {where}")
+    print(f"\nElectrical repair cells of the {where} by the kind of root\n")
+    print(table(output))
+
     output = [["Root net", "Loads", "Cells", "Floor", "Unit", "Signal", "Loads are"]]
     for entry in sorted(roots, key=lambda r: (-r["cells"], r["root"]))[:top]:
         output.append([entry["root"], number(entry["loads"]), number(entry["cells"]), number(entry["floor"]),
@@ -727,7 +761,7 @@ def report(arguments):
     counted = sum(len(entries) for entries in classes.values())
     output.append(["hold cells", number(counted), "", "", "", "", ""])
     check(counted == holds, f"the classes hold {counted} hold cells, the layout {holds}")
-    print("\nHold cells by the worst fast hold path through them, with its capture minus launch clock arrival (ns)\n")
+    print("\nHold cells by the worst fast hold path through them, with its capture minus launch clock arrival after the common-path credit (ns, fast corner)\n")
     print(table(output))
 
     # scan hops across the clock tree
