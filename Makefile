@@ -181,7 +181,8 @@ XCHECK_SOURCES = $(KIT_CELL_MODELS) $(SRAM_MODELS) tb/xcheck/tb_reset_xcheck.sv
 
 include tools/equivalence.mk tools/checks_sim.mk
 
-.PHONY: equivalence equivalence-selftest scan-shift scan-shift-selftest reset-xcheck reset-xcheck-selftest
+.PHONY: equivalence equivalence-selftest scan-shift scan-shift-selftest reset-xcheck reset-xcheck-selftest \
+	sram-xcheck sram-xcheck-selftest
 
 $(CHECKS)/%.v: $(BUILD)/%.odb
 	@mkdir -p $(CHECKS)
@@ -219,6 +220,22 @@ reset-xcheck: $(XCHECK_NETLIST)
 reset-xcheck-selftest:
 	python3 scripts/reset_xcheck.py --simulator "$(CHECK_SIMULATOR)" --work $(CHECKS)/reset_xcheck_selftest \
 		--drop-reset m_axis_tvalid $(RTL_FILES) $(XCHECK_SOURCES)
+
+# The SRAM pins are probed on a case of the top-level testbench, which
+# starts from power-up and reaches every macro, on the reset check's netlist.
+SRAM_XCHECK_CASE ?= resets
+SRAM_XCHECK_SOURCES = $(KIT_CELL_MODELS) $(SRAM_MODELS) tb/axi_dram_model.sv tb/tb_turtledove_hdr.sv \
+	tb/xcheck/sram_probe.sv
+
+sram-xcheck: $(XCHECK_NETLIST)
+	python3 scripts/sram_xcheck.py --simulator "taskset -c $(CORES) $(CHECK_SIMULATOR)" --work $(CHECKS)/sram_xcheck \
+		--case $(SRAM_XCHECK_CASE) --netlist $(XCHECK_NETLIST) $(SRAM_XCHECK_SOURCES)
+
+# the netlist with the reset of the delay-row write enable cut
+sram-xcheck-selftest: $(XCHECK_NETLIST)
+	python3 scripts/sram_xcheck.py --simulator "taskset -c $(CORES) $(CHECK_SIMULATOR)" \
+		--work $(CHECKS)/sram_xcheck_selftest --case $(SRAM_XCHECK_CASE) --netlist $(XCHECK_NETLIST) \
+		--cut-reset u_row_cache.delay_write $(SRAM_XCHECK_SOURCES)
 
 # floorplan check and layout measurements
 

@@ -33,6 +33,8 @@ step "scan shift through every chain" make scan-shift
 step "scan shift rejects a cut chain" make scan-shift-selftest
 step "no unknown control output after reset" make reset-xcheck
 step "reset check rejects a missing reset" make reset-xcheck-selftest
+step "no SRAM access with an unknown pin from power-up" make sram-xcheck
+step "SRAM check rejects a missing enable reset" make sram-xcheck-selftest
 step "equivalence rejects a changed gate" make equivalence-selftest
 step "floorplan and scan targets" make check-floorplan
 step "keep-out, TopMetal2 and clock tree" make -k measure-keepout measure-tm2-spacing measure-clock-tree
