@@ -1,11 +1,12 @@
 Turtledove-HDR equivalence, scan and reset checks
 =================================================
 
-Five checks of the project's own cover what the sign-off run does not: the
+Six checks of the project's own cover what the sign-off run does not: the
 equivalence of the last netlist of the CI flow with the RTL, a shift through
 every scan chain of the layout's netlist, a four-state simulation of the
-resets, the disposition of every warning in the flow's logs, and a proof
-that the output queue's read index stays within its entries. Each is a make target with a negative test beside it, which passes
+resets, a four-state probe of the SRAM pins from power-up, the disposition
+of every warning in the flow's logs, and a proof that the output queue's
+read index stays within its entries. Each is a make target with a negative test beside it, which passes
 only when the check rejects a netlist or RTL copy that has been broken on
 purpose. The tool commands behind them are listed on the tools page.
 
@@ -15,6 +16,7 @@ Target                     Design under check                Negative test      
 ``equivalence``            global-placement netlist          ``equivalence-selftest``         15 s
 ``scan-shift``             final routed netlist              ``scan-shift-selftest``          3 s
 ``reset-xcheck``           RTL and synthesized netlist       ``reset-xcheck-selftest``        1 s
+``sram-xcheck``            synthesized netlist, one case     ``sram-xcheck-selftest``         2 s
 ``check-warnings``         logs of every stage of the flow   ``check-warnings-selftest``      1 s
 ``prove-output-queue``     output stage RTL                  ``prove-output-queue-selftest``  1 s
 =========================  ================================  ===============================  ========
@@ -113,6 +115,55 @@ netlist run uses the kit's cell models without timing, which keep an
 unknown reset pessimistic. ``XCHECK_NETLIST`` selects another netlist, and
 the final routed netlist also passed.
 
+SRAM pins from power-up
+-----------------------
+
+``make sram-xcheck`` runs the ``resets`` case of the top-level testbench on
+the reset check's netlist (``XCHECK_NETLIST``), in four states from
+power-up, with the same cell models and the SRAMs' functional models.
+``SRAM_XCHECK_CASE`` selects another case. Both resets are held low together
+for exactly 160 ns, and the case then sets up the block and runs its frames,
+with pixel resets in mid-traffic. A probe is bound to each of the six macros.
+At every rising edge of the macro's clock, which is ``pix_clk``, it takes
+the values that the pins held before the edge. The edge fails in any of
+these cases:
+
+* the macro may be enabled (``A_MEN`` not 0, and ``A_WEN`` or ``A_REN`` not
+  0) while one of these three pins is unknown,
+* the macro may be enabled while a bit of ``A_ADDR`` is unknown,
+* the macro may be written (``A_MEN`` and ``A_WEN`` not 0) while a bit of
+  ``A_DIN`` or ``A_BM`` is unknown,
+* ``A_BIST_EN`` is not 0.
+
+An unknown enable counts as an access, because the functional model ignores
+such an access and the macro need not. The check also fails when the run
+ends without the testbench's result or without a summary for every macro of
+the netlist, when a macro sees no edge or no read and write after the first
+release of the pixel reset, and when the testbench fails. It prints for each
+macro the edges, the reads and writes after reset and the edges with an
+unknown pin, followed by the first five such edges with their pins. The
+reset check's own testbench does not serve here, because its idle inputs
+enable no macro at all.
+
+======================  ======  ===========  =====  ======  ===========
+Macro                   Edges   Before the   Reads  Writes  Unknown pin
+                                reset ends
+======================  ======  ===========  =====  ======  ===========
+``u_prefetch_low``      15,050  19           923    982     0
+``u_prefetch_high``     15,050  19           923    982     0
+``u_acc_delay_low``     15,050  19           1,051  920     0
+``u_acc_delay_high``    15,050  19           1,051  920     0
+``u_pixcode_delay``     15,050  19           1,051  910     0
+``u_prev_code``         15,050  19           1,051  920     32
+======================  ======  ===========  =====  ======  ===========
+
+The check fails on the current netlist. ``u_prev_code`` is written with
+unknown ``A_DIN`` at 32 edges from 17,647.245 ns, the words of row 0 of the
+first frame, whose codes are read from pixel and code delay words that no
+row has written since power-up (Turtledove-HDR flow warnings,
+``row-cache-power-up``). No macro is enabled with an unknown enable or
+address. The routed netlist of release 1.1 gives the same figures.
+
 Warnings and the output queue index
 -----------------------------------
 
@@ -142,6 +193,9 @@ Target                             Broken input                                 
                                    low                                               other eight all 48
 ``reset-xcheck-selftest``          RTL copy without the reset value of               240 unknown samples of
                                    ``m_axis_tvalid``                                 ``m_axis_tvalid``
+``sram-xcheck-selftest``           netlist copy with the reset input of the flop     unknown enable at 4.167 ns at both
+                                   of ``u_row_cache.delay_write`` tied high          accumulator delay macros and
+                                                                                     ``u_prev_code``
 ``check-warnings-selftest``        a class unknown to the table, a missing log,      each rejected with the line that
                                    FLOW-064 at another register, one PDN-0110 line   names it
                                    too many, a log of an unknown stage
@@ -150,6 +204,9 @@ Target                             Broken input                                 
 
 Each negative test passes only when its check ran to a result and rejected
 the broken input. A run that cannot start or ends without a result fails it.
+Because the SRAM check already fails on the intact netlist at
+``u_prev_code``, its negative test passes only on an unknown enable, which
+the intact netlist does not show.
 
 Not covered
 -----------
@@ -165,4 +222,6 @@ mid-traffic, random start states and the first access after a reset are
 runs of the top-level testbench. Data outputs (``m_axis_tdata``, the AXI
 addresses and write data, ``reg_rdata``) are not checked for unknown values,
 since they are qualified by a valid or an acknowledge. The reset check has
-not been run on a netlist with parasitic delays.
+not been run on a netlist with parasitic delays. The SRAM check runs one
+case from one start in functional mode, judges neither read data nor the
+BIST inputs other than ``A_BIST_EN``, and has no delays either.
