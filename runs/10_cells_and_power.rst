@@ -334,7 +334,53 @@ one enable are spread wide and their tree is long.
 Power
 -----
 
-power tables follow
+Standard-cell power of run 19 at the slow corner (1.08 V, 125 C), from the
+release's own measurement (``make measure-power``: the workload simulated on
+the final netlist, extracted parasitics), split by ``make power-split``. A
+cell goes to the unit under whose instance path it stands, else to the unit
+of most of its loads. The groups sum to the measured totals.
+
+================================  =======  ========  ==========  =======
+Group                               Cells   Full mW  Partial mW  Idle mW
+================================  =======  ========  ==========  =======
+clock network                       2,958    14.295       6.332    3.144
+flops                              11,756    14.099       4.948    1.083
+combinational logic of synthesis   23,321     2.877       0.891    0.015
+repair buffers                     10,014     2.253       0.764    0.005
+hold buffers                        3,058     0.296       0.087    0.002
+rest                              115,892     0.552       0.155    0.004
+sum                               166,999    34.373      13.177    4.254
+================================  =======  ========  ==========  =======
+
+The clock network is 41.6% of full load. Of it the 2,483 sg13g2_buf_16 of
+the tree take 11.584 mW in the full window, a third of all standard-cell
+power, and 0.796 mW at idle, where their gates are shut. The 101
+sg13g2_buf_4 and 67 sg13g2_buf_8 of the tree draw 0.913 and 0.824 mW in
+every window, the 292 gates 0.753 mW full and 0.389 mW idle.
+
+Flops take 12.696 mW of internal power in the full window, mostly at their
+clock pins. The 560 registers that no gate clocks draw 1.443 mW full, 1.390
+mW partial and 1.048 mW idle.
+
+============================================  ========  ==========  =======
+Unit                                           Full mW  Partial mW  Idle mW
+============================================  ========  ==========  =======
+row-cache word queues and SRAM wrappers          7.093       2.800    0.928
+lane 1, blend path                               4.958       1.521    0.201
+lane 0, blend path                               4.900       1.487    0.165
+write-back FIFO and DRAM writer                  3.304       1.325    0.563
+lane 0, code path                                2.503       0.826    0.085
+lane 1, code path                                2.468       0.801    0.064
+output queue                                     2.050       0.792    0.248
+DRAM reader                                      1.525       0.542    0.150
+motion window                                    1.351       0.554    0.120
+register file, banks and tables                  0.964       0.933    0.916
+the rest                                         3.257       1.596    0.814
+sum                                             34.373      13.177    4.254
+============================================  ========  ==========  =======
+
+The register file's power is its clock network in every window (0.880 mW):
+the tree from the root to its 133 gates, which runs whatever the gates do.
 
 Causes and predicted gains
 --------------------------
@@ -378,6 +424,21 @@ else, 0.23 per such hop. Chains stitched gate group by gate group would
 cross between subtrees about 300 times (292 gates, the ungated flops and 9
 chains) instead of 7,332. At the present rate that predicts about 70 hold
 cells for the present 1,662, and shorter ECO work.
+
+Clock power. The tree builder sizes nearly every buffer sg13g2_buf_16, which
+drives eight register pins with a 50 ps edge against an aim of 200 ps and
+has four times the input capacitance and internal power of sg13g2_buf_4. A
+tree to the floor with sg13g2_buf_4 leaves predicts most of the 11.6 mW of
+those buffers back in the full window, where the gates are open, and little
+at idle.
+
+Power ratios. Idle and partial load keep the power that runs in every
+window: the tree from the root to the gates and to the 560 ungated
+registers, the gates themselves, and those registers (about 4.25 mW of
+idle). Full load falls with the gated trees, so the ratios rise unless that
+part falls too. With the partial window's share of the gated power (0.30),
+partial load stays within 40% only while the ungated part is under about a
+sixth of the gated part.
 
 The remaining repair (1,299 cells above the floor on other nets of more than
 8 loads, and 1,271 on nets of 8 loads or fewer) and the other hold classes
