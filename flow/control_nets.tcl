@@ -80,10 +80,12 @@ proc split_tie {net index} {
     return $cells
 }
 
-# Buffers grow with the level, as their clusters spread.
+# Buffers grow with the level, as their clusters spread. From the second
+# level up the nets run hundreds of microns, where switching neighbours move
+# a weakly driven reset net by over half the supply.
 proc build_signal_level {prefix loads level} {
     if {[llength $loads] <= 8} { return $loads }
-    set master [lindex {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} [expr {min($level, 3)}]]
+    set master [lindex {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_8 sg13g2_buf_16} [expr {min($level, 3)}]]
     set next {}
     set count 0
     foreach group [cluster_loads $loads 8] {
@@ -126,11 +128,17 @@ proc build_control_nets {} {
         build_signal_tree $net $index
         incr index
     }
+    # The repair may buffer the long nets of the upper levels against
+    # coupling, but neither remove nor resize a buffer of the trees.
     set buffers [get_cells control_tree_*]
     set_dont_touch [get_cells [lmap cell $ties { $cell getName }]]
     set_dont_touch [get_nets [lmap cell $ties { string cat [$cell getName] _net }]]
     set_dont_touch $buffers
-    set_dont_touch [get_nets control_tree_*]
+    set leaf_nets {}
+    foreach net [$::block getNets] {
+        if {[regexp {^control_tree_\d+_net_\d+$} [$net getName]]} { lappend leaf_nets [$net getName] }
+    }
+    set_dont_touch [get_nets $leaf_nets]
     puts [format "control nets: %d tie nets into %d tie cells, %d nets into trees of %d buffers" \
         [llength $tie_nets] [llength $ties] [llength $tree_nets] [llength $buffers]]
 }

@@ -101,10 +101,11 @@ puts [format "pix_clk trunk: %d buffers from x %.1f to the root at %.1f %.1f" [l
 # The gated trees are built first so that the tree from the root sees their
 # latency and gives the gates an earlier clock. The flags repeat the kit's
 # limits, because they replace the defaults: Liberty's fanout of 8 holds on
-# clock nets too.
+# clock nets too. With buffers at most 400 um apart the tree from the root
+# had nine levels, with 1,000 five, and drew 0.4 mW less at idle.
 source [file join [file dirname [info script]] gated_trees.tcl]
 set tree_options [list -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
-    -root_buf sg13g2_buf_16 -sink_clustering_size 8 -distance_between_buffers 400 {*}$cts_tool_options]
+    -root_buf sg13g2_buf_16 -sink_clustering_size 8 -distance_between_buffers 1000 {*}$cts_tool_options]
 estimate_parasitics -placement
 clock_tree_synthesis -clk_nets [list [$tap_net getName] cfg_clk] {*}$tree_options
 set_propagated_clock [all_clocks]
@@ -176,7 +177,7 @@ foreach pin $sram_clock_pins {
     set macro [[$pin getInst] getName]
     lassign [[[driver_of [$pin getNet]] getInst] getLocation] driver_x driver_y
     lassign [in_front_of $pin $halo] x y
-    set front [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins $macro/A_CLK] \
+    set front [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $macro/A_CLK] \
         -location [list [microns $x] [microns $y]] -buffer_name sram_clock -net_name sram_clock_net]
     set length [microns [expr {abs($driver_x - $x) + abs($driver_y - $y)}]]
     if {$length > 300.0} {
@@ -187,12 +188,100 @@ foreach pin $sram_clock_pins {
     puts [format "sram clock %s: %.1f um from the tree, %d buffers" $macro $length [expr {$length > 300.0 ? 2 : 1}]]
 }
 
+# copying gates on their sources' leaf
+# Registers that take other registers' outputs straight, as the active banks
+# take the pending ones on a commit, meet hold only by their clock-to-output
+# time less the skew and the on-chip variation of the clock paths that they
+# do not share, which left hundreds of such paths a few tens of picoseconds
+# short of the margin. A gate most of whose registers copy so is put on one
+# leaf of the tree from the root with the gates that it copies from, where
+# they share the clock path down to the leaf; a gate that is not one of
+# them makes room.
+proc gate_registers {net} {
+    set registers {}
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} continue
+        set inst [$term getInst]
+        if {[string match clkbuf_gate_* [$inst getName]]} {
+            lappend registers {*}[gate_registers [[$inst findITerm X] getNet]]
+        } elseif {[$inst findITerm SCD] ne "NULL"} {
+            lappend registers $inst
+        }
+    }
+    return $registers
+}
+proc gate_above {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    while 1 {
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} { return "" }
+        set source [$driver getInst]
+        if {[string match sg13g2_slgcp* [[$source getMaster] getName]]} { return $source }
+        if {![string match clkbuf_gate_* [$source getName]]} { return "" }
+        set net [[$source findITerm A] getNet]
+    }
+}
+set gates {}
+foreach inst [$block getInsts] {
+    if {[string match sg13g2_slgcp* [[$inst getMaster] getName]]} { lappend gates $inst }
+}
+set groups {}
+foreach gate $gates {
+    set registers [gate_registers [[$gate findITerm GCLK] getNet]]
+    set copies 0
+    set sources {}
+    foreach inst $registers {
+        set driver [driver_of [[$inst findITerm D] getNet]]
+        if {$driver eq "NULL" || [[$driver getInst] findITerm SCD] eq "NULL"} continue
+        set source [gate_above [$driver getInst]]
+        if {$source eq "" || $source eq $gate} continue
+        incr copies
+        if {$source ni $sources} { lappend sources $source }
+    }
+    if {2 * $copies >= [llength $registers] && [llength $sources] && [llength $sources] < 8} {
+        lappend groups [list $gate {*}$sources]
+    }
+}
+set placed {}
+set gates_moved 0
+foreach group $groups {
+    set counts [dict create]
+    foreach gate $group { dict incr counts [[[$gate findITerm CLK] getNet] getName] }
+    set target [lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0]
+    set target_net [$block findNet $target]
+    foreach gate $group {
+        set input [$gate findITerm CLK]
+        if {[$input getNet] eq $target_net || $gate in $placed} continue
+        set own_net [$input getNet]
+        if {[load_count $target_net] >= 8} {
+            set guest ""
+            foreach term [$target_net getITerms] {
+                set other [$term getInst]
+                if {[$term isInputSignal] && [string match sg13g2_slgcp* [[$other getMaster] getName]] && $other ni $group && $other ni $placed} {
+                    set guest $term
+                    break
+                }
+            }
+            if {$guest eq ""} continue
+            $guest disconnect
+            $guest connect $own_net
+        }
+        $input disconnect
+        $input connect $target_net
+        incr gates_moved
+    }
+    lappend placed {*}$group
+}
+puts "copying gates: [llength $groups] groups, $gates_moved gates moved to their sources' leaf"
+
 # sizes of the leaf buffers from the root
 # The tree builder makes nearly every buffer a sg13g2_buf_16, whose clock
 # edges at the gates and registers stand near 50 ps against an aim of 200.
-# Each leaf buffer is made the smallest of the tree's sizes that keeps the
-# edges at its loads within the aim, since these buffers run in every window,
-# idle included. Made smaller on every level, the tree came 0.6 ns later.
+# Each leaf buffer is made the smallest size that keeps the edges at its
+# loads within the aim, since these buffers run in every window, idle
+# included. A leaf that drives only clock gates aims at 0.3 ns and may be a
+# sg13g2_buf_2, because a gate's edge reaches no register. Made smaller on
+# every level, the tree came 0.6 ns later.
 proc clock_leaf {inst} {
     foreach term [[[$inst findITerm X] getNet] getITerms] {
         if {[$term isInputSignal] && [string match clkbuf* [[$term getInst] getName]]} { return 0 }
@@ -208,17 +297,28 @@ proc worst_edge_at_loads {inst} {
     return $worst
 }
 set clock_edge_aim 0.2
+set gate_edge_aim 0.3
+proc only_gates {inst} {
+    foreach term [[[$inst findITerm X] getNet] getITerms] {
+        if {[$term isInputSignal] && ![string match sg13g2_slgcp* [[[$term getInst] getMaster] getName]]} { return 0 }
+    }
+    return 1
+}
 estimate_parasitics -placement
 set leaves 0
 set resized 0
 foreach inst [$block getInsts] {
-    if {![string match clkbuf* [$inst getName]] || [string match clkbuf_gate_* [$inst getName]] || ![clock_leaf $inst]} continue
+    if {![string match clkbuf* [$inst getName]] || [string match clkbuf_gate_* [$inst getName]]} continue
+    set sizes {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+    if {![clock_leaf $inst]} continue
     incr leaves
     set current [$inst getMaster]
-    foreach size {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} {
+    set aim [expr {[only_gates $inst] ? $gate_edge_aim : $clock_edge_aim}]
+    if {[only_gates $inst]} { set sizes [linsert $sizes 0 sg13g2_buf_2] }
+    foreach size $sizes {
         if {$size eq [$current getName]} break
         $inst swapMaster [[ord::get_db] findMaster $size]
-        if {[worst_edge_at_loads $inst] <= $clock_edge_aim} {
+        if {[worst_edge_at_loads $inst] <= $aim} {
             incr resized
             break
         }
@@ -243,7 +343,7 @@ report_scenes cts_before_repair
 
 repair_design
 repair_timing -setup -setup_margin 0.05
-repair_timing -hold -hold_margin 0.1
+repair_hold 0.1
 detailed_placement
 global_connect
 

@@ -5,6 +5,16 @@ source [file join [file dirname [info script]] libraries.tcl]
 # the cells that the kit marks unusable
 set_dont_use {sg13g2_antennanp sg13g2_decap_* sg13g2_fill_* sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sdfbbp_1}
 
+# Hold is repaired with delay cells alone. With the buffers free the repair
+# strung up to three sg13g2_buf_1 on a path, and the ECO stage added 1,233
+# cells where delay cells did with 466, at the same setup slack.
+proc repair_hold {margin} {
+    set buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+    set_dont_use $buffers
+    repair_timing -hold -hold_margin $margin
+    unset_dont_use $buffers
+}
+
 proc load_stage {name} {
     read_db $::build/$name.odb
     read_sdc $::env(SDC_FILE)

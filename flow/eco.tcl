@@ -25,7 +25,7 @@ if {$missed} {
     remove_fillers
     global_route -start_incremental
     repair_timing -setup -setup_margin 0.02
-    repair_timing -hold -hold_margin [expr {$hold_margin + 0.01}]
+    repair_hold [expr {$hold_margin + 0.015}]
     detailed_placement
     global_connect
     global_route -end_incremental

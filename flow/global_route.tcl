@@ -19,7 +19,7 @@ report_scenes global_route
 # repair on global routes, then antennas
 repair_design
 repair_timing -setup -setup_margin 0.05
-repair_timing -hold -hold_margin 0.1
+repair_hold 0.1
 detailed_placement
 global_connect
 global_route -start_incremental

@@ -23,8 +23,10 @@ foreach blockage [$block getBlockages] {
 }
 
 # sram pins
-# Tied inputs of an SRAM share a tie cell, at most eight neighbouring pins of
-# one value within 40 um, and every read-data pin gets a buffer, each placed
+# Every tied input of an SRAM gets a tie cell of its own, but for the BIST
+# data, mask and address pins, which the macro ignores while its BIST enable
+# is low and which share a tie cell, at most eight neighbouring pins of one
+# value within 40 um. Every read-data pin gets a buffer. Each cell is placed
 # just beyond the halo in front of its pin. The synthesized constants reach
 # the SRAMs through long shared trees of tie cells and inverters, and the read
 # data of the outer row runs hundreds of microns out of the channel, both over
@@ -92,11 +94,16 @@ foreach inst $macros {
         }
     }
 
-    # runs of neighbouring pins of one value, eight at most
+    # runs of neighbouring BIST data, mask and address pins of one value,
+    # eight at most, and a tie of its own for every other pin
     set runs {}
+    foreach pin $tied {
+        if {![regexp {^A_BIST_(DIN|BM|ADDR)} [[[lindex $pin 0] getMTerm] getName]]} { lappend runs [list $pin] }
+    }
     foreach value {0 1} {
         set run {}
-        foreach pin [lsort -integer -index 3 [lsort -integer -index 2 [lsearch -all -inline -index 1 $tied $value]]] {
+        set shared [lmap pin $tied { expr {[regexp {^A_BIST_(DIN|BM|ADDR)} [[[lindex $pin 0] getMTerm] getName]] && [lindex $pin 1] == $value ? $pin : [continue]} }]
+        foreach pin [lsort -integer -index 3 [lsort -integer -index 2 $shared]] {
             if {[llength $run]} {
                 lassign [lindex $run 0] - - first_x first_y
                 lassign $pin - - x y

@@ -32,6 +32,8 @@ NAMED_STEPS = [
     (r"scan_gate_scan_out_\d+$", "scan chain stitching: scan output gates"),
     (r"(input|output)\d+$", "port buffers"),
     (r"sram_tie_\d+$", "SRAM pins: tie cells"),
+    (r"control_tie_\d+_\d+$", "constant nets: tie cells"),
+    (r"control_tree_\S+$", "scan-enable and reset trees"),
     (r"sram_read_\d+$", "SRAM pins: read-data buffers"),
     (r"scan_output_\d+$", "scan output buffers"),
     (r"spare_\w+$", "spare cells"),
@@ -88,7 +90,7 @@ def kind_of(name, master):
     if match:
         return match.group(1), int(match.group(2))
     match = TIE_SPLIT.match(name)
-    if TIE.match(master) and match and not name.startswith(("spare_", "sram_tie_")):
+    if TIE.match(master) and match and not name.startswith(("spare_", "sram_tie_", "control_tie_")):
         return "tie split", int(match.group(2))
     return None, None
 
