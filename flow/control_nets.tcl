@@ -128,17 +128,12 @@ proc build_control_nets {} {
         build_signal_tree $net $index
         incr index
     }
-    # The repair may buffer the long nets of the upper levels against
-    # coupling, but neither remove nor resize a buffer of the trees.
+    # The ties and buffers are fixed: the repair may buffer their nets where
+    # switching neighbours could move them, but neither remove nor resize a
+    # cell of the trees.
     set buffers [get_cells control_tree_*]
     set_dont_touch [get_cells [lmap cell $ties { $cell getName }]]
-    set_dont_touch [get_nets [lmap cell $ties { string cat [$cell getName] _net }]]
     set_dont_touch $buffers
-    set leaf_nets {}
-    foreach net [$::block getNets] {
-        if {[regexp {^control_tree_\d+_net_\d+$} [$net getName]]} { lappend leaf_nets [$net getName] }
-    }
-    set_dont_touch [get_nets $leaf_nets]
     puts [format "control nets: %d tie nets into %d tie cells, %d nets into trees of %d buffers" \
         [llength $tie_nets] [llength $ties] [llength $tree_nets] [llength $buffers]]
 }

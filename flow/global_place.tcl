@@ -5,6 +5,7 @@ load_stage pdn
 # The timing-driven placement repairs and times nets as it goes, so a net of
 # thousands of loads has to stand buffered before it starts.
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 global_placement -density 0.62 -random_seed 1
 source [file join [file dirname [info script]] control_nets.tcl]
 build_control_nets
