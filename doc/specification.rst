@@ -258,15 +258,47 @@ saturated pixel must still load its old value with the age incremented.
 Beyond the lanes, the DRAM reader's and writer's address, count and data
 registers, the output data register, the row-cache address registers and the
 register file's strobes and read data are gated by enables that are high only
-in the cycles in which they load. The reader's input register is the one gate
-whose enable comes from a port: it loads on the read handshake
-(``m_axi_rvalid`` and ``m_axi_rready``), because ``m_axi_rready`` stays high
-through the whole read latency, and the port's 4.6 ns budget leaves time for
-the gate's setup. No gate enable comes from a flop on another gated clock.
-Gates drive between 16 and 64 flops and sit at the first level below the
-clock trunk. At idle the flops that still see the clock are the valid and
-control flops of every unit, the counters that a frame start clears, and the
-skid buffer of the pixel input, which loads on the input's own valid.
+in the cycles in which they load. The reader's input register loads on the
+read handshake (``m_axi_rvalid`` and ``m_axi_rready``), because
+``m_axi_rready`` stays high through the whole read latency, and the port's
+4.6 ns budget leaves time for the gate's setup. Gates drive between 9 and 64
+flops and sit at the first level below the clock trunk. At idle the flops
+that still see the clock are the valid and control flops of every unit, the
+occupancy and credit counters, and the row-cache read schedule.
+
+To reduce the clock power that is spent in every cycle at idle and at partial
+load, the registers below are gated by exactly the condition under which they
+load, and take their next value without an enable multiplexer.
+
+============  ==================================  =====  =======================================
+Unit          Registers                           Flops  Loads on
+============  ==================================  =====  =======================================
+input stage   ``head_data``, ``head_user``,          26  a pop with a beat behind it, or a push
+              ``head_last``                              into an empty head
+input stage   ``second_data``, ``second_user``,      26  a push while the head is held or the
+              ``second_last``                            second entry moves up
+input stage   ``row``, ``beat``                      21  frame start or an admitted slot
+output queue  ``write_select``                       23  a push into the queue
+DRAM writer   ``write_slot``                         16  a write-back push
+row cache     ``read_word``                           9  frame start or a read issue
+row cache     ``ring_read_ptr``                       9  frame start or a prefetch-ring read
+row cache     ``ring_write_ptr``                      9  frame start or a prefetch-ring write
+row cache     ``ring_written``                        9  frame start or a ring write before the
+                                                         first row is complete
+row cache     ``pixcode_write_address``               9  frame start or a pixel and code write
+============  ==================================  =====  =======================================
+
+The gates of the registers with a reset are also open while the reset is
+asserted. A simulation can start with the synchronized reset already low, and
+such a register then takes its reset value only on a clock edge. Some of these
+enables come from ports or from flops on another gated clock. The skid buffer
+loads on the input handshake (``s_axis_tvalid``), and the output queue's write
+select moves on a push, which depends on ``m_axis_tready`` through the bypass
+to the output register. The counter gate of the input stage and the read-word
+and ring-read gates of the row cache take the admission of a beat
+(``slot_valid``), which reads the gated skid buffer and counters, and each
+entry gate of the output queue and the write-back FIFO takes its own bit of
+the gated write select.
 
 Full scan uses eight chains on ``pix_clk`` (``scan_in[7:0]``) and one on
 ``cfg_clk`` (``scan_in[8]``), stitched by location after global placement. No

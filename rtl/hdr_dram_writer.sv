@@ -60,6 +60,7 @@ module hdr_dram_writer (
   logic             w_load;
   logic             w_armed;
   logic             gclk_fifo;
+  logic             gclk_slot;
 
   logic             b_done;
   logic [5:0]       bursts_due;
@@ -105,10 +106,20 @@ module hdr_dram_writer (
     .gclk(gclk_fifo)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The slot gate also opens in reset, because a simulation can start with
+  // the synchronized reset already low, and the one-hot slot then takes its
+  // reset value only on a clock edge.
+  hdr_clock_gate u_gate_slot (
+    .clk(clk),
+    .enable(wb_valid || !rst_n),
+    .scan_en(scan_en),
+    .gclk(gclk_slot)
+  );
+
+  always_ff @(posedge gclk_slot or negedge rst_n) begin
     if (!rst_n) begin
       write_slot <= DEPTH'(1);
-    end else if (wb_valid) begin
+    end else begin
       write_slot <= {write_slot[DEPTH-2:0], write_slot[DEPTH-1]};
     end
   end

@@ -1,6 +1,7 @@
 module hdr_input_stage (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic [31:0] s_axis_tdata,
   input  logic        s_axis_tvalid,
@@ -80,6 +81,14 @@ module hdr_input_stage (
   logic        admit_real;
   logic        admit_virtual;
 
+  logic        head_load;
+  logic        head_from_second;
+  logic        second_load;
+  logic        count_load;
+  logic        gclk_head;
+  logic        gclk_second;
+  logic        gclk_count;
+
   // position in the frame
   assign beat_first = (beat == 10'd0);
   assign beat_last = (beat == last_beat_index);
@@ -154,50 +163,77 @@ module hdr_input_stage (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pop) begin
-      if (second_valid) begin
-        head_data <= second_data;
-        head_user <= second_user;
-        head_last <= second_last;
-      end else if (push) begin
-        head_data <= {s_axis_tdata[27:16], s_axis_tdata[11:0]};
-        head_user <= s_axis_tuser;
-        head_last <= s_axis_tlast;
-      end
-    end else if (push & ~head_valid) begin
+  assign head_load = pop ? (second_valid | push) : (push & ~head_valid);
+  assign head_from_second = pop & second_valid;
+  assign second_load = push & (head_valid & ~pop | second_valid);
+
+  hdr_clock_gate u_gate_head (
+    .clk     (clk),
+    .enable  (head_load),
+    .scan_en (scan_en),
+    .gclk    (gclk_head)
+  );
+
+  always_ff @(posedge gclk_head) begin
+    if (head_from_second) begin
+      head_data <= second_data;
+      head_user <= second_user;
+      head_last <= second_last;
+    end else begin
       head_data <= {s_axis_tdata[27:16], s_axis_tdata[11:0]};
       head_user <= s_axis_tuser;
       head_last <= s_axis_tlast;
     end
-    if (push & (head_valid & ~pop | second_valid)) begin
-      second_data <= {s_axis_tdata[27:16], s_axis_tdata[11:0]};
-      second_user <= s_axis_tuser;
-      second_last <= s_axis_tlast;
-    end
+  end
+
+  hdr_clock_gate u_gate_second (
+    .clk     (clk),
+    .enable  (second_load),
+    .scan_en (scan_en),
+    .gclk    (gclk_second)
+  );
+
+  always_ff @(posedge gclk_second) begin
+    second_data <= {s_axis_tdata[27:16], s_axis_tdata[11:0]};
+    second_user <= s_axis_tuser;
+    second_last <= s_axis_tlast;
   end
 
   assign pixel_pair = head_data;
 
   // row and column counters
+  // The gate also opens in reset, because a simulation can start with the
+  // synchronized reset already low, and the counters then take their reset
+  // value only on a clock edge.
+  assign count_load = frame_start | slot_valid | ~rst_n;
+
+  hdr_clock_gate u_gate_count (
+    .clk     (clk),
+    .enable  (count_load),
+    .scan_en (scan_en),
+    .gclk    (gclk_count)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      row <= 11'd0;
-      beat <= 10'd0;
       completion <= 1'b0;
     end else begin
       completion <= slot_valid & beat_last & row_nonzero;
-      if (frame_start) begin
-        row <= 11'd0;
-        beat <= 10'd0;
-      end else if (slot_valid) begin
-        if (beat_last) begin
-          row <= row + 11'd1;
-          beat <= 10'd0;
-        end else begin
-          beat <= beat + 10'd1;
-        end
-      end
+    end
+  end
+
+  always_ff @(posedge gclk_count or negedge rst_n) begin
+    if (!rst_n) begin
+      row <= 11'd0;
+      beat <= 10'd0;
+    end else if (frame_start) begin
+      row <= 11'd0;
+      beat <= 10'd0;
+    end else if (beat_last) begin
+      row <= row + 11'd1;
+      beat <= 10'd0;
+    end else begin
+      beat <= beat + 10'd1;
     end
   end
 

@@ -33,6 +33,7 @@ module hdr_output_stage #(
   logic [COUNT_WIDTH-1:0] count_next;
   logic occupied;
   logic gclk_data;
+  logic gclk_select;
 
   assign fifo_empty = (count == '0);
   assign output_free = !m_axis_tvalid || m_axis_tready;
@@ -63,16 +64,30 @@ module hdr_output_stage #(
   end
 
   // pointers and occupancy
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The select gate also opens in reset, because a simulation can start with
+  // the synchronized reset already low, and the one-hot select then takes its
+  // reset value only on a clock edge.
+  hdr_clock_gate gate_select (
+    .clk     (clk),
+    .enable  (push || !rst_n),
+    .scan_en (scan_en),
+    .gclk    (gclk_select)
+  );
+
+  always_ff @(posedge gclk_select or negedge rst_n) begin
     if (!rst_n) begin
       write_select <= ENTRIES'(1);
+    end else begin
+      write_select <= {write_select[ENTRIES-2:0], write_select[ENTRIES-1]};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       read_index <= '0;
       count <= '0;
       occupied <= 1'b0;
     end else begin
-      if (push) begin
-        write_select <= {write_select[ENTRIES-2:0], write_select[ENTRIES-1]};
-      end
       if (load_head) begin
         read_index <= (read_index == INDEX_WIDTH'(ENTRIES - 1)) ? '0 : read_index + 1'b1;
       end

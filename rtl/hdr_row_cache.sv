@@ -59,6 +59,8 @@ module hdr_row_cache #(
   logic        reading;
   logic        read_allowed;
   logic        gclk_read;
+  logic        read_word_load;
+  logic        gclk_read_word;
 
   logic        mem_read;
   logic        ring_read;
@@ -88,6 +90,13 @@ module hdr_row_cache #(
   logic [9:0]  ring_count;
   logic [8:0]  ring_written;
   logic        ring_write;
+  logic        first_row_write;
+  logic        ring_read_load;
+  logic        ring_write_load;
+  logic        ring_written_load;
+  logic        gclk_ring_read;
+  logic        gclk_ring_write;
+  logic        gclk_ring_written;
 
   // word registers
   logic [63:0]  entry_ring_low  [ENTRIES];
@@ -121,6 +130,8 @@ module hdr_row_cache #(
   logic         pixcode_pending;
   logic         pixcode_write;
   logic [8:0]   pixcode_write_address;
+  logic         pixcode_address_load;
+  logic         gclk_pixcode_address;
 
   assign words_last = row_words - 9'd1;
 
@@ -171,7 +182,6 @@ module hdr_row_cache #(
     if (!rst_n) begin
       phase <= 1'b0;
       aborted <= 1'b0;
-      read_word <= 9'd0;
       occupancy <= 2'd0;
       alloc_ptr <= 2'd0;
       head_ptr <= 2'd0;
@@ -184,7 +194,6 @@ module hdr_row_cache #(
       ring_read <= issue & ring_needed;
       if (frame_start) begin
         aborted <= 1'b0;
-        read_word <= 9'd0;
         occupancy <= 2'd0;
         alloc_ptr <= 2'd0;
         head_ptr <= 2'd0;
@@ -195,16 +204,27 @@ module hdr_row_cache #(
         if (issue) begin
           read_entry <= alloc_ptr;
           alloc_ptr <= (alloc_ptr == 2'd2) ? 2'd0 : alloc_ptr + 2'd1;
-          if (read_word == words_last) begin
-            read_word <= 9'd0;
-          end else begin
-            read_word <= read_word + 9'd1;
-          end
         end
         if (pop)
           head_ptr <= (head_ptr == 2'd2) ? 2'd0 : head_ptr + 2'd1;
       end
     end
+  end
+
+  // Each pointer gate also opens in reset, because a simulation can start
+  // with the synchronized reset already low, and the pointer then takes its
+  // reset value only on a clock edge.
+  assign read_word_load = frame_start | issue | ~rst_n;
+
+  hdr_clock_gate u_gate_read_word (.clk(clk), .enable(read_word_load), .scan_en(scan_en), .gclk(gclk_read_word));
+
+  always_ff @(posedge gclk_read_word or negedge rst_n) begin
+    if (!rst_n)
+      read_word <= 9'd0;
+    else if (frame_start | (read_word == words_last))
+      read_word <= 9'd0;
+    else
+      read_word <= read_word + 9'd1;
   end
 
   // The gate drops the ring term of issue and takes slot_enable for
@@ -330,30 +350,53 @@ module hdr_row_cache #(
   assign ring_write = pf_wvalid & pf_wready;
   assign pf_release = ring_read;
 
+  assign ring_read_load = frame_start | (issue & ring_needed) | ~rst_n;
+  assign ring_write_load = frame_start | ring_write | ~rst_n;
+  assign first_row_write = ring_write & ~first_row_ready;
+  assign ring_written_load = frame_start | first_row_write | ~rst_n;
+
+  hdr_clock_gate u_gate_ring_read    (.clk(clk), .enable(ring_read_load), .scan_en(scan_en), .gclk(gclk_ring_read));
+  hdr_clock_gate u_gate_ring_write   (.clk(clk), .enable(ring_write_load), .scan_en(scan_en), .gclk(gclk_ring_write));
+  hdr_clock_gate u_gate_ring_written (.clk(clk), .enable(ring_written_load), .scan_en(scan_en), .gclk(gclk_ring_written));
+
+  always_ff @(posedge gclk_ring_read or negedge rst_n) begin
+    if (!rst_n)
+      ring_read_ptr <= 9'd0;
+    else if (frame_start)
+      ring_read_ptr <= 9'd0;
+    else
+      ring_read_ptr <= ring_read_ptr + 9'd1;
+  end
+
+  always_ff @(posedge gclk_ring_write or negedge rst_n) begin
+    if (!rst_n)
+      ring_write_ptr <= 9'd0;
+    else if (frame_start)
+      ring_write_ptr <= 9'd0;
+    else
+      ring_write_ptr <= ring_write_ptr + 9'd1;
+  end
+
+  always_ff @(posedge gclk_ring_written or negedge rst_n) begin
+    if (!rst_n)
+      ring_written <= 9'd0;
+    else if (frame_start)
+      ring_written <= 9'd0;
+    else
+      ring_written <= ring_written + 9'd1;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      ring_write_ptr <= 9'd0;
-      ring_read_ptr <= 9'd0;
       ring_count <= 10'd0;
-      ring_written <= 9'd0;
       first_row_ready <= 1'b0;
     end else if (frame_start) begin
-      ring_write_ptr <= 9'd0;
-      ring_read_ptr <= 9'd0;
       ring_count <= 10'd0;
-      ring_written <= 9'd0;
       first_row_ready <= 1'b0;
     end else begin
-      if (ring_write)
-        ring_write_ptr <= ring_write_ptr + 9'd1;
-      if (issue & ring_needed)
-        ring_read_ptr <= ring_read_ptr + 9'd1;
       ring_count <= ring_count + {9'd0, ring_write} - {9'd0, issue & ring_needed};
-      if (ring_write & ~first_row_ready) begin
-        ring_written <= ring_written + 9'd1;
-        if (ring_written == words_last)
-          first_row_ready <= 1'b1;
-      end
+      if (first_row_write & (ring_written == words_last))
+        first_row_ready <= 1'b1;
     end
   end
 
@@ -545,14 +588,22 @@ module hdr_row_cache #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pixcode_pending <= 1'b0;
-      pixcode_write_address <= 9'd0;
     end else begin
       pixcode_pending <= buffer_load | (pixcode_pending & ~pixcode_write);
-      if (frame_start)
-        pixcode_write_address <= 9'd0;
-      else if (pixcode_write)
-        pixcode_write_address <= (pixcode_write_address == words_last) ? 9'd0 : pixcode_write_address + 9'd1;
     end
+  end
+
+  assign pixcode_address_load = frame_start | pixcode_write | ~rst_n;
+
+  hdr_clock_gate u_gate_pixcode_address (.clk(clk), .enable(pixcode_address_load), .scan_en(scan_en), .gclk(gclk_pixcode_address));
+
+  always_ff @(posedge gclk_pixcode_address or negedge rst_n) begin
+    if (!rst_n)
+      pixcode_write_address <= 9'd0;
+    else if (frame_start | (pixcode_write_address == words_last))
+      pixcode_write_address <= 9'd0;
+    else
+      pixcode_write_address <= pixcode_write_address + 9'd1;
   end
 
   assign cache_idle = ~(mem_read | pass_valid | capture_valid | delay_write

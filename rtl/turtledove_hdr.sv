@@ -230,6 +230,7 @@ module turtledove_hdr #(
   hdr_input_stage u_input (
     .clk                (pix_clk),
     .rst_n              (pix_rst_n_sync),
+    .scan_en            (scan_en),
     .s_axis_tdata       (s_axis_tdata),
     .s_axis_tvalid      (s_axis_tvalid),
     .s_axis_tready      (s_axis_tready),
