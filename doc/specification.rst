@@ -262,7 +262,13 @@ in the cycles in which they load. The reader's input register loads on the
 read handshake (``m_axi_rvalid`` and ``m_axi_rready``), because
 ``m_axi_rready`` stays high through the whole read latency, and the port's
 4.6 ns budget leaves time for the gate's setup. Gates drive between 9 and 64
-flops and sit at the first level below the clock trunk. At idle the flops
+flops. Behind each gate the flops are cut into clusters of at most eight,
+each with a leaf buffer at its centre, and the leaves hang on one buffer
+beside the gate, which stands at the middle of its leaves, so that every
+clock net drives at most the kit's eight loads with the fewest buffers. A
+gate most of whose flops copy the flops of other gates (the active banks of
+the register file) hangs on the same leaf of the tree from the root as the
+gates that it copies from. At idle the flops
 that still see the clock are the valid and control flops of every unit, the
 occupancy and credit counters, and the row-cache read schedule.
 
@@ -301,7 +307,11 @@ entry gate of the output queue and the write-back FIFO takes its own bit of
 the gated write select.
 
 Full scan uses eight chains on ``pix_clk`` (``scan_in[7:0]``) and one on
-``cfg_clk`` (``scan_in[8]``), stitched by location after global placement. No
+``cfg_clk`` (``scan_in[8]``), stitched by location after global placement.
+Once the clock tree stands, each chain is ordered again with the same flops
+and ports: the flops behind one gate follow each other, and the groups are
+walked from near to near, stepping where it can to a group whose clock comes
+at least 20 ps earlier, so that shift paths meet hold without buffers. No
 chain ends on the first stage of a synchronizer. In ``test_mode`` the reset
 synchronizers are bypassed.
 
@@ -510,9 +520,14 @@ the utilization.
 
 ``pix_clk`` enters at the middle of the west edge and runs on a Metal5 trunk
 with double width and spacing to the centre of the core, where the tree
-starts. The insertion delay at the slow corner is at most 2.7 ns to every
-flop and SRAM clock pin, and the SRAM clocks may lead the flops by up to 1 ns
-to help the read path.
+starts. The tree from the root to the clock gates, the ungated flops and the
+SRAMs has five levels, with buffers up to 1,000 um apart, and its leaves are
+the smallest buffers that keep the edges at their loads within 0.2 ns (0.3 ns
+where they drive clock gates alone), because this part of the tree runs in
+every window, idle included. The insertion delay at the slow corner is at
+most 2.7 ns to every flop and SRAM clock pin. The SRAM clocks join the tree
+near its root and lead the flops to help the read path, and each SRAM clock
+pin has a buffer just beyond its halo.
 
 Power
 -----
