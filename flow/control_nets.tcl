@@ -55,11 +55,18 @@ proc control_nets {} {
 
 proc split_tie {net index} {
     set driver [net_driver $net]
-    set master [[$driver getInst] getMaster]
-    set output [[$driver getMTerm] getName]
+    set cells [place_ties [[$driver getInst] getMaster] [[$driver getMTerm] getName] [net_loads $net] $index]
+    if {[llength [$net getITerms]] == 1} {
+        odb::dbInst_destroy [$driver getInst]
+        odb::dbNet_destroy $net
+    }
+    return $cells
+}
+
+proc place_ties {master output loads index} {
     set cells {}
     set count 0
-    foreach group [cluster_loads [net_loads $net] 8] {
+    foreach group [cluster_loads $loads 8] {
         lassign [load_centre $group] x y
         set tie [odb::dbInst_create $::block $master control_tie_${index}_$count]
         set tie_net [odb::dbNet_create $::block control_tie_${index}_${count}_net]
@@ -72,10 +79,6 @@ proc split_tie {net index} {
         $tie setPlacementStatus PLACED
         lappend cells $tie
         incr count
-    }
-    if {[llength [$net getITerms]] == 1} {
-        odb::dbInst_destroy [$driver getInst]
-        odb::dbNet_destroy $net
     }
     return $cells
 }
@@ -136,4 +139,82 @@ proc build_control_nets {} {
     set_dont_touch $buffers
     puts [format "control nets: %d tie nets into %d tie cells, %d nets into trees of %d buffers" \
         [llength $tie_nets] [llength $ties] [llength $tree_nets] [llength $buffers]]
+}
+
+# The loads move in the timing-driven placement, away from the clusters of
+# the first one, so the ties and trees are built again from where the loads
+# stand, with the buffers that the repair put into the trees.
+proc rebuild_control_nets {} {
+    unset_dont_touch [get_cells {control_tie_* control_tree_*}]
+    set loads [dict create]
+    set ties {}
+    foreach inst [$::block getInsts] {
+        if {![regexp {^control_tie_\d+_\d+$} [$inst getName]]} continue
+        set output [lindex [lmap term [$inst getITerms] { expr {[$term isOutputSignal] ? $term : [continue]} }] 0]
+        set key [list [[$inst getMaster] getName] [[$output getMTerm] getName]]
+        set net [$output getNet]
+        foreach term [net_loads $net] { dict lappend loads $key $term }
+        lappend ties $inst $net
+    }
+    foreach {inst net} $ties {
+        odb::dbNet_destroy $net
+        odb::dbInst_destroy $inst
+    }
+    set index 10
+    set cells {}
+    dict for {key group} $loads {
+        lassign $key master output
+        lappend cells {*}[place_ties [[ord::get_db] findMaster $master] $output $group $index]
+        incr index
+    }
+
+    set roots {}
+    foreach inst [$::block getInsts] {
+        if {![string match control_tree_* [$inst getName]]} continue
+        set net [[$inst findITerm A] getNet]
+        set driver [net_driver $net]
+        if {$driver ne "NULL" && [string match control_tree_* [[$driver getInst] getName]]} continue
+        if {$net ni $roots} { lappend roots $net }
+    }
+    set buffers 0
+    foreach root $roots {
+        set leaves {}
+        set doomed {}
+        set pending [list $root]
+        while {[llength $pending]} {
+            set net [lindex $pending 0]
+            set pending [lrange $pending 1 end]
+            foreach term [$net getITerms] {
+                if {[$term isOutputSignal]} continue
+                set inst [$term getInst]
+                if {$net ne $root || [string match control_tree_* [$inst getName]]} {
+                    if {[string match control_tree_* [$inst getName]]} {
+                        lappend doomed $inst
+                        lappend pending [[$inst findITerm X] getNet]
+                    } else {
+                        set box [$term getBBox]
+                        lappend leaves [list $term [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+                    }
+                }
+            }
+        }
+        foreach inst $doomed {
+            set net [[$inst findITerm X] getNet]
+            foreach load $leaves { if {[[lindex $load 0] getNet] eq $net} { [lindex $load 0] disconnect } }
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $net
+        }
+        foreach load [build_signal_level control_tree_$index $leaves 0] {
+            set term [lindex $load 0]
+            if {[$term getNet] ne $root} {
+                if {[$term getNet] ne "NULL"} { $term disconnect }
+                $term connect $root
+            }
+        }
+        incr index
+    }
+    set tree_buffers [get_cells control_tree_*]
+    set_dont_touch [get_cells [lmap cell $cells { $cell getName }]]
+    set_dont_touch $tree_buffers
+    puts [format "control nets built again: %d tie cells, %d trees of %d buffers" [llength $cells] [llength $roots] [llength $tree_buffers]]
 }

@@ -1,6 +1,11 @@
 source [file join [file dirname [info script]] design.tcl]
 load_stage global_place
 
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+source [file join [file dirname [info script]] control_nets.tcl]
+rebuild_control_nets
+
 global_placement -timing_driven -incremental -density 0.62 -random_seed 1
 
 # a buffer at every port that switches
