@@ -1,5 +1,5 @@
 # The NOR gate that drives the D input of u_reg_file.noise_write[29] moves to
-# a spare of the register file's cluster 37 um away, and keeps its function.
+# a spare of the register file's cluster 47 um away, and keeps its function.
 
 spare spare_reg_file_nor2_0 nor2
 
@@ -7,7 +7,7 @@ spare spare_reg_file_nor2_0 nor2
 disconnect spare_reg_file_nor2_0 A
 disconnect spare_reg_file_nor2_0 B
 connect spare_reg_file_nor2_0 A _02306_
-connect spare_reg_file_nor2_0 B net5094
+connect spare_reg_file_nor2_0 B net11915
 
 # output net to the spare
 disconnect _51393_ Y

@@ -1,12 +1,17 @@
-# constants, scan enable and resets
+# constants and scan enable
 # These nets reach thousands of pins. Left to the placer's repair, they got
 # up to a fifth more buffers than the kit's fanout limit of eight needs, and a
-# tie cell drove 7,332 reset pins through 1,350 buffers. They are kept from
-# that repair through global placement and built here from the placed loads:
-# a tie cell for every eight loads, and for the others a tree whose every net
-# drives at most eight loads of one cluster.
+# tie cell drove 7,332 reset pins through 1,350 buffers. They are built here
+# from the placed loads: a tie cell for every eight loads, and for scan_en a
+# tree whose every net drives at most eight loads of one cluster. The pixel
+# reset is left to the repair: it is timed by recovery at the pixel clock,
+# and a tree built by location alone put 6 ns on its longest path.
 
 source [file join [file dirname [info script]] clusters.tcl]
+
+# Where loads are sparse, eight of them can lie a millimetre apart, too far
+# for a tie or a leaf buffer, so those serve loads within this reach.
+set control_reach 150.0
 
 proc net_driver {net} {
     foreach term [$net getITerms] {
@@ -41,14 +46,7 @@ proc control_nets {} {
         if {$driver eq "NULL"} continue
         if {[string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
             if {[llength [net_loads $net]] > 8} { lappend ties $net }
-            continue
         }
-        if {$count <= 65} continue
-        set resets 0
-        foreach term [$net getITerms] {
-            if {[[$term getMTerm] getName] eq "RESET_B"} { incr resets }
-        }
-        if {$resets >= 0.9 * ($count - 1)} { lappend trees $net }
     }
     list $ties $trees
 }
@@ -66,7 +64,7 @@ proc split_tie {net index} {
 proc place_ties {master output loads index} {
     set cells {}
     set count 0
-    foreach group [cluster_loads $loads 8] {
+    foreach group [cluster_loads $loads 8 $::control_reach] {
         lassign [load_centre $group] x y
         set tie [odb::dbInst_create $::block $master control_tie_${index}_$count]
         set tie_net [odb::dbNet_create $::block control_tie_${index}_${count}_net]
@@ -91,7 +89,7 @@ proc build_signal_level {prefix loads level} {
     set master [lindex {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_8 sg13g2_buf_16} [expr {min($level, 3)}]]
     set next {}
     set count 0
-    foreach group [cluster_loads $loads 8] {
+    foreach group [cluster_loads $loads 8 [expr {$level == 0 ? $::control_reach : 0}]] {
         lassign [load_centre $group] x y
         set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster $master] ${prefix}_$count]
         set net [odb::dbNet_create $::block ${prefix}_net_$count]
@@ -108,15 +106,34 @@ proc build_signal_level {prefix loads level} {
     build_signal_level ${prefix}_up $next [expr {$level + 1}]
 }
 
-proc build_signal_tree {net index} {
-    set top [build_signal_level control_tree_$index [net_loads $net] 0]
+# The top of a tree spans the die: a strong buffer at its middle drives it,
+# and the net from the driver to that buffer is left to the repair.
+proc connect_tree_top {net prefix top} {
+    if {[llength $top] > 1 && [string match control_tree_* [[[lindex $top 0 0] getInst] getName]]} {
+        lassign [load_centre $top] x y
+        set root [odb::dbInst_create $::block [[ord::get_db] findMaster sg13g2_buf_16] ${prefix}_root]
+        set root_net [odb::dbNet_create $::block ${prefix}_root_net]
+        [$root findITerm X] connect $root_net
+        $root setLocation $x $y
+        $root setPlacementStatus PLACED
+        foreach load $top {
+            set term [lindex $load 0]
+            if {[$term getNet] ne "NULL"} { $term disconnect }
+            $term connect $root_net
+        }
+        set top [list [list [$root findITerm A] $x $y]]
+    }
     foreach load $top {
         set term [lindex $load 0]
         if {[$term getNet] ne $net} {
-            $term disconnect
+            if {[$term getNet] ne "NULL"} { $term disconnect }
             $term connect $net
         }
     }
+}
+
+proc build_signal_tree {net index} {
+    connect_tree_top $net control_tree_$index [build_signal_level control_tree_$index [net_loads $net] 0]
 }
 
 proc build_control_nets {} {
@@ -141,9 +158,8 @@ proc build_control_nets {} {
         [llength $tie_nets] [llength $ties] [llength $tree_nets] [llength $buffers]]
 }
 
-# The loads move in the timing-driven placement, away from the clusters of
-# the first one, so the ties and trees are built again from where the loads
-# stand, with the buffers that the repair put into the trees.
+# The ties and trees are built again from where their loads stand, with the
+# buffers that the repair put into the trees as loads.
 proc rebuild_control_nets {} {
     unset_dont_touch [get_cells {control_tie_* control_tree_*}]
     set loads [dict create]
@@ -204,13 +220,7 @@ proc rebuild_control_nets {} {
             odb::dbInst_destroy $inst
             odb::dbNet_destroy $net
         }
-        foreach load [build_signal_level control_tree_$index $leaves 0] {
-            set term [lindex $load 0]
-            if {[$term getNet] ne $root} {
-                if {[$term getNet] ne "NULL"} { $term disconnect }
-                $term connect $root
-            }
-        }
+        connect_tree_top $root control_tree_$index [build_signal_level control_tree_$index $leaves 0]
         incr index
     }
     set tree_buffers [get_cells control_tree_*]

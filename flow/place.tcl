@@ -1,12 +1,14 @@
 source [file join [file dirname [info script]] design.tcl]
 load_stage global_place
 
+global_placement -timing_driven -incremental -density 0.62 -random_seed 1
+
+# The timing-driven placements move the loads of the control nets, some by
+# hundreds of microns, so their ties and trees are built again here.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 source [file join [file dirname [info script]] control_nets.tcl]
 rebuild_control_nets
-
-global_placement -timing_driven -incremental -density 0.62 -random_seed 1
 
 # a buffer at every port that switches
 buffer_ports -inputs -outputs
