@@ -42,7 +42,7 @@ LAYOUT_KINDS = [
     ("port buffers", r"(input|output)\d+$"),
     ("scan output buffers and gates", r"(scan_output_\d+|scan_gate_scan_out_\d+)$"),
     ("tie cells of the constant nets", r"control_tie_\d+_\d+$"),
-    ("buffers of the scan-enable and reset trees", r"control_tree_\S+$"),
+    ("buffers of the scan-enable tree", r"control_tree_\S+$"),
     ("spare cells", r"spare_\w+_(nand2|nor2|inv|mux2|a21o|buf2|buf8|flop)_\d+$"),
     ("tie cells of the spare cells", r"spare_\w+_tie(lo|hi)_\d+$"),
     ("clock tree buffers", r"clkbuf_\S+$"),
