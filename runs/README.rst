@@ -31,6 +31,15 @@ Run    Record                  Stage reached  WNS         TNS     Hold    Overfl
 18     09_release_1_1          sign-off       +0.708      0       +0.109  0 (5)      0      57.4%         47e2539
 19     09_release_1_1          sign-off       +0.708      0       +0.109  0 (5)      0      57.4%         97000cc
 20     08_metal_eco_rehearsal  ECO sign-off   +0.708      0       +0.109  0 (5)      0      57.4%         97000cc
+21     11_release_1_2          final          +0.731      0       +0.128             0                    68b200b
+22     11_release_1_2          final          +0.692      0       +0.138             0                    55d9968
+23     11_release_1_2          final          +0.633      0       +0.138             0      54%           55d9968
+24     11_release_1_2          final          +0.904      0       +0.145             0      54%           4b7c996
+25     11_release_1_2          final          +0.494      0       +0.132             0      55%           4b7c996
+26     11_release_1_2          final          +0.379      0       +0.134             0      55%           ce15d82
+27     11_release_1_2          sign-off       +0.451      0       +0.132  0 (2)      0      54%           ec9638d
+28     11_release_1_2          sign-off       +0.451      0       +0.132  0 (2)      0      54.4%         7328b01
+29     12_metal_eco_1_2        ECO sign-off   +0.451      0       +0.132  0 (2)      0      54.4%         419f3b3
 =====  ======================  =============  ==========  ======  ======  =========  =====  ============  =======
 
 Run 2 had a pixel-clock latency of 2.59 to 4.48 ns and was not routed. Run 4
@@ -62,4 +71,15 @@ layout, and signs off release 1.1. Run 20 is the metal-only ECO rehearsal on
 run 19's layout, a variant build outside the release, judged by its own
 configuration's logic, timing and routing groups, with its goals.
 
-``layout.png`` shows run 19 (``scripts/layout_picture.py`` on the final DEF).
+Runs 21 to 27 recover cells and power on the frozen outline, each with one
+change set added to the one before (record 11), built from working trees
+between the commits named, at four threads up to run 23 and at eight from
+run 24. Their figures are the flow's own, but run 27's timing, which is that
+of the sign-off's timing groups, and its layout equals run 28's. Run 26
+carries the RTL of ``ce15d82``, which adds ten clock gates. Run 28 is ``make
+signoff RECORD=1`` on a clean checkout of the release commit and signs off
+release 1.2. Run 29 is the metal-only ECO rehearsal on run 28's layout,
+judged by its own configuration's logic, timing and routing groups, with its
+goals.
+
+``layout.png`` shows run 28 (``scripts/layout_picture.py`` on the final DEF).

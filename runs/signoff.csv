@@ -8,17 +8,17 @@ turtledove_hdr,bench_max_latency_cycles,17
 turtledove_hdr,bench_partial_from_ns,257008
 turtledove_hdr,bench_partial_to_ns,520746
 turtledove_hdr,bench_pixels_per_cycle,2
-turtledove_hdr,cell_area_um2,1.21793e+06
+turtledove_hdr,cell_area_um2,1.11276e+06
 turtledove_hdr,core_area_um2,3.50774e+06
 turtledove_hdr,die_area_um2,3.5909e+06
 turtledove_hdr,excepted_endpoints,11676
 turtledove_hdr,exceptions,19
-turtledove_hdr,hold_slack_ns,0.109345
+turtledove_hdr,hold_slack_ns,0.132443
 turtledove_hdr,max_delays_ns,8.333
 turtledove_hdr,multicycles,3
 turtledove_hdr,period_ns,8.333
-turtledove_hdr,power_mw,79.1116
-turtledove_hdr,setup_slack_ns,0.70833
-turtledove_hdr,synth_cells,37883
-turtledove_hdr,timed_endpoints,53051
-turtledove_hdr,wire_length_um,3.56472e+06
+turtledove_hdr,power_mw,69.0751
+turtledove_hdr,setup_slack_ns,0.45115
+turtledove_hdr,synth_cells,37666
+turtledove_hdr,timed_endpoints,53071
+turtledove_hdr,wire_length_um,3.81639e+06
