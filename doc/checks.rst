@@ -62,7 +62,8 @@ default the final routed netlist) in shift mode. ``test_mode`` and
 ``cfg_clk`` run in phase at 40 ns. Every ``scan_in`` receives the same 48-bit
 pattern: 16 alternating bits, a walking one in 16 zeros and a walking zero
 in 16 ones. After the chain's length in clock edges, which is taken from the
-chain file that the stitcher writes, the pattern must come out of the
+chain file that the clock-tree stage writes once it has ordered the chains
+again (``scan_chains_cts.txt``), the pattern must come out of the
 matching ``scan_out`` bit for bit. Every bit passes through every flop of
 its chain, so each flop is seen to shift both values and both transitions.
 

@@ -5,7 +5,7 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. Each fault below was shown with a concrete case,
 and the plan and then the specification were fixed. Rows R1 to R9 come from
 the first review of the plan and rows S1 to S5 from a second review of the
-fixed plan. Rows T1 and T2 are faults that a test and a measurement found
+fixed plan. Rows T1 to T3 are faults that a test and measurements found
 later, whose fixes changed the plan, and which were reviewed in the same
 way. The runs named in the last columns are those of the testbench
 (Turtledove-HDR verification, runs), and the result is that of the latest
@@ -192,3 +192,18 @@ run against the RTL.
        flops behind 13 more gates).
      - power measurement on the routed layout
      - see the run records
+   * - T3
+     - Found by the power split of release 1.1's layout. With the clock
+       trees behind the gates built to their fanout floor, full load fell
+       to 26.9 mW at the slow corner while the power that runs in every
+       window stayed, and one beat in four reached 40.0% (40.4% typical).
+       The 560 flops that no gate clocked drew 1.05 mW of their own at idle
+       and about as much of the tree.
+     - high
+     - Ten more gates clock 157 of them, the skid buffer, the input
+       counters, the output queue's and writer's one-hot selects and five
+       row-cache pointers, by exactly the condition under which they load.
+       Some of these enables come from ports or from flops on other gated
+       clocks, and the sign-off's gating checks time them.
+     - all runs; power measurement on the routed layout
+     - pass; see the run records

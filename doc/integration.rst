@@ -39,13 +39,13 @@ horizontal, 75.6 um apart on each net (``VDD`` from y = 61.64 um, ``VSS`` from
 y = 23.84 um). They run from 10.08 um inside the west edge to 10.08 um inside
 the east edge, and end 2 um short of the keep-out in its rows. The SoC grid
 must join every strap of both nets at its ends or along its length on
-TopMetal2. The static drop inside the block is 0.134% of the supply at the
-workload's power with every strap fed ideally (whole sign-off run 19), so the
+TopMetal2. The static drop inside the block is 0.093% of the supply at the
+workload's power with every strap fed ideally (whole sign-off run 28), so the
 drop of the SoC grid up to the straps adds to it, and the sum must stay within
 the specification's 3% on each rail.
 
 The standard cells draw the power below on the testbench's workload (project
-power measurement on the final layout of run 19, activity from a simulation
+power measurement on the final layout of run 28, activity from a simulation
 without cell delays, so glitches are left out). The slow corner's ratios are
 the specification's figures. The six SRAMs come on top and are reported
 apart, as estimates.
@@ -53,12 +53,12 @@ apart, as estimates.
 =======================  =========  ===========  ========  ===========  ==============
 Corner                   Full load  Partial      Idle      Idle / full  Partial / full
 =======================  =========  ===========  ========  ===========  ==============
-slow, 1.08 V, 125 C      34.37 mW   13.18 mW     4.25 mW   12.4%        38.3%
-typical, 1.20 V, 25 C    41.42 mW   15.95 mW     5.25 mW   12.7%        38.5%
+slow, 1.08 V, 125 C      26.65 mW   10.17 mW     3.07 mW   11.5%        38.2%
+typical, 1.20 V, 25 C    31.58 mW   12.14 mW     3.77 mW   11.9%        38.4%
 =======================  =========  ===========  ========  ===========  ==============
 
 Partial load is one valid input beat in four, and idle is the clock running
-with no valid input. The fill stage places 17,864 decaps (593 pF at 1.2 V)
+with no valid input. The fill stage places 16,964 decaps (563 pF at 1.2 V)
 beside the clock tree and among the lanes.
 
 Clocks
@@ -77,31 +77,31 @@ SoC needs no relation between them. In scan shift both clocks run at 40 ns
 (25 MHz).
 
 The insertion delay from the clock pin to the block's flops and SRAM clock
-pins, measured on the extracted layout of layout run 19 (the project's
+pins, measured on the extracted layout of layout run 28 (the project's
 clock-tree measurement), is what the sensor front end must be matched to:
 
 ===========  ======================  ======================  ===============
 Clock        Slow corner             Fast corner             Pin load
 ===========  ======================  ======================  ===============
-``pix_clk``  1.844 to 2.479 ns       0.808 to 1.034 ns       19.6 fF (slow)
-``cfg_clk``  0.994 to 1.004 ns       0.434 to 0.441 ns       24.9 fF (slow)
+``pix_clk``  1.315 to 2.319 ns       0.577 to 0.966 ns       19.6 fF (slow)
+``cfg_clk``  0.729 to 0.746 ns       0.314 to 0.326 ns       22.2 fF (slow)
 ===========  ======================  ======================  ===============
 
 The specification limits the ``pix_clk`` insertion delay to 2.7 ns at the
 slow corner. Each clock pin drives one buffer, and the pin loads are those of
-the Liberty models. The ``pix_clk`` flops alone span 2.051 to 2.479 ns at the
-slow corner and 0.885 to 1.034 ns at the fast one. The SRAM clock pins
-(1.844 to 2.259 ns, slow) lead most of them by design, and the clock gates
+the Liberty models. The ``pix_clk`` flops alone span 1.734 to 2.319 ns at the
+slow corner and 0.739 to 0.966 ns at the fast one. The SRAM clock pins
+(1.315 to 1.466 ns, slow) lead every flop by design, and the clock gates
 are clocked earlier still (Turtledove-HDR measurements, results). Every clock
-pin sees an edge within 0.5 ns (0.296 ns at most, slow).
+pin sees an edge within 0.5 ns (0.317 ns at most, slow).
 
 Port timing
 -----------
 
 The budgets below are the time that the SoC takes outside the block, out of
 each clock period. They count from the mean clock arrival at the block's
-registers (2.05 ns for ``pix_clk`` and 0.95 ns for ``cfg_clk`` at the slow
-corner, whole sign-off run 19), not from the clock pin, so that the SoC's
+registers (1.94 ns for ``pix_clk`` and 0.70 ns for ``cfg_clk`` at the slow
+corner, whole sign-off run 28), not from the clock pin, so that the SoC's
 clock, delayed as the block's insertion delay, launches and captures at the
 boundary. Inputs are driven by an ``sg13g2_buf_1`` and outputs see 20 fF. The
 minimum delay is 0 on every port.

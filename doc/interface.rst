@@ -282,6 +282,7 @@ Test
 
 ``test_mode`` bypasses the reset synchronizers, so that the reset ports act
 directly. ``scan_en`` shifts the scan chains and enables every clock gate.
-Both are 0 in functional use. The chains are stitched after placement, and
+Both are 0 in functional use. The chains are stitched after placement and
+ordered again after the clock tree, and
 each ``scan_out`` is the last flop of its chain ANDed with ``scan_en``, so it
 is 0 whenever ``scan_en`` is 0 (in the RTL it is tied to 0).

@@ -231,27 +231,27 @@ Results
 -------
 
 The measurements below come from ``make signoff`` on a clean checkout of the
-release 1.1 commit ``97000cc`` (run 19 in the run table), and the floorplan check from
+release 1.2 commit ``7328b01`` (run 28 in the run table), and the floorplan check from
 the global-placement DEF of the same flow. Every negative test passed. The
-figures of release 1.0 (run 14) are in the release notes.
+figures of releases 1.0 and 1.1 (runs 14 and 19) are in the release notes.
 
 ========================  ============================================================  ======
 Target                    Figure                                                        Result
 ========================  ============================================================  ======
 Outline                   2188.32 x 1640.94 um, ratio 1.3336                            pass
-Utilization at placement  51.6% (cells and macros over the core less the keep-out)      pass
+Utilization at placement  52.1% (cells and macros over the core less the keep-out)      pass
 Floorplan, other targets  macros, pins, north arm, routing layers, chains               pass
 Keep-out, final DEF       nothing inside                                                pass
 Keep-out, final GDS       nothing inside                                                pass
 TopMetal2 spacing         43 polygons, none wider than 5 um                             pass
-Insertion delay, slow     ``pix_clk`` 1.844 to 2.479 ns, ``cfg_clk`` 0.994 to 1.004 ns  pass
-Insertion delay, fast     ``pix_clk`` 0.808 to 1.034 ns, ``cfg_clk`` 0.434 to 0.441 ns
-Clock-pin transition      0.296 ns at the slow corner, 0.114 ns at the fast one         pass
-Idle / full, slow         12.4%                                                         pass
-Partial / full, slow      38.3%                                                         pass
-Idle / full, typical      12.7%                                                         pass
-Partial / full, typical   38.5%                                                         pass
-Decaps                    17,864 cells, 592.9 pF at 1.2 V
+Insertion delay, slow     ``pix_clk`` 1.315 to 2.319 ns, ``cfg_clk`` 0.729 to 0.746 ns  pass
+Insertion delay, fast     ``pix_clk`` 0.577 to 0.966 ns, ``cfg_clk`` 0.314 to 0.326 ns
+Clock-pin transition      0.317 ns at the slow corner, 0.138 ns at the fast one         pass
+Idle / full, slow         11.5%                                                         pass
+Partial / full, slow      38.2%                                                         pass
+Idle / full, typical      11.9%                                                         pass
+Partial / full, typical   38.4%                                                         pass
+Decaps                    16,964 cells, 563.3 pF at 1.2 V
 ========================  ============================================================  ======
 
 Standard-cell power of the three windows, in mW:
@@ -259,16 +259,17 @@ Standard-cell power of the three windows, in mW:
 =======================  ======  =======  =====  ============  ===============
 Corner                   Full    Partial  Idle   Idle / full   Partial / full
 =======================  ======  =======  =====  ============  ===============
-slow, 1.08 V, 125 C      34.37   13.18    4.25   12.4%         38.3%
-typical, 1.20 V, 25 C    41.42   15.95    5.25   12.7%         38.5%
+slow, 1.08 V, 125 C      26.65   10.17    3.07   11.5%         38.2%
+typical, 1.20 V, 25 C    31.58   12.14    3.77   11.9%         38.4%
 =======================  ======  =======  =====  ============  ===============
 
-The slow corner draws about 17% less in each window, because the lower
+The slow corner draws about 16% less in each window, because the lower
 supply lowers the internal and switching energy. Leakage rises about
-fivefold at 125 C but stays near 2% of the idle figure, so the ratios move by
-only a few tenths of a point. Against release 1.0 the full load rose by
-0.8 mW at typical, with the clock tree's buffers of four drives and more and
-the larger number of hold buffers, and the ratios by half a point.
+fivefold at 125 C but stays near 3% of the idle figure, so the ratios move by
+only a few tenths of a point. Against release 1.1 the full load fell by
+7.7 mW at the slow corner, most of it in the trees behind the clock gates,
+and idle by 1.2 mW with the shorter tree from the root and the ten new
+gates (``runs/11_release_1_2.rst``).
 
 Late rising arrivals of ``pix_clk`` at each kind of sink, in ns, ``func``
 mode:
@@ -276,34 +277,32 @@ mode:
 ============================  ===============  =======  ===============  =======
 Sinks                         Slow             Spread   Fast             Spread
 ============================  ===============  =======  ===============  =======
-11,595 flops                  2.051 to 2.479   0.428    0.885 to 1.034   0.149
-6 SRAM clock pins             1.844 to 2.259   0.415    0.808 to 0.968   0.160
-292 clock gates               1.012 to 1.727   0.715    0.450 to 0.757   0.308
-SRAM lead over the flops      -0.208 to 0.635           -0.083 to 0.225
+11,595 flops                  1.734 to 2.319   0.585    0.739 to 0.966   0.227
+6 SRAM clock pins             1.315 to 1.466   0.151    0.577 to 0.654   0.077
+302 clock gates               1.147 to 1.617   0.471    0.501 to 0.713   0.212
+SRAM lead over the flops      0.268 to 1.004            0.086 to 0.389
 ============================  ===============  =======  ===============  =======
 
 =========================  ==========  ==========
 SRAM                       Slow        Fast
 =========================  ==========  ==========
-``u_prefetch_high``        1.844       0.808
-``u_acc_delay_high``       1.978       0.871
-``u_prefetch_low``         2.108       0.899
-``u_pixcode_delay``        2.116       0.899
-``u_prev_code``            2.148       0.918
-``u_acc_delay_low``        2.259       0.968
+``u_pixcode_delay``        1.315       0.582
+``u_prefetch_low``         1.317       0.577
+``u_prefetch_high``        1.357       0.584
+``u_prev_code``            1.366       0.607
+``u_acc_delay_high``       1.417       0.610
+``u_acc_delay_low``        1.466       0.654
 =========================  ==========  ==========
 
-The 81 ``cfg_clk`` flops span 0.994 to 1.004 ns at the slow corner and
-0.434 to 0.441 ns at the fast one. The 80 spare flops have their clock pins
-tied low and are left out. Each SRAM clock leads the latest flops by up to
-0.635 ns, within the 1 ns that the specification allows them, but the SRAM
-clocks no longer lead every flop: ``u_acc_delay_low`` is clocked 0.208 ns
-after the earliest flop at the slow corner. The sign-off's timing, which
-includes the two-cycle SRAM reads and the hold into the SRAM inputs, passes
-with it.
+The 81 ``cfg_clk`` flops span 0.729 to 0.746 ns at the slow corner and
+0.314 to 0.326 ns at the fast one. The 80 spare flops have their clock pins
+tied low and are left out. The SRAM clocks join the tree from the root near
+its root, and every SRAM clock leads every flop, by 0.268 to 1.004 ns at the
+slow corner. The sign-off's timing, which includes the two-cycle SRAM reads
+and the setup into the SRAM inputs, passes with it.
 
 Both modes limit the clock-pin transition to 0.5 ns, and the measurement
-reads every pin of the tree (17,600 of them) at both corners in both modes.
+reads every pin of the tree (16,226 of them in run 28) at both corners in both modes.
 Run 14 had no such limit. With it added to copies of its constraints, the
 worst was 0.326 ns at the slow corner and 0.125 ns at the fast one. The first
 routed layout missed four of these targets (utilization 56.9%, cells at the

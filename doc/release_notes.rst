@@ -1,6 +1,87 @@
 Turtledove-HDR release notes
 ============================
 
+Release 1.2
+-----------
+
+Release 1.2 is commit ``7328b01``, the RTL of commit ``ce15d82`` laid out by
+the flow of that commit on the frozen outline. ``make signoff RECORD=1``
+built it from a clean checkout, with ``build/`` linked to an empty folder, as
+layout run 28, in 50 minutes at eight threads. The sign-off command
+gave SIGNOFF PASS (29 checks passed). Of the project's own checks
+19 passed and 1 failed; the one that fails, the check of the SRAM pins from power-up, is
+listed in ``signoff/pending``. Releases 1.1 (``97000cc``, run 19) and 1.0
+(``945923e``, run 14) stay as released.
+
+What changed:
+
+- The trees behind the 302 clock gates are built by the flow to the kit's
+  fanout floor: clusters of at most eight registers with a sg13g2_buf_4
+  leaf each, and one sg13g2_buf_8 beside the gate, which stands at the
+  middle of its leaves. The tree builder had given each gate a binary tree
+  of sg13g2_buf_16.
+- The tree from the root has five levels, with buffers up to 1,000 um
+  apart, and its leaves the smallest buffers that meet their edge aim. The
+  SRAM clocks join it near the root, and their buffers in front of the pins
+  are sg13g2_buf_4.
+- The scan chains keep their flops and ports and are ordered again after
+  the clock tree, by clock group and arrival, so that shift paths meet hold
+  without buffers. The scan-shift check reads the new order from
+  ``build/turtledove_hdr/scan_chains_cts.txt``.
+- ``scan_en`` and the tie nets of the registers without reset are built from
+  the placed loads: a tie cell for every eight loads within 150 um, and a
+  tree at the fanout floor for ``scan_en``. The SRAMs' BIST data, mask and
+  address pins share tie cells; every other tied SRAM pin keeps its own.
+- A gate whose registers copy other gates' registers hangs on their leaf of
+  the tree from the root, and hold is repaired with delay cells alone.
+- RTL (``ce15d82``): ten clock gates for 157 pixel-domain registers that
+  loaded through enables (skid buffer, input counters, output-queue and
+  write-back select, row-cache pointers). The bench, coverage and mutant
+  bars hold, and the netlist is proved equal to release 1.1's RTL with a
+  clear's release at a clock edge taken as settled (Turtledove-HDR
+  verification plan).
+- The check of the SRAM pins from power-up (``make sram-xcheck``) runs in
+  ``make signoff`` and stands behind the disposition of FLOW-064.
+- The run records 10 and 11 split release 1.1's cells and power by cause and
+  give what each change took back.
+
+================================  =====================  ===========  ===========  ===========
+Target                            Specification          Run 14       Run 19       Run 28
+================================  =====================  ===========  ===========  ===========
+setup, ``func``, slow corner      120 MHz                +0.451 ns    +0.708 ns    +0.451 ns
+setup, ``shift``, slow corner     25 MHz                 +1.312 ns    +1.866 ns    +1.695 ns
+hold, both modes, fast corner     met                    +0.120 ns    +0.109 ns    +0.132 ns
+pixel-clock insertion, slow       at most 2.7 ns         1.574-2.280  1.844-2.479  1.315-2.319 ns
+clock-pin transition, slow        at most 0.5 ns         0.326 ns     0.296 ns     0.317 ns
+static IR drop per rail           at most 3%             0.115%       0.134%       0.093%
+full load, slow                                                       34.37 mW     26.65 mW
+idle over full load, slow         at most 15%            11.9%        12.4%        11.5% (11.9%)S
+one beat in four, slow            at most 40%            38.1%        38.3%        38.2% (38.4%)S
+idle over full load, typical      at most 15%            12.2%        12.7%        11.5% (11.9%)T
+one beat in four, typical         at most 40%            38.2%        38.5%        38.2% (38.4%)T
+die area                          at most 3,590,910 um2  3,590,902    3,590,902    3,590,902
+placed cells                      at most 60,000         51,918       53,492       48,963
+DRC, LVS, antennas                clean                  pass         pass         pass
+================================  =====================  ===========  ===========  ===========
+
+Known limits of release 1.2, besides those of releases 1.1 and 1.0 below
+that still hold:
+
+- The previous-code macro is written with unknown data in row 0 of the first
+  frame after power-up, from delay words that nothing has written. The
+  outputs of that run match the model, and the item is open.
+- The equivalence of the new RTL to release 1.1's holds with a clear's
+  release at a clock edge taken as settled. The gates of registers with a
+  reset are open while it is asserted, a choice for simulations that start
+  with the reset low.
+- Some of the new gates take their enables from ports or from flops on other
+  gated clocks, which the design review's rule had kept out. Their enables
+  are timed by the sign-off's gating checks.
+- The scan chains' hops are about twice as long as release 1.1's, and the
+  reordered chains rest on the clock arrival that the flow estimates after
+  the tree.
+- The pixel reset's tree is the repair's, 100 to 160 cells above its floor.
+
 Release 1.1
 -----------
 

@@ -369,9 +369,9 @@ Size
 ----
 
 The requirements estimated about 30,000 placed cells with two lanes. The
-frozen RTL (commit ``5355cfe``) synthesizes to 37,883 standard cells, of which
-11,676 are flops and 292 clock gates, and its layout places 53,492 cells with
-the spare cells (run 19 of the layout runs, release 1.1, built from a clean
+frozen RTL (commit ``ce15d82``) synthesizes to 37,666 standard cells, of which
+11,676 are flops and 302 clock gates, and its layout places 48,963 cells with
+the spare cells (run 28 of the layout runs, release 1.2, built from a clean
 checkout). These measured figures are the planned size. The specification's
 ceiling is 60,000 cells.
 
@@ -379,86 +379,88 @@ The cells of each unit come from a second synthesis of the same RTL and
 constraints that keeps every module but optimizes across their borders, so
 that it contains the cells of the flat netlist grouped by module. The flow's
 netlist is not taken from it. Both netlists have the same number of cells of
-every type except ``sg13g2_buf_1`` (1,063 more in the counting synthesis) and
-``sg13g2_inv_1`` (2 more), so the two differ in buffering alone, and those
-1,065 cells are taken off in one row. The flops of each unit equal the
-registers that bear its instance name in the flat netlist. Gates are the
-clock gates.
+every type except ``sg13g2_buf_1`` (1,065 more in the counting synthesis), so
+the two differ in buffering alone, and those 1,065 cells are taken off in one
+row. The flops of each unit equal the registers that bear its instance name
+in the flat netlist. Gates are the clock gates.
 
 ========================================  =======  ======  =====
 Unit                                        Cells   Flops  Gates
 ========================================  =======  ======  =====
-register file, banks and tables             6,102   3,705    133
-write-back FIFO and DRAM writer             5,472   2,354     38
-output queue                                2,748   1,235     24
-row-cache word queues and SRAM wrappers     3,431   1,452     30
-lane 0, code path                           4,045     275      6
-lane 0, code path gain stage                1,127      66      2
-lane 0, blend path                          2,627     628     16
-lane 0, blend path gain stage               1,121      66      2
-lane 1, code path                           4,017     275      6
-lane 1, code path gain stage                1,129      66      2
-lane 1, blend path                          2,638     628     16
-lane 1, blend path gain stage               1,111      66      2
-motion window                                 504     153      7
-result packing                                118     113      1
-DRAM reader                                 1,480     410      7
-input stage and frame control                 426     101      0
-register port and reset synchronizers         267      83      0
-top level                                     585       0      0
+register file, banks and tables             6,108   3,705    133
+write-back FIFO and DRAM writer             5,459   2,354     39
+output queue                                2,708   1,235     25
+row-cache word queues and SRAM wrappers     3,304   1,452     35
+lane 0, code path                           4,038     275      6
+lane 0, code path gain stage                1,121      66      2
+lane 0, blend path                          2,656     628     16
+lane 0, blend path gain stage               1,107      66      2
+lane 1, code path                           4,026     275      6
+lane 1, code path gain stage                1,118      66      2
+lane 1, blend path                          2,666     628     16
+lane 1, blend path gain stage               1,120      66      2
+motion window                                 494     153      7
+result packing                                119     113      1
+DRAM reader                                 1,481     410      7
+input stage and frame control                 311     101      3
+register port and reset synchronizers         269      83      0
+top level                                     626       0      0
 buffering of the counting synthesis        -1,065
-flat synthesis                             37,883  11,676    292
+flat synthesis                             37,666  11,676    302
 ========================================  =======  ======  =====
 
-A lane holds 8,920 cells (lane 0) or 8,895 (lane 1), 1,035 of them flops.
+A lane holds 8,922 cells (lane 0) or 8,930 (lane 1), 1,035 of them flops.
 The storage outside the lanes, in the register file, the write-back FIFO, the
 output queue and the row-cache word queues, holds 8,746 flops, three quarters
 of the total.
 
 The layout adds the cells below. The sign-off counts as placed cells every
 standard cell of the final layout but fill, decap and tap cells, so antenna
-diodes count and the 113,507 fill and decap cells (17,864 decaps) and six
-SRAMs do not. The layout
-scripts and the layout tool name each added cell by its kind, and synthesized
-cells that the repair removes or replaces are missing from the final layout.
+diodes count and the 119,984 fill and decap cells (16,964 decaps) and six
+SRAMs do not. The layout scripts and the layout tool name each added cell by
+its kind, and synthesized cells that the repair removes or replaces are
+missing from the final layout.
 
 ================================================  =======
 Layout step                                         Cells
 ================================================  =======
-synthesized standard cells                         37,883
-synthesized cells removed or replaced by repair    -2,594
-tie cells at SRAM inputs                            1,098
+synthesized standard cells                         37,666
+synthesized cells removed or replaced by repair    -2,578
+tie cells at SRAM inputs                              468
 buffers at SRAM read-data pins                        320
-port buffers                                          454
+port buffers                                          420
 scan output buffers and gates                          18
+tie cells of the constant nets                        959
+buffers of the scan-enable tree                     1,723
 spare cells                                           420
 tie cells of the spare cells                          140
-clock tree buffers                                  2,651
+clock tree buffers                                  1,954
 clock trunk buffers                                     3
 SRAM clock buffers                                     12
-timing and electrical repair                       10,014
-hold repair                                         3,058
-antenna diodes                                         12
-tie cells split by the repair, one a load               3
-placed cells                                       53,492
+timing and electrical repair                        6,425
+hold repair                                           994
+antenna diodes                                         19
+tie cells split by the repair, one a load               0
+placed cells                                       48,963
 ================================================  =======
 
-Of the repair cells, 9,993 are already in place at the end of placement,
-where the repair also removes 2,521 of the synthesized cells. Of the hold
-buffers, 2,082 are added after routing by the ECO stage, which repairs hold
-to a margin of 0.1 ns on the extracted layout. The spare cells and their tie
-cells are 1.0% of the placed cells. Both tables are
-rebuilt by ``scripts/count_cells.py`` from the counting synthesis, the flat
-netlist and the final DEF, and the script fails unless the layout steps sum
-to the sign-off's placed cells.
+The trees behind the clock gates and the scan-enable tree stand at the
+kit's fanout floor of eight loads a net, the tie cells of the constant nets
+serve eight loads each within 150 um, and the hold cells are delay cells.
+Where the cells of release 1.1's layout went, and what release 1.2 took back,
+are in the run records 10 and 11. The spare cells and their tie cells are
+1.1% of the placed cells. Both tables are rebuilt by
+``scripts/count_cells.py`` from the counting synthesis, the flat netlist and
+the final DEF, and the script fails unless the layout steps sum to the
+sign-off's placed cells.
 
 Floorplan
 ---------
 
 The outline is a 4:3 rectangle whose core, less the keep-out, is filled to
-52% by standard cells and macros at the start of placement. The RTL is
-frozen at commit ``5355cfe``, and the outline was fixed then from the
-netlist of that commit:
+52% by standard cells and macros at the start of placement. The outline was
+fixed from the netlist of commit ``5355cfe``, where the RTL was first
+frozen, and the RTL of release 1.2 (``ce15d82``) keeps it at 52.1%:
 
 ==========================================  ==================
 Item                                        Value

@@ -607,8 +607,20 @@ The check was run again after three runs were given power-ups with the
 configuration reset first and random starts of their own, and it gave the
 same figures and the same survivors.
 
-The three survivors are listed below. None of them can be told apart from
-the RTL by any legal input.
+On the RTL of release 1.2 (commit ``ce15d82``, ten clock gates for
+registers that loaded through enables) the check draws its mutants anew. It
+caught 30 of 30 and 18 of 20, and the two survivors are the second and third
+below; the first is not in the new draw. Coverage stayed at 100% of lines and
+99.7% of branches, the one missed branch being the same test-mode branch of
+the reset synchronizer. The synthesized netlist of the new RTL was proved
+equal to release 1.1's RTL by the equivalence check with a clear's release
+at a clock edge taken as settled, which the removal check guarantees. With
+the release edge taken as a race, the check finds the one difference that
+the change makes on purpose: a gate that the reset holds open still ticks on
+the edge that releases it.
+
+The three survivors of release 1.1's draw are listed below. None of them can
+be told apart from the RTL by any legal input.
 
 .. list-table::
    :header-rows: 1
