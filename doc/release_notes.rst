@@ -81,6 +81,9 @@ that still hold:
   reordered chains rest on the clock arrival that the flow estimates after
   the tree.
 - The pixel reset's tree is the repair's, 100 to 160 cells above its floor.
+- The release commit's warning table stops ``make eco-rehearsal`` at the
+  clock trunk's taper in the metal-only stage. Commit ``419f3b3`` admits it
+  and changes nothing else, and the rehearsal ran with it (run 29).
 
 Release 1.1
 -----------
