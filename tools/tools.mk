@@ -16,8 +16,10 @@ define synthesize
 	! grep -E '$(SDC_WARNINGS)' $(BUILD)/logs/synth.log
 endef
 
-# $(3) gives further environment settings of a stage, such as its corner.
+# $(3) gives further environment settings of a stage, such as its corner,
+# and $(4) a build folder other than the main one.
 define lay_out
-	BUILD_DIR=$(BUILD) SDC_FILE=$(SDC) THREADS=$(THREADS) LAYOUT_HOOKS=tools/layout_hooks.tcl $(3) $(LAYOUT) $(1) 2>&1 | tee $(BUILD)/logs/$(2).log
-	! grep -E '$(SDC_WARNINGS)' $(BUILD)/logs/$(2).log
+	@mkdir -p $(or $(4),$(BUILD))/logs
+	BUILD_DIR=$(or $(4),$(BUILD)) SDC_FILE=$(SDC) THREADS=$(THREADS) LAYOUT_HOOKS=tools/layout_hooks.tcl $(3) $(LAYOUT) $(1) 2>&1 | tee $(or $(4),$(BUILD))/logs/$(2).log
+	! grep -E '$(SDC_WARNINGS)' $(or $(4),$(BUILD))/logs/$(2).log
 endef
