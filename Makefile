@@ -15,7 +15,7 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 
-.PHONY: synth floorplan place spares cts route eco final gds views layout handoff ci-flow clean-layout FORCE
+.PHONY: synth floorplan place spares cts route eco final gds layout handoff ci-flow clean-layout FORCE
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/pdn.odb
@@ -26,14 +26,12 @@ route: $(BUILD)/route.odb
 eco: $(BUILD)/eco.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
-HANDOFF := $(BUILD)/handoff
-views: $(HANDOFF)/$(DESIGN)_fast.lib $(HANDOFF)/$(DESIGN)_func.sdc $(HANDOFF)/$(DESIGN)_shift.sdc
-layout: gds views
+layout: gds
 ci-flow: $(BUILD)/global_place.odb
 
 # Each stage reruns when the checksum of its inputs changes, not their dates.
 define fingerprint
-	@mkdir -p $(BUILD)/logs
+	@mkdir -p $(BUILD)/logs $(dir $(1))
 	@sha256sum $(2) > $(1).new
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
@@ -107,24 +105,62 @@ $(BUILD)/final.odb: $(BUILD)/final.sum
 $(BUILD)/final.gds: $(BUILD)/final.odb scripts/gds_merge.py
 	klayout -b -r scripts/gds_merge.py -rd def_file=$(BUILD)/final.def -rd gds_file=$@ 2>&1 | tee $(BUILD)/logs/gds.log
 
-# metal-only ECO on the routed database, in a build folder of its own
-# Only the metal layers change, so the stage starts from the final layout as
-# it stands. Give make -o $(BUILD)/final.odb to use that layout without
-# rebuilding it from the sources.
-ECO ?= eco/rehearsal.eco
-ECO_BUILD := build/$(DESIGN)_$(basename $(notdir $(ECO)))
+# Release 1.2, the start of the metal-only ECOs. Its RTL is that of rtl/ with
+# the RTL change of release 1.3 taken off a copy, and it is laid out by the
+# flow at the thread count of its release, so that its final DEF equals the
+# released one.
+BASE := build/$(DESIGN)_1_2
+BASE_PATCH := eco/prev_code_hold.patch
+BASE_THREADS := 8
+BASE_DEF_SHA256 := 3a69d19ac8298a146eb9ba0bdaed17fd7f35fe697bc0c2271bd3545638f62870
+
+.PHONY: base
+base: $(BASE)/final.gds
+
+# The rules stand only in the outer make, since the layout of release 1.2 is
+# built by the stage rules above with its own build folder.
+ifneq ($(BUILD),$(BASE))
+$(BASE)/rtl.sum: FORCE
+	$(call fingerprint,$@,$(RTL_LIST) $(RTL_FILES) $(BASE_PATCH))
+$(BASE)/rtl/rtl.f: $(BASE)/rtl.sum
+	rm -rf $(BASE)/rtl
+	mkdir -p $(BASE)/rtl
+	cp $(RTL_FILES) $(BASE)/rtl/
+	patch -R -p1 -s -d $(BASE) < $(BASE_PATCH)
+	sed 's@^rtl/@$(BASE)/rtl/@' $(RTL_LIST) > $@
+
+$(BASE)/final.gds: $(BASE)/rtl/rtl.f FORCE
+	$(MAKE) --no-print-directory gds BUILD=$(BASE) RTL_LIST=$(BASE)/rtl/rtl.f THREADS=$(BASE_THREADS) \
+		CORES=0-$(shell expr $(BASE_THREADS) - 1)
+	echo "$(BASE_DEF_SHA256)  $(BASE)/final.def" | sha256sum -c -
+
+$(BASE)/final.odb $(BASE)/final.def: $(BASE)/final.gds
+endif
+
+# metal-only ECO on the routed database of release 1.2, in a build folder of
+# its own
+RELEASE_ECO := eco/prev_code_hold.eco
+ECO ?= $(RELEASE_ECO)
+eco_build = build/$(DESIGN)_$(basename $(notdir $(1)))
+ECO_BUILD := $(call eco_build,$(ECO))
+RELEASE := $(call eco_build,$(RELEASE_ECO))
+HANDOFF := $(RELEASE)/handoff
 
 .PHONY: metal-eco
 metal-eco: $(ECO_BUILD)/final.gds
 
-$(ECO_BUILD)/final.odb: $(BUILD)/final.odb $(ECO) flow/metal_eco.tcl $(FLOW_TIMED)
+$(ECO_BUILD)/metal_eco.sum: $(BASE)/final.odb FORCE
+	$(call fingerprint,$@,$< $(ECO) flow/metal_eco.tcl $(FLOW_TIMED))
+$(ECO_BUILD)/final.odb: $(ECO_BUILD)/metal_eco.sum
 	@mkdir -p $(ECO_BUILD)/logs
-	BUILD_DIR=$(ECO_BUILD) START_DB=$< ECO_FILE=$(ECO) SDC_FILE=$(SDC) THREADS=$(THREADS) \
+	BUILD_DIR=$(ECO_BUILD) START_DB=$(BASE)/final.odb ECO_FILE=$(ECO) SDC_FILE=$(SDC) THREADS=$(THREADS) \
 		LAYOUT_HOOKS=tools/layout_hooks.tcl $(LAYOUT) flow/metal_eco.tcl 2>&1 | tee $(ECO_BUILD)/logs/metal_eco.log
 	! grep -E '$(SDC_WARNINGS)' $(ECO_BUILD)/logs/metal_eco.log
 
 $(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.odb scripts/gds_merge.py
 	klayout -b -r scripts/gds_merge.py -rd def_file=$(ECO_BUILD)/final.def -rd gds_file=$@ 2>&1 | tee $(ECO_BUILD)/logs/gds.log
+
+$(ECO_BUILD)/final.def $(ECO_BUILD)/final.v: $(ECO_BUILD)/final.odb
 
 # The rehearsal of the stage on the release layout, judged by its own sign-off
 # configuration, one group a run. The goals need the frozen figures of the
@@ -133,24 +169,26 @@ $(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.odb scripts/gds_merge.py
 .PHONY: eco-rehearsal
 eco-rehearsal:
 	$(MAKE) --no-print-directory metal-eco ECO=eco/rehearsal.eco
-	$(MAKE) --no-print-directory check-warnings LOGS=$(ECO_BUILD)/logs STAGES="metal_eco gds"
+	$(MAKE) --no-print-directory compare-gds ECO=eco/rehearsal.eco
+	$(MAKE) --no-print-directory check-warnings LOGS=$(call eco_build,eco/rehearsal.eco)/logs STAGES="metal_eco gds"
 	for groups in logic,placement,bench,goals timing routing; do \
 		signoff run signoff/turtledove_hdr_rehearsal.toml -j $(THREADS) --only $$groups \
 			--out build/rehearsal_$${groups%%,*} || exit 1; \
 	done
 
-# timing views, one session for each corner, and the constraints of each mode
-$(HANDOFF)/$(DESIGN)_slow.lib: $(BUILD)/final.odb flow/views.tcl
-	$(call lay_out,flow/views.tcl,views_slow,CORNER=slow)
+# timing views, one session for each corner, and the constraints of each
+# mode, of the release layout
+$(HANDOFF)/$(DESIGN)_slow.lib: $(RELEASE)/final.odb flow/views.tcl
+	$(call lay_out,flow/views.tcl,views_slow,CORNER=slow,$(RELEASE))
 $(HANDOFF)/$(DESIGN)_fast.lib: $(HANDOFF)/$(DESIGN)_slow.lib
-	$(call lay_out,flow/views.tcl,views_fast,CORNER=fast)
-$(HANDOFF)/$(DESIGN)_%.sdc: $(BUILD)/final.odb constraints/%.sdc flow/write_constraints.tcl
-	$(call lay_out,flow/write_constraints.tcl,constraints_$*,SDC_FILE=constraints/$*.sdc MODE=$*)
+	$(call lay_out,flow/views.tcl,views_fast,CORNER=fast,$(RELEASE))
+$(HANDOFF)/$(DESIGN)_%.sdc: $(RELEASE)/final.odb constraints/%.sdc flow/write_constraints.tcl
+	$(call lay_out,flow/write_constraints.tcl,constraints_$*,SDC_FILE=constraints/$*.sdc MODE=$*,$(RELEASE))
 
 # the hand-off set: layout, views, constraints and the power reports
-handoff: layout
+handoff: $(BUILD)/synth.v $(RELEASE)/final.gds $(HANDOFF)/$(DESIGN)_fast.lib $(HANDOFF)/$(DESIGN)_func.sdc $(HANDOFF)/$(DESIGN)_shift.sdc
 	$(MAKE) --no-print-directory measure-power
-	cp $(BUILD)/final.gds $(HANDOFF)/$(DESIGN).gds
+	cp $(RELEASE)/final.gds $(HANDOFF)/$(DESIGN).gds
 	rm -rf $(HANDOFF)/power
 	mkdir -p $(HANDOFF)/power
 	cp $(POWER)/power_full.rpt $(POWER)/power_partial.rpt $(POWER)/power_idle.rpt $(POWER)/power_full_slow.rpt \
@@ -169,12 +207,13 @@ KIT_CELL_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_
 SRAM_MODELS := $(addprefix $(KIT)/sg13g2_sram/verilog/,RM_IHPSG13_1P_512x64_c2_bm_bist.v \
 	RM_IHPSG13_1P_512x16_c2_bm_bist.v RM_IHPSG13_1P_core_behavioral_bm_bist.v)
 
-# Equivalence takes the last netlist of the CI flow, the scan shift the final
-# routed netlist and the reset check the synthesized one.
+# Equivalence takes the last netlist of the CI flow, and the scan shift and
+# the four-state checks the final netlist of the release layout, whose chains
+# are those of its start.
 EQUIVALENCE_NETLIST ?= $(CHECKS)/global_place.v
 SCAN_NETLIST ?= $(CHECKS)/final.v
-SCAN_CHAINS ?= $(BUILD)/scan_chains_cts.txt
-XCHECK_NETLIST ?= $(BUILD)/synth.v
+SCAN_CHAINS ?= $(BASE)/scan_chains_cts.txt
+XCHECK_NETLIST ?= $(RELEASE)/final.v
 
 SCAN_SOURCES = $(CHECKS)/cell_models.v tb/scan/sg13g2_slgcp_1.sv $(SRAM_MODELS) tb/scan/tb_scan_shift.sv
 XCHECK_SOURCES = $(KIT_CELL_MODELS) $(SRAM_MODELS) tb/xcheck/tb_reset_xcheck.sv
@@ -187,6 +226,10 @@ include tools/equivalence.mk tools/checks_sim.mk
 $(CHECKS)/%.v: $(BUILD)/%.odb
 	@mkdir -p $(CHECKS)
 	DATABASE=$< NETLIST=$@ $(LAYOUT) scripts/write_netlist.tcl > $(CHECKS)/$*_netlist.log 2>&1
+
+$(CHECKS)/final.v: $(RELEASE)/final.odb
+	@mkdir -p $(CHECKS)
+	DATABASE=$< NETLIST=$@ $(LAYOUT) scripts/write_netlist.tcl > $(CHECKS)/final_netlist.log 2>&1
 
 $(CHECKS)/cell_models.v:
 	@mkdir -p $(CHECKS)
@@ -242,18 +285,19 @@ sram-xcheck-selftest: $(XCHECK_NETLIST)
 MEASURE := build/checks_b
 FLOW_SETTINGS = $(wildcard flow/*.tcl) tools/layout_hooks.tcl
 
-# The floorplan check reads the CI flow's last DEF, the measurements the final
-# layout. Set FLOORPLAN_LAYOUT or FINAL_LAYOUT empty to measure files as they
-# stand without rebuilding them.
+# The floorplan check reads the CI flow's last DEF, the measurements the
+# release layout. Set FLOORPLAN_LAYOUT or FINAL_LAYOUT empty to measure files
+# as they stand without rebuilding them.
 FLOORPLAN_LAYOUT ?= $(BUILD)/global_place.odb
 FLOORPLAN_DEF ?= $(BUILD)/global_place.def
-FINAL_LAYOUT ?= $(BUILD)/final.odb
-FINAL_DEF ?= $(BUILD)/final.def
-FINAL_GDS ?= $(BUILD)/final.gds
-FINAL_NETLIST ?= $(BUILD)/final.v
-FINAL_SPEF_SLOW ?= $(BUILD)/final_slow.spef
-FINAL_SPEF_FAST ?= $(BUILD)/final_fast.spef
-FINAL_SPEF_TYPICAL ?= $(BUILD)/final_typical.spef
+FINAL_BUILD ?= $(RELEASE)
+FINAL_LAYOUT ?= $(FINAL_BUILD)/final.odb
+FINAL_DEF ?= $(FINAL_BUILD)/final.def
+FINAL_GDS ?= $(FINAL_BUILD)/final.gds
+FINAL_NETLIST ?= $(FINAL_BUILD)/final.v
+FINAL_SPEF_SLOW ?= $(FINAL_BUILD)/final_slow.spef
+FINAL_SPEF_FAST ?= $(FINAL_BUILD)/final_fast.spef
+FINAL_SPEF_TYPICAL ?= $(FINAL_BUILD)/final_typical.spef
 MEASURE_MODES ?= constraints/func.sdc constraints/shift.sdc
 
 include tools/measure.mk
@@ -404,6 +448,40 @@ measurements-selftest: $(FLOORPLAN_LAYOUT)
 		grep -E '^idle +/ full +100.0%.*FAIL' $(MEASURE)/bad_layouts/power_$(corner).check && \
 		grep -E '^POWER FAIL \($(corner)\)' $(MEASURE)/bad_layouts/power_$(corner).check || exit 1;)
 
+# metal-only ECO against its start, layer by layer
+COMPARE_BEFORE ?= $(BASE)/final.gds
+COMPARE_AFTER ?= $(ECO_BUILD)/final.gds
+
+.PHONY: compare-gds compare-gds-selftest
+
+compare-gds: $(COMPARE_BEFORE) $(COMPARE_AFTER)
+	@mkdir -p $(MEASURE)
+	python3 scripts/compare_gds.py $(COMPARE_BEFORE) $(COMPARE_AFTER) 2>&1 \
+		| tee $(MEASURE)/compare_gds_$(basename $(notdir $(ECO))).log
+
+# Each bad copy of the ECO's layout must be rejected with the line given after
+# its name. The missing file is never written.
+COMPARE_FAULTS := eco_cell_moved='^FAIL placements of cells differ: 1 only before, 1 only after' \
+	eco_cont_added='^FAIL Cont drawing \(6/0\) changed in the top cell: 0 shapes only before, 1 only after' \
+	eco_cell_metal1='^FAIL contents of cells differ: 1 \(sg13g2_nand2_1\)' \
+	eco_truncated='is not a readable GDS' \
+	eco_missing='no such file'
+
+compare-gds-selftest: $(COMPARE_BEFORE) $(COMPARE_AFTER)
+	@mkdir -p $(MEASURE)/bad_layouts
+	rm -f $(MEASURE)/bad_layouts/eco_*.gds
+	python3 tests/cases/bad_layouts/make_bad_eco_gds.py $(COMPARE_AFTER) $(MEASURE)/bad_layouts
+	for fault in $(COMPARE_FAULTS); do \
+		name=$${fault%%=*}; \
+		check=$(MEASURE)/bad_layouts/$$name.check; \
+		! python3 scripts/compare_gds.py $(COMPARE_BEFORE) $(MEASURE)/bad_layouts/$$name.gds > $$check 2>&1 \
+			|| { echo "$$name: accepted"; exit 1; }; \
+		grep -qx 'GDS COMPARE FAIL' $$check || { echo "$$name: no FAIL line"; exit 1; }; \
+		grep -E "$${fault#*=}" $$check || { echo "$$name: rejected for another reason"; exit 1; }; \
+		echo "$$name: rejected"; \
+	done
+	rm -f $(MEASURE)/bad_layouts/eco_*.gds
+
 # landing checks and the whole sign-off
 .PHONY: ci signoff
 
@@ -451,7 +529,7 @@ count-cells: $(BUILD)/synth.v
 	$(UNIT_SYNTHESIS) $(RTL_LIST) $(SDC) $(UNITS) $(THREADS) 2>&1 | tee $(UNITS)/synth.log
 	! grep -E '$(SDC_WARNINGS)' $(UNITS)/synth.log
 	python3 scripts/count_cells.py --units $(UNITS)/units.v --flat $(BUILD)/synth.v \
-		--def $(BUILD)/final.def --report $(SIGNOFF_REPORT) | tee $(UNITS)/cells.txt
+		--def $(FINAL_DEF) --report $(SIGNOFF_REPORT) | tee $(UNITS)/cells.txt
 
 # decap cells of the final layout and their capacitance
 .PHONY: measure-decaps
@@ -488,3 +566,17 @@ power-split:
 
 # warnings of every stage
 include tools/warnings.mk
+
+# The release's warnings are those of the synthesis of its RTL, of every stage
+# of its start layout and of the ECO and hand-off stages.
+BASE_STAGES := synth floorplan scan pdn global_place place spares cts global_route fill detail_route eco final gds
+RELEASE_STAGES := metal_eco gds views_slow views_fast constraints_func constraints_shift
+
+.PHONY: check-release-warnings
+check-release-warnings:
+	@mkdir -p $(WARNINGS_CHECK)
+	status=0; \
+	$(CHECK_WARNINGS) --logs $(BUILD)/logs --stages synth 2>&1 | tee $(WARNINGS_CHECK)/synth.log || status=1; \
+	$(CHECK_WARNINGS) --logs $(BASE)/logs --stages "$(BASE_STAGES)" 2>&1 | tee $(WARNINGS_CHECK)/start.log || status=1; \
+	$(CHECK_WARNINGS) --logs $(RELEASE)/logs --stages "$(RELEASE_STAGES)" 2>&1 | tee $(WARNINGS_CHECK)/release.log || status=1; \
+	exit $$status

@@ -20,8 +20,8 @@ whole_signoff() {
     grep -q '^SIGNOFF PASS' build/signoff/whole.log
 }
 
-step "hand-off set, with the power measurement" make handoff THREADS="$threads"
-step "warnings of every stage have a disposition" make check-warnings
+step "release layout and hand-off set, with the power measurement" make handoff THREADS="$threads"
+step "warnings of every stage have a disposition" make check-release-warnings
 step "warning check rejects bad logs" make check-warnings-selftest
 step "output queue index stays within its entries" make prove-output-queue
 step "index proof rejects a late wrap" make prove-output-queue-selftest
@@ -40,5 +40,7 @@ step "floorplan and scan targets" make check-floorplan
 step "keep-out, TopMetal2 and clock tree" make -k measure-keepout measure-tm2-spacing measure-clock-tree
 step "decaps and their capacitance" make measure-decaps
 step "measurements reject bad layouts" make measurements-selftest
+step "metal-only ECO changes only metal and vias" make compare-gds
+step "GDS comparison rejects bad layouts" make compare-gds-selftest
 
 summary

@@ -1,7 +1,7 @@
 include = ["signoff/turtledove_hdr.limits.toml", "signoff/turtledove_hdr.common.toml"]
 
 [vars]
-start = "build/turtledove_hdr"
+start = "build/turtledove_hdr_1_2"
 layout = "build/turtledove_hdr_rehearsal"
 
 [files]
