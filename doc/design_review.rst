@@ -5,7 +5,7 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. Each fault below was shown with a concrete case,
 and the plan and then the specification were fixed. Rows R1 to R9 come from
 the first review of the plan and rows S1 to S5 from a second review of the
-fixed plan. Rows T1 to T3 are faults that a test and measurements found
+fixed plan. Rows T1 to T4 are faults that a test and measurements found
 later, whose fixes changed the plan, and which were reviewed in the same
 way. The runs named in the last columns are those of the testbench
 (Turtledove-HDR verification, runs), and the result is that of the latest
@@ -207,3 +207,21 @@ run against the RTL.
        clocks, and the sign-off's gating checks time them.
      - all runs; power measurement on the routed layout
      - pass; see the run records
+   * - T4
+     - Found by the SRAM pin check of release 1.2 (``make sram-xcheck``). In
+       a four-state run from power-up, each delay write of read row 0 stores
+       in the previous code row the codes of row -1, read from pixel and
+       code delay words that nothing has written, so ``u_prev_code`` is
+       written with unknown data at 32 edges of the first frame. The word is
+       read again only in row 1, where the motion window takes row 0's codes
+       instead, so no output changed, but the SoC's power-up simulation sees
+       unknown data written into a macro.
+     - medium
+     - The previous code row takes no delay write of read row 0. A flag of
+       ``read_row == 0``, delayed four cycles to line up with each write,
+       gates its write enable. Holding the write was chosen over writing
+       zeros, which needs the same flag and 16 more gates. Release 1.3 makes
+       the change in metal alone on release 1.2's layout, from 21 spare
+       cells.
+     - SRAM pin check on the final netlist, previous-code check, all runs
+     - pass

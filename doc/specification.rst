@@ -204,6 +204,15 @@ pixels a row's first word would be read back before it is written, and the
 lower limit of 64 leaves margin. Bit masks are tied high, the BIST inputs low
 and ``A_DLY`` high.
 
+Each delay write of a word also stores in the previous code row the codes
+that the pixel and code delay row just gave for it. In read row 0 these are
+the codes of row -1, which the motion window never uses, because row 1
+takes row 0's codes in their place. The previous code row therefore takes
+no write in read row 0. A flag of ``read_row == 0``, shifted through four
+flops to line up with the write, holds its write enable, so that after
+power-up no macro is written from delay words that nothing has written. The
+accumulator delay rows are written in every row.
+
 The SRAM's clock-to-output time is 6.5 ns at the slow corner, which leaves
 under 1 ns for a single-cycle read. Reads never come in consecutive cycles
 and a plain write does not change ``A_DOUT``, so each wrapper captures read

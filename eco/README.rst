@@ -4,19 +4,31 @@ Metal-only ECOs
 A metal-only ECO changes the function of the routed block by rewiring spare
 cells, and leaves the base layers as they are: every cell, its place and the
 fill. Each ECO is a change file in this folder. The layout stage
-``flow/metal_eco.tcl`` applies it to the final database of the main layout
-and writes the result to a build folder of its own::
+``flow/metal_eco.tcl`` applies it to the final database of release 1.2 and
+writes the result to a build folder of its own::
 
+    make metal-eco                          (eco/prev_code_hold.eco, release 1.3)
     make metal-eco ECO=eco/rehearsal.eco
 
 The folder is ``build/turtledove_hdr_NAME``, where NAME is the change file's
 name without its extension. It holds the same files as the main layout's
 final stage: database, DEF, GDS, netlists with and without supply pins,
 parasitics at the slow, typical and fast corners, and the timing reports.
-Because the main layout is the start, make rebuilds it first when its sources
-have changed. Give ``-o build/turtledove_hdr/final.odb`` to apply the ECO to
-the layout as it stands. Each ECO has its own sign-off configuration in
-``signoff/``, whose ``[frozen]`` table names the main layout as its start.
+Each ECO has its own sign-off configuration in ``signoff/``, whose
+``[frozen]`` table names release 1.2's layout as its start. Release 1.3's is
+the main configuration, ``signoff/turtledove_hdr.toml``.
+
+The start layout
+----------------
+
+``make base`` rebuilds release 1.2's layout in ``build/turtledove_hdr_1_2``,
+and the ECO stage makes it first when its sources have changed. Its RTL is
+that of ``rtl/`` with the RTL change of release 1.3 (``prev_code_hold.patch``
+in this folder) taken off a copy, which gives the RTL of commit ``ce15d82``.
+The flow lays it out at eight threads, the thread count of its release, and
+the rule then checks that its final DEF has the SHA-256 checksum of release
+1.2's (``BASE_DEF_SHA256`` in the Makefile). The stage reruns when the
+checksum of its inputs changes, not their dates.
 
 Spare cells
 -----------
@@ -96,3 +108,50 @@ The spares and tie nets keep their dont_touch mark, which is lifted only
 while they are edited. It prints the cells and nets that it touched, and the slack
 through each net that the change file names, at the start and after
 extraction.
+
+Comparison with the start
+-------------------------
+
+``make compare-gds ECO=eco/NAME.eco`` compares the GDS of the ECO with that
+of its start, layer by layer. It lists every layer with changed shapes and
+their counts, as the release notes give them, and fails when a cell
+placement, the contents of a cell, or a layer other than Metal1 to TopMetal2
+and their vias differs. Metal1 inside the standard cells belongs to the
+cells, so only the top cell's own Metal1 routing can change.
+
+Release 1.3: the previous-code write of row 0
+---------------------------------------------
+
+``prev_code_hold.eco`` holds the previous-code macro's write in read row 0
+(Turtledove-HDR specification, row caches). Its RTL change is
+``prev_code_hold.patch``. It needs a zero detect of the 11 bits of
+``u_row_cache.read_row``, four flops that delay it to the write, and the
+gates that form the macro's write and enable. The spares of the frame
+cluster stand about 230 um from the ``read_row`` flops, and those of the
+row-cache cluster on the path of the inverted ``delay_write`` and
+``mem_read`` nets from their flops to the macros.
+
+========  =======================  ===================  =========================
+Kind      Cells used               Spares in the two    Function
+                                   clusters
+========  =======================  ===================  =========================
+nor2      7 frame, 1 row cache     16                   zero detect, write
+nand2     3 frame, 1 row cache     16                   zero detect, enable
+inv       2 frame, 1 row cache     12                   zero detect, write inverted
+flop      4 frame                  16                   ``row_zero[1]`` to ``[4]``
+buf8      2 row cache              6                    write and enable, about
+                                                        1,000 um to the macro's
+                                                        branches
+========  =======================  ===================  =========================
+
+The four flops take no reset, as in the RTL. Their reset pins join a tie net
+of the registers without reset that had four loads, and their clocks two
+leaf nets of the pixel clock's tree. The first flop's leaf has the later
+arrival, so that no hop of the shift runs into a later clock. The new write
+and enable drive the first cells of the macro's own branches of the write
+and enable trees (``load_slew12124`` and ``rebuffer10761``), which leave the
+nets shared with the accumulator delay macros. The flops' outputs take the
+names of the RTL's registers, so the sign-off's equivalence check pairs them
+by name. Writing zeros in row 0 instead needs the same flag and 16 gates on
+the write data, more than the clusters hold. The change touches 23 cells and
+51 nets.
