@@ -1,0 +1,143 @@
+#!/usr/bin/env python3
+"""Runs every run of the top-level testbench on the RTL with the previous-code monitor bound in, and fails unless each run passes with uses checked.
+
+  prev_code_check.py --simulator COMMAND --work FOLDER [--rtl FOLDER] [--dump FOLDER] [--timeout S] SOURCES...
+
+COMMAND is the simulator's command line up to its file list. SOURCES are the
+SRAM and cell models, the testbench and the monitor. The runs and their
+plusargs are those of the testbench in design.json, with the first clock's
+period added last. --rtl takes the files of rtl/rtl.f from another folder
+(a copy of the RTL), and --dump writes each run's port dump there, for which
+SOURCES must hold the dump module. --timeout limits each run (300 s).
+"""
+
+import argparse
+import json
+import os
+import re
+import shlex
+import subprocess
+import sys
+
+REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+FIELDS = ["edges", "reads", "writes", "row_zero_writes", "pixcode_writes", "uses", "top_beats",
+          "first_beats", "blends", "failures"]
+SUMMARY = re.compile(r"^prev code check: (\d+) edges, (\d+) reads, (\d+) writes \((\d+) from read row 0\), "
+                     r"(\d+) pixel and code writes, (\d+) uses checked, (\d+) beats of row 1, "
+                     r"(\d+) beats of row 0, (\d+) blends checked, (\d+) failures$", re.M)
+
+
+def run_name(plusargs):
+    return re.sub(r"[^A-Za-z0-9]+", "_", plusargs.replace("+test=", "")).strip("_")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+    parser.add_argument("--simulator", required=True)
+    parser.add_argument("--work", required=True)
+    parser.add_argument("--rtl", default=os.path.join(REPOSITORY, "rtl"))
+    parser.add_argument("--dump")
+    parser.add_argument("--timeout", type=float, default=300)
+    parser.add_argument("sources", nargs="+")
+    arguments = parser.parse_args()
+
+    with open(os.path.join(REPOSITORY, "design.json")) as handle:
+        design = json.load(handle)
+    runs = design["bench"]["plusargs"]
+    period = design["clocks"][0]["period_ns"]
+    with open(os.path.join(REPOSITORY, "rtl", "rtl.f")) as handle:
+        names = [os.path.basename(line.split("//")[0].strip()) for line in handle if line.split("//")[0].strip()]
+    rtl = [os.path.join(os.path.abspath(arguments.rtl), name) for name in names]
+    sources = [os.path.abspath(source) for source in arguments.sources]
+    for source in rtl + sources:
+        if not os.path.isfile(source):
+            sys.exit(f"prev code check FAIL: no file {source}")
+    if not runs:
+        sys.exit("prev code check FAIL: design.json lists no testbench run")
+
+    os.makedirs(arguments.work, exist_ok=True)
+    if arguments.dump:
+        os.makedirs(arguments.dump, exist_ok=True)
+    file_list = os.path.join(arguments.work, "prev_code_check.f")
+    with open(file_list, "w") as handle:
+        handle.write("\n".join(rtl + sources) + "\n")
+
+    unjudged = []
+    failing = []
+    totals = dict.fromkeys(FIELDS, 0)
+    first_error = None
+    for plusargs in runs:
+        name = run_name(plusargs)
+        log_path = os.path.join(arguments.work, name + ".log")
+        command = shlex.split(arguments.simulator) + ["-f", file_list] + plusargs.split() + [f"+period_ns={period}"]
+        dump_path = None
+        if arguments.dump:
+            dump_path = os.path.join(os.path.abspath(arguments.dump), name + ".dump")
+            if os.path.exists(dump_path):
+                os.remove(dump_path)
+            command.append(f"+port_dump={dump_path}")
+        with open(log_path, "w") as log:
+            log.write(" ".join(command) + "\n")
+            log.flush()
+            try:
+                result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, cwd=REPOSITORY,
+                                        timeout=arguments.timeout)
+            except subprocess.TimeoutExpired:
+                print(f"prev code check: {name}: ran past {arguments.timeout:g} s, see {log_path}")
+                unjudged.append(name)
+                continue
+            except OSError as error:
+                sys.exit(f"prev code check FAIL: the simulator could not start: {error}")
+        with open(log_path) as log:
+            text = log.read()
+
+        summary = SUMMARY.search(text)
+        bench = re.search(r"^BENCH (PASS|FAIL.*)$", text, re.M)
+        if summary is None or bench is None:
+            print(f"prev code check: {name}: no {'summary of the monitor' if summary is None else 'testbench result'} "
+                  f"(simulator exit {result.returncode}, log {log_path})")
+            unjudged.append(name)
+            continue
+        if dump_path and not os.path.isfile(dump_path):
+            print(f"prev code check: {name}: no port dump {dump_path}")
+            unjudged.append(name)
+            continue
+        figures = dict(zip(FIELDS, (int(value) for value in summary.groups())))
+        for field in FIELDS:
+            totals[field] += figures[field]
+        faults = []
+        if figures["failures"]:
+            faults.append(f"{figures['failures']} failures")
+            error = re.search(r"^.*prev code check: at .*$", text, re.M)
+            if error and first_error is None:
+                first_error = f"{name}: {error.group(0)}"
+        if bench.group(1) != "PASS":
+            faults.append("BENCH " + bench.group(1))
+        if result.returncode != 0:
+            faults.append(f"simulator exit {result.returncode}")
+        idle = [field for field in ("edges", "reads", "writes", "uses", "blends") if figures[field] == 0]
+        if idle:
+            faults.append("no " + ", ".join(idle))
+        print(f"prev code check: {name}: {figures['edges']} edges, {figures['reads']} reads, "
+              f"{figures['writes']} writes ({figures['row_zero_writes']} from read row 0), {figures['uses']} uses "
+              f"checked, {figures['top_beats']} beats of row 1, {figures['blends']} blends, "
+              f"{'; '.join(faults) if faults else 'pass'}")
+        if faults:
+            failing.append((name, figures["failures"] > 0))
+
+    if unjudged:
+        sys.exit(f"prev code check FAIL: {len(unjudged)} of {len(runs)} runs could not be judged: {', '.join(unjudged)}")
+    caught = [name for name, by_monitor in failing if by_monitor]
+    if caught:
+        if first_error:
+            print(f"prev code check: first failure in {first_error}")
+        sys.exit(f"prev code check FAIL: the monitor failed in {len(caught)} of {len(runs)} runs "
+                 f"({totals['failures']} failures): {', '.join(caught)}")
+    if failing:
+        sys.exit(f"prev code check FAIL: {len(failing)} of {len(runs)} runs failed: {', '.join(name for name, _ in failing)}")
+    print(f"prev code check PASS: {len(runs)} runs, {totals['uses']} uses of a previous-code word checked, "
+          f"{totals['reads']} reads and {totals['writes']} writes, {totals['blends']} blends with no stale word")
+
+
+if __name__ == "__main__":
+    main()
