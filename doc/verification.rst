@@ -619,6 +619,18 @@ the release edge taken as a race, the check finds the one difference that
 the change makes on purpose: a gate that the reset holds open still ticks on
 the edge that releases it.
 
+On the RTL of commit ``07ef183``, whose row cache holds back the
+previous-code writes of read row 0 (previous-code row, below), coverage is
+100% of lines (950 of 950) and 99.7% of branches (329 of 330), the missed
+branch again being the test-mode branch of the reset synchronizer. The
+mutant check caught 30 of 30 (two more proved equivalent, one set aside) and
+18 of 20 (one set aside), against bars of 26 and 14. The draw takes one
+mutant of the new flag, bit 3 of ``row_zero`` inverted, and the
+``saturation`` run catches it. The survivors are the second and third below,
+as on release 1.2. The figures come from the sign-off's coverage and mutant
+groups run one after the other (``--out build/cov`` and ``--out
+build/mut``).
+
 The three survivors of release 1.1's draw are listed below. None of them can
 be told apart from the RTL by any legal input.
 
@@ -647,3 +659,210 @@ be told apart from the RTL by any legal input.
      - Its predecessor is held at 0 by the reset, which lasts at least 19
        ``pix_clk`` cycles with the clock running, so the flop is 0 before
        release.
+
+Previous-code row
+-----------------
+
+The row cache does not write the previous-code row in read row 0. Such a
+write would carry the codes of row -1, read from pixel and code words that
+no row of the frame has written, and its word is read again only in read row
+1, where the motion window takes row 0's codes for row -1 (Turtledove-HDR
+specification, motion measure). The word keeps what it held before, which
+is unknown after power-up or a code of an earlier frame. The check below
+shows that no such word reaches an output or a DRAM write.
+
+The monitor ``tb/row_cache/prev_code_monitor.sv`` is bound into
+``turtledove_hdr``. At the pins of the previous-code macro and the pixel and
+code macro it keeps, for every word, the frame and row of its last write,
+and for a previous-code word also the frame and row of the pixel and code
+word that it copied. Each read is matched to the issue of the edge before,
+and its tags follow the word into the read entry that captures it two edges
+later. Each write of the previous-code macro must be the write-back of the
+read three edges before, and each write of the pixel and code macro must
+go to the word of the oldest admitted odd beat not yet written. At every beat that the input stage admits
+into the motion window, the monitor asserts the following:
+
+- The head entry holds the beat's word, read in the beat's row of the same
+  frame.
+- In input row 1 the window takes row 0's codes (``code_row``) in place of
+  row -1's.
+- In every other row the window takes ``code_prev``, and from row 2 on (the
+  flush pass included) its word was written in read row ``r-1`` of the same
+  frame, at the same address, from the codes of row ``r-2``.
+- From row 1 on, the pixel and code word was written in row ``r-1`` of the
+  same frame.
+
+The beats of row 0 take stale words of both rows by design. Their mark is
+carried through the window's six stages and its three column sums, and every
+motion bin that a blend loads must depend on none of them. ``code_prev``
+reaches nothing but the window, so this covers every output beat and every
+DRAM write. Each failure prints a line with ``$error``, which ends the run
+with a nonzero exit.
+
+``make prev-code-check`` runs ``scripts/prev_code_check.py``, which plays
+every run of the testbench with the sign-off's plusargs in the team's
+four-state simulator, starting from unknown values. It fails when a file is
+missing or a run crashes, runs past 300 s, prints no summary, fails the
+testbench, fails an assertion, or checks no use. All twelve runs pass on the
+RTL, and on release 1.2's RTL (commit ``ce15d82``) with the same uses
+checked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 10 16 12 10 10 10
+
+   * - Run
+     - Edges
+     - Reads
+     - Writes (release 1.2)
+     - Uses checked
+     - Row 1 beats
+     - Row 0 beats
+     - Blends
+   * - workload
+     - 66,535
+     - 17,280
+     - 13,440 (15,360)
+     - 26,880
+     - 3,840
+     - 3,840
+     - 30,720
+   * - backpressure, seed 1
+     - 12,877
+     - 1,644
+     - 1,160 (1,402)
+     - 2,320
+     - 484
+     - 484
+     - 2,804
+   * - backpressure, seed 2
+     - 12,895
+     - 1,644
+     - 1,160 (1,402)
+     - 2,320
+     - 484
+     - 484
+     - 2,804
+   * - settings
+     - 27,607
+     - 6,784
+     - 3,456 (5,120)
+     - 6,912
+     - 3,328
+     - 3,328
+     - 10,240
+   * - resets
+     - 14,987
+     - 1,051
+     - 728 (920)
+     - 1,352
+     - 356
+     - 384
+     - 1,695
+   * - reset_handshake
+     - 27,382
+     - 80
+     - 48 (64)
+     - 96
+     - 32
+     - 32
+     - 128
+   * - malformed
+     - 15,578
+     - 2,206
+     - 1,288 (1,818)
+     - 2,336
+     - 1,008
+     - 1,055
+     - 3,344
+   * - limits
+     - 52,289
+     - 2,232
+     - 876 (1,554)
+     - 1,752
+     - 1,356
+     - 1,356
+     - 3,108
+   * - tall
+     - 37,115
+     - 17,296
+     - 17,264 (17,280)
+     - 34,528
+     - 32
+     - 32
+     - 34,560
+   * - saturation
+     - 3,226
+     - 240
+     - 144 (192)
+     - 288
+     - 96
+     - 96
+     - 384
+   * - axi_errors
+     - 22,253
+     - 1,696
+     - 608 (1,152)
+     - 1,216
+     - 1,088
+     - 1,088
+     - 2,304
+   * - throughput
+     - 30,442
+     - 4,630
+     - 3,242 (3,936)
+     - 6,484
+     - 1,388
+     - 1,388
+     - 7,872
+
+Edges are pixel clock edges after the first release of the pixel reset, and
+reads and writes are those of the previous-code macro. A use is a beat from
+row 2 on whose previous-code word was checked. The difference between the
+two write counts is exactly the writes of read row 0, which release 1.2
+makes. The flush pass reads without writing back, so a frame of height
+``H`` writes the row in read rows 1 to ``H-1``.
+
+``make prev-code-check-selftest`` runs the check on a copy of the RTL whose
+motion window takes ``code_prev`` in row 1 as well. Every run fails (20,069
+failures in all), the first at input row 1, word 0 of the ``workload``
+frame, where the window takes an unknown code for row -1 from a word that
+was never written. A copy whose row cache also holds back the writes of read
+row 1 failed every run on the third assertion (a word of row 2 never
+written). The script was also seen to fail on a missing source, a simulator
+that exits without output, a limit of 1 s per run, and a file list without
+the monitor.
+
+Old against new RTL
+~~~~~~~~~~~~~~~~~~~
+
+The testbench compares every output beat that is transferred with the
+model's, but of the DRAM only the listed rows of each region with the first
+256 bytes of their stride gap, and not the regions of frames that a pixel
+reset interrupted. It does not compare the cycle in which a beat or request
+leaves, beyond the latency bound, nor words that a later frame overwrites.
+The release 1.2 RTL and the RTL of ``07ef183`` were therefore compared with
+``tb/row_cache/port_dump.sv``, bound into the testbench. For every pixel
+clock edge after the power-up it writes each change of the pixel-domain
+outputs, with data and addresses only while their valid is high, on the
+configuration clock each change of ``reg_ack`` with ``reg_rdata``, and at
+the end the whole memory of the DRAM model.
+
+Both versions were built in Verilator 5.046 as under running, above, with
+the monitor and the dump, and each run was repeated on both with
+``+verilator+rand+reset+2 +verilator+seed+N`` in place of the listed random
+start: the twelve runs with seeds 101 to 105, and ``workload``,
+``backpressure +seed=1``, ``malformed`` and ``resets`` with seed 106, 64
+runs in all::
+
+    build/verilator_new/tb_sim +test=malformed +pix_reset_delay_ns=2000 \
+        +verilator+rand+reset+2 +verilator+seed+103 +period_ns=8.333 \
+        +port_dump=build/random/new/malformed_pix_reset_delay_ns_2000_rand103.dump
+
+Every run passed the testbench and the monitor on both versions, and the two
+dumps were identical in all 64. The twelve four-state runs of the check were
+also run with ``--dump`` on both versions, and their dumps were identical
+too. A copy without the top-row rule gives a different dump from output beat
+0 of the ``saturation`` run on, so the comparison sees a changed output. In
+four states ``reg_rdata`` is unknown while ``reg_ack`` acknowledges a write
+until the first read loads it, in both versions.
