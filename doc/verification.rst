@@ -862,7 +862,16 @@ runs in all::
 Every run passed the testbench and the monitor on both versions, and the two
 dumps were identical in all 64. The twelve four-state runs of the check were
 also run with ``--dump`` on both versions, and their dumps were identical
-too. A copy without the top-row rule gives a different dump from output beat
+too. The check was also run in the team's simulator from random two-state
+starts of the design (seeds 1 to 3), with dumps on both versions. Seeds 2
+and 3 passed every run, and the dumps of all three seeds were identical on
+both versions. With seed 1 eight runs (all but ``backpressure`` seed 2,
+``reset_handshake``, ``malformed`` and ``saturation``) hang on both versions
+with two beats accepted, because the reset synchronizer starts out asserted
+and the writer's FIFO gate (``u_gate_fifo``) does not open in reset. Its
+count then keeps its start value in the RTL, ``write_idle`` stays low and no
+frame starts. The flops clear in a netlist, whose asynchronous clear acts on
+its level. A copy without the top-row rule gives a different dump from output beat
 0 of the ``saturation`` run on, so the comparison sees a changed output. In
 four states ``reg_rdata`` is unknown while ``reg_ack`` acknowledges a write
 until the first read loads it, in both versions.
