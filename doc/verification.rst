@@ -870,8 +870,9 @@ both versions. With seed 1 eight runs (all but ``backpressure`` seed 2,
 with two beats accepted, because the reset synchronizer starts out asserted
 and the writer's FIFO gate (``u_gate_fifo``) does not open in reset. Its
 count then keeps its start value in the RTL, ``write_idle`` stays low and no
-frame starts. The flops clear in a netlist, whose asynchronous clear acts on
-its level. A copy without the top-row rule gives a different dump from output beat
+frame starts. The flops' asynchronous clear acts on its level in the
+cells, so a netlist should not hang there, but that start was not run on a
+netlist. A copy without the top-row rule gives a different dump from output beat
 0 of the ``saturation`` run on, so the comparison sees a changed output. In
 four states ``reg_rdata`` is unknown while ``reg_ack`` acknowledges a write
 until the first read loads it, in both versions.
