@@ -679,8 +679,9 @@ word that it copied. Each read is matched to the issue of the edge before,
 and its tags follow the word into the read entry that captures it two edges
 later. Each write of the previous-code macro must be the write-back of the
 read three edges before, and each write of the pixel and code macro must
-go to the word of the oldest admitted odd beat not yet written. At every beat that the input stage admits
-into the motion window, the monitor asserts the following:
+go to the word of the oldest admitted odd beat not yet written. At every
+beat that the input stage admits into the motion window, the monitor
+asserts the following:
 
 - The head entry holds the beat's word, read in the beat's row of the same
   frame.
@@ -696,8 +697,8 @@ The beats of row 0 take stale words of both rows by design. Their mark is
 carried through the window's six stages and its three column sums, and every
 motion bin that a blend loads must depend on none of them. ``code_prev``
 reaches nothing but the window, so this covers every output beat and every
-DRAM write. Each failure prints a line with ``$error``, which ends the run
-with a nonzero exit.
+DRAM write. Each failure is reported with ``$error``, so the simulator
+exits with a nonzero status.
 
 ``make prev-code-check`` runs ``scripts/prev_code_check.py``, which plays
 every run of the testbench with the sign-off's plusargs in the team's
