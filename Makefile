@@ -280,6 +280,32 @@ sram-xcheck-selftest: $(XCHECK_NETLIST)
 		--work $(CHECKS)/sram_xcheck_selftest --case $(SRAM_XCHECK_CASE) --netlist $(XCHECK_NETLIST) \
 		--cut-reset u_row_cache.delay_write $(SRAM_XCHECK_SOURCES)
 
+# previous-code words that the row cache leaves unwritten are never used
+
+PREV_CODE_SOURCES = $(KIT_CELL_MODELS) $(SRAM_MODELS) tb/axi_dram_model.sv tb/tb_turtledove_hdr.sv \
+	tb/row_cache/prev_code_monitor.sv
+PREV_CODE_MUTANT := $(CHECKS)/prev_code_check_selftest
+
+.PHONY: prev-code-check prev-code-check-selftest
+
+prev-code-check:
+	python3 scripts/prev_code_check.py --simulator "taskset -c $(CORES) $(CHECK_SIMULATOR)" \
+		--work $(CHECKS)/prev_code_check $(PREV_CODE_SOURCES)
+
+# the motion window without its top-row rule, so that row 1 takes the
+# previous-code word
+prev-code-check-selftest:
+	rm -rf $(PREV_CODE_MUTANT)
+	mkdir -p $(PREV_CODE_MUTANT)/rtl
+	cp $(RTL_FILES) $(PREV_CODE_MUTANT)/rtl/
+	sed -i 's/slot_top ? code_row\[l\*4 +: 4\] : code_prev\[l\*4 +: 4\]/code_prev[l*4 +: 4]/' \
+		$(PREV_CODE_MUTANT)/rtl/hdr_motion_window.sv
+	! cmp -s rtl/hdr_motion_window.sv $(PREV_CODE_MUTANT)/rtl/hdr_motion_window.sv
+	! python3 scripts/prev_code_check.py --simulator "taskset -c $(CORES) $(CHECK_SIMULATOR)" \
+		--work $(PREV_CODE_MUTANT)/runs --rtl $(PREV_CODE_MUTANT)/rtl $(PREV_CODE_SOURCES) \
+		> $(PREV_CODE_MUTANT)/check.log 2>&1
+	grep -E '^prev code check FAIL: the monitor failed in [0-9]+ of [0-9]+ runs' $(PREV_CODE_MUTANT)/check.log
+
 # floorplan check and layout measurements
 
 MEASURE := build/checks_b

@@ -1,12 +1,13 @@
 Turtledove-HDR equivalence, scan and reset checks
 =================================================
 
-Six checks of the project's own cover what the sign-off run does not: the
+Seven checks of the project's own cover what the sign-off run does not: the
 equivalence of the last netlist of the CI flow with the RTL, a shift through
 every scan chain of the layout's netlist, a four-state simulation of the
-resets, a four-state probe of the SRAM pins from power-up, the disposition
-of every warning in the flow's logs, and a proof that the output queue's
-read index stays within its entries. Each is a make target with a negative test beside it, which passes
+resets, a four-state probe of the SRAM pins from power-up, a monitor of the
+previous-code words that the row cache leaves unwritten, the disposition of
+every warning in the flow's logs, and a proof that the output queue's read
+index stays within its entries. Each is a make target with a negative test beside it, which passes
 only when the check rejects a netlist or RTL copy that has been broken on
 purpose. The tool commands behind them are listed on the tools page.
 
@@ -15,9 +16,10 @@ Target                     Design under check                Negative test      
 =========================  ================================  ===============================  ========
 ``equivalence``            global-placement netlist          ``equivalence-selftest``         15 s
 ``scan-shift``             final routed netlist              ``scan-shift-selftest``          3 s
-``reset-xcheck``           RTL and synthesized netlist       ``reset-xcheck-selftest``        1 s
-``sram-xcheck``            synthesized netlist, one case     ``sram-xcheck-selftest``         2 s
-``check-warnings``         logs of every stage of the flow   ``check-warnings-selftest``      1 s
+``reset-xcheck``           RTL and final routed netlist      ``reset-xcheck-selftest``        1 s
+``sram-xcheck``            final routed netlist, one case    ``sram-xcheck-selftest``         10 s
+``prev-code-check``        RTL, the twelve testbench runs    ``prev-code-check-selftest``     11 s
+``check-release-warnings`` logs of every stage of the flow   ``check-warnings-selftest``      1 s
 ``prove-output-queue``     output stage RTL                  ``prove-output-queue-selftest``  1 s
 =========================  ================================  ===============================  ========
 
@@ -90,8 +92,8 @@ the kit's functional models.
 Reset check
 -----------
 
-``make reset-xcheck`` runs the same testbench on the RTL and on the
-synthesized netlist, in four states from an unknown start. Both clocks run at
+``make reset-xcheck`` runs the same testbench on the RTL and on the final
+netlist of the release layout, in four states from an unknown start. Both clocks run at
 their functional periods, out of phase. Both resets go from unknown to low
 before the first clock edge, stay low for the minimum length of 160 ns and
 are released together between clock edges. The inputs are idle: every valid,
@@ -114,13 +116,14 @@ assertions are disabled by a low reset but not by an unknown one, and one
 of them fires on the first edge while the reset is still unknown. The
 netlist run uses the kit's cell models without timing, which keep an
 unknown reset pessimistic. ``XCHECK_NETLIST`` selects another netlist, and
-the final routed netlist also passed.
+the synthesized netlist also passes.
 
 SRAM pins from power-up
 -----------------------
 
 ``make sram-xcheck`` runs the ``resets`` case of the top-level testbench on
-the reset check's netlist (``XCHECK_NETLIST``), in four states from
+the reset check's netlist (``XCHECK_NETLIST``, the final netlist of the
+release layout), in four states from
 power-up, with the same cell models and the SRAMs' functional models.
 ``SRAM_XCHECK_CASE`` selects another case. Both resets are held low together
 for exactly 160 ns, and the case then sets up the block and runs its frames,
@@ -155,15 +158,32 @@ Macro                   Edges   Before the   Reads  Writes  Unknown pin
 ``u_acc_delay_low``     15,050  19           1,051  920     0
 ``u_acc_delay_high``    15,050  19           1,051  920     0
 ``u_pixcode_delay``     15,050  19           1,051  910     0
-``u_prev_code``         15,050  19           1,051  920     32
+``u_prev_code``         15,050  19           1,051  728     0
 ======================  ======  ===========  =====  ======  ===========
 
-The check fails on the current netlist. ``u_prev_code`` is written with
-unknown ``A_DIN`` at 32 edges from 17,647.245 ns, the words of row 0 of the
-first frame, whose codes are read from pixel and code delay words that no
-row has written since power-up (Turtledove-HDR flow warnings,
-``row-cache-power-up``). No macro is enabled with an unknown enable or
-address. The routed netlist of release 1.1 gives the same figures.
+The check passes on the final netlist of release 1.3 and on the synthesized
+netlist of its RTL. The previous code row takes no write in read row 0
+(Turtledove-HDR specification, row caches), so it is written 192 times less
+than the accumulator delay rows. On releases 1.1 and 1.2 the check failed:
+``u_prev_code`` was written with unknown ``A_DIN`` at 32 edges from
+17,647.245 ns, the words of row 0 of the first frame, whose codes are read
+from pixel and code delay words that no row has written since power-up
+(Turtledove-HDR flow warnings, ``row-cache-power-up``).
+
+Previous-code words
+-------------------
+
+The words that the previous code row no longer writes in read row 0 keep
+older contents, unknown after power-up. ``make prev-code-check`` runs the
+twelve runs of the top-level testbench on the RTL in four states, with a
+monitor bound to the row cache that tags every previous-code and pixel and
+code word with the frame and row of its last write, follows each read into
+its read entry, and asserts at every admitted beat that the motion window
+takes row 0's codes in input row 1 and, from row 2 on, a word written in the
+previous read row of the same frame. Codes that row 0 takes from stale words
+are marked through the window, and no motion bin of a blend may depend on
+them (Turtledove-HDR verification, previous-code row). All twelve runs
+pass, with 86,484 uses of a previous-code word checked.
 
 Warnings and the output queue index
 -----------------------------------
@@ -175,6 +195,9 @@ with its patterns in ``tools/warnings.toml``). It fails on a class without a
 disposition, on a line outside the instances that the disposition names, on
 more lines than it covers, on a missing log and on a log of an unknown stage.
 ``STAGES=ci`` limits it to synthesis through global placement, as CI runs it.
+``make check-release-warnings`` checks the release: the synthesis of its RTL,
+every stage of its start layout (release 1.2 rebuilt) and the ECO, GDS and
+view stages of its own folder.
 
 One disposition, that the output queue never reads past its 23 entries,
 rests on ``make prove-output-queue``: a k-induction proof with SymbiYosys
@@ -197,6 +220,8 @@ Target                             Broken input                                 
 ``sram-xcheck-selftest``           netlist copy with the reset input of the flop     unknown enable at 4.167 ns at both
                                    of ``u_row_cache.delay_write`` tied high          accumulator delay macros and
                                                                                      ``u_prev_code``
+``prev-code-check-selftest``       RTL copy whose motion window takes the            the monitor fails in 12 of 12 runs,
+                                   previous-code word in input row 1 too             20,069 failures
 ``check-warnings-selftest``        a class unknown to the table, a missing log,      each rejected with the line that
                                    FLOW-064 at another register, one PDN-0110 line   names it
                                    too many, a log of an unknown stage
@@ -205,9 +230,8 @@ Target                             Broken input                                 
 
 Each negative test passes only when its check ran to a result and rejected
 the broken input. A run that cannot start or ends without a result fails it.
-Because the SRAM check already fails on the intact netlist at
-``u_prev_code``, its negative test passes only on an unknown enable, which
-the intact netlist does not show.
+The SRAM check's negative test passes only on an unknown enable, which the
+intact netlist does not show.
 
 Not covered
 -----------

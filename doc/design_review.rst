@@ -204,7 +204,8 @@ run against the RTL.
        counters, the output queue's and writer's one-hot selects and five
        row-cache pointers, by exactly the condition under which they load.
        Some of these enables come from ports or from flops on other gated
-       clocks, and the sign-off's gating checks time them.
+       clocks. The sign-off times each as a setup and hold check at the
+       gate's enable pin.
      - all runs; power measurement on the routed layout
      - pass; see the run records
    * - T4

@@ -38,7 +38,7 @@ reg_we                 in     1       cfg_clk    1 for a write
 reg_addr               in     12      cfg_clk    byte address
 reg_wdata              in     32      cfg_clk
 reg_ack                out    1       cfg_clk    access done
-reg_rdata              out    32      cfg_clk    read data, valid while reg_ack is high
+reg_rdata              out    32      cfg_clk    read data, valid while reg_ack acknowledges a read
 test_mode              in     1                  bypasses the reset synchronizers
 scan_en                in     1                  scan shift enable
 scan_in                in     9                  chains 0 to 7 on pix_clk, 8 on cfg_clk
@@ -188,8 +188,9 @@ The register port is on ``cfg_clk``. The requester raises ``reg_req`` with
 ``reg_we``, ``reg_addr`` and ``reg_wdata``, and holds them until ``reg_ack``
 is high. It then drops ``reg_req``, and the block drops ``reg_ack``. A new
 request may start once ``reg_ack`` is low. ``reg_rdata`` is valid while
-``reg_ack`` is high. Accesses are 32 bits wide and ``reg_addr[1:0]`` is
-ignored. A write to an address that is not listed is ignored, and a read of
+``reg_ack`` acknowledges a read, and has no defined value at a write before
+the first read after power-up. Accesses are 32 bits wide and
+``reg_addr[1:0]`` is ignored. A write to an address that is not listed is ignored, and a read of
 one returns 0. Unused bits read 0.
 
 The settings, the noise table and the alpha table each have a pending bank,

@@ -76,7 +76,8 @@ that still hold:
   with the reset low.
 - Some of the new gates take their enables from ports or from flops on other
   gated clocks, which the design review's rule had kept out. Their enables
-  are timed by the sign-off's gating checks.
+  are timed by the sign-off's setup and hold checks at the gates' enable
+  pins.
 - The scan chains' hops are about twice as long as release 1.1's, and the
   reordered chains rest on the clock arrival that the flow estimates after
   the tree.
