@@ -162,6 +162,13 @@ $(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.odb scripts/gds_merge.py
 
 $(ECO_BUILD)/final.def $(ECO_BUILD)/final.v: $(ECO_BUILD)/final.odb
 
+# the RTL laid out again through the whole flow, as a respin would start,
+# and its own sign-off
+.PHONY: respin respin-signoff
+respin: $(BUILD)/final.gds
+respin-signoff: respin
+	signoff run signoff/turtledove_hdr_respin.toml -j $(THREADS) --out build/signoff_respin
+
 # The rehearsal of the stage on the release layout, judged by its own sign-off
 # configuration, one group a run. The goals need the frozen figures of the
 # logic run and the figures of the locked goals, from placement and the bench,
@@ -324,6 +331,8 @@ FINAL_NETLIST ?= $(FINAL_BUILD)/final.v
 FINAL_SPEF_SLOW ?= $(FINAL_BUILD)/final_slow.spef
 FINAL_SPEF_FAST ?= $(FINAL_BUILD)/final_fast.spef
 FINAL_SPEF_TYPICAL ?= $(FINAL_BUILD)/final_typical.spef
+# the synthesis that the release layout's cells come from, that of its start
+FINAL_SYNTH ?= $(BASE)/synth.v
 MEASURE_MODES ?= constraints/func.sdc constraints/shift.sdc
 
 include tools/measure.mk
@@ -555,7 +564,7 @@ count-cells: $(BUILD)/synth.v
 	$(UNIT_SYNTHESIS) $(RTL_LIST) $(SDC) $(UNITS) $(THREADS) 2>&1 | tee $(UNITS)/synth.log
 	! grep -E '$(SDC_WARNINGS)' $(UNITS)/synth.log
 	python3 scripts/count_cells.py --units $(UNITS)/units.v --flat $(BUILD)/synth.v \
-		--def $(FINAL_DEF) --report $(SIGNOFF_REPORT) | tee $(UNITS)/cells.txt
+		--def $(FINAL_DEF) --layout-flat $(FINAL_SYNTH) --report $(SIGNOFF_REPORT) | tee $(UNITS)/cells.txt
 
 # decap cells of the final layout and their capacitance
 .PHONY: measure-decaps

@@ -189,7 +189,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--units", required=True, help="netlist synthesized with its modules kept")
     parser.add_argument("--flat", required=True, help="the flow's synthesized netlist")
-    parser.add_argument("--def", dest="def_file", required=True, help="the final DEF of the same RTL")
+    parser.add_argument("--def", dest="def_file", required=True, help="the final DEF")
+    parser.add_argument("--layout-flat", help="the synthesized netlist that the DEF was laid out from, if not --flat")
     parser.add_argument("--report", help="the sign-off report, whose placed_cells must agree")
     arguments = parser.parse_args()
     status = 0
@@ -214,7 +215,7 @@ def main():
         print(f"FAIL: {label}: flops differ from the names in the flat netlist")
         status = 1
 
-    layout = count_layout(arguments.def_file, arguments.flat)
+    layout = count_layout(arguments.def_file, arguments.layout_flat or arguments.flat)
     print()
     output = [["Layout step", "Cells"], ["synthesized standard cells", number(layout["synthesized"])],
               ["synthesized cells removed or replaced by repair", number(-layout["removed"])]]

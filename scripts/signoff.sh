@@ -35,6 +35,8 @@ step "no unknown control output after reset" make reset-xcheck
 step "reset check rejects a missing reset" make reset-xcheck-selftest
 step "no SRAM access with an unknown pin from power-up" make sram-xcheck
 step "SRAM check rejects a missing enable reset" make sram-xcheck-selftest
+step "no previous-code word left unwritten reaches an output" make prev-code-check
+step "previous-code check rejects a window without its top-row rule" make prev-code-check-selftest
 step "equivalence rejects a changed gate" make equivalence-selftest
 step "floorplan and scan targets" make check-floorplan
 step "keep-out, TopMetal2 and clock tree" make -k measure-keepout measure-tm2-spacing measure-clock-tree
