@@ -11,17 +11,17 @@ index stays within its entries. Each is a make target with a negative test besid
 only when the check rejects a netlist or RTL copy that has been broken on
 purpose. The tool commands behind them are listed on the tools page.
 
-=========================  ================================  ===============================  ========
-Target                     Design under check                Negative test                    Run time
-=========================  ================================  ===============================  ========
-``equivalence``            global-placement netlist          ``equivalence-selftest``         15 s
-``scan-shift``             final routed netlist              ``scan-shift-selftest``          3 s
-``reset-xcheck``           RTL and final routed netlist      ``reset-xcheck-selftest``        1 s
-``sram-xcheck``            final routed netlist, one case    ``sram-xcheck-selftest``         10 s
-``prev-code-check``        RTL, the twelve testbench runs    ``prev-code-check-selftest``     11 s
-``check-release-warnings`` logs of every stage of the flow   ``check-warnings-selftest``      1 s
-``prove-output-queue``     output stage RTL                  ``prove-output-queue-selftest``  1 s
-=========================  ================================  ===============================  ========
+==========================  ================================  ===============================  ========
+Target                      Design under check                Negative test                    Run time
+==========================  ================================  ===============================  ========
+``equivalence``             global-placement netlist          ``equivalence-selftest``         15 s
+``scan-shift``              final routed netlist              ``scan-shift-selftest``          3 s
+``reset-xcheck``            RTL and final routed netlist      ``reset-xcheck-selftest``        1 s
+``sram-xcheck``             final routed netlist, one case    ``sram-xcheck-selftest``         10 s
+``prev-code-check``         RTL, the twelve testbench runs    ``prev-code-check-selftest``     11 s
+``check-release-warnings``  logs of every stage of the flow   ``check-warnings-selftest``      1 s
+``prove-output-queue``      output stage RTL                  ``prove-output-queue-selftest``  1 s
+==========================  ================================  ===============================  ========
 
 Run times are for the checks alone at three threads, after the flow has
 built its netlist. The flow through global placement adds about 25 s, and

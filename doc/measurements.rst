@@ -231,9 +231,10 @@ Results
 -------
 
 The measurements below come from ``make signoff`` on a clean checkout of the
-release 1.2 commit ``7328b01`` (run 28 in the run table), and the floorplan check from
-the global-placement DEF of the same flow. Every negative test passed. The
-figures of releases 1.0 and 1.1 (runs 14 and 19) are in the release notes.
+release 1.3 commit (run 33 in the run table), on the layout of its metal-only
+ECO, and the floorplan check from the global-placement DEF of the flow on the
+same RTL. Every negative test passed. The figures of releases 1.0 to 1.2
+(runs 14, 19 and 28) are in the release notes.
 
 ========================  ============================================================  ======
 Target                    Figure                                                        Result
@@ -247,10 +248,10 @@ TopMetal2 spacing         43 polygons, none wider than 5 um                     
 Insertion delay, slow     ``pix_clk`` 1.315 to 2.319 ns, ``cfg_clk`` 0.729 to 0.746 ns  pass
 Insertion delay, fast     ``pix_clk`` 0.577 to 0.966 ns, ``cfg_clk`` 0.314 to 0.326 ns
 Clock-pin transition      0.317 ns at the slow corner, 0.138 ns at the fast one         pass
-Idle / full, slow         11.5%                                                         pass
+Idle / full, slow         11.6%                                                         pass
 Partial / full, slow      38.2%                                                         pass
-Idle / full, typical      11.9%                                                         pass
-Partial / full, typical   38.4%                                                         pass
+Idle / full, typical      12.0%                                                         pass
+Partial / full, typical   38.5%                                                         pass
 Decaps                    16,964 cells, 563.3 pF at 1.2 V
 ========================  ============================================================  ======
 
@@ -259,8 +260,8 @@ Standard-cell power of the three windows, in mW:
 =======================  ======  =======  =====  ============  ===============
 Corner                   Full    Partial  Idle   Idle / full   Partial / full
 =======================  ======  =======  =====  ============  ===============
-slow, 1.08 V, 125 C      26.65   10.17    3.07   11.5%         38.2%
-typical, 1.20 V, 25 C    31.58   12.14    3.77   11.9%         38.4%
+slow, 1.08 V, 125 C      26.69   10.20    3.09   11.6%         38.2%
+typical, 1.20 V, 25 C    31.62   12.17    3.79   12.0%         38.5%
 =======================  ======  =======  =====  ============  ===============
 
 The slow corner draws about 16% less in each window, because the lower
@@ -269,7 +270,8 @@ fivefold at 125 C but stays near 3% of the idle figure, so the ratios move by
 only a few tenths of a point. Against release 1.1 the full load fell by
 7.7 mW at the slow corner, most of it in the trees behind the clock gates,
 and idle by 1.2 mW with the shorter tree from the root and the ten new
-gates (``runs/11_release_1_2.rst``).
+gates (``runs/11_release_1_2.rst``). Release 1.3 adds 0.04 mW at the slow
+corner for the 21 spares of its ECO and their wires.
 
 Late rising arrivals of ``pix_clk`` at each kind of sink, in ns, ``func``
 mode:
@@ -277,7 +279,7 @@ mode:
 ============================  ===============  =======  ===============  =======
 Sinks                         Slow             Spread   Fast             Spread
 ============================  ===============  =======  ===============  =======
-11,595 flops                  1.734 to 2.319   0.585    0.739 to 0.966   0.227
+11,599 flops                  1.734 to 2.319   0.585    0.739 to 0.966   0.227
 6 SRAM clock pins             1.315 to 1.466   0.151    0.577 to 0.654   0.077
 302 clock gates               1.147 to 1.617   0.471    0.501 to 0.713   0.212
 SRAM lead over the flops      0.268 to 1.004            0.086 to 0.389
@@ -295,14 +297,16 @@ SRAM                       Slow        Fast
 =========================  ==========  ==========
 
 The 81 ``cfg_clk`` flops span 0.729 to 0.746 ns at the slow corner and
-0.314 to 0.326 ns at the fast one. The 80 spare flops have their clock pins
-tied low and are left out. The SRAM clocks join the tree from the root near
+0.314 to 0.326 ns at the fast one. The 76 spare flops that the ECO leaves
+unused have their clock pins tied low and are left out, and the four that it
+uses are among the flops. The SRAM clocks join the tree from the root near
 its root, and every SRAM clock leads every flop, by 0.268 to 1.004 ns at the
 slow corner. The sign-off's timing, which includes the two-cycle SRAM reads
 and the setup into the SRAM inputs, passes with it.
 
 Both modes limit the clock-pin transition to 0.5 ns, and the measurement
-reads every pin of the tree (16,226 of them in run 28) at both corners in both modes.
+reads every pin of the tree (16,230 of them in run 33) at both corners in
+both modes.
 Run 14 had no such limit. With it added to copies of its constraints, the
 worst was 0.326 ns at the slow corner and 0.125 ns at the fast one. The first
 routed layout missed four of these targets (utilization 56.9%, cells at the

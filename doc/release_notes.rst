@@ -1,6 +1,111 @@
 Turtledove-HDR release notes
 ============================
 
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2's routed layout with one functional change made
+in metal alone. The previous-code row takes no delay write in read row 0,
+whose codes are those of row -1 and are read from pixel and code delay
+words that nothing has written, so that after power-up no SRAM is written
+with unknown data (Turtledove-HDR design review, T4). The RTL change is
+commit ``07ef183``, the RTL freeze of this release, and
+``eco/prev_code_hold.eco`` builds it from 21 spare cells of release 1.2's
+layout. ``make signoff RECORD=1`` on a clean checkout of the release commit,
+with ``build/`` linked to an empty folder, built release 1.2's layout again
+from its RTL (checked by its DEF checksum), applied the change file and ran
+the whole sign-off and the project's checks as layout run 33, at eight
+threads. The sign-off command gave SIGNOFF PASS (30 checks passed), and the
+project's own checks passed ("24 passed, 0 failed"). The same run on the
+working checkout (run 32) took 39 minutes and gave the same figures. Nothing
+is open in ``signoff/pending``. Releases 1.2 (``7328b01``, run 28), 1.1 (``97000cc``,
+run 19) and 1.0 (``945923e``, run 14) stay as released.
+
+What changed:
+
+- RTL (``07ef183``): a flag of ``read_row == 0``, shifted through four flops
+  to line up with each delay write, holds the previous-code macro's write
+  (Turtledove-HDR specification, row caches). The accumulator delay rows are
+  written as before.
+- Layout: a zero detect of ``read_row`` and the four flops from spares of the
+  frame cluster, and the macro's write and enable from spares of the
+  row-cache cluster, which drive the first cells of the macro's own branches
+  of the write and enable trees through two ``sg13g2_buf_8`` spares. No cell
+  is added, removed, resized or moved, and 51 nets are rerouted. The four
+  flops are new sinks of two leaf nets of the clock tree.
+- The sign-off proves the changed layout equal to the RTL of release 1.3 and
+  to its synthesized netlist, with no undecided point, and holds it to
+  release 1.2's base layers, placement, clock tree, ports, pins and outline.
+- ``make sram-xcheck`` passes on the final netlist, and ``make
+  prev-code-check`` shows on the twelve testbench runs that no word that the
+  change leaves unwritten reaches an output or a DRAM write. The bench runs of
+  release 1.2's and release 1.3's RTL give the same outputs and DRAM image
+  from 64 random starts and from four-state starts (Turtledove-HDR
+  verification, previous-code row).
+- ``make respin`` lays the same RTL out through the whole flow, as a respin
+  would start. Its sign-off (run 31) fails one check, the clock transition at
+  the typical corner (159 ps against 150 at seven pins of one gated leaf), and
+  it is not released (run record 15).
+
+Mask layers that differ from release 1.2, from ``make compare-gds`` on the
+two GDS files (shapes of the top cell, vias counted as their layers'
+shapes). No cell placement and no cell's contents differ, and the base
+layers, TopVia1, TopMetal1, TopVia2 and TopMetal2 are unchanged.
+
+==============  =====  ===========  ============  ============
+Layer           GDS    Shapes       Only in       Only in
+                       (1.3)        release 1.2   release 1.3
+==============  =====  ===========  ============  ============
+Metal1          8/0    255,854      89            124
+Via1            19/0   232,609      39            62
+Metal2          10/0   656,722      377           495
+Via2            29/0   224,161      132           192
+Metal3          30/0   383,913      320           564
+Via3            49/0   77,475       25            92
+Metal4          50/0   117,115      56            256
+Via4            66/0   420,843      6             59
+Metal5          67/0   77,505       10            98
+==============  =====  ===========  ============  ============
+
+================================  =====================  ===========  ===========
+Target                            Specification          Run 28       Run 33
+================================  =====================  ===========  ===========
+setup, ``func``, slow corner      120 MHz                +0.451 ns    +0.451 ns
+setup, new path into the macro    120 MHz                none         +4.450 ns
+setup, ``shift``, slow corner     25 MHz                 +1.695 ns    +1.695 ns
+hold, both modes, fast corner     met                    +0.132 ns    +0.132 ns
+pixel-clock insertion, slow       at most 2.7 ns         1.315-2.319  1.315-2.319
+clock-pin transition, slow        at most 0.5 ns         0.317 ns     0.317 ns
+static IR drop per rail           at most 3%             0.093%       0.093%
+full load, slow                                          26.65 mW     26.69 mW
+idle over full load, slow         at most 15%            11.5%        11.6%
+one beat in four, slow            at most 40%            38.2%        38.2%
+idle over full load, typical      at most 15%            11.9%        12.0%
+one beat in four, typical         at most 40%            38.4%        38.5%
+placed cells                      at most 60,000         48,963       48,963
+SRAM written with unknown data    none                   32 edges     none
+DRC, LVS, antennas                clean                  pass         pass
+================================  =====================  ===========  ===========
+
+Known limits of release 1.3, besides those of the releases below that still
+hold:
+
+- The previous-code words of read row 0 keep older contents, unknown after
+  power-up. The border rule keeps them from every output, as the
+  previous-code check shows on the twelve testbench runs, which is a test
+  and not a proof. The flag assumes that each write comes exactly four
+  edges after its read's issue.
+- The four ECO flops are on no scan chain, like every spare flop, so the
+  zero flag is not tested by scan.
+- In a two-state simulation from a random start, seed 1, eight of the twelve
+  runs hang on the RTL of both releases 1.2 and 1.3: the gate of the
+  writer's FIFO registers does not open in reset, as the other pointer
+  gates do, so a reset synchronizer that starts asserted leaves the count
+  uncleared in RTL simulation. A netlist from that start was not run, and
+  the RTL stays as it is in this release.
+- The respin layout of the same RTL fails the clock transition limit at the
+  typical corner (run record 15).
+
 Release 1.2
 -----------
 

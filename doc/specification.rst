@@ -378,11 +378,14 @@ Size
 ----
 
 The requirements estimated about 30,000 placed cells with two lanes. The
-frozen RTL (commit ``ce15d82``) synthesizes to 37,666 standard cells, of which
-11,676 are flops and 302 clock gates, and its layout places 48,963 cells with
-the spare cells (run 28 of the layout runs, release 1.2, built from a clean
-checkout). These measured figures are the planned size. The specification's
-ceiling is 60,000 cells.
+RTL of release 1.2 (commit ``ce15d82``) synthesizes to 37,666 standard cells,
+of which 11,676 are flops and 302 clock gates, and its layout places 48,963
+cells with the spare cells (run 28 of the layout runs, release 1.2, built
+from a clean checkout). These measured figures are the planned size. The
+RTL of release 1.3 (commit ``07ef183``) adds four flops and synthesizes to
+37,647 cells, and its release layout is release 1.2's with 21 spares put to
+use, so it places the same 48,963 cells. The specification's ceiling is
+60,000 cells.
 
 The cells of each unit come from a second synthesis of the same RTL and
 constraints that keeps every module but optimizes across their borders, so

@@ -36,20 +36,20 @@ the startpoint)::
     run 28  shift  fast  hold   +0.208221  u_reg_file.g_pending_alpha[28].u_gate.u_icg/GATE  u_reg_file.alpha_write[28]$_DFF_PP0_/Q
 
 These are the ``slack`` lines of ``timing/MODE/CORNER/sta.tsv``, with the
-mode and corner added in front. The column for release 1.3 below is left for
-the same checks on its layout, which have not been measured yet.
+mode and corner added in front. The column for release 1.3 gives the same
+checks on its layout, from the sign-off of run 32, whose layout is run 33's.
 
 ===============  ==================================================  ==================================================  ===========
 Mode, check      Run 19                                              Run 28                                              Release 1.3
 ===============  ==================================================  ==================================================  ===========
-``func`` setup   +1.490, ``u_reader.gen_data[1].u_gate_held``,       +1.306, the same gate and port                      not yet
-                 from ``m_axi_rvalid``                                                                                   measured
-``func`` hold    +0.219, ``u_reg_file.g_pending_alpha[59].u_gate``,  +0.208, ``u_reg_file.g_pending_alpha[28].u_gate``,  not yet
-                 from ``alpha_write[59]``                            from ``alpha_write[28]``                            measured
-``shift`` setup  +27.757, as in ``func``                             +26.838, ``u_output.gate_select``,                  not yet
-                                                                     from ``m_axis_tready``                              measured
-``shift`` hold   +0.219, as in ``func``                              +0.208, as in ``func``                              not yet
-                                                                                                                         measured
+``func`` setup   +1.490, ``u_reader.gen_data[1].u_gate_held``,       +1.306, the same gate and port                      +1.305, as
+                 from ``m_axi_rvalid``                                                                                   in run 28
+``func`` hold    +0.219, ``u_reg_file.g_pending_alpha[59].u_gate``,  +0.208, ``u_reg_file.g_pending_alpha[28].u_gate``,  +0.208, as
+                 from ``alpha_write[59]``                            from ``alpha_write[28]``                            in run 28
+``shift`` setup  +27.757, as in ``func``                             +26.838, ``u_output.gate_select``,                  +26.838, as
+                                                                     from ``m_axis_tready``                              in run 28
+``shift`` hold   +0.219, as in ``func``                              +0.208, as in ``func``                              +0.208, as
+                                                                                                                         in run 28
 ===============  ==================================================  ==================================================  ===========
 
 The row on the clock-gate enables in the design review (T3) rests on the
@@ -145,17 +145,17 @@ Stage (ns)                         Run 19,     Run 28,     Run 19,     Run 28,  
                                    lane 0      lane 1      lane 1      lane 0      lane 1
                                    (worst)     (worst)
 =================================  ==========  ==========  ==========  ==========  ===========
-launch clock insertion             2.087       2.173       2.077       1.979       not yet
-clock to output                    0.485       0.651       0.392       0.421       not yet
-data path cells                    6.461 (36)  6.271 (31)  6.183 (34)  6.564 (35)  not yet
-data path wires                    0.018       0.027       0.018       0.021       not yet
-data arrival                       9.050       9.122       8.670       8.985       not yet
-capture clock insertion            1.911       1.714       1.857       1.783       not yet
-clock uncertainty                  -0.250      -0.250      -0.250      -0.250      not yet
-clock reconvergence pessimism      +0.109      +0.107      +0.095      +0.134      not yet
-library setup time                 -0.345      -0.331      -0.354      -0.339      not yet
-slack                              +0.708      +0.451      +1.011      +0.675      not yet
-5% derates inside the above        0.53        0.52        0.51        0.52
+launch clock insertion             2.087       2.173       2.077       1.979       2.173
+clock to output                    0.485       0.651       0.392       0.421       0.651
+data path cells                    6.461 (36)  6.271 (31)  6.183 (34)  6.564 (35)  6.271 (31)
+data path wires                    0.018       0.027       0.018       0.021       0.027
+data arrival                       9.050       9.122       8.670       8.985       9.122
+capture clock insertion            1.911       1.714       1.857       1.783       1.714
+clock uncertainty                  -0.250      -0.250      -0.250      -0.250      -0.250
+clock reconvergence pessimism      +0.109      +0.107      +0.095      +0.134      +0.107
+library setup time                 -0.345      -0.331      -0.354      -0.339      -0.331
+slack                              +0.708      +0.451      +1.011      +0.675      +0.451
+5% derates inside the above        0.53        0.52        0.51        0.52        0.52
 =================================  ==========  ==========  ==========  ==========  ===========
 
 The lane 0 path is ``alpha_s9[3]`` to ``weighted_low_s10[24]`` and the lane
@@ -308,9 +308,18 @@ change was tried here.
 Release 1.3
 -----------
 
-The columns for release 1.3 above are for the same checks and the same lane
-1 path on its layout, with that layout's own sign-off extraction, and for its
-worst setup path where that is another. They have not been measured yet.
+The columns for release 1.3 above give the same checks and the same lane 1
+path on its layout, with the sign-off extraction of run 32, whose layout is
+run 33's. The lane 1 path is also the worst setup path of release 1.3, and
+every stage equals run 28's to the picosecond: the ECO's nets reach neither
+the path nor the trees of its gates. The worst enable checks of both modes
+are those of run 28, within 1 ps. The new path into the previous-code macro
+has +4.450 ns of setup at the slow corner (``A_MEN``, from
+``u_row_cache.mem_read``) and +4.601 ns (``A_WEN``, from
+``u_row_cache.delay_write``), and the hops of the four ECO flops +0.173 ns
+of hold at the fast corner at the least, from the sign-off's endpoint lists.
+The figures were taken with the commands of this record on
+``build/turtledove_hdr_prev_code_hold`` and its sign-off folder.
 
 What was run
 ------------

@@ -40,6 +40,10 @@ Run    Record                  Stage reached  WNS         TNS     Hold    Overfl
 27     11_release_1_2          sign-off       +0.451      0       +0.132  0 (2)      0      54%           ec9638d
 28     11_release_1_2          sign-off       +0.451      0       +0.132  0 (2)      0      54.4%         7328b01
 29     12_metal_eco_1_2        ECO sign-off   +0.451      0       +0.132  0 (2)      0      54.4%         419f3b3
+30     14_release_1_3          ECO logic      +0.451      0       +0.132  0 (2)      0      54.4%         f2a198a
+31     15_respin_1_3           sign-off       +0.410      0       +0.141  0 (1)      0      54.5%         07ef183
+32     14_release_1_3          ECO sign-off   +0.451      0       +0.132  0 (2)      0      54.4%         7f66cf9
+33     14_release_1_3          ECO sign-off   +0.451      0       +0.132  0 (2)      0      54.4%         release
 =====  ======================  =============  ==========  ======  ======  =========  =====  ============  =======
 
 Run 2 had a pixel-clock latency of 2.59 to 4.48 ns and was not routed. Run 4
@@ -82,4 +86,23 @@ release 1.2. Run 29 is the metal-only ECO rehearsal on run 28's layout,
 judged by its own configuration's logic, timing and routing groups, with its
 goals.
 
-``layout.png`` shows run 28 (``scripts/layout_picture.py`` on the final DEF).
+Run 30 covers the three trial versions of the change file of release 1.3
+on the rebuilt layout of release 1.2 (record 14), each judged by the logic,
+placement, bench and goals groups and the timing group of the sign-off, from
+working trees before ``f2a198a``. Its figures are those of the last version,
+which is the committed one. Run 31 is the RTL of ``07ef183`` laid out
+through the whole flow as a respin, with the whole sign-off of its own
+configuration, which fails the clock transition at the typical corner (record
+15); its configuration was committed in ``629ea2a``. Run 32 is ``make signoff
+THREADS=8 RECORD=1`` on the working checkout at ``7f66cf9``. Its one failed
+step, the cell count, was fixed and run again on the same layout, and the
+previous-code steps that the release commit adds to the script ran on their
+own. Run 33
+is ``make signoff RECORD=1`` on a clean checkout of the release commit, whose
+layout equals run 32's, and signs off release 1.3. Its overflow is the
+start layout's, since the ECO stage does not route globally. Record 13 times
+the clock-gate enables of runs 19, 28 and 32 and their worst setup paths on
+their final layouts, and adds no run of its own.
+
+``layout.png`` shows run 33, which looks as run 28 (``scripts/layout_picture.py``
+on the final DEF).
