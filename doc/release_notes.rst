@@ -17,9 +17,9 @@ from its RTL (checked by its DEF checksum), applied the change file and ran
 the whole sign-off and the project's checks as layout run 33, at eight
 threads. The sign-off command gave SIGNOFF PASS (30 checks passed), and the
 project's own checks passed ("24 passed, 0 failed"). The same run on the
-working checkout (run 32) took 39 minutes and gave the same figures. Nothing
-is open in ``signoff/pending``. Releases 1.2 (``7328b01``, run 28), 1.1 (``97000cc``,
-run 19) and 1.0 (``945923e``, run 14) stay as released.
+working checkout (run 32) took 39 minutes and gave the same figures.
+Nothing is open in ``signoff/pending``. Releases 1.2 (``7328b01``, run 28),
+1.1 (``97000cc``, run 19) and 1.0 (``945923e``, run 14) stay as released.
 
 What changed:
 
@@ -33,9 +33,13 @@ What changed:
   of the write and enable trees through two ``sg13g2_buf_8`` spares. No cell
   is added, removed, resized or moved, and 51 nets are rerouted. The four
   flops are new sinks of two leaf nets of the clock tree.
-- The sign-off proves the changed layout equal to the RTL of release 1.3 and
-  to its synthesized netlist, with no undecided point, and holds it to
-  release 1.2's base layers, placement, clock tree, ports, pins and outline.
+- The sign-off's equivalence check proves the changed layout equal to the
+  synthesized netlist of release 1.3's RTL at every point (11,680
+  registers, 299 outputs, 1,512 macro inputs). Its RTL check proves it
+  equal to the RTL but for 399 of 36,839 compare points after the lanes'
+  multipliers, which rest on 64 random runs of 20,000 cycles, the same
+  points as in release 1.2. The frozen check holds it to release 1.2's base layers,
+  placement, clock tree, ports, pins and outline.
 - ``make sram-xcheck`` passes on the final netlist, and ``make
   prev-code-check`` shows on the twelve testbench runs that no word that the
   change leaves unwritten reaches an output or a DRAM write. The bench runs of
@@ -97,6 +101,10 @@ hold:
   edges after its read's issue.
 - The four ECO flops are on no scan chain, like every spare flop, so the
   zero flag is not tested by scan.
+- The sign-off's RTL check leaves 399 compare points after the lanes'
+  multipliers to random runs. The project's equivalence check proves the
+  placed netlist of the same synthesis equal to the RTL in CI, with
+  ``control_rule`` off.
 - In a two-state simulation from a random start, seed 1, eight of the twelve
   runs hang on the RTL of both releases 1.2 and 1.3: the gate of the
   writer's FIFO registers does not open in reset, as the other pointer

@@ -78,9 +78,16 @@ checks passed. The sign-off's figures of run 32 against run 28's::
     PASS  equiv        6 of 6 items passed, 148 s
             equiv registers 11680 of 11680 registers' next states proved equal to the synthesised netlist
     PASS  rtl          7 of 7 items passed, 535 s
+            note: not a full proof: 399 of 36839 compare points rest on 20000 random cycles
     PASS  goals        7 of 7 items passed (cells added, removed, resized, moved 0; nets rerouted 51, at most 51)
     PASS  drc          3 of 3 items passed, 2152 s
     SIGNOFF PASS turtledove_hdr: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The equivalence check proves every point against the synthesized netlist
+of the new RTL. The RTL check's 399 open points are the registers after the
+lanes' multipliers and scaling (``gen_lane[N].u_code`` and
+``gen_lane[N].u_blend``), the same 399 as in run 28, and none lies in the
+row cache.
 
 =========================================  ==============  ==============
 Figure                                     Run 28 (1.2)    Run 32 (1.3)
