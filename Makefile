@@ -607,7 +607,12 @@ include tools/warnings.mk
 BASE_STAGES := synth floorplan scan pdn global_place place spares cts global_route fill detail_route eco final gds
 RELEASE_STAGES := metal_eco gds views_slow views_fast constraints_func constraints_shift
 
-.PHONY: check-release-warnings
+# The bad logs of the negative test are made from the start layout's logs,
+# which the release build always holds.
+.PHONY: check-release-warnings check-release-warnings-selftest
+check-release-warnings-selftest:
+	$(MAKE) --no-print-directory check-warnings-selftest LOGS=$(BASE)/logs
+
 check-release-warnings:
 	@mkdir -p $(WARNINGS_CHECK)
 	status=0; \

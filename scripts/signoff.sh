@@ -22,7 +22,7 @@ whole_signoff() {
 
 step "release layout and hand-off set, with the power measurement" make handoff THREADS="$threads"
 step "warnings of every stage have a disposition" make check-release-warnings
-step "warning check rejects bad logs" make check-warnings-selftest
+step "warning check rejects bad logs" make check-release-warnings-selftest
 step "output queue index stays within its entries" make prove-output-queue
 step "index proof rejects a late wrap" make prove-output-queue-selftest
 step "whole sign-off" whole_signoff
