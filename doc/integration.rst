@@ -40,12 +40,12 @@ y = 23.84 um). They run from 10.08 um inside the west edge to 10.08 um inside
 the east edge, and end 2 um short of the keep-out in its rows. The SoC grid
 must join every strap of both nets at its ends or along its length on
 TopMetal2. The static drop inside the block is 0.093% of the supply at the
-workload's power with every strap fed ideally (whole sign-off run 33), so the
+workload's power with every strap fed ideally (whole sign-off run 34), so the
 drop of the SoC grid up to the straps adds to it, and the sum must stay within
 the specification's 3% on each rail.
 
 The standard cells draw the power below on the testbench's workload (project
-power measurement on the final layout of run 33, activity from a simulation
+power measurement on the final layout of run 34, activity from a simulation
 without cell delays, so glitches are left out). The slow corner's ratios are
 the specification's figures. The six SRAMs come on top and are reported
 apart, as estimates.
@@ -77,7 +77,7 @@ SoC needs no relation between them. In scan shift both clocks run at 40 ns
 (25 MHz).
 
 The insertion delay from the clock pin to the block's flops and SRAM clock
-pins, measured on the extracted layout of layout run 33 (the project's
+pins, measured on the extracted layout of layout run 34 (the project's
 clock-tree measurement), is what the sensor front end must be matched to:
 
 ===========  ======================  ======================  ===============
@@ -101,7 +101,7 @@ Port timing
 The budgets below are the time that the SoC takes outside the block, out of
 each clock period. They count from the mean clock arrival at the block's
 registers (1.94 ns for ``pix_clk`` and 0.70 ns for ``cfg_clk`` at the slow
-corner, whole sign-off run 33), not from the clock pin, so that the SoC's
+corner, whole sign-off run 34), not from the clock pin, so that the SoC's
 clock, delayed as the block's insertion delay, launches and captures at the
 boundary. Inputs are driven by an ``sg13g2_buf_1`` and outputs see 20 fF. The
 minimum delay is 0 on every port.

@@ -231,7 +231,7 @@ Results
 -------
 
 The measurements below come from ``make signoff`` on a clean checkout of the
-release 1.3 commit (run 33 in the run table), on the layout of its metal-only
+release 1.3 commit (run 34 in the run table), on the layout of its metal-only
 ECO, and the floorplan check from the global-placement DEF of the flow on the
 same RTL. Every negative test passed. The figures of releases 1.0 to 1.2
 (runs 14, 19 and 28) are in the release notes.
@@ -305,7 +305,7 @@ slow corner. The sign-off's timing, which includes the two-cycle SRAM reads
 and the setup into the SRAM inputs, passes with it.
 
 Both modes limit the clock-pin transition to 0.5 ns, and the measurement
-reads every pin of the tree (16,230 of them in run 33) at both corners in
+reads every pin of the tree (16,230 of them in run 34) at both corners in
 both modes.
 Run 14 had no such limit. With it added to copies of its constraints, the
 worst was 0.326 ns at the slow corner and 0.125 ns at the fast one. The first

@@ -14,7 +14,7 @@ commit ``07ef183``, the RTL freeze of this release, and
 layout. ``make signoff RECORD=1`` on a clean checkout of the release commit,
 with ``build/`` linked to an empty folder, built release 1.2's layout again
 from its RTL (checked by its DEF checksum), applied the change file and ran
-the whole sign-off and the project's checks as layout run 33, at eight
+the whole sign-off and the project's checks as layout run 34, at eight
 threads. The sign-off command gave SIGNOFF PASS (30 checks passed), and the
 project's own checks passed ("24 passed, 0 failed"). The same run on the
 working checkout (run 32) took 39 minutes and gave the same figures.
@@ -72,7 +72,7 @@ Metal5          67/0   77,505       10            98
 ==============  =====  ===========  ============  ============
 
 ================================  =====================  ===========  ===========
-Target                            Specification          Run 28       Run 33
+Target                            Specification          Run 28       Run 34
 ================================  =====================  ===========  ===========
 setup, ``func``, slow corner      120 MHz                +0.451 ns    +0.451 ns
 setup, new path into the macro    120 MHz                none         +4.450 ns

@@ -37,7 +37,7 @@ the startpoint)::
 
 These are the ``slack`` lines of ``timing/MODE/CORNER/sta.tsv``, with the
 mode and corner added in front. The column for release 1.3 gives the same
-checks on its layout, from the sign-off of run 32, whose layout is run 33's.
+checks on its layout, from the sign-off of run 32, whose layout is run 34's.
 
 ===============  ==================================================  ==================================================  ===========
 Mode, check      Run 19                                              Run 28                                              Release 1.3
@@ -310,7 +310,7 @@ Release 1.3
 
 The columns for release 1.3 above give the same checks and the same lane 1
 path on its layout, with the sign-off extraction of run 32, whose layout is
-run 33's. The lane 1 path is also the worst setup path of release 1.3, and
+run 34's. The lane 1 path is also the worst setup path of release 1.3, and
 every stage equals run 28's to the picosecond: the ECO's nets reach neither
 the path nor the trees of its gates. The worst enable checks of both modes
 are those of run 28, within 1 ps. The new path into the previous-code macro

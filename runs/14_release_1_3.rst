@@ -68,11 +68,16 @@ Sign-off
 --------
 
 ``make signoff THREADS=8 RECORD=1`` ran on the working checkout (run 32, 39
-minutes, the sign-off's DRC 36 of them) and on a clean checkout of the
-release commit with ``build/`` linked to an empty folder (run 33), which
-built the start layout, the ECO and the hand-off set from the committed
-files. Both gave SIGNOFF PASS with 30 checks passed, and the project's own
-checks passed. The sign-off's figures of run 32 against run 28's::
+minutes, the sign-off's DRC 36 of them), on a clean checkout of ``70d037e``
+(run 33, 44 minutes) and on a clean checkout of the release commit (run
+34), each clean checkout with ``build/`` linked to an empty folder, so that
+the start layout, the ECO and the hand-off set were built from the committed
+files. All three gave SIGNOFF PASS with 30 checks passed and the same
+sign-off record (``runs/signoff.csv`` was left unchanged by runs 33 and 34).
+Run 32 failed the cell count, fixed below, and run 33 the warning check's
+negative test, whose bad logs were made from a build that a clean checkout
+had not made yet (``6e5fcd7`` takes the start layout's logs). Run 34 passed
+every project check. The sign-off's figures of run 32 against run 28's::
 
     PASS  frozen       12 of 12 items passed, 250 s
     PASS  equiv        6 of 6 items passed, 148 s

@@ -43,7 +43,8 @@ Run    Record                  Stage reached  WNS         TNS     Hold    Overfl
 30     14_release_1_3          ECO logic      +0.451      0       +0.132  0 (2)      0      54.4%         f2a198a
 31     15_respin_1_3           sign-off       +0.410      0       +0.141  0 (1)      0      54.5%         07ef183
 32     14_release_1_3          ECO sign-off   +0.451      0       +0.132  0 (2)      0      54.4%         7f66cf9
-33     14_release_1_3          ECO sign-off   +0.451      0       +0.132  0 (2)      0      54.4%         release
+33     14_release_1_3          ECO sign-off   +0.451      0       +0.132  0 (2)      0      54.4%         70d037e
+34     14_release_1_3          ECO sign-off   +0.451      0       +0.132  0 (2)      0      54.4%         release
 =====  ======================  =============  ==========  ======  ======  =========  =====  ============  =======
 
 Run 2 had a pixel-clock latency of 2.59 to 4.48 ns and was not routed. Run 4
@@ -97,12 +98,15 @@ configuration, which fails the clock transition at the typical corner (record
 THREADS=8 RECORD=1`` on the working checkout at ``7f66cf9``. Its one failed
 step, the cell count, was fixed and run again on the same layout, and the
 previous-code steps that the release commit adds to the script ran on their
-own. Run 33
-is ``make signoff RECORD=1`` on a clean checkout of the release commit, whose
-layout equals run 32's, and signs off release 1.3. Its overflow is the
-start layout's, since the ECO stage does not route globally. Record 13 times
-the clock-gate enables of runs 19, 28 and 32 and their worst setup paths on
-their final layouts, and adds no run of its own.
+own. Run 33 is ``make signoff RECORD=1`` on a clean checkout of ``70d037e``.
+Its layout and sign-off record equal run 32's, and of the project's checks
+only the warning check's negative test failed, because on a clean checkout
+it took its logs from a build that was not yet made (fixed in ``6e5fcd7``).
+Run 34 is the same on a clean checkout of the release commit, whose layout
+equals run 32's, and signs off release 1.3. The overflow of runs 30 and 32 to 34 is
+the start layout's, since the ECO stage does not route globally. Record 13
+times the clock-gate enables of runs 19, 28 and 32 and their worst setup
+paths on their final layouts, and adds no run of its own.
 
-``layout.png`` shows run 33, which looks as run 28 (``scripts/layout_picture.py``
+``layout.png`` shows run 34, which looks as run 28 (``scripts/layout_picture.py``
 on the final DEF).
