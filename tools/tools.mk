@@ -23,3 +23,15 @@ define lay_out
 	BUILD_DIR=$(or $(4),$(BUILD)) SDC_FILE=$(SDC) THREADS=$(THREADS) LAYOUT_HOOKS=tools/layout_hooks.tcl $(3) $(LAYOUT) $(1) 2>&1 | tee $(or $(4),$(BUILD))/logs/$(2).log
 	! grep -E '$(SDC_WARNINGS)' $(or $(4),$(BUILD))/logs/$(2).log
 endef
+
+# A stage of a released tree's own scripts, run in that tree at the release's
+# thread count: $(1) tree, $(2) script, $(3) build folder inside the tree,
+# $(4) log name, $(5) further settings.
+RELEASE_LAYOUT = taskset -c 0-$(shell expr $(RELEASE_THREADS) - 1) laypnr -exit
+
+define lay_out_in_tree
+	@mkdir -p $(1)/$(3)/logs
+	cd $(1) && BUILD_DIR=$(3) SDC_FILE=constraints/func.sdc THREADS=$(RELEASE_THREADS) LAYOUT_HOOKS=tools/layout_hooks.tcl $(5) \
+		$(RELEASE_LAYOUT) $(2) 2>&1 | tee $(3)/logs/$(4).log
+	! grep -E '$(SDC_WARNINGS)' $(1)/$(3)/logs/$(4).log
+endef
