@@ -105,46 +105,135 @@ $(BUILD)/final.odb: $(BUILD)/final.sum
 $(BUILD)/final.gds: $(BUILD)/final.odb scripts/gds_merge.py
 	klayout -b -r scripts/gds_merge.py -rd def_file=$(BUILD)/final.def -rd gds_file=$@ 2>&1 | tee $(BUILD)/logs/gds.log
 
-# Release 1.2, the start of the metal-only ECOs. Its RTL is that of rtl/ with
-# the RTL change of release 1.3 taken off a copy, and it is laid out by the
-# flow at the thread count of its release, so that its final DEF equals the
-# released one.
-BASE := build/$(DESIGN)_1_2
-BASE_PATCH := eco/prev_code_hold.patch
-BASE_THREADS := 8
-BASE_DEF_SHA256 := 3a69d19ac8298a146eb9ba0bdaed17fd7f35fe697bc0c2271bd3545638f62870
+# Released layouts. Each release is rebuilt from its release commit's own
+# tree, which make takes from the repository's history into the build folder,
+# so that no change of rtl/, the flow or the constraints on the main line can
+# move it. Release 1.2's tree builds its layout with its own make file.
+# Release 1.3 is release 1.2's RTL with the change patch applied forward,
+# which must give the RTL of its freeze commit, synthesized and changed in
+# metal by the scripts of the release 1.3 tree. Both run at the thread count
+# of their release, and their final DEFs are held to the released checksums.
+RELEASE_1_2_COMMIT := 7328b01c688fb222d408cfa1d0dddbb7efde05f8
+RELEASE_1_3_COMMIT := c4a86232644d8623ccf5261644c23f87b2fff53c
+RELEASE_1_3_RTL_COMMIT := 07ef1832fa85863fc0f60d5ed7f34fb312309466
+RELEASE_THREADS := 8
+TREE_1_2 := build/release_1_2
+TREE_1_3 := build/release_1_3
 
-.PHONY: base
+BASE := $(TREE_1_2)/build/$(DESIGN)
+BASE_DEF_SHA256 := 3a69d19ac8298a146eb9ba0bdaed17fd7f35fe697bc0c2271bd3545638f62870
+RELEASE_IN_TREE := build/$(DESIGN)_prev_code_hold
+RELEASE := $(TREE_1_3)/$(RELEASE_IN_TREE)
+RELEASE_DEF_SHA256 := 9b7827a5906156467242c0279f7c9211fb4584bcda414c9b740d64128df170b1
+RELEASE_SYNTH := $(TREE_1_3)/build/$(DESIGN)/synth.v
+RELEASE_SYNTH_SHA256 := 01dbb99c02a008fd6d583661d74cb1a2d02c2cade47d24d9c68ac21c415bac89
+RELEASE_RTL_LIST := $(TREE_1_3)/rtl_files.f
+RELEASE_HANDOFF := $(RELEASE)/handoff
+
+# The trees' make runs without this make's command-line settings, so that
+# THREADS or BUILD given here never reach a released build.
+tree_make = env -u MAKEFLAGS -u MFLAGS -u MAKEOVERRIDES $(MAKE) --no-print-directory -C $(1)
+
+# $(1) commit, $(2) tree folder
+define check_history
+	git cat-file -e $(1)^{commit} 2>/dev/null || { \
+		echo "$(2): commit $(1) is not in this checkout's history, so the release can't be rebuilt; clone the whole history, not a shallow copy"; \
+		exit 1; }
+endef
+
+# $(1) file, $(2) released SHA-256, $(3) what it is
+define check_released
+	echo "$(2)  $(1)" | sha256sum --check --quiet - || { \
+		echo "$(3): $(1) is not the released one (sha256 $(2))"; exit 1; }
+endef
+
+define extract_tree
+	$(call check_history,$(1),$(2))
+	rm -rf $(2)
+	mkdir -p $(2)
+	git archive $(1) | tar -x -C $(2)
+endef
+
+.PHONY: base release-rtl release-1.3
+
 base: $(BASE)/final.gds
 
-# The rules stand only in the outer make, since the layout of release 1.2 is
-# built by the stage rules above with its own build folder.
-ifneq ($(BUILD),$(BASE))
-$(BASE)/rtl.sum: FORCE
-	$(call fingerprint,$@,$(RTL_LIST) $(RTL_FILES) $(BASE_PATCH))
-$(BASE)/rtl/rtl.f: $(BASE)/rtl.sum
-	rm -rf $(BASE)/rtl
-	mkdir -p $(BASE)/rtl
-	cp $(RTL_FILES) $(BASE)/rtl/
-	patch -R -p1 -s -d $(BASE) < $(BASE_PATCH)
-	sed 's@^rtl/@$(BASE)/rtl/@' $(RTL_LIST) > $@
+$(TREE_1_2)/release.commit:
+	$(call extract_tree,$(RELEASE_1_2_COMMIT),$(TREE_1_2))
+	echo $(RELEASE_1_2_COMMIT) > $@
 
-$(BASE)/final.gds: $(BASE)/rtl/rtl.f FORCE
-	$(MAKE) --no-print-directory gds BUILD=$(BASE) RTL_LIST=$(BASE)/rtl/rtl.f THREADS=$(BASE_THREADS) \
-		CORES=0-$(shell expr $(BASE_THREADS) - 1)
-	echo "$(BASE_DEF_SHA256)  $(BASE)/final.def" | sha256sum -c -
+$(BASE)/final.gds: $(TREE_1_2)/release.commit FORCE
+	$(call tree_make,$(TREE_1_2)) gds THREADS=$(RELEASE_THREADS)
+	$(call check_released,$(BASE)/final.def,$(BASE_DEF_SHA256),release 1.2 final DEF)
 
-$(BASE)/final.odb $(BASE)/final.def: $(BASE)/final.gds
-endif
+$(BASE)/final.odb $(BASE)/final.def $(BASE)/synth.v: $(BASE)/final.gds
 
-# metal-only ECO on the routed database of release 1.2, in a build folder of
-# its own
-RELEASE_ECO := eco/prev_code_hold.eco
-ECO ?= $(RELEASE_ECO)
+# The RTL of release 1.3: release 1.2's with the change applied forward, and
+# compared with the RTL of the freeze commit.
+release-rtl: $(TREE_1_3)/release.commit
+
+$(TREE_1_3)/release.commit: $(TREE_1_2)/release.commit
+	$(call extract_tree,$(RELEASE_1_3_COMMIT),$(TREE_1_3))
+	$(call check_history,$(RELEASE_1_3_RTL_COMMIT),$(TREE_1_3))
+	rm -rf $(TREE_1_3)/rtl
+	cp -a $(TREE_1_2)/rtl $(TREE_1_3)/rtl
+	patch -p1 --forward --fuzz=0 --no-backup-if-mismatch -s -d $(TREE_1_3) < $(TREE_1_3)/eco/prev_code_hold.patch
+	mkdir -p $(TREE_1_3)/frozen
+	git archive $(RELEASE_1_3_RTL_COMMIT) rtl | tar -x -C $(TREE_1_3)/frozen
+	diff -r $(TREE_1_3)/frozen/rtl $(TREE_1_3)/rtl || { \
+		echo "release 1.3: release 1.2's RTL with the change is not the RTL of $(RELEASE_1_3_RTL_COMMIT)"; exit 1; }
+	sed 's@^rtl/@$(TREE_1_3)/rtl/@' $(TREE_1_3)/rtl/rtl.f > $(RELEASE_RTL_LIST)
+	echo $(RELEASE_1_3_COMMIT) > $@
+
+$(RELEASE_RTL_LIST): $(TREE_1_3)/release.commit
+
+$(RELEASE_SYNTH): $(TREE_1_3)/release.commit FORCE
+	$(call tree_make,$(TREE_1_3)) synth THREADS=$(RELEASE_THREADS)
+	$(call check_released,$@,$(RELEASE_SYNTH_SHA256),release 1.3 synthesized netlist)
+
+# The change in metal on release 1.2's layout, by the release 1.3 tree's
+# stage script, change file and constraints.
+$(RELEASE)/metal_eco.sum: $(BASE)/final.odb $(TREE_1_3)/release.commit FORCE
+	$(call fingerprint,$@,$< $(addprefix $(TREE_1_3)/,eco/prev_code_hold.eco flow/metal_eco.tcl $(FLOW_TIMED)))
+$(RELEASE)/final.odb: $(RELEASE)/metal_eco.sum
+	$(call lay_out_in_tree,$(TREE_1_3),flow/metal_eco.tcl,$(RELEASE_IN_TREE),metal_eco,START_DB=$(CURDIR)/$(BASE)/final.odb ECO_FILE=eco/prev_code_hold.eco)
+	$(call check_released,$(RELEASE)/final.def,$(RELEASE_DEF_SHA256),release 1.3 final DEF)
+$(RELEASE)/final.gds: $(RELEASE)/final.odb
+	cd $(TREE_1_3) && klayout -b -r scripts/gds_merge.py -rd def_file=$(RELEASE_IN_TREE)/final.def \
+		-rd gds_file=$(RELEASE_IN_TREE)/final.gds 2>&1 | tee $(RELEASE_IN_TREE)/logs/gds.log
+$(RELEASE)/final.def $(RELEASE)/final.v: $(RELEASE)/final.odb
+
+# timing views, one session for each corner, and the constraints of each
+# mode, by the release 1.3 tree's scripts
+$(RELEASE_HANDOFF)/$(DESIGN)_slow.lib: $(RELEASE)/final.odb
+	$(call lay_out_in_tree,$(TREE_1_3),flow/views.tcl,$(RELEASE_IN_TREE),views_slow,CORNER=slow)
+$(RELEASE_HANDOFF)/$(DESIGN)_fast.lib: $(RELEASE_HANDOFF)/$(DESIGN)_slow.lib
+	$(call lay_out_in_tree,$(TREE_1_3),flow/views.tcl,$(RELEASE_IN_TREE),views_fast,CORNER=fast)
+$(RELEASE_HANDOFF)/$(DESIGN)_%.sdc: $(RELEASE)/final.odb
+	$(call lay_out_in_tree,$(TREE_1_3),flow/write_constraints.tcl,$(RELEASE_IN_TREE),constraints_$*,SDC_FILE=constraints/$*.sdc MODE=$*)
+
+# A start layout with one cell moved by one site must be rejected.
+RELEASE_CHECKSUM_CHANGED := build/release_checksum/final.def
+
+.PHONY: release-checksum-selftest
+release-checksum-selftest: $(BASE)/final.def
+	@mkdir -p $(dir $(RELEASE_CHECKSUM_CHANGED))
+	awk '!moved && match($$0, / \+ PLACED \( [0-9]+ /) { split(substr($$0, RSTART, RLENGTH), parts, " "); \
+		sub(/ \+ PLACED \( [0-9]+ /, " + PLACED ( " parts[4] + 480 " "); moved = 1 } { print }' \
+		$< > $(RELEASE_CHECKSUM_CHANGED)
+	! cmp -s $< $(RELEASE_CHECKSUM_CHANGED)
+	! ( $(call check_released,$(RELEASE_CHECKSUM_CHANGED),$(BASE_DEF_SHA256),release 1.2 final DEF) ) \
+		> $(dir $(RELEASE_CHECKSUM_CHANGED))check.log 2>&1
+	grep -E '^release 1.2 final DEF: .* is not the released one' $(dir $(RELEASE_CHECKSUM_CHANGED))check.log
+
+release-1.3: $(RELEASE_SYNTH) $(RELEASE)/final.gds $(RELEASE_HANDOFF)/$(DESIGN)_fast.lib \
+	$(RELEASE_HANDOFF)/$(DESIGN)_func.sdc $(RELEASE_HANDOFF)/$(DESIGN)_shift.sdc
+
+# further metal-only ECOs on the routed database of release 1.2, by the
+# flow's stage script on the main line, each in a build folder of its own
+ECO ?= eco/rehearsal.eco
 eco_build = build/$(DESIGN)_$(basename $(notdir $(1)))
 ECO_BUILD := $(call eco_build,$(ECO))
-RELEASE := $(call eco_build,$(RELEASE_ECO))
-HANDOFF := $(RELEASE)/handoff
 
 .PHONY: metal-eco
 metal-eco: $(ECO_BUILD)/final.gds
@@ -162,12 +251,14 @@ $(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.odb scripts/gds_merge.py
 
 $(ECO_BUILD)/final.def $(ECO_BUILD)/final.v: $(ECO_BUILD)/final.odb
 
-# the RTL laid out again through the whole flow, as a respin would start,
-# and its own sign-off
+# rtl/ laid out through the whole flow on the main line, as a respin of the
+# 1080p part would start, and its own sign-off
+RESPIN_SIGNOFF := build/signoff/$(DESIGN)_respin
+
 .PHONY: respin respin-signoff
 respin: $(BUILD)/final.gds
 respin-signoff: respin
-	signoff run signoff/turtledove_hdr_respin.toml -j $(THREADS) --out build/signoff_respin
+	signoff run signoff/turtledove_hdr_respin.toml -j $(THREADS) --out $(RESPIN_SIGNOFF)
 
 # The rehearsal of the stage on the release layout, judged by its own sign-off
 # configuration, one group a run. The goals need the frozen figures of the
@@ -176,7 +267,7 @@ respin-signoff: respin
 .PHONY: eco-rehearsal
 eco-rehearsal:
 	$(MAKE) --no-print-directory metal-eco ECO=eco/rehearsal.eco
-	$(MAKE) --no-print-directory compare-gds ECO=eco/rehearsal.eco
+	$(MAKE) --no-print-directory compare-gds COMPARE_AFTER=$(call eco_build,eco/rehearsal.eco)/final.gds
 	$(MAKE) --no-print-directory check-warnings LOGS=$(call eco_build,eco/rehearsal.eco)/logs STAGES="metal_eco gds"
 	for groups in logic,placement,bench,goals timing routing; do \
 		signoff run signoff/turtledove_hdr_rehearsal.toml -j $(THREADS) --only $$groups \
@@ -184,18 +275,46 @@ eco-rehearsal:
 	done
 
 # timing views, one session for each corner, and the constraints of each
-# mode, of the release layout
-$(HANDOFF)/$(DESIGN)_slow.lib: $(RELEASE)/final.odb flow/views.tcl
-	$(call lay_out,flow/views.tcl,views_slow,CORNER=slow,$(RELEASE))
-$(HANDOFF)/$(DESIGN)_fast.lib: $(HANDOFF)/$(DESIGN)_slow.lib
-	$(call lay_out,flow/views.tcl,views_fast,CORNER=fast,$(RELEASE))
-$(HANDOFF)/$(DESIGN)_%.sdc: $(RELEASE)/final.odb constraints/%.sdc flow/write_constraints.tcl
-	$(call lay_out,flow/write_constraints.tcl,constraints_$*,SDC_FILE=constraints/$*.sdc MODE=$*,$(RELEASE))
+# mode, of the respin layout
+$(BUILD)/handoff/$(DESIGN)_slow.lib: $(BUILD)/final.odb flow/views.tcl
+	$(call lay_out,flow/views.tcl,views_slow,CORNER=slow)
+$(BUILD)/handoff/$(DESIGN)_fast.lib: $(BUILD)/handoff/$(DESIGN)_slow.lib
+	$(call lay_out,flow/views.tcl,views_fast,CORNER=fast)
+$(BUILD)/handoff/$(DESIGN)_%.sdc: $(BUILD)/final.odb constraints/%.sdc flow/write_constraints.tcl
+	$(call lay_out,flow/write_constraints.tcl,constraints_$*,SDC_FILE=constraints/$*.sdc MODE=$*)
+
+# The project's checks read one layout, CHECKED=release (release 1.3, rebuilt
+# from its release trees) or CHECKED=respin (rtl/ through the flow on the main
+# line), with that layout's RTL, constraints and sign-off reports. The start
+# is the layout whose cells and scan chains it keeps.
+CHECKED ?= respin
+ifeq ($(CHECKED),release)
+CHECKED_BUILD := $(RELEASE)
+CHECKED_START := $(BASE)
+CHECKED_SYNTH := $(RELEASE_SYNTH)
+CHECKED_RTL_LIST := $(RELEASE_RTL_LIST)
+CHECKED_RTL := $(TREE_1_3)/rtl
+CHECKED_CONSTRAINTS := $(TREE_1_3)/constraints
+CHECKED_SIGNOFF := build/signoff/$(DESIGN)
+else ifeq ($(CHECKED),respin)
+CHECKED_BUILD := $(BUILD)
+CHECKED_START := $(BUILD)
+CHECKED_SYNTH := $(BUILD)/synth.v
+CHECKED_RTL_LIST := $(RTL_LIST)
+CHECKED_RTL := rtl
+CHECKED_CONSTRAINTS := constraints
+CHECKED_SIGNOFF := $(RESPIN_SIGNOFF)
+else
+$(error CHECKED is release or respin, not $(CHECKED))
+endif
+CHECKED_RTL_FILES = $(shell sed -e 's@//.*@@' -e 's@\#.*@@' $(CHECKED_RTL_LIST))
+HANDOFF := $(CHECKED_BUILD)/handoff
 
 # the hand-off set: layout, views, constraints and the power reports
-handoff: $(BUILD)/synth.v $(RELEASE)/final.gds $(HANDOFF)/$(DESIGN)_fast.lib $(HANDOFF)/$(DESIGN)_func.sdc $(HANDOFF)/$(DESIGN)_shift.sdc
-	$(MAKE) --no-print-directory measure-power
-	cp $(RELEASE)/final.gds $(HANDOFF)/$(DESIGN).gds
+handoff: $(CHECKED_SYNTH) $(CHECKED_BUILD)/final.gds $(HANDOFF)/$(DESIGN)_fast.lib $(HANDOFF)/$(DESIGN)_func.sdc \
+	$(HANDOFF)/$(DESIGN)_shift.sdc
+	$(MAKE) --no-print-directory measure-power CHECKED=$(CHECKED)
+	cp $(CHECKED_BUILD)/final.gds $(HANDOFF)/$(DESIGN).gds
 	rm -rf $(HANDOFF)/power
 	mkdir -p $(HANDOFF)/power
 	cp $(POWER)/power_full.rpt $(POWER)/power_partial.rpt $(POWER)/power_idle.rpt $(POWER)/power_full_slow.rpt \
@@ -208,19 +327,19 @@ FORCE:
 
 # equivalence, scan shift and reset checks
 
-CHECKS := build/checks_a
+CHECKS := build/checks_$(CHECKED)
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 KIT_CELL_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v
 SRAM_MODELS := $(addprefix $(KIT)/sg13g2_sram/verilog/,RM_IHPSG13_1P_512x64_c2_bm_bist.v \
 	RM_IHPSG13_1P_512x16_c2_bm_bist.v RM_IHPSG13_1P_core_behavioral_bm_bist.v)
 
 # Equivalence takes the last netlist of the CI flow, and the scan shift and
-# the four-state checks the final netlist of the release layout, whose chains
+# the four-state checks the final netlist of the checked layout, whose chains
 # are those of its start.
 EQUIVALENCE_NETLIST ?= $(CHECKS)/global_place.v
 SCAN_NETLIST ?= $(CHECKS)/final.v
-SCAN_CHAINS ?= $(BASE)/scan_chains_cts.txt
-XCHECK_NETLIST ?= $(RELEASE)/final.v
+SCAN_CHAINS ?= $(CHECKED_START)/scan_chains_cts.txt
+XCHECK_NETLIST ?= $(CHECKED_BUILD)/final.v
 
 SCAN_SOURCES = $(CHECKS)/cell_models.v tb/scan/sg13g2_slgcp_1.sv $(SRAM_MODELS) tb/scan/tb_scan_shift.sv
 XCHECK_SOURCES = $(KIT_CELL_MODELS) $(SRAM_MODELS) tb/xcheck/tb_reset_xcheck.sv
@@ -234,7 +353,7 @@ $(CHECKS)/%.v: $(BUILD)/%.odb
 	@mkdir -p $(CHECKS)
 	DATABASE=$< NETLIST=$@ $(LAYOUT) scripts/write_netlist.tcl > $(CHECKS)/$*_netlist.log 2>&1
 
-$(CHECKS)/final.v: $(RELEASE)/final.odb
+$(CHECKS)/final.v: $(CHECKED_BUILD)/final.odb
 	@mkdir -p $(CHECKS)
 	DATABASE=$< NETLIST=$@ $(LAYOUT) scripts/write_netlist.tcl > $(CHECKS)/final_netlist.log 2>&1
 
@@ -260,16 +379,16 @@ scan-shift-selftest: $(SCAN_NETLIST) $(CHECKS)/cell_models.v
 	python3 scripts/scan_shift.py --chains $(SCAN_CHAINS) --simulator "$(CHECK_SIMULATOR)" \
 		--work $(CHECKS)/scan_shift_selftest --expect-failure 3 $(CHECKS)/scan_cut.v $(SCAN_SOURCES)
 
-reset-xcheck: $(XCHECK_NETLIST)
+reset-xcheck: $(XCHECK_NETLIST) $(CHECKED_RTL_LIST)
 	python3 scripts/reset_xcheck.py --simulator "$(CHECK_SIMULATOR)" --work $(CHECKS)/reset_xcheck_rtl \
-		$(RTL_FILES) $(XCHECK_SOURCES)
+		$(CHECKED_RTL_FILES) $(XCHECK_SOURCES)
 	python3 scripts/reset_xcheck.py --simulator "$(CHECK_SIMULATOR)" --work $(CHECKS)/reset_xcheck_netlist \
 		$(XCHECK_NETLIST) $(XCHECK_SOURCES)
 
 # the RTL with the reset of m_axis_tvalid removed
-reset-xcheck-selftest:
+reset-xcheck-selftest: $(CHECKED_RTL_LIST)
 	python3 scripts/reset_xcheck.py --simulator "$(CHECK_SIMULATOR)" --work $(CHECKS)/reset_xcheck_selftest \
-		--drop-reset m_axis_tvalid $(RTL_FILES) $(XCHECK_SOURCES)
+		--drop-reset m_axis_tvalid $(CHECKED_RTL_FILES) $(XCHECK_SOURCES)
 
 # The SRAM pins are probed on a case of the top-level testbench, which
 # starts from power-up and reaches every macro, on the reset check's netlist.
@@ -295,19 +414,19 @@ PREV_CODE_MUTANT := $(CHECKS)/prev_code_check_selftest
 
 .PHONY: prev-code-check prev-code-check-selftest
 
-prev-code-check:
+prev-code-check: $(CHECKED_RTL_LIST)
 	python3 scripts/prev_code_check.py --simulator "taskset -c $(CORES) $(CHECK_SIMULATOR)" \
-		--work $(CHECKS)/prev_code_check $(PREV_CODE_SOURCES)
+		--work $(CHECKS)/prev_code_check --rtl $(CHECKED_RTL) $(PREV_CODE_SOURCES)
 
 # the motion window without its top-row rule, so that row 1 takes the
 # previous-code word
-prev-code-check-selftest:
+prev-code-check-selftest: $(CHECKED_RTL_LIST)
 	rm -rf $(PREV_CODE_MUTANT)
 	mkdir -p $(PREV_CODE_MUTANT)/rtl
-	cp $(RTL_FILES) $(PREV_CODE_MUTANT)/rtl/
+	cp $(CHECKED_RTL_FILES) $(PREV_CODE_MUTANT)/rtl/
 	sed -i 's/slot_top ? code_row\[l\*4 +: 4\] : code_prev\[l\*4 +: 4\]/code_prev[l*4 +: 4]/' \
 		$(PREV_CODE_MUTANT)/rtl/hdr_motion_window.sv
-	! cmp -s rtl/hdr_motion_window.sv $(PREV_CODE_MUTANT)/rtl/hdr_motion_window.sv
+	! cmp -s $(CHECKED_RTL)/hdr_motion_window.sv $(PREV_CODE_MUTANT)/rtl/hdr_motion_window.sv
 	! python3 scripts/prev_code_check.py --simulator "taskset -c $(CORES) $(CHECK_SIMULATOR)" \
 		--work $(PREV_CODE_MUTANT)/runs --rtl $(PREV_CODE_MUTANT)/rtl $(PREV_CODE_SOURCES) \
 		> $(PREV_CODE_MUTANT)/check.log 2>&1
@@ -315,15 +434,15 @@ prev-code-check-selftest:
 
 # floorplan check and layout measurements
 
-MEASURE := build/checks_b
+MEASURE := build/measure_$(CHECKED)
 FLOW_SETTINGS = $(wildcard flow/*.tcl) tools/layout_hooks.tcl
 
 # The floorplan check reads the CI flow's last DEF, the measurements the
-# release layout. Set FLOORPLAN_LAYOUT or FINAL_LAYOUT empty to measure files
+# checked layout. Set FLOORPLAN_LAYOUT or FINAL_LAYOUT empty to measure files
 # as they stand without rebuilding them.
 FLOORPLAN_LAYOUT ?= $(BUILD)/global_place.odb
 FLOORPLAN_DEF ?= $(BUILD)/global_place.def
-FINAL_BUILD ?= $(RELEASE)
+FINAL_BUILD ?= $(CHECKED_BUILD)
 FINAL_LAYOUT ?= $(FINAL_BUILD)/final.odb
 FINAL_DEF ?= $(FINAL_BUILD)/final.def
 FINAL_GDS ?= $(FINAL_BUILD)/final.gds
@@ -331,9 +450,9 @@ FINAL_NETLIST ?= $(FINAL_BUILD)/final.v
 FINAL_SPEF_SLOW ?= $(FINAL_BUILD)/final_slow.spef
 FINAL_SPEF_FAST ?= $(FINAL_BUILD)/final_fast.spef
 FINAL_SPEF_TYPICAL ?= $(FINAL_BUILD)/final_typical.spef
-# the synthesis that the release layout's cells come from, that of its start
-FINAL_SYNTH ?= $(BASE)/synth.v
-MEASURE_MODES ?= constraints/func.sdc constraints/shift.sdc
+# the synthesis that the checked layout's cells come from, that of its start
+FINAL_SYNTH ?= $(CHECKED_START)/synth.v
+MEASURE_MODES ?= $(CHECKED_CONSTRAINTS)/func.sdc $(CHECKED_CONSTRAINTS)/shift.sdc
 
 include tools/measure.mk
 
@@ -421,7 +540,7 @@ POWER_WINDOWS = full $(POWER)/full.saif partial $(POWER)/partial.saif idle $(POW
 # $(1) corner, $(2) workload log with the windows, $(3) window and activity
 # pairs, $(4) report folder
 define power_at_corner
-CORNER=$(1) BENCH_LOG=$(2) SDC_FILE=constraints/func.sdc SPEF_FILE=$(POWER_SPEF_$(1)) NETLIST_FILE=$(FINAL_NETLIST) DEF_FILE=$(FINAL_DEF) RESULT_DIR=$(4) WINDOWS="$(3)" $(LAYOUT) scripts/measure_power.tcl
+CORNER=$(1) BENCH_LOG=$(2) SDC_FILE=$(CHECKED_CONSTRAINTS)/func.sdc SPEF_FILE=$(POWER_SPEF_$(1)) NETLIST_FILE=$(FINAL_NETLIST) DEF_FILE=$(FINAL_DEF) RESULT_DIR=$(4) WINDOWS="$(3)" $(LAYOUT) scripts/measure_power.tcl
 endef
 
 measure-power: $(FINAL_LAYOUT)
@@ -485,14 +604,14 @@ measurements-selftest: $(FLOORPLAN_LAYOUT)
 
 # metal-only ECO against its start, layer by layer
 COMPARE_BEFORE ?= $(BASE)/final.gds
-COMPARE_AFTER ?= $(ECO_BUILD)/final.gds
+COMPARE_AFTER ?= $(RELEASE)/final.gds
 
 .PHONY: compare-gds compare-gds-selftest
 
 compare-gds: $(COMPARE_BEFORE) $(COMPARE_AFTER)
 	@mkdir -p $(MEASURE)
 	python3 scripts/compare_gds.py $(COMPARE_BEFORE) $(COMPARE_AFTER) 2>&1 \
-		| tee $(MEASURE)/compare_gds_$(basename $(notdir $(ECO))).log
+		| tee $(MEASURE)/compare_gds_$(notdir $(patsubst %/,%,$(dir $(COMPARE_AFTER)))).log
 
 # Each bad copy of the ECO's layout must be rejected with the line given after
 # its name. The missing file is never written.
@@ -527,9 +646,9 @@ signoff:
 	THREADS=$(THREADS) RECORD=$(RECORD) scripts/signoff.sh
 
 # hand-off views read back in a fresh session, beside the sign-off's port slacks
-VIEWS_CHECK := build/views_check
+VIEWS_CHECK := build/views_check_$(CHECKED)
 VIEWS_DIR ?= $(HANDOFF)
-SIGNOFF_REPORTS ?= build/signoff/$(DESIGN)/timing/func
+SIGNOFF_REPORTS ?= $(CHECKED_SIGNOFF)/timing/func
 
 .PHONY: check-views check-views-selftest
 
@@ -537,7 +656,7 @@ check-views:
 	@mkdir -p $(VIEWS_CHECK)
 	status=0; \
 	for corner in slow fast; do \
-		CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR) SIGNOFF_REPORTS=$(SIGNOFF_REPORTS) SDC_FILE=$(SDC) WORK_DIR=$(VIEWS_CHECK) \
+		CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR) SIGNOFF_REPORTS=$(SIGNOFF_REPORTS) SDC_FILE=$(CHECKED_CONSTRAINTS)/func.sdc WORK_DIR=$(VIEWS_CHECK) \
 			$(LAYOUT) scripts/check_views.tcl 2>&1 | tee $(VIEWS_CHECK)/views_$$corner.log || status=1; \
 	done; \
 	exit $$status
@@ -546,7 +665,7 @@ check-views:
 check-views-selftest:
 	@mkdir -p $(VIEWS_CHECK)/bad_views
 	tclsh tests/cases/bad_views/make_bad_views.tcl $(VIEWS_DIR) $(VIEWS_CHECK)/bad_views
-	! CORNER=slow VIEWS_DIR=$(VIEWS_CHECK)/bad_views SIGNOFF_REPORTS=$(SIGNOFF_REPORTS) SDC_FILE=$(SDC) \
+	! CORNER=slow VIEWS_DIR=$(VIEWS_CHECK)/bad_views SIGNOFF_REPORTS=$(SIGNOFF_REPORTS) SDC_FILE=$(CHECKED_CONSTRAINTS)/func.sdc \
 		WORK_DIR=$(VIEWS_CHECK)/bad_views $(LAYOUT) scripts/check_views.tcl > $(VIEWS_CHECK)/bad_views/views.check 2>&1
 	grep -E '^  pins .*m_axi_bvalid missing from the slow Liberty.*FAIL' $(VIEWS_CHECK)/bad_views/views.check
 	grep -E '^  pin sides .*m_axis_tvalid on west.*FAIL' $(VIEWS_CHECK)/bad_views/views.check
@@ -555,15 +674,15 @@ check-views-selftest:
 
 include tools/units.mk
 
-UNITS := build/units
-SIGNOFF_REPORT ?= build/signoff/$(DESIGN)/report.json
+UNITS := build/units_$(CHECKED)
+SIGNOFF_REPORT ?= $(CHECKED_SIGNOFF)/report.json
 
 .PHONY: count-cells
-count-cells: $(BUILD)/synth.v
+count-cells: $(CHECKED_SYNTH) $(CHECKED_RTL_LIST)
 	@mkdir -p $(UNITS)
-	$(UNIT_SYNTHESIS) $(RTL_LIST) $(SDC) $(UNITS) $(THREADS) 2>&1 | tee $(UNITS)/synth.log
+	$(UNIT_SYNTHESIS) $(CHECKED_RTL_LIST) $(CHECKED_CONSTRAINTS)/func.sdc $(UNITS) $(THREADS) 2>&1 | tee $(UNITS)/synth.log
 	! grep -E '$(SDC_WARNINGS)' $(UNITS)/synth.log
-	python3 scripts/count_cells.py --units $(UNITS)/units.v --flat $(BUILD)/synth.v \
+	python3 scripts/count_cells.py --units $(UNITS)/units.v --flat $(CHECKED_SYNTH) \
 		--def $(FINAL_DEF) --layout-flat $(FINAL_SYNTH) --report $(SIGNOFF_REPORT) | tee $(UNITS)/cells.txt
 
 # decap cells of the final layout and their capacitance
@@ -578,7 +697,7 @@ measure-decaps: $(FINAL_LAYOUT)
 # run, with a table of every instance, and its reports must equal that run's.
 # The split must then reject a full-window table without its highest cell.
 POWER_SPLIT := $(POWER)/split
-POWER_SPLIT_ARGUMENTS = --results $(POWER_SPLIT) --corner slow --def $(FINAL_DEF) --synth $(BUILD)/synth.v \
+POWER_SPLIT_ARGUMENTS = --results $(POWER_SPLIT) --corner slow --def $(FINAL_DEF) --synth $(CHECKED_SYNTH) \
 	--lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
 	$(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_512x16_c2_bm_bist.lef
 
@@ -602,21 +721,31 @@ power-split:
 # warnings of every stage
 include tools/warnings.mk
 
-# The release's warnings are those of the synthesis of its RTL, of every stage
-# of its start layout and of the ECO and hand-off stages.
+# Release 1.3's warnings are held to the dispositions of its own tree: those
+# of the synthesis of its RTL, of every stage of its start layout and of the
+# ECO and hand-off stages. Its negative test is that of the same tree, on the
+# start layout's logs.
 BASE_STAGES := synth floorplan scan pdn global_place place spares cts global_route fill detail_route eco final gds
 RELEASE_STAGES := metal_eco gds views_slow views_fast constraints_func constraints_shift
+RELEASE_CHECK_WARNINGS = cd $(TREE_1_3) && python3 tools/check_warnings.py --table tools/warnings.toml --doc tools/warnings.rst
 
-# The bad logs of the negative test are made from the start layout's logs,
-# which the release build always holds.
-.PHONY: check-release-warnings check-release-warnings-selftest
-check-release-warnings-selftest:
-	$(MAKE) --no-print-directory check-warnings-selftest LOGS=$(BASE)/logs
-
+.PHONY: check-release-warnings check-release-warnings-selftest check-respin-warnings check-respin-warnings-selftest
 check-release-warnings:
 	@mkdir -p $(WARNINGS_CHECK)
 	status=0; \
-	$(CHECK_WARNINGS) --logs $(BUILD)/logs --stages synth 2>&1 | tee $(WARNINGS_CHECK)/synth.log || status=1; \
-	$(CHECK_WARNINGS) --logs $(BASE)/logs --stages "$(BASE_STAGES)" 2>&1 | tee $(WARNINGS_CHECK)/start.log || status=1; \
-	$(CHECK_WARNINGS) --logs $(RELEASE)/logs --stages "$(RELEASE_STAGES)" 2>&1 | tee $(WARNINGS_CHECK)/release.log || status=1; \
+	($(RELEASE_CHECK_WARNINGS) --logs build/$(DESIGN)/logs --stages synth) 2>&1 | tee $(WARNINGS_CHECK)/release_synth.log || status=1; \
+	($(RELEASE_CHECK_WARNINGS) --logs $(CURDIR)/$(BASE)/logs --stages "$(BASE_STAGES)") 2>&1 \
+		| tee $(WARNINGS_CHECK)/release_start.log || status=1; \
+	($(RELEASE_CHECK_WARNINGS) --logs $(RELEASE_IN_TREE)/logs --stages "$(RELEASE_STAGES)") 2>&1 \
+		| tee $(WARNINGS_CHECK)/release_eco.log || status=1; \
 	exit $$status
+
+check-release-warnings-selftest:
+	$(call tree_make,$(TREE_1_3)) check-warnings-selftest LOGS=$(CURDIR)/$(BASE)/logs
+
+# the respin's warnings, of every stage that the make files write
+check-respin-warnings:
+	$(MAKE) --no-print-directory check-warnings LOGS=$(BUILD)/logs STAGES=all
+
+check-respin-warnings-selftest:
+	$(MAKE) --no-print-directory check-warnings-selftest LOGS=$(BUILD)/logs

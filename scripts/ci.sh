@@ -3,7 +3,8 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-config=signoff/turtledove_hdr.toml
+# the main line: rtl/ and the flow, as the respin configuration reads them
+config=signoff/turtledove_hdr_respin.toml
 threads=${THREADS:-8}
 source scripts/steps.sh
 

@@ -1,48 +1,68 @@
 #!/usr/bin/env bash
-# the whole sign-off of the level, then the project's own checks; every step runs
+# the whole sign-off of release 1.3, rebuilt from its release trees, and of
+# the respin of rtl/ by the flow on the main line, each followed by the
+# project's own checks on the same layout; every step runs
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-config=signoff/turtledove_hdr.toml
 threads=${THREADS:-8}
 source scripts/steps.sh
 
-# Only SIGNOFF PASS is signed off. RECORD=1 renews runs/signoff.csv, which a
-# later run is held to. OPEN leaves the pending items open, so it
-# is reported but does not stop the own checks that follow.
+# Only SIGNOFF PASS is signed off. RECORD=1 renews the configuration's rows of
+# runs/signoff.csv, which a later run is held to.
 whole_signoff() {
-    mkdir -p build/signoff
+    local config=$1 out=$2
+    mkdir -p "$out"
     local record=()
     if [ "${RECORD:-0}" = 1 ]; then
         record=(--record)
     fi
-    signoff run "$config" -j "$threads" "${record[@]}" 2>&1 | tee build/signoff/whole.log
-    grep -q '^SIGNOFF PASS' build/signoff/whole.log
+    signoff run "$config" -j "$threads" --out "$out" "${record[@]}" 2>&1 | tee "$out.log"
+    grep -q '^SIGNOFF PASS' "$out.log"
 }
 
-step "release layout and hand-off set, with the power measurement" make handoff THREADS="$threads"
-step "warnings of every stage have a disposition" make check-release-warnings
-step "warning check rejects bad logs" make check-release-warnings-selftest
+# checks of one layout: release or respin
+layout_checks() {
+    local checked=$1
+    step "$checked: hand-off views read back" make check-views CHECKED="$checked"
+    step "$checked: view check rejects a moved pin" make check-views-selftest CHECKED="$checked"
+    step "$checked: cells by unit and layout step" make count-cells CHECKED="$checked"
+    step "$checked: scan shift through every chain" make scan-shift CHECKED="$checked"
+    step "$checked: scan shift rejects a cut chain" make scan-shift-selftest CHECKED="$checked"
+    step "$checked: no unknown control output after reset" make reset-xcheck CHECKED="$checked"
+    step "$checked: reset check rejects a missing reset" make reset-xcheck-selftest CHECKED="$checked"
+    step "$checked: no SRAM access with an unknown pin from power-up" make sram-xcheck CHECKED="$checked"
+    step "$checked: SRAM check rejects a missing enable reset" make sram-xcheck-selftest CHECKED="$checked"
+    step "$checked: no previous-code word left unwritten reaches an output" make prev-code-check CHECKED="$checked"
+    step "$checked: previous-code check rejects a window without its top-row rule" \
+        make prev-code-check-selftest CHECKED="$checked"
+    step "$checked: keep-out, TopMetal2 and clock tree" \
+        make -k measure-keepout measure-tm2-spacing measure-clock-tree CHECKED="$checked"
+    step "$checked: decaps and their capacitance" make measure-decaps CHECKED="$checked"
+    step "$checked: measurements reject bad layouts" make measurements-selftest CHECKED="$checked"
+}
+
+# release 1.3 from its release trees
+step "release: layout rebuilt from the release trees, hand-off set and power" make handoff CHECKED=release
+step "release: warnings of every stage have a disposition" make check-release-warnings
+step "release: warning check rejects bad logs" make check-release-warnings-selftest
+step "release: start checksum rejects a changed start layout" make release-checksum-selftest
+step "release: whole sign-off" whole_signoff signoff/turtledove_hdr.toml build/signoff/turtledove_hdr
+layout_checks release
+step "release: metal-only ECO changes only metal and vias" make compare-gds
+step "release: GDS comparison rejects bad layouts" make compare-gds-selftest
+
+# the main line's own checks
 step "output queue index stays within its entries" make prove-output-queue
 step "index proof rejects a late wrap" make prove-output-queue-selftest
-step "whole sign-off" whole_signoff
-step "hand-off views read back" make check-views
-step "view check rejects a moved pin" make check-views-selftest
-step "cells by unit and layout step" make count-cells
-step "scan shift through every chain" make scan-shift
-step "scan shift rejects a cut chain" make scan-shift-selftest
-step "no unknown control output after reset" make reset-xcheck
-step "reset check rejects a missing reset" make reset-xcheck-selftest
-step "no SRAM access with an unknown pin from power-up" make sram-xcheck
-step "SRAM check rejects a missing enable reset" make sram-xcheck-selftest
-step "no previous-code word left unwritten reaches an output" make prev-code-check
-step "previous-code check rejects a window without its top-row rule" make prev-code-check-selftest
 step "equivalence rejects a changed gate" make equivalence-selftest
 step "floorplan and scan targets" make check-floorplan
-step "keep-out, TopMetal2 and clock tree" make -k measure-keepout measure-tm2-spacing measure-clock-tree
-step "decaps and their capacitance" make measure-decaps
-step "measurements reject bad layouts" make measurements-selftest
-step "metal-only ECO changes only metal and vias" make compare-gds
-step "GDS comparison rejects bad layouts" make compare-gds-selftest
+
+# the respin of rtl/ by the flow on the main line
+step "respin: layout, hand-off set and power" make handoff CHECKED=respin THREADS="$threads"
+step "respin: warnings of every stage have a disposition" make check-respin-warnings
+step "respin: warning check rejects bad logs" make check-respin-warnings-selftest
+step "respin: whole sign-off" whole_signoff signoff/turtledove_hdr_respin.toml build/signoff/turtledove_hdr_respin
+layout_checks respin
 
 summary
