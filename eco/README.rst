@@ -7,7 +7,6 @@ fill. Each ECO is a change file in this folder. The layout stage
 ``flow/metal_eco.tcl`` applies it to the final database of release 1.2 and
 writes the result to a build folder of its own::
 
-    make metal-eco                          (eco/prev_code_hold.eco, release 1.3)
     make metal-eco ECO=eco/rehearsal.eco
 
 The folder is ``build/turtledove_hdr_NAME``, where NAME is the change file's
@@ -15,20 +14,45 @@ name without its extension. It holds the same files as the main layout's
 final stage: database, DEF, GDS, netlists with and without supply pins,
 parasitics at the slow, typical and fast corners, and the timing reports.
 Each ECO has its own sign-off configuration in ``signoff/``, whose
-``[frozen]`` table names release 1.2's layout as its start. Release 1.3's is
-the main configuration, ``signoff/turtledove_hdr.toml``.
+``[frozen]`` table names release 1.2's layout as its start.
 
-The start layout
+Released layouts
 ----------------
 
-``make base`` rebuilds release 1.2's layout in ``build/turtledove_hdr_1_2``,
-and the ECO stage makes it first when its sources have changed. Its RTL is
-that of ``rtl/`` with the RTL change of release 1.3 (``prev_code_hold.patch``
-in this folder) taken off a copy, which gives the RTL of commit ``ce15d82``.
-The flow lays it out at eight threads, the thread count of its release, and
-the rule then checks that its final DEF has the SHA-256 checksum of release
-1.2's (``BASE_DEF_SHA256`` in the Makefile). The stage reruns when the
-checksum of its inputs changes, not their dates.
+A released layout never follows ``rtl/``, the constraints or the flow on the
+main line. Make rebuilds it from its release commit's own tree, which it
+takes from the repository's history with ``git archive`` into the build
+folder, and stops with a message where that commit is missing, as in a
+shallow clone.
+
+=======  ===================  ==================================================
+Release  Tree                 Build
+=======  ===================  ==================================================
+1.2      commit ``7328b01``   ``build/release_1_2``, laid out by that tree's own
+                              make file (``make base``)
+1.3      commit ``c4a8623``   ``build/release_1_3``, with ``rtl/`` replaced by
+                              release 1.2's RTL and ``prev_code_hold.patch``
+                              applied forward (``make release-1.3``)
+=======  ===================  ==================================================
+
+Release 1.3's RTL must then equal the RTL of its freeze commit, ``07ef183``,
+file by file. That tree's own synthesis script and constraints synthesize
+it, and its own ``flow/metal_eco.tcl`` applies its ``prev_code_hold.eco`` to
+release 1.2's final database, at eight threads, the thread count of both
+releases. The tree's own scripts also write the hand-off views and
+constraints. Three checksums hold the results to the released ones
+(``BASE_DEF_SHA256``, ``RELEASE_SYNTH_SHA256`` and ``RELEASE_DEF_SHA256`` in
+the Makefile): release 1.2's final DEF, release 1.3's synthesized netlist and
+its final DEF. ``make release-checksum-selftest`` shows the check rejecting a
+start DEF with one cell moved by one site.
+
+Release 1.3's sign-off configuration, ``signoff/turtledove_hdr.toml``, reads
+the design description ``designs/turtledove_hdr_release_1_3.json``, whose
+RTL, specification, model and constraints are those of the release 1.3
+tree, and the locked testbench. It keeps its own copy of the design's
+settings (macros, modes, port budgets, crossings), so that a change of
+``signoff/turtledove_hdr.common.toml`` for the main line leaves it as it is.
+Its warnings are held to the dispositions of its own tree.
 
 Spare cells
 -----------
@@ -112,8 +136,9 @@ extraction.
 Comparison with the start
 -------------------------
 
-``make compare-gds ECO=eco/NAME.eco`` compares the GDS of the ECO with that
-of its start, layer by layer. It lists every layer with changed shapes and
+``make compare-gds`` compares the GDS of release 1.3 with that of its start,
+and ``make compare-gds COMPARE_AFTER=build/turtledove_hdr_NAME/final.gds``
+that of another ECO, layer by layer. It lists every layer with changed shapes and
 their counts, as the release notes give them, and fails when a cell
 placement, the contents of a cell, or a layer other than Metal1 to TopMetal2
 and their vias differs. Metal1 inside the standard cells belongs to the
