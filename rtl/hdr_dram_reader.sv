@@ -1,4 +1,9 @@
-module hdr_dram_reader (
+module hdr_dram_reader #(
+  parameter int WIDTH_BITS = 11,
+  parameter int ROW_BITS = 11,
+  parameter int WORD_BITS = 9,
+  parameter int ADDRESS_BITS = 9
+) (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
@@ -8,9 +13,9 @@ module hdr_dram_reader (
   input  logic [31:0]  acc_base,
   input  logic [31:0]  row_stride,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [10:0]  frame_width,
+  input  logic [WIDTH_BITS-1:0] frame_width,
   /* verilator lint_on UNUSEDSIGNAL */
-  input  logic [10:0]  frame_height,
+  input  logic [ROW_BITS-1:0] frame_height,
   input  logic         write_idle,
   output logic         rd_busy,
 
@@ -35,20 +40,21 @@ module hdr_dram_reader (
   localparam int BURST_WORDS = 16;
   localparam int MAX_BURSTS = 8;
   localparam int MAX_WORDS = 64;
-  localparam logic [9:0] RING_WORDS = 10'd512;
+  localparam int CREDIT_BITS = ADDRESS_BITS + 1;
+  localparam logic [CREDIT_BITS-1:0] RING_WORDS = CREDIT_BITS'(2 ** ADDRESS_BITS);
 
   logic         waiting;
   logic         issuing;
   logic         discard;
-  logic [10:0]  rows_left;
-  logic [8:0]   words_left;
+  logic [ROW_BITS-1:0]  rows_left;
+  logic [WORD_BITS-1:0] words_left;
   logic [31:0]  row_addr;
   logic [31:0]  burst_addr;
-  logic [9:0]   credit;
+  logic [CREDIT_BITS-1:0] credit;
   logic [3:0]   bursts_out;
   logic [6:0]   beats_due;
 
-  logic [8:0]   row_words;
+  logic [WORD_BITS-1:0] row_words;
   logic [4:0]   burst_len;
   logic         row_end;
   logic [31:0]  next_row_addr;
@@ -76,16 +82,16 @@ module hdr_dram_reader (
   logic         gclk_address;
 
   // next burst
-  assign row_words = frame_width[10:2];
-  assign burst_len = words_left >= 9'(BURST_WORDS) ? 5'(BURST_WORDS) : words_left[4:0];
-  assign row_end = words_left == 9'(burst_len);
+  assign row_words = WORD_BITS'(frame_width >> 2);
+  assign burst_len = words_left >= WORD_BITS'(BURST_WORDS) ? 5'(BURST_WORDS) : words_left[4:0];
+  assign row_end = words_left == WORD_BITS'(burst_len);
   assign next_row_addr = row_addr + row_stride;
 
   assign ar_free = !m_axi_arvalid || m_axi_arready;
   assign issue_allowed = issuing
                       && bursts_out < 4'(MAX_BURSTS)
                       && beats_due + 7'(burst_len) <= 7'(MAX_WORDS)
-                      && credit >= 10'(burst_len);
+                      && credit >= CREDIT_BITS'(burst_len);
   assign issue = issue_allowed && !rd_abort && ar_free;
 
   assign capture = m_axi_rvalid && m_axi_rready;
@@ -107,7 +113,7 @@ module hdr_dram_reader (
       issuing_next = 1'b0;
     end else if (waiting && write_idle && !discard && !rd_start) begin
       issuing_next = 1'b1;
-    end else if (issue && row_end && rows_left == 11'd1) begin
+    end else if (issue && row_end && rows_left == ROW_BITS'(1)) begin
       issuing_next = 1'b0;
     end
   end
@@ -145,7 +151,7 @@ module hdr_dram_reader (
       rows_left <= frame_height;
       row_addr <= acc_base;
     end else if (issue && row_end) begin
-      rows_left <= rows_left - 11'd1;
+      rows_left <= rows_left - 1'b1;
       row_addr <= next_row_addr;
     end
   end
@@ -162,7 +168,7 @@ module hdr_dram_reader (
         words_left <= row_words;
         burst_addr <= next_row_addr;
       end else begin
-        words_left <= words_left - 9'(BURST_WORDS);
+        words_left <= words_left - WORD_BITS'(BURST_WORDS);
         burst_addr <= burst_addr + 32'(BURST_WORDS * 16);
       end
     end
@@ -175,7 +181,7 @@ module hdr_dram_reader (
     end else if (rd_start) begin
       credit <= RING_WORDS;
     end else begin
-      credit <= credit + 10'(pf_release) - (issue ? 10'(burst_len) : 10'd0);
+      credit <= credit + CREDIT_BITS'(pf_release) - (issue ? CREDIT_BITS'(burst_len) : '0);
     end
   end
 

@@ -1,4 +1,7 @@
-module hdr_dram_writer (
+module hdr_dram_writer #(
+  parameter int WIDTH_BITS = 11,
+  parameter int WORD_BITS = 9
+) (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
@@ -7,7 +10,7 @@ module hdr_dram_writer (
   input  logic [31:0]  acc_base,
   input  logic [31:0]  row_stride,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [10:0]  frame_width,
+  input  logic [WIDTH_BITS-1:0] frame_width,
   /* verilator lint_on UNUSEDSIGNAL */
 
   input  logic         wb_valid,
@@ -39,8 +42,8 @@ module hdr_dram_writer (
   logic [4:0]       count;
   logic [127:0]     entry [DEPTH];
 
-  logic [8:0]       row_words;
-  logic [8:0]       aw_words_left;
+  logic [WORD_BITS-1:0] row_words;
+  logic [WORD_BITS-1:0] aw_words_left;
   logic [31:0]      aw_row_addr;
   logic [31:0]      aw_addr;
   logic [4:0]       unassigned;
@@ -55,7 +58,7 @@ module hdr_dram_writer (
   logic             gclk_address;
 
   logic [4:0]       w_credit;
-  logic [8:0]       w_left;
+  logic [WORD_BITS-1:0] w_left;
   logic [1:0]       w_phase;
   logic             w_load;
   logic             w_armed;
@@ -71,7 +74,7 @@ module hdr_dram_writer (
   logic             awvalid_next;
   logic             wvalid_next;
 
-  assign row_words = frame_width[10:2];
+  assign row_words = WORD_BITS'(frame_width >> 2);
 
   // write-back FIFO, each entry gated by its own write
   // entries in halves of 64 flops, one gate each
@@ -139,8 +142,8 @@ module hdr_dram_writer (
   end
 
   // write address channel, a burst once all its words are buffered
-  assign burst_len = aw_words_left >= 9'(BURST_WORDS) ? 3'(BURST_WORDS) : aw_words_left[2:0];
-  assign row_end = aw_words_left == 9'(burst_len);
+  assign burst_len = aw_words_left >= WORD_BITS'(BURST_WORDS) ? 3'(BURST_WORDS) : aw_words_left[2:0];
+  assign row_end = aw_words_left == WORD_BITS'(burst_len);
   assign next_row_addr = aw_row_addr + row_stride;
 
   assign aw_issue_allowed = burst_len != 3'd0
@@ -188,7 +191,7 @@ module hdr_dram_writer (
         aw_words_left <= row_words;
         aw_row_addr <= next_row_addr;
       end else begin
-        aw_words_left <= aw_words_left - 9'(BURST_WORDS);
+        aw_words_left <= aw_words_left - WORD_BITS'(BURST_WORDS);
       end
     end
   end
@@ -251,9 +254,9 @@ module hdr_dram_writer (
         w_left <= row_words;
         w_phase <= '0;
       end else if (w_load) begin
-        m_axi_wlast <= w_left == 9'd1 || w_phase == 2'd3;
-        w_left <= w_left == 9'd1 ? row_words : w_left - 9'd1;
-        w_phase <= w_left == 9'd1 ? 2'd0 : w_phase + 2'd1;
+        m_axi_wlast <= w_left == WORD_BITS'(1) || w_phase == 2'd3;
+        w_left <= w_left == WORD_BITS'(1) ? row_words : w_left - 1'b1;
+        w_phase <= w_left == WORD_BITS'(1) ? 2'd0 : w_phase + 2'd1;
       end
     end
   end

@@ -1,4 +1,6 @@
-module hdr_frame_control (
+module hdr_frame_control #(
+  parameter int ROW_BITS = 11
+) (
   input  logic       clk,
   input  logic       rst_n,
 
@@ -7,7 +9,7 @@ module hdr_frame_control (
   input  logic       stray_drop,
   input  logic       fault,
   input  logic       fault_hold,
-  input  logic [10:0] row_index,
+  input  logic [ROW_BITS-1:0] row_index,
   input  logic       frame_input_done,
   input  logic       flush_done,
   input  logic       reserve_out,
@@ -74,7 +76,7 @@ module hdr_frame_control (
   assign start_run = (state == COPY) & active_run;
   assign start_drop = (state == COPY) & ~active_run;
   assign abort = fault;
-  assign abort_halt = (row_index == 11'd0);
+  assign abort_halt = (row_index == '0);
 
   always_comb begin
     state_next = state;

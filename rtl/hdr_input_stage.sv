@@ -1,4 +1,7 @@
-module hdr_input_stage (
+module hdr_input_stage #(
+  parameter int ROW_BITS = 11,
+  parameter int BEAT_BITS = 10
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
@@ -9,8 +12,8 @@ module hdr_input_stage (
   input  logic        s_axis_tuser,
   input  logic        s_axis_tlast,
 
-  input  logic [9:0]  last_beat_index,
-  input  logic [10:0] last_row_index,
+  input  logic [BEAT_BITS-1:0] last_beat_index,
+  input  logic [ROW_BITS-1:0]  last_row_index,
 
   input  logic        frame_start,
   input  logic        mode_run,
@@ -34,7 +37,7 @@ module hdr_input_stage (
   output logic        slot_first,
   output logic        slot_odd,
   output logic        slot_top,
-  output logic [10:0] row_index,
+  output logic [ROW_BITS-1:0] row_index,
 
   output logic        blend_valid,
   output logic        blend_user,
@@ -59,8 +62,8 @@ module hdr_input_stage (
   logic        second_user;
   logic        second_last;
 
-  logic [10:0] row;
-  logic [9:0]  beat;
+  logic [ROW_BITS-1:0]  row;
+  logic [BEAT_BITS-1:0] beat;
   logic        completion;
 
   logic        push;
@@ -90,9 +93,9 @@ module hdr_input_stage (
   logic        gclk_count;
 
   // position in the frame
-  assign beat_first = (beat == 10'd0);
+  assign beat_first = (beat == '0);
   assign beat_last = (beat == last_beat_index);
-  assign row_nonzero = (row != 11'd0);
+  assign row_nonzero = (row != '0);
   assign row_index = row;
 
   // checks of the head beat against the counts
@@ -113,7 +116,7 @@ module hdr_input_stage (
   assign slot_real = admit_real;
   assign slot_first = beat_first;
   assign slot_odd = beat[0];
-  assign slot_top = (row == 11'd1);
+  assign slot_top = (row == ROW_BITS'(1));
 
   assign reserve_out = slot_valid & need_out;
   assign reserve_wb = slot_valid & need_wb;
@@ -121,7 +124,7 @@ module hdr_input_stage (
   // the blend path runs one beat behind, and a row's last output beat is
   // completed in the cycle after the row's last beat
   assign blend_valid = (slot_valid & row_nonzero & ~beat_first) | completion;
-  assign blend_user = slot_valid & slot_top & (beat == 10'd1);
+  assign blend_user = slot_valid & slot_top & (beat == BEAT_BITS'(1));
   assign blend_last = completion;
   assign blend_odd = completion | ~beat[0];
   assign completion_pending = completion;
@@ -224,16 +227,16 @@ module hdr_input_stage (
 
   always_ff @(posedge gclk_count or negedge rst_n) begin
     if (!rst_n) begin
-      row <= 11'd0;
-      beat <= 10'd0;
+      row <= '0;
+      beat <= '0;
     end else if (frame_start) begin
-      row <= 11'd0;
-      beat <= 10'd0;
+      row <= '0;
+      beat <= '0;
     end else if (beat_last) begin
-      row <= row + 11'd1;
-      beat <= 10'd0;
+      row <= row + 1'b1;
+      beat <= '0;
     end else begin
-      beat <= beat + 10'd1;
+      beat <= beat + 1'b1;
     end
   end
 

@@ -1,5 +1,9 @@
 module hdr_reg_file #(
-  parameter int LANES = 2
+  parameter int LANES = 2,
+  parameter int MAX_WIDTH = 1920,
+  parameter int MAX_HEIGHT = 1080,
+  parameter int WIDTH_BITS = 11,
+  parameter int ROW_BITS = 11
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
@@ -17,8 +21,8 @@ module hdr_reg_file #(
   input  logic                  bank_copy,
   output logic                  active_run,
   output logic                  active_enable,
-  output logic [10:0]           frame_width,
-  output logic [10:0]           frame_height,
+  output logic [WIDTH_BITS-1:0] frame_width,
+  output logic [ROW_BITS-1:0]   frame_height,
   output logic [15:0]           exposure,
   output logic [12:0]           sat_threshold,
   output logic [31:0]           acc_base,
@@ -80,8 +84,8 @@ module hdr_reg_file #(
   // pending bank
   logic        pending_enable;
   logic        commit;
-  logic [10:0] pending_width;
-  logic [10:0] pending_height;
+  logic [WIDTH_BITS-1:0] pending_width;
+  logic [ROW_BITS-1:0]   pending_height;
   logic [15:0] pending_exposure;
   logic [12:0] pending_sat_threshold;
   logic [31:0] pending_acc_base;
@@ -195,7 +199,10 @@ module hdr_reg_file #(
       case (word)
         WORD_CONTROL: read_value[1:0] = {commit, pending_enable};
         WORD_STATUS: read_value[9:0] = {frame_busy, active_run, 3'b000, status};
-        WORD_FRAME_SIZE: read_value = {5'b00000, pending_height, 5'b00000, pending_width};
+        WORD_FRAME_SIZE: begin
+          read_value[WIDTH_BITS-1:0] = pending_width;
+          read_value[16 +: ROW_BITS] = pending_height;
+        end
         WORD_EXPOSURE: read_value[15:0] = pending_exposure;
         WORD_SAT_THRESHOLD: read_value[12:0] = pending_sat_threshold;
         WORD_ACC_BASE: read_value = pending_acc_base;
@@ -298,8 +305,8 @@ module hdr_reg_file #(
       pending_width <= '0;
       pending_height <= '0;
     end else begin
-      pending_width <= xfer_wdata[10:0];
-      pending_height <= xfer_wdata[26:16];
+      pending_width <= xfer_wdata[WIDTH_BITS-1:0];
+      pending_height <= xfer_wdata[16 +: ROW_BITS];
     end
   end
 
@@ -382,13 +389,13 @@ module hdr_reg_file #(
 
   // range of the pending settings
   assign pending_in_range = pending_width[1:0] == 2'b00
-                         && pending_width >= 11'd64
-                         && pending_width <= 11'd1920
-                         && pending_height >= 11'd2
-                         && pending_height <= 11'd1080
+                         && pending_width >= WIDTH_BITS'(64)
+                         && pending_width <= WIDTH_BITS'(MAX_WIDTH)
+                         && pending_height >= ROW_BITS'(2)
+                         && pending_height <= ROW_BITS'(MAX_HEIGHT)
                          && pending_acc_base[7:0] == 8'h00
                          && pending_row_stride[7:0] == 8'h00
-                         && pending_row_stride >= {19'd0, pending_width, 2'b00};
+                         && pending_row_stride >= 32'({pending_width, 2'b00});
 
   // The copy gates take the AND of two flops (the copy pulse and COMMIT),
   // so the active bank loads the pending values as they stood before a

@@ -1,16 +1,19 @@
 module hdr_row_cache #(
-  parameter int LANES = 2
+  parameter int LANES = 2,
+  parameter int ROW_BITS = 11,
+  parameter int WORD_BITS = 9,
+  parameter int ADDRESS_BITS = 9
 ) (
   input  logic                clk,
   input  logic                rst_n,
   input  logic                scan_en,
 
   input  logic                frame_start,
-  input  logic [8:0]          row_words,
-  input  logic [10:0]         frame_height,
+  input  logic [WORD_BITS-1:0] row_words,
+  input  logic [ROW_BITS-1:0] frame_height,
   input  logic                abort,
   input  logic                abort_halt,
-  input  logic [10:0]         abort_row,
+  input  logic [ROW_BITS-1:0] abort_row,
 
   input  logic                slot_enable,
   input  logic                slot_valid,
@@ -36,15 +39,17 @@ module hdr_row_cache #(
 
   localparam int ENTRIES = 3;
   localparam int DELAY = 6;
+  localparam int RING_WORDS = 2 ** ADDRESS_BITS;
+  localparam int COUNT_BITS = ADDRESS_BITS + 1;
 
   // read schedule
   logic        phase;
   logic        stream_active;
   logic        aborted;
-  logic [10:0] read_row;
-  logic [8:0]  read_word;
-  logic [10:0] last_row;
-  logic [8:0]  words_last;
+  logic [ROW_BITS-1:0]     read_row;
+  logic [ADDRESS_BITS-1:0] read_word;
+  logic [ROW_BITS-1:0]     last_row;
+  logic [ADDRESS_BITS-1:0] words_last;
   logic        ring_needed;
   logic        issue;
   logic        pop;
@@ -54,8 +59,8 @@ module hdr_row_cache #(
   logic [1:0]  head_ptr;
   logic [ENTRIES-1:0] entry_valid;
   logic        stream_active_next;
-  logic [10:0] read_row_next;
-  logic [10:0] last_row_next;
+  logic [ROW_BITS-1:0] read_row_next;
+  logic [ROW_BITS-1:0] last_row_next;
   logic        reading;
   logic        read_allowed;
   logic        gclk_read;
@@ -64,33 +69,33 @@ module hdr_row_cache #(
 
   logic        mem_read;
   logic        ring_read;
-  logic [8:0]  read_address;
-  logic [8:0]  ring_read_address;
+  logic [ADDRESS_BITS-1:0] read_address;
+  logic [ADDRESS_BITS-1:0] ring_read_address;
   logic [1:0]  read_entry;
 
   logic        pass_valid;
   logic        pass_ring;
   logic [1:0]  pass_entry;
-  logic [8:0]  pass_address;
+  logic [ADDRESS_BITS-1:0] pass_address;
   logic [ENTRIES-1:0] capture_enable;
   logic [ENTRIES-1:0] capture_ring_enable;
   logic        capture_valid;
   logic        capture_ring;
   logic [1:0]  capture_entry;
-  logic [8:0]  capture_address;
+  logic [ADDRESS_BITS-1:0] capture_address;
   logic        delay_write;
   logic [1:0]  delay_write_entry;
-  logic [8:0]  delay_write_address;
+  logic [ADDRESS_BITS-1:0] delay_write_address;
   logic        address_shift;
   logic        gclk_address;
   logic [4:1]  row_zero;
   logic        prev_write;
 
   // prefetch ring
-  logic [8:0]  ring_write_ptr;
-  logic [8:0]  ring_read_ptr;
-  logic [9:0]  ring_count;
-  logic [8:0]  ring_written;
+  logic [ADDRESS_BITS-1:0] ring_write_ptr;
+  logic [ADDRESS_BITS-1:0] ring_read_ptr;
+  logic [COUNT_BITS-1:0]   ring_count;
+  logic [ADDRESS_BITS-1:0] ring_written;
   logic        ring_write;
   logic        first_row_write;
   logic        ring_read_load;
@@ -131,11 +136,11 @@ module hdr_row_cache #(
   logic [63:0]  pixcode_buffer;
   logic         pixcode_pending;
   logic         pixcode_write;
-  logic [8:0]   pixcode_write_address;
+  logic [ADDRESS_BITS-1:0] pixcode_write_address;
   logic         pixcode_address_load;
   logic         gclk_pixcode_address;
 
-  assign words_last = row_words - 9'd1;
+  assign words_last = ADDRESS_BITS'(row_words - 1'b1);
 
   // read issue, one word of every row cache per read edge
   assign pop = slot_valid & slot_odd;
@@ -143,7 +148,7 @@ module hdr_row_cache #(
   assign ring_needed = (read_row < frame_height) & ~aborted;
   assign issue = stream_active & ~phase & (read_row <= last_row)
                & (occupancy_after_pop != 2'd3)
-               & (~ring_needed | (ring_count != 10'd0));
+               & (~ring_needed | (ring_count != '0));
 
   // reading is high exactly while stream_active is set and read_row is not
   // past last_row, which every issue needs
@@ -153,7 +158,7 @@ module hdr_row_cache #(
     last_row_next = last_row;
     if (frame_start) begin
       stream_active_next = 1'b1;
-      read_row_next = 11'd0;
+      read_row_next = '0;
       last_row_next = frame_height;
     end else begin
       if (abort) begin
@@ -162,15 +167,15 @@ module hdr_row_cache #(
           stream_active_next = 1'b0;
       end
       if (issue & (read_word == words_last))
-        read_row_next = read_row + 11'd1;
+        read_row_next = read_row + 1'b1;
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stream_active <= 1'b0;
-      read_row <= 11'd0;
-      last_row <= 11'd0;
+      read_row <= '0;
+      last_row <= '0;
       reading <= 1'b0;
     end else begin
       stream_active <= stream_active_next;
@@ -222,11 +227,11 @@ module hdr_row_cache #(
 
   always_ff @(posedge gclk_read_word or negedge rst_n) begin
     if (!rst_n)
-      read_word <= 9'd0;
+      read_word <= '0;
     else if (frame_start | (read_word == words_last))
-      read_word <= 9'd0;
+      read_word <= '0;
     else
-      read_word <= read_word + 9'd1;
+      read_word <= read_word + 1'b1;
   end
 
   // The gate drops the ring term of issue and takes slot_enable for
@@ -285,7 +290,7 @@ module hdr_row_cache #(
   // -1's (slot_top). Bit k of row_zero is high in the k-th cycle after an
   // issue from row 0, so bit 4 lines up with that read's write.
   always_ff @(posedge clk)
-    row_zero <= {row_zero[3:1], read_row == 11'd0};
+    row_zero <= {row_zero[3:1], read_row == '0};
 
   assign prev_write = delay_write & ~row_zero[4];
 
@@ -374,105 +379,175 @@ module hdr_row_cache #(
 
   always_ff @(posedge gclk_ring_read or negedge rst_n) begin
     if (!rst_n)
-      ring_read_ptr <= 9'd0;
+      ring_read_ptr <= '0;
     else if (frame_start)
-      ring_read_ptr <= 9'd0;
+      ring_read_ptr <= '0;
     else
-      ring_read_ptr <= ring_read_ptr + 9'd1;
+      ring_read_ptr <= ring_read_ptr + 1'b1;
   end
 
   always_ff @(posedge gclk_ring_write or negedge rst_n) begin
     if (!rst_n)
-      ring_write_ptr <= 9'd0;
+      ring_write_ptr <= '0;
     else if (frame_start)
-      ring_write_ptr <= 9'd0;
+      ring_write_ptr <= '0;
     else
-      ring_write_ptr <= ring_write_ptr + 9'd1;
+      ring_write_ptr <= ring_write_ptr + 1'b1;
   end
 
   always_ff @(posedge gclk_ring_written or negedge rst_n) begin
     if (!rst_n)
-      ring_written <= 9'd0;
+      ring_written <= '0;
     else if (frame_start)
-      ring_written <= 9'd0;
+      ring_written <= '0;
     else
-      ring_written <= ring_written + 9'd1;
+      ring_written <= ring_written + 1'b1;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      ring_count <= 10'd0;
+      ring_count <= '0;
       first_row_ready <= 1'b0;
     end else if (frame_start) begin
-      ring_count <= 10'd0;
+      ring_count <= '0;
       first_row_ready <= 1'b0;
     end else begin
-      ring_count <= ring_count + {9'd0, ring_write} - {9'd0, issue & ring_needed};
+      ring_count <= ring_count + COUNT_BITS'(ring_write) - COUNT_BITS'(issue & ring_needed);
       if (first_row_write & (ring_written == words_last))
         first_row_ready <= 1'b1;
     end
   end
 
-  // macros
-  hdr_sram_512x64 u_prefetch_low (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .read       (ring_read),
-    .write      (ring_write),
-    .address    (ring_read ? ring_read_address : ring_write_ptr),
-    .write_data (pf_wdata[63:0]),
-    .read_data  (ring_data[63:0])
-  );
+  // macros, 512 or 1,024 words as the row needs
+  logic [ADDRESS_BITS-1:0] ring_address;
+  logic [ADDRESS_BITS-1:0] delay_address;
+  logic [ADDRESS_BITS-1:0] pixcode_address;
 
-  hdr_sram_512x64 u_prefetch_high (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .read       (ring_read),
-    .write      (ring_write),
-    .address    (ring_read ? ring_read_address : ring_write_ptr),
-    .write_data (pf_wdata[127:64]),
-    .read_data  (ring_data[127:64])
-  );
+  assign ring_address = ring_read ? ring_read_address : ring_write_ptr;
+  assign delay_address = mem_read ? read_address : delay_write_address;
+  assign pixcode_address = mem_read ? read_address : pixcode_write_address;
 
-  hdr_sram_512x64 u_acc_delay_low (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .read       (mem_read),
-    .write      (delay_write),
-    .address    (mem_read ? read_address : delay_write_address),
-    .write_data (delay_write_ring[63:0]),
-    .read_data  (acc_data[63:0])
-  );
+  if (RING_WORDS > 512) begin : gen_macros
+    hdr_sram_1024x64 u_prefetch_low (
+      .clk        (clk),
+      .rst_n      (rst_n),
+      .read       (ring_read),
+      .write      (ring_write),
+      .address    (ring_address),
+      .write_data (pf_wdata[63:0]),
+      .read_data  (ring_data[63:0])
+    );
 
-  hdr_sram_512x64 u_acc_delay_high (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .read       (mem_read),
-    .write      (delay_write),
-    .address    (mem_read ? read_address : delay_write_address),
-    .write_data (delay_write_ring[127:64]),
-    .read_data  (acc_data[127:64])
-  );
+    hdr_sram_1024x64 u_prefetch_high (
+      .clk        (clk),
+      .rst_n      (rst_n),
+      .read       (ring_read),
+      .write      (ring_write),
+      .address    (ring_address),
+      .write_data (pf_wdata[127:64]),
+      .read_data  (ring_data[127:64])
+    );
 
-  hdr_sram_512x64 u_pixcode_delay (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .read       (mem_read),
-    .write      (pixcode_write),
-    .address    (mem_read ? read_address : pixcode_write_address),
-    .write_data (pixcode_buffer),
-    .read_data  (pixcode_data)
-  );
+    hdr_sram_1024x64 u_acc_delay_low (
+      .clk        (clk),
+      .rst_n      (rst_n),
+      .read       (mem_read),
+      .write      (delay_write),
+      .address    (delay_address),
+      .write_data (delay_write_ring[63:0]),
+      .read_data  (acc_data[63:0])
+    );
 
-  hdr_sram_512x16 u_prev_code (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .read       (mem_read),
-    .write      (prev_write),
-    .address    (mem_read ? read_address : delay_write_address),
-    .write_data (delay_write_codes),
-    .read_data  (prev_data)
-  );
+    hdr_sram_1024x64 u_acc_delay_high (
+      .clk        (clk),
+      .rst_n      (rst_n),
+      .read       (mem_read),
+      .write      (delay_write),
+      .address    (delay_address),
+      .write_data (delay_write_ring[127:64]),
+      .read_data  (acc_data[127:64])
+    );
+
+    hdr_sram_1024x64 u_pixcode_delay (
+      .clk        (clk),
+      .rst_n      (rst_n),
+      .read       (mem_read),
+      .write      (pixcode_write),
+      .address    (pixcode_address),
+      .write_data (pixcode_buffer),
+      .read_data  (pixcode_data)
+    );
+
+    hdr_sram_1024x16 u_prev_code (
+      .clk        (clk),
+      .rst_n      (rst_n),
+      .read       (mem_read),
+      .write      (prev_write),
+      .address    (delay_address),
+      .write_data (delay_write_codes),
+      .read_data  (prev_data)
+    );
+  end else begin : gen_macros
+    hdr_sram_512x64 u_prefetch_low (
+      .clk        (clk),
+      .rst_n      (rst_n),
+      .read       (ring_read),
+      .write      (ring_write),
+      .address    (ring_address),
+      .write_data (pf_wdata[63:0]),
+      .read_data  (ring_data[63:0])
+    );
+
+    hdr_sram_512x64 u_prefetch_high (
+      .clk        (clk),
+      .rst_n      (rst_n),
+      .read       (ring_read),
+      .write      (ring_write),
+      .address    (ring_address),
+      .write_data (pf_wdata[127:64]),
+      .read_data  (ring_data[127:64])
+    );
+
+    hdr_sram_512x64 u_acc_delay_low (
+      .clk        (clk),
+      .rst_n      (rst_n),
+      .read       (mem_read),
+      .write      (delay_write),
+      .address    (delay_address),
+      .write_data (delay_write_ring[63:0]),
+      .read_data  (acc_data[63:0])
+    );
+
+    hdr_sram_512x64 u_acc_delay_high (
+      .clk        (clk),
+      .rst_n      (rst_n),
+      .read       (mem_read),
+      .write      (delay_write),
+      .address    (delay_address),
+      .write_data (delay_write_ring[127:64]),
+      .read_data  (acc_data[127:64])
+    );
+
+    hdr_sram_512x64 u_pixcode_delay (
+      .clk        (clk),
+      .rst_n      (rst_n),
+      .read       (mem_read),
+      .write      (pixcode_write),
+      .address    (pixcode_address),
+      .write_data (pixcode_buffer),
+      .read_data  (pixcode_data)
+    );
+
+    hdr_sram_512x16 u_prev_code (
+      .clk        (clk),
+      .rst_n      (rst_n),
+      .read       (mem_read),
+      .write      (prev_write),
+      .address    (delay_address),
+      .write_data (delay_write_codes),
+      .read_data  (prev_data)
+    );
+  end
 
   // operands of the admitted beat
   always_comb begin
@@ -612,11 +687,11 @@ module hdr_row_cache #(
 
   always_ff @(posedge gclk_pixcode_address or negedge rst_n) begin
     if (!rst_n)
-      pixcode_write_address <= 9'd0;
+      pixcode_write_address <= '0;
     else if (frame_start | (pixcode_write_address == words_last))
-      pixcode_write_address <= 9'd0;
+      pixcode_write_address <= '0;
     else
-      pixcode_write_address <= pixcode_write_address + 9'd1;
+      pixcode_write_address <= pixcode_write_address + 1'b1;
   end
 
   assign cache_idle = ~(mem_read | pass_valid | capture_valid | delay_write

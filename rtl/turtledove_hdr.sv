@@ -1,5 +1,7 @@
 module turtledove_hdr #(
-  parameter int LANES = 2
+  parameter int LANES = 2,
+  parameter int MAX_WIDTH = 1920,
+  parameter int MAX_HEIGHT = 1080
 ) (
   input  logic         pix_clk,
   input  logic         pix_rst_n,
@@ -52,6 +54,17 @@ module turtledove_hdr #(
   input  logic [8:0]   scan_in,
   output logic [8:0]   scan_out
 );
+
+  // Counts are sized by the largest value that they hold, not by the address
+  // that they feed. A row of MAX_WIDTH pixels can fill the row cache exactly,
+  // so a word count is one bit wider than the row-cache address, and the row
+  // counters run one past the flush row.
+  localparam int WIDTH_BITS = $clog2(MAX_WIDTH + 1);
+  localparam int ROW_BITS = $clog2(MAX_HEIGHT + 2);
+  localparam int BEAT_BITS = $clog2(MAX_WIDTH / 2);
+  localparam int WORD_BITS = $clog2(MAX_WIDTH / 4 + 1);
+  localparam int ADDRESS_BITS = $clog2(MAX_WIDTH / 4);
+
   logic pix_rst_n_sync;
   logic cfg_rst_n_sync;
 
@@ -66,8 +79,8 @@ module turtledove_hdr #(
   logic        bank_copy;
   logic        active_run;
   logic        active_enable;
-  logic [10:0] frame_width;
-  logic [10:0] frame_height;
+  logic [WIDTH_BITS-1:0] frame_width;
+  logic [ROW_BITS-1:0]   frame_height;
   logic [15:0] exposure;
   logic [12:0] sat_threshold;
   logic [31:0] acc_base;
@@ -110,7 +123,7 @@ module turtledove_hdr #(
   logic         slot_first;
   logic         slot_odd;
   logic         slot_top;
-  logic [10:0]  row_index;
+  logic [ROW_BITS-1:0] row_index;
   logic         blend_valid;
   logic         blend_user;
   logic         blend_last;
@@ -159,6 +172,15 @@ module turtledove_hdr #(
   logic         out_last;
   logic         out_taken;
 
+  // counts taken from the active frame size
+  logic [BEAT_BITS-1:0] last_beat_index;
+  logic [ROW_BITS-1:0]  last_row_index;
+  logic [WORD_BITS-1:0] row_words;
+
+  assign last_beat_index = BEAT_BITS'((frame_width >> 1) - 1'b1);
+  assign last_row_index = frame_height - 1'b1;
+  assign row_words = WORD_BITS'(frame_width >> 2);
+
   // scan chains are stitched after synthesis
   assign scan_out = 9'd0;
 
@@ -194,7 +216,11 @@ module turtledove_hdr #(
   );
 
   hdr_reg_file #(
-    .LANES (LANES)
+    .LANES      (LANES),
+    .MAX_WIDTH  (MAX_WIDTH),
+    .MAX_HEIGHT (MAX_HEIGHT),
+    .WIDTH_BITS (WIDTH_BITS),
+    .ROW_BITS   (ROW_BITS)
   ) u_reg_file (
     .clk               (pix_clk),
     .rst_n             (pix_rst_n_sync),
@@ -227,7 +253,10 @@ module turtledove_hdr #(
     .frame_busy        (frame_busy)
   );
 
-  hdr_input_stage u_input (
+  hdr_input_stage #(
+    .ROW_BITS  (ROW_BITS),
+    .BEAT_BITS (BEAT_BITS)
+  ) u_input (
     .clk                (pix_clk),
     .rst_n              (pix_rst_n_sync),
     .scan_en            (scan_en),
@@ -236,8 +265,8 @@ module turtledove_hdr #(
     .s_axis_tready      (s_axis_tready),
     .s_axis_tuser       (s_axis_tuser),
     .s_axis_tlast       (s_axis_tlast),
-    .last_beat_index    (frame_width[10:1] - 10'd1),
-    .last_row_index     (frame_height - 11'd1),
+    .last_beat_index    (last_beat_index),
+    .last_row_index     (last_row_index),
     .frame_start        (frame_start),
     .mode_run           (mode_run),
     .mode_flush         (mode_flush),
@@ -273,7 +302,9 @@ module turtledove_hdr #(
     .stray_drop         (stray_drop)
   );
 
-  hdr_frame_control u_control (
+  hdr_frame_control #(
+    .ROW_BITS (ROW_BITS)
+  ) u_control (
     .clk                (pix_clk),
     .rst_n              (pix_rst_n_sync),
     .head_valid         (head_valid),
@@ -318,13 +349,16 @@ module turtledove_hdr #(
   );
 
   hdr_row_cache #(
-    .LANES (LANES)
+    .LANES        (LANES),
+    .ROW_BITS     (ROW_BITS),
+    .WORD_BITS    (WORD_BITS),
+    .ADDRESS_BITS (ADDRESS_BITS)
   ) u_row_cache (
     .clk             (pix_clk),
     .rst_n           (pix_rst_n_sync),
     .scan_en         (scan_en),
     .frame_start     (frame_start),
-    .row_words       (frame_width[10:2]),
+    .row_words       (row_words),
     .frame_height    (frame_height),
     .abort           (abort),
     .abort_halt      (abort_halt),
@@ -439,7 +473,12 @@ module turtledove_hdr #(
     .out_taken     (out_taken)
   );
 
-  hdr_dram_reader u_reader (
+  hdr_dram_reader #(
+    .WIDTH_BITS   (WIDTH_BITS),
+    .ROW_BITS     (ROW_BITS),
+    .WORD_BITS    (WORD_BITS),
+    .ADDRESS_BITS (ADDRESS_BITS)
+  ) u_reader (
     .clk            (pix_clk),
     .rst_n          (pix_rst_n_sync),
     .scan_en        (scan_en),
@@ -467,7 +506,10 @@ module turtledove_hdr #(
     .evt_read_error (evt_read_error)
   );
 
-  hdr_dram_writer u_writer (
+  hdr_dram_writer #(
+    .WIDTH_BITS (WIDTH_BITS),
+    .WORD_BITS  (WORD_BITS)
+  ) u_writer (
     .clk             (pix_clk),
     .rst_n           (pix_rst_n_sync),
     .scan_en         (scan_en),
