@@ -287,6 +287,43 @@ sram-xcheck-selftest: $(XCHECK_NETLIST)
 		--work $(CHECKS)/sram_xcheck_selftest --case $(SRAM_XCHECK_CASE) --netlist $(XCHECK_NETLIST) \
 		--cut-reset u_row_cache.delay_write $(SRAM_XCHECK_SOURCES)
 
+# rtl/ at its defaults against the RTL of release 1.3, both synthesized by the
+# flow's script and constraints, with the release's RTL taken from the history
+
+RELEASE_RTL_COMMIT := 07ef183
+RELEASE_EQUIVALENCE := build/equivalence_release
+RELEASE_RTL := $(RELEASE_EQUIVALENCE)/release
+RELEASE_MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist
+RELEASE_MUTANT := $(RELEASE_EQUIVALENCE)/changed
+
+include tools/equivalence_release.mk
+
+.PHONY: equivalence-release equivalence-release-selftest
+
+$(RELEASE_RTL)/synth.v: FORCE
+	@git cat-file -e $(RELEASE_RTL_COMMIT)^{commit} 2>/dev/null || \
+		{ echo "commit $(RELEASE_RTL_COMMIT), the RTL of release 1.3, is missing from this checkout's history"; exit 1; }
+	rm -rf $(RELEASE_RTL)
+	mkdir -p $(RELEASE_RTL)
+	git archive $(RELEASE_RTL_COMMIT) rtl | tar -x -C $(RELEASE_RTL)
+	sed 's@^rtl/@$(RELEASE_RTL)/rtl/@' $(RELEASE_RTL)/rtl/rtl.f > $(RELEASE_RTL)/rtl.f
+	$(call synthesize_netlist,$(RELEASE_RTL)/rtl.f,$(RELEASE_RTL),turtledove_hdr,$(RELEASE_MACROS))
+
+equivalence-release: $(RELEASE_RTL)/synth.v $(BUILD)/synth.v
+	$(call prove_netlists_equal,$(RELEASE_EQUIVALENCE)/job,$(RELEASE_RTL)/synth.v,$(BUILD)/synth.v)
+
+# A copy of rtl/ whose default width limit is one word wider must differ
+# from the release in the range check, which active_run takes.
+equivalence-release-selftest: $(RELEASE_RTL)/synth.v
+	rm -rf $(RELEASE_MUTANT)
+	mkdir -p $(RELEASE_MUTANT)/rtl
+	cp $(RTL_FILES) $(RELEASE_MUTANT)/rtl/
+	sed -i 's/parameter int MAX_WIDTH = 1920/parameter int MAX_WIDTH = 1924/' $(RELEASE_MUTANT)/rtl/turtledove_hdr.sv
+	! cmp -s rtl/turtledove_hdr.sv $(RELEASE_MUTANT)/rtl/turtledove_hdr.sv
+	sed 's@^rtl/@$(RELEASE_MUTANT)/rtl/@' $(RTL_LIST) > $(RELEASE_MUTANT)/rtl.f
+	$(call synthesize_netlist,$(RELEASE_MUTANT)/rtl.f,$(RELEASE_MUTANT),turtledove_hdr,$(RELEASE_MACROS))
+	$(call prove_netlists_unequal,$(RELEASE_EQUIVALENCE)/selftest,$(RELEASE_RTL)/synth.v,$(RELEASE_MUTANT)/synth.v,u_reg_file\.active_run)
+
 # previous-code words that the row cache leaves unwritten are never used
 
 PREV_CODE_SOURCES = $(KIT_CELL_MODELS) $(SRAM_MODELS) tb/axi_dram_model.sv tb/tb_turtledove_hdr.sv \
