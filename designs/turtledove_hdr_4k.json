@@ -1,0 +1,72 @@
+{
+  "top": "turtledove_hdr_4k",
+  "files": [
+    "rtl/hdr_sync.sv",
+    "rtl/hdr_reset_sync.sv",
+    "rtl/hdr_clock_gate.sv",
+    "rtl/hdr_reg_port.sv",
+    "rtl/hdr_reg_file.sv",
+    "rtl/hdr_dram_reader.sv",
+    "rtl/hdr_dram_writer.sv",
+    "rtl/hdr_lane_gain.sv",
+    "rtl/hdr_code_lane.sv",
+    "rtl/hdr_blend_lane.sv",
+    "rtl/hdr_output_stage.sv",
+    "rtl/hdr_input_stage.sv",
+    "rtl/hdr_frame_control.sv",
+    "rtl/hdr_row_cache.sv",
+    "rtl/hdr_motion_window.sv",
+    "rtl/hdr_core_result.sv",
+    "rtl/hdr_sram_1024x64.sv",
+    "rtl/hdr_sram_1024x16.sv",
+    "rtl/turtledove_hdr.sv",
+    "rtl/turtledove_hdr_4k.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "pix_clk",
+      "period_ns": 8.333,
+      "target_ns": 8.333
+    },
+    {
+      "port": "cfg_clk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
+  ],
+  "reset": {
+    "port": "pix_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": null,
+  "spec": "doc/specification.rst",
+  "model": "model/turtledove_model.py",
+  "macros": [
+    "RM_IHPSG13_1P_1024x64_c2_bm_bist",
+    "RM_IHPSG13_1P_1024x16_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_pixels_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
