@@ -169,6 +169,18 @@ respin: $(BUILD)/final.gds
 respin-signoff: respin
 	signoff run signoff/turtledove_hdr_respin.toml -j $(THREADS) --out build/signoff_respin
 
+# the derivative for 4K frames, synthesized from its own design description
+DERIVATIVE := turtledove_hdr_4k
+DERIVATIVE_BUILD := build/$(DERIVATIVE)
+DERIVATIVE_DESIGN := designs/$(DERIVATIVE).json
+design_list = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))[sys.argv[2]]))' $(1) $(2))
+
+.PHONY: synth-4k
+synth-4k:
+	@mkdir -p $(DERIVATIVE_BUILD)
+	printf '%s\n' $(call design_list,$(DERIVATIVE_DESIGN),files) > $(DERIVATIVE_BUILD)/rtl.f
+	$(call synthesize_netlist,$(DERIVATIVE_BUILD)/rtl.f,$(DERIVATIVE_BUILD),$(DERIVATIVE),$(call design_list,$(DERIVATIVE_DESIGN),macros))
+
 # The rehearsal of the stage on the release layout, judged by its own sign-off
 # configuration, one group a run. The goals need the frozen figures of the
 # logic run and the figures of the locked goals, from placement and the bench,
