@@ -308,6 +308,7 @@ CHECKED_RTL_LIST := $(RELEASE_RTL_LIST)
 CHECKED_RTL := $(TREE_1_3)/rtl
 CHECKED_CONSTRAINTS := $(TREE_1_3)/constraints
 CHECKED_SIGNOFF := build/signoff/$(DESIGN)
+CHECKED_MACROS := u_row_cache
 else ifeq ($(CHECKED),respin)
 CHECKED_BUILD := $(BUILD)
 CHECKED_START := $(BUILD)
@@ -316,6 +317,7 @@ CHECKED_RTL_LIST := $(RTL_LIST)
 CHECKED_RTL := rtl
 CHECKED_CONSTRAINTS := constraints
 CHECKED_SIGNOFF := $(RESPIN_SIGNOFF)
+CHECKED_MACROS := u_row_cache.gen_macros
 else
 $(error CHECKED is release or respin, not $(CHECKED))
 endif
@@ -463,8 +465,11 @@ PREV_CODE_MUTANT := $(CHECKS)/prev_code_check_selftest
 
 .PHONY: prev-code-check prev-code-check-selftest
 
+# The monitor reaches the macros in the scope that the RTL gives them.
+PREV_CODE_SIMULATOR = taskset -c $(CORES) $(CHECK_SIMULATOR) +define+ROW_CACHE_MACROS=$(CHECKED_MACROS)
+
 prev-code-check: $(CHECKED_RTL_LIST)
-	python3 scripts/prev_code_check.py --simulator "taskset -c $(CORES) $(CHECK_SIMULATOR)" \
+	python3 scripts/prev_code_check.py --simulator "$(PREV_CODE_SIMULATOR)" \
 		--work $(CHECKS)/prev_code_check --rtl $(CHECKED_RTL) $(PREV_CODE_SOURCES)
 
 # the motion window without its top-row rule, so that row 1 takes the
@@ -476,7 +481,7 @@ prev-code-check-selftest: $(CHECKED_RTL_LIST)
 	sed -i 's/slot_top ? code_row\[l\*4 +: 4\] : code_prev\[l\*4 +: 4\]/code_prev[l*4 +: 4]/' \
 		$(PREV_CODE_MUTANT)/rtl/hdr_motion_window.sv
 	! cmp -s $(CHECKED_RTL)/hdr_motion_window.sv $(PREV_CODE_MUTANT)/rtl/hdr_motion_window.sv
-	! python3 scripts/prev_code_check.py --simulator "taskset -c $(CORES) $(CHECK_SIMULATOR)" \
+	! python3 scripts/prev_code_check.py --simulator "$(PREV_CODE_SIMULATOR)" \
 		--work $(PREV_CODE_MUTANT)/runs --rtl $(PREV_CODE_MUTANT)/rtl $(PREV_CODE_SOURCES) \
 		> $(PREV_CODE_MUTANT)/check.log 2>&1
 	grep -E '^prev code check FAIL: the monitor failed in [0-9]+ of [0-9]+ runs' $(PREV_CODE_MUTANT)/check.log
@@ -518,7 +523,7 @@ check-floorplan: $(FLOORPLAN_LAYOUT)
 
 # Each bad layout is made from the CI flow's DEF and must be rejected with the
 # line given after its name.
-FLOORPLAN_FAULTS := macro_in_keepout='cell u_row_cache.u_prev_code' \
+FLOORPLAN_FAULTS := macro_in_keepout='cell u_row_cache\.(gen_macros\.)?u_prev_code' \
 	pin_on_wrong_side='pin sides.*s_axis_tvalid on south.*FAIL' \
 	rotated_macro='orientation.*u_acc_delay_low.*pins face north.*FAIL' \
 	chain_on_synchronizer='chain 8.*ends on synchronizer stage.*FAIL' \

@@ -301,6 +301,12 @@ module prev_code_monitor (
 
 endmodule
 
+// the scope of the row cache's macros, u_row_cache.gen_macros in the
+// parameterized RTL
+`ifndef ROW_CACHE_MACROS
+`define ROW_CACHE_MACROS u_row_cache
+`endif
+
 bind turtledove_hdr prev_code_monitor u_prev_code_monitor (
   .clk             (pix_clk),
   .rst_n           (pix_rst_n_sync),
@@ -310,14 +316,14 @@ bind turtledove_hdr prev_code_monitor u_prev_code_monitor (
   .read_word       (u_row_cache.read_word),
   .capture_enable  (u_row_cache.capture_enable),
   .head_ptr        (u_row_cache.head_ptr),
-  .prev_enable     (u_row_cache.u_prev_code.u_macro.A_MEN),
-  .prev_write      (u_row_cache.u_prev_code.u_macro.A_WEN),
-  .prev_read       (u_row_cache.u_prev_code.u_macro.A_REN),
-  .prev_address    (u_row_cache.u_prev_code.u_macro.A_ADDR),
-  .pixcode_enable  (u_row_cache.u_pixcode_delay.u_macro.A_MEN),
-  .pixcode_write   (u_row_cache.u_pixcode_delay.u_macro.A_WEN),
-  .pixcode_read    (u_row_cache.u_pixcode_delay.u_macro.A_REN),
-  .pixcode_address (u_row_cache.u_pixcode_delay.u_macro.A_ADDR),
+  .prev_enable     (`ROW_CACHE_MACROS.u_prev_code.u_macro.A_MEN),
+  .prev_write      (`ROW_CACHE_MACROS.u_prev_code.u_macro.A_WEN),
+  .prev_read       (`ROW_CACHE_MACROS.u_prev_code.u_macro.A_REN),
+  .prev_address    (`ROW_CACHE_MACROS.u_prev_code.u_macro.A_ADDR),
+  .pixcode_enable  (`ROW_CACHE_MACROS.u_pixcode_delay.u_macro.A_MEN),
+  .pixcode_write   (`ROW_CACHE_MACROS.u_pixcode_delay.u_macro.A_WEN),
+  .pixcode_read    (`ROW_CACHE_MACROS.u_pixcode_delay.u_macro.A_REN),
+  .pixcode_address (`ROW_CACHE_MACROS.u_pixcode_delay.u_macro.A_ADDR),
   .slot_enable     (slot_enable),
   .slot_valid      (slot_valid),
   .slot_real       (slot_real),
