@@ -423,7 +423,7 @@ sram-xcheck-selftest: $(XCHECK_NETLIST)
 # rtl/ at its defaults against the RTL of release 1.3, both synthesized by the
 # flow's script and constraints, with the release's RTL taken from the history
 
-RELEASE_RTL_COMMIT := 07ef183
+RELEASE_RTL_COMMIT := $(RELEASE_1_3_RTL_COMMIT)
 RELEASE_EQUIVALENCE := build/equivalence_release
 RELEASE_RTL := $(RELEASE_EQUIVALENCE)/release
 RELEASE_MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist

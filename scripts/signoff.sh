@@ -56,6 +56,8 @@ step "release: GDS comparison rejects bad layouts" make compare-gds-selftest
 step "output queue index stays within its entries" make prove-output-queue
 step "index proof rejects a late wrap" make prove-output-queue-selftest
 step "equivalence rejects a changed gate" make equivalence-selftest
+step "rtl/ at its defaults equals release 1.3's RTL after synthesis" make equivalence-release
+step "that equivalence rejects a wider frame limit" make equivalence-release-selftest
 step "floorplan and scan targets" make check-floorplan
 
 # the respin of rtl/ by the flow on the main line
