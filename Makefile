@@ -405,6 +405,20 @@ measure-clock-tree: $(FINAL_LAYOUT)
 	done; \
 	exit $$status
 
+# every leaf net of the clock trees, with its driver, loads, span and the
+# worst clock-pin edge at the typical and slow corners, as figures without a
+# limit. With both SPEF files empty the wires are estimated from the
+# placement, as for a stage database (CLOCK_LEAVES_LAYOUT=build/NAME/cts.odb).
+CLOCK_LEAVES_LAYOUT ?= $(FINAL_DEF)
+CLOCK_LEAVES_SPEF_TYPICAL ?= $(FINAL_SPEF_TYPICAL)
+CLOCK_LEAVES_SPEF_SLOW ?= $(FINAL_SPEF_SLOW)
+
+.PHONY: report-clock-leaves
+report-clock-leaves: $(FINAL_LAYOUT)
+	@mkdir -p $(MEASURE)
+	LAYOUT_FILE=$(CLOCK_LEAVES_LAYOUT) SDC_FILE=constraints/func.sdc SPEF_TYPICAL=$(CLOCK_LEAVES_SPEF_TYPICAL) \
+		SPEF_SLOW=$(CLOCK_LEAVES_SPEF_SLOW) $(LAYOUT) scripts/report_clock_leaves.tcl 2>&1 | tee $(MEASURE)/clock_leaves.log
+
 # Without a SPEF the power runs on the placed netlist of FINAL_DEF, with wires
 # estimated from the placement.
 POWER := $(MEASURE)/power
