@@ -60,8 +60,9 @@ set dbu [$block getDbUnitsPerMicron]
 
 # the clock network from the clock ports
 # Buffers and inverters are followed to their outputs and clock gates to
-# GCLK. A load that is a register, SRAM or gate clock pin is a sink, and a
-# net with a sink is a leaf.
+# GCLK. A load that is a register, SRAM or gate clock pin is a sink. A net
+# whose every load is a sink is a leaf, and a net that drives buffers as well
+# as sinks is a branch with sinks, listed with the leaves.
 proc kind_of {term} {
     set inst [$term getInst]
     set master [$inst getMaster]
@@ -167,25 +168,29 @@ foreach leaf $leaves {
     lappend rows [list [$net getName] $driver $source [llength $sinks] $load_count $span [dict get $worst typical] [dict get $worst slow]]
 }
 
-# every leaf, widest first
-puts [format "%-48s %-52s %-12s %5s %5s %8s %8s %8s" leaf driver source sinks loads "span um" "typ ns" "slow ns"]
+# every leaf and branch with sinks, widest first
+puts [format "%-48s %-52s %-12s %5s %5s %8s %8s %8s" net driver source sinks loads "span um" "typ ns" "slow ns"]
 foreach row [lsort -real -decreasing -index 5 $rows] {
     lassign $row net driver source sinks loads span typical slow
     puts [format "%-48s %-52s %-12s %5d %5d %8.1f %8.4f %8.4f" $net $driver $source $sinks $loads $span $typical $slow]
 }
 
-# summary by source of the leaf
+# summary by source, leaves apart from branches
 puts ""
-foreach source [lsort -unique [lmap row $rows { lindex $row 2 }]] {
-    set group [lmap row $rows { expr {[lindex $row 2] eq $source ? $row : [continue]} }]
-    set widest [lindex [lsort -real -decreasing -index 5 $group] 0]
-    set slowest [lindex [lsort -real -decreasing -index 6 $group] 0]
-    puts [format "%-12s %5d leaves, largest span %7.1f um (%s), worst sink pin %.4f ns typical (%s), %.4f ns slow" \
-        $source [llength $group] [lindex $widest 5] [lindex $widest 0] [lindex $slowest 6] [lindex $slowest 0] \
-        [tcl::mathfunc::max {*}[lmap row $group { lindex $row 7 }]]]
+foreach {label test} {leaves {[lindex $row 3] == [lindex $row 4]} "branches with sinks" {[lindex $row 3] < [lindex $row 4]}} {
+    set kind [lmap row $rows { expr $test ? {$row} : {[continue]} }]
+    foreach source [lsort -unique [lmap row $kind { lindex $row 2 }]] {
+        set group [lmap row $kind { expr {[lindex $row 2] eq $source ? $row : [continue]} }]
+        set widest [lindex [lsort -real -decreasing -index 5 $group] 0]
+        set slowest [lindex [lsort -real -decreasing -index 6 $group] 0]
+        puts [format "%-12s %5d %s, largest span %7.1f um (%s), worst sink pin %.4f ns typical (%s), %.4f ns slow" \
+            $source [llength $group] $label [lindex $widest 5] [lindex $widest 0] [lindex $slowest 6] [lindex $slowest 0] \
+            [tcl::mathfunc::max {*}[lmap row $group { lindex $row 7 }]]]
+    }
+    set widest [lindex [lsort -real -decreasing -index 5 $kind] 0]
+    puts [format "largest span of the %s %.1f um, %s, driven by %s, %d sinks" $label [lindex $widest 5] [lindex $widest 0] \
+        [lindex $widest 1] [lindex $widest 3]]
 }
-set widest [lindex [lsort -real -decreasing -index 5 $rows] 0]
-puts [format "largest leaf span %.1f um, %s, driven by %s, %d sinks" [lindex $widest 5] [lindex $widest 0] [lindex $widest 1] [lindex $widest 3]]
 
 # worst clock pins, registers and SRAMs apart from the gates
 foreach {scene index} {typical 3 slow 4} {
