@@ -1,10 +1,10 @@
 # trees behind the clock gates
 # The tree builder gives each gate a binary tree, 16 to 18 buffers for 64
 # registers. Here the registers of a gate are cut into clusters of at most
-# eight by halving along the longer side, each cluster gets a leaf buffer at
-# its centre, and the leaves hang on one buffer beside the gate, which moves
-# to the middle of its leaves. That is the fanout floor of the kit's limit of
-# eight loads a net.
+# eight, and of at most the reach below, by halving along the longer side.
+# Each cluster gets a leaf buffer at its centre, and the leaves hang on one
+# buffer beside the gate, which moves to the middle of its leaves. Eight is
+# the fanout floor of the kit's limit of eight loads a net.
 
 source [file join [file dirname [info script]] clusters.tcl]
 
@@ -21,12 +21,22 @@ proc clock_net {name} {
     return $net
 }
 
-# loads: {iterm x y} items; returns the loads left for the driver, at most eight
-proc build_clock_level {prefix loads master} {
-    if {[llength $loads] <= 8} { return $loads }
+# A leaf cluster spans at most this reach, in um of half perimeter. A
+# sg13g2_buf_4 leaf with eight register clock pins (23 fF) and a wire of
+# about 1.5 times the half perimeter at the clock wire's 0.145 fF/um then
+# drives 88 fF, which the kit's tables give as a 0.11 ns edge at the typical
+# corner and 0.17 ns at the slow one. That is within the slow aim of 0.2 ns
+# and leaves 40 ps against the 150 ps at typical for the router's detours and
+# the wire's resistance. A leaf 1,080 um wide came to 159 ps.
+set clock_reach 300.0
+
+# loads: {iterm x y} items; returns the loads left for the driver, at most
+# eight within the reach where one is given
+proc build_clock_level {prefix loads master reach} {
+    if {[llength $loads] <= 8 && ($reach <= 0 || [load_span $loads] <= $reach)} { return $loads }
     set next {}
     set index 0
-    foreach group [cluster_loads $loads 8] {
+    foreach group [cluster_loads $loads 8 $reach] {
         lassign [load_centre $group] x y
         set buffer [place_clock_buffer $master ${prefix}_$index $x $y]
         set net [clock_net ${prefix}_net_$index]
@@ -39,7 +49,7 @@ proc build_clock_level {prefix loads master} {
         lappend next [list [$buffer findITerm A] $x $y]
         incr index
     }
-    build_clock_level ${prefix}_up $next sg13g2_buf_8
+    build_clock_level ${prefix}_up $next sg13g2_buf_8 0
 }
 
 proc build_gated_tree {gate index} {
@@ -53,7 +63,7 @@ proc build_gated_tree {gate index} {
     }
     if {![llength $loads]} { return 0 }
     set prefix clkbuf_gate_$index
-    set top [build_clock_level $prefix $loads sg13g2_buf_4]
+    set top [build_clock_level $prefix $loads sg13g2_buf_4 $::clock_reach]
     lassign [load_centre $top] x y
     set added [expr {[llength $loads] > 8 || [load_span $loads] > $::gate_direct_span}]
     if {$added} {
