@@ -102,10 +102,13 @@ puts [format "pix_clk trunk: %d buffers from x %.1f to the root at %.1f %.1f" [l
 # latency and gives the gates an earlier clock. The flags repeat the kit's
 # limits, because they replace the defaults: Liberty's fanout of 8 holds on
 # clock nets too. With buffers at most 400 um apart the tree from the root
-# had nine levels, with 1,000 five, and drew 0.4 mW less at idle.
+# had nine levels, with 1,000 five, and drew 0.4 mW less at idle. Its sink
+# clusters keep to the gated trees' reach, since without it the tree builder
+# filled clusters of eight up to 960 um wide.
 source [file join [file dirname [info script]] gated_trees.tcl]
 set tree_options [list -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
-    -root_buf sg13g2_buf_16 -sink_clustering_size 8 -distance_between_buffers 1000 {*}$cts_tool_options]
+    -root_buf sg13g2_buf_16 -sink_clustering_size 8 -sink_clustering_max_diameter $clock_reach \
+    -distance_between_buffers 1000 {*}$cts_tool_options]
 estimate_parasitics -placement
 clock_tree_synthesis -clk_nets [list [$tap_net getName] cfg_clk] {*}$tree_options
 set_propagated_clock [all_clocks]
