@@ -199,7 +199,9 @@ foreach pin $sram_clock_pins {
 # short of the margin. A gate most of whose registers copy so is put on one
 # leaf of the tree from the root with the gates that it copies from, where
 # they share the clock path down to the leaf; a gate that is not one of
-# them makes room.
+# them makes room. Neither is moved where its new leaf would span more than
+# the reach, because gates moved so from across the core left leaves of the
+# tree builder up to 1,000 um wide.
 proc gate_registers {net} {
     set registers {}
     foreach term [$net getITerms] {
@@ -223,6 +225,15 @@ proc gate_above {inst} {
         if {![string match clkbuf_gate_* [$source getName]]} { return "" }
         set net [[$source findITerm A] getNet]
     }
+}
+proc span_with {net term} {
+    set loads {}
+    foreach other [concat [$net getITerms] [list $term]] {
+        if {[$other isOutputSignal]} continue
+        set box [$other getBBox]
+        lappend loads [list $other [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    load_span $loads
 }
 set gates {}
 foreach inst [$block getInsts] {
@@ -255,12 +266,14 @@ foreach group $groups {
     foreach gate $group {
         set input [$gate findITerm CLK]
         if {[$input getNet] eq $target_net || $gate in $placed} continue
+        if {[span_with $target_net $input] > $clock_reach} continue
         set own_net [$input getNet]
         if {[load_count $target_net] >= 8} {
             set guest ""
             foreach term [$target_net getITerms] {
                 set other [$term getInst]
-                if {[$term isInputSignal] && [string match sg13g2_slgcp* [[$other getMaster] getName]] && $other ni $group && $other ni $placed} {
+                if {[$term isInputSignal] && [string match sg13g2_slgcp* [[$other getMaster] getName]] && $other ni $group && $other ni $placed
+                    && [span_with $own_net $term] <= $clock_reach} {
                     set guest $term
                     break
                 }
