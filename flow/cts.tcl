@@ -290,6 +290,60 @@ foreach group $groups {
 }
 puts "copying gates: [llength $groups] groups, $gates_moved gates moved to their sources' leaf"
 
+# leaves of clock gates split to the reach
+# The tree builder keeps its register clusters within the reach, but it
+# gathered clock gates on leaves up to 470 um wide. Such a leaf keeps the
+# cluster nearest to its buffer, and every other cluster gets a copy of the
+# buffer at its centre on the same net above, where that net has room, so
+# that the gates keep their level of the tree.
+proc gate_leaf_loads {net} {
+    set loads {}
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} continue
+        if {![string match sg13g2_slgcp* [[[$term getInst] getMaster] getName]]} { return {} }
+        set box [$term getBBox]
+        lappend loads [list $term [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    return $loads
+}
+set split_leaves 0
+set split_buffers 0
+foreach inst [$block getInsts] {
+    if {![string match clkbuf* [$inst getName]] || [string match clkbuf_gate_* [$inst getName]]} continue
+    set net [[$inst findITerm X] getNet]
+    set parent [[$inst findITerm A] getNet]
+    set loads [gate_leaf_loads $net]
+    if {[llength $loads] < 2 || [load_span $loads] <= $clock_reach} continue
+    set groups [cluster_loads $loads 8 $clock_reach]
+    lassign [$inst getLocation] buffer_x buffer_y
+    set ranked [lmap group $groups {
+        lassign [load_centre $group] x y
+        list [expr {abs($x - $buffer_x) + abs($y - $buffer_y)}] $group
+    }]
+    set ranked [lrange [lsort -real -index 0 $ranked] 1 end]
+    if {[load_count $parent] + [llength $ranked] > 8} continue
+    foreach entry $ranked {
+        set group [lindex $entry 1]
+        lassign [load_centre $group] x y
+        set copy [odb::dbInst_create $block [$inst getMaster] clkbuf_split_$split_buffers]
+        set copy_net [odb::dbNet_create $block clknet_split_$split_buffers]
+        $copy_net setSigType CLOCK
+        [$copy findITerm A] connect $parent
+        [$copy findITerm X] connect $copy_net
+        foreach load $group {
+            set term [lindex $load 0]
+            $term disconnect
+            $term connect $copy_net
+        }
+        $copy setLocation $x $y
+        $copy setPlacementStatus PLACED
+        incr split_buffers
+    }
+    incr split_leaves
+}
+detailed_placement
+puts "leaves of clock gates split to the reach: $split_leaves, $split_buffers buffers added"
+
 # sizes of the leaf buffers from the root
 # The tree builder makes nearly every buffer a sg13g2_buf_16, whose clock
 # edges at the gates and registers stand near 50 ps against an aim of 200.
