@@ -102,10 +102,13 @@ puts [format "pix_clk trunk: %d buffers from x %.1f to the root at %.1f %.1f" [l
 # latency and gives the gates an earlier clock. The flags repeat the kit's
 # limits, because they replace the defaults: Liberty's fanout of 8 holds on
 # clock nets too. With buffers at most 400 um apart the tree from the root
-# had nine levels, with 1,000 five, and drew 0.4 mW less at idle.
+# had nine levels, with 1,000 five, and drew 0.4 mW less at idle. Its sink
+# clusters keep to the gated trees' reach, since without it the tree builder
+# filled clusters of eight up to 960 um wide.
 source [file join [file dirname [info script]] gated_trees.tcl]
 set tree_options [list -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
-    -root_buf sg13g2_buf_16 -sink_clustering_size 8 -distance_between_buffers 1000 {*}$cts_tool_options]
+    -root_buf sg13g2_buf_16 -sink_clustering_size 8 -sink_clustering_max_diameter $clock_reach \
+    -distance_between_buffers 1000 {*}$cts_tool_options]
 estimate_parasitics -placement
 clock_tree_synthesis -clk_nets [list [$tap_net getName] cfg_clk] {*}$tree_options
 set_propagated_clock [all_clocks]
@@ -196,7 +199,9 @@ foreach pin $sram_clock_pins {
 # short of the margin. A gate most of whose registers copy so is put on one
 # leaf of the tree from the root with the gates that it copies from, where
 # they share the clock path down to the leaf; a gate that is not one of
-# them makes room.
+# them makes room. Neither is moved where its new leaf would span more than
+# the reach, because gates moved so from across the core left leaves of the
+# tree builder up to 1,000 um wide.
 proc gate_registers {net} {
     set registers {}
     foreach term [$net getITerms] {
@@ -220,6 +225,15 @@ proc gate_above {inst} {
         if {![string match clkbuf_gate_* [$source getName]]} { return "" }
         set net [[$source findITerm A] getNet]
     }
+}
+proc span_with {net term} {
+    set loads {}
+    foreach other [concat [$net getITerms] [list $term]] {
+        if {[$other isOutputSignal]} continue
+        set box [$other getBBox]
+        lappend loads [list $other [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    load_span $loads
 }
 set gates {}
 foreach inst [$block getInsts] {
@@ -252,12 +266,14 @@ foreach group $groups {
     foreach gate $group {
         set input [$gate findITerm CLK]
         if {[$input getNet] eq $target_net || $gate in $placed} continue
+        if {[span_with $target_net $input] > $clock_reach} continue
         set own_net [$input getNet]
         if {[load_count $target_net] >= 8} {
             set guest ""
             foreach term [$target_net getITerms] {
                 set other [$term getInst]
-                if {[$term isInputSignal] && [string match sg13g2_slgcp* [[$other getMaster] getName]] && $other ni $group && $other ni $placed} {
+                if {[$term isInputSignal] && [string match sg13g2_slgcp* [[$other getMaster] getName]] && $other ni $group && $other ni $placed
+                    && [span_with $own_net $term] <= $clock_reach} {
                     set guest $term
                     break
                 }
@@ -273,6 +289,60 @@ foreach group $groups {
     lappend placed {*}$group
 }
 puts "copying gates: [llength $groups] groups, $gates_moved gates moved to their sources' leaf"
+
+# leaves of clock gates split to the reach
+# The tree builder keeps its register clusters within the reach, but it
+# gathered clock gates on leaves up to 470 um wide. Such a leaf keeps the
+# cluster nearest to its buffer, and every other cluster gets a copy of the
+# buffer at its centre on the same net above, where that net has room, so
+# that the gates keep their level of the tree.
+proc gate_leaf_loads {net} {
+    set loads {}
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} continue
+        if {![string match sg13g2_slgcp* [[[$term getInst] getMaster] getName]]} { return {} }
+        set box [$term getBBox]
+        lappend loads [list $term [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    return $loads
+}
+set split_leaves 0
+set split_buffers 0
+foreach inst [$block getInsts] {
+    if {![string match clkbuf* [$inst getName]] || [string match clkbuf_gate_* [$inst getName]]} continue
+    set net [[$inst findITerm X] getNet]
+    set parent [[$inst findITerm A] getNet]
+    set loads [gate_leaf_loads $net]
+    if {[llength $loads] < 2 || [load_span $loads] <= $clock_reach} continue
+    set groups [cluster_loads $loads 8 $clock_reach]
+    lassign [$inst getLocation] buffer_x buffer_y
+    set ranked [lmap group $groups {
+        lassign [load_centre $group] x y
+        list [expr {abs($x - $buffer_x) + abs($y - $buffer_y)}] $group
+    }]
+    set ranked [lrange [lsort -real -index 0 $ranked] 1 end]
+    if {[load_count $parent] + [llength $ranked] > 8} continue
+    foreach entry $ranked {
+        set group [lindex $entry 1]
+        lassign [load_centre $group] x y
+        set copy [odb::dbInst_create $block [$inst getMaster] clkbuf_split_$split_buffers]
+        set copy_net [odb::dbNet_create $block clknet_split_$split_buffers]
+        $copy_net setSigType CLOCK
+        [$copy findITerm A] connect $parent
+        [$copy findITerm X] connect $copy_net
+        foreach load $group {
+            set term [lindex $load 0]
+            $term disconnect
+            $term connect $copy_net
+        }
+        $copy setLocation $x $y
+        $copy setPlacementStatus PLACED
+        incr split_buffers
+    }
+    incr split_leaves
+}
+detailed_placement
+puts "leaves of clock gates split to the reach: $split_leaves, $split_buffers buffers added"
 
 # sizes of the leaf buffers from the root
 # The tree builder makes nearly every buffer a sg13g2_buf_16, whose clock
