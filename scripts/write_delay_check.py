@@ -1,0 +1,126 @@
+#!/usr/bin/env python3
+"""Runs every run of the top-level testbench on the RTL with the row cache's write delay check bound in, and fails unless each run passes with writes checked.
+
+  write_delay_check.py --simulator COMMAND --work FOLDER [--rtl FOLDER] [--timeout S] SOURCES...
+
+COMMAND is the simulator's command line up to its file list. SOURCES are the
+SRAM and cell models, the testbench and the check. The runs and their
+plusargs are those of the testbench in design.json, with the first clock's
+period added last. --rtl takes the files of rtl/rtl.f from another folder
+(a copy of the RTL). --timeout limits each run (300 s).
+"""
+
+import argparse
+import json
+import os
+import re
+import shlex
+import subprocess
+import sys
+
+REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+FIELDS = ["edges", "issues", "writes", "prev_writes", "held_writes", "failures"]
+SUMMARY = re.compile(r"^write delay check: (\d+) edges, (\d+) issues, (\d+) delay writes, (\d+) previous-code writes, "
+                     r"(\d+) held in read row 0, (\d+) failures$", re.M)
+
+
+def run_name(plusargs):
+    return re.sub(r"[^A-Za-z0-9]+", "_", plusargs.replace("+test=", "")).strip("_")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+    parser.add_argument("--simulator", required=True)
+    parser.add_argument("--work", required=True)
+    parser.add_argument("--rtl", default=os.path.join(REPOSITORY, "rtl"))
+    parser.add_argument("--timeout", type=float, default=300)
+    parser.add_argument("sources", nargs="+")
+    arguments = parser.parse_args()
+
+    with open(os.path.join(REPOSITORY, "design.json")) as handle:
+        design = json.load(handle)
+    runs = design["bench"]["plusargs"]
+    period = design["clocks"][0]["period_ns"]
+    with open(os.path.join(REPOSITORY, "rtl", "rtl.f")) as handle:
+        names = [os.path.basename(line.split("//")[0].strip()) for line in handle if line.split("//")[0].strip()]
+    rtl = [os.path.join(os.path.abspath(arguments.rtl), name) for name in names]
+    sources = [os.path.abspath(source) for source in arguments.sources]
+    for source in rtl + sources:
+        if not os.path.isfile(source):
+            sys.exit(f"write delay check FAIL: no file {source}")
+    if not runs:
+        sys.exit("write delay check FAIL: design.json lists no testbench run")
+
+    os.makedirs(arguments.work, exist_ok=True)
+    file_list = os.path.join(arguments.work, "write_delay_check.f")
+    with open(file_list, "w") as handle:
+        handle.write("\n".join(rtl + sources) + "\n")
+
+    unjudged = []
+    failing = []
+    totals = dict.fromkeys(FIELDS, 0)
+    first_error = None
+    for plusargs in runs:
+        name = run_name(plusargs)
+        log_path = os.path.join(arguments.work, name + ".log")
+        command = shlex.split(arguments.simulator) + ["-f", file_list] + plusargs.split() + [f"+period_ns={period}"]
+        with open(log_path, "w") as log:
+            log.write(" ".join(command) + "\n")
+            log.flush()
+            try:
+                result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, cwd=REPOSITORY,
+                                        timeout=arguments.timeout)
+            except subprocess.TimeoutExpired:
+                print(f"write delay check: {name}: ran past {arguments.timeout:g} s, see {log_path}")
+                unjudged.append(name)
+                continue
+            except OSError as error:
+                sys.exit(f"write delay check FAIL: the simulator could not start: {error}")
+        with open(log_path) as log:
+            text = log.read()
+
+        summary = SUMMARY.search(text)
+        bench = re.search(r"^BENCH (PASS|FAIL.*)$", text, re.M)
+        if summary is None or bench is None:
+            print(f"write delay check: {name}: no {'summary of the check' if summary is None else 'testbench result'} "
+                  f"(simulator exit {result.returncode}, log {log_path})")
+            unjudged.append(name)
+            continue
+        figures = dict(zip(FIELDS, (int(value) for value in summary.groups())))
+        for field in FIELDS:
+            totals[field] += figures[field]
+        faults = []
+        if figures["failures"]:
+            faults.append(f"{figures['failures']} failures")
+            error = re.search(r"^.*write delay check: at .*$", text, re.M)
+            if error and first_error is None:
+                first_error = f"{name}: {error.group(0)}"
+        if bench.group(1) != "PASS":
+            faults.append("BENCH " + bench.group(1))
+        if result.returncode != 0:
+            faults.append(f"simulator exit {result.returncode}")
+        idle = [field for field in ("edges", "issues", "writes", "prev_writes", "held_writes") if figures[field] == 0]
+        if idle:
+            faults.append("no " + ", ".join(idle))
+        print(f"write delay check: {name}: {figures['edges']} edges, {figures['issues']} issues, "
+              f"{figures['writes']} delay writes, {figures['prev_writes']} previous-code writes, "
+              f"{figures['held_writes']} held in read row 0, {'; '.join(faults) if faults else 'pass'}")
+        if faults:
+            failing.append((name, figures["failures"] > 0))
+
+    if unjudged:
+        sys.exit(f"write delay check FAIL: {len(unjudged)} of {len(runs)} runs could not be judged: {', '.join(unjudged)}")
+    caught = [name for name, by_check in failing if by_check]
+    if caught:
+        if first_error:
+            print(f"write delay check: first failure in {first_error}")
+        sys.exit(f"write delay check FAIL: the check failed in {len(caught)} of {len(runs)} runs "
+                 f"({totals['failures']} failures): {', '.join(caught)}")
+    if failing:
+        sys.exit(f"write delay check FAIL: {len(failing)} of {len(runs)} runs failed: {', '.join(name for name, _ in failing)}")
+    print(f"write delay check PASS: {len(runs)} runs, {totals['writes']} delay writes four edges after their issue, "
+          f"{totals['prev_writes']} previous-code writes and {totals['held_writes']} held in read row 0")
+
+
+if __name__ == "__main__":
+    main()
