@@ -313,6 +313,35 @@ prev-code-check-selftest:
 		> $(PREV_CODE_MUTANT)/check.log 2>&1
 	grep -E '^prev code check FAIL: the monitor failed in [0-9]+ of [0-9]+ runs' $(PREV_CODE_MUTANT)/check.log
 
+# every delay write four edges after its read's issue, which the row-0 flag
+# of the previous-code row relies on
+
+WRITE_DELAY_SOURCES = $(KIT_CELL_MODELS) $(SRAM_MODELS) tb/axi_dram_model.sv tb/tb_turtledove_hdr.sv \
+	tb/row_cache/write_delay_check.sv
+WRITE_DELAY_MUTANT := $(CHECKS)/row_cache_write_delay_selftest
+
+.PHONY: row-cache-write-delay row-cache-write-delay-selftest
+
+row-cache-write-delay:
+	python3 scripts/write_delay_check.py --simulator "taskset -c $(CORES) $(CHECK_SIMULATOR)" \
+		--work $(CHECKS)/row_cache_write_delay $(WRITE_DELAY_SOURCES)
+
+# the write stage of the delay rows one register earlier, three edges after
+# the issue, with the row-0 flag left as it is
+row-cache-write-delay-selftest:
+	rm -rf $(WRITE_DELAY_MUTANT)
+	mkdir -p $(WRITE_DELAY_MUTANT)/rtl
+	cp $(RTL_FILES) $(WRITE_DELAY_MUTANT)/rtl/
+	sed -i -e 's/delay_write <= capture_valid & capture_ring;/delay_write <= pass_valid \& pass_ring;/' \
+		-e 's/delay_write_entry <= capture_entry;/delay_write_entry <= pass_entry;/' \
+		-e 's/delay_write_address <= capture_address;/delay_write_address <= pass_address;/' \
+		$(WRITE_DELAY_MUTANT)/rtl/hdr_row_cache.sv
+	test $$(diff rtl/hdr_row_cache.sv $(WRITE_DELAY_MUTANT)/rtl/hdr_row_cache.sv | grep -c '^>') = 3
+	! python3 scripts/write_delay_check.py --simulator "taskset -c $(CORES) $(CHECK_SIMULATOR)" \
+		--work $(WRITE_DELAY_MUTANT)/runs --rtl $(WRITE_DELAY_MUTANT)/rtl $(WRITE_DELAY_SOURCES) \
+		> $(WRITE_DELAY_MUTANT)/check.log 2>&1
+	grep -E '^write delay check FAIL: the check failed in 12 of 12 runs' $(WRITE_DELAY_MUTANT)/check.log
+
 # floorplan check and layout measurements
 
 MEASURE := build/checks_b
