@@ -9,3 +9,8 @@ define write_cell_models
 	$(CELL_MODELS) --lib $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 		-o $(1) > $(1).log 2>&1
 endef
+
+# A random start in two states, seed $(1), of the design's own registers and
+# memories. The simulator runs such a start at its plain pace, one thread a
+# run.
+random_start_simulator = $(CHECK_SIMULATOR) --threads 1 --build-threads 1 --two-state=random:$(1) --two-state-module $(DESIGN)
