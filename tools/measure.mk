@@ -64,3 +64,18 @@ layout-spend-selftest: $(SPEND_STAGES:%=$(LAYOUT_SPEND)/dumps/%.txt) $(LAYOUT_SP
 	sed '0,/^hold[0-9]* /{/^hold[0-9]* /d}' $(LAYOUT_SPEND)/hold_paths.txt > $(LAYOUT_SPEND)/bad/hold_paths.txt
 	! $(call layout_spend,$(LAYOUT_SPEND)/dumps,$(LAYOUT_SPEND)/bad/hold_paths.txt) > $(LAYOUT_SPEND)/bad/hold.check 2>&1
 	grep -E '^FAIL: 1 hold cells with no timed path through them' $(LAYOUT_SPEND)/bad/hold.check
+
+# The scan shift on a netlist from a random two-state start of the design, so
+# that the chains shift the random contents that a test pattern's fill would
+# give them, with the activity of the dut from the first edge written as SAIF
+# to $(1). $(2) and $(3) run it without the scan shift driver up to $(3) ns,
+# from the driver's file list $(2), for chain lengths given as plusargs in
+# $(4). The simulator ends such a run at the time limit with exit status 1,
+# so the status is not judged there.
+SHIFT_SEED ?= 1
+shift_activity = taskset -c $(CORES) $(call random_start_simulator,$(SHIFT_SEED)) --activity $(1) --activity-scope tb.dut --activity-from 0
+
+define shift_activity_until
+	$(call shift_activity,$(1)) -f $(2) $(4) -timeout $$(awk -v ns=$(3) 'BEGIN { printf "%d", ns * 1000 }') \
+		> $(1:.saif=.log) 2>&1 || true
+endef
