@@ -342,6 +342,29 @@ row-cache-write-delay-selftest:
 		> $(WRITE_DELAY_MUTANT)/check.log 2>&1
 	grep -E '^write delay check FAIL: the check failed in 12 of 12 runs' $(WRITE_DELAY_MUTANT)/check.log
 
+# The testbench runs from a random two-state start of the design, on the RTL
+# and on a netlist with the kit's cell models, whose flops clear on the level
+# of their reset. The RTL fails eight runs from seed 1, where the synchronized
+# pixel reset starts asserted and the writer's FIFO gate stays closed. The
+# netlist is taken as it stands, without rebuilding it.
+RANDOM_START_SEED ?= 1
+RANDOM_START_NETLIST ?= $(XCHECK_NETLIST)
+RANDOM_START_SOURCES = $(KIT_CELL_MODELS) $(SRAM_MODELS) tb/axi_dram_model.sv tb/tb_turtledove_hdr.sv \
+	tb/row_cache/reset_start_probe.sv
+RANDOM_START_JOBS ?= 3
+
+.PHONY: random-start-rtl random-start-netlist
+
+random-start-rtl:
+	python3 scripts/random_start_runs.py --simulator "taskset -c $(CORES) $(call random_start_simulator,$(RANDOM_START_SEED))" \
+		--work $(CHECKS)/random_start_rtl_$(RANDOM_START_SEED) --jobs $(RANDOM_START_JOBS) $(RANDOM_START_SOURCES)
+
+random-start-netlist:
+	python3 scripts/random_start_runs.py --simulator "taskset -c $(CORES) $(call random_start_simulator,$(RANDOM_START_SEED))" \
+		--work $(CHECKS)/random_start_$(basename $(notdir $(RANDOM_START_NETLIST)))_$(RANDOM_START_SEED) \
+		--netlist $(RANDOM_START_NETLIST) \
+		--jobs $(RANDOM_START_JOBS) $(RANDOM_START_SOURCES)
+
 # floorplan check and layout measurements
 
 MEASURE := build/checks_b
