@@ -495,6 +495,51 @@ measure-power: $(FINAL_LAYOUT)
 	cat $(foreach corner,$(POWER_CORNERS),$(POWER)/power_summary_$(corner).rpt) > $(POWER)/power_summary.rpt || status=1; \
 	exit $$status
 
+# Shift-mode power from the scan shift simulation at the shift period, and
+# the static drop of both supplies at that power. The whole shift is given,
+# and its first tenth of the longest chain, in which the chains still hold
+# nine tenths of their random start, as a random-fill test pattern would
+# keep them for the whole shift.
+SHIFT_POWER := $(MEASURE)/shift_power
+SHIFT_CHAINS ?= $(firstword $(wildcard $(FINAL_BUILD)/scan_chains_cts.txt) $(SCAN_CHAINS))
+SHIFT_SOURCES = $(SHIFT_POWER)/cell_models.v tb/scan/sg13g2_slgcp_1.sv $(SRAM_MODELS) tb/scan/tb_scan_shift.sv
+SHIFT_EARLY_NS = $(shell awk '$$1 == "chain" && $$NF > longest { longest = $$NF } END { printf "%d", int(longest / 10) * 40 }' $(SHIFT_CHAINS))
+SHIFT_LENGTHS = $(shell awk '$$1 == "chain" { printf "+length_%d=%d ", $$2, $$NF }' $(SHIFT_CHAINS))
+SHIFT_WINDOWS = whole $(SHIFT_POWER)/whole.saif 0 end early $(SHIFT_POWER)/early.saif 0 $(SHIFT_EARLY_NS)
+
+.PHONY: measure-shift-power measure-shift-power-selftest
+
+measure-shift-power: $(FINAL_LAYOUT)
+	@mkdir -p $(SHIFT_POWER)
+	rm -f $(SHIFT_POWER)/*.saif $(SHIFT_POWER)/*.rpt
+	$(call write_cell_models,$(SHIFT_POWER)/cell_models.v)
+	python3 scripts/scan_shift.py --chains $(SHIFT_CHAINS) --simulator "$(call shift_activity,$(SHIFT_POWER)/whole.saif)" \
+		--work $(SHIFT_POWER)/whole $(FINAL_NETLIST) $(SHIFT_SOURCES)
+	$(call shift_activity_until,$(SHIFT_POWER)/early.saif,$(SHIFT_POWER)/whole/scan_shift.f,$(SHIFT_EARLY_NS),$(SHIFT_LENGTHS))
+	status=0; \
+	for corner in $(POWER_CORNERS); do \
+		spef=$$([ $$corner = slow ] && echo "$(FINAL_SPEF_SLOW)" || echo "$(FINAL_SPEF_TYPICAL)"); \
+		CORNER=$$corner DEF_FILE=$(FINAL_DEF) SDC_FILE=constraints/shift.sdc SPEF_FILE=$$spef RESULT_DIR=$(SHIFT_POWER) \
+			WINDOWS="$(SHIFT_WINDOWS)" $(LAYOUT) scripts/measure_shift_power.tcl \
+			2>&1 | tee $(SHIFT_POWER)/shift_power_$$corner.log || status=1; \
+	done; \
+	cat $(POWER_CORNERS:%=$(SHIFT_POWER)/shift_power_summary_%.rpt) > $(SHIFT_POWER)/shift_power_summary.rpt || status=1; \
+	exit $$status
+
+# The measurement must reject a drop over its limit and an activity file that
+# does not cover its window, here the last run's whole shift given as the
+# early window.
+measure-shift-power-selftest:
+	@mkdir -p $(SHIFT_POWER)/bad
+	! IR_LIMIT_PCT=0.01 CORNER=typical DEF_FILE=$(FINAL_DEF) SDC_FILE=constraints/shift.sdc SPEF_FILE=$(FINAL_SPEF_TYPICAL) \
+		RESULT_DIR=$(SHIFT_POWER)/bad WINDOWS="whole $(SHIFT_POWER)/whole.saif 0 end" $(LAYOUT) scripts/measure_shift_power.tcl \
+		> $(SHIFT_POWER)/bad/limit.check 2>&1
+	grep -E '^whole  VDD worst static drop .*FAIL$$' $(SHIFT_POWER)/bad/limit.check
+	! CORNER=typical DEF_FILE=$(FINAL_DEF) SDC_FILE=constraints/shift.sdc SPEF_FILE=$(FINAL_SPEF_TYPICAL) \
+		RESULT_DIR=$(SHIFT_POWER)/bad WINDOWS="early $(SHIFT_POWER)/whole.saif 0 $(SHIFT_EARLY_NS)" \
+		$(LAYOUT) scripts/measure_shift_power.tcl > $(SHIFT_POWER)/bad/window.check 2>&1
+	grep -E 'whole.saif covers [0-9.]+ ns, the early window' $(SHIFT_POWER)/bad/window.check
+
 measurements:
 	status=0; \
 	for target in measure-keepout measure-tm2-spacing measure-clock-tree measure-power; do \
