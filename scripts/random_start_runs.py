@@ -1,13 +1,13 @@
 #!/usr/bin/env python3
 """Runs every run of the top-level testbench from a random two-state start of the design, on the RTL or on a netlist, and fails unless each run passes.
 
-  random_start_runs.py --simulator COMMAND --work FOLDER [--netlist NETLIST] [--jobs N] [--timeout S] SOURCES...
+  random_start_runs.py --simulator COMMAND --work FOLDER [--netlist NETLIST | --rtl FOLDER] [--jobs N] [--timeout S] SOURCES...
 
 COMMAND is the simulator's command line up to its file list, with the
 options of the random start. SOURCES are the cell and SRAM models, the
 testbench and the reset start probe. Without --netlist the design is the RTL
-of rtl/rtl.f; a netlist is placed behind the models, with NETLIST defined for
-the probe. The runs and their plusargs are those of the testbench in
+of rtl/rtl.f, taken from another folder (a copy of the RTL) with --rtl. A
+netlist is placed behind the models, with NETLIST defined for the probe. The runs and their plusargs are those of the testbench in
 design.json, with the first clock's period added last. --jobs runs that many
 at once, and --timeout limits each run (900 s).
 """
@@ -47,6 +47,7 @@ def main():
     parser.add_argument("--simulator", required=True)
     parser.add_argument("--work", required=True)
     parser.add_argument("--netlist")
+    parser.add_argument("--rtl", default=os.path.join(REPOSITORY, "rtl"))
     parser.add_argument("--jobs", type=int, default=1)
     parser.add_argument("--timeout", type=float, default=900)
     parser.add_argument("sources", nargs="+")
@@ -65,8 +66,8 @@ def main():
         design_files = ["+define+NETLIST", os.path.abspath(arguments.netlist)]
     else:
         with open(os.path.join(REPOSITORY, "rtl", "rtl.f")) as handle:
-            design_files = [os.path.join(REPOSITORY, line.split("//")[0].strip()) for line in handle
-                            if line.split("//")[0].strip()]
+            design_files = [os.path.join(os.path.abspath(arguments.rtl), os.path.basename(line.split("//")[0].strip()))
+                            for line in handle if line.split("//")[0].strip()]
     for source in [name for name in design_files if not name.startswith("+")] + sources:
         if not os.path.isfile(source):
             sys.exit(f"random start FAIL: no file {source}")
