@@ -328,19 +328,54 @@ row-cache-write-delay:
 
 # the write stage of the delay rows one register earlier, three edges after
 # the issue, with the row-0 flag left as it is
+WRITE_DELAY_MOVE := -e 's/delay_write <= capture_valid & capture_ring;/delay_write <= pass_valid \& pass_ring;/' \
+	-e 's/delay_write_entry <= capture_entry;/delay_write_entry <= pass_entry;/' \
+	-e 's/delay_write_address <= capture_address;/delay_write_address <= pass_address;/'
+
 row-cache-write-delay-selftest:
 	rm -rf $(WRITE_DELAY_MUTANT)
 	mkdir -p $(WRITE_DELAY_MUTANT)/rtl
 	cp $(RTL_FILES) $(WRITE_DELAY_MUTANT)/rtl/
-	sed -i -e 's/delay_write <= capture_valid & capture_ring;/delay_write <= pass_valid \& pass_ring;/' \
-		-e 's/delay_write_entry <= capture_entry;/delay_write_entry <= pass_entry;/' \
-		-e 's/delay_write_address <= capture_address;/delay_write_address <= pass_address;/' \
-		$(WRITE_DELAY_MUTANT)/rtl/hdr_row_cache.sv
+	sed -i $(WRITE_DELAY_MOVE) $(WRITE_DELAY_MUTANT)/rtl/hdr_row_cache.sv
 	test $$(diff rtl/hdr_row_cache.sv $(WRITE_DELAY_MUTANT)/rtl/hdr_row_cache.sv | grep -c '^>') = 3
 	! python3 scripts/write_delay_check.py --simulator "taskset -c $(CORES) $(CHECK_SIMULATOR)" \
 		--work $(WRITE_DELAY_MUTANT)/runs --rtl $(WRITE_DELAY_MUTANT)/rtl $(WRITE_DELAY_SOURCES) \
 		> $(WRITE_DELAY_MUTANT)/check.log 2>&1
 	grep -E '^write delay check FAIL: the check failed in 12 of 12 runs' $(WRITE_DELAY_MUTANT)/check.log
+
+# The same relation proved on the row cache alone by k-induction: the timing
+# of every delay write and of the previous-code write for any inputs, and
+# their word and entry under the assumptions on the input stage and the
+# frame control that the proof states. An undecided proof fails.
+WRITE_DELAY_PROOF := build/formal/row_cache_write_delay
+WRITE_DELAY_TASKS := timing address
+
+.PHONY: row-cache-write-delay-proof row-cache-write-delay-proof-selftest
+
+row-cache-write-delay-proof:
+	@mkdir -p $(WRITE_DELAY_PROOF)
+	status=0; \
+	for task in $(WRITE_DELAY_TASKS); do \
+		taskset -c $(CORES) sby -f -d $(WRITE_DELAY_PROOF)/$$task tb/row_cache/write_delay.sby $$task \
+			> $(WRITE_DELAY_PROOF)/$$task.log 2>&1 || status=1; \
+		grep -E 'DONE|failed assertion' $(WRITE_DELAY_PROOF)/$$task.log; \
+	done; \
+	exit $$status
+
+# both tasks on the copy with the write stage one register earlier
+row-cache-write-delay-proof-selftest:
+	rm -rf $(WRITE_DELAY_PROOF)_moved
+	mkdir -p $(WRITE_DELAY_PROOF)_moved
+	sed $(WRITE_DELAY_MOVE) rtl/hdr_row_cache.sv > $(WRITE_DELAY_PROOF)_moved/hdr_row_cache.sv
+	test $$(diff rtl/hdr_row_cache.sv $(WRITE_DELAY_PROOF)_moved/hdr_row_cache.sv | grep -c '^>') = 3
+	sed 's@^rtl/hdr_row_cache.sv@$(WRITE_DELAY_PROOF)_moved/hdr_row_cache.sv@' tb/row_cache/write_delay.sby \
+		> $(WRITE_DELAY_PROOF)_moved/write_delay.sby
+	for task in $(WRITE_DELAY_TASKS); do \
+		! taskset -c $(CORES) sby -f -d $(WRITE_DELAY_PROOF)_moved/$$task $(WRITE_DELAY_PROOF)_moved/write_delay.sby $$task \
+			> $(WRITE_DELAY_PROOF)_moved/$$task.log 2>&1 || exit 1; \
+		grep -E 'DONE \(FAIL' $(WRITE_DELAY_PROOF)_moved/$$task.log || exit 1; \
+		grep -E 'failed assertion .*write_delay_proof.sv' $(WRITE_DELAY_PROOF)_moved/$$task.log || exit 1; \
+	done
 
 # The testbench runs from a random two-state start of the design, on the RTL
 # and on a netlist with the kit's cell models, whose flops clear on the level
