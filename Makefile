@@ -486,6 +486,93 @@ prev-code-check-selftest: $(CHECKED_RTL_LIST)
 		> $(PREV_CODE_MUTANT)/check.log 2>&1
 	grep -E '^prev code check FAIL: the monitor failed in [0-9]+ of [0-9]+ runs' $(PREV_CODE_MUTANT)/check.log
 
+# every delay write four edges after its read's issue, which the row-0 flag
+# of the previous-code row relies on
+
+WRITE_DELAY_SOURCES = $(KIT_CELL_MODELS) $(SRAM_MODELS) tb/axi_dram_model.sv tb/tb_turtledove_hdr.sv \
+	tb/row_cache/write_delay_check.sv
+WRITE_DELAY_MUTANT := $(CHECKS)/row_cache_write_delay_selftest
+
+.PHONY: row-cache-write-delay row-cache-write-delay-selftest
+
+row-cache-write-delay:
+	python3 scripts/write_delay_check.py --simulator "taskset -c $(CORES) $(CHECK_SIMULATOR)" \
+		--work $(CHECKS)/row_cache_write_delay $(WRITE_DELAY_SOURCES)
+
+# the write stage of the delay rows one register earlier, three edges after
+# the issue, with the row-0 flag left as it is
+WRITE_DELAY_MOVE := -e 's/delay_write <= capture_valid & capture_ring;/delay_write <= pass_valid \& pass_ring;/' \
+	-e 's/delay_write_entry <= capture_entry;/delay_write_entry <= pass_entry;/' \
+	-e 's/delay_write_address <= capture_address;/delay_write_address <= pass_address;/'
+
+row-cache-write-delay-selftest:
+	rm -rf $(WRITE_DELAY_MUTANT)
+	mkdir -p $(WRITE_DELAY_MUTANT)/rtl
+	cp $(RTL_FILES) $(WRITE_DELAY_MUTANT)/rtl/
+	sed -i $(WRITE_DELAY_MOVE) $(WRITE_DELAY_MUTANT)/rtl/hdr_row_cache.sv
+	test $$(diff rtl/hdr_row_cache.sv $(WRITE_DELAY_MUTANT)/rtl/hdr_row_cache.sv | grep -c '^>') = 3
+	! python3 scripts/write_delay_check.py --simulator "taskset -c $(CORES) $(CHECK_SIMULATOR)" \
+		--work $(WRITE_DELAY_MUTANT)/runs --rtl $(WRITE_DELAY_MUTANT)/rtl $(WRITE_DELAY_SOURCES) \
+		> $(WRITE_DELAY_MUTANT)/check.log 2>&1
+	grep -E '^write delay check FAIL: the check failed in 12 of 12 runs' $(WRITE_DELAY_MUTANT)/check.log
+
+# The same relation proved on the row cache alone by k-induction: the timing
+# of every delay write and of the previous-code write for any inputs, and
+# their word and entry under the assumptions on the input stage and the
+# frame control that the proof states. An undecided proof fails.
+WRITE_DELAY_PROOF := build/formal/row_cache_write_delay
+WRITE_DELAY_TASKS := timing address
+
+.PHONY: row-cache-write-delay-proof row-cache-write-delay-proof-selftest
+
+row-cache-write-delay-proof:
+	@mkdir -p $(WRITE_DELAY_PROOF)
+	status=0; \
+	for task in $(WRITE_DELAY_TASKS); do \
+		taskset -c $(CORES) sby -f -d $(WRITE_DELAY_PROOF)/$$task tb/row_cache/write_delay.sby $$task \
+			> $(WRITE_DELAY_PROOF)/$$task.log 2>&1 || status=1; \
+		grep -E 'DONE|failed assertion' $(WRITE_DELAY_PROOF)/$$task.log; \
+	done; \
+	exit $$status
+
+# both tasks on the copy with the write stage one register earlier
+row-cache-write-delay-proof-selftest:
+	rm -rf $(WRITE_DELAY_PROOF)_moved
+	mkdir -p $(WRITE_DELAY_PROOF)_moved
+	sed $(WRITE_DELAY_MOVE) rtl/hdr_row_cache.sv > $(WRITE_DELAY_PROOF)_moved/hdr_row_cache.sv
+	test $$(diff rtl/hdr_row_cache.sv $(WRITE_DELAY_PROOF)_moved/hdr_row_cache.sv | grep -c '^>') = 3
+	sed 's@^rtl/hdr_row_cache.sv@$(WRITE_DELAY_PROOF)_moved/hdr_row_cache.sv@' tb/row_cache/write_delay.sby \
+		> $(WRITE_DELAY_PROOF)_moved/write_delay.sby
+	for task in $(WRITE_DELAY_TASKS); do \
+		! taskset -c $(CORES) sby -f -d $(WRITE_DELAY_PROOF)_moved/$$task $(WRITE_DELAY_PROOF)_moved/write_delay.sby $$task \
+			> $(WRITE_DELAY_PROOF)_moved/$$task.log 2>&1 || exit 1; \
+		grep -E 'DONE \(FAIL' $(WRITE_DELAY_PROOF)_moved/$$task.log || exit 1; \
+		grep -E 'failed assertion .*write_delay_proof.sv' $(WRITE_DELAY_PROOF)_moved/$$task.log || exit 1; \
+	done
+
+# The testbench runs from a random two-state start of the design, on the RTL
+# and on a netlist with the kit's cell models, whose flops clear on the level
+# of their reset. The RTL fails eight runs from seed 1, where the synchronized
+# pixel reset starts asserted and the writer's FIFO gate stays closed. The
+# netlist is taken as it stands, without rebuilding it.
+RANDOM_START_SEED ?= 1
+RANDOM_START_NETLIST ?= $(XCHECK_NETLIST)
+RANDOM_START_SOURCES = $(KIT_CELL_MODELS) $(SRAM_MODELS) tb/axi_dram_model.sv tb/tb_turtledove_hdr.sv \
+	tb/row_cache/reset_start_probe.sv
+RANDOM_START_JOBS ?= 3
+
+.PHONY: random-start-rtl random-start-netlist
+
+random-start-rtl:
+	python3 scripts/random_start_runs.py --simulator "taskset -c $(CORES) $(call random_start_simulator,$(RANDOM_START_SEED))" \
+		--work $(CHECKS)/random_start_rtl_$(RANDOM_START_SEED) --jobs $(RANDOM_START_JOBS) $(RANDOM_START_SOURCES)
+
+random-start-netlist:
+	python3 scripts/random_start_runs.py --simulator "taskset -c $(CORES) $(call random_start_simulator,$(RANDOM_START_SEED))" \
+		--work $(CHECKS)/random_start_$(basename $(notdir $(RANDOM_START_NETLIST)))_$(RANDOM_START_SEED) \
+		--netlist $(RANDOM_START_NETLIST) \
+		--jobs $(RANDOM_START_JOBS) $(RANDOM_START_SOURCES)
+
 # floorplan check and layout measurements
 
 MEASURE := build/measure_$(CHECKED)
@@ -629,6 +716,51 @@ measure-power: $(FINAL_LAYOUT)
 		2>&1 | tee $(POWER)/power_$(corner).log || status=1;) \
 	cat $(foreach corner,$(POWER_CORNERS),$(POWER)/power_summary_$(corner).rpt) > $(POWER)/power_summary.rpt || status=1; \
 	exit $$status
+
+# Shift-mode power from the scan shift simulation at the shift period, and
+# the static drop of both supplies at that power. The whole shift is given,
+# and its first tenth of the longest chain, in which the chains still hold
+# nine tenths of their random start, as a random-fill test pattern would
+# keep them for the whole shift.
+SHIFT_POWER := $(MEASURE)/shift_power
+SHIFT_CHAINS ?= $(firstword $(wildcard $(FINAL_BUILD)/scan_chains_cts.txt) $(SCAN_CHAINS))
+SHIFT_SOURCES = $(SHIFT_POWER)/cell_models.v tb/scan/sg13g2_slgcp_1.sv $(SRAM_MODELS) tb/scan/tb_scan_shift.sv
+SHIFT_EARLY_NS = $(shell awk '$$1 == "chain" && $$NF > longest { longest = $$NF } END { printf "%d", int(longest / 10) * 40 }' $(SHIFT_CHAINS))
+SHIFT_LENGTHS = $(shell awk '$$1 == "chain" { printf "+length_%d=%d ", $$2, $$NF }' $(SHIFT_CHAINS))
+SHIFT_WINDOWS = whole $(SHIFT_POWER)/whole.saif 0 end early $(SHIFT_POWER)/early.saif 0 $(SHIFT_EARLY_NS)
+
+.PHONY: measure-shift-power measure-shift-power-selftest
+
+measure-shift-power: $(FINAL_LAYOUT)
+	@mkdir -p $(SHIFT_POWER)
+	rm -f $(SHIFT_POWER)/*.saif $(SHIFT_POWER)/*.rpt
+	$(call write_cell_models,$(SHIFT_POWER)/cell_models.v)
+	python3 scripts/scan_shift.py --chains $(SHIFT_CHAINS) --simulator "$(call shift_activity,$(SHIFT_POWER)/whole.saif)" \
+		--work $(SHIFT_POWER)/whole $(FINAL_NETLIST) $(SHIFT_SOURCES)
+	$(call shift_activity_until,$(SHIFT_POWER)/early.saif,$(SHIFT_POWER)/whole/scan_shift.f,$(SHIFT_EARLY_NS),$(SHIFT_LENGTHS))
+	status=0; \
+	for corner in $(POWER_CORNERS); do \
+		spef=$$([ $$corner = slow ] && echo "$(FINAL_SPEF_SLOW)" || echo "$(FINAL_SPEF_TYPICAL)"); \
+		CORNER=$$corner DEF_FILE=$(FINAL_DEF) SDC_FILE=constraints/shift.sdc SPEF_FILE=$$spef RESULT_DIR=$(SHIFT_POWER) \
+			WINDOWS="$(SHIFT_WINDOWS)" $(LAYOUT) scripts/measure_shift_power.tcl \
+			2>&1 | tee $(SHIFT_POWER)/shift_power_$$corner.log || status=1; \
+	done; \
+	cat $(POWER_CORNERS:%=$(SHIFT_POWER)/shift_power_summary_%.rpt) > $(SHIFT_POWER)/shift_power_summary.rpt || status=1; \
+	exit $$status
+
+# The measurement must reject a drop over its limit and an activity file that
+# does not cover its window, here the last run's whole shift given as the
+# early window.
+measure-shift-power-selftest:
+	@mkdir -p $(SHIFT_POWER)/bad
+	! IR_LIMIT_PCT=0.01 CORNER=typical DEF_FILE=$(FINAL_DEF) SDC_FILE=constraints/shift.sdc SPEF_FILE=$(FINAL_SPEF_TYPICAL) \
+		RESULT_DIR=$(SHIFT_POWER)/bad WINDOWS="whole $(SHIFT_POWER)/whole.saif 0 end" $(LAYOUT) scripts/measure_shift_power.tcl \
+		> $(SHIFT_POWER)/bad/limit.check 2>&1
+	grep -E '^whole  VDD worst static drop .*FAIL$$' $(SHIFT_POWER)/bad/limit.check
+	! CORNER=typical DEF_FILE=$(FINAL_DEF) SDC_FILE=constraints/shift.sdc SPEF_FILE=$(FINAL_SPEF_TYPICAL) \
+		RESULT_DIR=$(SHIFT_POWER)/bad WINDOWS="early $(SHIFT_POWER)/whole.saif 0 $(SHIFT_EARLY_NS)" \
+		$(LAYOUT) scripts/measure_shift_power.tcl > $(SHIFT_POWER)/bad/window.check 2>&1
+	grep -E 'whole.saif covers [0-9.]+ ns, the early window' $(SHIFT_POWER)/bad/window.check
 
 measurements:
 	status=0; \
