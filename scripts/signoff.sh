@@ -40,6 +40,9 @@ layout_checks() {
         make -k measure-keepout measure-tm2-spacing measure-clock-tree CHECKED="$checked"
     step "$checked: decaps and their capacitance" make measure-decaps CHECKED="$checked"
     step "$checked: measurements reject bad layouts" make measurements-selftest CHECKED="$checked"
+    step "$checked: shift-mode power and static drop" make measure-shift-power CHECKED="$checked"
+    step "$checked: shift power rejects a drop over its limit and a wrong window" \
+        make measure-shift-power-selftest CHECKED="$checked"
 }
 
 # release 1.3 from its release trees
@@ -55,6 +58,10 @@ step "release: GDS comparison rejects bad layouts" make compare-gds-selftest
 # the main line's own checks
 step "output queue index stays within its entries" make prove-output-queue
 step "index proof rejects a late wrap" make prove-output-queue-selftest
+step "every delay write of the row cache four edges after its issue" make row-cache-write-delay
+step "write delay check rejects a write one edge early" make row-cache-write-delay-selftest
+step "write delay proved on the row cache" make row-cache-write-delay-proof
+step "write delay proof fails on a write one edge early" make row-cache-write-delay-proof-selftest
 step "equivalence rejects a changed gate" make equivalence-selftest
 step "rtl/ at its defaults equals release 1.3's RTL after synthesis" make equivalence-release
 step "that equivalence rejects a wider frame limit" make equivalence-release-selftest
