@@ -97,20 +97,31 @@ hold:
 - The previous-code words of read row 0 keep older contents, unknown after
   power-up. The border rule keeps them from every output, as the
   previous-code check shows on the twelve testbench runs, which is a test
-  and not a proof. The flag assumes that each write comes exactly four
-  edges after its read's issue.
+  and not a proof. The flag needs each delay write to come exactly four
+  edges after its read's issue, which a bound check shows on the twelve
+  runs and a proof on the row cache alone shows for any inputs
+  (``make row-cache-write-delay``, ``make row-cache-write-delay-proof``).
 - The four ECO flops are on no scan chain, like every spare flop, so the
   zero flag is not tested by scan.
 - The sign-off's RTL check leaves 399 compare points after the lanes'
   multipliers to random runs. The project's equivalence check proves the
   placed netlist of the same synthesis equal to the RTL in CI, with
   ``control_rule`` off.
-- In a two-state simulation from a random start, seed 1, eight of the twelve
-  runs hang on the RTL of both releases 1.2 and 1.3: the gate of the
-  writer's FIFO registers does not open in reset, as the other pointer
-  gates do, so a reset synchronizer that starts asserted leaves the count
-  uncleared in RTL simulation. A netlist from that start was not run, and
-  the RTL stays as it is in this release.
+- From a random two-state start, seed 1, eight of the twelve testbench runs
+  hang on the RTL of both releases 1.2 and 1.3 (``make random-start-rtl``):
+  the synchronized pixel reset starts asserted, the power-up reset then
+  gives the flops no reset edge, and the gate of the writer's FIFO
+  registers, whose enable has no reset term, never clocks their clear, so
+  the count keeps its start value and no frame starts. Both netlists pass
+  all twelve runs from starts with the synchronized reset asserted (the
+  final netlist of the release layout from seed 1, the synthesized netlist
+  from seed 4), because the kit's flop model clears on the level of
+  ``RESET_B``. Silicon is not affected: each of the 26 registers behind that
+  gate is an ``sg13g2_sdfrbpq_1`` with ``RESET_B`` from the pixel reset
+  tree, and no register without a reset is clocked by it, so each is held at
+  its reset value whenever the synchronized reset is low, also when the
+  synchronizer powers up asserted. The RTL stays as it is (Turtledove-HDR
+  verification, random starts on the netlists).
 - The respin layout of the same RTL fails the clock transition limit at the
   typical corner (run record 15).
 

@@ -871,9 +871,75 @@ both versions. With seed 1 eight runs (all but ``backpressure`` seed 2,
 with two beats accepted, because the reset synchronizer starts out asserted
 and the writer's FIFO gate (``u_gate_fifo``) does not open in reset. Its
 count then keeps its start value in the RTL, ``write_idle`` stays low and no
-frame starts. The flops' asynchronous clear acts on its level in the
-cells, so a netlist should not hang there, but that start was not run on a
-netlist. A copy without the top-row rule gives a different dump from output beat
+frame starts. The netlists from such a start are covered under random
+starts on the netlists, below. A copy without the top-row rule gives a different dump from output beat
 0 of the ``saturation`` run on, so the comparison sees a changed output. In
 four states ``reg_rdata`` is unknown while ``reg_ack`` acknowledges a write
 until the first read loads it, in both versions.
+
+Row-cache write delay
+~~~~~~~~~~~~~~~~~~~~~
+
+The row-0 flag of the previous-code write is a four-flop shift of
+``read_row == 0``, so it lines up with a delay write only where that write
+comes exactly four edges after the issue of its read. The check
+``tb/row_cache/write_delay_check.sv`` is bound into ``hdr_row_cache`` and
+asserts at every pixel-clock edge after the first reset release that
+``delay_write`` is high exactly when a read that needs a prefetched word
+(``issue & ring_needed``) was issued four edges before, that the write goes
+to the issued word and entry, and that the previous-code write is high
+exactly when that read was of a row other than read row 0. ``make
+row-cache-write-delay`` runs it on the twelve testbench runs. All twelve
+pass, with 50,200 delay writes, 43,414 previous-code writes and 6,786 held
+in read row 0, the same counts as the previous-code check's. In ``resets``
+four issues have no write, because a reset comes within four edges of them.
+``make row-cache-write-delay-selftest`` moves the write stage one register
+earlier on a copy of the RTL, and the check then fails in all twelve runs.
+
+``make row-cache-write-delay-proof`` proves the same relation on
+``hdr_row_cache`` alone by k-induction (``tb/row_cache/write_delay.sby``),
+with the macros reduced to their pins and free read data. The timing of
+every delay write and of the previous-code write holds for any inputs and
+resets without assumptions. The write's word and entry hold under three
+assumptions on the neighbouring units, which are not proved: a beat is
+admitted only on an enabled slot and only when its word is ready, and no
+frame starts in the cycle of an issue. Both tasks fail on the moved copy
+(``make row-cache-write-delay-proof-selftest``), and an undecided proof
+fails the target.
+
+Random starts on the netlists
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make random-start-rtl`` and ``make random-start-netlist`` run the twelve
+testbench runs from a random two-state start of the design
+(``RANDOM_START_SEED``, 1 by default), on the RTL or on a netlist with the
+kit's cell models, whose flops clear on the level of ``RESET_B``. The probe
+``tb/row_cache/reset_start_probe.sv`` prints whether the synchronized pixel
+reset started asserted and the write-back count at the start and at the
+first release. A seed draws a different start on each design, so the
+netlist seeds were chosen by the probe to give the RTL's hanging condition.
+
+==============================================  ====  =====================  ============================
+Design                                          Seed  Synchronized reset     Result
+                                                      at the start
+==============================================  ====  =====================  ============================
+RTL of release 1.3                              1     asserted               8 of 12 hang, 2 beats
+                                                                             accepted, count 16 at release
+RTL copy with ``!rst_n`` in ``u_gate_fifo``'s    1     asserted               12 pass, count 0 at release
+enable
+synthesized netlist of release 1.3's RTL        4     asserted               12 pass, count 0 from the start
+synthesized netlist of release 1.3's RTL        1     released               12 pass
+final netlist of the release 1.3 layout         1     asserted               12 pass, count 0 from the start
+==============================================  ====  =====================  ============================
+
+The 26 registers behind the gate of the writer's FIFO registers are the
+read pointer, the count, the free count, the data-channel counters and
+``wlast``, and each has an asynchronous clear. In RTL simulation the clear
+acts only at a clock edge, and the gate's enable has no reset term, so the
+count keeps its start value and no frame starts. In the final netlist each
+of them is an ``sg13g2_sdfrbpq_1`` whose ``RESET_B`` comes from the pixel
+reset tree, so it is held at its reset value whenever the synchronized reset
+is low, whatever its clock does. ``make random-start-rtl`` fails by design
+on seed 1, and stays as the record of the RTL's behaviour. The runs took 66 s
+on the RTL and about 11 minutes on the final netlist, with three runs at a
+time. The simulator marks its random two-state start as a trial feature.
