@@ -179,7 +179,7 @@ proc place_decaps {} {
         }
         dict set rows $y [list [lindex [dict get $rows $y] 0] \
             [linsert [lindex [dict get $rows $y] 1] end [list [$box xMin] [$box xMax] $kind]]]
-        if {[string match {gen_lane*} [$inst getName]] && [$master isSequential]} {
+        if {[string match "[design_setting core_scope]gen_lane*" [$inst getName]] && [$master isSequential]} {
             dict set lane_bins "[expr {[$box xMin] / $bin}] [expr {$y / $bin}]" 1
         }
     }

@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] design.tcl]
 
 read_verilog $build/synth.v
-link_design turtledove_hdr
+link_design $design_name
 read_sdc $::env(SDC_FILE)
 
 set block [ord::get_db_block]
@@ -44,12 +44,17 @@ set die_width [expr {ceil($die_height * 4.0 / 3.0 / 0.48) * 0.48}]
 puts [format "outline: cells %.0f um2, macros %.0f um2, die %.2f x %.2f um (%.3f mm2), core margin %.1f um" \
     $cell_area $macro_area $die_width $die_height [expr {$die_width * $die_height / 1e6}] $core_margin]
 
-# The outline was fixed at RTL freeze from the area above, so later netlists
-# keep it and the floorplan check holds their utilization to the target.
-set die_width 2188.32
-set die_height 1640.94
-puts [format "frozen outline: die %.2f x %.2f um, utilization %.1f%%" $die_width $die_height \
-    [expr {100.0 * ($cell_area + $macro_area) / (($die_width - 2 * $core_margin) * ($die_height - 2 * $core_margin) - pow($keepout - $core_margin, 2))}]]
+# An outline fixed at RTL freeze from the area above is kept by later
+# netlists, and the floorplan check holds their utilization to the target.
+if {[llength [design_setting frozen_outline]]} {
+    lassign [design_setting frozen_outline] die_width die_height
+    puts [format "frozen outline: die %.2f x %.2f um, utilization %.1f%%" $die_width $die_height \
+        [expr {100.0 * ($cell_area + $macro_area) / (($die_width - 2 * $core_margin) * ($die_height - 2 * $core_margin) - pow($keepout - $core_margin, 2))}]]
+}
+set max_die_area [design_setting max_die_area]
+if {$max_die_area ne "" && $die_width * $die_height > $max_die_area} {
+    error [format "the die of %.0f um2 exceeds the %.0f um2 that the specification allows" [expr {$die_width * $die_height}] $max_die_area]
+}
 
 initialize_floorplan -site CoreSite \
     -die_area [list 0 0 $die_width $die_height] \
@@ -106,8 +111,7 @@ proc macros_of {master_name pattern} {
     }
     return [lsort -command {apply {{x y} {string compare [$x getName] [$y getName]}}} $found]
 }
-set wide RM_IHPSG13_1P_512x64_c2_bm_bist
-set narrow RM_IHPSG13_1P_512x16_c2_bm_bist
+lassign $sram_masters wide narrow
 set prefetch_row [macros_of $wide *prefetch*]
 set code_delay_row [macros_of $wide *code*]
 set previous_code_row [macros_of $narrow *]
@@ -131,10 +135,22 @@ set channel 60.0
 set mouth 60.0
 
 # north arm: two rows of two, pins facing south, prefetch pair inside
+# Where the east arm is wider than the keep-out, the north arm ends a passage
+# and both halos west of it rather than at the mouth.
+set stack_x [expr {$core_lx + [snap [expr {$core_ux - $macro_height - $core_lx}] $site_width]}]
 set arm_width [expr {2 * $macro_width + $channel}]
-set arm_east [expr {$keepout_x - $mouth}]
+set passage [design_setting passage]
+if {$passage eq ""} {
+    set arm_east [expr {$keepout_x - $mouth}]
+    set needed_width [expr {$arm_width + $mouth + $keepout + $halo + $core_margin}]
+} else {
+    set arm_east [expr {$stack_x - 2 * $halo - $passage}]
+    set needed_width [expr {$arm_width + 3 * $halo + $passage + $macro_height + 2 * $core_margin}]
+    if {$keepout_x - $arm_east < $mouth} {
+        error [format "the mouth beside the keep-out is %.2f um, less than %.0f um" [expr {$keepout_x - $arm_east}] $mouth]
+    }
+}
 set arm_west [expr {$arm_east - $arm_width}]
-set needed_width [expr {$arm_width + $mouth + $keepout + $halo + $core_margin}]
 puts [format "north arm: %.2f um of die width needed, %.2f um available" $needed_width $die_width]
 if {$arm_west < $core_lx + $halo} {
     error [format "the north arm needs %.2f um of die width and the outline at %.0f%% gives %.2f um" \
@@ -153,7 +169,6 @@ foreach inst $prefetch_row x [list $west_x $east_x] {
 }
 
 # east arm: turned so that the pins face west, below the keep-out
-set stack_x [expr {$core_lx + [snap [expr {$core_ux - $macro_height - $core_lx}] $site_width]}]
 set narrow_length [microns [$narrow_master getWidth]]
 set top_y [expr {$core_ly + [snap [expr {$keepout_y - $halo - $narrow_length - $core_ly}] $row_height]}]
 set lower_y [expr {$core_ly + [snap [expr {$top_y - $channel - $macro_width - $core_ly}] $row_height]}]

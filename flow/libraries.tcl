@@ -1,10 +1,38 @@
+# settings of each design
+# The 4K derivative wraps turtledove_hdr as u_core, with 1,024-word macros.
+# Its outline is derived from its netlist, because its RTL is not frozen, and
+# its north arm is placed from the east arm, which at 336.46 um is wider than
+# the keep-out, so that a passage stays between the two arms.
+set design_settings {
+    turtledove_hdr {
+        macros {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist}
+        core_scope {}
+        frozen_outline {2188.32 1640.94}
+        max_die_area {}
+        passage {}
+    }
+    turtledove_hdr_4k {
+        macros {RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_1024x16_c2_bm_bist}
+        core_scope u_core.
+        frozen_outline {}
+        max_die_area 4800000
+        passage 90.0
+    }
+}
+set design_name turtledove_hdr
+if {[info exists ::env(LAYOUT_DESIGN)] && $::env(LAYOUT_DESIGN) ne ""} {
+    set design_name $::env(LAYOUT_DESIGN)
+}
+if {![dict exists $design_settings $design_name]} { error "no flow settings for design $design_name" }
+proc design_setting {name} { dict get $::design_settings $::design_name $name }
+set sram_masters [design_setting macros]
+
 # views as the sign-off reads them: the flow platform's where it has one, else the kit's
 # The SRAM Liberty is always the kit's. The platform's copy writes the A_DOUT
 # capacitance limit as "6.4e-14" in a file whose unit is the picofarad, which
 # leaves the repair a limit of nearly zero, while the kit and the sign-off have 64 fF.
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set sram_masters {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist}
 
 proc view_file {kind name} {
     set platform_file $::platform/$kind/$name

@@ -40,7 +40,7 @@ proc cluster_centre {prefixes} {
         set name [string map {\\ {}} [$inst getName]]
         set match 0
         foreach prefix $prefixes {
-            if {[string first "$prefix." $name] == 0} { set match 1; break }
+            if {[string first "[design_setting core_scope]$prefix." $name] == 0} { set match 1; break }
         }
         if {!$match || ![[$inst getMaster] isSequential]} continue
         set box [$inst getBBox]
