@@ -272,6 +272,31 @@ synth-4k:
 	printf '%s\n' $(call design_list,$(DERIVATIVE_DESIGN),files) > $(DERIVATIVE_BUILD)/rtl.f
 	$(call synthesize_netlist,$(DERIVATIVE_BUILD)/rtl.f,$(DERIVATIVE_BUILD),$(DERIVATIVE),$(call design_list,$(DERIVATIVE_DESIGN),macros))
 
+# The derivative's layout runs the same stage rules in a make of its own,
+# with its design, file list, build folder and measurement folder. The flow
+# scripts choose their design settings by the name in LAYOUT_DESIGN.
+export LAYOUT_DESIGN = $(DESIGN)
+DERIVATIVE_MAKE = $(MAKE) --no-print-directory DESIGN=$(DERIVATIVE) RTL_LIST=$(DERIVATIVE_BUILD)/rtl.f \
+	MEASURE=build/measure_$(DERIVATIVE)
+
+ifeq ($(DESIGN),$(DERIVATIVE))
+synthesize = $(call synthesize_netlist,$(RTL_LIST),$(BUILD),$(DESIGN),$(call design_list,$(DERIVATIVE_DESIGN),macros))
+endif
+
+$(DERIVATIVE_BUILD)/rtl.f: $(DERIVATIVE_DESIGN)
+	@mkdir -p $(DERIVATIVE_BUILD)
+	printf '%s\n' $(call design_list,$(DERIVATIVE_DESIGN),files) > $@
+
+.PHONY: layout-4k ci-flow-4k check-floorplan-4k check-floorplan-4k-selftest
+layout-4k: $(DERIVATIVE_BUILD)/rtl.f
+	$(DERIVATIVE_MAKE) layout
+ci-flow-4k: $(DERIVATIVE_BUILD)/rtl.f
+	$(DERIVATIVE_MAKE) ci-flow
+check-floorplan-4k: $(DERIVATIVE_BUILD)/rtl.f
+	$(DERIVATIVE_MAKE) check-floorplan
+check-floorplan-4k-selftest: $(DERIVATIVE_BUILD)/rtl.f
+	$(DERIVATIVE_MAKE) check-floorplan-selftest
+
 # The rehearsal of the stage on the release layout, judged by its own sign-off
 # configuration, one group a run. The goals need the frozen figures of the
 # logic run and the figures of the locked goals, from placement and the bench,
@@ -523,11 +548,16 @@ check-floorplan: $(FLOORPLAN_LAYOUT)
 
 # Each bad layout is made from the CI flow's DEF and must be rejected with the
 # line given after its name.
-FLOORPLAN_FAULTS := macro_in_keepout='cell u_row_cache\.(gen_macros\.)?u_prev_code' \
+FLOORPLAN_FAULTS := macro_in_keepout='cell (u_core\.)?u_row_cache\.(gen_macros\.)?u_prev_code' \
 	pin_on_wrong_side='pin sides.*s_axis_tvalid on south.*FAIL' \
 	rotated_macro='orientation.*u_acc_delay_low.*pins face north.*FAIL' \
 	chain_on_synchronizer='chain 8.*ends on synchronizer stage.*FAIL' \
 	wire_in_keepout='wire of reg_ack'
+
+# the derivative's north arm moved east, into the passage between the arms
+ifeq ($(DESIGN),$(DERIVATIVE))
+FLOORPLAN_FAULTS += narrow_passage='passage.*u_acc_delay_low.*u_pixcode_delay.*FAIL'
+endif
 
 check-floorplan-selftest: $(FLOORPLAN_LAYOUT)
 	@mkdir -p $(MEASURE)/bad_layouts
