@@ -45,6 +45,11 @@ puts "floorplan of [$block getName] from $def_file"
 set ratio [expr {$die_width / $die_height}]
 judge outline [expr {abs($ratio / (4.0 / 3.0) - 1.0) < 0.001}] \
     [format "%.2f x %.2f um, ratio %.4f (4:3 within 0.1%%)" $die_width $die_height $ratio]
+set max_die_area [design_setting max_die_area]
+if {$max_die_area ne ""} {
+    judge "die area" [expr {$die_width * $die_height <= $max_die_area}] \
+        [format "%.0f um2 (at most %.0f)" [expr {$die_width * $die_height}] $max_die_area]
+}
 
 # utilization at the start of placement
 set physical_only {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL ENDCAP_PRE ENDCAP_POST}
@@ -92,8 +97,7 @@ judge "keep-out blockages" [expr {$placement_blocked && [llength $unblocked] == 
         [expr {$placement_blocked ? "blocked" : "open"}] [expr {[llength $unblocked] ? $unblocked : "none"}]]
 
 # macros by row cache
-set wide RM_IHPSG13_1P_512x64_c2_bm_bist
-set narrow RM_IHPSG13_1P_512x16_c2_bm_bist
+lassign $sram_masters wide narrow
 set prefetch_row {}
 set delay_row {}
 set east_arm {}
@@ -169,6 +173,18 @@ foreach inst $east_arm {
     set top [microns [$box yMax]]
     judge "east arm" [expr {$clearance < $row_height && $top <= $keepout_ly}] \
         [format "[$inst getName] %.2f um from the east core edge, top at %.2f um (keep-out from %.2f)" $clearance $top $keepout_ly]
+}
+
+# passage between the arms, from halo to halo, where the design keeps one
+set halo 20.0
+set passage [design_setting passage]
+if {$passage ne "" && [info exists arm_east] && [llength $east_arm]} {
+    set north_column [lindex [lsort -decreasing -command {apply {{x y} {expr {[[$x getBBox] xMax] - [[$y getBBox] xMax]}}}} [list $outer_east $inner_east]] 0]
+    set east_column [lindex [lsort -command {apply {{x y} {expr {[[$x getBBox] xMin] - [[$y getBBox] xMin]}}}} $east_arm] 0]
+    set width [expr {[microns [[$east_column getBBox] xMin]] - [microns [[$north_column getBBox] xMax]] - 2 * $halo}]
+    judge "passage" [expr {$width >= $passage}] \
+        [format "%.2f um between the halos of [$north_column getName] and [$east_column getName] (at least %.0f), %.2f um between the macros" \
+            $width $passage [expr {$width + 2 * $halo}]]
 }
 
 # pins by interface

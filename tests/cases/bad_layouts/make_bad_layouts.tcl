@@ -81,6 +81,16 @@ switch $fault {
         $encoder addPoint $x [expr {[$die yMax] - $keepout / 2}]
         $encoder end
     }
+    narrow_passage {
+        # The derivative's north arm moved 40 um east, into the passage.
+        foreach inst [$block getInsts] {
+            if {![regexp {u_(acc_delay|prefetch)_(low|high)\.u_macro$} [$inst getName]]} continue
+            set box [$inst getBBox]
+            $inst setPlacementStatus PLACED
+            $inst setLocation [expr {[$box xMin] + round(40.0 * $dbu)}] [$box yMin]
+            $inst setPlacementStatus FIRM
+        }
+    }
     default {
         error "unknown case $fault"
     }
