@@ -287,7 +287,16 @@ $(DERIVATIVE_BUILD)/rtl.f: $(DERIVATIVE_DESIGN)
 	@mkdir -p $(DERIVATIVE_BUILD)
 	printf '%s\n' $(call design_list,$(DERIVATIVE_DESIGN),files) > $@
 
-.PHONY: layout-4k ci-flow-4k check-floorplan-4k check-floorplan-4k-selftest
+# the global route's use of the free tracks in every gcell, as a picture
+.PHONY: congestion-map
+congestion-map: $(BUILD)/global_route.odb
+	@mkdir -p $(MEASURE)
+	BUILD_DIR=$(BUILD) SDC_FILE=$(SDC) THREADS=$(THREADS) MAP_FILE=$(MEASURE)/congestion_map.txt \
+		$(LAYOUT) scripts/congestion_map.tcl > $(MEASURE)/congestion_map.log 2>&1
+	python3 scripts/congestion_picture.py $(MEASURE)/congestion_map.txt $(MEASURE)/congestion_map.png \
+		| tee $(MEASURE)/congestion_summary.txt
+
+.PHONY: layout-4k ci-flow-4k check-floorplan-4k check-floorplan-4k-selftest congestion-map-4k
 layout-4k: $(DERIVATIVE_BUILD)/rtl.f
 	$(DERIVATIVE_MAKE) layout
 ci-flow-4k: $(DERIVATIVE_BUILD)/rtl.f
@@ -296,6 +305,8 @@ check-floorplan-4k: $(DERIVATIVE_BUILD)/rtl.f
 	$(DERIVATIVE_MAKE) check-floorplan
 check-floorplan-4k-selftest: $(DERIVATIVE_BUILD)/rtl.f
 	$(DERIVATIVE_MAKE) check-floorplan-selftest
+congestion-map-4k: $(DERIVATIVE_BUILD)/rtl.f
+	$(DERIVATIVE_MAKE) congestion-map
 
 # The rehearsal of the stage on the release layout, judged by its own sign-off
 # configuration, one group a run. The goals need the frozen figures of the
