@@ -15,6 +15,8 @@ lef_files = [
     os.path.join(kit, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef"),
     os.path.join(kit, "sg13g2_sram", "lef", "RM_IHPSG13_1P_512x64_c2_bm_bist.lef"),
     os.path.join(kit, "sg13g2_sram", "lef", "RM_IHPSG13_1P_512x16_c2_bm_bist.lef"),
+    os.path.join(kit, "sg13g2_sram", "lef", "RM_IHPSG13_1P_1024x64_c2_bm_bist.lef"),
+    os.path.join(kit, "sg13g2_sram", "lef", "RM_IHPSG13_1P_1024x16_c2_bm_bist.lef"),
 ]
 
 options = db.LoadLayoutOptions()
