@@ -72,7 +72,7 @@ $(BUILD)/spares.odb: $(BUILD)/spares.sum
 	$(call lay_out,flow/spares.tcl,spares)
 
 $(BUILD)/cts.sum: $(BUILD)/spares.odb FORCE
-	$(call fingerprint,$@,$< flow/cts.tcl flow/scan_reorder.tcl flow/scan_common.tcl flow/gated_trees.tcl flow/clusters.tcl $(FLOW_TIMED))
+	$(call fingerprint,$@,$< flow/cts.tcl flow/scan_reorder.tcl flow/scan_common.tcl flow/gated_trees.tcl flow/clusters.tcl flow/control_nets.tcl $(FLOW_TIMED))
 $(BUILD)/cts.odb: $(BUILD)/cts.sum
 	$(call lay_out,flow/cts.tcl,cts)
 

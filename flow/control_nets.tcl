@@ -183,7 +183,16 @@ proc rebuild_control_nets {} {
         lappend cells {*}[place_ties [[ord::get_db] findMaster $master] $output $group $index]
         incr index
     }
+    set roots [rebuild_control_trees $index]
+    set tree_buffers [get_cells control_tree_*]
+    set_dont_touch [get_cells [lmap cell $cells { $cell getName }]]
+    set_dont_touch $tree_buffers
+    puts [format "control nets built again: %d tie cells, %d trees of %d buffers" [llength $cells] $roots [llength $tree_buffers]]
+}
 
+# Each tree is built again from its leaves, numbered from index; returns the
+# number of trees.
+proc rebuild_control_trees {index} {
     set roots {}
     foreach inst [$::block getInsts] {
         if {![string match control_tree_* [$inst getName]]} continue
@@ -192,7 +201,6 @@ proc rebuild_control_nets {} {
         if {$driver ne "NULL" && [string match control_tree_* [[$driver getInst] getName]]} continue
         if {$net ni $roots} { lappend roots $net }
     }
-    set buffers 0
     foreach root $roots {
         set leaves {}
         set doomed {}
@@ -223,8 +231,16 @@ proc rebuild_control_nets {} {
         connect_tree_top $root control_tree_$index [build_signal_level control_tree_$index $leaves 0]
         incr index
     }
-    set tree_buffers [get_cells control_tree_*]
-    set_dont_touch [get_cells [lmap cell $cells { $cell getName }]]
-    set_dont_touch $tree_buffers
-    puts [format "control nets built again: %d tie cells, %d trees of %d buffers" [llength $cells] [llength $roots] [llength $tree_buffers]]
+    return [llength $roots]
+}
+
+# The scan-enable tree again, after the gated trees have moved the clock
+# gates to the middle of their registers, so that no leaf of it runs to a
+# gate's old place.
+proc rebuild_scan_enable_tree {} {
+    unset_dont_touch [get_cells control_tree_*]
+    set trees [rebuild_control_trees 100]
+    set_dont_touch [get_cells control_tree_*]
+    puts [format "scan-enable trees built again after the clock gates moved: %d trees of %d buffers" \
+        $trees [llength [get_cells control_tree_*]]]
 }

@@ -397,6 +397,14 @@ foreach inst [$block getInsts] {
 }
 puts "leaf buffers from the root: $leaves, $resized made smaller"
 
+# scan enable to the clock gates' new places
+# The gated trees move each clock gate to the middle of its registers, up to
+# 700 um from the scan-enable leaf that was built for its old place, and a
+# leaf of the kit's weakest buffer then drove its test enable past the
+# pin's slew limit at the slow corner.
+source [file join [file dirname [info script]] control_nets.tcl]
+rebuild_scan_enable_tree
+
 # scan chains by clock arrival
 estimate_parasitics -placement
 source [file join [file dirname [info script]] scan_reorder.tcl]
