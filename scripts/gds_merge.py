@@ -5,8 +5,24 @@ import sys
 
 import pya
 
-TOP = "turtledove_hdr"
-SRAMS = ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_512x16_c2_bm_bist"]
+# SRAMs of each design, chosen by the name in LAYOUT_DESIGN as in the flow
+DESIGN_SRAMS = {
+    "turtledove_hdr": ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_512x16_c2_bm_bist"],
+    "turtledove_hdr_4k": ["RM_IHPSG13_1P_1024x64_c2_bm_bist", "RM_IHPSG13_1P_1024x16_c2_bm_bist"],
+}
+
+
+# KLayout exits with status 0 when a script calls sys.exit with a message, so
+# each failure prints its message and exits with 1.
+def fail(message):
+    print(message, file=sys.stderr)
+    sys.exit(1)
+
+
+TOP = os.environ.get("LAYOUT_DESIGN") or "turtledove_hdr"
+if TOP not in DESIGN_SRAMS:
+    fail(f"gds_merge: no SRAMs known for design {TOP}")
+SRAMS = DESIGN_SRAMS[TOP]
 
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2")
 kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
@@ -51,7 +67,7 @@ options.lefdef_config = config
 layout = pya.Layout()
 layout.read(def_file, options)
 if not layout.has_cell(TOP):
-    sys.exit(f"gds_merge: {def_file} has no cell {TOP}")
+    fail(f"gds_merge: {def_file} has no cell {TOP}")
 top = layout.cell(TOP)
 
 # The cells read from LEF hold only their abstracts. They are emptied and
@@ -69,7 +85,7 @@ for path in gds_files:
 
 missing = sorted(name for name in abstracts if layout.cell(name).bbox().empty())
 if missing:
-    sys.exit(f"gds_merge: no layout for {len(missing)} cells, such as {', '.join(missing[:5])}")
+    fail(f"gds_merge: no layout for {len(missing)} cells, such as {', '.join(missing[:5])}")
 
 # only the design's tree, under its own top cell
 result = pya.Layout()
