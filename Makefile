@@ -322,6 +322,55 @@ eco-rehearsal:
 			--out build/rehearsal_$${groups%%,*} || exit 1; \
 	done
 
+# Metal-only ECOs on the derivative's routed layout, by the same stage script
+# with the derivative's design settings, each in a build folder of its own.
+# The start is the derivative's layout as its own make builds it. A change
+# file names the gates and nets of one layout, so the derivative's stage
+# takes its own rehearsal unless ECO is given.
+ifneq ($(DESIGN),$(DERIVATIVE))
+DERIVATIVE_ECO := $(if $(filter file,$(origin ECO)),eco/rehearsal_4k.eco,$(ECO))
+derivative_eco_build = $(DERIVATIVE_BUILD)_$(basename $(notdir $(1)))
+DERIVATIVE_ECO_BUILD := $(call derivative_eco_build,$(DERIVATIVE_ECO))
+REHEARSAL_4K_BUILD := $(call derivative_eco_build,eco/rehearsal_4k.eco)
+SIGNOFF_JOBS ?= 4
+SIGNOFF_CORES ?= $(CORES)
+
+.PHONY: metal-eco-4k eco-rehearsal-4k
+metal-eco-4k: $(DERIVATIVE_ECO_BUILD)/final.gds
+
+$(DERIVATIVE_BUILD)/final.gds: $(DERIVATIVE_BUILD)/rtl.f FORCE
+	$(DERIVATIVE_MAKE) gds
+$(DERIVATIVE_BUILD)/final.odb $(DERIVATIVE_BUILD)/final.def $(DERIVATIVE_BUILD)/synth.v: $(DERIVATIVE_BUILD)/final.gds
+
+$(DERIVATIVE_ECO_BUILD)/metal_eco.sum: $(DERIVATIVE_BUILD)/final.odb FORCE
+	$(call fingerprint,$@,$< $(DERIVATIVE_ECO) flow/metal_eco.tcl $(FLOW_TIMED))
+$(DERIVATIVE_ECO_BUILD)/final.odb: $(DERIVATIVE_ECO_BUILD)/metal_eco.sum
+	@mkdir -p $(DERIVATIVE_ECO_BUILD)/logs
+	LAYOUT_DESIGN=$(DERIVATIVE) BUILD_DIR=$(DERIVATIVE_ECO_BUILD) START_DB=$(DERIVATIVE_BUILD)/final.odb \
+		ECO_FILE=$(DERIVATIVE_ECO) SDC_FILE=$(SDC) THREADS=$(THREADS) LAYOUT_HOOKS=tools/layout_hooks.tcl \
+		$(LAYOUT) flow/metal_eco.tcl 2>&1 | tee $(DERIVATIVE_ECO_BUILD)/logs/metal_eco.log
+	! grep -E '$(SDC_WARNINGS)' $(DERIVATIVE_ECO_BUILD)/logs/metal_eco.log
+
+$(DERIVATIVE_ECO_BUILD)/final.gds: $(DERIVATIVE_ECO_BUILD)/final.odb scripts/gds_merge.py
+	LAYOUT_DESIGN=$(DERIVATIVE) klayout -b -r scripts/gds_merge.py -rd def_file=$(DERIVATIVE_ECO_BUILD)/final.def \
+		-rd gds_file=$@ 2>&1 | tee $(DERIVATIVE_ECO_BUILD)/logs/gds.log
+
+$(DERIVATIVE_ECO_BUILD)/final.def $(DERIVATIVE_ECO_BUILD)/final.v: $(DERIVATIVE_ECO_BUILD)/final.odb
+
+# The derivative's rehearsal, judged by its own sign-off configuration in the
+# same groups as the released rehearsal, SIGNOFF_JOBS jobs a run on
+# SIGNOFF_CORES.
+eco-rehearsal-4k:
+	$(MAKE) --no-print-directory metal-eco-4k ECO=eco/rehearsal_4k.eco
+	$(MAKE) --no-print-directory compare-gds COMPARE_BEFORE=$(DERIVATIVE_BUILD)/final.gds \
+		COMPARE_AFTER=$(REHEARSAL_4K_BUILD)/final.gds MEASURE=build/measure_$(DERIVATIVE)
+	$(MAKE) --no-print-directory check-warnings LOGS=$(REHEARSAL_4K_BUILD)/logs STAGES="metal_eco gds"
+	for groups in logic,placement,bench,goals timing routing; do \
+		taskset -c $(SIGNOFF_CORES) signoff run signoff/turtledove_hdr_4k_rehearsal.toml -j $(SIGNOFF_JOBS) \
+			--only $$groups --out build/rh4k_$${groups%%,*} || exit 1; \
+	done
+endif
+
 # timing views, one session for each corner, and the constraints of each
 # mode, of the respin layout
 $(BUILD)/handoff/$(DESIGN)_slow.lib: $(BUILD)/final.odb flow/views.tcl
