@@ -1,0 +1,22 @@
+# The NOR gate that drives the D input of u_core.u_reg_file.noise_write[0]
+# moves to a spare of the register file's cluster 34 um away, and keeps its
+# function. It is the nearest such gate to the cluster, so the new wires stay
+# short and the timing of the path is hardly changed.
+
+spare spare_reg_file_nor2_0 nor2
+
+# spare inputs from the gate's input nets
+disconnect spare_reg_file_nor2_0 A
+disconnect spare_reg_file_nor2_0 B
+connect spare_reg_file_nor2_0 A net4509
+connect spare_reg_file_nor2_0 B net5141
+
+# output net to the spare
+disconnect _51607_ Y
+connect spare_reg_file_nor2_0 Y _25832_
+
+# old gate tied off, output open
+disconnect _51607_ A
+disconnect _51607_ B
+tie _51607_ A 0
+tie _51607_ B 0
