@@ -10,7 +10,9 @@ accumulator is written back to DRAM and streamed out.
 
 The block is one flat macro, ``turtledove_hdr``, in IHP SG13G2. It runs at a
 120 MHz pixel clock, processes two pixels a cycle, and contains six
-single-port SRAMs. What is seen at the ports and registers is given in the
+single-port SRAMs. A second macro from the same RTL, ``turtledove_hdr_4k``,
+takes frames up to 4,096 x 2,160 with 1,024-word row caches (derivative for
+4K frames, below). What is seen at the ports and registers is given in the
 interface description (Turtledove-HDR interface), and this document gives the
 arithmetic, the structure and the physical plan.
 
@@ -18,7 +20,8 @@ Frames and pixels
 -----------------
 
 A frame has ``W`` columns and ``H`` rows. ``W`` is a multiple of 4 from 64 to
-1920, and ``H`` runs from 2 to 1080. Pixel ``(y, x)`` is in row ``y`` and
+1920, and ``H`` runs from 2 to 1080. In ``turtledove_hdr_4k`` ``W`` runs up to
+4,096 and ``H`` up to 2,160. Pixel ``(y, x)`` is in row ``y`` and
 column ``x``. An input beat carries columns ``2j`` and ``2j+1`` of one row,
 and an output beat carries the same two columns of the blended row.
 
@@ -212,6 +215,12 @@ no write in read row 0. A flag of ``read_row == 0``, shifted through four
 flops to line up with the write, holds its write enable, so that after
 power-up no macro is written from delay words that nothing has written. The
 accumulator delay rows are written in every row.
+
+The parameterized row cache selects the 512-word wrappers or the 1,024-word
+ones (``RM_IHPSG13_1P_1024x64_c2_bm_bist``, ``RM_IHPSG13_1P_1024x16_c2_bm_bist``)
+by the size of its ring, in a generate block, so the macros stand at
+``u_row_cache.gen_macros.u_*.u_macro`` in both parts of the main line. Release
+1.3's RTL has them at ``u_row_cache.u_*.u_macro``.
 
 The SRAM's clock-to-output time is 6.5 ns at the slow corner, which leaves
 under 1 ns for a single-cycle read. Reads never come in consecutive cycles
@@ -514,6 +523,84 @@ north edge in the mouth. The lanes lie in the middle of the core from west to
 east, the register file beside them, the DRAM reader and writer along the
 south edge and the output stage at the east.
 
+Derivative for 4K frames
+------------------------
+
+``turtledove_hdr_4k`` has the ports of ``turtledove_hdr`` and instantiates it
+as ``u_core`` with the parameters ``MAX_WIDTH`` of 4,096 and ``MAX_HEIGHT``
+of 2,160, whose defaults of 1,920 and 1,080 give the released design. The
+arithmetic, the lanes, the DRAM engine, the register file and every timing
+and power target are those of the released design. Each count is as wide as
+the largest value that it holds, not as the address that it feeds. A row of
+4,096 pixels fills the 1,024-word row cache exactly, so the word counts need
+11 bits where the address needs 10, and the row counters run one past the
+flush row.
+
+=======================================================  ==============  ==============  ===========================
+Count                                                    Released        Derivative      Width
+=======================================================  ==============  ==============  ===========================
+``FRAME_SIZE`` width field, frame width                  11 bits         13 bits         ``$clog2(MAX_WIDTH+1)``
+``FRAME_SIZE`` height field, row counters, ``read_row``  11 bits         12 bits         ``$clog2(MAX_HEIGHT+2)``
+beat counters                                            10 bits         11 bits         ``$clog2(MAX_WIDTH/2)``
+row words, the reader's and writer's word counts         9 bits          11 bits         ``$clog2(MAX_WIDTH/4+1)``
+row-cache addresses, ring pointers                       9 bits          10 bits         ``$clog2(MAX_WIDTH/4)``
+ring count, the reader's credit                          10 bits         11 bits         address bits + 1
+the reader's rows left                                   11 bits         12 bits         as the height field
+=======================================================  ==============  ==============  ===========================
+
+The burst, in-flight, FIFO and reservation counts, the DRAM addresses and
+the lanes do not depend on the frame size. The derivative synthesizes to
+37,795 standard cells, of which 11,709 are flops (29 more, the extra bits
+of the table) and 302 clock gates. ``make equivalence-release`` proves the
+synthesized netlist of ``rtl/`` at its defaults equal to that of release
+1.3's RTL register by register, with no point left open.
+
+The 1,024-word macros are 784.48 x 336.46 um and 236.8 x 336.46 um, 1.40 mm2
+in all. Their clock-to-output time at the slow corner is 7.3 to 7.4 ns, and
+the two-cycle capture leaves about 9 ns for the clock offset and the wires
+from the macro pins to the capture flops.
+
+The outline follows the released rule from the derivative's netlist:
+
+==========================================  ==================
+Item                                        Value
+==========================================  ==================
+standard cells, flops at scan-flop area     1,002,483 um2
+five 1024x64 and one 1024x16 SRAM           1,399,404 um2
+sum over 0.52, core less keep-out           4,619,013 um2
+core margin                                 10 um
+keep-out inside the core, 240 x 240 um      57,600 um2
+die, height on the row grid, 4:3            2,520.96 x 1,890.42 um
+die area (at most 4,800,000 um2)            4,765,673 um2
+starting utilization                        52.1%
+==========================================  ==================
+
+Turned to face west, the east arm's macros are 336.46 um wide, 86 um more
+than the keep-out, so the released rule, a mouth of 60 um beside the
+keep-out, would make the north arm overlap the east arm (Turtledove-HDR
+design review, D1). The east arm is placed first, against the east core
+edge below the keep-out, and the north arm ends two halos and a passage of
+at least 90 um west of it. The passage carries the register port, the outer
+row's east exits and the pins of the upper east macros. The lower-left
+corners of the macros are, in um:
+
+=======================  ======================  ===========
+Macro                    Corner                  Orientation
+=======================  ======================  ===========
+``u_acc_delay_high``     414.72, 1,538.46        R0
+``u_acc_delay_low``      1,259.52, 1,538.46      R0
+``u_prefetch_high``      414.72, 1,141.56        R0
+``u_prefetch_low``       1,259.52, 1,141.56      R0
+``u_pixcode_delay``      2,174.40, 536.76        R270
+``u_prev_code``          2,174.40, 1,383.48      R270
+=======================  ======================  ===========
+
+The channel between the rows is 60.4 um, the gap between the columns
+60.3 um, the passage 90.4 um between the halos and the mouth 227 um. The
+pins stand on the released edges, and the clock root at the core's centre,
+because the insertion delay over the larger die is the derivative's main
+clock risk.
+
 Power grid and clock tree
 -------------------------
 
@@ -542,6 +629,17 @@ every window, idle included. The insertion delay at the slow corner is at
 most 2.7 ns to every flop and SRAM clock pin. The SRAM clocks join the tree
 near its root and lead the flops to help the read path, and each SRAM clock
 pin has a buffer just beyond its halo.
+
+Every leaf of a clock tree serves at most eight loads within a reach of
+300 um of half perimeter, which keeps the edge of an ``sg13g2_buf_4`` leaf at
+about 0.11 ns at the typical corner and 0.17 ns at the slow one. The trees
+behind the clock gates cut each gate's registers by location, the tree
+builder's sink clusters keep to the same diameter, a gate joins its sources'
+leaf only where that leaf stays within the reach, and a leaf of clock gates
+that spans further is split with a copy of its buffer. The scan-enable tree
+is built again after the gates have moved to the middle of their registers.
+Release 1.3's layout comes from the flow of release 1.2 and predates these
+rules.
 
 Power
 -----
