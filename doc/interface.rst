@@ -1,7 +1,9 @@
 Turtledove-HDR interface
 ========================
 
-This is what is seen at the ports and registers of ``turtledove_hdr``. The
+This is what is seen at the ports and registers of ``turtledove_hdr`` and of
+its derivative for 4K frames, ``turtledove_hdr_4k``, which has the same ports
+and registers and differs only where this description says so. The
 arithmetic that turns input pixels and accumulator words into results is in
 the specification (Turtledove-HDR specification, arithmetic).
 
@@ -156,8 +158,8 @@ Reads
 Each row is read in bursts of 16 beats, and the last burst of a row has the
 remaining ``(W / 4) mod 16`` beats if that is not zero. No burst crosses a
 256-byte boundary. Rows are read in order from row 0, at most 64 words in at
-most eight bursts are in flight, and the reader stays at most 512 words ahead
-of the input. Sixty-four words cover a read latency of about 90 cycles at one
+most eight bursts are in flight, and the reader stays at most 512 words
+(1,024 in ``turtledove_hdr_4k``) ahead of the input. Sixty-four words cover a read latency of about 90 cycles at one
 word every two cycles, also where short bursts at the row ends leave fewer
 words in each burst.
 ``m_axi_rready`` is registered. Read data is used as returned, and a
@@ -207,7 +209,8 @@ Addr   Name            Access  Fields
                                4 WRITE_ERROR (sticky, write 1 to clear); 8 RUNNING (active
                                bank enabled and in range), 9 BUSY (a frame in progress or
                                draining) (read only)
-0x008  FRAME_SIZE      RW      10:0 width ``W``, 26:16 height ``H`` (banked)
+0x008  FRAME_SIZE      RW      10:0 width ``W``, 26:16 height ``H`` (banked); 12:0 and
+                               27:16 in ``turtledove_hdr_4k``
 0x00C  EXPOSURE        RW      15:0 exposure ratio ``G``, U5.11 (banked)
 0x010  SAT_THRESHOLD   RW      12:0 threshold ``T`` (banked)
 0x014  ACC_BASE        RW      31:0 byte address of pixel (0, 0) (banked)
@@ -218,10 +221,12 @@ Addr   Name            Access  Fields
 =====  ==============  ======  ===========================================================
 
 Reads of banked registers return the pending bank. Every register resets to
-0.
+0. Bits outside the fields must be written 0, so that a setting
+written for ``turtledove_hdr`` keeps its meaning in ``turtledove_hdr_4k``,
+whose wider ``FRAME_SIZE`` fields take bits 12:11 and 27.
 
-A setting is in range when ``W`` is a multiple of 4 from 64 to 1920, ``H`` is
-from 2 to 1080, ``ACC_BASE`` and ``ROW_STRIDE`` are multiples of 256, and
+A setting is in range when ``W`` is a multiple of 4 from 64 to 1920 (4,096
+in ``turtledove_hdr_4k``), ``H`` is from 2 to 1080 (2,160), ``ACC_BASE`` and ``ROW_STRIDE`` are multiples of 256, and
 ``ROW_STRIDE`` is at least ``4 * W``.
 
 Requests that meet
