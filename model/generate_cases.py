@@ -55,11 +55,14 @@ RESET_NS = 160
 
 
 class Case:
+    design = tm.RELEASED
+    header = HEADER
+
     def __init__(self, name, seed):
         self.name = name
         self.rng = random.Random(seed)
         self.dram = tm.Dram()
-        self.block = tm.Block(self.dram)
+        self.block = tm.Block(self.dram, self.design)
         self.beats = []
         self.ops = []
         self.frames = []
@@ -252,7 +255,7 @@ class Case:
 
         def dump(name, lines):
             with open(os.path.join(folder, name), "w") as handle:
-                handle.write(HEADER)
+                handle.write(self.header)
                 handle.write("".join(line + "\n" for line in lines) or "0\n")
 
         dump("in.hex", [f"{gap:03x}{hold:01x}{tuser << 1 | tlast:01x}{tdata:08x}"

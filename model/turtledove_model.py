@@ -28,6 +28,22 @@ BUSY = 1 << 9
 VALUE_MAX = (1 << 24) - 1
 
 
+class Design:
+    """Frame size range and FRAME_SIZE fields of one macro."""
+
+    def __init__(self, name, width_max, height_max, width_bits, height_bits):
+        self.name = name
+        self.width_max = width_max
+        self.height_max = height_max
+        self.width_mask = (1 << width_bits) - 1
+        self.height_mask = (1 << height_bits) - 1
+
+
+RELEASED = Design("turtledove_hdr", 1920, 1080, 11, 11)
+DERIVATIVE_4K = Design("turtledove_hdr_4k", 4096, 2160, 13, 12)
+DESIGNS = {design.name: design for design in (RELEASED, DERIVATIVE_4K)}
+
+
 def signed16(value):
     value &= 0xFFFF
     return value - 0x10000 if value & 0x8000 else value
@@ -76,7 +92,8 @@ FIELDS = ("enable", "width", "height", "exposure", "threshold", "base", "stride"
 
 
 class Bank:
-    def __init__(self):
+    def __init__(self, design=RELEASED):
+        self.design = design
         self.enable = 0
         self.width = 0
         self.height = 0
@@ -88,7 +105,7 @@ class Bank:
         self.alpha = [0] * 64
 
     def copy(self):
-        other = Bank()
+        other = Bank(self.design)
         for name in FIELDS:
             setattr(other, name, getattr(self, name))
         other.noise = list(self.noise)
@@ -96,8 +113,8 @@ class Bank:
         return other
 
     def in_range(self):
-        return (self.width % 4 == 0 and 64 <= self.width <= 1920
-                and 2 <= self.height <= 1080
+        return (self.width % 4 == 0 and 64 <= self.width <= self.design.width_max
+                and 2 <= self.height <= self.design.height_max
                 and self.base % 256 == 0 and self.stride % 256 == 0
                 and self.stride >= 4 * self.width)
 
@@ -198,15 +215,16 @@ def alpha_indices(bank, dram, rows):
 class Block:
     """Register file, input stage and frame sequencing at beat level."""
 
-    def __init__(self, dram):
+    def __init__(self, dram, design=RELEASED):
         self.dram = dram
+        self.design = design
         self.outputs = []
         self.frames = []
         self.reset()
 
     def reset(self):
-        self.pending = Bank()
-        self.active = Bank()
+        self.pending = Bank(self.design)
+        self.active = Bank(self.design)
         self.commit = 0
         self.status = 0
         self.state = "idle"
@@ -225,8 +243,8 @@ class Block:
         elif address == STATUS:
             self.status &= ~(data & 0x1F)
         elif address == FRAME_SIZE:
-            bank.width = data & 0x7FF
-            bank.height = (data >> 16) & 0x7FF
+            bank.width = data & self.design.width_mask
+            bank.height = (data >> 16) & self.design.height_mask
         elif address == EXPOSURE:
             bank.exposure = data & 0xFFFF
         elif address == SAT_THRESHOLD:
@@ -393,6 +411,25 @@ def self_test():
     noise[0] = 4095
     beats, words = process_frame(bank, flat, [[1000] * 4], partial=[1000, 1000])
     checks.append(("partial row codes", [words[4 * x] >> 28 for x in range(4)], [5, 3, 1, 0]))
+
+    # range and FRAME_SIZE fields of both designs
+    limits = Bank(DERIVATIVE_4K)
+    limits.width, limits.height, limits.stride = 4096, 2160, 16384
+    checks.append(("4K limits in range", limits.in_range(), True))
+    limits.width = 4100
+    checks.append(("4K width 4100", limits.in_range(), False))
+    limits.width, limits.height = 4096, 2161
+    checks.append(("4K height 2161", limits.in_range(), False))
+    limits.width, limits.height, limits.stride = 1924, 1081, 7936
+    released = limits.copy()
+    released.design = RELEASED
+    checks.append(("1924 x 1081", (limits.in_range(), released.in_range()), (True, False)))
+    fields = []
+    for design in (RELEASED, DERIVATIVE_4K):
+        block = Block(Dram(), design)
+        block.write(FRAME_SIZE, 0xF870F000 | 0x0FFF0FFF)
+        fields.append(block.read(FRAME_SIZE))
+    checks.append(("FRAME_SIZE fields", fields, [0x07FF07FF, 0x0FFF1FFF]))
 
     failed = 0
     for name, got, expected in checks:
