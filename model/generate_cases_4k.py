@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 """Testbench cases of turtledove_hdr_4k, written into tests/cases/workload_4k/,
-tests/cases/stalls_resets_4k/ and tests/cases/limits_4k/."""
+tests/cases/stalls_resets_4k/, tests/cases/limits_4k/ and tests/cases/malformed_4k/."""
 
 import filecmp
 import os
@@ -201,10 +201,67 @@ def limits_4k():
     return case
 
 
+def malformed_4k():
+    case = Case("malformed_4k", 34)
+    case.meta["timeout_us"] = 3000
+    wide = settings(case.rng, 4096, 3, 0x50000000)
+    case.region(wide)
+    case.program(wide)
+
+    def scene():
+        return case.scene(4096, 3)
+
+    # faults at 4,096 wide, each followed by a good frame
+    case.frame(scene())
+    case.frame(scene(), fault=("early", 1, 1000))
+    case.frame(scene())
+    case.frame(scene(), fault=("late", 2))
+    case.frame(scene())
+    case.frame(scene(), cut=(1, 1500))
+    case.frame(scene())
+    case.frame(scene(), cut=(2, 0))
+    case.frame(scene())
+
+    # beats without tuser between frames set FRAME_ERROR on their own
+    case.drain()
+    case.read(tm.STATUS, status_of(case), mask=0x31F)
+    case.write(tm.STATUS, tm.FRAME_ERROR)
+    case.read(tm.STATUS, status_of(case), mask=0x31F)
+    case.frame(case.scene(4096, 1), tuser=False)
+    case.drain()
+    case.read(tm.STATUS, status_of(case), mask=0x31F)
+    case.write(tm.STATUS, tm.FRAME_ERROR)
+
+    # the next frame offered in the middle of the flush pass waits for its end
+    case.frame(scene())
+    case.frame(scene(), gap=lambda position: 600 if position == 0 else 0)
+
+    # A tuser in row 0 ends the frame with no row, and the held beat starts
+    # the next one at once. At beat 1 the held beat enters the second skid
+    # entry while the first waits for the prefetch. At beat 28 of a 64-pixel
+    # frame of two rows every read has returned, so the next frame may start
+    # while the codes of the broken row are still being written.
+    small = settings(case.rng, 64, 2, 0x51000000)
+    case.region(small)
+    case.drain()
+    case.program(small)
+    case.frame(case.scene(64, 2))
+    case.frame(case.scene(64, 2), cut=(0, 1))
+    case.frame(case.scene(64, 2))
+    case.frame(case.scene(64, 2), cut=(0, 28))
+    case.frame(case.scene(64, 2))
+    case.frame(case.scene(64, 2), cut=(0, 28))
+    case.frame(case.scene(64, 2), cut=(0, 1))
+    case.frame(case.scene(64, 2))
+    final_checks(case)
+    return case
+
+
 CASES = {
     "workload_4k": workload_4k,
     "stalls_resets_4k": stalls_resets_4k,
     "limits_4k": limits_4k,
+    "malformed_4k": malformed_4k,
 }
 
 

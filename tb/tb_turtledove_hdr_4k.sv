@@ -215,6 +215,7 @@ module tb_4k;
   int holds = 0;
   int accepted = 0;
   longint accept_cycle [0:MAX_BEATS-1];
+  longint offer_cycle [0:MAX_BEATS-1];
   realtime accept_time [0:MAX_BEATS-1];
   int out_index = 0;
   int frame_index = 0;
@@ -408,6 +409,7 @@ module tb_4k;
       end else begin
         if (entry[36])
           holds++;
+        offer_cycle[accepted] = cycle + 1;
         s_axis_tvalid <= 1;
         s_axis_tuser <= entry[33];
         s_axis_tlast <= entry[32];
@@ -489,6 +491,36 @@ module tb_4k;
         if (accept_cycle[first + 2] <= prefetch_done[f])
           fail($sformatf("frame %0d: input beat %0d accepted %0d cycles before the last read beat of row 0",
                          f, first + 2, prefetch_done[f] - accept_cycle[first + 2]));
+      end
+    end
+  endtask
+
+  // The flush pass after the last row of a frame takes at least one cycle
+  // for each beat of a row, and s_axis_tready is low through it. A beat
+  // offered well after the decision to stall must wait for its end. Stalls
+  // can delay the admission of the last beat and the start of the flush, so
+  // only runs without random stalls or latencies are judged.
+  int flushes_checked = 0;
+
+  task automatic check_flush();
+    if (flags[FLAG_AXI_STALLS] || flags[FLAG_OUTPUT_STALLS] || flags[FLAG_RANDOM_LATENCY])
+      return;
+    for (int f = 0; f < frame_count; f++) begin
+      int half;
+      int last;
+      longint offered;
+      if (!frames[f][24 + FRAME_BOUND])
+        continue;
+      half = int'(frames[f][55:44]);
+      last = int'(frames[f][79:56]) + int'(frames[f][43:32]) * half - 1;
+      if (last + 1 >= accepted)
+        continue;
+      offered = offer_cycle[last + 1];
+      if (offered >= accept_cycle[last] + 8 && offered < accept_cycle[last] + half) begin
+        flushes_checked++;
+        if (accept_cycle[last + 1] < accept_cycle[last] + half)
+          fail($sformatf("input beat %0d accepted %0d cycles after the last beat of frame %0d, within its flush pass of %0d cycles",
+                         last + 1, accept_cycle[last + 1] - accept_cycle[last], f, half));
       end
     end
   endtask
@@ -1288,6 +1320,8 @@ module tb_4k;
           $readmemh({"tests/cases/", test_name, "/dram_expect.hex"}, image);
           check_image(meta[5]);
           check_prefetch();
+          check_flush();
+          $display("checked %0d flush passes against beats offered during them", flushes_checked);
           $display("checked %0d read and %0d write bursts against their boundaries",
                    u_bounds.read_bursts, u_bounds.write_bursts);
           if (power_up_mode == POWER_UP_CFG_FIRST)
