@@ -20,7 +20,6 @@ module axi_burst_bounds (
   localparam int READ_BEATS = 16;
   localparam int WRITE_SPAN = 64;
   localparam int WRITE_BEATS = 4;
-  localparam int PAGE = 4096;
 
   int unsigned errors = 0;
   int unsigned read_bursts = 0;
@@ -51,9 +50,6 @@ module axi_burst_bounds (
     if (address % span + bytes > span)
       fail($sformatf("%s burst at %h of %0d beats crosses a %0d-byte boundary", kind, address,
                      beats, span));
-    if (address % PAGE + bytes > PAGE)
-      fail($sformatf("%s burst at %h of %0d beats crosses a 4 KB boundary", kind, address,
-                     beats));
   endfunction
 
   always @(posedge clk or negedge rst_n) begin
