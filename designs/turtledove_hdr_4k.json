@@ -47,7 +47,33 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "tb_4k",
+    "files": [
+      "tb/axi_dram_model.sv",
+      "tb/axi_burst_bounds.sv",
+      "tb/tb_turtledove_hdr_4k.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload_4k",
+      "+test=stalls_resets_4k +seed=1 +verilator+rand+reset+2",
+      "+test=limits_4k",
+      "+test=malformed_4k",
+      "+test=backpressure +seed=2 +verilator+rand+reset+2 +verilator+seed+2 +pix_reset_delay_ns=100",
+      "+test=settings",
+      "+test=resets +verilator+rand+reset+2",
+      "+test=reset_handshake +verilator+rand+reset+2",
+      "+test=malformed +verilator+rand+reset+2 +verilator+seed+4 +pix_reset_delay_ns=2000",
+      "+test=saturation +verilator+rand+reset+2 +verilator+seed+3 +pix_reset_delay_ns=165",
+      "+test=axi_errors",
+      "+test=throughput"
+    ]
+  },
   "spec": "doc/specification.rst",
   "model": "model/turtledove_model.py",
   "macros": [

@@ -2,7 +2,7 @@ include = ["signoff/turtledove_hdr_4k.limits.toml"]
 
 # The derivative for frames up to 4,096 x 2,160: the same RTL as
 # turtledove_hdr with its width and height parameters set, and 1,024-word
-# row-cache macros. Its own testbench is not written yet.
+# row-cache macros.
 design = "designs/turtledove_hdr_4k.json"
 
 [vars]
@@ -83,3 +83,14 @@ reason = "read data is loaded when the access is performed and held until the re
 scheme = "qualified"
 from = ["u_core.u_reg_port.xfer_addr", "u_core.u_reg_port.xfer_wdata", "u_core.u_reg_port.xfer_we"]
 reason = "address, data and direction are loaded only when a request starts and held without reset until the acknowledge; the register file uses them only after the synchronized request rises"
+
+# released cases in range on both designs that the twelve runs leave out
+[[extra_bench]]
+top = "tb_4k"
+files = ["tb/axi_dram_model.sv", "tb/axi_burst_bounds.sv", "tb/tb_turtledove_hdr_4k.sv"]
+plusargs = ["+test=workload", "+test=tall", "+test=backpressure +seed=1"]
+
+[power]
+workload = "test=workload_4k"
+from_ns = "full_from_ns"
+to_ns = "full_to_ns"
