@@ -7,7 +7,9 @@ and the plan and then the specification were fixed. Rows R1 to R9 come from
 the first review of the plan and rows S1 to S5 from a second review of the
 fixed plan. Rows T1 to T4 are faults that a test and measurements found
 later, whose fixes changed the plan, and which were reviewed in the same
-way. The runs named in the last columns are those of the testbench
+way. Rows D1 to D3 come from the review of the plan of the derivative for 4K
+frames, ``turtledove_hdr_4k``, by a reviewer who had the requirements, the
+whole plan and the released design's documents. The runs named in the last columns are those of the testbench
 (Turtledove-HDR verification, runs), and the result is that of the latest
 run against the RTL.
 
@@ -226,3 +228,49 @@ run against the RTL.
        cells.
      - SRAM pin check on the final netlist, previous-code check, all runs
      - pass
+   * - D1
+     - The derivative's east arm of 1,024-word macros, turned to face west, is
+       336.46 um wide, 86 um wider than the keep-out. With the released
+       60 um mouth the north arm's east column ends 310 um from the die's
+       east edge and overlaps the east arm by 36 um (76 um with halos) over
+       473 um of height, so the macro placement fails.
+     - high
+     - The east arm is placed first and the north arm ends two halos and a
+       passage of at least 90 um west of it, about 480 um from the die's east
+       edge, which leaves a mouth of about 230 um. The passage carries about
+       300 nets.
+     - the derivative's floorplan check with its negative test, global route
+       with its congestion map, the sign-off's macro checks (run record 17)
+     - pass; the released rule failed the macro placement (MPL-0041)
+   * - D2
+     - Parameterizing ``rtl/`` and editing the flow break release 1.3's
+       build: make rebuilt release 1.2's layout from ``rtl/`` with the change
+       patch reversed, the patch no longer applies once ``read_row`` is 12
+       bits, and any flow change moves the DEF checksum. CI does not build
+       the start, so the break would show only at the next full sign-off.
+     - high
+     - Each released database is built from its release commit's own tree,
+       taken from the repository's history, and the change patch is applied
+       forward to a copy of release 1.2's RTL, which must give release 1.3's
+       RTL. ``rtl/`` at its defaults is proved equal to release 1.3's RTL
+       after synthesis.
+     - clean-checkout rebuild of release 1.3 after the main line's RTL and
+       flow changed, start and final DEF checksums against runs 28 and 34;
+       ``make equivalence-release``
+     - pass
+   * - D3
+     - At ``W`` = 4,096 a row is exactly 1,024 words, which needs 11 bits
+       where the address needs 10. Counts kept as wide as the address give
+       ``row_words = 0``: the writer never issues a burst, the write-back
+       FIFO fills in input row 1 and admission stops, and the reader issues
+       32-beat bursts across the 256-byte boundary. At ``H`` = 2,160 the
+       11-bit row counts stop at 2,047.
+     - high
+     - Every count is sized from the largest value that it must hold:
+       words 1,024 (11 bits), beats 2,048, rows 2,160 with the flush row
+       (12 bits), ring credit 1,024 (11 bits) (Turtledove-HDR specification,
+       derivative for 4K frames).
+     - the derivative's bench cases at ``W`` = 4,096 and ``H`` = 2,160
+       against the model, with the burst-boundary check on the DRAM port
+     - pass on the derivative's RTL; two copies with the faults of the
+       finding fail

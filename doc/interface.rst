@@ -125,7 +125,9 @@ row.
 
 The latency is at most 18 cycles for every column of rows 0 to ``H-2`` when
 ``m_axis_tready`` is high from the acceptance of the beat to the presentation
-of the output, and the next input beat of the same row, if there is one, is
+of the output, every output beat still ahead of it at that acceptance met
+the same condition (a beat queued behind one that ``m_axis_tready`` held
+waits for it), and the next input beat of the same row, if there is one, is
 accepted at most 5 cycles after the beat that carries the column, and the
 DRAM answers within about 90 cycles, as in the throughput condition below.
 Write responses held for hundreds of cycles fill the write-back FIFO, and

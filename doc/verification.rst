@@ -943,3 +943,211 @@ is low, whatever its clock does. ``make random-start-rtl`` fails by design
 on seed 1, and stays as the record of the RTL's behaviour. The runs took 66 s
 on the RTL and about 11 minutes on the final netlist, with three runs at a
 time. The simulator marks its random two-state start as a trial feature.
+
+Derivative for 4K frames
+------------------------
+
+``turtledove_hdr_4k`` takes frames up to 4,096 x 2,160, with the width in
+bits 12:0 and the height in bits 27:16 of ``FRAME_SIZE``. The model takes
+the design as a record of its range and field widths, and the released
+design stays its default. ``python3 model/generate_cases_4k.py
+--compare-released`` regenerates every released case under the models of
+both designs and compares each file with the committed one. All eleven are
+unchanged under the released model. Under the derivative's model all but
+``limits`` are unchanged, so their settings are in range on both designs.
+``limits`` expects widths of 1,924 and heights of 1,081 to be dropped, and
+the derivative runs them. The comparison was seen to fail on nine cases
+with the blend's rounding term changed from 512 to 511.
+
+The derivative's testbench (``tb/tb_turtledove_hdr_4k.sv``, top module
+``tb_4k``) plays the same case files into ``turtledove_hdr_4k`` with the
+released testbench's checks and figures, and differs from it as follows.
+
+- Its arrays take 131,072 input beats and DRAM lines.
+- Frame gaps are held to the vertical blanking of the derivative's formats
+  (below).
+- The cycles that a full-rate frame takes beyond one a beat, from its first
+  beat to the next frame's first beat, are held to the same blanking. The
+  frame gap starts the count at the next frame's first accepted beat, which
+  the skid buffer takes before the prefetch of row 0 is complete, so it
+  leaves that wait out.
+- The output latency is judged only where every output beat still ahead of
+  the beat at the acceptance of its completing input beat was judged as
+  well (output latency, below).
+- A beat offered at least 8 cycles after the last beat of a complete frame
+  and before one row time has passed must not be accepted before that row
+  time has passed, because ``s_axis_tready`` is low during the flush pass,
+  which takes at least one cycle for each beat of a row. Runs with random
+  stalls or latencies are not judged, because a stall can delay the start
+  of the flush.
+- ``tb/axi_burst_bounds.sv`` fails on every burst that is offered, accepted
+  or not, with an address not aligned to 16 bytes, more than 16 read or 4
+  write beats, or a span across its 256-byte (read) or 64-byte (write)
+  boundary, and on write data whose count of beats up to ``wlast`` differs
+  from its burst. The DRAM model's checks of accepted bursts stay as they
+  are.
+
+Blanking
+~~~~~~~~
+
+At 120 MHz a frame at 15 frames/s lasts 8,000,000 cycles, and one at 30
+frames/s 4,000,000. With one input beat a cycle, 3,840 x 2,160 pixels take
+4,147,200 cycles and 2,688 x 1,520 take 2,042,880, which leaves 3,852,800
+and 1,957,120 cycles. Every gap and overhead is held to the smaller,
+1,957,120 cycles.
+
+Output latency
+~~~~~~~~~~~~~~
+
+The interface description bounds the latency when ``m_axis_tready`` is high
+from the acceptance of the completing beat to the presentation. Where a low
+``m_axis_tready`` has left beats queued in the output FIFO, a later beat
+waits behind them, and at one input beat a cycle the queue does not drain
+however long the ready stays high. The released testbench on the RTL of
+release 1.3 fails its ``backpressure`` case with ``+seed=7`` (19 cycles) and
+``+seed=9`` (21 cycles) for that reason. The derivative's testbench
+therefore judges a beat only when the output beat before it was judged too
+or had left before the beat's completing input was accepted, and it prints
+how many other beats left beyond the bound. In runs with random
+``m_axis_tready`` stalls no beat is then judged, so the bound is checked in
+the runs that hold ``m_axis_tready`` high.
+
+Cases
+~~~~~
+
+``model/generate_cases_4k.py`` writes four cases in the released format.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 62 22
+
+   * - Case
+     - Stimulus and checks
+     - Rule covered
+   * - workload_4k
+     - Three frames of 4,096 x 8 at full rate on one buffer, two of 2,688 x 8
+       on another, then a frame of 4,096 x 4 at one valid beat in four and
+       20 us with no valid input. Frame size, base and stride are changed
+       with ``COMMIT`` in mid-frame, so that no register write holds the
+       input. DRAM read latency 88 cycles, write response 60. Workload
+       figures.
+     - interface, throughput and latency
+   * - stalls_resets_4k
+     - Frames of 4,096 x 3 and 4,092 x 3 (read bursts of 15 and write bursts
+       of 3 beats at each row end) with 30% random stalls on
+       ``m_axis_tready`` and every AXI ready and valid, random DRAM latency
+       from 1 to 90 cycles, random input gaps and ``awready`` and ``wready``
+       held low for 150 of every 700 cycles. Then ``pix_rst_n`` alone at
+       input beat 3,000 of a frame, ``cfg_rst_n`` alone during a write at
+       beat 2,500, and both together at beat 4,000, each for 160 ns, each
+       followed as in ``resets``.
+     - interface, resets, DRAM master and output stream
+   * - limits_4k
+     - Frames of 4,096 x 2, 4,096 x 3 with a stride of 16,640 bytes, 1,924 x
+       2, 2,048 x 3 with exposure 0xFFFF, 4,096 x 3 on a buffer that wraps
+       at 2^32, a stride of 2 MB, thresholds 0, 4,095 and 8,191, and 64 x
+       2,160 on a cleared buffer, each with ``FRAME_SIZE`` read back. A
+       frame with bits 15:13 and 31:28 of ``FRAME_SIZE`` written, which read
+       0 and are ignored. Ten settings dropped with ``DROP_RANGE`` and no
+       AXI request: widths 4,100, 4,098, 4,094 and 8,188, heights 2,161,
+       4,095 and 1, a stride of 16,128 bytes at width 4,096, and an
+       unaligned base and stride.
+     - interface, registers; specification, frames and pixels
+   * - malformed_4k
+     - At 4,096 x 3, ``tlast`` early (row 1, beat 1,000), ``tlast`` late
+       (the last row), ``tuser`` at row 1, beat 1,500, and a short frame,
+       each followed by a good frame. ``FRAME_ERROR`` cleared and set again
+       by a row of beats without ``tuser`` alone. A frame whose first beat
+       is offered 600 cycles into the previous frame's flush pass. Frames of
+       64 x 2 ended by a ``tuser`` at beat 1 and at beat 28 of row 0, with
+       the next frame directly behind.
+     - interface, malformed frames and pixel input
+
+Runs and results
+~~~~~~~~~~~~~~~~
+
+The sign-off runs the twelve plusargs below, the most that its bench check
+takes. The released runs ``workload``, ``tall`` and ``backpressure
++seed=1`` are in range on both designs but left out of the twelve:
+``workload_4k`` covers the first at wider rows, ``limits_4k`` the second at
+twice the height, and ``backpressure +seed=2`` the third. ``limits`` is
+left out because the derivative runs two of the settings that it expects
+to be dropped.
+
+================================================================================================  =======  ========  ======
+Plusargs                                                                                          Result   Latency   Time
+================================================================================================  =======  ========  ======
+``+test=workload_4k``                                                                             pass     17        4.2 s
+``+test=stalls_resets_4k +seed=1 +verilator+rand+reset+2``                                        pass     none      3.0 s
+``+test=limits_4k``                                                                               pass     14        3.9 s
+``+test=malformed_4k``                                                                            pass     14        3.3 s
+``+test=backpressure +seed=2 +verilator+rand+reset+2 +verilator+seed+2 +pix_reset_delay_ns=100``  pass     none      0.3 s
+``+test=settings``                                                                                pass     14        0.6 s
+``+test=resets +verilator+rand+reset+2``                                                          pass     14        0.3 s
+``+test=reset_handshake +verilator+rand+reset+2``                                                 pass     14        0.6 s
+``+test=malformed +verilator+rand+reset+2 +verilator+seed+4 +pix_reset_delay_ns=2000``            pass     14        0.3 s
+``+test=saturation +verilator+rand+reset+2 +verilator+seed+3 +pix_reset_delay_ns=165``            pass     14        0.1 s
+``+test=axi_errors``                                                                              pass     18        0.5 s
+``+test=throughput``                                                                              pass     14        0.6 s
+================================================================================================  =======  ========  ======
+
+The runs were made in Verilator 5.046 on the derivative's RTL, and all
+fifteen, the three left out of the twelve included, also passed in the
+team's simulator in four states. ``workload_4k`` gives 2.0000 pixels a
+cycle in each of its five full-rate frames, a frame gap of 1,429 cycles, a
+frame overhead of 4,128 cycles, both against 1,957,120, and a latency of
+17 cycles. In the stalled runs no beat meets the latency condition, and in
+``stalls_resets_4k`` two beats queued behind a back-pressured beat left 21
+and 23 cycles after their input. The released testbench still passes its
+twelve runs on ``turtledove_hdr``.
+
+The sign-off's bench, coverage and mutant groups on the derivative gave
+100% of lines (955 of 955) and 99.7% of branches (335 of 336), the missed
+branch being the test-mode branch of the reset synchronizer. The mutant
+check caught 25 of 30 over all modules, below the bar of 26, and 18 of 20
+in control logic. Before ``malformed_4k`` and the flush check it caught 23
+and 17. ``malformed_4k`` catches the input that is no longer held during
+the flush, beats between frames that no longer set ``FRAME_ERROR``, and the
+``tuser`` of a beat in the second skid entry stuck at 0.
+
+None of the seven survivors below can be told apart from the RTL at the
+ports by a legal input. Runs of 18 extra cases with a ``tuser`` at every
+beat of row 0 and at four beats of row 1, at read latencies of 1, 8 and 40
+cycles, did not catch the two drain terms or the row-0 abort either.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Mutant
+     - Reason
+   * - Stage 2 valid of code lane 0 and stage 5 valid of blend lane 0
+       without reset
+     - Each loads the stage before it in every cycle, and that stage is
+       held at 0 by a reset of at least 19 ``pix_clk`` cycles.
+   * - First flop of the configuration reset synchronizer without reset
+     - Its input is tied high, so the port leaves reset one ``cfg_clk``
+       edge earlier. No access depends on that edge.
+   * - Bit 63 of prefetch ring entry 1 stuck at 1
+     - It is bit 31 of an accumulator word, part of the old motion field,
+       which the blend never reads.
+   * - The read, capture and delay-write terms of ``cache_idle``, and
+       ``completion_pending``, dropped from the drain check
+     - The row cache's reads and writes end before the code path's stages
+       do, which the same check waits for, and a pending completion always
+       has blends of the flush in the pipeline.
+   * - ``abort_halt`` stuck at 0
+     - A fault in row 0 takes a flush pass of blends that produce no output
+       and no write, so only the time before the next frame changes.
+
+Negative tests
+~~~~~~~~~~~~~~
+
+Each new check was seen to fail once. The burst checker failed on a copy of
+the RTL whose word counts are sized from the address alone (the design
+review's row D3): at width 4,096 the reader issued 256-beat bursts. It also
+failed on a copy whose writer raises ``wlast`` on the third beat. With the
+blanking set to 2,000 cycles in a copy of the testbench, ``workload_4k``
+failed on the frame overhead of 4,128 cycles alone, and with the latency
+bound set to 16 on 17-cycle latencies of the one-in-four frame. The flush
+check fails on two of the mutants above.
