@@ -4,8 +4,9 @@ Metal-only ECOs
 A metal-only ECO changes the function of the routed block by rewiring spare
 cells, and leaves the base layers as they are: every cell, its place and the
 fill. Each ECO is a change file in this folder. The layout stage
-``flow/metal_eco.tcl`` applies it to the final database of release 1.2 and
-writes the result to a build folder of its own::
+``flow/metal_eco.tcl`` applies it to the final database of release 1.2, or
+of the 4K derivative (below), and writes the result to a build folder of its
+own::
 
     make metal-eco ECO=eco/rehearsal.eco
 
@@ -14,7 +15,7 @@ name without its extension. It holds the same files as the main layout's
 final stage: database, DEF, GDS, netlists with and without supply pins,
 parasitics at the slow, typical and fast corners, and the timing reports.
 Each ECO has its own sign-off configuration in ``signoff/``, whose
-``[frozen]`` table names release 1.2's layout as its start.
+``[frozen]`` table names its start layout.
 
 Released layouts
 ----------------
@@ -143,6 +144,32 @@ their counts, as the release notes give them, and fails when a cell
 placement, the contents of a cell, or a layer other than Metal1 to TopMetal2
 and their vias differs. Metal1 inside the standard cells belongs to the
 cells, so only the top cell's own Metal1 routing can change.
+
+The 4K derivative
+-----------------
+
+The same stage makes a change in metal alone on the derivative's routed
+layout, ``build/turtledove_hdr_4k``, with the derivative's design settings,
+into ``build/turtledove_hdr_4k_NAME``::
+
+    make metal-eco-4k ECO=eco/NAME.eco
+
+Without ECO it takes ``rehearsal_4k.eco``, because a change file names the
+gates and nets of one layout. The derivative has the released design's
+spare cells, in the same clusters and under the same names. Its GDS
+comparison takes the derivative's GDS as the start::
+
+    make compare-gds COMPARE_BEFORE=build/turtledove_hdr_4k/final.gds \
+        COMPARE_AFTER=build/turtledove_hdr_4k_NAME/final.gds
+
+``make eco-rehearsal-4k`` runs the stage on ``rehearsal_4k.eco``, this
+comparison, the warning check of the stage's logs and the sign-off groups
+of ``signoff/turtledove_hdr_4k_rehearsal.toml`` as the released rehearsal
+does, with ``SIGNOFF_JOBS`` jobs (4) on ``SIGNOFF_CORES`` for each run.
+Its ``[frozen]`` table starts from the derivative's final DEF. The
+rehearsal moves the NOR gate that drives
+``u_core.u_reg_file.noise_write[0]`` to ``spare_reg_file_nor2_0``, 34 um
+away, and touches two cells and five nets.
 
 Release 1.3: the previous-code write of row 0
 ---------------------------------------------
