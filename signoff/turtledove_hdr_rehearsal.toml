@@ -1,7 +1,7 @@
 include = ["signoff/turtledove_hdr.limits.toml", "signoff/turtledove_hdr.common.toml"]
 
 [vars]
-start = "build/turtledove_hdr_1_2"
+start = "build/release_1_2/build/turtledove_hdr"
 layout = "build/turtledove_hdr_rehearsal"
 
 [files]
