@@ -253,8 +253,32 @@ def malformed_4k():
     case.frame(case.scene(64, 2), cut=(0, 28))
     case.frame(case.scene(64, 2), cut=(0, 1))
     case.frame(case.scene(64, 2))
+
+    # A tlast early in row 0 of a wide frame, with no beat behind it, ends
+    # the frame with no row to blend. Once the frame's reads have returned
+    # it is neither running nor draining, so BUSY reads 0 long before a flush
+    # pass of the row's remaining beats could have ended.
+    case.drain()
+    case.program(wide)
+    case.frame(scene())
+    row_zero_fault(case, scene(), 5)
+    case.drain()
+    case.read(tm.STATUS, status_of(case), mask=0x31F)
+    case.write(tm.STATUS, tm.FRAME_ERROR)
+    case.frame(scene())
     final_checks(case)
     return case
+
+
+def row_zero_fault(case, rows, beat):
+    """Row 0 up to beat, which carries tlast, and nothing after it."""
+    row = rows[0]
+    for j in range(beat + 1):
+        case.emit(row[2 * j] | (row[2 * j + 1] << 16), 1 if j == 0 else 0,
+                  1 if j == beat else 0)
+        if j == 0:
+            case.collect(0)
+    case.collect(0)
 
 
 CASES = {
