@@ -27,6 +27,9 @@ if {![dict exists $design_settings $design_name]} { error "no flow settings for 
 proc design_setting {name} { dict get $::design_settings $::design_name $name }
 set sram_masters [design_setting macros]
 
+# Scripts that read the views of one corner themselves take the settings alone.
+if {[info exists ::design_settings_only] && $::design_settings_only} return
+
 # views as the sign-off reads them: the flow platform's where it has one, else the kit's
 # The SRAM Liberty is always the kit's. The platform's copy writes the A_DOUT
 # capacitance limit as "6.4e-14" in a file whose unit is the picofarad, which

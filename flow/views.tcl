@@ -3,7 +3,9 @@
 set_thread_count $::env(THREADS)
 set build $::env(BUILD_DIR)
 set corner $::env(CORNER)
-set design turtledove_hdr
+set design_settings_only 1
+source [file join [file dirname [info script]] libraries.tcl]
+set design $design_name
 set views $build/handoff
 set work $build/views
 file mkdir $views $work
@@ -24,7 +26,7 @@ proc liberty_file {name} {
 }
 lassign [dict get {slow {slow_1p08V_125C slow_1p08V_125C} fast {fast_1p32V_m40C fast_1p32V_m55C}} $corner] cell_corner sram_corner
 read_liberty [liberty_file sg13g2_stdcell_$cell_corner.lib]
-foreach master {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist} {
+foreach master $sram_masters {
     read_liberty [liberty_file ${master}_$sram_corner.lib]
 }
 

@@ -5,4 +5,4 @@ load_stage final
 set_propagated_clock [all_clocks]
 
 file mkdir $build/handoff
-write_sdc -digits 4 $build/handoff/turtledove_hdr_$::env(MODE).sdc
+write_sdc -digits 4 $build/handoff/${design_name}_$::env(MODE).sdc
