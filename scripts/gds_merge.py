@@ -1,12 +1,30 @@
 # Streams the routed DEF to GDS with the kit's cell layouts.
 # Run as: klayout -b -r scripts/gds_merge.py -rd def_file=FINAL.def -rd gds_file=FINAL.gds
 import os
+import re
 import sys
 
 import pya
 
-TOP = "turtledove_hdr"
-SRAMS = ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_512x16_c2_bm_bist"]
+
+def fail(message):
+    # KLayout ends a script that calls sys.exit with status 0 and no message,
+    # so a failure prints its reason and leaves by os._exit.
+    print(message, file=sys.stderr, flush=True)
+    os._exit(1)
+
+
+# the design's name and its SRAMs, from the routed DEF
+with open(def_file) as handle:
+    text = handle.read()
+design = re.search(r"^DESIGN (\S+) ;", text, re.M)
+if design is None:
+    fail(f"gds_merge: {def_file} names no design")
+TOP = design.group(1)
+SRAMS = sorted(set(re.findall(r"^\s*- \S+ (RM_IHPSG13_\w+) ", text, re.M)), reverse=True)
+if not SRAMS:
+    fail(f"gds_merge: {def_file} places no SRAM")
+del text
 
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2")
 kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
@@ -51,7 +69,7 @@ options.lefdef_config = config
 layout = pya.Layout()
 layout.read(def_file, options)
 if not layout.has_cell(TOP):
-    sys.exit(f"gds_merge: {def_file} has no cell {TOP}")
+    fail(f"gds_merge: {def_file} has no cell {TOP}")
 top = layout.cell(TOP)
 
 # The cells read from LEF hold only their abstracts. They are emptied and
@@ -69,7 +87,7 @@ for path in gds_files:
 
 missing = sorted(name for name in abstracts if layout.cell(name).bbox().empty())
 if missing:
-    sys.exit(f"gds_merge: no layout for {len(missing)} cells, such as {', '.join(missing[:5])}")
+    fail(f"gds_merge: no layout for {len(missing)} cells, such as {', '.join(missing[:5])}")
 
 # only the design's tree, under its own top cell
 result = pya.Layout()
