@@ -1,7 +1,7 @@
 set corner $::env(CORNER)
 source [file join [file dirname [info script]] measure_views.tcl]
 
-set design turtledove_hdr
+set design $design_name
 set views_dir $::env(VIEWS_DIR)
 set reports_dir [file join $::env(SIGNOFF_REPORTS) $cell_corner]
 set sdc_file $::env(SDC_FILE)
@@ -27,9 +27,9 @@ proc finish {} {
 }
 
 # outline and pin rules of the floorplan
-# The frozen outline is the last plain number that the floorplan script gives
-# the die, and the pin rules are the floorplan check's own table, so neither is
-# kept twice.
+# The die is that of the final layout, which must be the frozen outline where
+# the design settings fix one. The keep-out is the floorplan script's and the
+# pin rules are the floorplan check's own table, so none is kept twice.
 proc text_of {file} {
     set handle [open $file]
     set text [read $handle]
@@ -38,11 +38,22 @@ proc text_of {file} {
 }
 set scripts [file dirname [info script]]
 set floorplan [text_of [file join $scripts .. flow floorplan.tcl]]
-foreach name {die_width die_height keepout} {
-    set found [regexp -all -inline -line "^set $name (\[0-9.\]+)\$" $floorplan]
-    if {![llength $found]} { error "no $name in the floorplan script" }
-    set $name [lindex $found end]
+set found [regexp -all -inline -line {^set keepout ([0-9.]+)$} $floorplan]
+if {![llength $found]} { error "no keepout in the floorplan script" }
+set keepout [lindex $found end]
+
+set layout_def $::env(LAYOUT_DEF)
+if {![file readable $layout_def]} { error "cannot read $layout_def" }
+set handle [open $layout_def]
+set header [read $handle 20000]
+close $handle
+if {![regexp -line {^UNITS DISTANCE MICRONS (\d+) ;} $header -> def_units] ||
+    ![regexp -line {^DIEAREA \( 0 0 \) \( (\d+) (\d+) \) ;} $header -> def_width def_height]} {
+    error "no units or die area in $layout_def"
 }
+set die_width [expr {double($def_width) / $def_units}]
+set die_height [expr {double($def_height) / $def_units}]
+set frozen_outline [design_setting frozen_outline]
 if {![regexp {\nset pin_rules \{([^\}]*)\}} [text_of [file join $scripts check_floorplan.tcl]] -> pin_rules]} {
     error "no pin rules in the floorplan check"
 }
@@ -111,8 +122,14 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 proc microns {value} { expr {double($value) / $::dbu} }
 set width [microns [$master getWidth]]
 set height [microns [$master getHeight]]
-judge "outline" [expr {abs($width - $die_width) < 0.001 && abs($height - $die_height) < 0.001}] \
-    [format "SIZE %.2f BY %.2f, die %.2f x %.2f um" $width $height $die_width $die_height]
+set outline_met [expr {abs($width - $die_width) < 0.001 && abs($height - $die_height) < 0.001}]
+set outline_text [format "SIZE %.2f BY %.2f, die %.2f x %.2f um in %s" $width $height $die_width $die_height [file tail $layout_def]]
+if {[llength $frozen_outline]} {
+    lassign $frozen_outline frozen_width frozen_height
+    if {abs($frozen_width - $die_width) >= 0.001 || abs($frozen_height - $die_height) >= 0.001} { set outline_met 0 }
+    append outline_text [format ", frozen %.2f x %.2f um" $frozen_width $frozen_height]
+}
+judge "outline" $outline_met $outline_text
 
 # pins against the signed-off ports
 set lef_ports [dict create]

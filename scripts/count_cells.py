@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Cells and flops of turtledove_hdr by unit, and what the layout adds to them."""
+"""Cells and flops of the design by unit, and what the layout adds to them."""
 
 import argparse
 import collections
@@ -93,14 +93,16 @@ def unit_of(path, prefixes):
     return best
 
 
-def count_units(units_netlist, flat_netlist):
+def count_units(units_netlist, flat_netlist, top, scope):
     hierarchical = read_modules(units_netlist)
-    cells = flatten(hierarchical, "turtledove_hdr", "", [])
-    flat = [(name, master) for master, name, _ in read_modules(flat_netlist)["turtledove_hdr"]]
+    cells = flatten(hierarchical, top, "", [])
+    flat = [(name, master) for master, name, _ in read_modules(flat_netlist)[top]]
 
-    prefixes = [prefix for _, paths in UNITS for prefix in paths]
-    rows = collections.OrderedDict((label, collections.Counter()) for label, _ in UNITS)
-    owner = {prefix: label for label, paths in UNITS for prefix in paths}
+    # the units stand under the core's instance, the rest counts as top level
+    units = [(label, [scope + path if path else path for path in paths]) for label, paths in UNITS]
+    prefixes = [prefix for _, paths in units for prefix in paths]
+    rows = collections.OrderedDict((label, collections.Counter()) for label, _ in units)
+    owner = {prefix: label for label, paths in units for prefix in paths}
     for path, master in cells:
         if MACRO.match(master):
             continue
@@ -138,8 +140,8 @@ def read_components(def_file):
     return components
 
 
-def count_layout(def_file, flat_netlist):
-    synthesized = {name: master for master, name, _ in read_modules(flat_netlist)["turtledove_hdr"]}
+def count_layout(def_file, flat_netlist, top):
+    synthesized = {name: master for master, name, _ in read_modules(flat_netlist)[top]}
     components = read_components(def_file)
     present = set()
     added = collections.Counter()
@@ -192,10 +194,13 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="the final DEF")
     parser.add_argument("--layout-flat", help="the synthesized netlist that the DEF was laid out from, if not --flat")
     parser.add_argument("--report", help="the sign-off report, whose placed_cells must agree")
+    parser.add_argument("--top", default="turtledove_hdr", help="the top module of both netlists")
+    parser.add_argument("--scope", default="", help="the instance path of the units, such as u_core.")
     arguments = parser.parse_args()
     status = 0
 
-    rows, flat_cells, flat_flops, difference, faults = count_units(arguments.units, arguments.flat)
+    rows, flat_cells, flat_flops, difference, faults = count_units(arguments.units, arguments.flat, arguments.top,
+                                                                   arguments.scope)
     kept_cells = sum(row["cells"] for row in rows.values())
     output = [["Unit", "Cells", "Flops", "Gates"]]
     for label, row in rows.items():
@@ -215,7 +220,7 @@ def main():
         print(f"FAIL: {label}: flops differ from the names in the flat netlist")
         status = 1
 
-    layout = count_layout(arguments.def_file, arguments.layout_flat or arguments.flat)
+    layout = count_layout(arguments.def_file, arguments.layout_flat or arguments.flat, arguments.top)
     print()
     output = [["Layout step", "Cells"], ["synthesized standard cells", number(layout["synthesized"])],
               ["synthesized cells removed or replaced by repair", number(-layout["removed"])]]

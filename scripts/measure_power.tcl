@@ -9,6 +9,7 @@ set bench_log $::env(BENCH_LOG)
 set sdc_file $::env(SDC_FILE)
 set spef_file $::env(SPEF_FILE)
 set windows $::env(WINDOWS)
+set saif_scope [expr {[info exists ::env(SAIF_SCOPE)] ? $::env(SAIF_SCOPE) : "tb/dut"}]
 
 # workload windows, as the testbench prints them
 if {![file readable $bench_log]} { error "cannot read $bench_log" }
@@ -28,7 +29,7 @@ foreach {line name value} [regexp -all -inline -line {^FIGURE (\w+) (\S+)$} $tex
 # placement, which serves only while the routed layout does not exist yet.
 if {$spef_file ne ""} {
     read_verilog $::env(NETLIST_FILE)
-    link_design turtledove_hdr
+    link_design $design_name
     read_sdc $sdc_file
     if {![file readable $spef_file]} { error "cannot read $spef_file" }
     read_spef $spef_file
@@ -55,7 +56,7 @@ proc annotate {saif_file} {
     if {![regexp {\(TIMESCALE (\d+) (\w+)\)} $header -> number unit] || ![regexp {\(DURATION (\d+)\)} $header -> duration]} {
         error "$saif_file has no time scale or duration"
     }
-    read_saif -scope tb/dut $saif_file
+    read_saif -scope $::saif_scope $saif_file
     set unknown {}
     foreach pin [get_pins -hierarchical *] {
         if {[get_property [get_property [get_property $pin instance] liberty_cell] name] in $::sram_masters} continue
@@ -74,7 +75,7 @@ proc power_groups {window from to saif_file} {
     set report [file join $::env(RESULT_DIR) power_$window$::suffix.rpt]
     with_output_to_variable text {report_power -digits 6}
     set handle [open $report w]
-    puts $handle "design      turtledove_hdr, $::design"
+    puts $handle "design      $::design_name, $::design"
     puts $handle [format "window      %s, %.1f to %.1f ns of the workload testbench run" $window $from $to]
     puts $handle "activity    $saif_file, from a delay-free simulation of the netlist, so glitches are left out"
     puts $handle "corner      $::corner, $::conditions"

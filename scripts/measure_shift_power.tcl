@@ -58,7 +58,7 @@ proc annotate {saif_file} {
 proc power_groups {report window from to saif_file} {
     with_output_to_variable text {report_power -digits 6}
     set handle [open $report w]
-    puts $handle "design      turtledove_hdr, $::def_file"
+    puts $handle "design      $::design_name, $::def_file"
     puts $handle "mode        $::sdc_file"
     puts $handle [format "window      %s, %.1f to %.1f ns of the scan shift simulation" $window $from $to]
     puts $handle "activity    $saif_file, from a delay-free simulation of the netlist, so glitches are left out"

@@ -1,7 +1,8 @@
 # views at one corner: the flow platform's where it has one, else the kit's
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set sram_masters {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist}
+set design_settings_only 1
+source [file join [file dirname [info script]] .. flow libraries.tcl]
 set corner_views {
     slow {slow_1p08V_125C slow_1p08V_125C}
     typical {typ_1p20V_25C typ_1p20V_25C}

@@ -10,7 +10,8 @@ set extracted [expr {[dict get $spef_files typical] ne "" && [dict get $spef_fil
 # views at the typical and slow corners, one scene each
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set sram_masters {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist}
+set design_settings_only 1
+source [file join [file dirname [info script]] .. flow libraries.tcl]
 proc view_file {kind name} {
     set platform_file $::platform/$kind/$name
     if {[file exists $platform_file]} { return $platform_file }

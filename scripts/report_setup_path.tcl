@@ -16,7 +16,8 @@ if {$path_delay ni {max min}} { error "PATH_DELAY must be max or min, not $path_
 # A_DOUT capacitance limit the platform's copy writes in the wrong unit.
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set sram_masters {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist}
+set design_settings_only 1
+source [file join [file dirname [info script]] .. flow libraries.tcl]
 set corner_views {
     slow {slow_1p08V_125C slow_1p08V_125C}
     typical {typ_1p20V_25C typ_1p20V_25C}

@@ -1,5 +1,5 @@
-lassign $argv views_dir bad_dir
-set design turtledove_hdr
+lassign $argv views_dir bad_dir design
+if {$design eq ""} { set design turtledove_hdr }
 file mkdir $bad_dir
 
 proc lines_of {file} {
