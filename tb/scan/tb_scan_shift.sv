@@ -1,5 +1,10 @@
 `timescale 1ns / 1ps
 
+// the top of the design under check, turtledove_hdr or its derivative
+`ifndef DESIGN_TOP
+`define DESIGN_TOP turtledove_hdr
+`endif
+
 module tb;
 
   localparam int CHAINS = 9;
@@ -35,7 +40,7 @@ module tb;
   // shift mode: both clocks at the scan rate, resets released
   always #(PERIOD / 2) clock = ~clock;
 
-  turtledove_hdr dut (
+  `DESIGN_TOP dut (
     .pix_clk       (clock),
     .pix_rst_n     (1'b1),
     .cfg_clk       (clock),

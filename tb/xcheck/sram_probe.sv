@@ -1,5 +1,10 @@
 `timescale 1ns / 1ps
 
+// the top-level testbench, tb or that of the derivative
+`ifndef BENCH_TOP
+`define BENCH_TOP tb
+`endif
+
 module sram_probe #(
   parameter int ADDRESS_BITS = 9,
   parameter int DATA_BITS = 64
@@ -23,19 +28,23 @@ module sram_probe #(
   int writes = 0;
   int unknown = 0;
 
+  // the macro's path below the design's top
   initial begin
     macro = $sformatf("%m");
-    if (macro.substr(0, 6) == "tb.dut.")
-      macro = macro.substr(7, macro.len() - 1);
+    for (int i = 0; i + 5 <= macro.len(); i++)
+      if (macro.substr(i, i + 4) == ".dut.") begin
+        macro = macro.substr(i + 5, macro.len() - 1);
+        break;
+      end
     if (macro.len() > 8 && macro.substr(macro.len() - 8, macro.len() - 1) == ".u_probe")
       macro = macro.substr(0, macro.len() - 9);
   end
 
   // after the first release of the pixel reset
-  always @(tb.dut.pix_rst_n)
-    if (tb.dut.pix_rst_n === 1'b0)
+  always @(`BENCH_TOP.dut.pix_rst_n)
+    if (`BENCH_TOP.dut.pix_rst_n === 1'b0)
       asserted = 1'b1;
-    else if (tb.dut.pix_rst_n === 1'b1 && asserted)
+    else if (`BENCH_TOP.dut.pix_rst_n === 1'b1 && asserted)
       released = 1'b1;
 
   // Pins are taken as sampled before the edge, so the order in which the
@@ -87,3 +96,5 @@ endmodule
 
 bind RM_IHPSG13_1P_512x64_c2_bm_bist sram_probe #(.ADDRESS_BITS(9), .DATA_BITS(64)) u_probe (.*);
 bind RM_IHPSG13_1P_512x16_c2_bm_bist sram_probe #(.ADDRESS_BITS(9), .DATA_BITS(16)) u_probe (.*);
+bind RM_IHPSG13_1P_1024x64_c2_bm_bist sram_probe #(.ADDRESS_BITS(10), .DATA_BITS(64)) u_probe (.*);
+bind RM_IHPSG13_1P_1024x16_c2_bm_bist sram_probe #(.ADDRESS_BITS(10), .DATA_BITS(16)) u_probe (.*);

@@ -1,5 +1,10 @@
 `timescale 1ns / 1ps
 
+// the top of the design under check, turtledove_hdr or its derivative
+`ifndef DESIGN_TOP
+`define DESIGN_TOP turtledove_hdr
+`endif
+
 module tb;
 
   localparam real PIX_PERIOD = 8.333;
@@ -38,7 +43,7 @@ module tb;
 
   // Inputs are idle: no valid, request or ready, and the payloads that these
   // qualify are unknown.
-  turtledove_hdr dut (
+  `DESIGN_TOP dut (
     .pix_clk       (pix_clk),
     .pix_rst_n     (pix_rst_n),
     .cfg_clk       (cfg_clk),
