@@ -1,6 +1,13 @@
 # simulator and cell models of the scan shift and reset checks
 
-CHECK_SIMULATOR = poppy sim --timescale 1ns/1ps -nospecify +define+FUNCTIONAL --top tb
+# The checks' own testbenches take the top of the design under check, and
+# the SRAM probe the name of the top-level testbench, where these are not
+# the 1080p part's.
+CHECK_TOP ?= tb
+ifeq ($(CHECKED),4k)
+CHECK_DEFINES = +define+DESIGN_TOP=$(CHECKED_TOP) +define+BENCH_TOP=$(CHECKED_BENCH_TOP)
+endif
+CHECK_SIMULATOR = poppy sim --timescale 1ns/1ps -nospecify +define+FUNCTIONAL --top $(CHECK_TOP) $(CHECK_DEFINES)
 CELL_MODELS = gatesyn models
 
 # Models of the cells without delays, from the slow-corner Liberty. They have
