@@ -30,13 +30,14 @@ def flow_stages(makefiles):
     return stages
 
 
-def load_table(path, doc_path):
+def load_table(path, doc_path, design):
     with open(path, "rb") as handle:
         table = tomllib.load(handle)
     with open(doc_path) as handle:
         doc = handle.read()
     problems = []
-    classes = table.get("class", [])
+    # a class that names a design holds for that design alone
+    classes = [entry for entry in table.get("class", []) if entry.get("design", design) == design]
     for entry in classes:
         entry["match_re"] = re.compile(entry["match"]) if "match" in entry else None
         entry["pattern_re"] = re.compile(entry["pattern"]) if "pattern" in entry else None
@@ -100,9 +101,10 @@ def main():
                         help="stage names, a set of the table such as ci, or all the stages of the flow")
     parser.add_argument("--flow", nargs="+", default=["tools/tools.mk", "Makefile"],
                         help="make files whose stage logs make up all")
+    parser.add_argument("--design", default="turtledove_hdr", help="the design whose logs these are")
     arguments = parser.parse_args()
 
-    table, classes, failures = load_table(arguments.table, arguments.doc)
+    table, classes, failures = load_table(arguments.table, arguments.doc, arguments.design)
     stages = []
     every_stage = False
     for word in arguments.stages.split():
