@@ -9,6 +9,14 @@ SDC := constraints/func.sdc
 FLOW_COMMON := flow/design.tcl flow/libraries.tcl $(SDC)
 FLOW_TIMED := $(FLOW_COMMON) flow/corners.tcl tools/layout_hooks.tcl
 
+# CHECKED=4k checks the 4K derivative in its own build folder, with its file
+# list, as the derivative's make does
+ifeq ($(CHECKED),4k)
+DESIGN := turtledove_hdr_4k
+BUILD := build/$(DESIGN)
+RTL_LIST := $(BUILD)/rtl.f
+endif
+
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
@@ -280,7 +288,11 @@ DERIVATIVE_MAKE = $(MAKE) --no-print-directory DESIGN=$(DERIVATIVE) RTL_LIST=$(D
 	MEASURE=build/measure_$(DERIVATIVE)
 
 ifeq ($(DESIGN),$(DERIVATIVE))
-synthesize = $(call synthesize_netlist,$(RTL_LIST),$(BUILD),$(DESIGN),$(call design_list,$(DERIVATIVE_DESIGN),macros))
+define synthesize
+	@mkdir -p $(BUILD)/logs
+	$(call synthesize_netlist,$(RTL_LIST),$(BUILD),$(DESIGN),$(call design_list,$(DERIVATIVE_DESIGN),macros))
+	cp $(BUILD)/synth.log $(BUILD)/logs/synth.log
+endef
 endif
 
 $(DERIVATIVE_BUILD)/rtl.f: $(DERIVATIVE_DESIGN)
@@ -354,9 +366,31 @@ CHECKED_RTL := rtl
 CHECKED_CONSTRAINTS := constraints
 CHECKED_SIGNOFF := $(RESPIN_SIGNOFF)
 CHECKED_MACROS := u_row_cache.gen_macros
+else ifeq ($(CHECKED),4k)
+CHECKED_BUILD := $(DERIVATIVE_BUILD)
+CHECKED_START := $(DERIVATIVE_BUILD)
+CHECKED_SYNTH := $(DERIVATIVE_BUILD)/synth.v
+CHECKED_RTL_LIST := $(DERIVATIVE_BUILD)/rtl.f
+CHECKED_RTL := rtl
+CHECKED_CONSTRAINTS := constraints
+CHECKED_SIGNOFF := build/signoff/$(DERIVATIVE)
+CHECKED_MACROS := u_core.u_row_cache.gen_macros
+CHECKED_TOP := $(DERIVATIVE)
+CHECKED_SCOPE := u_core.
+CHECKED_SRAMS := $(call design_list,$(DERIVATIVE_DESIGN),macros)
+CHECKED_BENCH := tb/axi_dram_model.sv tb/axi_burst_bounds.sv tb/tb_turtledove_hdr_4k.sv
+CHECKED_BENCH_TOP := tb_4k
+CHECKED_WORKLOAD := workload_4k
 else
-$(error CHECKED is release or respin, not $(CHECKED))
+$(error CHECKED is release, respin or 4k, not $(CHECKED))
 endif
+# the top, the scope of its units, its SRAMs and its top-level testbench
+CHECKED_TOP ?= $(DESIGN)
+CHECKED_SCOPE ?=
+CHECKED_SRAMS ?= RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist
+CHECKED_BENCH ?= tb/axi_dram_model.sv tb/tb_turtledove_hdr.sv
+CHECKED_BENCH_TOP ?= tb
+CHECKED_WORKLOAD ?= workload
 CHECKED_RTL_FILES = $(shell sed -e 's@//.*@@' -e 's@\#.*@@' $(CHECKED_RTL_LIST))
 HANDOFF := $(CHECKED_BUILD)/handoff
 
@@ -382,6 +416,9 @@ KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 KIT_CELL_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v
 SRAM_MODELS := $(addprefix $(KIT)/sg13g2_sram/verilog/,RM_IHPSG13_1P_512x64_c2_bm_bist.v \
 	RM_IHPSG13_1P_512x16_c2_bm_bist.v RM_IHPSG13_1P_core_behavioral_bm_bist.v)
+ifeq ($(CHECKED),4k)
+SRAM_MODELS := $(addprefix $(KIT)/sg13g2_sram/verilog/,$(CHECKED_SRAMS:=.v) RM_IHPSG13_1P_core_behavioral_bm_bist.v)
+endif
 
 # Equivalence takes the last netlist of the CI flow, and the scan shift and
 # the four-state checks the final netlist of the checked layout, whose chains
@@ -443,8 +480,8 @@ reset-xcheck-selftest: $(CHECKED_RTL_LIST)
 # The SRAM pins are probed on a case of the top-level testbench, which
 # starts from power-up and reaches every macro, on the reset check's netlist.
 SRAM_XCHECK_CASE ?= resets
-SRAM_XCHECK_SOURCES = $(KIT_CELL_MODELS) $(SRAM_MODELS) tb/axi_dram_model.sv tb/tb_turtledove_hdr.sv \
-	tb/xcheck/sram_probe.sv
+SRAM_XCHECK_SOURCES = $(KIT_CELL_MODELS) $(SRAM_MODELS) $(CHECKED_BENCH) tb/xcheck/sram_probe.sv
+sram-xcheck sram-xcheck-selftest: CHECK_TOP = $(CHECKED_BENCH_TOP)
 
 sram-xcheck: $(XCHECK_NETLIST)
 	python3 scripts/sram_xcheck.py --simulator "taskset -c $(CORES) $(CHECK_SIMULATOR)" --work $(CHECKS)/sram_xcheck \
@@ -454,7 +491,7 @@ sram-xcheck: $(XCHECK_NETLIST)
 sram-xcheck-selftest: $(XCHECK_NETLIST)
 	python3 scripts/sram_xcheck.py --simulator "taskset -c $(CORES) $(CHECK_SIMULATOR)" \
 		--work $(CHECKS)/sram_xcheck_selftest --case $(SRAM_XCHECK_CASE) --netlist $(XCHECK_NETLIST) \
-		--cut-reset u_row_cache.delay_write $(SRAM_XCHECK_SOURCES)
+		--cut-reset $(CHECKED_SCOPE)u_row_cache.delay_write $(SRAM_XCHECK_SOURCES)
 
 # rtl/ at its defaults against the RTL of release 1.3, both synthesized by the
 # flow's script and constraints, with the release's RTL taken from the history
@@ -723,8 +760,8 @@ report-clock-leaves: $(FINAL_LAYOUT)
 # Without a SPEF the power runs on the placed netlist of FINAL_DEF, with wires
 # estimated from the placement.
 POWER := $(MEASURE)/power
-POWER_SOURCES = $(POWER)/cell_models.v tb/scan/sg13g2_slgcp_1.sv $(SRAM_MODELS) $(FINAL_NETLIST) \
-	tb/axi_dram_model.sv tb/tb_turtledove_hdr.sv
+POWER_SOURCES = $(POWER)/cell_models.v tb/scan/sg13g2_slgcp_1.sv $(SRAM_MODELS) $(FINAL_NETLIST) $(CHECKED_BENCH)
+measure-power: CHECK_TOP = $(CHECKED_BENCH_TOP)
 
 # The ratios are judged at the typical corner and at the slow one, where the
 # specification sets its targets, from the same activity.
@@ -736,7 +773,7 @@ POWER_WINDOWS = full $(POWER)/full.saif partial $(POWER)/partial.saif idle $(POW
 # $(1) corner, $(2) workload log with the windows, $(3) window and activity
 # pairs, $(4) report folder
 define power_at_corner
-CORNER=$(1) BENCH_LOG=$(2) SDC_FILE=$(CHECKED_CONSTRAINTS)/func.sdc SPEF_FILE=$(POWER_SPEF_$(1)) NETLIST_FILE=$(FINAL_NETLIST) DEF_FILE=$(FINAL_DEF) RESULT_DIR=$(4) WINDOWS="$(3)" $(LAYOUT) scripts/measure_power.tcl
+CORNER=$(1) BENCH_LOG=$(2) SDC_FILE=$(CHECKED_CONSTRAINTS)/func.sdc SPEF_FILE=$(POWER_SPEF_$(1)) NETLIST_FILE=$(FINAL_NETLIST) DEF_FILE=$(FINAL_DEF) RESULT_DIR=$(4) WINDOWS="$(3)" SAIF_SCOPE=$(CHECKED_BENCH_TOP)/dut $(LAYOUT) scripts/measure_power.tcl
 endef
 
 measure-power: $(FINAL_LAYOUT)
@@ -898,16 +935,16 @@ check-views:
 	status=0; \
 	for corner in slow fast; do \
 		CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR) SIGNOFF_REPORTS=$(SIGNOFF_REPORTS) SDC_FILE=$(CHECKED_CONSTRAINTS)/func.sdc WORK_DIR=$(VIEWS_CHECK) \
-			$(LAYOUT) scripts/check_views.tcl 2>&1 | tee $(VIEWS_CHECK)/views_$$corner.log || status=1; \
+			LAYOUT_DEF=$(FINAL_DEF) $(LAYOUT) scripts/check_views.tcl 2>&1 | tee $(VIEWS_CHECK)/views_$$corner.log || status=1; \
 	done; \
 	exit $$status
 
 # m_axis_tvalid moved to the west edge and m_axi_bvalid left out of the slow model
 check-views-selftest:
 	@mkdir -p $(VIEWS_CHECK)/bad_views
-	tclsh tests/cases/bad_views/make_bad_views.tcl $(VIEWS_DIR) $(VIEWS_CHECK)/bad_views
+	tclsh tests/cases/bad_views/make_bad_views.tcl $(VIEWS_DIR) $(VIEWS_CHECK)/bad_views $(CHECKED_TOP)
 	! CORNER=slow VIEWS_DIR=$(VIEWS_CHECK)/bad_views SIGNOFF_REPORTS=$(SIGNOFF_REPORTS) SDC_FILE=$(CHECKED_CONSTRAINTS)/func.sdc \
-		WORK_DIR=$(VIEWS_CHECK)/bad_views $(LAYOUT) scripts/check_views.tcl > $(VIEWS_CHECK)/bad_views/views.check 2>&1
+		WORK_DIR=$(VIEWS_CHECK)/bad_views LAYOUT_DEF=$(FINAL_DEF) $(LAYOUT) scripts/check_views.tcl > $(VIEWS_CHECK)/bad_views/views.check 2>&1
 	grep -E '^  pins .*m_axi_bvalid missing from the slow Liberty.*FAIL' $(VIEWS_CHECK)/bad_views/views.check
 	grep -E '^  pin sides .*m_axis_tvalid on west.*FAIL' $(VIEWS_CHECK)/bad_views/views.check
 
@@ -921,9 +958,10 @@ SIGNOFF_REPORT ?= $(CHECKED_SIGNOFF)/report.json
 .PHONY: count-cells
 count-cells: $(CHECKED_SYNTH) $(CHECKED_RTL_LIST)
 	@mkdir -p $(UNITS)
-	$(UNIT_SYNTHESIS) $(CHECKED_RTL_LIST) $(CHECKED_CONSTRAINTS)/func.sdc $(UNITS) $(THREADS) 2>&1 | tee $(UNITS)/synth.log
+	$(UNIT_SYNTHESIS) $(CHECKED_RTL_LIST) $(CHECKED_CONSTRAINTS)/func.sdc $(UNITS) $(THREADS) $(CHECKED_TOP) "$(CHECKED_SRAMS)" \
+		2>&1 | tee $(UNITS)/synth.log
 	! grep -E '$(SDC_WARNINGS)' $(UNITS)/synth.log
-	python3 scripts/count_cells.py --units $(UNITS)/units.v --flat $(CHECKED_SYNTH) \
+	python3 scripts/count_cells.py --units $(UNITS)/units.v --flat $(CHECKED_SYNTH) --top $(CHECKED_TOP) --scope "$(CHECKED_SCOPE)" \
 		--def $(FINAL_DEF) --layout-flat $(FINAL_SYNTH) --report $(SIGNOFF_REPORT) | tee $(UNITS)/cells.txt
 
 # decap cells of the final layout and their capacitance
@@ -990,3 +1028,16 @@ check-respin-warnings:
 
 check-respin-warnings-selftest:
 	$(MAKE) --no-print-directory check-warnings-selftest LOGS=$(BUILD)/logs
+
+# the derivative's warnings, of every stage of its layout and hand-off views
+.PHONY: check-4k-warnings check-4k-warnings-selftest
+check-4k-warnings:
+	$(MAKE) --no-print-directory check-warnings CHECKED=4k LOGS=$(DERIVATIVE_BUILD)/logs STAGES=all
+
+# and a class that the 1080p part alone may show, in the derivative's log
+check-4k-warnings-selftest:
+	$(MAKE) --no-print-directory check-warnings-selftest CHECKED=4k LOGS=$(DERIVATIVE_BUILD)/logs
+	mkdir -p $(BAD_LOGS)/other_design
+	cat $(DERIVATIVE_BUILD)/logs/pdn.log tests/cases/bad_logs/other_design.log > $(BAD_LOGS)/other_design/pdn.log
+	! $(call check_warnings_of,$(DERIVATIVE)) --logs $(BAD_LOGS)/other_design --stages pdn > $(BAD_LOGS)/other_design.check 2>&1
+	grep -E '^FAIL pdn: class PDN-0110 has no disposition' $(BAD_LOGS)/other_design.check
