@@ -381,6 +381,7 @@ CHECKED_SRAMS := $(call design_list,$(DERIVATIVE_DESIGN),macros)
 CHECKED_BENCH := tb/axi_dram_model.sv tb/axi_burst_bounds.sv tb/tb_turtledove_hdr_4k.sv
 CHECKED_BENCH_TOP := tb_4k
 CHECKED_WORKLOAD := workload_4k
+SRAM_XCHECK_CASE ?= stalls_resets_4k
 else
 $(error CHECKED is release, respin or 4k, not $(CHECKED))
 endif
