@@ -537,6 +537,13 @@ PREV_CODE_SOURCES = $(KIT_CELL_MODELS) $(SRAM_MODELS) tb/axi_dram_model.sv tb/tb
 	tb/row_cache/prev_code_monitor.sv
 PREV_CODE_MUTANT := $(CHECKS)/prev_code_check_selftest
 
+# The monitor has the 1080p part's address and row widths and runs the
+# released testbench, so it cannot judge the derivative, and the check fails
+# there rather than run the 1080p part again.
+ifeq ($(CHECKED),4k)
+PREV_CODE_SOURCES = $(error the previous-code check has no monitor for the 4K derivative's 1,024-word rows and no runs of its testbench)
+endif
+
 .PHONY: prev-code-check prev-code-check-selftest
 
 # The monitor reaches the macros in the scope that the RTL gives them.
