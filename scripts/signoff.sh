@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
-# the whole sign-off of release 1.3, rebuilt from its release trees, and of
-# the respin of rtl/ by the flow on the main line, each followed by the
-# project's own checks on the same layout; every step runs
+# the whole sign-off of release 1.3, rebuilt from its release trees, of the
+# respin of rtl/ by the flow on the main line and of the 4K derivative, each
+# followed by the project's own checks on the same layout; every step runs
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -21,7 +21,7 @@ whole_signoff() {
     grep -q '^SIGNOFF PASS' "$out.log"
 }
 
-# checks of one layout: release or respin
+# checks of one layout: release, respin or 4k
 layout_checks() {
     local checked=$1
     step "$checked: hand-off views read back" make check-views CHECKED="$checked"
@@ -73,5 +73,14 @@ step "respin: warnings of every stage have a disposition" make check-respin-warn
 step "respin: warning check rejects bad logs" make check-respin-warnings-selftest
 step "respin: whole sign-off" whole_signoff signoff/turtledove_hdr_respin.toml build/signoff/turtledove_hdr_respin
 layout_checks respin
+
+# the 4K derivative, rtl/ with its parameters laid out by the same flow
+step "4k: layout, hand-off set and power" make handoff CHECKED=4k THREADS="$threads"
+step "4k: warnings of every stage have a disposition" make check-4k-warnings
+step "4k: warning check rejects bad logs and a class of the 1080p part alone" make check-4k-warnings-selftest
+step "4k: whole sign-off" whole_signoff signoff/turtledove_hdr_4k.toml build/signoff/turtledove_hdr_4k
+layout_checks 4k
+step "4k: outline, utilization, floorplan and scan targets" make check-floorplan-4k
+step "4k: floorplan check rejects bad layouts" make check-floorplan-4k-selftest
 
 summary
