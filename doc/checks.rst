@@ -233,6 +233,59 @@ the broken input. A run that cannot start or ends without a result fails it.
 The SRAM check's negative test passes only on an unknown enable, which the
 intact netlist does not show.
 
+The 4K derivative
+-----------------
+
+``CHECKED=4k`` runs the checks on the derivative's layout in
+``build/turtledove_hdr_4k``, whose top ``turtledove_hdr_4k`` holds the
+core as ``u_core``, into ``build/checks_4k``. The scan and reset
+testbenches instantiate the top that ``DESIGN_TOP`` names, and the SRAM
+probe binds to the 1,024-word macros and follows the reset of the
+derivative's testbench (``tb_4k``). The SRAM check runs that testbench's
+own reset case, ``stalls_resets_4k``, whose frames are 4,096 pixels wide,
+so that every word of every macro is addressed. ``make check-4k-warnings``
+holds the logs of every stage of the derivative to the warnings table. The
+derivative has no previous-code check, because the monitor has the 1080p
+part's address and row widths and runs the released testbench, and ``make
+prev-code-check CHECKED=4k`` fails for that reason. The equivalence of its
+netlists is left to the sign-off's own check.
+
+The figures come from the derivative's final routed netlist and its RTL.
+Every check and its negative test passed.
+
+=======================  ==========================================================
+Check                    Result on the derivative
+=======================  ==========================================================
+``scan-shift``           nine chains: 0, 2, 4, 6 of 1,453 flops and 1, 3, 5, 7 of
+                         1,454 on ``pix_clk``, 8 of 81 on ``cfg_clk``, 48 of 48
+                         bits each
+``reset-xcheck``         20 control outputs, 340 samples after reset, none unknown,
+                         on the RTL and on the netlist
+``sram-xcheck``          six macros, 129,209 edges each, none with an unknown pin
+``check-4k-warnings``    18 stages, every class disposed of
+=======================  ==========================================================
+
+=====================  =======  ===========  ======  ======  ===========
+Macro                  Edges    Before the   Reads   Writes  Unknown pin
+                                reset ends
+=====================  =======  ===========  ======  ======  ===========
+``u_prefetch_low``     129,209  19           21,933  23,916  0
+``u_prefetch_high``    129,209  19           21,933  23,916  0
+``u_acc_delay_low``    129,209  19           28,076  21,932  0
+``u_acc_delay_high``   129,209  19           28,076  21,932  0
+``u_pixcode_delay``    129,209  19           28,076  21,922  0
+``u_prev_code``        129,209  19           28,076  13,741  0
+=====================  =======  ===========  ======  ======  ===========
+
+The negative tests rejected their broken inputs as on the 1080p part:
+chain 3 cut in its middle matched 24 of 48 bits, the RTL without the reset
+of ``m_axis_tvalid`` gave 240 unknown samples, and the netlist with the reset
+of ``u_core.u_row_cache.delay_write`` tied off gave an unknown enable at
+4.167 ns at both accumulator delay macros and ``u_prev_code``. The warning
+check's negative test also appends a PDN-0110 line of the 1080p part's
+power grid to the derivative's log, which must fail as a class without a
+disposition for the derivative.
+
 Not covered
 -----------
 

@@ -319,7 +319,8 @@ Hand-off views read back
 ``make check-views`` reads the hand-off views back as an integrator does,
 with ``scripts/check_views.tcl`` in a fresh session of the layout tool for
 each corner. The session reads the kit's technology LEF and the macro's LEF,
-and holds the LEF's size to the frozen outline and every signal pin to the
+and holds the LEF's size to the die of the final DEF (``LAYOUT_DEF``), which
+must be the frozen outline where the design settings fix one, and every signal pin to the
 edge of its interface, by the rule table of the floorplan check. East pins
 must lie below the keep-out and north pins west of it, and no shape may lie
 outside the die. The pins of the LEF and of the corner's Liberty model are
@@ -405,3 +406,79 @@ difference was never broken down path by path.
 The check does not judge the pin layers, the bound of the north pins to the
 mouth beside the north arm, the supply pins or the keep-out obstructions of
 the LEF, the timing of the reset, scan and test ports, or the shift mode.
+
+The 4K derivative
+-----------------
+
+``CHECKED=4k`` runs every measurement on the derivative's layout in
+``build/turtledove_hdr_4k``, with its 1,024-word macros taken from the
+design settings, into ``build/measure_4k``. The power measurement runs the
+derivative's testbench (``tb_4k``) and its workload case ``workload_4k``,
+whose full-rate frames are 4,096 pixels wide. The floorplan check of the
+derivative is ``make check-floorplan-4k``. It holds the outline that the
+floorplan derives from the netlist to 4:3, its area to the 4,800,000 um2 of
+the specification and the starting utilization to 52%, and these three bars
+are the rule by which the outline is derived, so no further check repeats
+the derivation.
+
+The figures below come from ``make layout-4k`` at eight threads on the
+merge of the derivative's testbench (final DEF SHA-256 ``7e640003...74f9``),
+with ``make handoff CHECKED=4k`` and the measurements run after it. Every
+negative test passed on the derivative's files.
+
+========================  ============================================================  ======
+Target                    Figure                                                        Result
+========================  ============================================================  ======
+Outline                   2,520.96 x 1,890.42 um, ratio 1.3335, 4,765,673 um2           pass
+Utilization at placement  52.14% (cells and macros over the core less the keep-out)      pass
+Floorplan, other targets  macros, pins, both arms, passage 90.40 um, routing layers,     pass
+                          chains
+Keep-out, final DEF       nothing inside                                                pass
+Keep-out, final GDS       nothing inside                                                pass
+TopMetal2 spacing         51 polygons, none wider than 5 um                             pass
+Insertion delay, slow     ``pix_clk`` 1.411 to 2.410 ns, ``cfg_clk`` 0.962 to 0.984 ns  pass
+Insertion delay, fast     ``pix_clk`` 0.633 to 1.035 ns
+Clock-pin transition      0.314 ns at the slow corner, 0.126 ns at the fast one         pass
+Idle / full, slow         12.2%                                                         pass
+Partial / full, slow      35.9%                                                         pass
+Idle / full, typical      12.6%                                                         pass
+Partial / full, typical   36.2%                                                         pass
+Decaps                    18,702 cells, 621.2 pF at 1.2 V
+========================  ============================================================  ======
+
+Standard-cell power of the three windows, in mW:
+
+=======================  ======  =======  =====  ============  ===============
+Corner                   Full    Partial  Idle   Idle / full   Partial / full
+=======================  ======  =======  =====  ============  ===============
+slow, 1.08 V, 125 C      26.56   9.54     3.23   12.2%         35.9%
+typical, 1.20 V, 25 C    31.52   11.43    3.98   12.6%         36.2%
+=======================  ======  =======  =====  ============  ===============
+
+Late rising arrivals of ``pix_clk`` at the slow corner, ``func`` mode, were
+1.932 to 2.410 ns at the 11,628 flops, 1.411 to 1.657 ns at the six SRAM
+clock pins (``u_prefetch_high`` first, ``u_acc_delay_low`` last) and 1.222
+to 1.728 ns at the 302 clock gates, so the SRAM clocks lead the flops by
+0.275 to 0.999 ns. The latest flop is 0.29 ns inside the 2.7 ns cap. The 80
+spare flops have their clock pins tied low and are left out. The worst
+clock-pin transition of the 16,713 pins of the tree is the same in both
+modes.
+
+Shift-mode power and the static drop at that power, from the scan shift of
+60,080 ns on the final netlist and its first 5,800 ns:
+
+=========  ======  ========  =========  =======  =======
+Corner     Window  Cells mW  Macros mW  VDD      VSS
+=========  ======  ========  =========  =======  =======
+slow       whole   16.84     1.89       0.043%   0.044%
+slow       early   23.00     5.48       0.048%   0.050%
+typical    whole   20.21     2.44       0.042%   0.043%
+typical    early   27.23     7.13       0.046%   0.048%
+=========  ======  ========  =========  =======  =======
+
+The views of the derivative's hand-off set passed at both corners with its
+543 ports on their edges and the LEF's size equal to the die of the final
+DEF. Its worst port slacks in the views were 0.584 ns (setup, DRAM master
+inputs) and 0.502 ns (hold, DRAM master outputs) at the slow corner, and
+0.156 ns (hold, DRAM master outputs) at the fast one, with mean arrivals of
+2.032 ns and 0.886 ns of ``pix_clk``.
