@@ -1,28 +1,30 @@
 # Streams the routed DEF to GDS with the kit's cell layouts.
 # Run as: klayout -b -r scripts/gds_merge.py -rd def_file=FINAL.def -rd gds_file=FINAL.gds
 import os
+import re
 import sys
 
 import pya
 
-# SRAMs of each design, chosen by the name in LAYOUT_DESIGN as in the flow
-DESIGN_SRAMS = {
-    "turtledove_hdr": ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_512x16_c2_bm_bist"],
-    "turtledove_hdr_4k": ["RM_IHPSG13_1P_1024x64_c2_bm_bist", "RM_IHPSG13_1P_1024x16_c2_bm_bist"],
-}
 
-
-# KLayout exits with status 0 when a script calls sys.exit with a message, so
-# each failure prints its message and exits with 1.
 def fail(message):
-    print(message, file=sys.stderr)
-    sys.exit(1)
+    # KLayout ends a script that calls sys.exit with status 0 and no message,
+    # so a failure prints its reason and leaves by os._exit.
+    print(message, file=sys.stderr, flush=True)
+    os._exit(1)
 
 
-TOP = os.environ.get("LAYOUT_DESIGN") or "turtledove_hdr"
-if TOP not in DESIGN_SRAMS:
-    fail(f"gds_merge: no SRAMs known for design {TOP}")
-SRAMS = DESIGN_SRAMS[TOP]
+# the design's name and its SRAMs, from the routed DEF
+with open(def_file) as handle:
+    text = handle.read()
+design = re.search(r"^DESIGN (\S+) ;", text, re.M)
+if design is None:
+    fail(f"gds_merge: {def_file} names no design")
+TOP = design.group(1)
+SRAMS = sorted(set(re.findall(r"^\s*- \S+ (RM_IHPSG13_\w+) ", text, re.M)), reverse=True)
+if not SRAMS:
+    fail(f"gds_merge: {def_file} places no SRAM")
+del text
 
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2")
 kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
