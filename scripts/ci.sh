@@ -3,14 +3,16 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-# the main line: rtl/ and the flow, as the respin configuration reads them
+# the main line: rtl/ and the flow, as the respin configuration reads them,
+# and the 4K derivative from the same sources
 config=signoff/turtledove_hdr_respin.toml
+derivative=signoff/turtledove_hdr_4k.toml
 threads=${THREADS:-8}
 source scripts/steps.sh
 
 signoff_verdict() {
-    local log=$1
-    shift
+    local config=$1 log=$2
+    shift 2
     signoff run "$config" "$@" 2>&1 | tee "$log"
     local status=${PIPESTATUS[0]}
     [ "$status" -eq 0 ] || return 1
@@ -19,14 +21,21 @@ signoff_verdict() {
 
 mkdir -p build/ci
 
-step "sign-off: lock, design, bench, coverage, mutants" signoff_verdict build/ci/function.log --only lock,design,bench,coverage,mutants
+step "sign-off: lock, design, bench, coverage, mutants" signoff_verdict "$config" build/ci/function.log --only lock,design,bench,coverage,mutants
 step "flow through global placement" make ci-flow THREADS="$threads"
 step "warnings of the flow have a disposition" make check-warnings STAGES=ci
 step "warning check rejects bad logs" make check-warnings-selftest
 step "output queue index stays within its entries" make prove-output-queue
 step "equivalence of the placed netlist" make equivalence THREADS="$threads"
-step "sign-off early on the placed design" signoff_verdict build/ci/early.log --early build/turtledove_hdr/global_place.def
+step "sign-off early on the placed design" signoff_verdict "$config" build/ci/early.log --early build/turtledove_hdr/global_place.def
 step "floorplan and scan targets" make check-floorplan
 step "floorplan check rejects bad layouts" make check-floorplan-selftest
+step "4K sign-off: lock, design, bench, coverage, mutants" \
+    signoff_verdict "$derivative" build/ci/function_4k.log --only lock,design,bench,coverage,mutants
+step "4K flow through global placement" make ci-flow-4k THREADS="$threads"
+step "4K sign-off early on the placed design" \
+    signoff_verdict "$derivative" build/ci/early_4k.log --early build/turtledove_hdr_4k/global_place.def
+step "4K outline, floorplan and scan targets" make check-floorplan-4k
+step "4K floorplan check rejects bad layouts" make check-floorplan-4k-selftest
 
 summary
