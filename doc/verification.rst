@@ -980,6 +980,16 @@ released testbench's checks and figures, and differs from it as follows.
   which takes at least one cycle for each beat of a row. Runs with random
   stalls or latencies are not judged, because a stall can delay the start
   of the flush.
+- An access raised at the first ``cfg_clk`` edge after a configuration reset
+  is released must be acknowledged at least one ``cfg_clk`` cycle later than
+  the fastest other access of the run. The release passes through the two
+  flops of the reset synchronizer (Turtledove-HDR interface, resets), so such
+  a request is taken at the third edge after the release, where a request
+  raised while the port runs is taken at the next edge. The run prints how
+  many accesses it checked and the fastest of each kind. On the RTL they
+  take at least 6 edges against 5, in 116 accesses of ``reset_handshake``,
+  3 of ``resets`` and of ``stalls_resets_4k``, and the first access after the
+  power-up in four more runs.
 - ``tb/axi_burst_bounds.sv`` fails on every burst that is offered, accepted
   or not, with an address not aligned to 16 bytes, more than 16 read or 4
   write beats, or a span across its 256-byte (read) or 64-byte (write)
@@ -1059,8 +1069,13 @@ Cases
        each followed by a good frame. ``FRAME_ERROR`` cleared and set again
        by a row of beats without ``tuser`` alone. A frame whose first beat
        is offered 600 cycles into the previous frame's flush pass. Frames of
-       64 x 2 ended by a ``tuser`` at beat 1 and at beat 28 of row 0, with
-       the next frame directly behind.
+       64 x 2 ended by a ``tuser`` at beat 1 and at beat 28 of
+       row 0, with the next frame directly behind. Then a frame of 4,096 x 3
+       whose row 0 ends at beat 5 with ``tlast`` and no beat behind it. With
+       no complete row there is nothing to blend and no flush pass, so
+       ``STATUS`` read after the drain must show ``BUSY`` clear and
+       ``FRAME_ERROR`` set, while a flush of the remaining 2,042 beats of
+       the row would still be running. A good frame follows.
      - interface, malformed frames and pixel input
 
 Runs and results
@@ -1080,7 +1095,7 @@ Plusargs                                                                        
 ``+test=workload_4k``                                                                             pass     17        4.2 s
 ``+test=stalls_resets_4k +seed=1 +verilator+rand+reset+2``                                        pass     none      3.0 s
 ``+test=limits_4k``                                                                               pass     14        3.9 s
-``+test=malformed_4k``                                                                            pass     14        3.3 s
+``+test=malformed_4k``                                                                            pass     14        3.9 s
 ``+test=backpressure +seed=2 +verilator+rand+reset+2 +verilator+seed+2 +pix_reset_delay_ns=100``  pass     none      0.3 s
 ``+test=settings``                                                                                pass     14        0.6 s
 ``+test=resets +verilator+rand+reset+2``                                                          pass     14        0.3 s
@@ -1101,19 +1116,24 @@ frame overhead of 4,128 cycles, both against 1,957,120, and a latency of
 and 23 cycles after their input. The released testbench still passes its
 twelve runs on ``turtledove_hdr``.
 
-The sign-off's bench, coverage and mutant groups on the derivative gave
-100% of lines (955 of 955) and 99.7% of branches (335 of 336), the missed
-branch being the test-mode branch of the reset synchronizer. The mutant
-check caught 25 of 30 over all modules, below the bar of 26, and 18 of 20
-in control logic. Before ``malformed_4k`` and the flush check it caught 23
-and 17. ``malformed_4k`` catches the input that is no longer held during
-the flush, beats between frames that no longer set ``FRAME_ERROR``, and the
-``tuser`` of a beat in the second skid entry stuck at 0.
+The sign-off's bench, coverage and mutant groups on the derivative gave 100%
+of lines (955 of 955) and 99.7% of branches (335 of 336), the missed branch
+being the test-mode branch of the reset synchronizer. The mutant check caught
+26 of 30 over all modules (one more proved equivalent), at the bar of 26, and
+19 of 20 in control logic. Before the release check and the row-0 fault of
+``malformed_4k`` it caught 25 and 18, and before ``malformed_4k`` and the
+flush check 23 and 17. The release check catches the first flop of the
+configuration reset synchronizer without reset, in ``resets``,
+``reset_handshake`` and ``stalls_resets_4k``. The row-0 fault catches
+``abort_halt`` stuck at 0, with which the broken frame runs a flush pass over
+the rest of its row 0 and ``BUSY`` still reads 1. ``malformed_4k`` also
+catches the input that is no longer held during the flush, beats between
+frames that no longer set ``FRAME_ERROR``, and the ``tuser`` of a beat in the
+second skid entry stuck at 0.
 
-None of the seven survivors below can be told apart from the RTL at the
-ports by a legal input. Runs of 18 extra cases with a ``tuser`` at every
-beat of row 0 and at four beats of row 1, at read latencies of 1, 8 and 40
-cycles, did not catch the two drain terms or the row-0 abort either.
+None of the five survivors below can be told apart from the RTL by a legal
+input, either against the model or against a rule of the interface
+description.
 
 .. list-table::
    :header-rows: 1
@@ -1123,22 +1143,50 @@ cycles, did not catch the two drain terms or the row-0 abort either.
      - Reason
    * - Stage 2 valid of code lane 0 and stage 5 valid of blend lane 0
        without reset
-     - Each loads the stage before it in every cycle, and that stage is
-       held at 0 by a reset of at least 19 ``pix_clk`` cycles.
-   * - First flop of the configuration reset synchronizer without reset
-     - Its input is tied high, so the port leaves reset one ``cfg_clk``
-       edge earlier. No access depends on that edge.
+     - Each flop loads the valid of the stage before it at every ``pix_clk``
+       edge, with no enable, and that valid is cleared asynchronously by the
+       pixel reset. From the first edge of a reset on, the flop holds 0 as
+       in the RTL, and a reset lasts at least 19 edges with the clock
+       running. Before that edge its old value reaches only the next valid,
+       which is held in reset, the clock gate of the next stage's data
+       registers, whose contents are used only under a valid, and the lane
+       valid assertion, which is off during the reset. From a random start
+       with the synchronized reset already low, the stage before clears at
+       the first edge and the flop at the second.
    * - Bit 63 of prefetch ring entry 1 stuck at 1
-     - It is bit 31 of an accumulator word, part of the old motion field,
-       which the blend never reads.
-   * - The read, capture and delay-write terms of ``cache_idle``, and
-       ``completion_pending``, dropped from the drain check
-     - The row cache's reads and writes end before the code path's stages
-       do, which the same check waits for, and a pending completion always
-       has blends of the flush in the pipeline.
-   * - ``abort_halt`` stuck at 0
-     - A fault in row 0 takes a flush pass of blends that produce no output
-       and no write, so only the time before the next frame changes.
+     - It is bit 31 of the accumulator word of the second pixel of a
+       row-cache word, in the old motion field (bits 31:28). The code lanes
+       take bits 23:0 of each word of the entry. The word is also written to
+       the accumulator delay row, from which the blend lane takes bits 23:0
+       and 27:24, and the blend writes the new motion bin in place of the
+       old field. No output beat, DRAM word or other register depends on
+       the bit.
+   * - The read, capture and delay-write terms of ``cache_idle`` dropped
+       from the drain check (``mem_read | pass_valid | capture_valid |
+       delay_write`` stuck at 0)
+     - The terms are high in the four cycles after a read issue. A frame
+       that ends with a flush pass issues its last read before its last
+       virtual slot, whose blend keeps ``pipeline_empty`` low for 12 more
+       cycles. After a fault in row 0 the read schedule stops in the next
+       cycle, so the last issue is in the fault cycle c at the latest, and
+       the delay-row write that ends its terms is in cycle c+4. The drain
+       check then passes through ``quiet_first``, ``quiet_second``, ``IDLE``
+       and ``COPY``, so the next frame starts in cycle c+5 at the earliest,
+       after that write and the last capture, and its start clears the read
+       schedule. Only the start of the next frame moves, by at most four
+       cycles and only when the reader is already idle. It still comes after
+       the previous frame has drained as the interface description defines
+       it, and the description gives no cycle count from there to the start.
+   * - ``completion_pending`` dropped from the drain check (``completion``
+       stuck at 0 in ``quiet_first``)
+     - ``completion`` is high in a cycle only after a slot at the last beat
+       of a row from row 1 on. A running frame is at least 64 pixels wide,
+       so that beat is never beat 0 and the slot also launched a blend. The
+       first stage of the result pipeline is therefore valid in the cycle of
+       every completion, ``pipeline_empty`` is low, and ``quiet_first`` takes
+       the same value in every cycle with or without the term. The check's
+       proof was left undecided, since the argument rests on the range check
+       made at every frame start.
 
 Negative tests
 ~~~~~~~~~~~~~~
@@ -1151,3 +1199,10 @@ blanking set to 2,000 cycles in a copy of the testbench, ``workload_4k``
 failed on the frame overhead of 4,128 cycles alone, and with the latency
 bound set to 16 on 17-cycle latencies of the one-in-four frame. The flush
 check fails on two of the mutants above.
+
+The release check failed on a copy of the RTL whose configuration reset
+synchronizer has its first flop without reset, in ``reset_handshake``,
+``resets`` and ``stalls_resets_4k`` (50, 1 and 1 accesses at 5 edges against
+the bound of 6 in Verilator, 42, 2 and 1 in the team's simulator). The
+``BUSY`` read of ``malformed_4k`` failed on a copy with ``abort_halt`` tied
+to 0 (``STATUS`` 0x304 against 0x104) in both simulators.
