@@ -10,6 +10,11 @@ endif
 CHECK_SIMULATOR = poppy sim --timescale 1ns/1ps -nospecify +define+FUNCTIONAL --top $(CHECK_TOP) $(CHECK_DEFINES)
 CELL_MODELS = gatesyn models
 
+# The bench checks run the checked design's top-level testbench, whose top
+# they read from its design description and give after this command; $(1)
+# adds options.
+bench_check_simulator = poppy sim --timescale 1ns/1ps -nospecify +define+FUNCTIONAL $(1) --top
+
 # Models of the cells without delays, from the slow-corner Liberty. They have
 # no clock gate, which the scan testbench brings.
 define write_cell_models
