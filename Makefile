@@ -582,24 +582,25 @@ equivalence-release-selftest: $(RELEASE_RTL)/synth.v
 
 # previous-code words that the row cache leaves unwritten are never used
 
-PREV_CODE_SOURCES = $(KIT_CELL_MODELS) $(SRAM_MODELS) tb/axi_dram_model.sv tb/tb_turtledove_hdr.sv \
-	tb/row_cache/prev_code_monitor.sv
+PREV_CODE_SOURCES = $(KIT_CELL_MODELS) $(SRAM_MODELS) tb/row_cache/prev_code_monitor.sv
 PREV_CODE_MUTANT := $(CHECKS)/prev_code_check_selftest
 
-# The monitor has the 1080p part's address and row widths and runs the
-# released testbench, so it cannot judge the derivative, and the check fails
-# there rather than run the 1080p part again.
+# The bench checks take the RTL files, the top-level testbench and its runs
+# from the checked design's description.
+CHECKED_DESIGN := design.json
 ifeq ($(CHECKED),4k)
-PREV_CODE_SOURCES = $(error the previous-code check has no monitor for the 4K derivative's 1,024-word rows and no runs of its testbench)
+CHECKED_DESIGN := $(DERIVATIVE_DESIGN)
 endif
 
 .PHONY: prev-code-check prev-code-check-selftest
 
-# The monitor reaches the macros in the scope that the RTL gives them.
-PREV_CODE_SIMULATOR = taskset -c $(CORES) $(CHECK_SIMULATOR) +define+ROW_CACHE_MACROS=$(CHECKED_MACROS)
+# The monitor is bound into the row cache, so it reaches the macros in the
+# scope that the RTL gives them in the core, below the checked unit scope.
+PREV_CODE_SIMULATOR = taskset -c $(CORES) \
+	$(call bench_check_simulator,+define+ROW_CACHE_MACROS=$(patsubst $(CHECKED_SCOPE)%,%,$(CHECKED_MACROS)))
 
 prev-code-check: $(CHECKED_RTL_LIST)
-	python3 scripts/prev_code_check.py --simulator "$(PREV_CODE_SIMULATOR)" \
+	python3 scripts/prev_code_check.py --simulator "$(PREV_CODE_SIMULATOR)" --design $(CHECKED_DESIGN) \
 		--work $(CHECKS)/prev_code_check --rtl $(CHECKED_RTL) $(PREV_CODE_SOURCES)
 
 # the motion window without its top-row rule, so that row 1 takes the
@@ -611,7 +612,7 @@ prev-code-check-selftest: $(CHECKED_RTL_LIST)
 	sed -i 's/slot_top ? code_row\[l\*4 +: 4\] : code_prev\[l\*4 +: 4\]/code_prev[l*4 +: 4]/' \
 		$(PREV_CODE_MUTANT)/rtl/hdr_motion_window.sv
 	! cmp -s $(CHECKED_RTL)/hdr_motion_window.sv $(PREV_CODE_MUTANT)/rtl/hdr_motion_window.sv
-	! python3 scripts/prev_code_check.py --simulator "$(PREV_CODE_SIMULATOR)" \
+	! python3 scripts/prev_code_check.py --simulator "$(PREV_CODE_SIMULATOR)" --design $(CHECKED_DESIGN) \
 		--work $(PREV_CODE_MUTANT)/runs --rtl $(PREV_CODE_MUTANT)/rtl $(PREV_CODE_SOURCES) \
 		> $(PREV_CODE_MUTANT)/check.log 2>&1
 	grep -E '^prev code check FAIL: the monitor failed in [0-9]+ of [0-9]+ runs' $(PREV_CODE_MUTANT)/check.log
@@ -619,15 +620,15 @@ prev-code-check-selftest: $(CHECKED_RTL_LIST)
 # every delay write four edges after its read's issue, which the row-0 flag
 # of the previous-code row relies on
 
-WRITE_DELAY_SOURCES = $(KIT_CELL_MODELS) $(SRAM_MODELS) tb/axi_dram_model.sv tb/tb_turtledove_hdr.sv \
-	tb/row_cache/write_delay_check.sv
+WRITE_DELAY_SOURCES = $(KIT_CELL_MODELS) $(SRAM_MODELS) tb/row_cache/write_delay_check.sv
+WRITE_DELAY_SIMULATOR = taskset -c $(CORES) $(call bench_check_simulator)
 WRITE_DELAY_MUTANT := $(CHECKS)/row_cache_write_delay_selftest
 
 .PHONY: row-cache-write-delay row-cache-write-delay-selftest
 
-row-cache-write-delay:
-	python3 scripts/write_delay_check.py --simulator "taskset -c $(CORES) $(CHECK_SIMULATOR)" \
-		--work $(CHECKS)/row_cache_write_delay $(WRITE_DELAY_SOURCES)
+row-cache-write-delay: $(CHECKED_RTL_LIST)
+	python3 scripts/write_delay_check.py --simulator "$(WRITE_DELAY_SIMULATOR)" --design $(CHECKED_DESIGN) \
+		--work $(CHECKS)/row_cache_write_delay --rtl $(CHECKED_RTL) $(WRITE_DELAY_SOURCES)
 
 # the write stage of the delay rows one register earlier, three edges after
 # the issue, with the row-0 flag left as it is
@@ -635,13 +636,13 @@ WRITE_DELAY_MOVE := -e 's/delay_write <= capture_valid & capture_ring;/delay_wri
 	-e 's/delay_write_entry <= capture_entry;/delay_write_entry <= pass_entry;/' \
 	-e 's/delay_write_address <= capture_address;/delay_write_address <= pass_address;/'
 
-row-cache-write-delay-selftest:
+row-cache-write-delay-selftest: $(CHECKED_RTL_LIST)
 	rm -rf $(WRITE_DELAY_MUTANT)
 	mkdir -p $(WRITE_DELAY_MUTANT)/rtl
-	cp $(RTL_FILES) $(WRITE_DELAY_MUTANT)/rtl/
+	cp $(CHECKED_RTL_FILES) $(WRITE_DELAY_MUTANT)/rtl/
 	sed -i $(WRITE_DELAY_MOVE) $(WRITE_DELAY_MUTANT)/rtl/hdr_row_cache.sv
-	test $$(diff rtl/hdr_row_cache.sv $(WRITE_DELAY_MUTANT)/rtl/hdr_row_cache.sv | grep -c '^>') = 3
-	! python3 scripts/write_delay_check.py --simulator "taskset -c $(CORES) $(CHECK_SIMULATOR)" \
+	test $$(diff $(CHECKED_RTL)/hdr_row_cache.sv $(WRITE_DELAY_MUTANT)/rtl/hdr_row_cache.sv | grep -c '^>') = 3
+	! python3 scripts/write_delay_check.py --simulator "$(WRITE_DELAY_SIMULATOR)" --design $(CHECKED_DESIGN) \
 		--work $(WRITE_DELAY_MUTANT)/runs --rtl $(WRITE_DELAY_MUTANT)/rtl $(WRITE_DELAY_SOURCES) \
 		> $(WRITE_DELAY_MUTANT)/check.log 2>&1
 	grep -E '^write delay check FAIL: the check failed in 12 of 12 runs' $(WRITE_DELAY_MUTANT)/check.log

@@ -1,14 +1,17 @@
 #!/usr/bin/env python3
 """Runs every run of the top-level testbench on the RTL with the previous-code monitor bound in, and fails unless each run passes with uses checked.
 
-  prev_code_check.py --simulator COMMAND --work FOLDER [--rtl FOLDER] [--dump FOLDER] [--timeout S] SOURCES...
+  prev_code_check.py --simulator COMMAND --work FOLDER [--design FILE] [--rtl FOLDER] [--dump FOLDER]
+                     [--timeout S] SOURCES...
 
-COMMAND is the simulator's command line up to its file list. SOURCES are the
-SRAM and cell models, the testbench and the monitor. The runs and their
-plusargs are those of the testbench in design.json, with the first clock's
-period added last. --rtl takes the files of rtl/rtl.f from another folder
-(a copy of the RTL), and --dump writes each run's port dump there, for which
-SOURCES must hold the dump module. --timeout limits each run (300 s).
+COMMAND is the simulator's command line up to the name of its top, which the
+script adds with the file list. SOURCES are the SRAM and cell models and the
+monitor. The design description (design.json unless --design names another)
+gives the RTL files, the testbench's top, files and runs, and the first
+clock's period, which is added last to each run's plusargs. --rtl takes the
+RTL files from another folder (a copy of the RTL), and --dump writes each
+run's port dump there, for which SOURCES must hold the dump module.
+--timeout limits each run (300 s).
 """
 
 import argparse
@@ -35,32 +38,38 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("--simulator", required=True)
     parser.add_argument("--work", required=True)
+    parser.add_argument("--design", default=os.path.join(REPOSITORY, "design.json"))
     parser.add_argument("--rtl", default=os.path.join(REPOSITORY, "rtl"))
     parser.add_argument("--dump")
     parser.add_argument("--timeout", type=float, default=300)
     parser.add_argument("sources", nargs="+")
     arguments = parser.parse_args()
 
-    with open(os.path.join(REPOSITORY, "design.json")) as handle:
-        design = json.load(handle)
-    runs = design["bench"]["plusargs"]
-    period = design["clocks"][0]["period_ns"]
-    with open(os.path.join(REPOSITORY, "rtl", "rtl.f")) as handle:
-        names = [os.path.basename(line.split("//")[0].strip()) for line in handle if line.split("//")[0].strip()]
+    try:
+        with open(arguments.design) as handle:
+            design = json.load(handle)
+        bench = design["bench"]
+        top = bench["top"]
+        runs = bench["plusargs"]
+        period = design["clocks"][0]["period_ns"]
+        names = [os.path.basename(name) for name in design["files"]]
+        bench_files = [os.path.join(REPOSITORY, name) for name in bench["files"]]
+    except (OSError, ValueError, KeyError, IndexError, TypeError) as error:
+        sys.exit(f"prev code check FAIL: no testbench, runs or files in {arguments.design}: {error!r}")
     rtl = [os.path.join(os.path.abspath(arguments.rtl), name) for name in names]
     sources = [os.path.abspath(source) for source in arguments.sources]
-    for source in rtl + sources:
+    for source in rtl + bench_files + sources:
         if not os.path.isfile(source):
             sys.exit(f"prev code check FAIL: no file {source}")
     if not runs:
-        sys.exit("prev code check FAIL: design.json lists no testbench run")
+        sys.exit(f"prev code check FAIL: {arguments.design} lists no testbench run")
 
     os.makedirs(arguments.work, exist_ok=True)
     if arguments.dump:
         os.makedirs(arguments.dump, exist_ok=True)
     file_list = os.path.join(arguments.work, "prev_code_check.f")
     with open(file_list, "w") as handle:
-        handle.write("\n".join(rtl + sources) + "\n")
+        handle.write("\n".join(rtl + bench_files + sources) + "\n")
 
     unjudged = []
     failing = []
@@ -69,7 +78,7 @@ def main():
     for plusargs in runs:
         name = run_name(plusargs)
         log_path = os.path.join(arguments.work, name + ".log")
-        command = shlex.split(arguments.simulator) + ["-f", file_list] + plusargs.split() + [f"+period_ns={period}"]
+        command = shlex.split(arguments.simulator) + [top, "-f", file_list] + plusargs.split() + [f"+period_ns={period}"]
         dump_path = None
         if arguments.dump:
             dump_path = os.path.join(os.path.abspath(arguments.dump), name + ".dump")

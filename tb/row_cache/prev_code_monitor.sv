@@ -1,43 +1,46 @@
 `timescale 1ns / 1ps
 
-module prev_code_monitor (
-  input logic               clk,
-  input logic               rst_n,
-  input logic               frame_start,
+module prev_code_monitor #(
+  parameter int ROW_BITS = 11,
+  parameter int ADDRESS_BITS = 9
+) (
+  input logic                    clk,
+  input logic                    rst_n,
+  input logic                    frame_start,
 
-  input logic               issue,
-  input logic [10:0]        read_row,
-  input logic [8:0]         read_word,
-  input logic [2:0]         capture_enable,
-  input logic [1:0]         head_ptr,
+  input logic                    issue,
+  input logic [ROW_BITS-1:0]     read_row,
+  input logic [ADDRESS_BITS-1:0] read_word,
+  input logic [2:0]              capture_enable,
+  input logic [1:0]              head_ptr,
 
-  input logic               prev_enable,
-  input logic               prev_write,
-  input logic               prev_read,
-  input logic [8:0]         prev_address,
-  input logic               pixcode_enable,
-  input logic               pixcode_write,
-  input logic               pixcode_read,
-  input logic [8:0]         pixcode_address,
+  input logic                    prev_enable,
+  input logic                    prev_write,
+  input logic                    prev_read,
+  input logic [ADDRESS_BITS-1:0] prev_address,
+  input logic                    pixcode_enable,
+  input logic                    pixcode_write,
+  input logic                    pixcode_read,
+  input logic [ADDRESS_BITS-1:0] pixcode_address,
 
-  input logic               slot_enable,
-  input logic               slot_valid,
-  input logic               slot_real,
-  input logic               slot_odd,
-  input logic [10:0]        row,
-  input logic [9:0]         beat,
-  input logic [7:0]         code_row,
-  input logic [7:0]         code_prev,
-  input logic [15:0]        window_codes,
+  input logic                    slot_enable,
+  input logic                    slot_valid,
+  input logic                    slot_real,
+  input logic                    slot_odd,
+  input logic [ROW_BITS-1:0]     row,
+  input logic [ADDRESS_BITS:0]   beat,
+  input logic [7:0]              code_row,
+  input logic [7:0]              code_prev,
+  input logic [15:0]             window_codes,
 
-  input logic [6:1]         stage_valid,
-  input logic [6:1]         stage_first,
-  input logic [6:1]         stage_blend,
-  input logic [6:1]         stage_last,
-  input logic               window_load
+  input logic [6:1]              stage_valid,
+  input logic [6:1]              stage_first,
+  input logic [6:1]              stage_blend,
+  input logic [6:1]              stage_last,
+  input logic                    window_load
 );
 
-  localparam int WORDS = 512;
+  localparam int WORDS = 2 ** ADDRESS_BITS;
   localparam int NEVER = -1;
 
   // where a word came from: frame and row of its write, and for a previous-code
@@ -301,41 +304,46 @@ module prev_code_monitor (
 
 endmodule
 
-// the scope of the row cache's macros, u_row_cache.gen_macros in the
-// parameterized RTL
+// The monitor is bound into the row cache, whose read row and word give its
+// widths in every design, and reaches the input stage and the motion window
+// through the core, turtledove_hdr, above it. ROW_CACHE_MACROS is the scope
+// of the macros in the core, u_row_cache.gen_macros in the parameterized RTL.
 `ifndef ROW_CACHE_MACROS
 `define ROW_CACHE_MACROS u_row_cache
 `endif
 
-bind turtledove_hdr prev_code_monitor u_prev_code_monitor (
-  .clk             (pix_clk),
-  .rst_n           (pix_rst_n_sync),
+bind hdr_row_cache prev_code_monitor #(
+  .ROW_BITS     ($bits(read_row)),
+  .ADDRESS_BITS ($bits(read_word))
+) u_prev_code_monitor (
+  .clk             (clk),
+  .rst_n           (rst_n),
   .frame_start     (frame_start),
-  .issue           (u_row_cache.issue),
-  .read_row        (u_row_cache.read_row),
-  .read_word       (u_row_cache.read_word),
-  .capture_enable  (u_row_cache.capture_enable),
-  .head_ptr        (u_row_cache.head_ptr),
-  .prev_enable     (`ROW_CACHE_MACROS.u_prev_code.u_macro.A_MEN),
-  .prev_write      (`ROW_CACHE_MACROS.u_prev_code.u_macro.A_WEN),
-  .prev_read       (`ROW_CACHE_MACROS.u_prev_code.u_macro.A_REN),
-  .prev_address    (`ROW_CACHE_MACROS.u_prev_code.u_macro.A_ADDR),
-  .pixcode_enable  (`ROW_CACHE_MACROS.u_pixcode_delay.u_macro.A_MEN),
-  .pixcode_write   (`ROW_CACHE_MACROS.u_pixcode_delay.u_macro.A_WEN),
-  .pixcode_read    (`ROW_CACHE_MACROS.u_pixcode_delay.u_macro.A_REN),
-  .pixcode_address (`ROW_CACHE_MACROS.u_pixcode_delay.u_macro.A_ADDR),
+  .issue           (issue),
+  .read_row        (read_row),
+  .read_word       (read_word),
+  .capture_enable  (capture_enable),
+  .head_ptr        (head_ptr),
+  .prev_enable     (turtledove_hdr.`ROW_CACHE_MACROS.u_prev_code.u_macro.A_MEN),
+  .prev_write      (turtledove_hdr.`ROW_CACHE_MACROS.u_prev_code.u_macro.A_WEN),
+  .prev_read       (turtledove_hdr.`ROW_CACHE_MACROS.u_prev_code.u_macro.A_REN),
+  .prev_address    (turtledove_hdr.`ROW_CACHE_MACROS.u_prev_code.u_macro.A_ADDR),
+  .pixcode_enable  (turtledove_hdr.`ROW_CACHE_MACROS.u_pixcode_delay.u_macro.A_MEN),
+  .pixcode_write   (turtledove_hdr.`ROW_CACHE_MACROS.u_pixcode_delay.u_macro.A_WEN),
+  .pixcode_read    (turtledove_hdr.`ROW_CACHE_MACROS.u_pixcode_delay.u_macro.A_REN),
+  .pixcode_address (turtledove_hdr.`ROW_CACHE_MACROS.u_pixcode_delay.u_macro.A_ADDR),
   .slot_enable     (slot_enable),
   .slot_valid      (slot_valid),
   .slot_real       (slot_real),
   .slot_odd        (slot_odd),
-  .row             (row_index),
-  .beat            (u_input.beat),
+  .row             (turtledove_hdr.row_index),
+  .beat            (turtledove_hdr.u_input.beat),
   .code_row        (code_row),
   .code_prev       (code_prev),
-  .window_codes    (u_window.stage_codes[0]),
-  .stage_valid     (u_window.stage_valid),
-  .stage_first     (u_window.stage_first),
-  .stage_blend     (u_window.stage_blend),
-  .stage_last      (u_window.stage_last),
-  .window_load     (u_window.window_load)
+  .window_codes    (turtledove_hdr.u_window.stage_codes[0]),
+  .stage_valid     (turtledove_hdr.u_window.stage_valid),
+  .stage_first     (turtledove_hdr.u_window.stage_first),
+  .stage_blend     (turtledove_hdr.u_window.stage_blend),
+  .stage_last      (turtledove_hdr.u_window.stage_last),
+  .window_load     (turtledove_hdr.u_window.window_load)
 );

@@ -1,19 +1,22 @@
 `timescale 1ns / 1ps
 
-module write_delay_check (
-  input logic        clk,
-  input logic        rst_n,
+module write_delay_check #(
+  parameter int ROW_BITS = 11,
+  parameter int ADDRESS_BITS = 9
+) (
+  input logic                    clk,
+  input logic                    rst_n,
 
-  input logic        issue,
-  input logic        ring_needed,
-  input logic [10:0] read_row,
-  input logic [8:0]  read_word,
-  input logic [1:0]  alloc_ptr,
+  input logic                    issue,
+  input logic                    ring_needed,
+  input logic [ROW_BITS-1:0]     read_row,
+  input logic [ADDRESS_BITS-1:0] read_word,
+  input logic [1:0]              alloc_ptr,
 
-  input logic        delay_write,
-  input logic [8:0]  delay_write_address,
-  input logic [1:0]  delay_write_entry,
-  input logic        prev_write
+  input logic                    delay_write,
+  input logic [ADDRESS_BITS-1:0] delay_write_address,
+  input logic [1:0]              delay_write_entry,
+  input logic                    prev_write
 );
 
   localparam int DEPTH = 4;
@@ -66,7 +69,7 @@ module write_delay_check (
                                        : "no read with a prefetched word was issued four edges before"));
       if (delay_write === 1'b1) begin
         writes++;
-        if (issued[DEPTH] && (delay_write_address !== 9'(issued_word[DEPTH]) || delay_write_entry !== 2'(issued_entry[DEPTH])))
+        if (issued[DEPTH] && (delay_write_address !== ADDRESS_BITS'(issued_word[DEPTH]) || delay_write_entry !== 2'(issued_entry[DEPTH])))
           report($sformatf("delay write of word %0d from entry %0d, but word %0d into entry %0d was issued four edges before",
                            delay_write_address, delay_write_entry, issued_word[DEPTH], issued_entry[DEPTH]));
       end
@@ -88,7 +91,7 @@ module write_delay_check (
         issued_entry[k] = issued_entry[k-1];
       end
       issued[1] = issue === 1'b1 && ring_needed === 1'b1;
-      issued_row_zero[1] = read_row === 11'd0;
+      issued_row_zero[1] = read_row === '0;
       issued_word[1] = int'(read_word);
       issued_entry[1] = int'(alloc_ptr);
       if (issued[1])
@@ -102,7 +105,10 @@ module write_delay_check (
 
 endmodule
 
-bind hdr_row_cache write_delay_check u_write_delay_check (
+bind hdr_row_cache write_delay_check #(
+  .ROW_BITS     ($bits(read_row)),
+  .ADDRESS_BITS ($bits(read_word))
+) u_write_delay_check (
   .clk                 (clk),
   .rst_n               (rst_n),
   .issue               (issue),
