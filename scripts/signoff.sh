@@ -80,6 +80,8 @@ step "4k: warnings of every stage have a disposition" make check-4k-warnings
 step "4k: warning check rejects bad logs and a class of the 1080p part alone" make check-4k-warnings-selftest
 step "4k: whole sign-off" whole_signoff signoff/turtledove_hdr_4k.toml build/signoff/turtledove_hdr_4k
 layout_checks 4k
+step "4k: every delay write of the row cache four edges after its issue" make row-cache-write-delay CHECKED=4k
+step "4k: write delay check rejects a write one edge early" make row-cache-write-delay-selftest CHECKED=4k
 step "4k: outline, utilization, floorplan and scan targets" make check-floorplan-4k
 step "4k: floorplan check rejects bad layouts" make check-floorplan-4k-selftest
 
