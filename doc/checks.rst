@@ -245,9 +245,10 @@ derivative's testbench (``tb_4k``). The SRAM check runs that testbench's
 own reset case, ``stalls_resets_4k``, whose frames are 4,096 pixels wide,
 so that every word of every macro is addressed. ``make check-4k-warnings``
 holds the logs of every stage of the derivative to the warnings table. The
-derivative has no previous-code check, because the monitor has the 1080p
-part's address and row widths and runs the released testbench, and ``make
-prev-code-check CHECKED=4k`` fails for that reason. The equivalence of its
+previous-code check and the row cache's write-delay check run the
+derivative's testbench (``tb_4k``) and its twelve runs, with monitors that
+take their widths from the row cache (Turtledove-HDR verification,
+derivative for 4K frames). The equivalence of its
 netlists is left to the sign-off's own check.
 
 The figures come from the derivative's final routed netlist and its RTL.

@@ -672,7 +672,9 @@ is unknown after power-up or a code of an earlier frame. The check below
 shows that no such word reaches an output or a DRAM write.
 
 The monitor ``tb/row_cache/prev_code_monitor.sv`` is bound into
-``turtledove_hdr``. At the pins of the previous-code macro and the pixel and
+``hdr_row_cache`` and takes its row and address widths from the row cache's
+read row and word, so that one file serves both designs. It reaches the
+input stage and the motion window through ``turtledove_hdr``. At the pins of the previous-code macro and the pixel and
 code macro it keeps, for every word, the frame and row of its last write,
 and for a previous-code word also the frame and row of the pixel and code
 word that it copied. Each read is matched to the issue of the edge before,
@@ -883,7 +885,8 @@ Row-cache write delay
 The row-0 flag of the previous-code write is a four-flop shift of
 ``read_row == 0``, so it lines up with a delay write only where that write
 comes exactly four edges after the issue of its read. The check
-``tb/row_cache/write_delay_check.sv`` is bound into ``hdr_row_cache`` and
+``tb/row_cache/write_delay_check.sv`` is bound into ``hdr_row_cache``, with
+its widths taken from the same signals, and
 asserts at every pixel-clock edge after the first reset release that
 ``delay_write`` is high exactly when a read that needs a prefetched word
 (``issue & ring_needed``) was issued four edges before, that the write goes
@@ -1187,6 +1190,36 @@ description.
        the same value in every cycle with or without the term. The check's
        proof was left undecided, since the argument rests on the range check
        made at every frame start.
+
+Previous-code row and write delay
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make prev-code-check CHECKED=4k`` and ``make row-cache-write-delay
+CHECKED=4k`` run the twelve runs of the derivative's testbench with the
+monitors bound into its row cache, whose 1,024-word rows give them 10-bit
+addresses and 12-bit rows. All twelve pass both checks. The previous-code
+check counts 239,402 uses, 191,401 reads and 123,613 writes, none in read
+row 0. The write-delay check counts 159,794 delay writes, of which 123,613
+write the previous-code row and 36,181 are held in read row 0. In
+``stalls_resets_4k`` two issues have no write, because a reset comes within
+four edges of them.
+
+==========================  =======  =======  ============  ===========  ===========  =======
+Run                         Reads    Writes   Uses checked  Row 1 beats  Row 0 beats  Blends
+==========================  =======  =======  ============  ===========  ===========  =======
+``workload_4k``             44,864   33,984   67,968        10,880       10,880       78,848
+``stalls_resets_4k``        28,076   13,741   24,572        15,190       16,382       39,751
+``limits_4k``               52,787   42,385   84,770        10,402       10,402       95,172
+``malformed_4k``            47,343   22,829   41,088        26,752       26,815       67,840
+the eight released runs     18,331   10,674   21,004        7,780        7,855        28,771
+==========================  =======  =======  ============  ===========  ===========  =======
+
+The released runs give the same figures as on ``turtledove_hdr``. The
+self-tests fail in all twelve runs: the previous-code check with 93,800
+failures, the first at input row 1, word 0 of ``workload_4k``, and the
+write-delay check with 566,816. A copy whose previous-code macro has
+address bit 9 tied low failed the four runs wider than 2,048 pixels and
+passed the others.
 
 Negative tests
 ~~~~~~~~~~~~~~
