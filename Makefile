@@ -299,6 +299,11 @@ $(DERIVATIVE_BUILD)/rtl.f: $(DERIVATIVE_DESIGN)
 	@mkdir -p $(DERIVATIVE_BUILD)
 	printf '%s\n' $(call design_list,$(DERIVATIVE_DESIGN),files) > $@
 
+# The derivative's file list is written first, also on a clean checkout.
+ifeq ($(DESIGN),$(DERIVATIVE))
+$(BUILD)/synth.sum: $(RTL_LIST)
+endif
+
 # the global route's use of the free tracks in every gcell, as a picture
 .PHONY: congestion-map
 congestion-map: $(BUILD)/global_route.odb
