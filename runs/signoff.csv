@@ -31,17 +31,17 @@ turtledove_hdr_respin,bench_max_latency_cycles,17
 turtledove_hdr_respin,bench_partial_from_ns,257008
 turtledove_hdr_respin,bench_partial_to_ns,520746
 turtledove_hdr_respin,bench_pixels_per_cycle,2
-turtledove_hdr_respin,cell_area_um2,1.11668e+06
+turtledove_hdr_respin,cell_area_um2,1.11945e+06
 turtledove_hdr_respin,core_area_um2,3.50774e+06
 turtledove_hdr_respin,die_area_um2,3.5909e+06
 turtledove_hdr_respin,excepted_endpoints,11676
 turtledove_hdr_respin,exceptions,19
-turtledove_hdr_respin,hold_slack_ns,0.140832
+turtledove_hdr_respin,hold_slack_ns,0.142118
 turtledove_hdr_respin,max_delays_ns,8.333
 turtledove_hdr_respin,multicycles,3
 turtledove_hdr_respin,period_ns,8.333
-turtledove_hdr_respin,power_mw,68.9708
-turtledove_hdr_respin,setup_slack_ns,0.410463
+turtledove_hdr_respin,power_mw,68.9444
+turtledove_hdr_respin,setup_slack_ns,0.756875
 turtledove_hdr_respin,synth_cells,37647
 turtledove_hdr_respin,timed_endpoints,53087
-turtledove_hdr_respin,wire_length_um,3.75607e+06
+turtledove_hdr_respin,wire_length_um,3.77492e+06
