@@ -1,6 +1,35 @@
 Turtledove-HDR release notes
 ============================
 
+The main line after release 1.3
+-------------------------------
+
+The main line is not a release. Release 1.3 stays as released, and make
+now rebuilds it from its release trees rather than from ``rtl/``: release
+1.2's layout from commit ``7328b01`` with that tree's own make file, and the
+change from commit ``c4a8623`` with that tree's own scripts, on release 1.2's
+RTL with ``eco/prev_code_hold.patch`` applied forward, which must give the
+RTL of ``07ef183``. The start DEF, the synthesized netlist and the final DEF
+are held to the released checksums (``3a69d19a...``, ``01dbb99c...`` and
+``9b7827a5...``), and the sign-off configuration of release 1.3 reads only
+the trees' RTL, constraints and synthesis (``eco/README.rst``).
+
+- ``rtl/`` takes the frame limits as the parameters ``MAX_WIDTH`` and
+  ``MAX_HEIGHT``, whose defaults give the released design, for the
+  derivative for 4K frames (Turtledove-HDR specification, derivative for 4K
+  frames). ``make equivalence-release`` proves its synthesized netlist at
+  the defaults equal to that of release 1.3's RTL, with no point left open.
+  The six macros now stand at ``u_row_cache.gen_macros.u_*.u_macro``.
+- The flow cuts every clock leaf by location within 300 um (run record 16)
+  and builds the scan-enable tree again after the clock gates have moved
+  (run record 18). The respin of ``rtl/`` by this flow signs off (run 38),
+  where the flow of release 1.2 had failed the clock transition at the
+  typical corner (run 31).
+- The row cache's write delay, on which the row-0 flag of release 1.3
+  relies, is checked on the twelve testbench runs and proved on the row
+  cache alone, and the random two-state starts that hang eight RTL runs
+  pass on the netlists (Turtledove-HDR verification).
+
 Release 1.3
 -----------
 

@@ -45,6 +45,12 @@ Run    Record                  Stage reached  WNS         TNS     Hold    Overfl
 32     14_release_1_3          ECO sign-off   +0.451      0       +0.132  0 (2)      0      54.4%         7f66cf9
 33     14_release_1_3          ECO sign-off   +0.451      0       +0.132  0 (2)      0      54.4%         70d037e
 34     14_release_1_3          ECO sign-off   +0.451      0       +0.132  0 (2)      0      54.4%         release
+35     18_release_trees        ECO sign-off   +0.451      0       +0.132  0 (2)      0      54.4%         2544b28
+36     16_clock_reach          sign-off part  +0.348      0       +0.131                    54.5%         e280de7
+37     18_release_trees        sign-off part  +0.764      0       +0.141             0                    c52d213
+38     18_release_trees        sign-off       +0.757      0       +0.142             0      54.6%         5a35073
+39     17_floorplan_4k         sign-off part  +0.485      0       +0.138  0 (6)      0      54.2%         add1b41
+40     19_eco_rehearsal_4k     ECO groups     +0.493      0       +0.136             0                    9b7fcee
 =====  ======================  =============  ==========  ======  ======  =========  =====  ============  =======
 
 Run 2 had a pixel-clock latency of 2.59 to 4.48 ns and was not routed. Run 4
@@ -107,6 +113,23 @@ equals run 32's, and signs off release 1.3. The overflow of runs 30 and 32 to 34
 the start layout's, since the ECO stage does not route globally. Record 13
 times the clock-gate enables of runs 19, 28 and 32 and their worst setup
 paths on their final layouts, and adds no run of its own.
+
+Run 35 is release 1.3 rebuilt from its release trees on the working
+checkout, with its whole sign-off from the configuration that reads only the
+trees (record 18). Run 36 is the four trials of the clock leaves by location
+on the respin of release 1.3's RTL, the last signed off in its timing,
+layout and logic groups (record 16). Run 37 is the respin of the
+parameterized RTL on that flow, whose sign-off failed the slew of nine
+scan-enable pins at the slow corner and was stopped before its DRC, and its
+WNS and hold are those of the flow's own final report. Run 38 is ``make
+signoff THREADS=8 RECORD=1`` on a clean clone of ``5a35073``, which signs off
+release 1.3 from its trees and the respin (record 18). Its overflow was not
+recorded. Run 39 is the first layouts of the 4K derivative, trial 0 with the
+released macro rule, which failed the macro placement, and trial A, signed
+off in its timing, layout and logic groups (record 17). Run 40 is the
+metal-only ECO rehearsal on the derivative's layout, judged by its own
+configuration's logic, placement, bench, goals, timing and routing groups
+(record 19).
 
 ``layout.png`` shows run 34, which looks as run 28 (``scripts/layout_picture.py``
 on the final DEF).
