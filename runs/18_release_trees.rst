@@ -135,7 +135,7 @@ trees as 299.6 um (``clkbuf_gate_101_net_6``) and the worst register clock
 pin as 0.096 ns at typical and 0.154 ns at slow (run 31: a gated leaf of
 1,082 um, 159 ps and 262 ps). The widest leaf of the tree builder,
 ``clknet_leaf_29_pix_clk_trunk_net_2`` (584 um, an ``sg13g2_buf_4``), drives
-seven clock gates alone, six of the register file's pending alpha banks and
+seven clock gates alone, five of the register file's pending alpha banks and
 two more, and its edge at the gates is 0.133 ns at typical and 0.212 ns at
 slow. It is a leaf of gates whose net above had no room for a copy, the
 case that run record 16 leaves open, and it drives no register.
