@@ -984,7 +984,7 @@ ci:
 	THREADS=$(THREADS) scripts/ci.sh
 
 signoff:
-	THREADS=$(THREADS) RECORD=$(RECORD) scripts/signoff.sh
+	THREADS=$(THREADS) RECORD=$(RECORD) JOBS=$(or $(JOBS),$(THREADS)) scripts/signoff.sh
 
 # hand-off views read back in a fresh session, beside the sign-off's port slacks
 VIEWS_CHECK := build/views_check_$(CHECKED)

@@ -6,6 +6,8 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 threads=${THREADS:-8}
+# the sign-off command's jobs, apart from the layout's fixed thread count
+jobs=${JOBS:-$threads}
 source scripts/steps.sh
 
 # Only SIGNOFF PASS is signed off. RECORD=1 renews the configuration's rows of
@@ -17,7 +19,7 @@ whole_signoff() {
     if [ "${RECORD:-0}" = 1 ]; then
         record=(--record)
     fi
-    signoff run "$config" -j "$threads" --out "$out" "${record[@]}" 2>&1 | tee "$out.log"
+    signoff run "$config" -j "$jobs" --out "$out" "${record[@]}" 2>&1 | tee "$out.log"
     grep -q '^SIGNOFF PASS' "$out.log"
 }
 
