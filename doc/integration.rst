@@ -312,3 +312,56 @@ Every warning that synthesis, the layout stages, the view writing and the GDS
 merge give for the block has a written disposition in the flow's warnings
 table (``tools/warnings.rst``), and the block's sign-off fails on a warning
 without one.
+
+The 4K part
+-----------
+
+``turtledove_hdr_4k`` is integrated as ``turtledove_hdr`` is, with the same
+ports, pin edges, clocks, resets, port budgets, test ports, AXI4 master and
+register map, and with its own hand-off set in
+``build/turtledove_hdr_4k/handoff/`` under the names ``turtledove_hdr_4k*``.
+It differs as follows.
+
+=============================  ==================================================
+Item                           ``turtledove_hdr_4k``
+=============================  ==================================================
+outline                        2,520.96 x 1,890.42 um (4,765,673 um2),
+                               orientation N only
+keep-out                       250 x 250 um at the north-east corner, as in
+                               ``turtledove_hdr``
+frames                         ``W`` a multiple of 4 from 64 to 4,096, ``H``
+                               from 2 to 2,160
+``FRAME_SIZE``                 width in bits 12:0, height in bits 27:16
+memories                       five ``RM_IHPSG13_1P_1024x64_c2_bm_bist`` and one
+                               ``RM_IHPSG13_1P_1024x16_c2_bm_bist``, inside the
+                               macro
+DRAM reads                     at most 1,024 words ahead of the input
+scan chains                    eight on ``pix_clk`` of 1,453 or 1,454 flops and
+                               one on ``cfg_clk`` of 81
+=============================  ==================================================
+
+A setting written for ``turtledove_hdr``, with the bits outside its fields
+at 0, keeps its meaning, and ``ROW_STRIDE`` must be at least ``4 * W`` as
+before. The supply straps keep the released width, pitch
+and offsets across the wider outline. The clock insertion delay at the slow
+corner is 1.932 to 2.410 ns at the flops, 1.411 to 1.657 ns at the SRAMs
+and 0.962 to 0.984 ns on ``cfg_clk`` (0.843 to 1.035 ns and 0.408 to
+0.421 ns at the fast corner), measured on the derivative's final layout by
+the project's clock measurement.
+
+The standard cells of the 4K part draw the power below on the derivative's
+workload, frames 4,096 and 2,688 pixels wide (project power measurement on
+its final layout, activity from a simulation without cell delays).
+
+=======================  =========  ===========  ========  ===========  ==============
+Corner                   Full load  Partial      Idle      Idle / full  Partial / full
+=======================  =========  ===========  ========  ===========  ==============
+slow, 1.08 V, 125 C      26.56 mW   9.54 mW      3.23 mW   12.2%        35.9%
+typical, 1.20 V, 25 C    31.52 mW   11.43 mW     3.98 mW   12.6%        36.2%
+=======================  =========  ===========  ========  ===========  ==============
+
+The frame gap between the last input beat of a frame and the first of the
+next is 1,429 cycles, and the cycles that a full-rate frame takes beyond one
+a beat are 4,128, both far within the 1,957,120 cycles of blanking of 2,688 x
+1,520 at 30 frames/s and the 3,852,800 of 3,840 x 2,160 at 15 frames/s at
+120 MHz.
