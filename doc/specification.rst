@@ -551,7 +551,9 @@ the reader's rows left                                   11 bits         12 bits
 The burst, in-flight, FIFO and reservation counts, the DRAM addresses and
 the lanes do not depend on the frame size. The derivative synthesizes to
 37,795 standard cells, of which 11,709 are flops (29 more, the extra bits
-of the table) and 302 clock gates. ``make equivalence-release`` proves the
+of the table) and 302 clock gates. Its RTL freeze is commit ``f50a53c``,
+since its placement showed no path that the RTL had to mend (run record
+17). ``make equivalence-release`` proves the
 synthesized netlist of ``rtl/`` at its defaults equal to that of release
 1.3's RTL register by register, with no point left open.
 
