@@ -8,8 +8,8 @@ the first review of the plan and rows S1 to S5 from a second review of the
 fixed plan. Rows T1 to T4 are faults that a test and measurements found
 later, whose fixes changed the plan, and which were reviewed in the same
 way. Rows D1 to D3 come from the review of the plan of the derivative for 4K
-frames, ``turtledove_hdr_4k``, by a reviewer who had the requirements, the
-whole plan and the released design's documents. The runs named in the last columns are those of the testbench
+frames, ``turtledove_hdr_4k``, made with the requirements, the whole plan and
+the released design's documents. The runs named in the last columns are those of the testbench
 (Turtledove-HDR verification, runs), and the result is that of the latest
 run against the RTL.
 
