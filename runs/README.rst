@@ -51,6 +51,7 @@ Run    Record                  Stage reached  WNS         TNS     Hold    Overfl
 38     18_release_trees        sign-off       +0.757      0       +0.142             0      54.6%         5a35073
 39     17_floorplan_4k         sign-off part  +0.485      0       +0.138  0 (6)      0      54.2%         add1b41
 40     19_eco_rehearsal_4k     ECO groups     +0.493      0       +0.136             0                    9b7fcee
+41     20_signoff_4k           sign-off       +0.493      0       +0.136             0      54.2%         862016d
 =====  ======================  =============  ==========  ======  ======  =========  =====  ============  =======
 
 Run 2 had a pixel-clock latency of 2.59 to 4.48 ns and was not routed. Run 4
@@ -129,7 +130,11 @@ released macro rule, which failed the macro placement, and trial A, signed
 off in its timing, layout and logic groups (record 17). Run 40 is the
 metal-only ECO rehearsal on the derivative's layout, judged by its own
 configuration's logic, placement, bench, goals, timing and routing groups
-(record 19).
+(record 19). Run 41 is the derivative's layout of the main line's flow with
+its whole sign-off, which passed, and the project's checks on it, on the
+working checkout (record 20). Its overflow was not recorded. A clean
+``make signoff`` of the three layouts at ``825dfaf`` was stopped in release
+1.3's DRC to leave time for it, and has no run number.
 
 ``layout.png`` shows run 34, which looks as run 28 (``scripts/layout_picture.py``
 on the final DEF).

@@ -22,6 +22,29 @@ turtledove_hdr,setup_slack_ns,0.451087
 turtledove_hdr,synth_cells,37647
 turtledove_hdr,timed_endpoints,53079
 turtledove_hdr,wire_length_um,3.82172e+06
+turtledove_hdr_4k,bench_frame_gap_cycles,1429
+turtledove_hdr_4k,bench_full_from_ns,15522.1
+turtledove_hdr_4k,bench_full_to_ns,737946
+turtledove_hdr_4k,bench_idle_from_ns,1.05686e+06
+turtledove_hdr_4k,bench_idle_to_ns,1.07686e+06
+turtledove_hdr_4k,bench_max_latency_cycles,17
+turtledove_hdr_4k,bench_partial_from_ns,749856
+turtledove_hdr_4k,bench_partial_to_ns,1.03859e+06
+turtledove_hdr_4k,bench_pixels_per_cycle,2
+turtledove_hdr_4k,cell_area_um2,1.12959e+06
+turtledove_hdr_4k,core_area_um2,4.66979e+06
+turtledove_hdr_4k,die_area_um2,4.76567e+06
+turtledove_hdr_4k,excepted_endpoints,11688
+turtledove_hdr_4k,exceptions,19
+turtledove_hdr_4k,hold_slack_ns,0.136075
+turtledove_hdr_4k,max_delays_ns,8.333
+turtledove_hdr_4k,multicycles,3
+turtledove_hdr_4k,period_ns,8.333
+turtledove_hdr_4k,power_mw,77.967
+turtledove_hdr_4k,setup_slack_ns,0.492977
+turtledove_hdr_4k,synth_cells,37795
+turtledove_hdr_4k,timed_endpoints,53239
+turtledove_hdr_4k,wire_length_um,3.8753e+06
 turtledove_hdr_respin,bench_frame_gap_cycles,1045
 turtledove_hdr_respin,bench_full_from_ns,15522.1
 turtledove_hdr_respin,bench_full_to_ns,248299
