@@ -29,6 +29,18 @@ the trees' RTL, constraints and synthesis (``eco/README.rst``).
   relies, is checked on the twelve testbench runs and proved on the row
   cache alone, and the random two-state starts that hang eight RTL runs
   pass on the netlists (Turtledove-HDR verification).
+- The derivative for 4K frames, ``turtledove_hdr_4k``, is laid out by the
+  same flow with the floorplan of design review row D1, and its whole
+  sign-off passed with every project check on the working checkout (run
+  41, run record 20): setup +0.493 ns, hold +0.136 ns, insertion at most
+  2.410 ns, IR drop 0.098%, idle 12.2% and one beat in four 35.9% of full
+  load at slow. Its metal-only ECO rehearsal passed its groups (run record
+  19). It is not released yet.
+- The released testbench judges the 18-cycle latency without the queue
+  ahead of a beat, and fails its own back-pressure case with seeds 7 and 9
+  (19 and 21 cycles), which its listed runs do not use. The interface now
+  states the condition with the queue, and the derivative's testbench
+  judges it so.
 
 Release 1.3
 -----------
