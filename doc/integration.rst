@@ -340,6 +340,26 @@ scan chains                    eight on ``pix_clk`` of 1,453 or 1,454 flops and
                                one on ``cfg_clk`` of 81
 =============================  ==================================================
 
+The pins stand on the released edges, on Metal2 and Metal4 on the north
+and south edges and on Metal3 and Metal5 on the east and west edges, at
+these spans of the final layout (from the lower-left corner of the outline,
+in um, read from the final DEF of run 42):
+
+=====  ====  ======================  ==============================================
+Edge   Pins  Span                    Pins
+=====  ====  ======================  ==============================================
+west   58    y 564.5 to 998.8        pixel input stream, ``pix_clk`` (at 945.4),
+                                     ``pix_rst_n``, ``test_mode``, ``scan_en``,
+                                     ``scan_out``
+west         y 1.7 to 2.9            ``scan_in[1]`` to ``scan_in[8]``
+west         y 1,885.4 to 1,888.7    ``scan_in[0]`` and the unread bits 12 to 15
+                                     and 28 to 31 of ``s_axis_tdata``
+east   52    y 111.7 to 247.8        output stream, below the keep-out
+south  352   x 352.8 to 1,662.7      AXI4 master
+north  81    x 2,044.8 to 2,269.9    register port, ``cfg_clk``, ``cfg_rst_n``,
+                                     west of the keep-out
+=====  ====  ======================  ==============================================
+
 A setting written for ``turtledove_hdr``, with the bits outside its fields
 at 0, keeps its meaning, and ``ROW_STRIDE`` must be at least ``4 * W`` as
 before. The supply straps keep the released width, pitch

@@ -1,46 +1,116 @@
 Turtledove-HDR release notes
 ============================
 
-The main line after release 1.3
--------------------------------
+Release 2.0
+-----------
 
-The main line is not a release. Release 1.3 stays as released, and make
-now rebuilds it from its release trees rather than from ``rtl/``: release
-1.2's layout from commit ``7328b01`` with that tree's own make file, and the
-change from commit ``c4a8623`` with that tree's own scripts, on release 1.2's
-RTL with ``eco/prev_code_hold.patch`` applied forward, which must give the
-RTL of ``07ef183``. The start DEF, the synthesized netlist and the final DEF
-are held to the released checksums (``3a69d19a...``, ``01dbb99c...`` and
-``9b7827a5...``), and the sign-off configuration of release 1.3 reads only
-the trees' RTL, constraints and synthesis (``eco/README.rst``).
+Release 2.0 is the 4K part, ``turtledove_hdr_4k``: a second macro from the
+same RTL, for frames up to 4,096 x 2,160 (3,840 x 2,160 at 15 frames/s and
+2,688 x 1,520 at 30 frames/s) with 1,024-word row caches, beside the 1080p
+part, whose release stays 1.3 (Turtledove-HDR specification, derivative for
+4K frames). Its RTL freeze is commit ``f50a53c``. ``make signoff THREADS=8
+JOBS=12 RECORD=1`` on a clean clone of ``7779bea``, with ``build/`` linked
+to an empty folder, laid out and signed off three layouts as run 42 (run
+record 21): the 4K part, release 1.3 rebuilt from its release trees, and
+the respin of ``rtl/`` at its defaults. The sign-off command gave SIGNOFF
+PASS on each, and every check of the project's own passed. The release
+commit adds only that run's record and the documents to ``7779bea``.
+Nothing is open in ``signoff/pending``.
+
+What changed from release 1.3:
 
 - ``rtl/`` takes the frame limits as the parameters ``MAX_WIDTH`` and
-  ``MAX_HEIGHT``, whose defaults give the released design, for the
-  derivative for 4K frames (Turtledove-HDR specification, derivative for 4K
-  frames). ``make equivalence-release`` proves its synthesized netlist at
-  the defaults equal to that of release 1.3's RTL, with no point left open.
-  The six macros now stand at ``u_row_cache.gen_macros.u_*.u_macro``.
+  ``MAX_HEIGHT``, and every count is sized from the largest value that it
+  holds (Turtledove-HDR design review, D3). The defaults give the released
+  design: ``make equivalence-release`` proves the synthesized netlist of
+  ``rtl/`` at its defaults equal to that of release 1.3's RTL, 37,766
+  points with none left open, and fails on a copy with a wider frame limit.
+  The top ``turtledove_hdr_4k`` sets the parameters and has the same ports.
+- ``FRAME_SIZE`` has a width field in bits 12:0 and a height field in bits
+  27:16 on the 4K part. A setting written for ``turtledove_hdr``, with the
+  bits outside its fields at 0, keeps its meaning (Turtledove-HDR interface,
+  registers).
+- The row caches are five ``RM_IHPSG13_1P_1024x64_c2_bm_bist`` and one
+  ``RM_IHPSG13_1P_1024x16_c2_bm_bist``, each behind a wrapper with the
+  two-cycle read capture and its assertion. The six macros now stand at
+  ``u_row_cache.gen_macros.u_*.u_macro`` on both parts.
+- The outline follows the released rule from the 4K part's first synthesis:
+  2,520.96 x 1,890.42 um, 4,765,673 um2 against the locked 4,800,000. The
+  released macro placement does not fit it (the macro placer fails with
+  MPL-0041), so the floorplan is the L of design review row D1: four
+  macros in two rows of two against the north edge, the two others turned
+  against the east edge below the keep-out, and a passage of 90.4 um
+  between the arms (run record 17).
 - The flow cuts every clock leaf by location within 300 um (run record 16)
   and builds the scan-enable tree again after the clock gates have moved
-  (run record 18). The respin of ``rtl/`` by this flow signs off (run 38),
-  where the flow of release 1.2 had failed the clock transition at the
-  typical corner (run 31).
+  (run record 18). The 4K part and the respin are laid out by this flow;
+  release 1.3 keeps the layout of release 1.2's flow.
+- The model takes the 4K range, and the 4K testbench runs the released
+  cases that are in range on both parts and four new ones at 4,096 and
+  2,688 pixels wide, 2,160 rows and the range limits, with a check that no
+  DRAM burst crosses its boundary (Turtledove-HDR verification, the 4K
+  testbench). The ``limits`` case is left out on the 4K part, since its
+  drops at 1,924 and 1,081 are legal frames there.
 - The row cache's write delay, on which the row-0 flag of release 1.3
-  relies, is checked on the twelve testbench runs and proved on the row
-  cache alone, and the random two-state starts that hang eight RTL runs
-  pass on the netlists (Turtledove-HDR verification).
-- The derivative for 4K frames, ``turtledove_hdr_4k``, is laid out by the
-  same flow with the floorplan of design review row D1, and its whole
-  sign-off passed with every project check on the working checkout (run
-  41, run record 20): setup +0.493 ns, hold +0.136 ns, insertion at most
-  2.410 ns, IR drop 0.098%, idle 12.2% and one beat in four 35.9% of full
-  load at slow. Its metal-only ECO rehearsal passed its groups (run record
-  19). It is not released yet.
+  relies, is checked on the twelve testbench runs of each part and proved
+  on the row cache alone.
+- A metal-only ECO rehearsal on the 4K part's routed layout, with its own
+  frozen configuration, changed no cell and rerouted five nets, and its
+  groups passed (run record 19).
+
+Figures of run 42 (sign-off command's timing, drop and size; the project's
+measurements for clock, power and spacing). Power ratios are at the slow
+corner with the typical one in brackets.
+
+=======================================  ===================  ================  ================  ================
+Target                                   Specification        4K part, 2.0      1080p, 1.3        1080p respin
+=======================================  ===================  ================  ================  ================
+setup, ``func``, slow corner             goal +0.20 ns        +0.493 ns         +0.451 ns         +0.757 ns
+setup, ``shift``, slow corner            25 MHz               +1.686 ns         +1.695 ns         +1.684 ns
+hold, both modes, fast corner            goal +0.10 ns        +0.136 ns         +0.132 ns         +0.142 ns
+pixel-clock insertion, slow              at most 2.7 ns       1.411-2.410 ns    1.315-2.319 ns    1.112-2.237 ns
+clock-pin transition, slow               at most 0.5 ns       0.314 ns          0.317 ns          0.297 ns
+static IR drop per rail                  at most 3%           0.098%            0.093%            0.105%
+full load, standard cells, slow                               26.56 mW          26.69 mW          26.65 mW
+idle over full load                      at most 15%          12.2% (12.6%)     11.6% (12.0%)     11.7% (12.1%)
+one beat in four over full load          at most 40%          35.9% (36.2%)     38.2% (38.5%)     38.4% (38.6%)
+pixels a cycle, workload                 2.0                  2.0               2.0               2.0
+output latency under its condition       at most 18 cycles    17                17, 18            17, 18
+frame gap                                within blanking      1,429 cycles      1,045 cycles      1,045 cycles
+die area                                 locked goal          4,765,673 um2     3,590,902 um2     3,590,902 um2
+placed cells                             at most 60,000       50,031            48,963            49,196
+shift mode, standard cells, typical                           20.21 mW          19.42 mW          19.22 mW
+static drop in shift mode, worst rail    at most 3%           0.050%            0.088%            0.053%
+DRC and LVS                              clean                pass              pass              pass
+=======================================  ===================  ================  ================  ================
+
+The die area goal is 4,800,000 um2 for the 4K part and 3,590,910 um2 for the
+1080p part. The 4K frame gap is against 1,957,120 cycles of blanking at
+2,688 x 1,520 and 30 frames/s, the 1080p gap against 963,200 at 1080p60.
+
+Known limits of release 2.0, besides those of release 1.3 that still hold
+for the 1080p part:
+
+- The 4K die is 0.7% under its locked goal, and its latest flop clock pin at
+  the slow corner is 0.29 ns inside the insertion limit.
+- Mutants on the 4K part are exactly at the bar, 26 of 30 over all modules;
+  the survivors are argued in Turtledove-HDR verification (the 4K
+  testbench). The 4K testbench's bound on the latency after a reset release
+  is the project's reading of the interface.
 - The released testbench judges the 18-cycle latency without the queue
   ahead of a beat, and fails its own back-pressure case with seeds 7 and 9
-  (19 and 21 cycles), which its listed runs do not use. The interface now
-  states the condition with the queue, and the derivative's testbench
-  judges it so.
+  (19 and 21 cycles), which its listed runs do not use. The interface
+  states the condition with the queue, and the 4K testbench judges it so.
+  The released testbench stays as locked.
+- The project's reports of power by unit and of cells by layout step were
+  not adapted to the 4K part. Power figures come from a simulation without
+  cell delays, so glitch power is left out, and the SRAM timing rests on the
+  kit's Liberty models.
+- One gate-only leaf of the respin spans 584 um (seven clock gates), since
+  there is no room for a copy of its buffer above it; its edges are 0.133
+  ns at typical and 0.212 ns at slow, within the limits.
+- ``make signoff`` of the three layouts takes about three and a half hours
+  at eight threads.
 
 Release 1.3
 -----------

@@ -52,6 +52,7 @@ Run    Record                  Stage reached  WNS         TNS     Hold    Overfl
 39     17_floorplan_4k         sign-off part  +0.485      0       +0.138  0 (6)      0      54.2%         add1b41
 40     19_eco_rehearsal_4k     ECO groups     +0.493      0       +0.136             0                    9b7fcee
 41     20_signoff_4k           sign-off       +0.493      0       +0.136             0      54.2%         862016d
+42     21_release_2_0          sign-off       +0.493      0       +0.136  0 (3)      0      54.2%         7779bea
 =====  ======================  =============  ==========  ======  ======  =========  =====  ============  =======
 
 Run 2 had a pixel-clock latency of 2.59 to 4.48 ns and was not routed. Run 4
@@ -134,7 +135,14 @@ configuration's logic, placement, bench, goals, timing and routing groups
 its whole sign-off, which passed, and the project's checks on it, on the
 working checkout (record 20). Its overflow was not recorded. A clean
 ``make signoff`` of the three layouts at ``825dfaf`` was stopped in release
-1.3's DRC to leave time for it, and has no run number.
+1.3's DRC to leave time for it, and has no run number. Run 42 is ``make signoff
+THREADS=8 JOBS=12 RECORD=1`` on a clean clone of ``7779bea``, which signs
+off the 4K part as release 2.0, release 1.3 rebuilt from its trees and the
+respin, each with SIGNOFF PASS and every project check (record 21). Its row
+gives the 4K part; release 1.3 came out as run 34 (+0.451, +0.132, 0 (2))
+and the respin as run 38 (+0.757, +0.142, overflow 0 (1), 54.6%).
 
-``layout.png`` shows run 34, which looks as run 28 (``scripts/layout_picture.py``
-on the final DEF).
+``layout.png`` shows run 34, which looks as run 28, and ``layout_4k.png`` the
+4K part's final DEF of runs 41 and 42, the same file in both
+(``scripts/layout_picture.py`` on the final DEF; drawn again from run 42's
+DEF, the picture came out byte for byte the same).
