@@ -4,7 +4,7 @@
 # the SRAM probe the name of the top-level testbench, where these are not
 # the 1080p part's.
 CHECK_TOP ?= tb
-ifeq ($(CHECKED),4k)
+ifneq ($(CHECKED_TOP),turtledove_hdr)
 CHECK_DEFINES = +define+DESIGN_TOP=$(CHECKED_TOP) +define+BENCH_TOP=$(CHECKED_BENCH_TOP)
 endif
 CHECK_SIMULATOR = poppy sim --timescale 1ns/1ps -nospecify +define+FUNCTIONAL --top $(CHECK_TOP) $(CHECK_DEFINES)

@@ -11,9 +11,11 @@ LAYOUT = taskset -c $(CORES) laypnr -exit
 # only warnings in both tools. The flow treats them as errors.
 SDC_WARNINGS = SDC-002|STA-0366|STA-0440|STA-0472|STA-0473|STA-0474|STA-3486
 
-define synthesize
-	$(SYNTHESIS) $(RTL_LIST) $(SDC) $(BUILD) $(THREADS) 2>&1 | tee $(BUILD)/logs/synth.log
-	! grep -E '$(SDC_WARNINGS)' $(BUILD)/logs/synth.log
+# $(1) file list, $(2) folder, $(3) top, $(4) macros
+define synthesize_netlist
+	@mkdir -p $(2)
+	taskset -c $(CORES) $(SYNTHESIS) $(1) $(SDC) $(2) $(THREADS) $(3) "$(4)" > $(2)/synth.log 2>&1
+	! grep -E '$(SDC_WARNINGS)' $(2)/synth.log
 endef
 
 # $(3) gives further environment settings of a stage, such as its corner,
