@@ -349,10 +349,10 @@ def final_checks(case):
 
 # cases
 
-def workload():
-    case = Case("workload", 11)
-    case.meta.update(flags=WORKLOAD, timeout_us=1500, read_latency=(88, 88),
-                     write_latency=(60, 60))
+def workload(name="workload", read_latency=88, write_latency=60):
+    case = Case(name, 11)
+    case.meta.update(flags=WORKLOAD, timeout_us=1500, read_latency=(read_latency, read_latency),
+                     write_latency=(write_latency, write_latency))
     bank = settings(case.rng, 1920, 8, 0x00100000, exposure=0x1000, threshold=4000)
     case.region(bank)
     case.program(bank)
@@ -736,13 +736,13 @@ def axi_errors():
     return case
 
 
-def throughput():
-    case = Case("throughput", 21)
-    case.meta.update(flags=WORKLOAD, timeout_us=800, read_latency=(88, 88),
-                     write_latency=(60, 60))
+def throughput(name="throughput", read_latency=88, write_latency=60, more_shapes=()):
+    case = Case(name, 21)
+    case.meta.update(flags=WORKLOAD, timeout_us=800, read_latency=(read_latency, read_latency),
+                     write_latency=(write_latency, write_latency))
     # rows that end in a short read burst leave fewer words in each burst in flight
     shapes = [(160, 6), (224, 6), (480, 6), (68, 4), (76, 4), (84, 4), (96, 6), (200, 6)]
-    for index, (width, height) in enumerate(shapes):
+    for index, (width, height) in enumerate(shapes + list(more_shapes)):
         bank = settings(case.rng, width, height, 0x05000000 + 0x100000 * index)
         case.region(bank)
         case.drain()
@@ -753,6 +753,23 @@ def throughput():
     case.op(OP_FIGURES, len(case.beats))
     final_checks(case)
     return case
+
+
+# The speed grade's DRAM answers in 750 ns, 105 cycles of 140 MHz at the port,
+# so its cases run the frames of workload and throughput at 106 cycles. The
+# margin case adds six cycles and a full-width frame.
+
+def workload_140():
+    return workload("workload_140", read_latency=106, write_latency=70)
+
+
+def throughput_140():
+    return throughput("throughput_140", read_latency=106, write_latency=70)
+
+
+def throughput_140_margin():
+    return throughput("throughput_140_margin", read_latency=112, write_latency=70,
+                      more_shapes=[(1920, 4)])
 
 
 CASES = {
@@ -767,6 +784,9 @@ CASES = {
     "saturation": saturation,
     "axi_errors": axi_errors,
     "throughput": throughput,
+    "workload_140": workload_140,
+    "throughput_140": throughput_140,
+    "throughput_140_margin": throughput_140_margin,
 }
 
 
