@@ -1,5 +1,11 @@
 # clocks
-create_clock -name pix_clk -period 8.333 [get_ports pix_clk]
+# The speed grade turtledove_hdr_140 runs the pixel clock at 140 MHz, every
+# other top at 120 MHz. Synthesis gives the design as an object, the timer as
+# its name.
+set top [current_design]
+catch { set top [get_name $top] }
+set pix_period [expr {$top eq "turtledove_hdr_140" ? 7.142 : 8.333}]
+create_clock -name pix_clk -period $pix_period [get_ports pix_clk]
 create_clock -name cfg_clk -period 20.0 [get_ports cfg_clk]
 
 set_clock_uncertainty -setup 0.25 [get_clocks pix_clk]
@@ -94,13 +100,13 @@ set_multicycle_path -hold 1 -through $sram_outputs
 # qualifies, and each domain's reset as seen by the other cross through
 # synchronizers or are held stable while sampled. Each direction is bounded
 # to one pixel clock period and has no hold check.
-set_max_delay 8.333 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks pix_clk]
+set_max_delay $pix_period -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks pix_clk]
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks pix_clk]
-set_max_delay 8.333 -ignore_clock_latency -from [get_clocks pix_clk] -to [get_clocks cfg_clk]
+set_max_delay $pix_period -ignore_clock_latency -from [get_clocks pix_clk] -to [get_clocks cfg_clk]
 set_false_path -hold -from [get_clocks pix_clk] -to [get_clocks cfg_clk]
 
 # asynchronous resets
 # Both resets are asserted asynchronously and released through the reset
 # synchronizers, so the ports are bounded like a crossing and have no hold check.
-set_max_delay 8.333 -ignore_clock_latency -from [get_ports {pix_rst_n cfg_rst_n}]
+set_max_delay $pix_period -ignore_clock_latency -from [get_ports {pix_rst_n cfg_rst_n}]
 set_false_path -hold -from [get_ports {pix_rst_n cfg_rst_n}]

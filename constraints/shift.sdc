@@ -1,4 +1,11 @@
 # clocks
+# The crossings are bounded by the functional pixel period, 7.142 ns in the
+# speed grade turtledove_hdr_140 and 8.333 ns in every other top. Synthesis
+# gives the design as an object, the timer as its name.
+set top [current_design]
+catch { set top [get_name $top] }
+set pix_period [expr {$top eq "turtledove_hdr_140" ? 7.142 : 8.333}]
+
 create_clock -name pix_clk -period 40.0 [get_ports pix_clk]
 create_clock -name cfg_clk -period 40.0 [get_ports cfg_clk]
 
@@ -75,7 +82,7 @@ set_multicycle_path -hold 1 -through $sram_outputs
 # qualifies, and each domain's reset as seen by the other cross through
 # synchronizers or are held stable while sampled. Each direction is bounded
 # to one pixel clock period and has no hold check.
-set_max_delay 8.333 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks pix_clk]
+set_max_delay $pix_period -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks pix_clk]
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks pix_clk]
-set_max_delay 8.333 -ignore_clock_latency -from [get_clocks pix_clk] -to [get_clocks cfg_clk]
+set_max_delay $pix_period -ignore_clock_latency -from [get_clocks pix_clk] -to [get_clocks cfg_clk]
 set_false_path -hold -from [get_clocks pix_clk] -to [get_clocks cfg_clk]
