@@ -1,8 +1,8 @@
 # settings of each design
-# The 4K derivative wraps turtledove_hdr as u_core, with 1,024-word macros.
-# Its outline is derived from its netlist, because its RTL is not frozen, and
-# its north arm is placed from the east arm, which at 336.46 um is wider than
-# the keep-out, so that a passage stays between the two arms.
+# The 4K derivative and the speed grade wrap turtledove_hdr as u_core. The 4K
+# derivative's north arm is placed from the east arm, which at 336.46 um is
+# wider than the keep-out, so that a passage stays between the two arms. The
+# speed grade's outline is derived from its netlist until its RTL is frozen.
 set design_settings {
     turtledove_hdr {
         macros {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist}
@@ -14,9 +14,16 @@ set design_settings {
     turtledove_hdr_4k {
         macros {RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_1024x16_c2_bm_bist}
         core_scope u_core.
-        frozen_outline {}
-        max_die_area 4800000
+        frozen_outline {2520.96 1890.42}
+        max_die_area 4765680
         passage 90.0
+    }
+    turtledove_hdr_140 {
+        macros {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist}
+        core_scope u_core.
+        frozen_outline {}
+        max_die_area 3900000
+        passage {}
     }
 }
 set design_name turtledove_hdr
