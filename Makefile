@@ -1,21 +1,15 @@
-DESIGN := turtledove_hdr
+# the main line lays out the speed grade, and the 4K derivative in a make of
+# its own with DESIGN=turtledove_hdr_4k
+DESIGN := turtledove_hdr_140
 BUILD := build/$(DESIGN)
 THREADS ?= 4
 RECORD ?= 0
 
-RTL_LIST := rtl/rtl.f
+RTL_LIST := $(BUILD)/rtl.f
 RTL_FILES = $(shell sed -e 's@//.*@@' -e 's@\#.*@@' $(RTL_LIST))
 SDC := constraints/func.sdc
 FLOW_COMMON := flow/design.tcl flow/libraries.tcl $(SDC)
 FLOW_TIMED := $(FLOW_COMMON) flow/corners.tcl tools/layout_hooks.tcl
-
-# CHECKED=4k checks the 4K derivative in its own build folder, with its file
-# list, as the derivative's make does
-ifeq ($(CHECKED),4k)
-DESIGN := turtledove_hdr_4k
-BUILD := build/$(DESIGN)
-RTL_LIST := $(BUILD)/rtl.f
-endif
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -127,13 +121,14 @@ RELEASE_1_3_RTL_COMMIT := 07ef1832fa85863fc0f60d5ed7f34fb312309466
 RELEASE_THREADS := 8
 TREE_1_2 := build/release_1_2
 TREE_1_3 := build/release_1_3
+RELEASED := turtledove_hdr
 
-BASE := $(TREE_1_2)/build/$(DESIGN)
+BASE := $(TREE_1_2)/build/$(RELEASED)
 BASE_DEF_SHA256 := 3a69d19ac8298a146eb9ba0bdaed17fd7f35fe697bc0c2271bd3545638f62870
-RELEASE_IN_TREE := build/$(DESIGN)_prev_code_hold
+RELEASE_IN_TREE := build/$(RELEASED)_prev_code_hold
 RELEASE := $(TREE_1_3)/$(RELEASE_IN_TREE)
 RELEASE_DEF_SHA256 := 9b7827a5906156467242c0279f7c9211fb4584bcda414c9b740d64128df170b1
-RELEASE_SYNTH := $(TREE_1_3)/build/$(DESIGN)/synth.v
+RELEASE_SYNTH := $(TREE_1_3)/build/$(RELEASED)/synth.v
 RELEASE_SYNTH_SHA256 := 01dbb99c02a008fd6d583661d74cb1a2d02c2cade47d24d9c68ac21c415bac89
 RELEASE_RTL_LIST := $(TREE_1_3)/rtl_files.f
 RELEASE_HANDOFF := $(RELEASE)/handoff
@@ -213,11 +208,11 @@ $(RELEASE)/final.def $(RELEASE)/final.v: $(RELEASE)/final.odb
 
 # timing views, one session for each corner, and the constraints of each
 # mode, by the release 1.3 tree's scripts
-$(RELEASE_HANDOFF)/$(DESIGN)_slow.lib: $(RELEASE)/final.odb
+$(RELEASE_HANDOFF)/$(RELEASED)_slow.lib: $(RELEASE)/final.odb
 	$(call lay_out_in_tree,$(TREE_1_3),flow/views.tcl,$(RELEASE_IN_TREE),views_slow,CORNER=slow)
-$(RELEASE_HANDOFF)/$(DESIGN)_fast.lib: $(RELEASE_HANDOFF)/$(DESIGN)_slow.lib
+$(RELEASE_HANDOFF)/$(RELEASED)_fast.lib: $(RELEASE_HANDOFF)/$(RELEASED)_slow.lib
 	$(call lay_out_in_tree,$(TREE_1_3),flow/views.tcl,$(RELEASE_IN_TREE),views_fast,CORNER=fast)
-$(RELEASE_HANDOFF)/$(DESIGN)_%.sdc: $(RELEASE)/final.odb
+$(RELEASE_HANDOFF)/$(RELEASED)_%.sdc: $(RELEASE)/final.odb
 	$(call lay_out_in_tree,$(TREE_1_3),flow/write_constraints.tcl,$(RELEASE_IN_TREE),constraints_$*,SDC_FILE=constraints/$*.sdc MODE=$*)
 
 # A start layout with one cell moved by one site must be rejected.
@@ -234,13 +229,60 @@ release-checksum-selftest: $(BASE)/final.def
 		> $(dir $(RELEASE_CHECKSUM_CHANGED))check.log 2>&1
 	grep -E '^release 1.2 final DEF: .* is not the released one' $(dir $(RELEASE_CHECKSUM_CHANGED))check.log
 
-release-1.3: $(RELEASE_SYNTH) $(RELEASE)/final.gds $(RELEASE_HANDOFF)/$(DESIGN)_fast.lib \
-	$(RELEASE_HANDOFF)/$(DESIGN)_func.sdc $(RELEASE_HANDOFF)/$(DESIGN)_shift.sdc
+release-1.3: $(RELEASE_SYNTH) $(RELEASE)/final.gds $(RELEASE_HANDOFF)/$(RELEASED)_fast.lib \
+	$(RELEASE_HANDOFF)/$(RELEASED)_func.sdc $(RELEASE_HANDOFF)/$(RELEASED)_shift.sdc
+
+# Release 2.0, the 4K derivative, is rebuilt by its release commit's own make
+# in its tree, hand-off set and power included, and its synthesized netlist
+# and final DEF are held to the released checksums. Its project checks are
+# that tree's own, run by its make on its layout beside the sign-off reports
+# of its configuration here (make release-2.0-TARGET).
+RELEASE_2_0_COMMIT := 02848ee60ed73419214686aea8f33932f37eed9e
+TREE_2_0 := build/release_2_0
+RELEASE_4K := $(TREE_2_0)/build/turtledove_hdr_4k
+RELEASE_4K_SYNTH_SHA256 := 9337a0df8043a1403bbc63f7a406185b71554525aab5c08633cde156771be6ba
+RELEASE_4K_DEF_SHA256 := 7e640003514d86fcd81d06ad4116700584bf182b534dde196026a28834b874f9
+RELEASE_4K_SIGNOFF := build/signoff/turtledove_hdr_4k
+RELEASE_2_0_SETTINGS = CHECKED=4k THREADS=$(RELEASE_THREADS) SIGNOFF_REPORTS=$(CURDIR)/$(RELEASE_4K_SIGNOFF)/timing/func \
+	SIGNOFF_REPORT=$(CURDIR)/$(RELEASE_4K_SIGNOFF)/report.json
+
+.PHONY: release-2.0 release-2.0-checksum-selftest
+
+$(TREE_2_0)/release.commit:
+	$(call extract_tree,$(RELEASE_2_0_COMMIT),$(TREE_2_0))
+	echo $(RELEASE_2_0_COMMIT) > $@
+
+release-2.0: $(TREE_2_0)/release.commit
+	$(call tree_make,$(TREE_2_0)) handoff $(RELEASE_2_0_SETTINGS)
+	$(call check_released,$(RELEASE_4K)/synth.v,$(RELEASE_4K_SYNTH_SHA256),release 2.0 synthesized netlist)
+	$(call check_released,$(RELEASE_4K)/final.def,$(RELEASE_4K_DEF_SHA256),release 2.0 final DEF)
+
+release-2.0-%: $(TREE_2_0)/release.commit
+	$(call tree_make,$(TREE_2_0)) $* $(RELEASE_2_0_SETTINGS)
+
+# a synthesized netlist with one gate changed and a final DEF with one cell
+# moved by one site must be rejected
+RELEASE_2_0_CHANGED := build/release_2_0_checksum
+
+release-2.0-checksum-selftest:
+	@mkdir -p $(RELEASE_2_0_CHANGED)
+	sed '0,/sg13g2_nand2_1 /s//sg13g2_nor2_1 /' $(RELEASE_4K)/synth.v > $(RELEASE_2_0_CHANGED)/synth.v
+	awk '!moved && match($$0, / \+ PLACED \( [0-9]+ /) { split(substr($$0, RSTART, RLENGTH), parts, " "); \
+		sub(/ \+ PLACED \( [0-9]+ /, " + PLACED ( " parts[4] + 480 " "); moved = 1 } { print }' \
+		$(RELEASE_4K)/final.def > $(RELEASE_2_0_CHANGED)/final.def
+	! cmp -s $(RELEASE_4K)/synth.v $(RELEASE_2_0_CHANGED)/synth.v
+	! cmp -s $(RELEASE_4K)/final.def $(RELEASE_2_0_CHANGED)/final.def
+	! ( $(call check_released,$(RELEASE_2_0_CHANGED)/synth.v,$(RELEASE_4K_SYNTH_SHA256),release 2.0 synthesized netlist) ) \
+		> $(RELEASE_2_0_CHANGED)/synth.check 2>&1
+	grep -E '^release 2.0 synthesized netlist: .* is not the released one' $(RELEASE_2_0_CHANGED)/synth.check
+	! ( $(call check_released,$(RELEASE_2_0_CHANGED)/final.def,$(RELEASE_4K_DEF_SHA256),release 2.0 final DEF) ) \
+		> $(RELEASE_2_0_CHANGED)/def.check 2>&1
+	grep -E '^release 2.0 final DEF: .* is not the released one' $(RELEASE_2_0_CHANGED)/def.check
 
 # further metal-only ECOs on the routed database of release 1.2, by the
 # flow's stage script on the main line, each in a build folder of its own
 ECO ?= eco/rehearsal.eco
-eco_build = build/$(DESIGN)_$(basename $(notdir $(1)))
+eco_build = build/$(RELEASED)_$(basename $(notdir $(1)))
 ECO_BUILD := $(call eco_build,$(ECO))
 
 .PHONY: metal-eco
@@ -250,8 +292,8 @@ $(ECO_BUILD)/metal_eco.sum: $(BASE)/final.odb FORCE
 	$(call fingerprint,$@,$< $(ECO) flow/metal_eco.tcl $(FLOW_TIMED))
 $(ECO_BUILD)/final.odb: $(ECO_BUILD)/metal_eco.sum
 	@mkdir -p $(ECO_BUILD)/logs
-	BUILD_DIR=$(ECO_BUILD) START_DB=$(BASE)/final.odb ECO_FILE=$(ECO) SDC_FILE=$(SDC) THREADS=$(THREADS) \
-		LAYOUT_HOOKS=tools/layout_hooks.tcl $(LAYOUT) flow/metal_eco.tcl 2>&1 | tee $(ECO_BUILD)/logs/metal_eco.log
+	LAYOUT_DESIGN=$(RELEASED) BUILD_DIR=$(ECO_BUILD) START_DB=$(BASE)/final.odb ECO_FILE=$(ECO) SDC_FILE=$(SDC) \
+		THREADS=$(THREADS) LAYOUT_HOOKS=tools/layout_hooks.tcl $(LAYOUT) flow/metal_eco.tcl 2>&1 | tee $(ECO_BUILD)/logs/metal_eco.log
 	! grep -E '$(SDC_WARNINGS)' $(ECO_BUILD)/logs/metal_eco.log
 
 $(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.odb scripts/gds_merge.py
@@ -259,50 +301,31 @@ $(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.odb scripts/gds_merge.py
 
 $(ECO_BUILD)/final.def $(ECO_BUILD)/final.v: $(ECO_BUILD)/final.odb
 
-# rtl/ laid out through the whole flow on the main line, as a respin of the
-# 1080p part would start, and its own sign-off
-RESPIN_SIGNOFF := build/signoff/$(DESIGN)_respin
-
-.PHONY: respin respin-signoff
-respin: $(BUILD)/final.gds
-respin-signoff: respin
-	signoff run signoff/turtledove_hdr_respin.toml -j $(THREADS) --out $(RESPIN_SIGNOFF)
-
-# the derivative for 4K frames, synthesized from its own design description
-DERIVATIVE := turtledove_hdr_4k
-DERIVATIVE_BUILD := build/$(DERIVATIVE)
-DERIVATIVE_DESIGN := designs/$(DERIVATIVE).json
+# Each design on the main line is synthesized from its own description, with
+# its file list written first, also on a clean checkout.
+DESIGN_FILE := designs/$(DESIGN).json
 design_list = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))[sys.argv[2]]))' $(1) $(2))
 
-.PHONY: synth-4k
-synth-4k:
-	@mkdir -p $(DERIVATIVE_BUILD)
-	printf '%s\n' $(call design_list,$(DERIVATIVE_DESIGN),files) > $(DERIVATIVE_BUILD)/rtl.f
-	$(call synthesize_netlist,$(DERIVATIVE_BUILD)/rtl.f,$(DERIVATIVE_BUILD),$(DERIVATIVE),$(call design_list,$(DERIVATIVE_DESIGN),macros))
-
-# The derivative's layout runs the same stage rules in a make of its own,
-# with its design, file list, build folder and measurement folder. The flow
-# scripts choose their design settings by the name in LAYOUT_DESIGN.
-export LAYOUT_DESIGN = $(DESIGN)
-DERIVATIVE_MAKE = $(MAKE) --no-print-directory DESIGN=$(DERIVATIVE) RTL_LIST=$(DERIVATIVE_BUILD)/rtl.f \
-	MEASURE=build/measure_$(DERIVATIVE)
-
-ifeq ($(DESIGN),$(DERIVATIVE))
 define synthesize
 	@mkdir -p $(BUILD)/logs
-	$(call synthesize_netlist,$(RTL_LIST),$(BUILD),$(DESIGN),$(call design_list,$(DERIVATIVE_DESIGN),macros))
+	$(call synthesize_netlist,$(RTL_LIST),$(BUILD),$(DESIGN),$(call design_list,$(DESIGN_FILE),macros))
 	cp $(BUILD)/synth.log $(BUILD)/logs/synth.log
 endef
-endif
 
-$(DERIVATIVE_BUILD)/rtl.f: $(DERIVATIVE_DESIGN)
-	@mkdir -p $(DERIVATIVE_BUILD)
-	printf '%s\n' $(call design_list,$(DERIVATIVE_DESIGN),files) > $@
+$(BUILD)/rtl.f: $(DESIGN_FILE)
+	@mkdir -p $(BUILD)
+	printf '%s\n' $(call design_list,$(DESIGN_FILE),files) > $@
 
-# The derivative's file list is written first, also on a clean checkout.
-ifeq ($(DESIGN),$(DERIVATIVE))
 $(BUILD)/synth.sum: $(RTL_LIST)
-endif
+
+# the derivative for 4K frames
+# Its layout runs the same stage rules in a make of its own, with its design,
+# build folder and measurement folder. The flow scripts choose their design
+# settings by the name in LAYOUT_DESIGN.
+DERIVATIVE := turtledove_hdr_4k
+DERIVATIVE_BUILD := build/$(DERIVATIVE)
+export LAYOUT_DESIGN = $(DESIGN)
+DERIVATIVE_MAKE = $(MAKE) --no-print-directory DESIGN=$(DERIVATIVE) MEASURE=build/measure_$(DERIVATIVE)
 
 # the global route's use of the free tracks in every gcell, as a picture
 .PHONY: congestion-map
@@ -314,15 +337,15 @@ congestion-map: $(BUILD)/global_route.odb
 		| tee $(MEASURE)/congestion_summary.txt
 
 .PHONY: layout-4k ci-flow-4k check-floorplan-4k check-floorplan-4k-selftest congestion-map-4k
-layout-4k: $(DERIVATIVE_BUILD)/rtl.f
+layout-4k:
 	$(DERIVATIVE_MAKE) layout
-ci-flow-4k: $(DERIVATIVE_BUILD)/rtl.f
+ci-flow-4k:
 	$(DERIVATIVE_MAKE) ci-flow
-check-floorplan-4k: $(DERIVATIVE_BUILD)/rtl.f
+check-floorplan-4k:
 	$(DERIVATIVE_MAKE) check-floorplan
-check-floorplan-4k-selftest: $(DERIVATIVE_BUILD)/rtl.f
+check-floorplan-4k-selftest:
 	$(DERIVATIVE_MAKE) check-floorplan-selftest
-congestion-map-4k: $(DERIVATIVE_BUILD)/rtl.f
+congestion-map-4k:
 	$(DERIVATIVE_MAKE) congestion-map
 
 # The rehearsal of the stage on the release layout, judged by its own sign-off
@@ -355,7 +378,7 @@ SIGNOFF_CORES ?= $(CORES)
 .PHONY: metal-eco-4k eco-rehearsal-4k
 metal-eco-4k: $(DERIVATIVE_ECO_BUILD)/final.gds
 
-$(DERIVATIVE_BUILD)/final.gds: $(DERIVATIVE_BUILD)/rtl.f FORCE
+$(DERIVATIVE_BUILD)/final.gds: FORCE
 	$(DERIVATIVE_MAKE) gds
 $(DERIVATIVE_BUILD)/final.odb $(DERIVATIVE_BUILD)/final.def $(DERIVATIVE_BUILD)/synth.v: $(DERIVATIVE_BUILD)/final.gds
 
@@ -389,7 +412,7 @@ eco-rehearsal-4k:
 endif
 
 # timing views, one session for each corner, and the constraints of each
-# mode, of the respin layout
+# mode, of the main line's layout
 $(BUILD)/handoff/$(DESIGN)_slow.lib: $(BUILD)/final.odb flow/views.tcl
 	$(call lay_out,flow/views.tcl,views_slow,CORNER=slow)
 $(BUILD)/handoff/$(DESIGN)_fast.lib: $(BUILD)/handoff/$(DESIGN)_slow.lib
@@ -398,10 +421,11 @@ $(BUILD)/handoff/$(DESIGN)_%.sdc: $(BUILD)/final.odb constraints/%.sdc flow/writ
 	$(call lay_out,flow/write_constraints.tcl,constraints_$*,SDC_FILE=constraints/$*.sdc MODE=$*)
 
 # The project's checks read one layout, CHECKED=release (release 1.3, rebuilt
-# from its release trees) or CHECKED=respin (rtl/ through the flow on the main
-# line), with that layout's RTL, constraints and sign-off reports. The start
-# is the layout whose cells and scan chains it keeps.
-CHECKED ?= respin
+# from its release trees) or CHECKED=140 (the speed grade, rtl/ through the
+# flow on the main line), with that layout's RTL, constraints and sign-off
+# reports. The start is the layout whose cells and scan chains it keeps.
+# Release 2.0's checks are those of its own tree (release-2.0-TARGET).
+CHECKED ?= 140
 ifeq ($(CHECKED),release)
 CHECKED_BUILD := $(RELEASE)
 CHECKED_START := $(BASE)
@@ -409,38 +433,29 @@ CHECKED_SYNTH := $(RELEASE_SYNTH)
 CHECKED_RTL_LIST := $(RELEASE_RTL_LIST)
 CHECKED_RTL := $(TREE_1_3)/rtl
 CHECKED_CONSTRAINTS := $(TREE_1_3)/constraints
-CHECKED_SIGNOFF := build/signoff/$(DESIGN)
+CHECKED_SIGNOFF := build/signoff/$(RELEASED)
 CHECKED_MACROS := u_row_cache
-else ifeq ($(CHECKED),respin)
+CHECKED_TOP := $(RELEASED)
+CHECKED_DESIGN := design.json
+else ifeq ($(CHECKED),140)
 CHECKED_BUILD := $(BUILD)
 CHECKED_START := $(BUILD)
 CHECKED_SYNTH := $(BUILD)/synth.v
 CHECKED_RTL_LIST := $(RTL_LIST)
 CHECKED_RTL := rtl
 CHECKED_CONSTRAINTS := constraints
-CHECKED_SIGNOFF := $(RESPIN_SIGNOFF)
-CHECKED_MACROS := u_row_cache.gen_macros
-else ifeq ($(CHECKED),4k)
-CHECKED_BUILD := $(DERIVATIVE_BUILD)
-CHECKED_START := $(DERIVATIVE_BUILD)
-CHECKED_SYNTH := $(DERIVATIVE_BUILD)/synth.v
-CHECKED_RTL_LIST := $(DERIVATIVE_BUILD)/rtl.f
-CHECKED_RTL := rtl
-CHECKED_CONSTRAINTS := constraints
-CHECKED_SIGNOFF := build/signoff/$(DERIVATIVE)
+CHECKED_SIGNOFF := build/signoff/$(DESIGN)
 CHECKED_MACROS := u_core.u_row_cache.gen_macros
-CHECKED_TOP := $(DERIVATIVE)
+CHECKED_TOP := $(DESIGN)
 CHECKED_SCOPE := u_core.
-CHECKED_SRAMS := $(call design_list,$(DERIVATIVE_DESIGN),macros)
-CHECKED_BENCH := tb/axi_dram_model.sv tb/axi_burst_bounds.sv tb/tb_turtledove_hdr_4k.sv
-CHECKED_BENCH_TOP := tb_4k
-CHECKED_WORKLOAD := workload_4k
-SRAM_XCHECK_CASE ?= stalls_resets_4k
+CHECKED_SRAMS := $(call design_list,$(DESIGN_FILE),macros)
+CHECKED_BENCH := tb/axi_dram_model.sv tb/tb_turtledove_hdr_140.sv
+CHECKED_WORKLOAD := workload_140
+CHECKED_DESIGN := $(DESIGN_FILE)
 else
-$(error CHECKED is release, respin or 4k, not $(CHECKED))
+$(error CHECKED is release or 140, not $(CHECKED))
 endif
 # the top, the scope of its units, its SRAMs and its top-level testbench
-CHECKED_TOP ?= $(DESIGN)
 CHECKED_SCOPE ?=
 CHECKED_SRAMS ?= RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist
 CHECKED_BENCH ?= tb/axi_dram_model.sv tb/tb_turtledove_hdr.sv
@@ -450,10 +465,10 @@ CHECKED_RTL_FILES = $(shell sed -e 's@//.*@@' -e 's@\#.*@@' $(CHECKED_RTL_LIST))
 HANDOFF := $(CHECKED_BUILD)/handoff
 
 # the hand-off set: layout, views, constraints and the power reports
-handoff: $(CHECKED_SYNTH) $(CHECKED_BUILD)/final.gds $(HANDOFF)/$(DESIGN)_fast.lib $(HANDOFF)/$(DESIGN)_func.sdc \
-	$(HANDOFF)/$(DESIGN)_shift.sdc
+handoff: $(CHECKED_SYNTH) $(CHECKED_BUILD)/final.gds $(HANDOFF)/$(CHECKED_TOP)_fast.lib $(HANDOFF)/$(CHECKED_TOP)_func.sdc \
+	$(HANDOFF)/$(CHECKED_TOP)_shift.sdc
 	$(MAKE) --no-print-directory measure-power CHECKED=$(CHECKED)
-	cp $(CHECKED_BUILD)/final.gds $(HANDOFF)/$(DESIGN).gds
+	cp $(CHECKED_BUILD)/final.gds $(HANDOFF)/$(CHECKED_TOP).gds
 	rm -rf $(HANDOFF)/power
 	mkdir -p $(HANDOFF)/power
 	cp $(POWER)/power_full.rpt $(POWER)/power_partial.rpt $(POWER)/power_idle.rpt $(POWER)/power_full_slow.rpt \
@@ -471,9 +486,6 @@ KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 KIT_CELL_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v
 SRAM_MODELS := $(addprefix $(KIT)/sg13g2_sram/verilog/,RM_IHPSG13_1P_512x64_c2_bm_bist.v \
 	RM_IHPSG13_1P_512x16_c2_bm_bist.v RM_IHPSG13_1P_core_behavioral_bm_bist.v)
-ifeq ($(CHECKED),4k)
-SRAM_MODELS := $(addprefix $(KIT)/sg13g2_sram/verilog/,$(CHECKED_SRAMS:=.v) RM_IHPSG13_1P_core_behavioral_bm_bist.v)
-endif
 
 # Equivalence takes the last netlist of the CI flow, and the scan shift and
 # the four-state checks the final netlist of the checked layout, whose chains
@@ -548,43 +560,6 @@ sram-xcheck-selftest: $(XCHECK_NETLIST)
 		--work $(CHECKS)/sram_xcheck_selftest --case $(SRAM_XCHECK_CASE) --netlist $(XCHECK_NETLIST) \
 		--cut-reset $(CHECKED_SCOPE)u_row_cache.delay_write $(SRAM_XCHECK_SOURCES)
 
-# rtl/ at its defaults against the RTL of release 1.3, both synthesized by the
-# flow's script and constraints, with the release's RTL taken from the history
-
-RELEASE_RTL_COMMIT := $(RELEASE_1_3_RTL_COMMIT)
-RELEASE_EQUIVALENCE := build/equivalence_release
-RELEASE_RTL := $(RELEASE_EQUIVALENCE)/release
-RELEASE_MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist
-RELEASE_MUTANT := $(RELEASE_EQUIVALENCE)/changed
-
-include tools/equivalence_release.mk
-
-.PHONY: equivalence-release equivalence-release-selftest
-
-$(RELEASE_RTL)/synth.v: FORCE
-	@git cat-file -e $(RELEASE_RTL_COMMIT)^{commit} 2>/dev/null || \
-		{ echo "commit $(RELEASE_RTL_COMMIT), the RTL of release 1.3, is missing from this checkout's history"; exit 1; }
-	rm -rf $(RELEASE_RTL)
-	mkdir -p $(RELEASE_RTL)
-	git archive $(RELEASE_RTL_COMMIT) rtl | tar -x -C $(RELEASE_RTL)
-	sed 's@^rtl/@$(RELEASE_RTL)/rtl/@' $(RELEASE_RTL)/rtl/rtl.f > $(RELEASE_RTL)/rtl.f
-	$(call synthesize_netlist,$(RELEASE_RTL)/rtl.f,$(RELEASE_RTL),turtledove_hdr,$(RELEASE_MACROS))
-
-equivalence-release: $(RELEASE_RTL)/synth.v $(BUILD)/synth.v
-	$(call prove_netlists_equal,$(RELEASE_EQUIVALENCE)/job,$(RELEASE_RTL)/synth.v,$(BUILD)/synth.v)
-
-# A copy of rtl/ whose default width limit is one word wider must differ
-# from the release in the range check, which active_run takes.
-equivalence-release-selftest: $(RELEASE_RTL)/synth.v
-	rm -rf $(RELEASE_MUTANT)
-	mkdir -p $(RELEASE_MUTANT)/rtl
-	cp $(RTL_FILES) $(RELEASE_MUTANT)/rtl/
-	sed -i 's/parameter int MAX_WIDTH = 1920/parameter int MAX_WIDTH = 1924/' $(RELEASE_MUTANT)/rtl/turtledove_hdr.sv
-	! cmp -s rtl/turtledove_hdr.sv $(RELEASE_MUTANT)/rtl/turtledove_hdr.sv
-	sed 's@^rtl/@$(RELEASE_MUTANT)/rtl/@' $(RTL_LIST) > $(RELEASE_MUTANT)/rtl.f
-	$(call synthesize_netlist,$(RELEASE_MUTANT)/rtl.f,$(RELEASE_MUTANT),turtledove_hdr,$(RELEASE_MACROS))
-	$(call prove_netlists_unequal,$(RELEASE_EQUIVALENCE)/selftest,$(RELEASE_RTL)/synth.v,$(RELEASE_MUTANT)/synth.v,u_reg_file\.active_run)
-
 # previous-code words that the row cache leaves unwritten are never used
 
 PREV_CODE_SOURCES = $(KIT_CELL_MODELS) $(SRAM_MODELS) tb/row_cache/prev_code_monitor.sv
@@ -592,10 +567,6 @@ PREV_CODE_MUTANT := $(CHECKS)/prev_code_check_selftest
 
 # The bench checks take the RTL files, the top-level testbench and its runs
 # from the checked design's description.
-CHECKED_DESIGN := design.json
-ifeq ($(CHECKED),4k)
-CHECKED_DESIGN := $(DERIVATIVE_DESIGN)
-endif
 
 .PHONY: prev-code-check prev-code-check-selftest
 
@@ -820,6 +791,19 @@ report-clock-leaves: $(FINAL_LAYOUT)
 	LAYOUT_FILE=$(CLOCK_LEAVES_LAYOUT) SDC_FILE=constraints/func.sdc SPEF_TYPICAL=$(CLOCK_LEAVES_SPEF_TYPICAL) \
 		SPEF_SLOW=$(CLOCK_LEAVES_SPEF_SLOW) $(LAYOUT) scripts/report_clock_leaves.tcl 2>&1 | tee $(MEASURE)/clock_leaves.log
 
+# the worst setup path from or to each port group at the slow corner, beside
+# its budget, on the checked layout or, with PORT_SPEF empty, on a stage
+# database with its wires estimated from the placement and ideal clocks
+# (PORT_LAYOUT=build/NAME/place.odb)
+PORT_LAYOUT ?= $(FINAL_LAYOUT)
+PORT_SPEF ?= $(FINAL_SPEF_SLOW)
+
+.PHONY: report-port-paths
+report-port-paths:
+	@mkdir -p $(MEASURE)
+	LAYOUT_FILE=$(PORT_LAYOUT) SPEF_FILE=$(PORT_SPEF) SDC_FILE=$(CHECKED_CONSTRAINTS)/func.sdc CORNER=slow \
+		$(LAYOUT) scripts/report_port_paths.tcl 2>&1 | tee $(MEASURE)/port_paths_$(basename $(notdir $(PORT_LAYOUT))).log
+
 # Without a SPEF the power runs on the placed netlist of FINAL_DEF, with wires
 # estimated from the placement.
 POWER := $(MEASURE)/power
@@ -978,13 +962,22 @@ compare-gds-selftest: $(COMPARE_BEFORE) $(COMPARE_AFTER)
 	rm -f $(MEASURE)/bad_layouts/eco_*.gds
 
 # landing checks and the whole sign-off
-.PHONY: ci signoff
+# make signoff signs off all three layouts, and each of signoff-1.3,
+# signoff-2.0 and signoff-140 its own
+.PHONY: ci signoff signoff-1.3 signoff-2.0 signoff-140
+SIGNOFF_SCRIPT = THREADS=$(THREADS) RECORD=$(RECORD) JOBS=$(or $(JOBS),$(THREADS)) scripts/signoff.sh
 
 ci:
 	THREADS=$(THREADS) scripts/ci.sh
 
 signoff:
-	THREADS=$(THREADS) RECORD=$(RECORD) JOBS=$(or $(JOBS),$(THREADS)) scripts/signoff.sh
+	$(SIGNOFF_SCRIPT)
+signoff-1.3:
+	$(SIGNOFF_SCRIPT) release-1.3
+signoff-2.0:
+	$(SIGNOFF_SCRIPT) release-2.0
+signoff-140:
+	$(SIGNOFF_SCRIPT) 140
 
 # hand-off views read back in a fresh session, beside the sign-off's port slacks
 VIEWS_CHECK := build/views_check_$(CHECKED)
@@ -1071,11 +1064,11 @@ BASE_STAGES := synth floorplan scan pdn global_place place spares cts global_rou
 RELEASE_STAGES := metal_eco gds views_slow views_fast constraints_func constraints_shift
 RELEASE_CHECK_WARNINGS = cd $(TREE_1_3) && python3 tools/check_warnings.py --table tools/warnings.toml --doc tools/warnings.rst
 
-.PHONY: check-release-warnings check-release-warnings-selftest check-respin-warnings check-respin-warnings-selftest
+.PHONY: check-release-warnings check-release-warnings-selftest check-140-warnings check-140-warnings-selftest
 check-release-warnings:
 	@mkdir -p $(WARNINGS_CHECK)
 	status=0; \
-	($(RELEASE_CHECK_WARNINGS) --logs build/$(DESIGN)/logs --stages synth) 2>&1 | tee $(WARNINGS_CHECK)/release_synth.log || status=1; \
+	($(RELEASE_CHECK_WARNINGS) --logs build/$(RELEASED)/logs --stages synth) 2>&1 | tee $(WARNINGS_CHECK)/release_synth.log || status=1; \
 	($(RELEASE_CHECK_WARNINGS) --logs $(CURDIR)/$(BASE)/logs --stages "$(BASE_STAGES)") 2>&1 \
 		| tee $(WARNINGS_CHECK)/release_start.log || status=1; \
 	($(RELEASE_CHECK_WARNINGS) --logs $(RELEASE_IN_TREE)/logs --stages "$(RELEASE_STAGES)") 2>&1 \
@@ -1085,22 +1078,9 @@ check-release-warnings:
 check-release-warnings-selftest:
 	$(call tree_make,$(TREE_1_3)) check-warnings-selftest LOGS=$(CURDIR)/$(BASE)/logs
 
-# the respin's warnings, of every stage that the make files write
-check-respin-warnings:
+# the speed grade's warnings, of every stage that the make files write
+check-140-warnings:
 	$(MAKE) --no-print-directory check-warnings LOGS=$(BUILD)/logs STAGES=all
 
-check-respin-warnings-selftest:
+check-140-warnings-selftest:
 	$(MAKE) --no-print-directory check-warnings-selftest LOGS=$(BUILD)/logs
-
-# the derivative's warnings, of every stage of its layout and hand-off views
-.PHONY: check-4k-warnings check-4k-warnings-selftest
-check-4k-warnings:
-	$(MAKE) --no-print-directory check-warnings CHECKED=4k LOGS=$(DERIVATIVE_BUILD)/logs STAGES=all
-
-# and a class that the 1080p part alone may show, in the derivative's log
-check-4k-warnings-selftest:
-	$(MAKE) --no-print-directory check-warnings-selftest CHECKED=4k LOGS=$(DERIVATIVE_BUILD)/logs
-	mkdir -p $(BAD_LOGS)/other_design
-	cat $(DERIVATIVE_BUILD)/logs/pdn.log tests/cases/bad_logs/other_design.log > $(BAD_LOGS)/other_design/pdn.log
-	! $(call check_warnings_of,$(DERIVATIVE)) --logs $(BAD_LOGS)/other_design --stages pdn > $(BAD_LOGS)/other_design.check 2>&1
-	grep -E '^FAIL pdn: class PDN-0110 has no disposition' $(BAD_LOGS)/other_design.check

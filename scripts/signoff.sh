@@ -1,13 +1,17 @@
 #!/usr/bin/env bash
-# the whole sign-off of release 1.3, rebuilt from its release trees, of the
-# respin of rtl/ by the flow on the main line and of the 4K derivative, each
-# followed by the project's own checks on the same layout; every step runs
+# the whole sign-off of each part named (release-1.3, release-2.0, 140; all
+# three by default), each followed by the project's own checks on the same
+# layout; every step runs
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 threads=${THREADS:-8}
 # the sign-off command's jobs, apart from the layout's fixed thread count
 jobs=${JOBS:-$threads}
+parts=("$@")
+if [ ${#parts[@]} -eq 0 ]; then
+    parts=(release-1.3 release-2.0 140)
+fi
 source scripts/steps.sh
 
 # Only SIGNOFF PASS is signed off. RECORD=1 renews the configuration's rows of
@@ -23,68 +27,93 @@ whole_signoff() {
     grep -q '^SIGNOFF PASS' "$out.log"
 }
 
-# checks of one layout: release, respin or 4k
+# checks of one layout: release or 140 by this make, 4k by release 2.0's own
 layout_checks() {
     local checked=$1
-    step "$checked: hand-off views read back" make check-views CHECKED="$checked"
-    step "$checked: view check rejects a moved pin" make check-views-selftest CHECKED="$checked"
-    step "$checked: cells by unit and layout step" make count-cells CHECKED="$checked"
-    step "$checked: scan shift through every chain" make scan-shift CHECKED="$checked"
-    step "$checked: scan shift rejects a cut chain" make scan-shift-selftest CHECKED="$checked"
-    step "$checked: no unknown control output after reset" make reset-xcheck CHECKED="$checked"
-    step "$checked: reset check rejects a missing reset" make reset-xcheck-selftest CHECKED="$checked"
-    step "$checked: no SRAM access with an unknown pin from power-up" make sram-xcheck CHECKED="$checked"
-    step "$checked: SRAM check rejects a missing enable reset" make sram-xcheck-selftest CHECKED="$checked"
-    step "$checked: no previous-code word left unwritten reaches an output" make prev-code-check CHECKED="$checked"
+    local run=(make CHECKED="$checked")
+    if [ "$checked" = 4k ]; then
+        run=(make-release-2.0)
+    fi
+    step "$checked: hand-off views read back" "${run[@]}" check-views
+    step "$checked: view check rejects a moved pin" "${run[@]}" check-views-selftest
+    step "$checked: cells by unit and layout step" "${run[@]}" count-cells
+    step "$checked: scan shift through every chain" "${run[@]}" scan-shift
+    step "$checked: scan shift rejects a cut chain" "${run[@]}" scan-shift-selftest
+    step "$checked: no unknown control output after reset" "${run[@]}" reset-xcheck
+    step "$checked: reset check rejects a missing reset" "${run[@]}" reset-xcheck-selftest
+    step "$checked: no SRAM access with an unknown pin from power-up" "${run[@]}" sram-xcheck
+    step "$checked: SRAM check rejects a missing enable reset" "${run[@]}" sram-xcheck-selftest
+    step "$checked: no previous-code word left unwritten reaches an output" "${run[@]}" prev-code-check
     step "$checked: previous-code check rejects a window without its top-row rule" \
-        make prev-code-check-selftest CHECKED="$checked"
+        "${run[@]}" prev-code-check-selftest
     step "$checked: keep-out, TopMetal2 and clock tree" \
-        make -k measure-keepout measure-tm2-spacing measure-clock-tree CHECKED="$checked"
-    step "$checked: decaps and their capacitance" make measure-decaps CHECKED="$checked"
-    step "$checked: measurements reject bad layouts" make measurements-selftest CHECKED="$checked"
-    step "$checked: shift-mode power and static drop" make measure-shift-power CHECKED="$checked"
+        "${run[@]}" -k measure-keepout measure-tm2-spacing measure-clock-tree
+    step "$checked: decaps and their capacitance" "${run[@]}" measure-decaps
+    step "$checked: measurements reject bad layouts" "${run[@]}" measurements-selftest
+    step "$checked: shift-mode power and static drop" "${run[@]}" measure-shift-power
     step "$checked: shift power rejects a drop over its limit and a wrong window" \
-        make measure-shift-power-selftest CHECKED="$checked"
+        "${run[@]}" measure-shift-power-selftest
 }
 
-# release 1.3 from its release trees
-step "release: layout rebuilt from the release trees, hand-off set and power" make handoff CHECKED=release
-step "release: warnings of every stage have a disposition" make check-release-warnings
-step "release: warning check rejects bad logs" make check-release-warnings-selftest
-step "release: start checksum rejects a changed start layout" make release-checksum-selftest
-step "release: whole sign-off" whole_signoff signoff/turtledove_hdr.toml build/signoff/turtledove_hdr
-layout_checks release
-step "release: metal-only ECO changes only metal and vias" make compare-gds
-step "release: GDS comparison rejects bad layouts" make compare-gds-selftest
+make-release-2.0() {
+    local targets=()
+    for target in "$@"; do
+        case $target in
+            -k) targets+=(-k) ;;
+            *) targets+=("release-2.0-$target") ;;
+        esac
+    done
+    make "${targets[@]}"
+}
 
-# the main line's own checks
-step "output queue index stays within its entries" make prove-output-queue
-step "index proof rejects a late wrap" make prove-output-queue-selftest
-step "every delay write of the row cache four edges after its issue" make row-cache-write-delay
-step "write delay check rejects a write one edge early" make row-cache-write-delay-selftest
-step "write delay proved on the row cache" make row-cache-write-delay-proof
-step "write delay proof fails on a write one edge early" make row-cache-write-delay-proof-selftest
-step "equivalence rejects a changed gate" make equivalence-selftest
-step "rtl/ at its defaults equals release 1.3's RTL after synthesis" make equivalence-release
-step "that equivalence rejects a wider frame limit" make equivalence-release-selftest
-step "floorplan and scan targets" make check-floorplan
-
-# the respin of rtl/ by the flow on the main line
-step "respin: layout, hand-off set and power" make handoff CHECKED=respin THREADS="$threads"
-step "respin: warnings of every stage have a disposition" make check-respin-warnings
-step "respin: warning check rejects bad logs" make check-respin-warnings-selftest
-step "respin: whole sign-off" whole_signoff signoff/turtledove_hdr_respin.toml build/signoff/turtledove_hdr_respin
-layout_checks respin
-
-# the 4K derivative, rtl/ with its parameters laid out by the same flow
-step "4k: layout, hand-off set and power" make handoff CHECKED=4k THREADS="$threads"
-step "4k: warnings of every stage have a disposition" make check-4k-warnings
-step "4k: warning check rejects bad logs and a class of the 1080p part alone" make check-4k-warnings-selftest
-step "4k: whole sign-off" whole_signoff signoff/turtledove_hdr_4k.toml build/signoff/turtledove_hdr_4k
-layout_checks 4k
-step "4k: every delay write of the row cache four edges after its issue" make row-cache-write-delay CHECKED=4k
-step "4k: write delay check rejects a write one edge early" make row-cache-write-delay-selftest CHECKED=4k
-step "4k: outline, utilization, floorplan and scan targets" make check-floorplan-4k
-step "4k: floorplan check rejects bad layouts" make check-floorplan-4k-selftest
+for part in "${parts[@]}"; do
+    case $part in
+    release-1.3)
+        step "release 1.3: layout rebuilt from the release trees, hand-off set and power" make handoff CHECKED=release
+        step "release 1.3: warnings of every stage have a disposition" make check-release-warnings
+        step "release 1.3: warning check rejects bad logs" make check-release-warnings-selftest
+        step "release 1.3: start checksum rejects a changed start layout" make release-checksum-selftest
+        step "release 1.3: whole sign-off" whole_signoff signoff/turtledove_hdr.toml build/signoff/turtledove_hdr
+        layout_checks release
+        step "release: power by group and unit" make power-split CHECKED=release
+        step "release: metal-only ECO changes only metal and vias" make compare-gds
+        step "release: GDS comparison rejects bad layouts" make compare-gds-selftest
+        ;;
+    release-2.0)
+        step "release 2.0: layout rebuilt from its tree, hand-off set and power" make release-2.0
+        step "release 2.0: checksums reject a changed netlist and layout" make release-2.0-checksum-selftest
+        step "release 2.0: warnings of every stage have a disposition" make release-2.0-check-4k-warnings
+        step "release 2.0: warning check rejects bad logs" make release-2.0-check-4k-warnings-selftest
+        step "release 2.0: whole sign-off" whole_signoff signoff/turtledove_hdr_4k.toml build/signoff/turtledove_hdr_4k
+        layout_checks 4k
+        step "4k: every delay write of the row cache four edges after its issue" make release-2.0-row-cache-write-delay
+        step "4k: write delay check rejects a write one edge early" make release-2.0-row-cache-write-delay-selftest
+        step "4k: outline, utilization, floorplan and scan targets" make release-2.0-check-floorplan-4k
+        step "4k: floorplan check rejects bad layouts" make release-2.0-check-floorplan-4k-selftest
+        ;;
+    140)
+        step "output queue index stays within its entries" make prove-output-queue
+        step "index proof rejects a late wrap" make prove-output-queue-selftest
+        step "every delay write of the row cache four edges after its issue" make row-cache-write-delay
+        step "write delay check rejects a write one edge early" make row-cache-write-delay-selftest
+        step "write delay proved on the row cache" make row-cache-write-delay-proof
+        step "write delay proof fails on a write one edge early" make row-cache-write-delay-proof-selftest
+        step "equivalence rejects a changed gate" make equivalence-selftest
+        step "floorplan and scan targets" make check-floorplan
+        step "140: layout, hand-off set and power" make handoff THREADS="$threads"
+        step "140: warnings of every stage have a disposition" make check-140-warnings
+        step "140: warning check rejects bad logs" make check-140-warnings-selftest
+        step "140: whole sign-off" whole_signoff signoff/turtledove_hdr_140.toml build/signoff/turtledove_hdr_140
+        layout_checks 140
+        step "140: power by group and unit" make power-split
+        step "140: cells by layout step" make layout-spend THREADS="$threads"
+        step "140: cells by layout step reject a lost cell and an untimed hold cell" make layout-spend-selftest THREADS="$threads"
+        ;;
+    *)
+        echo "unknown part $part: release-1.3, release-2.0 or 140"
+        exit 2
+        ;;
+    esac
+done
 
 summary

@@ -1,12 +1,13 @@
 include = ["signoff/turtledove_hdr_4k.limits.toml"]
 
-# The derivative for frames up to 4,096 x 2,160: the same RTL as
-# turtledove_hdr with its width and height parameters set, and 1,024-word
-# row-cache macros.
-design = "designs/turtledove_hdr_4k.json"
+# Release 2.0, the derivative for frames up to 4,096 x 2,160. Every file
+# that it reads but the locked testbench is rebuilt by make from the release
+# commit's own tree: its RTL, constraints, synthesis and layout.
+design = "designs/turtledove_hdr_release_2_0.json"
 
 [vars]
-layout = "build/turtledove_hdr_4k"
+tree = "build/release_2_0"
+layout = "$tree/build/turtledove_hdr_4k"
 
 [files]
 synth = "$layout/synth.v"
@@ -21,11 +22,11 @@ name = "RM_IHPSG13_1P_1024x16_c2_bm_bist"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc"]
+sdc = ["$tree/constraints/func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/shift.sdc"]
+sdc = ["$tree/constraints/shift.sdc"]
 
 [[timing.port]]
 name = "*"

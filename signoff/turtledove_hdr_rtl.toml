@@ -1,6 +1,7 @@
 include = ["signoff/turtledove_hdr.limits.toml", "signoff/turtledove_hdr.common.toml"]
 
-# the RTL of release 1.3 laid out again by the whole flow, as a respin would start
+# rtl/ at its defaults under the locked testbench, for the function groups
+# alone: no layout of it is made
 [vars]
 layout = "build/turtledove_hdr"
 

@@ -1,0 +1,35 @@
+set script_dir [file dirname [info script]]
+source [file join $script_dir timing_session.tcl]
+
+puts "port paths of $layout_file, parasitics [expr {$spef_file eq "" ? "estimated from the placement, ideal clocks" : $spef_file}]"
+puts "constraints $sdc_file, mode $mode, corner $corner"
+
+# ports by bus, without their indices
+set groups {}
+foreach port [get_ports *] {
+    set name [regsub {\[[0-9]+\]$} [get_full_name $port] {}]
+    if {[string match *clk $name] || [string match *rst_n $name] || [get_property $port direction] ni {input output}} continue
+    dict lappend groups $name $port
+}
+
+# the worst setup path from or to each group, with its budget
+set failing 0
+puts [format "%-16s %-4s %8s %9s  %s" group dir budget slack "worst path"]
+foreach name [lsort [dict keys $groups]] {
+    set ports [dict get $groups $name]
+    set direction [get_property [lindex $ports 0] direction]
+    set ends [expr {$direction eq "input" ? "-from" : "-to"}]
+    set paths [find_timing_paths -path_delay max $ends $ports -sort_by_slack]
+    if {[llength $paths] == 0} {
+        puts [format "%-16s %-4s %8s %9s  %s" $name [string range $direction 0 2] - - "no constrained path"]
+        continue
+    }
+    set worst [lindex $paths 0]
+    set slack [get_property $worst slack]
+    set budget [expr {[string match m_axi_* $name] ? 4.6 : [string match reg_* $name] ? 10.0 : 3.3}]
+    set start [get_full_name [get_property $worst startpoint]]
+    set end [get_full_name [get_property $worst endpoint]]
+    if {$slack < 0} { incr failing }
+    puts [format "%-16s %-4s %8.1f %9.3f  %s -> %s" $name [string range $direction 0 2] $budget $slack $start $end]
+}
+puts "$failing port groups with negative setup slack"
