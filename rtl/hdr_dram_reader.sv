@@ -2,7 +2,9 @@ module hdr_dram_reader #(
   parameter int WIDTH_BITS = 11,
   parameter int ROW_BITS = 11,
   parameter int WORD_BITS = 9,
-  parameter int ADDRESS_BITS = 9
+  parameter int ADDRESS_BITS = 9,
+  parameter int READ_WORDS = 64,
+  parameter int READ_BURSTS = 8
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -38,8 +40,8 @@ module hdr_dram_reader #(
 );
 
   localparam int BURST_WORDS = 16;
-  localparam int MAX_BURSTS = 8;
-  localparam int MAX_WORDS = 64;
+  localparam int DUE_BITS = $clog2(READ_WORDS + BURST_WORDS + 1);
+  localparam int OUT_BITS = $clog2(READ_BURSTS + 1);
   localparam int CREDIT_BITS = ADDRESS_BITS + 1;
   localparam logic [CREDIT_BITS-1:0] RING_WORDS = CREDIT_BITS'(2 ** ADDRESS_BITS);
 
@@ -51,8 +53,8 @@ module hdr_dram_reader #(
   logic [31:0]  row_addr;
   logic [31:0]  burst_addr;
   logic [CREDIT_BITS-1:0] credit;
-  logic [3:0]   bursts_out;
-  logic [6:0]   beats_due;
+  logic [OUT_BITS-1:0] bursts_out;
+  logic [DUE_BITS-1:0] beats_due;
 
   logic [WORD_BITS-1:0] row_words;
   logic [4:0]   burst_len;
@@ -72,7 +74,7 @@ module hdr_dram_reader #(
   logic         waiting_next;
   logic         issuing_next;
   logic         discard_next;
-  logic [6:0]   beats_due_next;
+  logic [DUE_BITS-1:0] beats_due_next;
   logic         held_valid_next;
   logic         pf_wvalid_next;
   logic         arvalid_next;
@@ -89,8 +91,8 @@ module hdr_dram_reader #(
 
   assign ar_free = !m_axi_arvalid || m_axi_arready;
   assign issue_allowed = issuing
-                      && bursts_out < 4'(MAX_BURSTS)
-                      && beats_due + 7'(burst_len) <= 7'(MAX_WORDS)
+                      && bursts_out < OUT_BITS'(READ_BURSTS)
+                      && beats_due + DUE_BITS'(burst_len) <= DUE_BITS'(READ_WORDS)
                       && credit >= CREDIT_BITS'(burst_len);
   assign issue = issue_allowed && !rd_abort && ar_free;
 
@@ -214,14 +216,14 @@ module hdr_dram_reader #(
   end
 
   // bursts and beats in flight, counted from the address load
-  assign beats_due_next = beats_due + (issue ? 7'(burst_len) : 7'd0) - 7'(capture);
+  assign beats_due_next = beats_due + (issue ? DUE_BITS'(burst_len) : '0) - DUE_BITS'(capture);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bursts_out <= '0;
       beats_due <= '0;
     end else begin
-      bursts_out <= bursts_out + 4'(issue) - 4'(burst_done);
+      bursts_out <= bursts_out + OUT_BITS'(issue) - OUT_BITS'(burst_done);
       beats_due <= beats_due_next;
     end
   end
@@ -229,7 +231,7 @@ module hdr_dram_reader #(
   // An abort discards every beat of the bursts already issued. New bursts
   // are held back until the last of them has arrived, so a beat is never
   // taken for the next frame.
-  assign discard_next = (discard || rd_abort) && beats_due_next != 7'd0;
+  assign discard_next = (discard || rd_abort) && beats_due_next != '0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -300,7 +302,7 @@ module hdr_dram_reader #(
     if (!rst_n) begin
       m_axi_rready <= 1'b0;
     end else begin
-      m_axi_rready <= beats_due_next != 7'd0 && !(held_valid_next && pf_wvalid_next);
+      m_axi_rready <= beats_due_next != '0 && !(held_valid_next && pf_wvalid_next);
     end
   end
 
@@ -319,7 +321,7 @@ module hdr_dram_reader #(
       rd_busy <= waiting_next
               || issuing_next
               || arvalid_next
-              || beats_due_next != 7'd0
+              || beats_due_next != '0
               || held_valid_next
               || pf_wvalid_next;
     end

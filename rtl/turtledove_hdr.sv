@@ -1,7 +1,9 @@
 module turtledove_hdr #(
   parameter int LANES = 2,
   parameter int MAX_WIDTH = 1920,
-  parameter int MAX_HEIGHT = 1080
+  parameter int MAX_HEIGHT = 1080,
+  parameter int READ_WORDS_IN_FLIGHT = 64,
+  parameter int READ_BURSTS_IN_FLIGHT = 8
 ) (
   input  logic         pix_clk,
   input  logic         pix_rst_n,
@@ -477,7 +479,9 @@ module turtledove_hdr #(
     .WIDTH_BITS   (WIDTH_BITS),
     .ROW_BITS     (ROW_BITS),
     .WORD_BITS    (WORD_BITS),
-    .ADDRESS_BITS (ADDRESS_BITS)
+    .ADDRESS_BITS (ADDRESS_BITS),
+    .READ_WORDS   (READ_WORDS_IN_FLIGHT),
+    .READ_BURSTS  (READ_BURSTS_IN_FLIGHT)
   ) u_reader (
     .clk            (pix_clk),
     .rst_n          (pix_rst_n_sync),

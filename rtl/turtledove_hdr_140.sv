@@ -54,8 +54,8 @@ module turtledove_hdr_140 (
   // The 1080p part at 140 MHz. Its DRAM answers in 750 ns, 105 cycles at the
   // port, so the reads in flight are sized for that and the block's own
   // cycles on the read path at one word every two cycles, 68-pixel rows
-  // giving the shortest bursts. Eighty words and ten bursts cover about 125
-  // cycles of the reader's count.
+  // giving the shortest bursts. Eighty words and ten bursts leave about 20
+  // cycles of margin.
   turtledove_hdr #(
     .LANES                 (2),
     .MAX_WIDTH             (1920),
