@@ -736,12 +736,18 @@ def axi_errors():
     return case
 
 
-def throughput(name="throughput", read_latency=88, write_latency=60, more_shapes=()):
+def throughput(name="throughput", read_latency=88, write_latency=60, beats_from_row_1=0,
+               more_shapes=()):
     case = Case(name, 21)
     case.meta.update(flags=WORKLOAD, timeout_us=800, read_latency=(read_latency, read_latency),
                      write_latency=(write_latency, write_latency))
     # rows that end in a short read burst leave fewer words in each burst in flight
     shapes = [(160, 6), (224, 6), (480, 6), (68, 4), (76, 4), (84, 4), (96, 6), (200, 6)]
+
+    # A few narrow rows are read within the lead that the reader builds before
+    # row 1, which hides a reader that falls behind. Taller frames run past it.
+    shapes = [(width, max(height, 1 - (-beats_from_row_1 // (width // 2))))
+              for width, height in shapes]
     for index, (width, height) in enumerate(shapes + list(more_shapes)):
         bank = settings(case.rng, width, height, 0x05000000 + 0x100000 * index)
         case.region(bank)
@@ -756,7 +762,7 @@ def throughput(name="throughput", read_latency=88, write_latency=60, more_shapes
 
 
 # The speed grade's DRAM answers in 750 ns, 105 cycles of 140 MHz at the port,
-# so its cases run the frames of workload and throughput at 106 cycles. The
+# so its cases run the workload and the throughput widths at 106 cycles. The
 # margin case adds six cycles and a full-width frame.
 
 def workload_140():
@@ -764,12 +770,13 @@ def workload_140():
 
 
 def throughput_140():
-    return throughput("throughput_140", read_latency=106, write_latency=70)
+    return throughput("throughput_140", read_latency=106, write_latency=70,
+                      beats_from_row_1=2000)
 
 
 def throughput_140_margin():
     return throughput("throughput_140_margin", read_latency=112, write_latency=70,
-                      more_shapes=[(1920, 4)])
+                      beats_from_row_1=2000, more_shapes=[(1920, 4)])
 
 
 CASES = {
