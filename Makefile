@@ -804,6 +804,23 @@ report-port-paths:
 	LAYOUT_FILE=$(PORT_LAYOUT) SPEF_FILE=$(PORT_SPEF) SDC_FILE=$(CHECKED_CONSTRAINTS)/func.sdc CORNER=slow \
 		$(LAYOUT) scripts/report_port_paths.tcl 2>&1 | tee $(MEASURE)/port_paths_$(basename $(notdir $(PORT_LAYOUT))).log
 
+# every SRAM's clock-to-output at the slow corner, with the late derate and
+# its routed clock slew and load, against the pixel period
+.PHONY: check-sram-access check-sram-access-selftest
+check-sram-access: $(FINAL_LAYOUT)
+	@mkdir -p $(MEASURE)
+	LAYOUT_FILE=$(FINAL_LAYOUT) SPEF_FILE=$(FINAL_SPEF_SLOW) SDC_FILE=$(CHECKED_CONSTRAINTS)/func.sdc CORNER=slow \
+		$(LAYOUT) scripts/check_sram_access.tcl 2>&1 | tee $(MEASURE)/sram_access.log
+
+# the same layout under a pixel clock of 6.5 ns, which the macros can't meet
+check-sram-access-selftest: $(FINAL_LAYOUT)
+	@mkdir -p $(MEASURE)/bad_constraints
+	cat $(CHECKED_CONSTRAINTS)/func.sdc > $(MEASURE)/bad_constraints/short_period.sdc
+	echo 'create_clock -name pix_clk -period 6.5 [get_ports pix_clk]' >> $(MEASURE)/bad_constraints/short_period.sdc
+	! LAYOUT_FILE=$(FINAL_LAYOUT) SPEF_FILE=$(FINAL_SPEF_SLOW) SDC_FILE=$(MEASURE)/bad_constraints/short_period.sdc CORNER=slow \
+		$(LAYOUT) scripts/check_sram_access.tcl > $(MEASURE)/bad_constraints/sram_access.check 2>&1
+	grep -E '^SRAM ACCESS FAIL: 6 of 6 macros take longer than the period' $(MEASURE)/bad_constraints/sram_access.check
+
 # Without a SPEF the power runs on the placed netlist of FINAL_DEF, with wires
 # estimated from the placement.
 POWER := $(MEASURE)/power

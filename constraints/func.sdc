@@ -3,7 +3,7 @@
 # other top at 120 MHz. Synthesis gives the design as an object, the timer as
 # its name.
 set top [current_design]
-catch { set top [get_name $top] }
+if {[string match {_*_p_*} $top]} { set top [get_name $top] }
 set pix_period [expr {$top eq "turtledove_hdr_140" ? 7.142 : 8.333}]
 create_clock -name pix_clk -period $pix_period [get_ports pix_clk]
 create_clock -name cfg_clk -period 20.0 [get_ports cfg_clk]

@@ -3,7 +3,7 @@
 # speed grade turtledove_hdr_140 and 8.333 ns in every other top. Synthesis
 # gives the design as an object, the timer as its name.
 set top [current_design]
-catch { set top [get_name $top] }
+if {[string match {_*_p_*} $top]} { set top [get_name $top] }
 set pix_period [expr {$top eq "turtledove_hdr_140" ? 7.142 : 8.333}]
 
 create_clock -name pix_clk -period 40.0 [get_ports pix_clk]

@@ -33,3 +33,19 @@ foreach name [lsort [dict keys $groups]] {
     puts [format "%-16s %-4s %8.1f %9.3f  %s -> %s" $name [string range $direction 0 2] $budget $slack $start $end]
 }
 puts "$failing port groups with negative setup slack"
+
+# the worst path between registers into each unit, by the unit of its endpoint
+set units {}
+foreach path [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -sort_by_slack] {
+    set start [get_full_name [get_property $path startpoint]]
+    set end [get_full_name [get_property $path endpoint]]
+    if {[llength [get_ports -quiet $start]] || [llength [get_ports -quiet $end]]} continue
+    set unit [lindex [split [regsub {^u_core\.} $end {}] .] 0]
+    if {[dict exists $units $unit]} continue
+    dict set units $unit [list [get_property $path slack] $start $end]
+}
+puts [format "%-20s %9s  %s" unit slack "worst path between registers"]
+foreach {unit entry} [lsort -stride 2 -real -index {1 0} $units] {
+    lassign $entry slack start end
+    puts [format "%-20s %9.3f  %s -> %s" $unit $slack $start $end]
+}

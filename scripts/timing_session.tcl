@@ -39,6 +39,11 @@ if {[file extension $layout_file] eq ".odb"} {
     }
     read_def $layout_file
 }
+# the platform's wire values are in the library's units, so they are set
+# before the report units change
+if {$spef_file eq ""} {
+    source $::platform/setRC.tcl
+}
 set_cmd_units -time ns -capacitance fF -resistance kohm
 
 # constraints, between two reads of the parasitics
@@ -51,7 +56,6 @@ proc annotate_wires {} {
     if {$::spef_file ne ""} {
         read_spef $::spef_file
     } else {
-        source $::platform/setRC.tcl
         estimate_parasitics -placement
     }
 }
