@@ -25,4 +25,4 @@ endef
 # A random start in two states, seed $(1), of the design's own registers and
 # memories. The simulator runs such a start at its plain pace, one thread a
 # run.
-random_start_simulator = $(CHECK_SIMULATOR) --threads 1 --build-threads 1 --two-state=random:$(1) --two-state-module $(DESIGN)
+random_start_simulator = $(CHECK_SIMULATOR) --threads 1 --build-threads 1 --two-state=random:$(1) --two-state-module $(CHECKED_TOP)
