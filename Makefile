@@ -978,6 +978,24 @@ compare-gds-selftest: $(COMPARE_BEFORE) $(COMPARE_AFTER)
 	done
 	rm -f $(MEASURE)/bad_layouts/eco_*.gds
 
+# the speed grade's testbench and DRAM model against the released ones, and
+# a copy of the testbench with one more line changed, which must be rejected
+BENCH_COPY_CHANGED := build/bench_140_changed
+
+.PHONY: check-bench-140 check-bench-140-selftest
+check-bench-140:
+	python3 tb/make_bench_140.py --check
+
+check-bench-140-selftest:
+	rm -rf $(BENCH_COPY_CHANGED)
+	mkdir -p $(BENCH_COPY_CHANGED)/tb
+	cp tb/axi_dram_model_140.sv $(BENCH_COPY_CHANGED)/tb/
+	sed 's/^  localparam int LATENCY_BOUND = 18;/  localparam int LATENCY_BOUND = 19;/' tb/tb_turtledove_hdr_140.sv \
+		> $(BENCH_COPY_CHANGED)/tb/tb_turtledove_hdr_140.sv
+	! cmp -s tb/tb_turtledove_hdr_140.sv $(BENCH_COPY_CHANGED)/tb/tb_turtledove_hdr_140.sv
+	! python3 tb/make_bench_140.py --check --root $(BENCH_COPY_CHANGED) > $(BENCH_COPY_CHANGED)/check.log 2>&1
+	grep -E '^tb/tb_turtledove_hdr_140.sv differs from its generated text' $(BENCH_COPY_CHANGED)/check.log
+
 # landing checks and the whole sign-off
 # make signoff signs off all three layouts, and each of signoff-1.3,
 # signoff-2.0 and signoff-140 its own

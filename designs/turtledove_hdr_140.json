@@ -50,7 +50,7 @@
   "bench": {
     "top": "tb",
     "files": [
-      "tb/axi_dram_model.sv",
+      "tb/axi_dram_model_140.sv",
       "tb/tb_turtledove_hdr_140.sv"
     ],
     "inc": [],
@@ -59,7 +59,7 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
+      "+test=workload_140",
       "+test=backpressure +seed=1",
       "+test=backpressure +seed=2 +verilator+rand+reset+2 +verilator+seed+2 +pix_reset_delay_ns=100",
       "+test=settings",
@@ -70,8 +70,6 @@
       "+test=tall",
       "+test=saturation +verilator+rand+reset+2 +verilator+seed+3 +pix_reset_delay_ns=165",
       "+test=axi_errors",
-      "+test=throughput",
-      "+test=workload_140",
       "+test=throughput_140"
     ]
   },

@@ -83,6 +83,27 @@ scheme = "qualified"
 from = ["u_core.u_reg_port.xfer_addr", "u_core.u_reg_port.xfer_wdata", "u_core.u_reg_port.xfer_we"]
 reason = "address, data and direction are loaded only when a request starts and held without reset until the acknowledge; the register file uses them only after the synchronized request rises"
 
+# the released workload and throughput frames at the released latencies,
+# and the throughput frames at a read latency of 112 cycles
+[[extra_bench]]
+top = "tb"
+files = ["tb/axi_dram_model_140.sv", "tb/tb_turtledove_hdr_140.sv"]
+plusargs = ["+test=workload", "+test=throughput", "+test=throughput_140_margin"]
+
+# every run at two pixels a cycle, within the 1080p120 frame budget of
+# 1,166,667 cycles less 1,036,800 beats, and within 18 cycles of its input
+[[goal]]
+figure = "bench_min_pixels_per_cycle"
+min = 2.0
+
+[[goal]]
+figure = "bench_max_frame_gap_cycles"
+max = 129867
+
+[[goal]]
+figure = "bench_max_max_latency_cycles"
+max = 18
+
 [power]
 workload = "test=workload_140"
 from_ns = "full_from_ns"
