@@ -411,6 +411,44 @@ eco-rehearsal-4k:
 	done
 endif
 
+# Metal-only ECOs on the speed grade's routed layout, by the same stage
+# script, each in a build folder of its own, the speed grade's rehearsal
+# unless ECO is given, and the rehearsal judged by its own sign-off
+# configuration in the same groups as the released ones.
+ifeq ($(DESIGN),turtledove_hdr_140)
+MAIN_ECO := $(if $(filter file,$(origin ECO)),eco/rehearsal_140.eco,$(ECO))
+main_eco_build = $(BUILD)_$(basename $(notdir $(1)))
+MAIN_ECO_BUILD := $(call main_eco_build,$(MAIN_ECO))
+REHEARSAL_140_BUILD := $(call main_eco_build,eco/rehearsal_140.eco)
+
+.PHONY: metal-eco-140 eco-rehearsal-140
+metal-eco-140: $(MAIN_ECO_BUILD)/final.gds
+
+$(MAIN_ECO_BUILD)/metal_eco.sum: $(BUILD)/final.odb FORCE
+	$(call fingerprint,$@,$< $(MAIN_ECO) flow/metal_eco.tcl $(FLOW_TIMED))
+$(MAIN_ECO_BUILD)/final.odb: $(MAIN_ECO_BUILD)/metal_eco.sum
+	@mkdir -p $(MAIN_ECO_BUILD)/logs
+	BUILD_DIR=$(MAIN_ECO_BUILD) START_DB=$(BUILD)/final.odb ECO_FILE=$(MAIN_ECO) SDC_FILE=$(SDC) THREADS=$(THREADS) \
+		LAYOUT_HOOKS=tools/layout_hooks.tcl $(LAYOUT) flow/metal_eco.tcl 2>&1 | tee $(MAIN_ECO_BUILD)/logs/metal_eco.log
+	! grep -E '$(SDC_WARNINGS)' $(MAIN_ECO_BUILD)/logs/metal_eco.log
+
+$(MAIN_ECO_BUILD)/final.gds: $(MAIN_ECO_BUILD)/final.odb scripts/gds_merge.py
+	klayout -b -r scripts/gds_merge.py -rd def_file=$(MAIN_ECO_BUILD)/final.def -rd gds_file=$@ 2>&1 \
+		| tee $(MAIN_ECO_BUILD)/logs/gds.log
+
+$(MAIN_ECO_BUILD)/final.def $(MAIN_ECO_BUILD)/final.v: $(MAIN_ECO_BUILD)/final.odb
+
+eco-rehearsal-140:
+	$(MAKE) --no-print-directory metal-eco-140 ECO=eco/rehearsal_140.eco
+	$(MAKE) --no-print-directory compare-gds COMPARE_BEFORE=$(BUILD)/final.gds \
+		COMPARE_AFTER=$(REHEARSAL_140_BUILD)/final.gds
+	$(MAKE) --no-print-directory check-warnings LOGS=$(REHEARSAL_140_BUILD)/logs STAGES="metal_eco gds"
+	for groups in logic,placement,bench,goals timing routing; do \
+		taskset -c $(SIGNOFF_CORES) signoff run signoff/turtledove_hdr_140_rehearsal.toml -j $(SIGNOFF_JOBS) \
+			--only $$groups --out build/rh140_$${groups%%,*} || exit 1; \
+	done
+endif
+
 # timing views, one session for each corner, and the constraints of each
 # mode, of the main line's layout
 $(BUILD)/handoff/$(DESIGN)_slow.lib: $(BUILD)/final.odb flow/views.tcl
