@@ -60,12 +60,14 @@ module hdr_dram_reader #(
   logic [4:0]   burst_len;
   logic         row_end;
   logic [31:0]  next_row_addr;
-  logic         ar_free;
   logic         issue_allowed;
   logic         issue;
-  logic         capture;
   logic         burst_done;
 
+  logic         taken;
+  logic         taken_last;
+  logic [1:0]   taken_resp;
+  logic [127:0] taken_data;
   logic         held_valid;
   logic [127:0] held_data;
   logic         out_free;
@@ -89,15 +91,16 @@ module hdr_dram_reader #(
   assign row_end = words_left == WORD_BITS'(burst_len);
   assign next_row_addr = row_addr + row_stride;
 
-  assign ar_free = !m_axi_arvalid || m_axi_arready;
   assign issue_allowed = issuing
                       && bursts_out < OUT_BITS'(READ_BURSTS)
                       && beats_due + DUE_BITS'(burst_len) <= DUE_BITS'(READ_WORDS)
                       && credit >= CREDIT_BITS'(burst_len);
-  assign issue = issue_allowed && !rd_abort && ar_free;
 
-  assign capture = m_axi_rvalid && m_axi_rready;
-  assign burst_done = capture && m_axi_rlast;
+  // A burst is issued only into an empty address register, so that
+  // m_axi_arready drives nothing but the valid flop.
+  assign issue = issue_allowed && !rd_abort && !m_axi_arvalid;
+
+  assign burst_done = taken && taken_last;
 
   // frame sequence
   always_comb begin
@@ -216,7 +219,7 @@ module hdr_dram_reader #(
   end
 
   // bursts and beats in flight, counted from the address load
-  assign beats_due_next = beats_due + (issue ? DUE_BITS'(burst_len) : '0) - DUE_BITS'(capture);
+  assign beats_due_next = beats_due + (issue ? DUE_BITS'(burst_len) : '0) - DUE_BITS'(taken);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -241,10 +244,10 @@ module hdr_dram_reader #(
     end
   end
 
-  // read data, input register and output register
+  // read data: capture register, held register and output register
   assign out_free = !pf_wvalid || pf_wready;
   assign forward = held_valid && out_free && !rd_abort;
-  assign held_valid_next = (capture && !discard && !rd_abort) || (held_valid && !forward && !rd_abort);
+  assign held_valid_next = (taken && !discard && !rd_abort) || (held_valid && !forward && !rd_abort);
   assign pf_wvalid_next = !rd_abort && (forward || (pf_wvalid && !pf_wready));
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -257,20 +260,42 @@ module hdr_dram_reader #(
     end
   end
 
+  // The capture register loads on every cycle with m_axi_rvalid, taken or
+  // not, so that the port drives its gates with no logic on the way. Its
+  // beat always moves on at the next edge, and the handshake, registered,
+  // says whether it holds one.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      taken <= 1'b0;
+    end else begin
+      taken <= m_axi_rvalid && m_axi_rready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    taken_last <= m_axi_rlast;
+    taken_resp <= m_axi_rresp;
+  end
+
   // data registers in halves of 64 flops
   for (genvar h = 0; h < 2; h++) begin : gen_data
+    logic        gclk_capture;
     logic        gclk_held;
     logic        gclk_forward;
+    logic [63:0] capture_half;
     logic [63:0] held_half;
     logic [63:0] forward_half;
 
-    // The input register is gated by the beat handshake itself, with
-    // rvalid from the port through one gate level, because rready alone is
-    // high for the whole read latency. The port budget leaves the time for
-    // the gate's setup.
+    hdr_clock_gate u_gate_capture (
+      .clk     (clk),
+      .enable  (m_axi_rvalid),
+      .scan_en (scan_en),
+      .gclk    (gclk_capture)
+    );
+
     hdr_clock_gate u_gate_held (
       .clk     (clk),
-      .enable  (capture),
+      .enable  (taken),
       .scan_en (scan_en),
       .gclk    (gclk_held)
     );
@@ -282,8 +307,12 @@ module hdr_dram_reader #(
       .gclk    (gclk_forward)
     );
 
+    always_ff @(posedge gclk_capture) begin
+      capture_half <= m_axi_rdata[h*64 +: 64];
+    end
+
     always_ff @(posedge gclk_held) begin
-      held_half <= m_axi_rdata[h*64 +: 64];
+      held_half <= taken_data[h*64 +: 64];
     end
 
     always_ff @(posedge gclk_forward) begin
@@ -292,17 +321,20 @@ module hdr_dram_reader #(
       end
     end
 
+    assign taken_data[h*64 +: 64] = capture_half;
     assign held_data[h*64 +: 64] = held_half;
     assign pf_wdata[h*64 +: 64] = forward_half;
   end
 
-  // A beat can be taken only while the input register is sure to be free
-  // at the next edge, because rready is registered.
+  // A beat taken in this cycle and one taken in the next must both find a
+  // free held or output register by the time they leave the capture
+  // register, whatever the ring does, because rready is registered.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       m_axi_rready <= 1'b0;
     end else begin
-      m_axi_rready <= beats_due_next != '0 && !(held_valid_next && pf_wvalid_next);
+      m_axi_rready <= beats_due_next != '0
+                   && 2'(held_valid_next) + 2'(pf_wvalid_next) + 2'(m_axi_rready) <= 2'd1;
     end
   end
 
@@ -310,9 +342,17 @@ module hdr_dram_reader #(
     if (!rst_n) begin
       evt_read_error <= 1'b0;
     end else begin
-      evt_read_error <= capture && m_axi_rresp != 2'b00;
+      evt_read_error <= taken && taken_resp != 2'b00;
     end
   end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (rst_n && taken && !discard && !rd_abort && held_valid && !forward) begin
+      $error("read data overruns the held register");
+    end
+  end
+`endif
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -320,7 +360,8 @@ module hdr_dram_reader #(
     end else begin
       rd_busy <= waiting_next
               || issuing_next
-              || arvalid_next
+              || issue
+              || m_axi_arvalid
               || beats_due_next != '0
               || held_valid_next
               || pf_wvalid_next;
