@@ -105,6 +105,9 @@ for part in "${parts[@]}"; do
         step "140: warning check rejects bad logs" make check-140-warnings-selftest
         step "140: whole sign-off" whole_signoff signoff/turtledove_hdr_140.toml build/signoff/turtledove_hdr_140
         layout_checks 140
+        step "140: every SRAM's access within the period" make check-sram-access
+        step "140: SRAM access check rejects a 6.5 ns clock" make check-sram-access-selftest
+        step "140: port paths against their budgets" make report-port-paths
         step "140: power by group and unit" make power-split
         step "140: cells by layout step" make layout-spend THREADS="$threads"
         step "140: cells by layout step reject a lost cell and an untimed hold cell" make layout-spend-selftest THREADS="$threads"
