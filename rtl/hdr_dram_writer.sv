@@ -60,14 +60,27 @@ module hdr_dram_writer #(
   logic [4:0]       w_credit;
   logic [WORD_BITS-1:0] w_left;
   logic [1:0]       w_phase;
+  logic             w_pending;
   logic             w_load;
   logic             w_armed;
   logic             gclk_fifo;
   logic             gclk_slot;
 
   logic             b_done;
+  logic [1:0]       b_resp;
   logic [5:0]       bursts_due;
 
+  // values of the cycle without and with a data load
+  (* keep *) logic [4:0] count_kept;
+  (* keep *) logic [4:0] count_loaded;
+  (* keep *) logic [4:0] free_kept;
+  (* keep *) logic [4:0] free_loaded;
+  (* keep *) logic [4:0] w_credit_kept;
+  (* keep *) logic [4:0] w_credit_loaded;
+  (* keep *) logic [3:0] read_pointer_step;
+  (* keep *) logic [WORD_BITS-1:0] w_left_step;
+  (* keep *) logic [1:0] w_phase_step;
+  (* keep *) logic       wlast_step;
   logic [4:0]       count_next;
   logic [4:0]       w_credit_next;
   logic [5:0]       bursts_due_next;
@@ -98,7 +111,15 @@ module hdr_dram_writer #(
     end
   end
 
-  assign count_next = count + 5'(wb_valid) - 5'(w_load);
+  // Every register that a data load changes has its next value formed both
+  // ways from flops, kept through synthesis, and the load, which
+  // m_axi_wready decides, only selects between them.
+  assign count_kept = count + 5'(wb_valid);
+  assign count_loaded = count_kept - 5'd1;
+  assign count_next = w_load ? count_loaded : count_kept;
+  assign free_kept = 5'(DEPTH) - count_kept;
+  assign free_loaded = 5'(DEPTH) - count_loaded;
+  assign read_pointer_step = read_pointer + 4'd1;
 
   // FIFO pointers and the data-channel counters change only on a push, a
   // data load or the frame start, and w_armed covers every data load.
@@ -134,10 +155,10 @@ module hdr_dram_writer #(
       wb_free <= 5'(DEPTH);
     end else begin
       if (w_load) begin
-        read_pointer <= read_pointer + 4'd1;
+        read_pointer <= read_pointer_step;
       end
       count <= count_next;
-      wb_free <= 5'(DEPTH) - count_next;
+      wb_free <= w_load ? free_loaded : free_kept;
     end
   end
 
@@ -149,7 +170,9 @@ module hdr_dram_writer #(
   assign aw_issue_allowed = burst_len != 3'd0
                          && unassigned >= 5'(burst_len)
                          && bursts_due < 6'(MAX_BURSTS);
-  assign aw_issue = aw_issue_allowed && (!m_axi_awvalid || m_axi_awready);
+  // A burst is issued only into an empty address register, so that
+  // m_axi_awready drives nothing but the valid flop.
+  assign aw_issue = aw_issue_allowed && !m_axi_awvalid;
 
   assign awvalid_next = aw_issue || (m_axi_awvalid && !m_axi_awready);
 
@@ -228,9 +251,15 @@ module hdr_dram_writer #(
   end
 
   // write data channel, in order behind the issued addresses
-  assign w_load = w_credit != 5'd0 && (!m_axi_wvalid || m_axi_wready);
-  assign w_credit_next = w_credit + (aw_issue ? 5'(burst_len) : 5'd0) - 5'(w_load);
-  assign wvalid_next = w_load || (m_axi_wvalid && !m_axi_wready);
+  assign wlast_step = w_left == WORD_BITS'(1) || w_phase == 2'd3;
+  assign w_left_step = w_left == WORD_BITS'(1) ? row_words : w_left - 1'b1;
+  assign w_phase_step = w_left == WORD_BITS'(1) ? 2'd0 : w_phase + 2'd1;
+  assign w_pending = w_credit != 5'd0;
+  assign w_load = w_pending && (!m_axi_wvalid || m_axi_wready);
+  assign w_credit_kept = w_credit + (aw_issue ? 5'(burst_len) : 5'd0);
+  assign w_credit_loaded = w_credit_kept - 5'd1;
+  assign w_credit_next = w_load ? w_credit_loaded : w_credit_kept;
+  assign wvalid_next = m_axi_wready ? w_pending : (m_axi_wvalid || w_pending);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -239,7 +268,7 @@ module hdr_dram_writer #(
       m_axi_wvalid <= 1'b0;
     end else begin
       w_credit <= w_credit_next;
-      w_armed <= w_credit_next != 5'd0;
+      w_armed <= w_load ? w_credit_loaded != 5'd0 : w_credit_kept != 5'd0;
       m_axi_wvalid <= wvalid_next;
     end
   end
@@ -254,9 +283,9 @@ module hdr_dram_writer #(
         w_left <= row_words;
         w_phase <= '0;
       end else if (w_load) begin
-        m_axi_wlast <= w_left == WORD_BITS'(1) || w_phase == 2'd3;
-        w_left <= w_left == WORD_BITS'(1) ? row_words : w_left - 1'b1;
-        w_phase <= w_left == WORD_BITS'(1) ? 2'd0 : w_phase + 2'd1;
+        m_axi_wlast <= wlast_step;
+        w_left <= w_left_step;
+        w_phase <= w_phase_step;
       end
     end
   end
@@ -283,7 +312,7 @@ module hdr_dram_writer #(
     assign m_axi_wdata[h*64 +: 64] = data_half;
   end
 
-  // write responses
+  // write responses, the error flagged a cycle after the response
   assign bursts_due_next = bursts_due + 6'(aw_issue) - 6'(b_done);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -295,18 +324,24 @@ module hdr_dram_writer #(
     end else begin
       m_axi_bready <= 1'b1;
       b_done <= m_axi_bvalid && m_axi_bready;
-      evt_write_error <= m_axi_bvalid && m_axi_bready && m_axi_bresp != 2'b00;
+      evt_write_error <= b_done && b_resp != 2'b00;
       bursts_due <= bursts_due_next;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    b_resp <= m_axi_bresp;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_idle <= 1'b1;
     end else begin
-      write_idle <= count_next == 5'd0
-                 && !awvalid_next
-                 && !wvalid_next
+      write_idle <= count == 5'd0
+                 && !wb_valid
+                 && !m_axi_awvalid
+                 && !w_pending
+                 && !m_axi_wvalid
                  && bursts_due_next == 6'd0;
     end
   end
