@@ -26,25 +26,27 @@ module hdr_output_stage #(
   logic [COUNT_WIDTH-1:0] count;
 
   logic fifo_empty;
-  logic output_free;
-  logic load_head;
-  logic bypass;
-  logic push;
-  logic [COUNT_WIDTH-1:0] count_next;
+  logic next_valid;
+  logic [49:0] next_beat;
+  logic load;
+  (* keep *) logic [COUNT_WIDTH-1:0] count_kept;
+  (* keep *) logic [COUNT_WIDTH-1:0] count_loaded;
+  (* keep *) logic [INDEX_WIDTH-1:0] read_index_step;
   logic occupied;
   logic gclk_data;
   logic gclk_select;
 
+  // The beat that the output register takes next, and every count beside
+  // it, come from flops and are kept through synthesis. m_axis_tready only
+  // decides the load, so it drives enables and selects through one gate.
   assign fifo_empty = (count == '0);
-  assign output_free = !m_axis_tvalid || m_axis_tready;
-  assign load_head = output_free && !fifo_empty;
-  assign bypass = output_free && fifo_empty && in_valid;
-  assign push = in_valid && !bypass;
-  assign out_taken = m_axis_tvalid && m_axis_tready;
+  assign next_valid = !fifo_empty || in_valid;
+  assign next_beat = fifo_empty ? {in_last, in_user, in_data} : entry[read_index];
+  assign load = next_valid && (!m_axis_tvalid || m_axis_tready);
 
   // queue entries
-  // the tail entry takes every pushed beat, also one that goes straight to the
-  // output register, so that its gate enable does not depend on m_axis_tready
+  // every beat is written at the tail, also one that goes straight to the
+  // output register, which then skips its entry
   for (genvar i = 0; i < ENTRIES; i++) begin : entries
     logic        entry_clk;
     logic [49:0] stored;
@@ -69,7 +71,7 @@ module hdr_output_stage #(
   // reset value only on a clock edge.
   hdr_clock_gate gate_select (
     .clk     (clk),
-    .enable  (push || !rst_n),
+    .enable  (in_valid || !rst_n),
     .scan_en (scan_en),
     .gclk    (gclk_select)
   );
@@ -82,46 +84,39 @@ module hdr_output_stage #(
     end
   end
 
+  assign count_kept = count + COUNT_WIDTH'(in_valid);
+  assign count_loaded = count_kept - 1'b1;
+  assign read_index_step = (read_index == INDEX_WIDTH'(ENTRIES - 1)) ? '0 : read_index + 1'b1;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_index <= '0;
       count <= '0;
       occupied <= 1'b0;
+      out_taken <= 1'b0;
     end else begin
-      if (load_head) begin
-        read_index <= (read_index == INDEX_WIDTH'(ENTRIES - 1)) ? '0 : read_index + 1'b1;
+      if (load) begin
+        read_index <= read_index_step;
+        count <= count_loaded;
+        occupied <= count_loaded != '0;
+      end else begin
+        count <= count_kept;
+        occupied <= count_kept != '0;
       end
-      count <= count_next;
-      occupied <= count_next != '0;
-    end
-  end
-
-  always_comb begin
-    count_next = count;
-    if (push && !load_head) begin
-      count_next = count + 1'b1;
-    end else if (load_head && !push) begin
-      count_next = count - 1'b1;
+      out_taken <= m_axis_tvalid && m_axis_tready;
     end
   end
 
   // output register
-  // its exact load depends on m_axis_tready, which no flop knows a cycle
-  // ahead, so it goes through an enable, and the data gate only covers every
-  // cycle in which a load can happen
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       m_axis_tvalid <= 1'b0;
       m_axis_tuser <= 1'b0;
       m_axis_tlast <= 1'b0;
-    end else if (load_head) begin
+    end else if (load) begin
       m_axis_tvalid <= 1'b1;
-      m_axis_tuser <= entry[read_index][48];
-      m_axis_tlast <= entry[read_index][49];
-    end else if (bypass) begin
-      m_axis_tvalid <= 1'b1;
-      m_axis_tuser <= in_user;
-      m_axis_tlast <= in_last;
+      m_axis_tuser <= next_beat[48];
+      m_axis_tlast <= next_beat[49];
     end else if (m_axis_tready) begin
       m_axis_tvalid <= 1'b0;
     end
@@ -135,16 +130,14 @@ module hdr_output_stage #(
   );
 
   always_ff @(posedge gclk_data) begin
-    if (load_head) begin
-      m_axis_tdata <= entry[read_index][47:0];
-    end else if (bypass) begin
-      m_axis_tdata <= in_data;
+    if (load) begin
+      m_axis_tdata <= next_beat[47:0];
     end
   end
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk) begin
-    if (push && !load_head && count == COUNT_WIDTH'(ENTRIES)) begin
+    if (in_valid && !load && count == COUNT_WIDTH'(ENTRIES)) begin
       $error("output queue overflow");
     end
   end
