@@ -66,11 +66,15 @@ module hdr_input_stage #(
   logic [BEAT_BITS-1:0] beat;
   logic        completion;
 
-  logic        push;
   logic        pop;
   logic        drop;
+  logic        head_kept;
+  logic        second_kept;
+  logic        second_pushed;
   logic        head_valid_next;
   logic        second_valid_next;
+  logic        ready_pushed;
+  logic        ready_kept;
 
   logic        beat_first;
   logic        beat_last;
@@ -138,19 +142,17 @@ module hdr_input_stage #(
   assign pop = admit_real | drop;
 
   // skid buffer
-  assign push = s_axis_tvalid & s_axis_tready;
+  // Each next state is formed from flops for a cycle with and without a
+  // pushed beat, and s_axis_tvalid, with the registered ready, selects or
+  // gates it through one gate.
+  assign head_kept = pop ? second_valid : head_valid;
+  assign second_kept = ~pop & second_valid;
+  assign second_pushed = s_axis_tready ? head_kept : second_kept;
+  assign ready_kept = ~(head_kept & second_kept) & ~hold_input;
+  assign ready_pushed = ~(s_axis_tready & head_kept) & ready_kept;
 
-  always_comb begin
-    head_valid_next = head_valid;
-    second_valid_next = second_valid;
-    if (pop) begin
-      head_valid_next = second_valid | push;
-      second_valid_next = second_valid & push;
-    end else if (push) begin
-      head_valid_next = 1'b1;
-      second_valid_next = head_valid;
-    end
-  end
+  assign head_valid_next = (s_axis_tvalid & s_axis_tready) | head_kept;
+  assign second_valid_next = s_axis_tvalid ? second_pushed : second_kept;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -161,14 +163,14 @@ module hdr_input_stage #(
     end else begin
       head_valid <= head_valid_next;
       second_valid <= second_valid_next;
-      s_axis_tready <= ~(head_valid_next & second_valid_next) & ~hold_input;
-      slot_enable <= head_valid_next | flush_next;
+      s_axis_tready <= s_axis_tvalid ? ready_pushed : ready_kept;
+      slot_enable <= (s_axis_tvalid & s_axis_tready) | head_kept | flush_next;
     end
   end
 
-  assign head_load = pop ? (second_valid | push) : (push & ~head_valid);
+  assign head_load = (s_axis_tvalid & s_axis_tready & (pop | ~head_valid)) | (pop & second_valid);
   assign head_from_second = pop & second_valid;
-  assign second_load = push & (head_valid & ~pop | second_valid);
+  assign second_load = s_axis_tvalid & s_axis_tready & (head_valid & ~pop | second_valid);
 
   hdr_clock_gate u_gate_head (
     .clk     (clk),
