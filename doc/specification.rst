@@ -12,7 +12,8 @@ The block is one flat macro, ``turtledove_hdr``, in IHP SG13G2. It runs at a
 120 MHz pixel clock, processes two pixels a cycle, and contains six
 single-port SRAMs. A second macro from the same RTL, ``turtledove_hdr_4k``,
 takes frames up to 4,096 x 2,160 with 1,024-word row caches (derivative for
-4K frames, below). What is seen at the ports and registers is given in the
+4K frames, below), and a third, ``turtledove_hdr_140``, is the 1080p part at
+a 140 MHz pixel clock for 1080p120 (speed grade for 1080p120, below). What is seen at the ports and registers is given in the
 interface description (Turtledove-HDR interface), and this document gives the
 arithmetic, the structure and the physical plan.
 
@@ -241,7 +242,9 @@ Configuration  cfg_clk     20 ns, asynchronous to pix_clk,        40 ns
                            setup uncertainty 0.6 ns
 =============  ==========  =====================================  ==========
 
-Hold uncertainty is 0.05 ns on both clocks. Both modes are timed at
+The speed grade ``turtledove_hdr_140`` runs ``pix_clk`` at 7.142 ns in
+``func`` (speed grade for 1080p120, below). Hold uncertainty is 0.05 ns on
+both clocks. Both modes are timed at
 ``slow_1p08V_125C`` with maximum RC and at ``fast_1p32V_m40C`` with minimum
 RC, with 5% early and late derates on cells and nets. In ``shift``,
 ``test_mode`` and ``scan_en`` are held at 1.
@@ -553,9 +556,9 @@ the lanes do not depend on the frame size. The derivative synthesizes to
 37,795 standard cells, of which 11,709 are flops (29 more, the extra bits
 of the table) and 302 clock gates. Its RTL freeze is commit ``f50a53c``,
 since its placement showed no path that the RTL had to mend (run record
-17). ``make equivalence-release`` proves the
-synthesized netlist of ``rtl/`` at its defaults equal to that of release
-1.3's RTL register by register, with no point left open.
+17). Up to release 2.0 the synthesized netlist of ``rtl/`` at its defaults
+was proved equal to that of release 1.3's RTL register by register, with no
+point left open. That proof is retired with the speed grade (below).
 
 The 1,024-word macros are 784.48 x 336.46 um and 236.8 x 336.46 um, 1.40 mm2
 in all. Their clock-to-output time at the slow corner is 7.3 to 7.4 ns, and
@@ -602,6 +605,171 @@ The channel between the rows is 60.4 um, the gap between the columns
 pins stand on the released edges, and the clock root at the core's centre,
 because the insertion delay over the larger die is the derivative's main
 clock risk.
+
+Speed grade for 1080p120
+------------------------
+
+``turtledove_hdr_140`` serves sensors that deliver 1,920 x 1,080 pixels at
+120 frames/s. It is the 1080p part at a 140 MHz pixel clock, a top with the
+ports of ``turtledove_hdr`` that instantiates it as ``u_core`` with the
+released frame limits and more DRAM reads in flight. The arithmetic, the
+frames, the six SRAMs, the registers and the interfaces are those of the
+released design. It is the layout of the main line, described by
+``designs/turtledove_hdr_140.json`` and judged by
+``signoff/turtledove_hdr_140.toml`` with the locked limits of
+``signoff/turtledove_hdr_140.limits.toml``.
+
+=========================  ===========  ======================
+Parameter of ``u_core``    Released     ``turtledove_hdr_140``
+=========================  ===========  ======================
+``LANES``                  2            2
+``MAX_WIDTH``              1,920        1,920
+``MAX_HEIGHT``             1,080        1,080
+``READ_WORDS_IN_FLIGHT``   64           80
+``READ_BURSTS_IN_FLIGHT``  8            10
+=========================  ===========  ======================
+
+Clock and targets
+~~~~~~~~~~~~~~~~~
+
+=============  ==========  =====================================  ==========
+Clock          Port        Mode ``func``                          Mode ``shift``
+=============  ==========  =====================================  ==========
+Pixel          pix_clk     7.142 ns, setup uncertainty 0.25 ns    40 ns
+Configuration  cfg_clk     20 ns, asynchronous to pix_clk,        40 ns
+                           setup uncertainty 0.6 ns
+=============  ==========  =====================================  ==========
+
+Every other target of the released design holds in the same units: the
+hold uncertainty of 0.05 ns, the port budgets in nanoseconds (3.3 ns for
+both streams, 4.6 ns for the AXI4 master, 10 ns for the register port),
+scan shift at 25 MHz, the insertion delay of at most 2.7 ns, the output
+bound of 18 ``pix_clk`` cycles, the keep-out, the signal layers, the static
+drop of 3% and the two power ratios from testbench activity, with the
+partial load at one valid beat in four. Full-load power grows about in
+proportion to the clock.
+
+A frame of 1,920 x 1,080 is 1,036,800 input beats at two pixels a beat. At
+120 frames/s a frame lasts 1,166,667 cycles of 140 MHz, which leaves
+129,867 cycles (11.1%) for input gaps, the flush pass and the frame change.
+The released workload measured a frame gap of 1,045 cycles (Turtledove-HDR
+verification, results), and the speed grade's sign-off holds the frame gap
+of every run to 129,867 cycles.
+
+DRAM reads and writes
+~~~~~~~~~~~~~~~~~~~~~
+
+The SoC's DRAM answers reads in 750 ns, a time fixed in nanoseconds. At
+120 MHz that is about 90 cycles, which the released reader covers. At
+140 MHz it is 105 cycles at the port, and every cycle that the block adds
+by registering an AXI input comes on top. The limits on reads in flight are
+therefore parameters of ``turtledove_hdr``, whose defaults keep the released
+64 words in eight bursts, and the reader's counts of words due and bursts
+outstanding are as wide as their largest values.
+
+At two pixels a cycle the block takes one 128-bit word every two cycles. A
+16-beat burst is issued only while at most ``READ_WORDS_IN_FLIGHT`` - 16
+words are due, so wherever the reader waits on that limit at least 64 words
+stay in flight, which is 128 cycles of input (48 words and 96 cycles with
+the released limits). Rows of 68 pixels give the shortest bursts, one of 16
+words and one of 1 word a row. Nine such bursts hold 69 words, so ten bursts
+never stop the reader before the word limit does, while eight would stop it
+with 52 words due. In the simulator the speed grade's reader keeps 2.0
+pixels a cycle in tall frames from 68 to 1,920 pixels wide up to a read
+latency of 128 cycles at the port, about 20 cycles beyond the 105 cycles,
+where the released limits fall to 1.83 pixels a cycle at 106 cycles.
+
+The writer keeps at most 32 write bursts awaiting their response, and the
+write data channel drains the 16-word write-back FIFO without waiting for
+responses. At full rate a row gives one 4-beat burst every 8 cycles, so a
+write response of 70 cycles leaves at most 9 bursts waiting, and 32 bursts
+cover a response of 256 cycles. The released sizes of both FIFOs therefore
+stand (data flow, admission).
+
+Port paths
+~~~~~~~~~~
+
+At 7.142 ns a path between registers has about 6.7 ns after uncertainty and
+setup, 1.19 ns less than at 120 MHz, while the port budgets stay in
+nanoseconds. An AXI4 input leaves 2.29 ns of the period after its budget and
+the setup uncertainty, and a stream input 3.59 ns. Every ready and valid
+input (``s_axis_tvalid``, ``m_axis_tready``, ``m_axi_arready``,
+``m_axi_rvalid``, ``m_axi_awready``, ``m_axi_wready`` and ``m_axi_bvalid``)
+therefore reaches only the data input of a register, a register's enable or
+a clock gate's enable, through at most one gate and a buffer tree. Every
+select, count and admission term that it meets there is formed from flops,
+for both outcomes of the handshake where needed, and the input only chooses
+between them. Where that costs a cycle of DRAM latency, the reads in flight
+cover it. The flops of the output register stand at the east pins on a
+clock leaf near the mean arrival, and every port path is held to its budget
+from the first placement on (Turtledove-HDR measurements, port paths).
+
+The rule covers ``m_axis_tready`` as well. In release 1.3's RTL it reaches
+the output FIFO's free test, which drives the enable and the select of the
+48-bit output register. At 8.333 ns that path was the worst of the main
+line's layout in run record 16, at +0.348 ns, which is -0.84 ns at
+7.142 ns. The clock gate of the reader's data registers, enabled by
+``m_axi_rvalid``, had +1.306 ns at 120 MHz (run record 13) and keeps about
++0.12 ns at 140 MHz.
+
+The lane pipeline keeps its stages, because the released part already
+leaves some outputs 18 cycles after their input beat. The gain comes from
+balancing logic between the existing stages, for example the alpha table
+read and the 10x25 blend product across stages 8 to 11, from synthesis at
+the shorter period and from placement. Every change for speed is made in
+``rtl/`` and keeps the results bit-exact against the model.
+
+SRAM access
+~~~~~~~~~~~
+
+The SRAMs set the ceiling of the pixel clock. The macros' datasheet gives a
+one-cycle access, so each macro must finish an access within one period,
+although its read data is captured two edges later. The Liberty models
+state no minimum period, so the sign-off does not check it, and the
+project's SRAM access check holds every macro's clock-to-output at the slow
+corner, with the 5% late derate and at its routed clock slew and load,
+below the period (Turtledove-HDR measurements, SRAM access).
+
+On a trial layout of the speed grade the check read the 512x64 macros at
+6.46 ns, 6.78 ns with the derate, which leaves 0.36 ns within 7.142 ns, and
+the 512x16 macro at 6.28 ns, 6.60 ns with the derate. The 1,024-word macros
+of the 4K part read 7.32 to 7.33 ns on the final layout of release 2.0,
+7.69 to 7.70 ns with the derate, so they cannot run at 140 MHz, and there
+is no 4K speed grade.
+
+Floorplan
+~~~~~~~~~
+
+The floorplan keeps the released L of macros, the keep-out and the pin sides
+(floorplan, above). The outline follows the released rule, a 4:3 rectangle
+whose core, less the keep-out, is filled to 52% by standard cells at their
+scan-flop area and macros, applied to the speed grade's own first synthesis
+at 7.142 ns. Synthesis at the shorter period takes more area, and the die is
+limited to 3,900,000 um2, 8.6% above the released die. The flow derives the
+outline from each netlist until the speed grade's RTL is frozen, and keeps
+the frozen outline from then on.
+
+Releases and the main line
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The released layouts do not follow ``rtl/`` or the flow on the main line.
+Release 1.3 is built from its release trees as before, and release 2.0 from
+the tree of its release commit ``02848ee`` by that tree's own make. Each is
+held to the checksums of its synthesized netlist and final DEF, and release
+1.3 also to that of its start layout. The respin of ``rtl/`` at 120 MHz is
+retired, because ``turtledove_hdr_140`` now lays out the main line's RTL for
+the 1080p part.
+
+The proof that ``rtl/`` at its defaults equals release 1.3's RTL is retired
+with the respin (Turtledove-HDR design review, G2). It guarded the build of
+release 1.3 from the main line's RTL, which no longer happens, and the
+speed grade's balanced stages and registered ports change the registers and
+the cycle timing of ``rtl/`` by design. The released designs are held by
+their trees and checksums. The speed grade's RTL is held by the locked
+testbench, bit-exact against the model, and by the sign-off's equivalence
+of its netlists with that RTL. ``rtl/`` at its defaults and the 4K part of
+``rtl/`` stay under their locked testbenches in CI, and the 4K part also
+goes through global placement there.
 
 Power grid and clock tree
 -------------------------
