@@ -1,9 +1,10 @@
 Turtledove-HDR interface
 ========================
 
-This is what is seen at the ports and registers of ``turtledove_hdr`` and of
-its derivative for 4K frames, ``turtledove_hdr_4k``, which has the same ports
-and registers and differs only where this description says so. The
+This is what is seen at the ports and registers of ``turtledove_hdr``, of
+its derivative for 4K frames, ``turtledove_hdr_4k``, and of its speed grade
+for 1080p120, ``turtledove_hdr_140``. Both have the ports and registers of
+``turtledove_hdr`` and differ only where this description says so. The
 arithmetic that turns input pixels and accumulator words into results is in
 the specification (Turtledove-HDR specification, arithmetic).
 
@@ -16,7 +17,7 @@ input goes first to a flop or to logic that ends in flops of its own clock.
 =====================  =====  ======  =========  ==============================================
 Port                   Dir    Width   Clock      Function
 =====================  =====  ======  =========  ==============================================
-pix_clk                in     1                  pixel clock, 120 MHz
+pix_clk                in     1                  pixel clock, 120 MHz (140 MHz in ``turtledove_hdr_140``)
 pix_rst_n              in     1       async      pixel-domain reset, active low
 cfg_clk                in     1                  configuration clock, 50 MHz
 cfg_rst_n              in     1       async      configuration-domain reset, active low
@@ -141,11 +142,13 @@ Throughput
 ~~~~~~~~~~
 
 With ``s_axis_tvalid`` and ``m_axis_tready`` held high and the DRAM answering
-within about 90 cycles, the block accepts one beat (two pixels) every cycle
-from the first beat of row 1 to the last beat of the frame. Before row 0 the
-block waits for the prefetch of the first row, and after the last row it
-spends one row time on the flush pass. The gap between the last input beat of
-a frame and the first of the next fits the 1080p60 blanking.
+reads within about 90 cycles (105 cycles, 750 ns, in ``turtledove_hdr_140``),
+the block accepts one beat (two pixels) every cycle from the first beat of
+row 1 to the last beat of the frame. Before row 0 the block waits for the
+prefetch of the first row, and after the last row it spends one row time on
+the flush pass. The gap between the last input beat of a frame and the first
+of the next fits the 1080p60 blanking, and in ``turtledove_hdr_140`` the
+129,867 cycles that a 1080p120 frame leaves at 140 MHz.
 
 DRAM master
 -----------
@@ -160,10 +163,13 @@ Reads
 Each row is read in bursts of 16 beats, and the last burst of a row has the
 remaining ``(W / 4) mod 16`` beats if that is not zero. No burst crosses a
 256-byte boundary. Rows are read in order from row 0, at most 64 words in at
-most eight bursts are in flight, and the reader stays at most 512 words
-(1,024 in ``turtledove_hdr_4k``) ahead of the input. Sixty-four words cover a read latency of about 90 cycles at one
-word every two cycles, also where short bursts at the row ends leave fewer
-words in each burst.
+most eight bursts are in flight (80 words in ten bursts in
+``turtledove_hdr_140``), and the reader stays at most 512 words (1,024 in
+``turtledove_hdr_4k``) ahead of the input. At one word every two cycles,
+sixty-four words cover a read latency of about 90 cycles and eighty words a
+latency of 105 cycles, also where short bursts at the row ends leave fewer
+words in each burst (Turtledove-HDR specification, speed grade for
+1080p120).
 ``m_axi_rready`` is registered. Read data is used as returned, and a
 response other than OKAY sets ``STATUS.READ_ERROR``.
 
@@ -173,8 +179,8 @@ Writes
 Each row is written in bursts of 4 beats, and the last burst of a row has the
 remaining ``(W / 4) mod 4`` beats if that is not zero. No burst crosses a
 64-byte boundary. A burst's address is issued once all its words are in the
-write-back FIFO, and its data follows in order. ``m_axi_bready`` is
-registered. A response other than OKAY sets ``STATUS.WRITE_ERROR``.
+write-back FIFO, and its data follows in order. At most 32 bursts await
+their response. ``m_axi_bready`` is registered. A response other than OKAY sets ``STATUS.WRITE_ERROR``.
 
 Ordering
 ~~~~~~~~
@@ -260,7 +266,7 @@ Resets
 ``pix_rst_n`` and ``cfg_rst_n`` are asserted asynchronously and released
 through two-flop synchronizers in their own domains. Each must be held low for
 at least 160 ns, which is eight ``cfg_clk`` cycles and nineteen ``pix_clk``
-cycles, with both clocks running. The two resets may be asserted in any order
+cycles (22 in ``turtledove_hdr_140``), with both clocks running. The two resets may be asserted in any order
 and may overlap. At power-up they may also be asserted and released in any
 order, each for at least this minimum length. A domain has no defined state
 before its first reset, so its outputs are undefined until then.
@@ -284,6 +290,14 @@ is abandoned: it is either performed once, with the address and data that the
 requester gave, or not at all, and ``reg_ack`` stays low. After release the
 port accepts a new request once the acknowledge of the abandoned one, if any,
 has fallen.
+
+The release of ``cfg_rst_n`` passes through the two flops of the port's
+reset synchronizer, so the port takes no request before the third rising
+edge of ``cfg_clk`` after the release. A request raised at the first edge
+after the release is therefore taken one edge later than a request raised
+while the port runs, and its ``reg_ack`` comes at least one ``cfg_clk``
+cycle (20 ns) later than that of the fastest access made while the port
+runs.
 
 Test
 ----
