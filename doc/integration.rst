@@ -265,9 +265,10 @@ the time to move the buffer or read it out.
 Hand-off views
 --------------
 
-``make handoff`` builds the set below into
-``build/turtledove_hdr_prev_code_hold/handoff/``
-from a clean checkout. The slow corner is 1.08 V and 125 C with max-RC
+``make release-1.3`` builds the set below, and ``make handoff
+CHECKED=release`` adds the power reports, into
+``build/release_1_3/build/turtledove_hdr_prev_code_hold/handoff/`` from a
+clean checkout. The slow corner is 1.08 V and 125 C with max-RC
 parasitics, the fast corner 1.32 V and -40 C (SRAMs at -55 C, their nearest
 view) with min-RC parasitics.
 
@@ -318,8 +319,9 @@ The 4K part
 
 ``turtledove_hdr_4k`` is integrated as ``turtledove_hdr`` is, with the same
 ports, pin edges, clocks, resets, port budgets, test ports, AXI4 master and
-register map, and with its own hand-off set in
-``build/turtledove_hdr_4k/handoff/`` under the names ``turtledove_hdr_4k*``.
+register map, and with its own hand-off set under the names
+``turtledove_hdr_4k*``, which ``make release-2.0`` builds by release 2.0's
+own tree in ``build/release_2_0/build/turtledove_hdr_4k/handoff/``.
 It differs as follows.
 
 =============================  ==================================================
@@ -385,3 +387,39 @@ next is 1,429 cycles, and the cycles that a full-rate frame takes beyond one
 a beat are 4,128, both far within the 1,957,120 cycles of blanking of 2,688 x
 1,520 at 30 frames/s and the 3,852,800 of 3,840 x 2,160 at 15 frames/s at
 120 MHz.
+
+The speed grade
+---------------
+
+``turtledove_hdr_140`` is the 1080p part for 1080p120 sensors. It is
+integrated as ``turtledove_hdr`` is, with the same ports, pin edges,
+``cfg_clk``, reset rules, port budgets in nanoseconds, test ports, AXI4
+master, register map and frame limits, and with its own hand-off set in
+``build/turtledove_hdr_140/handoff/`` under the names
+``turtledove_hdr_140*`` (``make handoff``). It differs as follows.
+
+=============================  ==================================================
+Item                           ``turtledove_hdr_140``
+=============================  ==================================================
+``pix_clk``                    140 MHz, 7.142 ns in functional use, 40 ns in
+                               scan shift
+frames                         up to 1,920 x 1,080 at 120 frames/s, 1,036,800
+                               input beats in the 1,166,667 cycles of a frame
+minimum reset                  160 ns, 22 ``pix_clk`` cycles
+DRAM reads                     at most 80 words in at most ten bursts in flight,
+                               which cover a read latency of 105 cycles (750 ns)
+                               at the port
+DRAM traffic at full rate      8 bytes a cycle each way, 1,120 MB/s each way
+=============================  ==================================================
+
+The port budgets keep their values in nanoseconds (port timing, above), so
+the SoC's share of each period is the same as for ``turtledove_hdr`` and the
+block's own share is 1.19 ns shorter. A read latency beyond the cover above
+can stall the input. The write side is sized for write responses of 70
+cycles, at which at most 9 of the 32 bursts that may await a response wait
+at full rate, and the speed grade's testbench cases use that response.
+
+The outline follows the released rule from the speed grade's own netlist,
+with the L of SRAMs around the 250 x 250 um keep-out at the north-east
+corner. The macro is placed in orientation N only, and its pins lie on the
+edges of the placement table above.
