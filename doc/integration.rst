@@ -265,8 +265,7 @@ the time to move the buffer or read it out.
 Hand-off views
 --------------
 
-``make release-1.3`` builds the set below, and ``make handoff
-CHECKED=release`` adds the power reports, into
+``make handoff CHECKED=release`` builds the set below into
 ``build/release_1_3/build/turtledove_hdr_prev_code_hold/handoff/`` from a
 clean checkout. The slow corner is 1.08 V and 125 C with max-RC
 parasitics, the fast corner 1.32 V and -40 C (SRAMs at -55 C, their nearest
