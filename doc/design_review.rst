@@ -9,7 +9,10 @@ fixed plan. Rows T1 to T4 are faults that a test and measurements found
 later, whose fixes changed the plan, and which were reviewed in the same
 way. Rows D1 to D3 come from the review of the plan of the derivative for 4K
 frames, ``turtledove_hdr_4k``, made with the requirements, the whole plan and
-the released design's documents. The runs named in the last columns are those of the testbench
+the released design's documents. Rows G1 to G3 come from the review of the
+plan of the speed grade for 1080p120, ``turtledove_hdr_140``, made with the
+requirements, the whole plan, the released design's documents, run records
+and constraints, and the kit's SRAM data. The runs named in the last columns are those of the testbench
 (Turtledove-HDR verification, runs), and the result is that of the latest
 run against the RTL.
 
@@ -256,8 +259,8 @@ run against the RTL.
        after synthesis.
      - clean-checkout rebuild of release 1.3 after the main line's RTL and
        flow changed, start and final DEF checksums against runs 28 and 34;
-       ``make equivalence-release``
-     - pass
+       ``make equivalence-release`` up to release 2.0
+     - pass; the equivalence is retired (G2)
    * - D3
      - At ``W`` = 4,096 a row is exactly 1,024 words, which needs 11 bits
        where the address needs 10. Counts kept as wide as the address give
@@ -274,3 +277,67 @@ run against the RTL.
        against the model, with the burst-boundary check on the DRAM port
      - pass on the derivative's RTL; two copies with the faults of the
        finding fail
+   * - G1
+     - ``m_axis_tready`` reaches the output FIFO's free test, which drives
+       the enable and the select of the 48-bit output register. The plan let
+       a ready drive a register enable, so that cone stays. At 8.333 ns it
+       was the worst path of the main line's layout at +0.348 ns, with its
+       capture flop clocked 0.32 ns before the mean arrival (run record 16),
+       which is -0.84 ns at 7.142 ns.
+     - high
+     - Every ready and valid input reaches only a register, a register
+       enable or a clock-gate enable through at most one gate and a buffer
+       tree, and the selects and counts beside it come from flops. The
+       output register stands at the east pins on a clock leaf near the mean
+       arrival. Port paths are held to their budgets from the first
+       placement on.
+     - port paths of the placed and final layouts of ``turtledove_hdr_140``
+       at the slow corner (``make report-port-paths``), the sign-off's
+       timing of the same layout
+     - synthesis at 7.142 ns: worst ``m_axis_tready`` path +0.80 ns before
+       the fix, +1.96 ns after it (commit ``88fa886``); layout not run yet
+   * - G2
+     - The 4K plan keeps ``rtl/`` at its defaults equivalent to release
+       1.3's RTL, and ``make signoff`` runs that equivalence. Balancing the
+       blend stages and registering AXI inputs in ``rtl/`` change its
+       registers and its cycle timing, so the step and ``make signoff``
+       fail.
+     - medium
+     - The equivalence is retired with the 120 MHz respin, because release
+       1.3 and release 2.0 are built from their own trees and held by
+       checksums, and the speed grade's RTL is held by the locked testbench
+       against the model and by the sign-off's equivalence of its netlists.
+       Every change for speed behind a parameter whose default keeps
+       release 1.3's registers was rejected, because it would keep two
+       pipelines in one RTL.
+     - ``make signoff`` from a clean checkout: release 1.3, release 2.0 and
+       ``turtledove_hdr_140``, with the released checksums and their
+       negative tests
+     - not run yet
+   * - G3
+     - The bench case ran at 103 cycles, the old 88 scaled, while the SoC's
+       750 ns is 105 cycles at the port, and a registered AXI input adds
+       cycles inside the block. A reader sized to pass at 103 can stall at
+       107 and fall to about 1.98 pixels a cycle. The short-tail widths 68,
+       76 and 84, which broke the reader before (T1), were not to be run at
+       the new latency.
+     - medium
+     - The reader covers 105 cycles at the port and the block's own cycles,
+       with 80 words in ten bursts in flight. The workload and the
+       throughput widths, the short tails among them, run at a read latency
+       of 106 cycles and a write response of 70, and the throughput widths
+       also at 112.
+     - ``workload_140``, ``throughput_140`` and ``throughput_140_margin``
+       (``pixels_per_cycle`` of 2.0 in every full-rate frame) on the speed
+       grade's RTL and netlists
+     - 2.0 on the RTL of ``ecd88db``, where the released limits give 1.84
+       (1.75 at 112); not run yet on the final RTL and netlists
+
+The review of the speed grade also recomputed the frame budget, the read
+latency in cycles, the writer's bursts against a 70-cycle response, the
+other port paths and clock gates, the register-port crossing at the new
+ratio of the clocks, the reset sweeps, the SRAM access against 7.142 ns
+with the late derate, the two-cycle capture, the die cap and the power
+ratios, and found them holding. It estimated that a registered
+``m_axi_rvalid`` with ungated read data flops would bring the partial load
+to about 39.7% of full load at the typical corner, close to the 40% limit.
