@@ -22,32 +22,37 @@ endef
 # where the layout spends its cells
 # Every stage database is dumped as it stands, and the final one is timed at
 # the fast corner on its own extraction. Set STAGE_LAYOUTS empty to read the
-# stage databases without rebuilding them.
-LAYOUT_SPEND := build/layout_spend
+# stage databases without rebuilding them. SPEND_BUILD holds the stages of
+# the checked layout's start, and the hold paths are those of the checked
+# layout under its own constraints.
+LAYOUT_SPEND := build/layout_spend_$(CHECKED)
 SPEND_STAGES := floorplan scan pdn global_place place spares cts global_route fill route eco final
-STAGE_LAYOUTS ?= $(BUILD)/%.odb
+SPEND_BUILD ?= $(BUILD)
+SPEND_SDC ?= $(SDC)
+STAGE_LAYOUTS ?= $(SPEND_BUILD)/%.odb
 SPEND_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
 SPEND_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+spend_macro_lef = $(firstword $(wildcard $(SPEND_PLATFORM)/lef/$(1).lef) $(SPEND_KIT)/lef/$(1).lef)
 SPEND_VIEWS = --lef $(SPEND_PLATFORM)/lef/sg13g2_stdcell.lef \
-	--lef $(SPEND_PLATFORM)/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
-	--lef $(SPEND_KIT)/lef/RM_IHPSG13_1P_512x16_c2_bm_bist.lef \
+	$(foreach macro,$(CHECKED_SRAMS),--lef $(call spend_macro_lef,$(macro))) \
 	--liberty $(SPEND_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-	--liberty $(SPEND_KIT)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
-	--liberty $(SPEND_KIT)/lib/RM_IHPSG13_1P_512x16_c2_bm_bist_slow_1p08V_125C.lib
+	$(foreach macro,$(CHECKED_SRAMS),--liberty $(SPEND_KIT)/lib/$(macro)_slow_1p08V_125C.lib)
 
 define layout_spend
-	python3 scripts/layout_spend.py --dumps $(1) --flat $(BUILD)/synth.v --def $(FINAL_DEF) \
-		--placed-def $(BUILD)/global_place.def --hold-paths $(2) $(SPEND_VIEWS)
+	python3 scripts/layout_spend.py --dumps $(1) --flat $(SPEND_BUILD)/synth.v --def $(FINAL_DEF) \
+		--placed-def $(SPEND_BUILD)/global_place.def --hold-paths $(2) --design $(CHECKED_TOP) --scope "$(CHECKED_SCOPE)" \
+		$(SPEND_VIEWS)
 endef
 
 $(LAYOUT_SPEND)/dumps/%.txt: $(STAGE_LAYOUTS) scripts/dump_instances.tcl
 	@mkdir -p $(@D)
-	DB_FILE=$(BUILD)/$*.odb DUMP_FILE=$@ $(LAYOUT) scripts/dump_instances.tcl > $(@:.txt=.log) 2>&1
+	DB_FILE=$(SPEND_BUILD)/$*.odb DUMP_FILE=$@ $(LAYOUT) scripts/dump_instances.tcl > $(@:.txt=.log) 2>&1
 
 $(LAYOUT_SPEND)/hold_paths.txt: $(FINAL_LAYOUT) scripts/dump_hold_paths.tcl
 	@mkdir -p $(@D)
-	BUILD_DIR=$(BUILD) SDC_FILE=$(SDC) THREADS=$(THREADS) LAYOUT_HOOKS=tools/layout_hooks.tcl \
-		SPEF_FILE=$(FINAL_SPEF_FAST) DUMP_FILE=$@ $(LAYOUT) scripts/dump_hold_paths.tcl > $(@:.txt=.log) 2>&1
+	LAYOUT_DESIGN=$(CHECKED_TOP) BUILD_DIR=$(FINAL_BUILD) SDC_FILE=$(SPEND_SDC) THREADS=$(THREADS) \
+		LAYOUT_HOOKS=tools/layout_hooks.tcl SPEF_FILE=$(FINAL_SPEF_FAST) DUMP_FILE=$@ $(LAYOUT) scripts/dump_hold_paths.tcl \
+		> $(@:.txt=.log) 2>&1
 
 .PHONY: layout-spend layout-spend-selftest
 layout-spend: $(SPEND_STAGES:%=$(LAYOUT_SPEND)/dumps/%.txt) $(LAYOUT_SPEND)/hold_paths.txt scripts/layout_spend.py
