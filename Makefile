@@ -321,10 +321,11 @@ $(BUILD)/synth.sum: $(RTL_LIST)
 # the derivative for 4K frames
 # Its layout runs the same stage rules in a make of its own, with its design,
 # build folder and measurement folder. The flow scripts choose their design
-# settings by the name in LAYOUT_DESIGN.
+# settings by the name in LAYOUT_DESIGN, which the checks of a released
+# layout set to its top.
 DERIVATIVE := turtledove_hdr_4k
 DERIVATIVE_BUILD := build/$(DERIVATIVE)
-export LAYOUT_DESIGN = $(DESIGN)
+export LAYOUT_DESIGN = $(if $(filter release 4k,$(CHECKED)),$(CHECKED_TOP),$(DESIGN))
 DERIVATIVE_MAKE = $(MAKE) --no-print-directory DESIGN=$(DERIVATIVE) MEASURE=build/measure_$(DERIVATIVE)
 
 # the global route's use of the free tracks in every gcell, as a picture
@@ -475,6 +476,8 @@ CHECKED_SIGNOFF := build/signoff/$(RELEASED)
 CHECKED_MACROS := u_row_cache
 CHECKED_TOP := $(RELEASED)
 CHECKED_DESIGN := design.json
+SPEND_BUILD := $(BASE)
+SPEND_SDC := $(TREE_1_3)/constraints/func.sdc
 else ifeq ($(CHECKED),140)
 CHECKED_BUILD := $(BUILD)
 CHECKED_START := $(BUILD)
@@ -490,8 +493,25 @@ CHECKED_SRAMS := $(call design_list,$(DESIGN_FILE),macros)
 CHECKED_BENCH := tb/axi_dram_model.sv tb/tb_turtledove_hdr_140.sv
 CHECKED_WORKLOAD := workload_140
 CHECKED_DESIGN := $(DESIGN_FILE)
+else ifeq ($(CHECKED),4k)
+# release 2.0 for the power measured again, by group and by unit, and the
+# cells by layout step alone, since its other checks are its tree's own
+CHECKED_BUILD := $(RELEASE_4K)
+CHECKED_START := $(RELEASE_4K)
+CHECKED_SYNTH := $(RELEASE_4K)/synth.v
+CHECKED_RTL := $(TREE_2_0)/rtl
+CHECKED_CONSTRAINTS := $(TREE_2_0)/constraints
+CHECKED_SIGNOFF := $(RELEASE_4K_SIGNOFF)
+CHECKED_TOP := turtledove_hdr_4k
+CHECKED_SCOPE := u_core.
+CHECKED_SRAMS := RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_1024x16_c2_bm_bist
+CHECKED_BENCH := tb/axi_dram_model.sv tb/axi_burst_bounds.sv tb/tb_turtledove_hdr_4k.sv
+CHECKED_BENCH_TOP := tb_4k
+CHECKED_WORKLOAD := workload_4k
+SPEND_BUILD := $(RELEASE_4K)
+SPEND_SDC := $(TREE_2_0)/constraints/func.sdc
 else
-$(error CHECKED is release or 140, not $(CHECKED))
+$(error CHECKED is release, 140 or 4k, not $(CHECKED))
 endif
 # the top, the scope of its units, its SRAMs and its top-level testbench
 CHECKED_SCOPE ?=
@@ -1106,8 +1126,7 @@ measure-decaps: $(FINAL_LAYOUT)
 # The split must then reject a full-window table without its highest cell.
 POWER_SPLIT := $(POWER)/split
 POWER_SPLIT_ARGUMENTS = --results $(POWER_SPLIT) --corner slow --def $(FINAL_DEF) --synth $(CHECKED_SYNTH) \
-	--lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
-	$(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_512x16_c2_bm_bist.lef
+	--lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(CHECKED_SRAMS:%=$(KIT)/sg13g2_sram/lef/%.lef)
 
 .PHONY: power-split
 power-split:

@@ -414,9 +414,13 @@ def load_summary(layout, leaves):
     return ", ".join(f"{name} {count:,}" for name, count in kinds.most_common(2))
 
 
+SCOPE = ""
+
+
 def unit_of(inst):
-    prefixes = [prefix for _, paths in count_cells.UNITS for prefix in paths]
-    owner = {prefix: label for label, paths in count_cells.UNITS for prefix in paths}
+    units = [(label, [SCOPE + path if path else path for path in paths]) for label, paths in count_cells.UNITS]
+    prefixes = [prefix for _, paths in units for prefix in paths]
+    owner = {prefix: label for label, paths in units for prefix in paths}
     return owner[count_cells.unit_of(inst, prefixes)]
 
 
@@ -686,7 +690,11 @@ def main():
                         help="signal wire capacitance, pF per um, as the placement estimate takes it")
     parser.add_argument("--placed-def", help="a DEF of global placement, whose repair is also given by reason")
     parser.add_argument("--top", type=int, default=20)
+    parser.add_argument("--design", default="turtledove_hdr", help="the top module of the netlist")
+    parser.add_argument("--scope", default="", help="the instance path of the units, such as u_core.")
     arguments = parser.parse_args()
+    global SCOPE
+    SCOPE = arguments.scope
 
     try:
         return report(arguments)
@@ -704,7 +712,7 @@ def report(arguments):
             print(f"FAIL: {message}")
             status = 1
 
-    synthesized = {name: master for master, name, _ in count_cells.read_modules(arguments.flat)["turtledove_hdr"]}
+    synthesized = {name: master for master, name, _ in count_cells.read_modules(arguments.flat)[arguments.design]}
     synthesized_cells = sum(1 for master in synthesized.values() if not count_cells.MACRO.match(master))
     rows, steps, removed, origin, final_cells = spend_by_stage(arguments.dumps, STAGES, synthesized)
 
@@ -718,7 +726,7 @@ def report(arguments):
         output.append([stage, number(added), number(-gone), number(changed), number(placed), number(fill)])
     print("Cells by stage\n")
     print(table(output))
-    layout_count = count_cells.count_layout(arguments.def_file, arguments.flat)
+    layout_count = count_cells.count_layout(arguments.def_file, arguments.flat, arguments.design)
     check(running == layout_count["placed"],
           f"the stages sum to {running} cells, the final DEF holds {layout_count['placed']} placed cells")
     check(synthesized_cells == layout_count["synthesized"], "synthesized cells differ from the cell count's")

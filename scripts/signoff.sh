@@ -76,6 +76,9 @@ for part in "${parts[@]}"; do
         step "release 1.3: whole sign-off" whole_signoff signoff/turtledove_hdr.toml build/signoff/turtledove_hdr
         layout_checks release
         step "release: power by group and unit" make power-split CHECKED=release
+        step "release: cells by layout step" make layout-spend CHECKED=release
+        step "release: cells by layout step reject a lost cell and an untimed hold cell" \
+            make layout-spend-selftest CHECKED=release
         step "release: metal-only ECO changes only metal and vias" make compare-gds
         step "release: GDS comparison rejects bad layouts" make compare-gds-selftest
         ;;
@@ -90,6 +93,9 @@ for part in "${parts[@]}"; do
         step "4k: write delay check rejects a write one edge early" make release-2.0-row-cache-write-delay-selftest
         step "4k: outline, utilization, floorplan and scan targets" make release-2.0-check-floorplan-4k
         step "4k: floorplan check rejects bad layouts" make release-2.0-check-floorplan-4k-selftest
+        step "4k: power by group and unit" make measure-power power-split CHECKED=4k
+        step "4k: cells by layout step" make layout-spend CHECKED=4k
+        step "4k: cells by layout step reject a lost cell and an untimed hold cell" make layout-spend-selftest CHECKED=4k
         ;;
     140)
         step "output queue index stays within its entries" make prove-output-queue
