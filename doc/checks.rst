@@ -7,9 +7,16 @@ every scan chain of the layout's netlist, a four-state simulation of the
 resets, a four-state probe of the SRAM pins from power-up, a monitor of the
 previous-code words that the row cache leaves unwritten, the disposition of
 every warning in the flow's logs, and a proof that the output queue's read
-index stays within its entries. Each is a make target with a negative test beside it, which passes
-only when the check rejects a netlist or RTL copy that has been broken on
-purpose. The tool commands behind them are listed on the tools page.
+index stays within its entries. Each is a make target with a negative test
+beside it, which passes only when the check rejects a netlist or RTL copy
+that has been broken on purpose. The tool commands behind them are listed on
+the tools page.
+
+The checks read one layout with its own RTL, constraints and testbench,
+which ``CHECKED`` selects: the speed grade ``turtledove_hdr_140``, laid out
+from ``rtl/`` on the main line (``CHECKED=140``, the default), or release
+1.3, rebuilt from its release trees (``CHECKED=release``). The checks of
+release 2.0 are those of its own tree (the 4K derivative, below).
 
 ==========================  ================================  ===============================  ========
 Target                      Design under check                Negative test                    Run time
@@ -26,15 +33,17 @@ Target                      Design under check                Negative test     
 Run times are for the checks alone at three threads, after the flow has
 built its netlist. The flow through global placement adds about 25 s, and
 the negative equivalence test takes about 90 s because the checker searches
-until it finds the difference. Every check writes into ``build/checks_a/``.
+until it finds the difference. Every check writes into
+``build/checks_140/`` or ``build/checks_release/``.
 A check that cannot run fails, as does one whose log has no result line
 (missing tool or file, crash, time-out).
 
 Equivalence
 -----------
 
-``make equivalence`` writes the netlist of the global-placement database, with
-the scan chains stitched, and proves it equal to the RTL. The reference is
+``make equivalence`` writes the netlist of the global-placement database of
+the main line's layout, with the scan chains stitched, and proves it equal
+to the RTL. The reference is
 written from the files of the RTL list, and the inner stages of the same
 synthesis run guide the proof. The claim is sequential: from any power-up of
 the netlist, its outputs follow those of some power-up of the RTL on every
@@ -68,6 +77,7 @@ chain file that the clock-tree stage writes once it has ordered the chains
 again (``scan_chains_cts.txt``), the pattern must come out of the
 matching ``scan_out`` bit for bit. Every bit passes through every flop of
 its chain, so each flop is seen to shift both values and both transitions.
+The chains of release 1.3's layout are these:
 
 =======  =========  ======
 Chain    Clock      Flops
@@ -121,10 +131,9 @@ the synthesized netlist also passes.
 SRAM pins from power-up
 -----------------------
 
-``make sram-xcheck`` runs the ``resets`` case of the top-level testbench on
-the reset check's netlist (``XCHECK_NETLIST``, the final netlist of the
-release layout), in four states from
-power-up, with the same cell models and the SRAMs' functional models.
+``make sram-xcheck`` runs the ``resets`` case of the checked layout's
+top-level testbench on the reset check's netlist (``XCHECK_NETLIST``, the
+final netlist of the checked layout), in four states from power-up, with the same cell models and the SRAMs' functional models.
 ``SRAM_XCHECK_CASE`` selects another case. Both resets are held low together
 for exactly 160 ns, and the case then sets up the block and runs its frames,
 with pixel resets in mid-traffic. A probe is bound to each of the six macros.
@@ -233,26 +242,65 @@ the broken input. A run that cannot start or ends without a result fails it.
 The SRAM check's negative test passes only on an unknown enable, which the
 intact netlist does not show.
 
+Released layouts
+----------------
+
+Make rebuilds each released layout from its release commit's own tree,
+taken from the repository's history into the build folder, and holds what
+it builds to the released SHA-256 checksums. A file that differs stops the
+build with a line that names it and says that it is not the released one.
+
+=======  ===========================================  ==========================  =================================
+Release  Built by                                     Files held to a checksum    Negative test
+=======  ===========================================  ==========================  =================================
+1.3      ``make release-1.3``: release 1.2's tree     start DEF, synthesized      ``release-checksum-selftest``
+         and make, then the change in metal by        netlist, final DEF
+         release 1.3's tree
+2.0      ``make release-2.0``: the tree of            synthesized netlist,        ``release-2.0-checksum-selftest``
+         ``02848ee`` and its own make, hand-off set   final DEF
+         and power included
+=======  ===========================================  ==========================  =================================
+
+``release-checksum-selftest`` moves one cell of release 1.2's final DEF by
+one site. ``release-2.0-checksum-selftest`` changes the first
+``sg13g2_nand2_1`` of release 2.0's synthesized netlist into a
+``sg13g2_nor2_1`` and moves one cell of its final DEF by one site. Each
+passes only when every changed file differs from the built one and the
+checksum test rejects it with that line.
+
+The 120 MHz respin of ``rtl/`` at its defaults is retired, and with it its
+layout, its checks (``CHECKED=respin``) and ``make equivalence-release``,
+which proved ``rtl/`` at its defaults equal to release 1.3's RTL after
+synthesis (Turtledove-HDR specification, speed grade for 1080p120). The
+speed grade takes the respin's place on the main line, and its warnings are
+held by ``make check-140-warnings``.
+
 The 4K derivative
 -----------------
 
-``CHECKED=4k`` runs the checks on the derivative's layout in
-``build/turtledove_hdr_4k``, whose top ``turtledove_hdr_4k`` holds the
-core as ``u_core``, into ``build/checks_4k``. The scan and reset
+The checks of release 2.0 are those of its release tree, apart from the
+power by group and unit and the cells by layout step, which this make runs
+on the tree's layout with ``CHECKED=4k``. ``make release-2.0-TARGET`` runs ``TARGET`` by that tree's own make, with
+``CHECKED=4k``, its eight threads and the sign-off reports of
+``signoff/turtledove_hdr_4k.toml``, on the layout that the tree builds in
+``build/release_2_0/build/turtledove_hdr_4k``. In that tree ``CHECKED=4k``
+runs the checks on the derivative's layout, whose top ``turtledove_hdr_4k``
+holds the core as ``u_core``, into ``build/checks_4k``. The scan and reset
 testbenches instantiate the top that ``DESIGN_TOP`` names, and the SRAM
 probe binds to the 1,024-word macros and follows the reset of the
 derivative's testbench (``tb_4k``). The SRAM check runs that testbench's
 own reset case, ``stalls_resets_4k``, whose frames are 4,096 pixels wide,
-so that every word of every macro is addressed. ``make check-4k-warnings``
-holds the logs of every stage of the derivative to the warnings table. The
-previous-code check and the row cache's write-delay check run the
+so that every word of every macro is addressed. ``make
+release-2.0-check-4k-warnings`` holds the logs of every stage of the
+derivative to the warnings table. The previous-code check and the row cache's write-delay check run the
 derivative's testbench (``tb_4k``) and its twelve runs, with monitors that
 take their widths from the row cache (Turtledove-HDR verification,
 derivative for 4K frames). The equivalence of its
 netlists is left to the sign-off's own check.
 
-The figures come from the derivative's final routed netlist and its RTL.
-Every check and its negative test passed.
+The figures come from the final routed netlist of the derivative's layout,
+which release 2.0 keeps, and from its RTL. Every check and its negative test
+passed.
 
 =======================  ==========================================================
 Check                    Result on the derivative
@@ -286,6 +334,37 @@ of ``u_core.u_row_cache.delay_write`` tied off gave an unknown enable at
 check's negative test also appends a PDN-0110 line of the 1080p part's
 power grid to the derivative's log, which must fail as a class without a
 disposition for the derivative.
+
+Whole sign-off
+--------------
+
+``make signoff`` signs off three layouts in turn, and ``make signoff-1.3``,
+``make signoff-2.0`` and ``make signoff-140`` each one of them
+(``scripts/signoff.sh``). Each layout is built with its hand-off set and
+power reports, judged by the sign-off command with its configuration, and
+then checked by the project's own checks on the same layout. Every step
+runs, and the run fails if any step fails.
+
+========================  ====================================  =====================================================
+Layout                    Built by, configuration               Checks of its own beside the common ones
+========================  ====================================  =====================================================
+release 1.3               ``make handoff CHECKED=release``,     warnings of the release, start checksum test, power
+                          ``signoff/turtledove_hdr.toml``       by group and unit, cells by layout step, GDS
+                                                                comparison with release 1.2
+release 2.0               ``make release-2.0``,                 checksum test, warnings, row-cache write delay,
+                          ``signoff/turtledove_hdr_4k.toml``    floorplan check of the 4K part, power by group and
+                                                                unit, cells by layout step
+``turtledove_hdr_140``    ``make handoff``,                     output queue proof, row-cache write delay check and
+                          ``signoff/turtledove_hdr_140.toml``   proof, negative equivalence test, floorplan check,
+                                                                warnings, SRAM access, port paths, power by group and
+                                                                unit, cells by layout step
+========================  ====================================  =====================================================
+
+The common checks are the hand-off views read back, the cells by unit, the
+scan shift, the reset check, the SRAM pins from power-up, the previous-code
+check, the keep-out, the TopMetal2 spacing, the clock tree, the decaps and
+the shift-mode power. Every check in either list runs with its negative test
+where it has one, and release 2.0 runs the common checks by its own tree.
 
 Not covered
 -----------
