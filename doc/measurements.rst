@@ -4,26 +4,33 @@ Turtledove-HDR measurements
 The layout is held to the targets of the specification that the sign-off
 run does not measure: the floorplan and scan structure at every landing, and
 the keep-out, the TopMetal2 spacing rule, the clock insertion delay and
-transition, the power ratios and the decaps on the final layout. Each is a make target that prints its
-figures and ends with a line ``NAME PASS`` or ``NAME FAIL``. It fails when a
-target is missed and when it cannot run (missing tool or file, crash,
-unread report or activity). Every target writes into ``build/checks_b/``.
+transition, the power ratios, the decaps and, for the speed grade, the SRAM
+access on the final layout. Each is a make target that prints its figures
+and ends with a line ``NAME PASS`` or ``NAME FAIL``. It fails when a target
+is missed and when it cannot run (missing tool or file, crash, unread report
+or activity). The port-path report gives figures without a verdict. Every
+target measures the layout that ``CHECKED`` selects (Turtledove-HDR
+equivalence, scan and reset checks), the speed grade by default, and writes
+into ``build/measure_140/`` or ``build/measure_release/``.
 
-=======================  ==================================  ============================  ========
-Target                   Reads                               Negative test                 Run time
-=======================  ==================================  ============================  ========
-``check-floorplan``      CI flow's DEF, the flow's settings  ``check-floorplan-selftest``  1 s
-``measure-keepout``      final DEF and GDS                   both selftests                5 s
-``measure-tm2-spacing``  final GDS                           ``measurements-selftest``     4 s
-``measure-clock-tree``   final DEF and SPEF, both modes      ``measurements-selftest``     9 s
-``measure-power``        final netlist and SPEF, workload    ``measurements-selftest``     71 s
-``measure-decaps``       final DEF, the kit's SPICE netlist  a DEF without decaps          2 s
-=======================  ==================================  ============================  ========
+=======================  ==================================  ================================  ========
+Target                   Reads                               Negative test                     Run time
+=======================  ==================================  ================================  ========
+``check-floorplan``      CI flow's DEF, the flow's settings  ``check-floorplan-selftest``      1 s
+``measure-keepout``      final DEF and GDS                   both selftests                    5 s
+``measure-tm2-spacing``  final GDS                           ``measurements-selftest``         4 s
+``measure-clock-tree``   final DEF and SPEF, both modes      ``measurements-selftest``         9 s
+``measure-power``        final netlist and SPEF, workload    ``measurements-selftest``         71 s
+``measure-decaps``       final DEF, the kit's SPICE netlist  a DEF without decaps              2 s
+``check-sram-access``    final layout and slow SPEF          ``check-sram-access-selftest``    5 s
+``report-port-paths``    final or placed layout              none, it gives no verdict         4 s
+=======================  ==================================  ================================  ========
 
 ``make measurements`` runs the first four measurements and fails if any
 fails. The
 run times were taken after the flow had built its files, at four threads for
-the clock tree and power and at three for the others. The
+the clock tree and power, at two for the SRAM access and the port paths and
+at three for the others. The
 layout tool runs the Tcl scripts, and the GDS scripts use KLayout's Python
 module. The file names are make variables (``FLOORPLAN_DEF``, ``FINAL_DEF``,
 ``FINAL_GDS``, ``FINAL_NETLIST``, ``FINAL_SPEF_SLOW``, ``FINAL_SPEF_FAST``,
@@ -198,6 +205,57 @@ SPICE netlist at the typical corner (1.2 V), from the imaginary part of the
 supply current at 1 MHz. ``sg13g2_decap_8`` gives 35.5 fF and
 ``sg13g2_decap_4`` 17.9 fF. It fails on a DEF without decaps, as the
 release 1.0 layout showed, and on a simulation without a result.
+
+SRAM access
+-----------
+
+The macros' datasheet gives a one-cycle access, and the Liberty models state
+no minimum period, so the sign-off does not hold the SRAMs to the pixel
+clock (Turtledove-HDR specification, speed grade for 1080p120). ``make
+check-sram-access`` runs ``scripts/check_sram_access.tcl`` on the final
+layout with the slow SPEF and the functional constraints of the checked
+layout, at the slow corner. For every data pin of every macro it reads the
+delay from ``A_CLK`` at the clock slew and output load of the routed layout,
+takes the worst rising or falling arc of the macro, adds the 5% late derate
+and compares the result with the ``pix_clk`` period of the constraints. A
+macro passes when it ends before the period. The check fails when a macro
+has no data pin, when a pin does not give both arcs, and when no macro is
+found. ``make check-sram-access-selftest`` appends a ``pix_clk`` of 6.5 ns
+to a copy of the constraints and passes only when all six macros fail.
+
+The check was run on a trial layout of the speed grade at 7.142 ns, and on
+the final layout of release 2.0 with a 7.142 ns clock appended to that
+tree's constraints. The table gives the worst macro of each kind, with its
+clock slew and delays in ns and its load in fF.
+
+========================  =======================  ======  =====  =====  ========  ======  ======
+Layout                    Macro                    Slew    Load   Delay  Derated   Margin  Result
+========================  =======================  ======  =====  =====  ========  ======  ======
+speed grade, trial        512x64, five             0.058   10.34  6.460  6.783     0.359   pass
+speed grade, trial        512x16                   0.054   7.03   6.283  6.597     0.545   pass
+release 2.0               1024x64, five            0.062   11.41  7.329  7.695     -0.553  fail
+release 2.0               1024x16                  0.055   8.38   7.161  7.519     -0.377  fail
+========================  =======================  ======  =====  =====  ========  ======  ======
+
+The five 512x64 macros of the trial lie within 6 ps of each other. The
+negative test on the same trial layout failed all six macros at 6.5 ns, the
+512x64 by 0.28 ns and the 512x16 by 0.10 ns.
+
+Port paths
+----------
+
+``make report-port-paths`` runs ``scripts/report_port_paths.tcl`` at the
+slow corner in the ``func`` mode of the checked layout's constraints. It
+groups the signal ports by bus and prints, for each group, the worst setup
+path from or to it beside its budget, and then the worst path between
+registers into each unit, by the instance of its endpoint. It ends with the
+number of groups with a negative slack and gives no verdict, because the
+sign-off judges the same paths. ``PORT_LAYOUT`` names the layout, by
+default the final one with its slow SPEF. With ``PORT_SPEF`` empty and a
+placed database (``PORT_LAYOUT=build/turtledove_hdr_140/place.odb``) the
+wires are estimated from the placement and the clocks are ideal, so that
+the port paths can be held to their budgets from the first placement on
+(Turtledove-HDR specification, speed grade for 1080p120).
 
 Negative tests
 --------------
@@ -410,21 +468,27 @@ the LEF, the timing of the reset, scan and test ports, or the shift mode.
 The 4K derivative
 -----------------
 
-``CHECKED=4k`` runs every measurement on the derivative's layout in
-``build/turtledove_hdr_4k``, with its 1,024-word macros taken from the
-design settings, into ``build/measure_4k``. The power measurement runs the
-derivative's testbench (``tb_4k``) and its workload case ``workload_4k``,
-whose full-rate frames are 4,096 pixels wide. The floorplan check of the
-derivative is ``make check-floorplan-4k``. It holds the outline that the
+The measurements of release 2.0 are those of its release tree. ``make
+release-2.0-TARGET`` runs them by that tree's own make with ``CHECKED=4k``,
+on the derivative's layout that the tree builds in
+``build/release_2_0/build/turtledove_hdr_4k``, with its 1,024-word macros
+taken from the design settings. The power is measured again by this make
+with ``CHECKED=4k`` on the same layout, for its split by group and unit. The
+power measurement runs the derivative's testbench (``tb_4k``) and its
+workload case ``workload_4k``, whose full-rate frames are 4,096 pixels wide.
+The floorplan check of the derivative is ``make check-floorplan-4k``, which
+CI runs on the 4K part of ``rtl/``, and ``make
+release-2.0-check-floorplan-4k`` on release 2.0. It holds the outline that the
 floorplan derives from the netlist to 4:3, its area to the 4,800,000 um2 of
 the specification and the starting utilization to 52%, and these three bars
 are the rule by which the outline is derived, so no further check repeats
 the derivation.
 
 The figures below come from ``make layout-4k`` at eight threads on the
-merge of the derivative's testbench (final DEF SHA-256 ``7e640003...74f9``),
-with ``make handoff CHECKED=4k`` and the measurements run after it. Every
-negative test passed on the derivative's files.
+merge of the derivative's testbench (final DEF SHA-256 ``7e640003...74f9``,
+the final DEF of release 2.0), with ``make handoff CHECKED=4k`` and the
+measurements run after it in that checkout. Every negative test passed on
+the derivative's files.
 
 ========================  ============================================================  ======
 Target                    Figure                                                        Result
@@ -482,3 +546,18 @@ DEF. Its worst port slacks in the views were 0.584 ns (setup, DRAM master
 inputs) and 0.502 ns (hold, DRAM master outputs) at the slow corner, and
 0.156 ns (hold, DRAM master outputs) at the fast one, with mean arrivals of
 2.032 ns and 0.886 ns of ``pix_clk``.
+
+The speed grade
+---------------
+
+``CHECKED=140``, the default, measures the speed grade's layout in
+``build/turtledove_hdr_140`` with the constraints of the main line, whose
+pixel period is 7.142 ns for that top. The power measurement runs the speed
+grade's testbench (``tb_turtledove_hdr_140.sv``, top ``tb``) and its
+workload case ``workload_140``, at a read latency of 106 cycles and write
+responses of 70, and the ratios keep their limits. The floorplan check
+holds the outline that the floorplan derives from the speed grade's netlist
+to 4:3, its area to the 3,900,000 um2 of the specification and the starting
+utilization to 52%. Beside the released
+measurements the speed grade has the SRAM access check and the port-path
+report (above).
