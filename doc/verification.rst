@@ -1239,3 +1239,83 @@ synchronizer has its first flop without reset, in ``reset_handshake``,
 the bound of 6 in Verilator, 42, 2 and 1 in the team's simulator). The
 ``BUSY`` read of ``malformed_4k`` failed on a copy with ``abort_halt`` tied
 to 0 (``STATUS`` 0x304 against 0x104) in both simulators.
+
+Speed grade for 1080p120
+------------------------
+
+``turtledove_hdr_140`` has the ports, registers and results of
+``turtledove_hdr``, so it is verified by the released testbench and DRAM
+model, and by the released model's cases, with its own top and wider read
+bounds. ``tb/make_bench_140.py`` writes both files from the released ones,
+and each begins with a line that says so:
+
+- ``tb/tb_turtledove_hdr_140.sv`` is the released testbench with the module
+  of its ``dut`` changed to ``turtledove_hdr_140``. Every other check and
+  figure is the released one, the latency bound of 18 cycles included,
+  counted in ``pix_clk`` cycles at the period that ``+period_ns`` gives.
+- ``tb/axi_dram_model_140.sv`` is the released DRAM model with its bound on
+  reads in flight raised from eight bursts and 64 words to ten bursts and 80
+  words, the speed grade's reader limits (Turtledove-HDR specification,
+  speed grade for 1080p120). The released model rejects the runs of that
+  reader.
+
+``make check-bench-140`` runs the script with ``--check``, which compares
+both committed files with the text that it generates from the released
+ones and exits with 1 on a difference. ``make check-bench-140-selftest``
+changes the latency bound of a copy of the testbench from 18 to 19 and
+passes only when the script rejects the copy with the line
+``tb/tb_turtledove_hdr_140.sv differs from its generated text``. CI runs
+both, and both passed on the committed files.
+
+Cases
+~~~~~
+
+The speed grade's DRAM answers in 750 ns, 105 cycles at 140 MHz.
+``model/generate_cases.py`` writes three more cases in the released format,
+whose latencies are in ``pix_clk`` cycles. The released cases regenerate
+byte for byte.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 56 22
+
+   * - Case
+     - Stimulus and checks
+     - Rule covered
+   * - workload_140
+     - The frames of ``workload`` at a DRAM read latency of 106 cycles and
+       write responses of 70. Workload figures.
+     - interface, throughput and latency
+   * - throughput_140
+     - Two frames at each width of ``throughput`` (160, 224, 480, 68, 76,
+       84, 96 and 200 pixels) at a read latency of 106 cycles and write
+       responses of 70. Each frame holds at least 2,000 beats from row 1 on
+       (26 rows at 160 pixels, 60 at 68, 10 at 480).
+     - interface, throughput
+   * - throughput_140_margin
+     - The frames of ``throughput_140`` and then two of 1,920 x 4, at a read
+       latency of 112 cycles and write responses of 70.
+     - interface, throughput
+
+The frames of ``throughput_140`` are taller than those of ``throughput``
+because a frame of a few narrow rows is read within the lead that the
+reader builds before row 1. In the simulator, on the RTL of commit
+``ecd88db``, the released reader limits passed such frames at 106 cycles and
+fall to 1.84 pixels a cycle in the tall frames (1.75 at 112 cycles), while
+80 words in ten bursts keep 2.0.
+
+Runs
+~~~~
+
+The sign-off runs twelve plusargs, which the speed grade's design
+description lists: those of the released testbench with ``workload`` and
+``throughput`` replaced by ``workload_140`` and ``throughput_140``. It adds
+``+period_ns=7.142`` to each, from the design's first clock. Three more runs
+(``workload`` and ``throughput`` at the released latencies of 88 and 60
+cycles, and ``throughput_140_margin``) run beside them as extra runs of the
+sign-off configuration. Its goals hold every run to 2.0 pixels a cycle in
+every full-rate frame, to a frame gap of at most 129,867 cycles (the
+1,166,667 cycles of a 1080p120 frame at 140 MHz less its 1,036,800 beats)
+and to a latency of at most 18 cycles. The released testbench still runs on
+``rtl/`` at its defaults, and the 4K testbench on ``turtledove_hdr_4k``,
+both in CI.
