@@ -674,8 +674,8 @@ stay in flight, which is 128 cycles of input (48 words and 96 cycles with
 the released limits). Rows of 68 pixels give the shortest bursts, one of 16
 words and one of 1 word a row. Nine such bursts hold 69 words, so ten bursts
 never stop the reader before the word limit does, while eight would stop it
-with 52 words due. In the simulator the speed grade's reader keeps 2.0
-pixels a cycle in tall frames from 68 to 1,920 pixels wide up to a read
+with as few as 52 words due. In the simulator, on the RTL of commit
+``ecd88db``, the speed grade's reader keeps 2.0 pixels a cycle in tall frames from 68 to 1,920 pixels wide up to a read
 latency of 128 cycles at the port, about 20 cycles beyond the 105 cycles,
 where the released limits fall to 1.83 pixels a cycle at 106 cycles.
 
@@ -710,7 +710,8 @@ the output FIFO's free test, which drives the enable and the select of the
 line's layout in run record 16, at +0.348 ns, which is -0.84 ns at
 7.142 ns. The clock gate of the reader's data registers, enabled by
 ``m_axi_rvalid``, had +1.306 ns at 120 MHz (run record 13) and keeps about
-+0.12 ns at 140 MHz.
++0.12 ns at 140 MHz, so its enable is registered or the gate stands near the
+pins.
 
 The lane pipeline keeps its stages, because the released part already
 leaves some outputs 18 cycles after their input beat. The gain comes from
@@ -753,7 +754,7 @@ Releases and the main line
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The released layouts do not follow ``rtl/`` or the flow on the main line.
-Release 1.3 is built from its release trees as before, and release 2.0 from
+Release 1.3 is built from its release trees, and release 2.0 from
 the tree of its release commit ``02848ee`` by that tree's own make. Each is
 held to the checksums of its synthesized netlist and final DEF, and release
 1.3 also to that of its start layout. The respin of ``rtl/`` at 120 MHz is
