@@ -542,8 +542,7 @@ FORCE:
 CHECKS := build/checks_$(CHECKED)
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 KIT_CELL_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v
-SRAM_MODELS := $(addprefix $(KIT)/sg13g2_sram/verilog/,RM_IHPSG13_1P_512x64_c2_bm_bist.v \
-	RM_IHPSG13_1P_512x16_c2_bm_bist.v RM_IHPSG13_1P_core_behavioral_bm_bist.v)
+SRAM_MODELS := $(addprefix $(KIT)/sg13g2_sram/verilog/,$(CHECKED_SRAMS:=.v) RM_IHPSG13_1P_core_behavioral_bm_bist.v)
 
 # Equivalence takes the last netlist of the CI flow, and the scan shift and
 # the four-state checks the final netlist of the checked layout, whose chains
