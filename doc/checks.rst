@@ -133,7 +133,8 @@ SRAM pins from power-up
 
 ``make sram-xcheck`` runs the ``resets`` case of the checked layout's
 top-level testbench on the reset check's netlist (``XCHECK_NETLIST``, the
-final netlist of the checked layout), in four states from power-up, with the same cell models and the SRAMs' functional models.
+final netlist of the checked layout), in four states from power-up, with
+the same cell models and the SRAMs' functional models.
 ``SRAM_XCHECK_CASE`` selects another case. Both resets are held low together
 for exactly 160 ns, and the case then sets up the block and runs its frames,
 with pixel resets in mid-traffic. A probe is bound to each of the six macros.
@@ -280,8 +281,8 @@ The 4K derivative
 
 The checks of release 2.0 are those of its release tree, apart from the
 power by group and unit and the cells by layout step, which this make runs
-on the tree's layout with ``CHECKED=4k``. ``make release-2.0-TARGET`` runs ``TARGET`` by that tree's own make, with
-``CHECKED=4k``, its eight threads and the sign-off reports of
+on the tree's layout with ``CHECKED=4k``. ``make release-2.0-TARGET`` runs
+``TARGET`` by that tree's own make, with ``CHECKED=4k``, its eight threads and the sign-off reports of
 ``signoff/turtledove_hdr_4k.toml``, on the layout that the tree builds in
 ``build/release_2_0/build/turtledove_hdr_4k``. In that tree ``CHECKED=4k``
 runs the checks on the derivative's layout, whose top ``turtledove_hdr_4k``
@@ -292,7 +293,8 @@ derivative's testbench (``tb_4k``). The SRAM check runs that testbench's
 own reset case, ``stalls_resets_4k``, whose frames are 4,096 pixels wide,
 so that every word of every macro is addressed. ``make
 release-2.0-check-4k-warnings`` holds the logs of every stage of the
-derivative to the warnings table. The previous-code check and the row cache's write-delay check run the
+derivative to the warnings table. The previous-code check and the row
+cache's write-delay check run the
 derivative's testbench (``tb_4k``) and its twelve runs, with monitors that
 take their widths from the row cache (Turtledove-HDR verification,
 derivative for 4K frames). The equivalence of its

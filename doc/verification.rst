@@ -1244,10 +1244,11 @@ Speed grade for 1080p120
 ------------------------
 
 ``turtledove_hdr_140`` has the ports, registers and results of
-``turtledove_hdr``, so it is verified by the released testbench and DRAM
-model, and by the released model's cases, with its own top and wider read
-bounds. ``tb/make_bench_140.py`` writes both files from the released ones,
-and each begins with a line that says so:
+``turtledove_hdr``, so it is verified by copies of the released testbench
+and DRAM model that differ only in the top and in the bounds on reads in
+flight, on the released cases and three of its own.
+``tb/make_bench_140.py`` writes both copies from the released files, and
+each begins with a line that says so:
 
 - ``tb/tb_turtledove_hdr_140.sv`` is the released testbench with the module
   of its ``dut`` changed to ``turtledove_hdr_140``. Every other check and
