@@ -490,7 +490,7 @@ CHECKED_MACROS := u_core.u_row_cache.gen_macros
 CHECKED_TOP := $(DESIGN)
 CHECKED_SCOPE := u_core.
 CHECKED_SRAMS := $(call design_list,$(DESIGN_FILE),macros)
-CHECKED_BENCH := tb/axi_dram_model.sv tb/tb_turtledove_hdr_140.sv
+CHECKED_BENCH := tb/axi_dram_model_140.sv tb/tb_turtledove_hdr_140.sv
 CHECKED_WORKLOAD := workload_140
 CHECKED_DESIGN := $(DESIGN_FILE)
 else ifeq ($(CHECKED),4k)
