@@ -161,37 +161,64 @@ proc place_decaps {} {
     set masters [lmap name {sg13g2_decap_8 sg13g2_decap_4} { $db findMaster $name }]
     set bin [expr {20 * [$block getDbUnitsPerMicron]}]
 
+    # Rows are cut at macros and blockages, so each piece holds its own cells
+    # and a gap never leaves the piece that it lies in. A macro that a piece
+    # runs under stands in it, so that no gap reaches the macro or its halo.
     set rows {}
+    set pieces {}
     foreach row [$block getRows] {
         set box [$row getBBox]
-        dict set rows [$box yMin] [list $row {}]
+        set key "[$box yMin] [$box xMin]"
+        dict set rows $key [list $row {}]
+        dict lappend pieces [$box yMin] [list [$box xMin] [$box xMax] $key]
+    }
+    proc piece_of {pieces y x} {
+        if {![dict exists $pieces $y]} { return "" }
+        foreach piece [dict get $pieces $y] {
+            lassign $piece low high key
+            if {$x >= $low && $x < $high} { return $key }
+        }
+        return ""
     }
     set lane_bins {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        dict for {key entry} $rows {
+            set row_box [[lindex $entry 0] getBBox]
+            if {[$row_box yMax] <= [$box yMin] || [$row_box yMin] >= [$box yMax]} continue
+            if {[$row_box xMax] <= [$box xMin] || [$row_box xMin] >= [$box xMax]} continue
+            dict set rows $key [list [lindex $entry 0] \
+                [linsert [lindex $entry 1] end [list [$box xMin] [$box xMax] macro]]]
+        }
+    }
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         if {[$master isBlock] || ![$inst isPlaced]} continue
         set box [$inst getBBox]
         set y [$box yMin]
-        if {![dict exists $rows $y]} continue
+        set key [piece_of $pieces $y [$box xMin]]
+        if {$key eq ""} continue
         set kind cell
         if {[string match sg13g2_slgcp* [$master getName]] || [is_clock_cell $inst]} {
             set kind clock
         }
-        dict set rows $y [list [lindex [dict get $rows $y] 0] \
-            [linsert [lindex [dict get $rows $y] 1] end [list [$box xMin] [$box xMax] $kind]]]
+        dict set rows $key [list [lindex [dict get $rows $key] 0] \
+            [linsert [lindex [dict get $rows $key] 1] end [list [$box xMin] [$box xMax] $kind]]]
         if {[string match "[design_setting core_scope]gen_lane*" [$inst getName]] && [$master isSequential]} {
             dict set lane_bins "[expr {[$box xMin] / $bin}] [expr {$y / $bin}]" 1
         }
     }
 
     set gaps {beside_clock {} in_lanes {}}
-    dict for {y entry} $rows {
+    dict for {key entry} $rows {
         lassign $entry row cells
+        set y [lindex $key 0]
         set cells [lsort -integer -index 0 $cells]
         for {set index 1} {$index < [llength $cells]} {incr index} {
             lassign [lindex $cells [expr {$index - 1}]] left_min left_max left_kind
             lassign [lindex $cells $index] right_min right_max right_kind
-            if {$right_min <= $left_max} continue
+            if {$right_min <= $left_max || "macro" in [list $left_kind $right_kind]} continue
             if {$left_kind eq "clock" || $right_kind eq "clock"} {
                 dict lappend gaps beside_clock [list $row $left_max $right_min]
             } elseif {[dict exists $lane_bins "[expr {$left_max / $bin}] [expr {$y / $bin}]"]} {
