@@ -172,10 +172,14 @@ Stage      Code path, row r+1                          Blend path, row r, one be
            inverse-sigma interpolation
 5 to 6     difference times inverse sigma, code
 7          column sums and the 3x3 sum
-8                                                      alpha index and table read, difference
-9 to 11                                                alpha times difference, round, add,
-                                                       hold if saturated
-12                                                     result register, written to both FIFOs
+8                                                      alpha table read, difference
+9                                                      alpha times difference, as a sum
+                                                       word and a carry word
+10                                                     the rounded step
+11                                                     accumulator plus step
+12                                                     result register (the sum, or the
+                                                       accumulator held if saturated),
+                                                       written to both FIFOs
 13                                                     output register
 =========  ==========================================  =====================================
 
@@ -715,9 +719,15 @@ pins.
 
 The lane pipeline keeps its stages, because the released part already
 leaves some outputs 18 cycles after their input beat. The gain comes from
-balancing logic between the existing stages, for example the alpha table
-read and the 10x25 blend product across stages 8 to 11, from synthesis at
-the shorter period and from placement. Every change for speed is made in
+balancing logic between the existing stages, from synthesis at the shorter
+period and from placement. In the blend path, the alpha table is read in
+stage 8 beside the difference, from the motion window's register and the
+age of stage 7, so that the 10x25 product can start in stage 9. There it is
+reduced by carry-save adders to a sum word and a carry word, with only the
+rounding carry of the ten low bits propagated; stage 10 adds the two words
+into the rounded step and stage 11 adds the step to the accumulator. The
+alpha tables change only when a frame starts, with every lane empty, so the
+earlier read gives the same entry. Every change for speed is made in
 ``rtl/`` and keeps the results bit-exact against the model.
 
 SRAM access

@@ -85,29 +85,39 @@ module hdr_blend_lane (
   logic [3:0]  age_s7;
 
   logic signed [24:0] difference_s8;
+  logic [9:0]  alpha_s8;
   logic        saturated_s8;
   logic [23:0] acc_s8;
   logic [3:0]  age_s8;
   logic [3:0]  motion_s8;
 
-  logic signed [24:0] difference_s9;
-  logic [9:0]  alpha_s9;
+  logic [33:0] rows [10];
+  logic [33:0] first_sum [3];
+  logic [33:0] first_carry [3];
+  logic [33:0] second_sum [2];
+  logic [33:0] second_carry [2];
+  logic [33:0] third_sum;
+  logic [33:0] third_carry;
+  logic [33:0] fourth_sum;
+  logic [33:0] fourth_carry;
+  logic [33:0] product_sum;
+  logic [33:0] product_carry;
+  logic [11:0] product_low;
+  logic [23:0] product_sum_s9;
+  logic [23:0] product_carry_s9;
+  logic [1:0]  product_low_s9;
   logic        saturated_s9;
   logic [23:0] acc_s9;
   logic [3:0]  age_s9;
   logic [3:0]  motion_s9;
 
-  logic signed [29:0] weighted_low;
-  logic [28:0] weighted_high;
-  logic [24:0] weighted_low_s10;
-  logic [28:0] weighted_high_s10;
+  logic [23:0] step_s10;
   logic        saturated_s10;
   logic [23:0] acc_s10;
   logic [3:0]  age_s10;
   logic [3:0]  motion_s10;
 
-  logic [28:0] weighted_sum;
-  logic [23:0] step_s11;
+  logic [23:0] sum_s11;
   logic        saturated_s11;
   logic [23:0] acc_s11;
   logic [3:0]  age_s11;
@@ -265,7 +275,11 @@ module hdr_blend_lane (
     age_s7 <= age_s6;
   end
 
-  // stage 8: alpha index and difference
+  // stage 8: alpha table entry and difference
+  // The table is read from the motion window's register and the age of
+  // stage 7, so that the product can start in stage 9.
+  assign alpha_index = {in_motion_bin, age_s7[3:2]};
+
   hdr_clock_gate gate_s8 (
     .clk     (clk),
     .enable  (valid_s7),
@@ -289,11 +303,48 @@ module hdr_blend_lane (
 
   always_ff @(posedge clk_s8_blend) begin
     difference_s8 <= $signed({1'b0, normalized_s7}) - $signed({1'b0, acc_s7});
+    alpha_s8 <= alpha_value;
   end
 
-  assign alpha_index = {motion_s8, age_s8[3:2]};
+  // stage 9: alpha times difference, kept as a sum and a carry word
+  // The ten rows are reduced by carry-save adders, modulo 2^34, which holds
+  // the product, and only the carry of the ten low bits with the rounding
+  // half is propagated here. value' never leaves the 24-bit range, so bits
+  // 33:10 are kept modulo 2^24.
+  function automatic logic [33:0] carry_save_sum(input logic [33:0] a, input logic [33:0] b,
+                                                 input logic [33:0] c);
+    carry_save_sum = a ^ b ^ c;
+  endfunction
 
-  // stage 9: alpha table entry
+  function automatic logic [33:0] carry_save_carry(input logic [33:0] a, input logic [33:0] b,
+                                                   input logic [33:0] c);
+    carry_save_carry = ((a & b) | (a & c) | (b & c)) << 1;
+  endfunction
+
+  for (genvar k = 0; k < 10; k++) begin : gen_row
+    assign rows[k] = alpha_s8[k] ? 34'(difference_s8) << k : '0;
+  end
+
+  // five levels of carry-save adders for ten rows
+  for (genvar g = 0; g < 3; g++) begin : gen_first
+    assign first_sum[g] = carry_save_sum(rows[3*g], rows[3*g+1], rows[3*g+2]);
+    assign first_carry[g] = carry_save_carry(rows[3*g], rows[3*g+1], rows[3*g+2]);
+  end
+
+  assign second_sum[0] = carry_save_sum(first_sum[0], first_carry[0], first_sum[1]);
+  assign second_carry[0] = carry_save_carry(first_sum[0], first_carry[0], first_sum[1]);
+  assign second_sum[1] = carry_save_sum(first_carry[1], first_sum[2], first_carry[2]);
+  assign second_carry[1] = carry_save_carry(first_carry[1], first_sum[2], first_carry[2]);
+  assign third_sum = carry_save_sum(second_sum[0], second_carry[0], second_sum[1]);
+  assign third_carry = carry_save_carry(second_sum[0], second_carry[0], second_sum[1]);
+  assign fourth_sum = carry_save_sum(third_sum, third_carry, second_carry[1]);
+  assign fourth_carry = carry_save_carry(third_sum, third_carry, second_carry[1]);
+  assign product_sum = carry_save_sum(fourth_sum, fourth_carry, rows[9]);
+  assign product_carry = carry_save_carry(fourth_sum, fourth_carry, rows[9]);
+
+  // (a * d + 512) >> 10 takes 0, 1 or 2 from the low bits of the two words
+  assign product_low = {2'b00, product_sum[9:0]} + {2'b00, product_carry[9:0]} + 12'd512;
+
   hdr_clock_gate gate_s9 (
     .clk     (clk),
     .enable  (valid_s8),
@@ -316,16 +367,12 @@ module hdr_blend_lane (
   end
 
   always_ff @(posedge clk_s9_blend) begin
-    difference_s9 <= difference_s8;
-    alpha_s9 <= alpha_value;
+    product_sum_s9 <= product_sum[33:10];
+    product_carry_s9 <= product_carry[33:10];
+    product_low_s9 <= product_low[11:10];
   end
 
-  // stage 10: alpha times difference in two parts
-  // the step is added modulo 2^24 and value' never leaves the 24-bit range,
-  // so the high part is kept modulo 2^29 only
-  assign weighted_low = difference_s9 * $signed({1'b0, alpha_s9[4:0]});
-  assign weighted_high = difference_s9 * $signed({1'b0, alpha_s9[9:5]});
-
+  // stage 10: the rounded step
   hdr_clock_gate gate_s10 (
     .clk     (clk),
     .enable  (valid_s9),
@@ -347,15 +394,11 @@ module hdr_blend_lane (
     motion_s10 <= motion_s9;
   end
 
-  // bits 4:0 of the low part never carry into the rounding bit
   always_ff @(posedge clk_s10_blend) begin
-    weighted_low_s10 <= weighted_low[29:5];
-    weighted_high_s10 <= weighted_high;
+    step_s10 <= product_sum_s9 + product_carry_s9 + 24'(product_low_s9);
   end
 
-  // stage 11: (a * d + 512) >> 10
-  assign weighted_sum = weighted_high_s10 + {{4{weighted_low_s10[24]}}, weighted_low_s10} + 29'd16;
-
+  // stage 11: accumulator plus step, added modulo 2^24
   hdr_clock_gate gate_s11 (
     .clk     (clk),
     .enable  (valid_s10),
@@ -378,16 +421,16 @@ module hdr_blend_lane (
   end
 
   always_ff @(posedge clk_s11_blend) begin
-    step_s11 <= weighted_sum[28:5];
+    sum_s11 <= acc_s10 + step_s10;
   end
 
-  // stage 12: add, or hold and age a saturated pixel
+  // stage 12: the sum, or hold and age a saturated pixel
   always_comb begin
     if (saturated_s11) begin
       value_next = acc_s11;
       age_next = (age_s11 == 4'd15) ? 4'd15 : age_s11 + 4'd1;
     end else begin
-      value_next = acc_s11 + step_s11;
+      value_next = sum_s11;
       age_next = 4'd0;
     end
   end
