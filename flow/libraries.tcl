@@ -2,7 +2,8 @@
 # The 4K derivative and the speed grade wrap turtledove_hdr as u_core. The 4K
 # derivative's north arm is placed from the east arm, which at 336.46 um is
 # wider than the keep-out, so that a passage stays between the two arms. The
-# speed grade's outline is derived from its netlist until its RTL is frozen.
+# speed grade's outline is the one derived from its first synthesis at
+# 7.142 ns (cells 999,430 um2 and macros 795,821 um2), frozen with its RTL.
 set design_settings {
     turtledove_hdr {
         macros {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist}
@@ -21,7 +22,7 @@ set design_settings {
     turtledove_hdr_140 {
         macros {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist}
         core_scope u_core.
-        frozen_outline {}
+        frozen_outline {2186.88 1640.10}
         max_die_area 3900000
         passage {}
     }
