@@ -5,7 +5,7 @@
 ACTIVITY_SIMULATOR = taskset -c $(CORES) $(CHECK_SIMULATOR) --seed 1 --threads 1 --build-threads 1
 
 define netlist_workload
-	$(ACTIVITY_SIMULATOR) -f $(1) +test=$(CHECKED_WORKLOAD) > $(2) 2>&1
+	$(ACTIVITY_SIMULATOR) -f $(1) +test=$(CHECKED_WORKLOAD) $(CHECKED_WORKLOAD_ARGS) > $(2) 2>&1
 endef
 
 # Activity of the dut's nets and cell pins from $(3) to $(4) ns, written as
@@ -14,7 +14,7 @@ endef
 # status is not judged. The power script checks that the file covers the
 # whole window.
 define activity_window
-	$(ACTIVITY_SIMULATOR) -f $(1) +test=$(CHECKED_WORKLOAD) --activity $(2) --activity-scope $(CHECK_TOP).dut \
+	$(ACTIVITY_SIMULATOR) -f $(1) +test=$(CHECKED_WORKLOAD) $(CHECKED_WORKLOAD_ARGS) --activity $(2) --activity-scope $(CHECK_TOP).dut \
 		--activity-from $$(awk -v ns=$(3) 'BEGIN { printf "%d", ns * 1000 }') \
 		-timeout $$(awk -v ns=$(4) 'BEGIN { printf "%d", ns * 1000 }') > $(2:.saif=.log) 2>&1 || true
 endef
