@@ -492,6 +492,9 @@ CHECKED_SCOPE := u_core.
 CHECKED_SRAMS := $(call design_list,$(DESIGN_FILE),macros)
 CHECKED_BENCH := tb/axi_dram_model_140.sv tb/tb_turtledove_hdr_140.sv
 CHECKED_WORKLOAD := workload_140
+# The testbench clocks pix_clk at 8.333 ns unless told; the power runs take
+# the speed grade's own period from its design description.
+CHECKED_WORKLOAD_ARGS := +period_ns=$(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' $(DESIGN_FILE))
 CHECKED_DESIGN := $(DESIGN_FILE)
 else ifeq ($(CHECKED),4k)
 # release 2.0 for the power measured again, by group and by unit, and the
@@ -519,6 +522,7 @@ CHECKED_SRAMS ?= RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist
 CHECKED_BENCH ?= tb/axi_dram_model.sv tb/tb_turtledove_hdr.sv
 CHECKED_BENCH_TOP ?= tb
 CHECKED_WORKLOAD ?= workload
+CHECKED_WORKLOAD_ARGS ?=
 CHECKED_RTL_FILES = $(shell sed -e 's@//.*@@' -e 's@\#.*@@' $(CHECKED_RTL_LIST))
 HANDOFF := $(CHECKED_BUILD)/handoff
 

@@ -117,6 +117,8 @@ for part in "${parts[@]}"; do
         step "140: power by group and unit" make power-split
         step "140: cells by layout step" make layout-spend THREADS="$threads"
         step "140: cells by layout step reject a lost cell and an untimed hold cell" make layout-spend-selftest THREADS="$threads"
+        step "140: metal-only ECO rehearsal changes only metal and signs off in its groups" \
+            make eco-rehearsal-140 THREADS="$threads" SIGNOFF_JOBS="$jobs"
         ;;
     *)
         echo "unknown part $part: release-1.3, release-2.0 or 140"
