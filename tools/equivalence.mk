@@ -20,7 +20,7 @@ define check_equivalence
 	test -d $(BUILD)/stages
 	cp -r $(BUILD)/stages $(1)/in/stages
 	python3 scripts/netlist_edit.py drop-output $(2) $(1)/in/net.v scan_out
-	sed -e 's|$$PDK_ROOT|$(PDK_ROOT)|g' -e 's|$$THREADS|$(THREADS)|g' tools/equivalence.yaml > $(1)/job.yaml
+	sed -e 's|$$PDK_ROOT|$(PDK_ROOT)|g' -e 's|$$THREADS|$(THREADS)|g' -e 's|$$TOP|$(DESIGN)|g' tools/equivalence.yaml > $(1)/job.yaml
 	folder="$$(realpath $(1))" && cd "$$folder" && \
 		{ timeout $(EQUIVALENCE_TIMEOUT) $(EQUIVALENCE) --config job.yaml > run.log 2>&1; echo $$? > exit_status; }
 	grep -h 'Verdict:' $(1)/run.log || echo "no verdict in $(1)/run.log"
