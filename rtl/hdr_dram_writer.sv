@@ -122,10 +122,14 @@ module hdr_dram_writer #(
   assign read_pointer_step = read_pointer + 4'd1;
 
   // FIFO pointers and the data-channel counters change only on a push, a
-  // data load or the frame start, and w_armed covers every data load.
+  // data load or the frame start, and w_armed covers every data load. The
+  // gate also opens in reset, as the slot gate below does: a simulation that
+  // starts with the synchronized reset already low clears the entry count
+  // only on a clock edge, and a count left over from power-up keeps
+  // write_idle low, so that no frame ever starts.
   hdr_clock_gate u_gate_fifo (
     .clk(clk),
-    .enable(wr_start || wb_valid || w_armed),
+    .enable(wr_start || wb_valid || w_armed || !rst_n),
     .scan_en(scan_en),
     .gclk(gclk_fifo)
   );
