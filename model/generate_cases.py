@@ -1,9 +1,11 @@
 #!/usr/bin/env python3
 """Testbench cases of Turtledove-HDR, written into tests/cases/NAME/."""
 
+import filecmp
 import os
 import random
 import sys
+import tempfile
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
@@ -779,6 +781,84 @@ def throughput_140_margin():
                       beats_from_row_1=2000, more_shapes=[(1920, 4)])
 
 
+
+def row_zero_fault(case, rows, beat):
+    """Row 0 up to beat, which carries tlast, and nothing after it."""
+    row = rows[0]
+    for j in range(beat + 1):
+        case.emit(row[2 * j] | (row[2 * j + 1] << 16), 1 if j == 0 else 0,
+                  1 if j == beat else 0)
+        if j == 0:
+            case.collect(0)
+    case.collect(0)
+
+
+def malformed_140():
+    case = Case("malformed_140", 24)
+    case.meta.update(timeout_us=3000, read_latency=(106, 106), write_latency=(70, 70))
+    wide = settings(case.rng, 1920, 3, 0x00700000)
+    case.region(wide)
+    case.program(wide)
+
+    def scene():
+        return case.scene(1920, 3)
+
+    # faults at full width, each followed by a good frame
+    case.frame(scene())
+    case.frame(scene(), fault=("early", 1, 500))
+    case.frame(scene())
+    case.frame(scene(), fault=("late", 2))
+    case.frame(scene())
+    case.frame(scene(), cut=(1, 700))
+    case.frame(scene())
+    case.frame(scene(), cut=(2, 0))
+    case.frame(scene())
+
+    # beats without tuser between frames set FRAME_ERROR on their own
+    case.drain()
+    case.read(tm.STATUS, status_of(case), mask=0x31F)
+    case.write(tm.STATUS, tm.FRAME_ERROR)
+    case.read(tm.STATUS, status_of(case), mask=0x31F)
+    case.frame(case.scene(1920, 1), tuser=False)
+    case.drain()
+    case.read(tm.STATUS, status_of(case), mask=0x31F)
+    case.write(tm.STATUS, tm.FRAME_ERROR)
+
+    # the next frame offered in the middle of the flush pass waits for its end
+    case.frame(scene())
+    case.frame(scene(), gap=lambda position: 600 if position == 0 else 0)
+
+    # A tuser in row 0 ends the frame with no row, and the held beat starts
+    # the next one at once. At beat 1 the held beat enters the second skid
+    # entry while the first waits for the prefetch.
+    small = settings(case.rng, 64, 2, 0x00780000)
+    case.region(small)
+    case.drain()
+    case.program(small)
+    case.frame(case.scene(64, 2))
+    case.frame(case.scene(64, 2), cut=(0, 1))
+    case.frame(case.scene(64, 2))
+    case.frame(case.scene(64, 2), cut=(0, 28))
+    case.frame(case.scene(64, 2))
+    case.frame(case.scene(64, 2), cut=(0, 28))
+    case.frame(case.scene(64, 2), cut=(0, 1))
+    case.frame(case.scene(64, 2))
+
+    # A tlast early in row 0 ends the frame with no row to blend, so BUSY
+    # reads 0 once its reads have returned, long before a flush pass over
+    # the other 954 beats of the row could end.
+    case.drain()
+    case.program(wide)
+    case.frame(scene())
+    row_zero_fault(case, scene(), 5)
+    case.drain()
+    case.read(tm.STATUS, status_of(case), mask=0x31F)
+    case.write(tm.STATUS, tm.FRAME_ERROR)
+    case.frame(scene())
+    final_checks(case)
+    return case
+
+
 CASES = {
     "workload": workload,
     "backpressure": backpressure,
@@ -794,14 +874,35 @@ CASES = {
     "workload_140": workload_140,
     "throughput_140": throughput_140,
     "throughput_140_margin": throughput_140_margin,
+    "malformed_140": malformed_140,
 }
 
 
-def main(names):
+def check(root):
+    """Regenerate every case into a scratch folder and compare it with tests/cases."""
+    failed = 0
+    with tempfile.TemporaryDirectory() as scratch:
+        for name, make in CASES.items():
+            make().save(scratch)
+            committed = os.path.join(root, name)
+            files = sorted(set(os.listdir(committed)) | set(os.listdir(os.path.join(scratch, name))))
+            match, differ, missing = filecmp.cmpfiles(committed, os.path.join(scratch, name),
+                                                      files, shallow=False)
+            if differ or missing:
+                print(f"CHECK {name}: differs in " + " ".join(differ + missing))
+                failed += 1
+    print(f"CHECK {len(CASES) - failed} of {len(CASES)} cases regenerate unchanged")
+    return 1 if failed else 0
+
+
+def main(arguments):
     root = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
-    for name in names or CASES:
+    if arguments == ["--check"]:
+        return check(root)
+    for name in arguments or CASES:
         CASES[name]().save(root)
+    return 0
 
 
 if __name__ == "__main__":
-    main(sys.argv[1:])
+    sys.exit(main(sys.argv[1:]))

@@ -14,7 +14,7 @@ import generate_cases as gc
 from generate_cases import (AXI_STALLS, FULL_RATE, INPUT_GAPS, OP_BOTH_RESET, OP_CFG_RESET,
                             OP_FIGURES, OP_NO_AXI, OUTPUT_STALLS, PARTIAL_RATE,
                             POWER_UP_TOGETHER, RANDOM_LATENCY, TRUNCATE, WORKLOAD,
-                            final_checks, settings, status_of)
+                            final_checks, row_zero_fault, settings, status_of)
 
 ROOT = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
 
@@ -268,17 +268,6 @@ def malformed_4k():
     case.frame(scene())
     final_checks(case)
     return case
-
-
-def row_zero_fault(case, rows, beat):
-    """Row 0 up to beat, which carries tlast, and nothing after it."""
-    row = rows[0]
-    for j in range(beat + 1):
-        case.emit(row[2 * j] | (row[2 * j + 1] << 16), 1 if j == 0 else 0,
-                  1 if j == beat else 0)
-        if j == 0:
-            case.collect(0)
-    case.collect(0)
 
 
 CASES = {
