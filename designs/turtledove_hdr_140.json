@@ -65,7 +65,7 @@
       "+test=settings",
       "+test=resets +verilator+rand+reset+2",
       "+test=reset_handshake +verilator+rand+reset+2",
-      "+test=malformed +verilator+rand+reset+2 +verilator+seed+4 +pix_reset_delay_ns=2000",
+      "+test=malformed_140",
       "+test=limits",
       "+test=tall",
       "+test=saturation +verilator+rand+reset+2 +verilator+seed+3 +pix_reset_delay_ns=165",

@@ -83,12 +83,13 @@ scheme = "qualified"
 from = ["u_core.u_reg_port.xfer_addr", "u_core.u_reg_port.xfer_wdata", "u_core.u_reg_port.xfer_we"]
 reason = "address, data and direction are loaded only when a request starts and held without reset until the acknowledge; the register file uses them only after the synchronized request rises"
 
-# the released workload and throughput frames at the released latencies,
-# and the throughput frames at a read latency of 112 cycles
+# the released workload, throughput and malformed runs at the released
+# latencies, and the throughput frames at a read latency of 112 cycles
 [[extra_bench]]
 top = "tb"
 files = ["tb/axi_dram_model_140.sv", "tb/tb_turtledove_hdr_140.sv"]
-plusargs = ["+test=workload", "+test=throughput", "+test=throughput_140_margin"]
+plusargs = ["+test=workload", "+test=throughput", "+test=throughput_140_margin",
+            "+test=malformed +verilator+rand+reset+2 +verilator+seed+4 +pix_reset_delay_ns=2000"]
 
 # every run at two pixels a cycle, within the 1080p120 frame budget of
 # 1,166,667 cycles less 1,036,800 beats, and within 18 cycles of its input
