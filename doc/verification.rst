@@ -1246,7 +1246,7 @@ Speed grade for 1080p120
 ``turtledove_hdr_140`` has the ports, registers and results of
 ``turtledove_hdr``, so it is verified by copies of the released testbench
 and DRAM model that differ only in the top and in the bounds on reads in
-flight, on the released cases and three of its own.
+flight, on the released cases and four of its own.
 ``tb/make_bench_140.py`` writes both copies from the released files, and
 each begins with a line that says so:
 
@@ -1272,9 +1272,11 @@ Cases
 ~~~~~
 
 The speed grade's DRAM answers in 750 ns, 105 cycles at 140 MHz.
-``model/generate_cases.py`` writes three more cases in the released format,
-whose latencies are in ``pix_clk`` cycles. The released cases regenerate
-byte for byte.
+``model/generate_cases.py`` writes four more cases in the released format,
+whose latencies are in ``pix_clk`` cycles. ``python3
+model/generate_cases.py --check`` regenerates all fifteen cases of the
+generator into a scratch folder, and every one is byte for byte the
+committed one.
 
 .. list-table::
    :header-rows: 1
@@ -1297,6 +1299,17 @@ byte for byte.
      - The frames of ``throughput_140`` and then two of 1,920 x 4, at a read
        latency of 112 cycles and write responses of 70.
      - interface, throughput
+   * - malformed_140
+     - The faults of ``malformed_4k`` at 1,920 x 3 and 64 x 2, at a read
+       latency of 106 cycles and write responses of 70. ``tlast`` early at
+       row 1, beat 500, ``tlast`` late in the last row, ``tuser`` at row 1,
+       beat 700 and a short frame, each followed by a good frame.
+       ``FRAME_ERROR`` set again by a row without ``tuser`` alone, a frame
+       offered 600 cycles into the flush pass of the one before, frames of
+       64 x 2 ended by a ``tuser`` at beats 1 and 28 of row 0, and a frame
+       whose row 0 ends at beat 5 with ``tlast`` and no beat behind it,
+       after which ``STATUS`` must read ``BUSY`` clear.
+     - interface, malformed frames and pixel input
 
 The frames of ``throughput_140`` are taller than those of ``throughput``
 because a frame of a few narrow rows is read within the lead that the
@@ -1309,14 +1322,88 @@ Runs
 ~~~~
 
 The sign-off runs twelve plusargs, which the speed grade's design
-description lists: those of the released testbench with ``workload`` and
-``throughput`` replaced by ``workload_140`` and ``throughput_140``. It adds
-``+period_ns=7.142`` to each, from the design's first clock. Three more runs
-(``workload`` and ``throughput`` at the released latencies of 88 and 60
-cycles, and ``throughput_140_margin``) run beside them as extra runs of the
-sign-off configuration. Its goals hold every run to 2.0 pixels a cycle in
-every full-rate frame, to a frame gap of at most 129,867 cycles (the
-1,166,667 cycles of a 1080p120 frame at 140 MHz less its 1,036,800 beats)
-and to a latency of at most 18 cycles. The released testbench still runs on
-``rtl/`` at its defaults, and the 4K testbench on ``turtledove_hdr_4k``,
-both in CI.
+description lists: those of the released testbench with ``workload``,
+``throughput`` and ``malformed`` replaced by ``workload_140``,
+``throughput_140`` and ``malformed_140``. It adds ``+period_ns=7.142`` to
+each, from the design's first clock. Four more runs (``workload`` and
+``throughput`` at the released latencies of 88 and 60 cycles,
+``throughput_140_margin``, and ``malformed`` with its released plusargs)
+run beside them as extra runs of the sign-off configuration. Its goals hold
+every run to 2.0 pixels a cycle in every full-rate frame, to a frame gap of
+at most 129,867 cycles (the 1,166,667 cycles of a 1080p120 frame at 140 MHz
+less its 1,036,800 beats) and to a latency of at most 18 cycles. The
+released testbench still runs on ``rtl/`` at its defaults, and the 4K
+testbench on ``turtledove_hdr_4k``, both in CI.
+
+The twelve runs take 9.1 s together on the RTL, of which ``malformed_140``
+takes 1.6 s, and all pass with a latency of at most 18 cycles.
+
+Mutants
+~~~~~~~
+
+The sign-off's mutant check on commit ``3eb3c4b`` caught 25 of 30 mutants
+over all modules and 19 of 20 in control logic, against bars of 26 and 14
+(85% and 70%). Coverage stayed at 100% of lines (969 of 969) and 99.7% of
+branches (350 of 351), the missed branch being the test-mode branch of the
+reset synchronizer. With the released ``malformed`` run in place of
+``malformed_140`` the check caught 23 of 30 and 18 of 20 on the same RTL.
+``malformed_140`` catches three mutants that the released case leaves
+alive. That case's frames are 96 pixels wide, so a flush over the rest of
+row 0 ends within the drain, its frame without ``tuser`` follows faults
+that have already set ``FRAME_ERROR``, and none of its frames ends at beat
+1 of row 0.
+
+- ``discard`` set in every cycle but a fault's (the fault term of its set
+  condition inverted), which fails the ``FRAME_ERROR`` read after the row
+  without ``tuser``.
+- The ``tuser`` of the second skid entry stuck at 0, which loses the start
+  of the frame whose first beat comes at beat 1 of row 0 of a 64 x 2
+  frame, so that its output differs from its first beat on.
+- ``abort_halt`` stuck at 0, with which the frame broken at beat 5 of row
+  0 runs a flush pass over the rest of the row and ``BUSY`` still reads 1.
+
+The bar over all modules is therefore still missed by one mutant. None of
+the six survivors below can be told apart from the RTL by a legal input of
+the released testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Mutant
+     - Reason
+   * - Stage 2 valid of code lane 0 and stage 5 valid of blend lane 0
+       without reset
+     - Each flop loads the valid of the stage before it at every edge, and
+       that valid is cleared asynchronously by the pixel reset, which lasts
+       at least 22 edges at 140 MHz. Until the first edge of the reset its old
+       value reaches only the next valid, which the reset holds at 0, and the
+       clock gate of the next stage's data, which is used only under a
+       valid.
+   * - Bit 63 of prefetch ring entry 1 stuck at 1
+     - It is bit 31 of an accumulator word, in the old motion field, which
+       the blend replaces with the new motion bin. No output beat or DRAM
+       word depends on it.
+   * - First flop of the configuration reset synchronizer without reset
+     - The port leaves reset one ``cfg_clk`` edge early and performs every
+       access with the same address and data. The interface description
+       forbids the early edge, and the 4K testbench checks it on the same
+       synchronizer, but the released testbench judges values and not the
+       edge of ``reg_ack``. A value could differ only where an access
+       meets a frame start within that edge, and the outcome would then
+       rest on the access's cycle count, which the description does not
+       give.
+   * - The read, capture and delay-write terms of ``cache_idle`` dropped
+       from the drain check
+     - The terms are high in the four cycles after a read issue. At the end
+       of a flush pass the last issue comes before the last virtual slot,
+       whose blend keeps ``pipeline_empty`` low for 12 cycles. After a fault
+       in row 0 the last issue is in the fault cycle at the latest, and the
+       next frame can start at the earliest in the cycle after the last
+       delay-row write. Only the start moves, by at most four cycles, and it
+       still follows the drain as the interface description defines it.
+   * - ``completion_pending`` dropped from the drain check
+     - A completion follows a slot at the last beat of a row from row 1 on.
+       A running frame is at least 64 pixels wide, so that slot also
+       launched a blend, and ``pipeline_empty`` is low in the cycle of every
+       completion.
