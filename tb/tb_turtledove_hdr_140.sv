@@ -650,6 +650,11 @@ module tb;
     cfg_release_at = $realtime;
   end
 
+  realtime cfg_last_release = -1.0;
+
+  always @(posedge cfg_rst_n)
+    cfg_last_release = $realtime;
+
   always @(posedge cfg_clk) begin
     if (monitor_on && !cfg_rst_n && reg_ack !== 1'b0)
       fail("reg_ack is not low during the configuration reset");
@@ -662,10 +667,23 @@ module tb;
     repeat (cycles) @(posedge cfg_clk);
   endtask
 
+  // A configuration reset is released through the two flops of its
+  // synchronizer, so a request raised at the first cfg_clk edge after the
+  // release is taken at the third edge, one later than a request raised
+  // while the port runs. Its acknowledge is therefore at least one cfg_clk
+  // cycle later than that of the fastest other access of the run.
+  int idle_access_edges = -1;
+  int released_access_edges [$];
+  realtime released_access_time [$];
+
   task automatic access(input bit write, input logic [11:0] address, input logic [31:0] data,
                         output logic [31:0] read_data);
     int waited;
+    bit released;
     @(posedge cfg_clk);
+    released = cfg_rst_n === 1'b1 && cfg_last_release >= 0.0
+               && $realtime - cfg_last_release > 0.5
+               && $realtime - cfg_last_release < CFG_PERIOD_NS;
     reg_req <= 1;
     reg_we <= write;
     reg_addr <= address;
@@ -678,6 +696,12 @@ module tb;
         abort($sformatf("no reg_ack for the access to %h", address));
     end while (reg_ack !== 1'b1);
     ack_cycle = cycle;
+    if (released) begin
+      released_access_edges.push_back(waited);
+      released_access_time.push_back($realtime);
+    end else if (idle_access_edges < 0 || waited < idle_access_edges) begin
+      idle_access_edges = waited;
+    end
     read_data = reg_rdata;
     reg_req <= 0;
     waited = 0;
@@ -1099,6 +1123,21 @@ module tb;
       fail("output compared before the first COMMIT was acknowledged");
   endtask
 
+  task automatic check_released_accesses();
+    int fastest;
+    fastest = -1;
+    foreach (released_access_edges[i]) begin
+      if (fastest < 0 || released_access_edges[i] < fastest)
+        fastest = released_access_edges[i];
+      if (idle_access_edges >= 0 && released_access_edges[i] < idle_access_edges + 1)
+        fail($sformatf("access raised at the first cfg_clk edge after a configuration reset acknowledged at %0.1f ns after %0d edges, below %0d",
+                       released_access_time[i], released_access_edges[i],
+                       idle_access_edges + 1));
+    end
+    $display("checked %0d accesses raised at the first cfg_clk edge after a configuration reset, fastest %0d edges against %0d for the fastest other access",
+             released_access_edges.size(), fastest, idle_access_edges);
+  endtask
+
   // register sequence
   initial begin
     #1;
@@ -1218,6 +1257,7 @@ module tb;
           $readmemh({"tests/cases/", test_name, "/dram_expect.hex"}, image);
           check_image(meta[5]);
           check_prefetch();
+          check_released_accesses();
           if (power_up_mode == POWER_UP_CFG_FIRST)
             check_power_up_effect();
           $display("checked %0d output beats, %0d latencies, %0d DRAM lines, %0d windows",
