@@ -276,6 +276,21 @@ synthesis (Turtledove-HDR specification, speed grade for 1080p120). The
 speed grade takes the respin's place on the main line, and its warnings are
 held by ``make check-140-warnings``.
 
+Speed grade's testbench
+-----------------------
+
+The speed grade's testbench and DRAM model are generated from the released
+ones by ``tb/make_bench_140.py`` (Turtledove-HDR verification, speed grade for
+1080p120). ``make check-bench-140`` generates both again and compares them
+with the committed copies. It holds the testbench to the released testbench
+with its ``dut`` module changed and the 4K testbench's release check of the
+configuration port inserted, and the DRAM model to the released model with
+its bounds on reads in flight raised. Every changed block must be found
+exactly once in the released file, or the script stops. ``make
+check-bench-140-selftest`` raises the latency bound of a copy of the
+testbench from 18 to 19 and passes only when the check rejects the copy.
+Both pass on the committed files.
+
 The 4K derivative
 -----------------
 

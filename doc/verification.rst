@@ -1245,15 +1245,24 @@ Speed grade for 1080p120
 
 ``turtledove_hdr_140`` has the ports, registers and results of
 ``turtledove_hdr``, so it is verified by copies of the released testbench
-and DRAM model that differ only in the top and in the bounds on reads in
-flight, on the released cases and four of its own.
+and DRAM model, on the released cases and four of its own. The copies
+differ from the released files in the top, in the release check of the
+configuration port and in the bounds on reads in flight.
 ``tb/make_bench_140.py`` writes both copies from the released files, and
 each begins with a line that says so:
 
 - ``tb/tb_turtledove_hdr_140.sv`` is the released testbench with the module
-  of its ``dut`` changed to ``turtledove_hdr_140``. Every other check and
-  figure is the released one, the latency bound of 18 cycles included,
-  counted in ``pix_clk`` cycles at the period that ``+period_ns`` gives.
+  of its ``dut`` changed to ``turtledove_hdr_140`` and with the release
+  check of the 4K testbench (derivative for 4K frames, above). An access
+  raised at the first ``cfg_clk`` edge after a configuration reset is
+  released must be acknowledged at least one ``cfg_clk`` cycle later than
+  the fastest other access of the run, as the interface description
+  requires (Turtledove-HDR interface, resets). The script inserts the 4K
+  testbench's timing of each access in the ``access`` task, its judgement
+  at the end of the run and its failure message, word for word. Every
+  other check and figure is the released one, the latency bound of 18
+  cycles included, counted in ``pix_clk`` cycles at the period that
+  ``+period_ns`` gives.
 - ``tb/axi_dram_model_140.sv`` is the released DRAM model with its bound on
   reads in flight raised from eight bursts and 64 words to ten bursts and 80
   words, the speed grade's reader limits (Turtledove-HDR specification,
@@ -1262,7 +1271,10 @@ each begins with a line that says so:
 
 ``make check-bench-140`` runs the script with ``--check``, which compares
 both committed files with the text that it generates from the released
-ones and exits with 1 on a difference. ``make check-bench-140-selftest``
+ones and exits with 1 on a difference. Each change is a block of whole lines
+of the released file, and the script stops when a block is not found there
+exactly once, so a change of the released file near an inserted block
+cannot pass unseen. ``make check-bench-140-selftest``
 changes the latency bound of a copy of the testbench from 18 to 19 and
 passes only when the script rejects the copy with the line
 ``tb/tb_turtledove_hdr_140.sv differs from its generated text``. CI runs
@@ -1341,12 +1353,16 @@ takes 1.6 s, and all pass with a latency of at most 18 cycles.
 Mutants
 ~~~~~~~
 
-The sign-off's mutant check on commit ``3eb3c4b`` caught 25 of 30 mutants
-over all modules and 19 of 20 in control logic, against bars of 26 and 14
-(85% and 70%). Coverage stayed at 100% of lines (969 of 969) and 99.7% of
-branches (350 of 351), the missed branch being the test-mode branch of the
-reset synchronizer. With the released ``malformed`` run in place of
-``malformed_140`` the check caught 23 of 30 and 18 of 20 on the same RTL.
+The sign-off's mutant check on commit ``0103dab`` caught 26 of 30 mutants
+over all modules and 19 of 20 in control logic (one more proved equivalent),
+against bars of 26 and 14 (85% and 70%). The sign-off's mutant check on
+commit ``3eb3c4b``, before the release check, caught 25 of 30 and 19 of 20.
+Coverage stayed at 100% of lines (969 of 969) and 99.7% of branches (350 of
+351), the missed branch being the test-mode branch of the reset
+synchronizer. With the released ``malformed`` run in place of
+``malformed_140`` the check caught 23 of 30 and 18 of 20 on the RTL of
+commit ``3eb3c4b``.
+
 ``malformed_140`` catches three mutants that the released case leaves
 alive. That case's frames are 96 pixels wide, so a flush over the rest of
 row 0 ends within the drain, its frame without ``tuser`` follows faults
@@ -1362,9 +1378,55 @@ that have already set ``FRAME_ERROR``, and none of its frames ends at beat
 - ``abort_halt`` stuck at 0, with which the frame broken at beat 5 of row
   0 runs a flush pass over the rest of the row and ``BUSY`` still reads 1.
 
-The bar over all modules is therefore still missed by one mutant. None of
-the six survivors below can be told apart from the RTL by a legal input of
-the released testbench.
+The release check catches the first flop of the configuration reset
+synchronizer without reset (mutant 11 of the draw). The port then leaves
+reset one ``cfg_clk`` edge early, and an access raised at the first edge
+after a release is acknowledged after 5 edges, as fast as one made while the
+port runs. The sign-off's check stops at ``backpressure`` with ``+seed=1``,
+whose first access after the power-up is such an access. Run alone on the
+mutant bench, the same run fails with one error and passes with no mutant,
+and ``resets`` and ``reset_handshake`` fail as well::
+
+    ERROR at 101134.3 ns: access raised at the first cfg_clk edge after a configuration reset acknowledged at 313.7 ns after 5 edges, below 6
+    BENCH FAIL backpressure: 1 errors
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Run
+     - Accesses checked
+     - Fastest (edges)
+     - Fastest other access (edges)
+   * - ``reset_handshake``
+     - 118
+     - 6
+     - 5
+   * - ``resets``
+     - 3
+     - 6
+     - 5
+   * - ``workload_140``, ``backpressure`` (seed 1), ``settings``,
+       ``malformed_140``, ``tall``, ``axi_errors``
+     - 1 each
+     - 7
+     - 5
+   * - ``backpressure`` (seed 2), ``limits``, ``saturation``,
+       ``throughput_140``
+     - 0
+     -
+     - 5
+
+The table gives the counts that the twelve runs printed on the RTL in the
+sign-off's bench check on commit ``0103dab``.
+In six runs the one access is the first after the power-up. The runs whose
+power-up releases the configuration reset first, and ``limits`` and
+``throughput_140``, raise no request at the first edge after a release, and
+a run passes when it checks none, as in the 4K testbench. On the mutant
+bench ``reset_handshake`` fails with 99 errors and ``resets`` with 2.
+
+The bar over all modules is therefore met. None of the five survivors
+below can be told apart from the RTL by a legal input.
 
 .. list-table::
    :header-rows: 1
@@ -1384,15 +1446,6 @@ the released testbench.
      - It is bit 31 of an accumulator word, in the old motion field, which
        the blend replaces with the new motion bin. No output beat or DRAM
        word depends on it.
-   * - First flop of the configuration reset synchronizer without reset
-     - The port leaves reset one ``cfg_clk`` edge early and performs every
-       access with the same address and data. The interface description
-       forbids the early edge, and the 4K testbench checks it on the same
-       synchronizer, but the released testbench judges values and not the
-       edge of ``reg_ack``. A value could differ only where an access
-       meets a frame start within that edge, and the outcome would then
-       rest on the access's cycle count, which the description does not
-       give.
    * - The read, capture and delay-write terms of ``cache_idle`` dropped
        from the drain check
      - The terms are high in the four cycles after a read issue. At the end
