@@ -23,7 +23,7 @@ signoff_verdict() {
 
 mkdir -p build/ci
 
-step "speed grade's testbench is the locked one with its top renamed" make check-bench-140
+step "speed grade's testbench and DRAM model are the locked ones with their stated changes" make check-bench-140
 step "bench copy check rejects another change" make check-bench-140-selftest
 step "sign-off: lock, design, bench, coverage, mutants" \
     signoff_verdict "$config" build/ci/function.log --only lock,design,bench,coverage,mutants --out build/ci/function
