@@ -295,7 +295,11 @@ run against the RTL.
        at the slow corner (``make report-port-paths``), the sign-off's
        timing of the same layout
      - synthesis at 7.142 ns: worst ``m_axis_tready`` path +0.80 ns before
-       the fix, +1.96 ns after it (commit ``88fa886``); layout not run yet
+       the fix, +1.96 ns after it (commit ``88fa886``). Layout at the slow
+       corner: +0.671 ns placed and +0.731 ns final on the released RTL
+       (run 43), +1.441 ns placed and +0.968 ns final on the speed grade's
+       RTL (run 47), where every port group meets its budget by +0.616 ns
+       or more (``m_axi_wready``) on the final layout
    * - G2
      - The 4K plan keeps ``rtl/`` at its defaults equivalent to release
        1.3's RTL, and ``make signoff`` runs that equivalence. Balancing the

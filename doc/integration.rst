@@ -418,7 +418,52 @@ can stall the input. The write side is sized for write responses of 70
 cycles, at which at most 9 of the 32 bursts that may await a response wait
 at full rate, and the speed grade's testbench cases use that response.
 
-The outline follows the released rule from the speed grade's own netlist,
-with the L of SRAMs around the 250 x 250 um keep-out at the north-east
-corner. The macro is placed in orientation N only, and its pins lie on the
-edges of the placement table above.
+The macro is a 2,186.88 x 1,640.10 um rectangle (3,586,703 um2), the
+outline that the released rule gives from the speed grade's first synthesis
+(Turtledove-HDR specification, speed grade for 1080p120), with the L of
+SRAMs around the 250 x 250 um keep-out at the north-east corner. It is placed
+in orientation N only. The supply straps keep the released width, pitch and
+offsets, ending 10.08 um inside the west and east edges. The pins stand on
+the edges of the placement table above, on the same layers as those of the
+4K part, at these spans of the final layout (from the lower-left corner of
+the outline, in um, read from the final DEF of run 47):
+
+=====  ====  ======================  ==============================================
+Edge   Pins  Span                    Pins
+=====  ====  ======================  ==============================================
+west   58    y 643.9 to 1,125.2      pixel input stream, ``pix_clk`` (at 820.3),
+                                     ``pix_rst_n``, ``test_mode``, ``scan_en``,
+                                     ``scan_out``
+west         y 1.7 to 4.6            ``scan_in``, and the unread bits 14, 15 and
+                                     28 to 31 of ``s_axis_tdata``
+west         y 1,638.4               the unread bits 12 and 13 of
+                                     ``s_axis_tdata``
+east   52    y 228.9 to 289.0        output stream, below the keep-out
+south  352   x 293.3 to 1,537.4      AXI4 master
+north  81    x 1,877.3 to 1,933.0    register port, ``cfg_clk``, ``cfg_rst_n``,
+                                     west of the keep-out
+=====  ====  ======================  ==============================================
+
+The clock insertion delay at the slow corner is 1.866 to 2.355 ns at the
+flops, 1.386 to 1.570 ns at the SRAMs and 0.750 to 0.784 ns on ``cfg_clk``
+(0.794 to 1.007 ns, 0.597 to 0.690 ns and 0.329 to 0.338 ns at the fast
+corner), and every clock-tree pin sees an edge within 0.288 ns at the slow
+corner, measured on the final layout of run 47 by the project's clock
+measurement. The scan chains are eight on ``pix_clk`` of 1,465 or 1,466
+flops and one on ``cfg_clk`` of 81.
+
+The standard cells draw the power below on the speed grade's workload,
+clocked at 7.142 ns (project power measurement on the final layout of run
+47, activity from a simulation without cell delays).
+
+=======================  =========  ===========  ========  ===========  ==============
+Corner                   Full load  Partial      Idle      Idle / full  Partial / full
+=======================  =========  ===========  ========  ===========  ==============
+slow, 1.08 V, 125 C      32.19 mW   12.64 mW     4.08 mW   12.7%        39.3%
+typical, 1.20 V, 25 C    38.25 mW   15.14 mW     5.03 mW   13.2%        39.6%
+=======================  =========  ===========  ========  ===========  ==============
+
+The partial load lies 0.4 points under its limit of 40% at the typical
+corner. The SRAMs read within 0.36 ns of the period at the slow corner with
+the late derate (Turtledove-HDR measurements, SRAM access), so the speed
+grade has no margin for a faster pixel clock.

@@ -53,6 +53,11 @@ Run    Record                  Stage reached  WNS         TNS     Hold    Overfl
 40     19_eco_rehearsal_4k     ECO groups     +0.493      0       +0.136             0                    9b7fcee
 41     20_signoff_4k           sign-off       +0.493      0       +0.136             0      54.2%         862016d
 42     21_release_2_0          sign-off       +0.493      0       +0.136  0 (3)      0      54.2%         7779bea
+43     22_trial_140            final          -0.029              +0.141                                  42feb3e
+44     22_trial_140            final          -0.057                                                      83fba22
+45     22_trial_140            final          +0.431      0       +0.141  0 (33)                          8ea5695
+46     22_trial_140            final          +0.373      0       +0.141  0 (2)      0      52.65%        fdd5dc6
+47     23_signoff_140          sign-off       +0.633      0       +0.133  0 (1)      0      55.2%         a171f2d
 =====  ======================  =============  ==========  ======  ======  =========  =====  ============  =======
 
 Run 2 had a pixel-clock latency of 2.59 to 4.48 ns and was not routed. Run 4
@@ -142,7 +147,17 @@ respin, each with SIGNOFF PASS and every project check (record 21). Its row
 gives the 4K part; release 1.3 came out as run 34 (+0.451, +0.132, 0 (2))
 and the respin as run 38 (+0.757, +0.142, overflow 0 (1), 54.6%).
 
+Runs 43 to 46 are the speed grade's trial at 7.142 ns, from the released RTL
+to its frozen RTL (record 22), with the flow's final figures; run 45 ran at
+four threads, and the TNS, hold and overflow that are blank were not
+recorded. Run 46's area is the floorplan check's starting utilization. Run
+47 is the speed grade's layout after the writer's reset fix, signed off on
+the working checkout, with the sign-off's setup and hold (record 23); its
+sign-off failed only the mutant check, before the speed grade's malformed
+case and release check, and the record, which had no row yet.
+
 ``layout.png`` shows run 34, which looks as run 28, and ``layout_4k.png`` the
-4K part's final DEF of runs 41 and 42, the same file in both
+4K part's final DEF of runs 41 and 42, the same file in both, and
+``layout_140.png`` the speed grade's final DEF of run 47
 (``scripts/layout_picture.py`` on the final DEF; drawn again from run 42's
 DEF, the picture came out byte for byte the same).
