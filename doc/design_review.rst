@@ -335,7 +335,11 @@ run against the RTL.
        (``pixels_per_cycle`` of 2.0 in every full-rate frame) on the speed
        grade's RTL and netlists
      - 2.0 on the RTL of ``ecd88db``, where the released limits give 1.84
-       (1.75 at 112); not run yet on the final RTL and netlists
+       (1.75 at 112). On the RTL of ``a171f2d`` and run 47's netlists the
+       sign-off's twelve runs gave 2.0 pixels a cycle in every run, a frame
+       gap of at most 2,528 cycles and a latency of at most 18 cycles, and
+       its goals on them passed. ``throughput_140_margin`` at 112 cycles
+       gave 2.0 on the same RTL in the sign-off's bench build
 
 The review of the speed grade also recomputed the frame budget, the read
 latency in cycles, the writer's bursts against a 70-cycle response, the

@@ -223,16 +223,19 @@ has no data pin, when a pin does not give both arcs, and when no macro is
 found. ``make check-sram-access-selftest`` appends a ``pix_clk`` of 6.5 ns
 to a copy of the constraints and passes only when all six macros fail.
 
-The check was run on a trial layout of the speed grade at 7.142 ns, and on
-the final layout of release 2.0 with a 7.142 ns clock appended to that
-tree's constraints. The table gives the worst macro of each kind, with its
-clock slew and delays in ns and its load in fF.
+The check was run on a trial layout of the speed grade at 7.142 ns (run 43),
+on its final layout of run 47, and on the final layout of release 2.0 with a
+7.142 ns clock appended to that tree's constraints. The table gives the
+worst macro of each kind, with its clock slew and delays in ns and its load
+in fF.
 
 ========================  =======================  ======  =====  =====  ========  ======  ======
 Layout                    Macro                    Slew    Load   Delay  Derated   Margin  Result
 ========================  =======================  ======  =====  =====  ========  ======  ======
 speed grade, trial        512x64, five             0.058   10.34  6.460  6.783     0.359   pass
 speed grade, trial        512x16                   0.054   7.03   6.283  6.597     0.545   pass
+speed grade, run 47       512x64, five             0.057   9.58   6.458  6.781     0.361   pass
+speed grade, run 47       512x16                   0.054   8.57   6.287  6.602     0.540   pass
 release 2.0               1024x64, five            0.062   11.41  7.329  7.695     -0.553  fail
 release 2.0               1024x16                  0.055   8.38   7.161  7.519     -0.377  fail
 ========================  =======================  ======  =====  =====  ========  ======  ======
@@ -555,9 +558,11 @@ The speed grade
 pixel period is 7.142 ns for that top. The power measurement runs the speed
 grade's testbench (``tb_turtledove_hdr_140.sv``, top ``tb``) and its
 workload case ``workload_140``, at a read latency of 106 cycles and write
-responses of 70, and the ratios keep their limits. The floorplan check
-holds the outline that the floorplan derives from the speed grade's netlist
-to 4:3, its area to the 3,900,000 um2 of the specification and the starting
-utilization to 52%. Beside the released
+responses of 70, with ``pix_clk`` at the speed grade's own 7.142 ns
+(``+period_ns``, taken from its design description), since the testbench
+clocks it at 8.333 ns unless told, and the ratios keep their limits. The
+floorplan check holds the frozen outline, 2,186.88 x 1,640.10 um, to 4:3,
+its area to the 3,900,000 um2 of the specification and the starting
+utilization to 52% within one point (52.65% on run 47). Beside the released
 measurements the speed grade has the SRAM access check and the port-path
 report (above).
