@@ -4,9 +4,9 @@ Metal-only ECOs
 A metal-only ECO changes the function of the routed block by rewiring spare
 cells, and leaves the base layers as they are: every cell, its place and the
 fill. Each ECO is a change file in this folder. The layout stage
-``flow/metal_eco.tcl`` applies it to the final database of release 1.2, or
-of the 4K derivative (below), and writes the result to a build folder of its
-own::
+``flow/metal_eco.tcl`` applies it to the final database of release 1.2, of
+the 4K derivative or of the speed grade (below), and writes the result to a
+build folder of its own::
 
     make metal-eco ECO=eco/rehearsal.eco
 
@@ -170,6 +170,22 @@ Its ``[frozen]`` table starts from the derivative's final DEF. The
 rehearsal moves the NOR gate that drives
 ``u_core.u_reg_file.noise_write[0]`` to ``spare_reg_file_nor2_0``, 34 um
 away, and touches two cells and five nets.
+
+The speed grade
+---------------
+
+``make metal-eco-140 ECO=eco/NAME.eco`` makes a change in metal alone on the
+speed grade's routed layout, ``build/turtledove_hdr_140``, into
+``build/turtledove_hdr_140_NAME``, and takes ``rehearsal_140.eco`` without
+ECO. ``make eco-rehearsal-140`` runs it on that file, compares the GDS with
+the speed grade's own, checks the stage's warnings and runs the groups of
+``signoff/turtledove_hdr_140_rehearsal.toml`` as the other rehearsals do.
+The speed grade has the released spare cells under the same names. The
+rehearsal moves the NOR gate that drives
+``u_core.u_row_cache.ring_write_ptr[1]`` to ``spare_row_cache_nor2_4``,
+12 um away, and touches two cells and five nets. A first choice in the
+register file, 37 um from its spare, left one short that the router could
+not clear among the held wires, and the stage stopped at extraction.
 
 Release 1.3: the previous-code write of row 0
 ---------------------------------------------
