@@ -418,7 +418,7 @@ can stall the input. The write side is sized for write responses of 70
 cycles, at which at most 9 of the 32 bursts that may await a response wait
 at full rate, and the speed grade's testbench cases use that response.
 
-The macro is a 2,186.88 x 1,640.10 um rectangle (3,586,703 um2), the
+The macro is a 2,186.88 x 1,640.10 um rectangle (3,586,702 um2), the
 outline that the released rule gives from the speed grade's first synthesis
 (Turtledove-HDR specification, speed grade for 1080p120), with the L of
 SRAMs around the 250 x 250 um keep-out at the north-east corner. It is placed

@@ -40,7 +40,7 @@ Item                                        Value
 standard cells, flops at scan-flop area     999,430 um2
 five 512x64 and one 512x16 SRAM             795,821 um2
 die, height on the row grid, 4:3            2,186.88 x 1,640.10 um
-die area                                    3,586,703 um2 (at most 3,900,000)
+die area                                    3,586,702 um2 (at most 3,900,000)
 core less keep-out                          3,448,046 um2
 starting utilization, run 46                52.65% (52% within 1 point)
 ==========================================  ==================
