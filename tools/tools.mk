@@ -22,7 +22,7 @@ endef
 # and $(4) a build folder other than the main one.
 define lay_out
 	@mkdir -p $(or $(4),$(BUILD))/logs
-	BUILD_DIR=$(or $(4),$(BUILD)) SDC_FILE=$(SDC) THREADS=$(THREADS) LAYOUT_HOOKS=tools/layout_hooks.tcl $(3) $(LAYOUT) $(1) 2>&1 | tee $(or $(4),$(BUILD))/logs/$(2).log
+	LAYOUT_DESIGN=$(DESIGN) BUILD_DIR=$(or $(4),$(BUILD)) SDC_FILE=$(SDC) THREADS=$(THREADS) LAYOUT_HOOKS=tools/layout_hooks.tcl $(3) $(LAYOUT) $(1) 2>&1 | tee $(or $(4),$(BUILD))/logs/$(2).log
 	! grep -E '$(SDC_WARNINGS)' $(or $(4),$(BUILD))/logs/$(2).log
 endef
 
