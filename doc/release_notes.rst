@@ -1,6 +1,131 @@
 Turtledove-HDR release notes
 ============================
 
+Release 3.0
+-----------
+
+Release 3.0 is the speed grade ``turtledove_hdr_140``: the 1080p part with
+``pix_clk`` at 140 MHz in ``func`` for 1080p120 sensors, a third macro beside
+release 1.3 (``turtledove_hdr``, 120 MHz) and release 2.0
+(``turtledove_hdr_4k``), which stay as released (Turtledove-HDR
+specification, speed grade for 1080p120). Its RTL freeze is commit
+``fdd5dc6``, and one RTL change followed it for a failing test (commit
+``a171f2d``, below). The release run, ``make signoff RECORD=1`` from a clean
+checkout of the last commit, is still to be made. Run 48, the same command
+at eight threads and twelve jobs on a clean clone of ``3d5d85d`` with
+``build/`` linked to an empty folder, signed off release 1.3 and release
+2.0 from their trees with their checksums and the speed grade, each with
+SIGNOFF PASS, and failed one project check of release 1.3 (run record 23).
+That check built the main line's floorplan with release 1.3's settings in
+a clean checkout, which ``ed772ba`` fixes.
+
+What changed from release 2.0:
+
+- Every AXI and stream ready and valid input reaches only a register, a
+  register enable or a clock-gate enable through at most one gate (design
+  review G1). A burst is issued only into an empty address register, so
+  ``m_axi_arready`` and ``m_axi_awready`` drive only their valid flops. The
+  read channel is registered behind a capture register whose clock gate
+  ``m_axi_rvalid`` enables alone. The writer's next values are formed both
+  ways from flops and ``m_axi_wready`` selects between them. The output
+  stage writes every beat at its queue's tail, so ``m_axis_tready`` only
+  decides the load, and the input stage forms its next valids and enables
+  from flops. On run 47 every port group meets its budget by +0.616 ns or
+  more at the slow corner.
+- The reads in flight are the parameters ``READ_WORDS_IN_FLIGHT`` and
+  ``READ_BURSTS_IN_FLIGHT`` of ``turtledove_hdr`` (64 words in eight bursts by
+  default, as released). The speed grade sets 80 words in ten bursts, which
+  cover the DRAM's 750 ns, 105 cycles at the port, and the cycle that the
+  registered read channel adds (design review G3).
+- The blend path is balanced across stages 8 to 11: the alpha table is read
+  in stage 8, the product is reduced to a sum and a carry word in stage 9,
+  and stages 10 and 11 are single 24-bit additions. The lanes keep their
+  stages, so no output leaves more than 18 cycles after its input beat.
+- The writer's FIFO clock gate opens in reset, as its slot gate already
+  did. The resets run from a random start, with the synchronized reset low
+  from time zero, left the writer's entry count of power-up in place and
+  never started a frame, at 3 of 40 simulator seeds on the speed grade and 6
+  of 40 on ``rtl/`` at its defaults. The asynchronous clear acts on its
+  level in the cells, so this concerns the RTL's simulation. The RTL of
+  release 1.3 and that of release 2.0 at its 1080p defaults fail the same 6
+  seeds. Both layouts stay as released.
+- The outline is the one that the released rule gives from the speed
+  grade's first synthesis, 2,186.88 x 1,640.10 um (3,586,702 um2, at most
+  3,900,000), frozen in the flow's settings. The 4K part's outline is frozen
+  there too.
+- The speed grade's testbench and DRAM model are generated from the locked
+  ones: the testbench changes its top and takes the 4K testbench's check of
+  the configuration port's release, and the model allows 80 words in ten
+  bursts. New cases run the workload and the throughput widths at a read
+  latency of 106 cycles with write responses of 70, the throughput widths
+  at 112, and malformed frames at the speed grade's latencies
+  (Turtledove-HDR verification, speed grade's testbench).
+- New project checks: every SRAM's clock-to-output at the slow corner with
+  the late derate, at its routed clock slew and load, against the period
+  (``make check-sram-access``, rejecting a 6.5 ns clock); the port paths
+  against their budgets on the placed and final layouts; the power
+  measurement at the checked part's own pixel period.
+- Release 2.0 is rebuilt by its release commit's own make and held to its
+  synthesized netlist's and final DEF's checksums, as release 1.3 is. The
+  120 MHz respin of ``rtl/`` and the equivalence of ``rtl/`` at its defaults
+  with release 1.3's RTL are retired (design review G2), and ``make`` has a
+  sign-off target for each layout.
+- A metal-only ECO rehearsal on the speed grade's routed layout moves a row
+  cache NOR gate to a spare 12 um away, and its own configuration judges it
+  in the same groups as the released rehearsals.
+
+Figures of the speed grade from run 48 (sign-off command's timing, drop and
+size; the project's measurements of run 47's layout, which has the same
+final DEF, for clock, power and SRAM access), beside release 1.3 (run 42).
+Power ratios are at the slow corner with the typical one in brackets.
+
+=======================================  ===================  ================  ================
+Target                                   Specification        Speed grade       1080p, 1.3
+=======================================  ===================  ================  ================
+``pix_clk``                                                   140 MHz           120 MHz
+setup, ``func``, slow corner             goal +0.10 ns        +0.633 ns         +0.451 ns
+setup, ``shift``, slow corner            25 MHz               +0.827 ns         +1.695 ns
+hold, both modes, fast corner            goal +0.10 ns        +0.133 ns         +0.132 ns
+pixel-clock insertion, slow              at most 2.7 ns       1.386-2.355 ns    1.315-2.319 ns
+clock-tree pin transition, slow          at most 0.5 ns       0.288 ns          0.317 ns
+SRAM clock-to-output, slow, derated      below the period     6.781 ns
+static IR drop per rail                  at most 3%           0.109%            0.093%
+full load, standard cells, slow                               32.19 mW          26.69 mW
+idle over full load                      at most 15%          12.7% (13.2%)     11.6% (12.0%)
+one beat in four over full load          at most 40%          39.3% (39.6%)     38.2% (38.5%)
+pixels a cycle, every run                2.0                  2.0               2.0
+output latency under its condition       at most 18 cycles    17, 18            17, 18
+frame gap                                within blanking      1,055 cycles      1,045 cycles
+die area                                 locked goal          3,586,702 um2     3,590,902 um2
+placed cells                             at most 60,000       50,864            48,963
+mutants, all and control                 85% and 70%          86.7%, 95%        100%, 90%
+DRC and LVS                              clean                pass              pass
+=======================================  ===================  ================  ================
+
+The speed grade's frame gap is against the 129,867 cycles that a 1080p120
+frame leaves beyond its input beats, and its die goal is 3,900,000 um2.
+
+Known limits of release 3.0, besides those of releases 1.3 and 2.0 that
+still hold:
+
+- The locked testbench's DRAM model rejects more than 64 words or eight
+  bursts of reads in flight, the released reader's limits, so the locked
+  testbench cannot run the speed grade. The item stands open in
+  ``signoff/pending``, and the speed grade is judged by its own copy.
+- The SRAMs read within 0.36 ns of the 7.142 ns period at the slow corner
+  with the late derate, by the project's check on the kit's Liberty
+  models, so the speed grade has no margin for a faster clock.
+- The partial load is 39.6% of full load at the typical corner and 39.3% at
+  the slow one, 0.4 points under its limit.
+- Mutants on the speed grade are exactly at the bar, 26 of 30 over all
+  modules; the four survivors and the control survivor are argued in
+  Turtledove-HDR verification.
+- The released 1080p testbench clocks ``pix_clk`` at 8.333 ns unless told.
+  The sign-off runs the speed grade's runs at 7.142 ns, as does the power
+  measurement, while the project's other simulation checks of the speed
+  grade (scan shift, four-state reset and SRAM checks, previous-code check)
+  run at 8.333 ns, where only cycles matter to them.
+
 Release 2.0
 -----------
 

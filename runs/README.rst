@@ -58,6 +58,7 @@ Run    Record                  Stage reached  WNS         TNS     Hold    Overfl
 45     22_trial_140            final          +0.431      0       +0.141  0 (33)                          8ea5695
 46     22_trial_140            final          +0.373      0       +0.141  0 (2)      0      52.65%        fdd5dc6
 47     23_signoff_140          sign-off       +0.633      0       +0.133  0 (1)      0      55.2%         a171f2d
+48     23_signoff_140          sign-off       +0.633      0       +0.133  0 (1)      0      55.2%         3d5d85d
 =====  ======================  =============  ==========  ======  ======  =========  =====  ============  =======
 
 Run 2 had a pixel-clock latency of 2.59 to 4.48 ns and was not routed. Run 4
@@ -155,6 +156,10 @@ recorded. Run 46's area is the floorplan check's starting utilization. Run
 the working checkout, with the sign-off's setup and hold (record 23); its
 sign-off failed only the mutant check, before the speed grade's malformed
 case and release check, and the record, which had no row yet.
+Run 48 is ``make signoff THREADS=8 JOBS=12 RECORD=1`` on a clean clone of
+``3d5d85d``: SIGNOFF PASS on the three layouts, and one project check of
+release 1.3 failed by a make-file fault, since fixed (record 23). Its row
+gives the speed grade.
 
 ``layout.png`` shows run 34, which looks as run 28, and ``layout_4k.png`` the
 4K part's final DEF of runs 41 and 42, the same file in both, and

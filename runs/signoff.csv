@@ -22,6 +22,29 @@ turtledove_hdr,setup_slack_ns,0.451087
 turtledove_hdr,synth_cells,37647
 turtledove_hdr,timed_endpoints,53079
 turtledove_hdr,wire_length_um,3.82172e+06
+turtledove_hdr_140,bench_frame_gap_cycles,1055
+turtledove_hdr_140,bench_full_from_ns,15501.7
+turtledove_hdr_140,bench_full_to_ns,218084
+turtledove_hdr_140,bench_idle_from_ns,460584
+turtledove_hdr_140,bench_idle_to_ns,480584
+turtledove_hdr_140,bench_max_latency_cycles,17
+turtledove_hdr_140,bench_partial_from_ns,225619
+turtledove_hdr_140,bench_partial_to_ns,452621
+turtledove_hdr_140,bench_pixels_per_cycle,2
+turtledove_hdr_140,cell_area_um2,1.1401e+06
+turtledove_hdr_140,core_area_um2,3.50541e+06
+turtledove_hdr_140,die_area_um2,3.5867e+06
+turtledove_hdr_140,excepted_endpoints,11676
+turtledove_hdr_140,exceptions,19
+turtledove_hdr_140,hold_slack_ns,0.133092
+turtledove_hdr_140,max_delays_ns,7.142
+turtledove_hdr_140,multicycles,3
+turtledove_hdr_140,period_ns,7.142
+turtledove_hdr_140,power_mw,81.0532
+turtledove_hdr_140,setup_slack_ns,0.633111
+turtledove_hdr_140,synth_cells,38764
+turtledove_hdr_140,timed_endpoints,53589
+turtledove_hdr_140,wire_length_um,3.8306e+06
 turtledove_hdr_4k,bench_frame_gap_cycles,1429
 turtledove_hdr_4k,bench_full_from_ns,15522.1
 turtledove_hdr_4k,bench_full_to_ns,737946
@@ -45,26 +68,3 @@ turtledove_hdr_4k,setup_slack_ns,0.492977
 turtledove_hdr_4k,synth_cells,37795
 turtledove_hdr_4k,timed_endpoints,53239
 turtledove_hdr_4k,wire_length_um,3.8753e+06
-turtledove_hdr_respin,bench_frame_gap_cycles,1045
-turtledove_hdr_respin,bench_full_from_ns,15522.1
-turtledove_hdr_respin,bench_full_to_ns,248299
-turtledove_hdr_respin,bench_idle_from_ns,529955
-turtledove_hdr_respin,bench_idle_to_ns,549955
-turtledove_hdr_respin,bench_max_latency_cycles,17
-turtledove_hdr_respin,bench_partial_from_ns,257008
-turtledove_hdr_respin,bench_partial_to_ns,520746
-turtledove_hdr_respin,bench_pixels_per_cycle,2
-turtledove_hdr_respin,cell_area_um2,1.11945e+06
-turtledove_hdr_respin,core_area_um2,3.50774e+06
-turtledove_hdr_respin,die_area_um2,3.5909e+06
-turtledove_hdr_respin,excepted_endpoints,11676
-turtledove_hdr_respin,exceptions,19
-turtledove_hdr_respin,hold_slack_ns,0.142118
-turtledove_hdr_respin,max_delays_ns,8.333
-turtledove_hdr_respin,multicycles,3
-turtledove_hdr_respin,period_ns,8.333
-turtledove_hdr_respin,power_mw,68.9444
-turtledove_hdr_respin,setup_slack_ns,0.756875
-turtledove_hdr_respin,synth_cells,37647
-turtledove_hdr_respin,timed_endpoints,53087
-turtledove_hdr_respin,wire_length_um,3.77492e+06
