@@ -101,3 +101,47 @@ typical corner, against 37.55 mW, 11.8% and 38.7% at 7.142 ns.
 
 The partial-load ratio lies 0.4 points under its limit at the typical
 corner.
+
+Clean-checkout run
+------------------
+
+Run 48 is ``make signoff THREADS=8 JOBS=12 RECORD=1`` on a clean clone of
+``3d5d85d``, with ``build/`` linked to an empty folder, in 211
+minutes. It rebuilt release 1.3 from its release trees and release 2.0 from
+its tree, each held to its checksums, and laid out the speed grade with the
+same final DEF as run 47 (``77b20a97...``). The sign-off command gave SIGNOFF
+PASS on each of the three layouts (30, 29 and 29 checks), and its record
+added the speed grade's first rows to ``runs/signoff.csv``::
+
+    SIGNOFF PASS turtledove_hdr: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS turtledove_hdr_4k: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS turtledove_hdr_140: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The speed grade's figures equal run 47's (setup +0.633 ns, shift +0.827 ns,
+hold +0.133 ns, 50,864 placed cells, IR drop 0.109%), and its mutant check
+caught 26 of 30 over all modules and 19 of 20 in control logic. Of the
+project's steps, 88 passed and one failed: ``release: measurements
+reject bad layouts``. That step needs the main line's placed layout, which
+in a clean checkout it builds first, and the flow ran with the settings of
+release 1.3's design, which the release checks export, so the floorplan
+stopped on the speed grade's netlist::
+
+    [ERROR ORD-2010] No module turtledove_hdr has been read.
+
+Commit ``ed772ba`` gives every stage of the main line's layout its own
+design's settings. On a clean clone the same floorplan fails without it and
+builds with it. Because the make files changed after ``3d5d85d``, the
+release run is to be made again on the last commit.
+
+The last step of run 48 is the metal-only ECO rehearsal on the speed
+grade's layout (``make eco-rehearsal-140``, 20 minutes). The change file
+moves the NOR gate that drives ``u_core.u_row_cache.ring_write_ptr[1]`` to
+``spare_row_cache_nor2_4``, 12 um away, and the ECO stage routed it among
+the held wires with no violation. The GDS comparison found only Metal1 to
+Metal4 and Via1 to Via3 changed, and the rehearsal's own configuration
+passed its logic, placement, bench and goals, timing and routing groups
+with no cell added, removed, resized or moved and five nets rerouted, at
+the start layout's setup (+0.633 ns) and hold (+0.133 ns). A first change
+file in the register file, 37 um from its spare, left a short that the
+router could not clear among the held wires, and the stage stopped at its
+extraction, so it was replaced before the run.
