@@ -317,11 +317,11 @@ run against the RTL.
      - ``make signoff`` from a clean checkout: release 1.3, release 2.0 and
        ``turtledove_hdr_140``, with the released checksums and their
        negative tests
-     - run 48 on a clean clone of ``3d5d85d``: both releases rebuilt with
+     - run 49 on a clean clone of ``7659f79``: both releases rebuilt with
        their checksums and negative tests passing, SIGNOFF PASS on the
-       three layouts, one project check of release 1.3 failed by a
-       make-file fault fixed in ``ed772ba``; the run on the last commit is
-       still to be made
+       three layouts and every project check passing; run 48 on
+       ``3d5d85d`` before it failed one project check of release 1.3 by a
+       make-file fault, fixed in ``ed772ba``
    * - G3
      - The bench case ran at 103 cycles, the old 88 scaled, while the SoC's
        750 ns is 105 cycles at the port, and a registered AXI input adds

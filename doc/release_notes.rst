@@ -10,14 +10,15 @@ release 1.3 (``turtledove_hdr``, 120 MHz) and release 2.0
 (``turtledove_hdr_4k``), which stay as released (Turtledove-HDR
 specification, speed grade for 1080p120). Its RTL freeze is commit
 ``fdd5dc6``, and one RTL change followed it for a failing test (commit
-``a171f2d``, below). The release run, ``make signoff RECORD=1`` from a clean
-checkout of the last commit, is still to be made. Run 48, the same command
-at eight threads and twelve jobs on a clean clone of ``3d5d85d`` with
-``build/`` linked to an empty folder, signed off release 1.3 and release
-2.0 from their trees with their checksums and the speed grade, each with
-SIGNOFF PASS, and failed one project check of release 1.3 (run record 23).
-That check built the main line's floorplan with release 1.3's settings in
-a clean checkout, which ``ed772ba`` fixes.
+``a171f2d``, below). ``make signoff THREADS=8 JOBS=12 RECORD=1`` on a
+clean clone of ``7659f79``, with ``build/`` linked to an empty folder,
+signed off release 1.3 and release 2.0 from their trees with their
+checksums and the speed grade, each with SIGNOFF PASS, and every check of
+the project's own passed (run 49, run record 24). The release commit adds
+only that run's record and the documents to ``7659f79``. The same command
+on ``3d5d85d`` (run 48, run record 23) failed one project check of release
+1.3, which built the main line's floorplan with release 1.3's settings in a
+clean checkout; ``ed772ba`` fixes it.
 
 What changed from release 2.0:
 
@@ -74,9 +75,9 @@ What changed from release 2.0:
   cache NOR gate to a spare 12 um away, and its own configuration judges it
   in the same groups as the released rehearsals.
 
-Figures of the speed grade from run 48 (sign-off command's timing, drop and
-size; the project's measurements of run 47's layout, which has the same
-final DEF, for clock, power and SRAM access), beside release 1.3 (run 42).
+Figures of the speed grade from run 49 (the sign-off command's timing, drop
+and size, and the project's measurements on the same layout for clock, power
+and SRAM access), beside release 1.3 (run 42).
 Power ratios are at the slow corner with the typical one in brackets.
 
 =======================================  ===================  ================  ================

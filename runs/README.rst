@@ -59,6 +59,7 @@ Run    Record                  Stage reached  WNS         TNS     Hold    Overfl
 46     22_trial_140            final          +0.373      0       +0.141  0 (2)      0      52.65%        fdd5dc6
 47     23_signoff_140          sign-off       +0.633      0       +0.133  0 (1)      0      55.2%         a171f2d
 48     23_signoff_140          sign-off       +0.633      0       +0.133  0 (1)      0      55.2%         3d5d85d
+49     24_release_3_0          sign-off       +0.633      0       +0.133  0 (1)      0      55.2%         7659f79
 =====  ======================  =============  ==========  ======  ======  =========  =====  ============  =======
 
 Run 2 had a pixel-clock latency of 2.59 to 4.48 ns and was not routed. Run 4
@@ -160,6 +161,10 @@ Run 48 is ``make signoff THREADS=8 JOBS=12 RECORD=1`` on a clean clone of
 ``3d5d85d``: SIGNOFF PASS on the three layouts, and one project check of
 release 1.3 failed by a make-file fault, since fixed (record 23). Its row
 gives the speed grade.
+Run 49 is the same command on a clean clone of ``7659f79``, the release run
+of release 3.0: SIGNOFF PASS on the three layouts and every project check
+passing (record 24). Its row gives the speed grade, whose final DEF is that
+of runs 47 and 48.
 
 ``layout.png`` shows run 34, which looks as run 28, and ``layout_4k.png`` the
 4K part's final DEF of runs 41 and 42, the same file in both, and
