@@ -10,7 +10,11 @@ release 2.0 rebuilt from its release commit's tree, and the speed grade
 ``turtledove_hdr_140``. The release commit of release 3.0 adds only this
 record, the row of ``runs/README.rst`` and the documents to ``7659f79``; no
 file that the build, the flow or the checks read changed (``git diff
---stat 7659f79`` lists only ``README.rst``, ``doc/`` and ``runs/``).
+--stat 7659f79`` lists only ``README.rst``, ``doc/`` and ``runs/``). With
+the documents of ``c6ac730`` in, the same clone's ``make handoff THREADS=8``
+of the speed grade redid no stage of synthesis or layout (the power
+windows alone, with the same figures), and the final DEF kept its
+checksum.
 
 Layouts
 -------
