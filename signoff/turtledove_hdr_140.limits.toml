@@ -63,4 +63,4 @@ min = 2.0
 
 [[goal]]
 figure = "die_area_um2"
-max = 3900000
+max = 3586710
