@@ -1128,7 +1128,7 @@ measure-decaps: $(FINAL_LAYOUT)
 # run, with a table of every instance, and its reports must equal that run's.
 # The split must then reject a full-window table without its highest cell.
 POWER_SPLIT := $(POWER)/split
-POWER_SPLIT_ARGUMENTS = --results $(POWER_SPLIT) --corner slow --def $(FINAL_DEF) --synth $(CHECKED_SYNTH) \
+POWER_SPLIT_ARGUMENTS = --results $(POWER_SPLIT) --corner slow --def $(FINAL_DEF) --synth $(CHECKED_SYNTH) --scope "$(CHECKED_SCOPE)" \
 	--lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(CHECKED_SRAMS:%=$(KIT)/sg13g2_sram/lef/%.lef)
 
 .PHONY: power-split
@@ -1147,6 +1147,43 @@ power-split:
 		> $(POWER_SPLIT)/missing_cell.check 2>&1
 	grep -E '^FAIL: the groups sum to' $(POWER_SPLIT)/missing_cell.check
 	grep -E '^FAIL: the units sum to' $(POWER_SPLIT)/missing_cell.check
+
+# The cause record of the load-dependent power: both corners measured again
+# from the activity of the last measure-power run, with a table of every
+# instance, and the beats of each window counted on the same netlist run.
+# Its reports must equal that run's. The record must reject a count with a
+# window missing.
+POWER_CAUSES := $(POWER)/causes
+POWER_CAUSES_ARGUMENTS = --results $(POWER_CAUSES) --activity $(POWER) --def $(FINAL_DEF) --synth $(CHECKED_SYNTH) \
+	--scope "$(CHECKED_SCOPE)" --gates $(POWER_CAUSES)/gates.tsv \
+	--lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(CHECKED_SRAMS:%=$(KIT)/sg13g2_sram/lef/%.lef)
+POWER_WINDOW_ARGUMENTS = $(foreach window,full partial idle,$(foreach end,from to,\
+	+$(window)_$(end)_ns=$$(sed -n 's/^FIGURE $(window)_$(end)_ns //p' $(POWER)/workload.log)))
+
+.PHONY: power-causes power-causes-selftest
+power-causes power-causes-selftest: CHECK_TOP = tb_beats
+
+power-causes:
+	@mkdir -p $(POWER_CAUSES)
+	printf '%s\n' $$(cat $(POWER)/netlist.f) tb/power/beat_counts.sv > $(POWER_CAUSES)/netlist.f
+	$(ACTIVITY_SIMULATOR) -f $(POWER_CAUSES)/netlist.f +test=$(CHECKED_WORKLOAD) $(CHECKED_WORKLOAD_ARGS) \
+		$(POWER_WINDOW_ARGUMENTS) > $(POWER_CAUSES)/beats.log 2>&1
+	grep -q '^BENCH PASS$$' $(POWER_CAUSES)/beats.log
+	$(foreach corner,$(POWER_CORNERS),\
+		INSTANCE_POWER=1 $(call power_at_corner,$(corner),$(POWER)/workload.log,$(POWER_WINDOWS),$(POWER_CAUSES)) \
+			> $(POWER_CAUSES)/measure_$(corner).log 2>&1 || grep -q '^POWER FAIL ($(corner))' $(POWER_CAUSES)/measure_$(corner).log || exit 1;)
+	for report in $(foreach window,full partial idle,power_$(window).rpt power_$(window)_slow.rpt); do \
+		cmp $(POWER)/$$report $(POWER_CAUSES)/$$report || exit 1; \
+	done
+	python3 scripts/power_causes.py $(POWER_CAUSES_ARGUMENTS) --beats $(POWER_CAUSES)/beats.log \
+		| tee $(POWER_CAUSES)/causes.rst
+	grep -q '^POWER CAUSES PASS$$' $(POWER_CAUSES)/causes.rst
+
+power-causes-selftest:
+	grep -v '^BEATS partial ' $(POWER_CAUSES)/beats.log > $(POWER_CAUSES)/no_partial.log
+	! python3 scripts/power_causes.py $(POWER_CAUSES_ARGUMENTS) --beats $(POWER_CAUSES)/no_partial.log \
+		> $(POWER_CAUSES)/no_partial.check 2>&1
+	grep -E '^FAIL: .* no beat count for partial' $(POWER_CAUSES)/no_partial.check
 
 # warnings of every stage
 include tools/warnings.mk

@@ -129,10 +129,12 @@ def rest_kind(name, master):
     return "other"
 
 
-def assign_units(names, synthesized, loads, outputs, masters):
+def assign_units(names, synthesized, loads, outputs, masters, scope=""):
     """Unit of each instance: its path prefix where it has one, else the unit most of its loads have."""
-    prefixes = [prefix for _, paths in UNITS for prefix in paths]
-    owner = {prefix: label for label, paths in UNITS for prefix in paths}
+    # the units stand under the core's instance where the top wraps it
+    units = [(label, [scope + path if path else path for path in paths]) for label, paths in UNITS]
+    prefixes = [prefix for _, paths in units for prefix in paths]
+    owner = {prefix: label for label, paths in units for prefix in paths}
     order = {label: index for index, (label, _) in enumerate(UNITS)}
     unit = {}
     for name in names:
@@ -203,6 +205,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="LEF files of the cells and macros")
     parser.add_argument("--table", help="instance table to read in place of the first window's, for a test")
     parser.add_argument("--top", type=int, default=20)
+    parser.add_argument("--scope", default="", help="instance path of the core that holds the units, with its dot")
     arguments = parser.parse_args()
     suffix = "" if arguments.corner == "typical" else f"_{arguments.corner}"
     tolerance = 1e-3
@@ -227,7 +230,7 @@ def main():
     loads = read_connectivity(arguments.def_file, masters, outputs)
     standard = [name for name, row in first.items() if row[1] != "Macro"]
     group = {name: group_of(name, masters[name], first[name][2], synthesized) for name in standard}
-    unit = assign_units(standard, synthesized, loads, outputs, masters)
+    unit = assign_units(standard, synthesized, loads, outputs, masters, arguments.scope)
     by_path = sum(1 for name in standard if name in synthesized and not ANONYMOUS.match(name))
     unassigned = sum(1 for name in standard if unit[name] == UNASSIGNED)
     without = sum(1 for name in standard if unit[name] == NO_OUTPUT)
