@@ -279,6 +279,51 @@ release-2.0-checksum-selftest:
 		> $(RELEASE_2_0_CHANGED)/def.check 2>&1
 	grep -E '^release 2.0 final DEF: .* is not the released one' $(RELEASE_2_0_CHANGED)/def.check
 
+# Release 3.0, the speed grade, is rebuilt by its release commit's own make in
+# its tree: synthesis, layout with its ECO stage, views and the hand-off set
+# with power, held to the checksums of run 49. The tree's layout runs on the
+# cores given here, or on its own default set when none are.
+RELEASE_3_0_COMMIT := be146303bed7adfde544d9115d5eb07454678811
+TREE_3_0 := build/release_3_0
+RELEASE_140 := $(TREE_3_0)/build/turtledove_hdr_140
+RELEASE_140_SYNTH_SHA256 := 10e75b451459d736d5186dd673a6c633d049981b418730b86f12eebc2366270f
+RELEASE_140_DEF_SHA256 := 77b20a97ec377fbc4cb16dcaa1caa7f00be47d1e88f63ea5cb7b84331952f5bd
+RELEASE_3_0_SETTINGS = CHECKED=140 THREADS=$(RELEASE_THREADS) \
+	$(if $(filter command line environment,$(origin CORES)),CORES=$(CORES))
+
+.PHONY: release-3.0 release-3.0-checksum-selftest
+
+$(TREE_3_0)/release.commit:
+	$(call extract_tree,$(RELEASE_3_0_COMMIT),$(TREE_3_0))
+	echo $(RELEASE_3_0_COMMIT) > $@
+
+release-3.0: $(TREE_3_0)/release.commit
+	$(call tree_make,$(TREE_3_0)) handoff $(RELEASE_3_0_SETTINGS)
+	$(call check_released,$(RELEASE_140)/synth.v,$(RELEASE_140_SYNTH_SHA256),release 3.0 synthesized netlist)
+	$(call check_released,$(RELEASE_140)/final.def,$(RELEASE_140_DEF_SHA256),release 3.0 final DEF)
+
+release-3.0-%: $(TREE_3_0)/release.commit
+	$(call tree_make,$(TREE_3_0)) $* $(RELEASE_3_0_SETTINGS)
+
+# a synthesized netlist with one gate changed and a final DEF with one cell
+# moved by one site must be rejected
+RELEASE_3_0_CHANGED := build/release_3_0_checksum
+
+release-3.0-checksum-selftest:
+	@mkdir -p $(RELEASE_3_0_CHANGED)
+	sed '0,/sg13g2_nand2_1 /s//sg13g2_nor2_1 /' $(RELEASE_140)/synth.v > $(RELEASE_3_0_CHANGED)/synth.v
+	awk '!moved && match($$0, / \+ PLACED \( [0-9]+ /) { split(substr($$0, RSTART, RLENGTH), parts, " "); \
+		sub(/ \+ PLACED \( [0-9]+ /, " + PLACED ( " parts[4] + 480 " "); moved = 1 } { print }' \
+		$(RELEASE_140)/final.def > $(RELEASE_3_0_CHANGED)/final.def
+	! cmp -s $(RELEASE_140)/synth.v $(RELEASE_3_0_CHANGED)/synth.v
+	! cmp -s $(RELEASE_140)/final.def $(RELEASE_3_0_CHANGED)/final.def
+	! ( $(call check_released,$(RELEASE_3_0_CHANGED)/synth.v,$(RELEASE_140_SYNTH_SHA256),release 3.0 synthesized netlist) ) \
+		> $(RELEASE_3_0_CHANGED)/synth.check 2>&1
+	grep -E '^release 3.0 synthesized netlist: .* is not the released one' $(RELEASE_3_0_CHANGED)/synth.check
+	! ( $(call check_released,$(RELEASE_3_0_CHANGED)/final.def,$(RELEASE_140_DEF_SHA256),release 3.0 final DEF) ) \
+		> $(RELEASE_3_0_CHANGED)/def.check 2>&1
+	grep -E '^release 3.0 final DEF: .* is not the released one' $(RELEASE_3_0_CHANGED)/def.check
+
 # further metal-only ECOs on the routed database of release 1.2, by the
 # flow's stage script on the main line, each in a build folder of its own
 ECO ?= eco/rehearsal.eco
