@@ -1145,6 +1145,33 @@ check-views-selftest:
 	grep -E '^  pins .*m_axi_bvalid missing from the slow Liberty.*FAIL' $(VIEWS_CHECK)/bad_views/views.check
 	grep -E '^  pin sides .*m_axis_tvalid on west.*FAIL' $(VIEWS_CHECK)/bad_views/views.check
 
+# The SoC is timed against release 3.0's views, so the speed grade's pins,
+# port timing and clock arrival are held to tables of release 3.0, written
+# from the layout and hand-off set that make release-3.0 builds.
+RELEASE_VIEWS := tests/cases/release_3_0_views
+RELEASE_VIEWS_BUILD := build/release_3_0_views
+RELEASE_VIEWS_SOURCE := release 3.0 (commit be14630, run 49), hand-off set and routed layout built by make release-3.0
+
+# $(1) corner, $(2) final DEF, $(3) its SPEF at that corner, $(4) constraints,
+# $(5) table
+define measure_arrival
+LAYOUT_DESIGN=turtledove_hdr_140 CORNER=$(1) DEF_FILE=$(2) SPEF_FILE=$(3) SDC_FILE=$(4) ARRIVAL_FILE=$(5) \
+	$(LAYOUT) scripts/measure_clock_arrival.tcl > $(5:.tsv=.log) 2>&1 || { tail -5 $(5:.tsv=.log); exit 1; }
+endef
+
+.PHONY: release-3.0-views
+release-3.0-views:
+	rm -rf $(RELEASE_VIEWS_BUILD)
+	mkdir -p $(RELEASE_VIEWS_BUILD)/tables
+	for corner in slow fast; do \
+		$(call measure_arrival,$$corner,$(RELEASE_140)/final.def,$(RELEASE_140)/final_$$corner.spef,$(TREE_3_0)/constraints/func.sdc,$(RELEASE_VIEWS_BUILD)/clock_arrival_$$corner.tsv); \
+	done
+	python3 scripts/views_reference.py tables --lef $(RELEASE_140)/handoff/turtledove_hdr_140.lef \
+		--liberty slow=$(RELEASE_140)/handoff/turtledove_hdr_140_slow.lib --liberty fast=$(RELEASE_140)/handoff/turtledove_hdr_140_fast.lib \
+		--arrival $(RELEASE_VIEWS_BUILD)/clock_arrival_slow.tsv --arrival $(RELEASE_VIEWS_BUILD)/clock_arrival_fast.tsv \
+		--source "$(RELEASE_VIEWS_SOURCE)" --out $(RELEASE_VIEWS_BUILD)/tables
+	diff -r -x README.rst $(RELEASE_VIEWS) $(RELEASE_VIEWS_BUILD)/tables
+
 # cells and flops by unit, and the cells that the layout adds
 
 include tools/units.mk
