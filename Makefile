@@ -1172,6 +1172,70 @@ release-3.0-views:
 		--source "$(RELEASE_VIEWS_SOURCE)" --out $(RELEASE_VIEWS_BUILD)/tables
 	diff -r -x README.rst $(RELEASE_VIEWS) $(RELEASE_VIEWS_BUILD)/tables
 
+ifeq ($(CHECKED),140)
+ARRIVAL := $(MEASURE)/clock_arrival
+RELEASE_VIEWS_BAD := $(VIEWS_CHECK)/release_3_0
+
+.PHONY: check-pins check-pins-selftest check-port-timing check-port-timing-selftest \
+	check-clock-arrival check-clock-arrival-selftest
+
+check-pins:
+	@mkdir -p $(VIEWS_CHECK)
+	python3 scripts/views_reference.py pins --lef $(VIEWS_DIR)/$(CHECKED_TOP).lef --reference $(RELEASE_VIEWS) \
+		2>&1 | tee $(VIEWS_CHECK)/pins.log
+
+check-port-timing:
+	@mkdir -p $(VIEWS_CHECK)
+	python3 scripts/views_reference.py port-timing --liberty slow=$(VIEWS_DIR)/$(CHECKED_TOP)_slow.lib \
+		--liberty fast=$(VIEWS_DIR)/$(CHECKED_TOP)_fast.lib --reference $(RELEASE_VIEWS) 2>&1 | tee $(VIEWS_CHECK)/port_timing.log
+
+# s_axis_tvalid moved by one track and m_axis_tvalid on the other layer of
+# its direction, and in both models the setup arc of m_axi_arready left out
+# and the late delays of m_axis_tvalid raised by 0.3 ns
+$(RELEASE_VIEWS_BAD)/$(CHECKED_TOP).lef: FORCE
+	rm -rf $(RELEASE_VIEWS_BAD)
+	python3 tests/cases/bad_views/make_moved_views.py $(VIEWS_DIR) $(FINAL_DEF) $(RELEASE_VIEWS_BAD) $(CHECKED_TOP)
+
+check-pins-selftest: $(RELEASE_VIEWS_BAD)/$(CHECKED_TOP).lef
+	! python3 scripts/views_reference.py pins --lef $< --reference $(RELEASE_VIEWS) > $(RELEASE_VIEWS_BAD)/pins.check 2>&1
+	grep -E '^  s_axis_tvalid moved: Metal3 .*FAIL$$' $(RELEASE_VIEWS_BAD)/pins.check
+	grep -E '^  m_axis_tvalid on another layer: Metal5 .*release 3.0 Metal3 .*FAIL$$' $(RELEASE_VIEWS_BAD)/pins.check
+	grep -E '^PINS FAIL, faults: 2$$' $(RELEASE_VIEWS_BAD)/pins.check
+
+check-port-timing-selftest: $(RELEASE_VIEWS_BAD)/$(CHECKED_TOP).lef
+	! python3 scripts/views_reference.py port-timing --liberty slow=$(RELEASE_VIEWS_BAD)/$(CHECKED_TOP)_slow.lib \
+		--liberty fast=$(RELEASE_VIEWS_BAD)/$(CHECKED_TOP)_fast.lib --reference $(RELEASE_VIEWS) \
+		> $(RELEASE_VIEWS_BAD)/port_timing.check 2>&1
+	test $$(grep -cE '^  m_axi_arready: setup_rising from pix_clk, (rise|fall)_constraint, missing  FAIL$$' \
+		$(RELEASE_VIEWS_BAD)/port_timing.check) = 4
+	test $$(grep -cE '^  m_axis_tvalid: rising_edge from pix_clk, late cell_(rise|fall), moved by \+0.300 ns.*FAIL$$' \
+		$(RELEASE_VIEWS_BAD)/port_timing.check) = 4
+	grep -E '^PORT TIMING FAIL, faults: 8$$' $(RELEASE_VIEWS_BAD)/port_timing.check
+
+$(ARRIVAL)_slow.tsv $(ARRIVAL)_fast.tsv: $(ARRIVAL)_%.tsv:
+	@mkdir -p $(MEASURE)
+	$(call measure_arrival,$*,$(FINAL_DEF),$(if $(filter slow,$*),$(FINAL_SPEF_SLOW),$(FINAL_SPEF_FAST)),$(CHECKED_CONSTRAINTS)/func.sdc,$@)
+
+check-clock-arrival:
+	rm -f $(ARRIVAL)_slow.tsv $(ARRIVAL)_fast.tsv
+	$(MAKE) --no-print-directory $(ARRIVAL)_slow.tsv $(ARRIVAL)_fast.tsv
+	python3 scripts/views_reference.py clock-arrival --arrival $(ARRIVAL)_slow.tsv --arrival $(ARRIVAL)_fast.tsv \
+		--reference $(RELEASE_VIEWS) 2>&1 | tee $(ARRIVAL).log
+
+# release 3.0's arrivals made 0.2 ns later, which every mean must miss
+check-clock-arrival-selftest: $(ARRIVAL)_slow.tsv $(ARRIVAL)_fast.tsv
+	@mkdir -p $(MEASURE)/bad_reference
+	awk -F'\t' -v OFS='\t' '/^#/ || $$1 == "corner" { print; next } \
+		{ $$4 = sprintf("%.3f", $$4 + 0.2); $$5 = sprintf("%.3f", $$5 + 0.2); $$6 = sprintf("%.3f", $$6 + 0.2); print }' \
+		$(RELEASE_VIEWS)/clock_arrival.tsv > $(MEASURE)/bad_reference/clock_arrival.tsv
+	! cmp -s $(RELEASE_VIEWS)/clock_arrival.tsv $(MEASURE)/bad_reference/clock_arrival.tsv
+	! python3 scripts/views_reference.py clock-arrival --arrival $(ARRIVAL)_slow.tsv --arrival $(ARRIVAL)_fast.tsv \
+		--reference $(MEASURE)/bad_reference > $(MEASURE)/bad_reference/clock_arrival.check 2>&1
+	test $$(grep -cE '^  (flops|SRAMs) at the (slow|fast) corner: mean .* moved by -0.200 ns .*FAIL$$' \
+		$(MEASURE)/bad_reference/clock_arrival.check) = 4
+	grep -E '^CLOCK ARRIVAL FAIL, faults: 4$$' $(MEASURE)/bad_reference/clock_arrival.check
+endif
+
 # cells and flops by unit, and the cells that the layout adds
 
 include tools/units.mk
