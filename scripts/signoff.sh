@@ -113,6 +113,12 @@ for part in "${parts[@]}"; do
         layout_checks 140
         step "140: every SRAM's access within the period" make check-sram-access
         step "140: SRAM access check rejects a 6.5 ns clock" make check-sram-access-selftest
+        step "140: pins as in release 3.0" make check-pins
+        step "140: pin check rejects a moved pin and a pin on another layer" make check-pins-selftest
+        step "140: port timing of the views against release 3.0" make check-port-timing
+        step "140: port timing check rejects a missing arc and a later output" make check-port-timing-selftest
+        step "140: pix_clk arrival against release 3.0" make check-clock-arrival
+        step "140: arrival check rejects a reference 0.2 ns later" make check-clock-arrival-selftest
         step "140: port paths against their budgets" make report-port-paths
         step "140: power by group and unit" make power-split
         step "140: cells by layout step" make layout-spend THREADS="$threads"
