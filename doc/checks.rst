@@ -260,14 +260,26 @@ Release  Built by                                     Files held to a checksum  
 2.0      ``make release-2.0``: the tree of            synthesized netlist,        ``release-2.0-checksum-selftest``
          ``02848ee`` and its own make, hand-off set   final DEF
          and power included
+3.0      ``make release-3.0``: the tree of            synthesized netlist,        ``release-3.0-checksum-selftest``
+         ``be14630`` and its own make, hand-off set   final DEF
+         and power included
 =======  ===========================================  ==========================  =================================
 
 ``release-checksum-selftest`` moves one cell of release 1.2's final DEF by
 one site. ``release-2.0-checksum-selftest`` changes the first
 ``sg13g2_nand2_1`` of release 2.0's synthesized netlist into a
-``sg13g2_nor2_1`` and moves one cell of its final DEF by one site. Each
+``sg13g2_nor2_1`` and moves one cell of its final DEF by one site, and
+``release-3.0-checksum-selftest`` does the same to release 3.0. Each
 passes only when every changed file differs from the built one and the
 checksum test rejects it with that line.
+
+Release 3.0 is the speed grade ``turtledove_hdr_140`` of run 49. Its tree
+builds it with ``make handoff`` at eight threads, the thread count at
+which the released layout repeats exactly, on the cores that ``CORES``
+names, or on the tree's own default set. ``make release-3.0-TARGET`` runs
+``TARGET`` by that tree's own make with ``CHECKED=140`` on the layout in
+``build/release_3_0/build/turtledove_hdr_140``. ``make release-3.0`` took
+166 s on seven cores, and both files matched their checksums.
 
 The 120 MHz respin of ``rtl/`` at its defaults is retired, and with it its
 layout, its checks (``CHECKED=respin``) and ``make equivalence-release``,
@@ -275,6 +287,79 @@ which proved ``rtl/`` at its defaults equal to release 1.3's RTL after
 synthesis (Turtledove-HDR specification, speed grade for 1080p120). The
 speed grade takes the respin's place on the main line, and its warnings are
 held by ``make check-140-warnings``.
+
+Release 3.0's views
+-------------------
+
+The SoC is timed against the views of release 3.0, so the speed grade on
+the main line must keep every pin where it was, and its mean ``pix_clk``
+arrival within 0.15 ns of release 3.0's at the slow and fast corners with
+no pin reached later than the 2.7 ns insertion cap. Three checks hold the main line's
+layout and hand-off set to tables of release 3.0 in
+``tests/cases/release_3_0_views``. ``scripts/views_reference.py`` writes
+the tables from the hand-off set that ``make release-3.0`` builds and from
+the ``pix_clk`` arrival that ``scripts/measure_clock_arrival.tcl`` measures
+on its routed layout. ``make release-3.0-views`` writes them again from that
+build and fails on any difference from the committed tables.
+
+=======================  ===============================================  =============================
+Target                   Compared with release 3.0                        Fails where
+=======================  ===============================================  =============================
+``check-pins``           the hand-off LEF: macro name and size, the set   any shape, layer, direction,
+                         of pins, and each pin's rectangles with their    use or the size differs, or
+                         layers, direction and use                        a pin is missing or added
+``check-port-timing``    every timing table of the slow and fast          an arc or port is missing or
+                         Liberty models: setup and hold constraints at    added, or a worst value moved
+                         inputs, early and late clock-to-output delays    by more than 0.15 ns
+                         at outputs and the clock-tree paths at the
+                         clock pins, as the worst value of each table
+``check-clock-arrival``  mean ``pix_clk`` arrival at flop and at SRAM     a mean moved by more than
+                         clock pins at the slow and fast corners, from    0.15 ns, or a pin is reached
+                         the final DEF and its own extraction             later than 2.7 ns
+=======================  ===============================================  =============================
+
+The worst value of a table is its largest, except for the early delays of
+an output and the early clock-tree path, where it is the smallest. Checks
+of the clock waveform (minimum period and pulse width) and transitions are
+not compared. The port timing has no tolerance of its own, so it takes
+that of the mean arrival, 0.15 ns, since a change of the arrival reaches
+every port arc. The port
+check prints the largest changes at each corner, and the arrival check
+the pins, mean, earliest and latest arrival of each kind of sink. Spare
+flops, whose clock pins are tied low, are not sinks.
+
+On run 49's layout all three pass with every figure unchanged: 545 pins
+of 586 rectangles, 2,082 arcs of 522 ports at each corner, and these
+arrivals.
+
+======  ======  ======  ========  ===============
+Corner  Sinks   Pins    Mean      Range
+======  ======  ======  ========  ===============
+slow    flops   11,724  2.080 ns  1.866-2.355 ns
+slow    SRAMs   6       1.476 ns  1.386-1.570 ns
+fast    flops   11,724  0.883 ns  0.794-1.007 ns
+fast    SRAMs   6       0.643 ns  0.597-0.690 ns
+======  ======  ======  ========  ===============
+
+=================================  =================================================  ==============================
+Negative test                      Broken input                                       Seen
+=================================  =================================================  ==============================
+``check-pins-selftest``            ``s_axis_tvalid`` moved along the west edge by     both pins named, 2 faults
+                                   one Metal3 track (0.42 um), ``m_axis_tvalid`` on
+                                   Metal5 instead of Metal3
+``check-port-timing-selftest``     both models without the setup arc of               both constraint tables missing
+                                   ``m_axi_arready``, with the late delays of         and both delays moved by
+                                   ``m_axis_tvalid`` raised by 0.3 ns                 +0.300 ns at each corner,
+                                                                                      8 faults
+``check-clock-arrival-selftest``   the release table with every arrival 0.2 ns        all four means moved by
+                                   later                                              -0.200 ns, 4 faults
+=================================  =================================================  ==============================
+
+The bad views are written by ``tests/cases/bad_views/make_moved_views.py``.
+Each check takes about a second, and the arrival check about 7 s with its
+two sessions of the layout tool. They are defined for ``CHECKED=140``
+alone, and a missing view, table or measurement fails
+the check.
 
 Speed grade's testbench
 -----------------------
@@ -373,8 +458,9 @@ release 2.0               ``make release-2.0``,                 checksum test, w
                                                                 unit, cells by layout step
 ``turtledove_hdr_140``    ``make handoff``,                     output queue proof, row-cache write delay check and
                           ``signoff/turtledove_hdr_140.toml``   proof, negative equivalence test, floorplan check,
-                                                                warnings, SRAM access, port paths, power by group and
-                                                                unit, cells by layout step
+                                                                warnings, SRAM access, pins, port timing and clock
+                                                                arrival against release 3.0, port paths, power by
+                                                                group and unit, cells by layout step
 ========================  ====================================  =====================================================
 
 The common checks are the hand-off views read back, the cells by unit, the
