@@ -70,7 +70,7 @@ def read_lef(path):
     pin = None
     in_port = False
     layer = None
-    depth = []
+    in_obstruction = False
     for number, raw in enumerate(read_text(path).splitlines(), 1):
         line = raw.split("#", 1)[0].strip()
         if not line:
@@ -82,10 +82,9 @@ def read_lef(path):
             if macro is not None:
                 raise ViewError(f"{where}: a second macro {words[1]}")
             macro = words[1]
-            depth.append("MACRO")
-        elif macro is None or (depth and depth[-1] == "OBS"):
-            if depth and depth[-1] == "OBS" and keyword == "END":
-                depth.pop()
+        elif macro is None or in_obstruction:
+            if in_obstruction and keyword == "END":
+                in_obstruction = False
             continue
         elif keyword == "SIZE" and pin is None:
             if len(words) != 4 or words[2] != "BY":
@@ -97,7 +96,7 @@ def read_lef(path):
                 raise ViewError(f"{where}: pin {pin} given twice")
             pins[pin] = {"direction": "", "use": "", "shapes": []}
         elif keyword == "OBS" and pin is None:
-            depth.append("OBS")
+            in_obstruction = True
         elif pin is not None and not in_port:
             if keyword == "PORT":
                 in_port = True
@@ -119,8 +118,6 @@ def read_lef(path):
                 in_port = False
             else:
                 raise ViewError(f"{where}: unparsed line '{line}' in a port of pin {pin}")
-        elif keyword == "END" and words[1:] == [macro]:
-            depth.pop()
     if macro is None or size is None:
         raise ViewError(f"{path}: no macro with a size")
     if pin is not None or in_port:
