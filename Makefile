@@ -279,6 +279,51 @@ release-2.0-checksum-selftest:
 		> $(RELEASE_2_0_CHANGED)/def.check 2>&1
 	grep -E '^release 2.0 final DEF: .* is not the released one' $(RELEASE_2_0_CHANGED)/def.check
 
+# Release 3.0, the speed grade, is rebuilt by its release commit's own make in
+# its tree: synthesis, layout with its ECO stage, views and the hand-off set
+# with power, held to the checksums of run 49. The tree's layout runs on the
+# cores given here, or on its own default set when none are.
+RELEASE_3_0_COMMIT := be146303bed7adfde544d9115d5eb07454678811
+TREE_3_0 := build/release_3_0
+RELEASE_140 := $(TREE_3_0)/build/turtledove_hdr_140
+RELEASE_140_SYNTH_SHA256 := 10e75b451459d736d5186dd673a6c633d049981b418730b86f12eebc2366270f
+RELEASE_140_DEF_SHA256 := 77b20a97ec377fbc4cb16dcaa1caa7f00be47d1e88f63ea5cb7b84331952f5bd
+RELEASE_3_0_SETTINGS = CHECKED=140 THREADS=$(RELEASE_THREADS) \
+	$(if $(filter command line environment,$(origin CORES)),CORES=$(CORES))
+
+.PHONY: release-3.0 release-3.0-checksum-selftest
+
+$(TREE_3_0)/release.commit:
+	$(call extract_tree,$(RELEASE_3_0_COMMIT),$(TREE_3_0))
+	echo $(RELEASE_3_0_COMMIT) > $@
+
+release-3.0: $(TREE_3_0)/release.commit
+	$(call tree_make,$(TREE_3_0)) handoff $(RELEASE_3_0_SETTINGS)
+	$(call check_released,$(RELEASE_140)/synth.v,$(RELEASE_140_SYNTH_SHA256),release 3.0 synthesized netlist)
+	$(call check_released,$(RELEASE_140)/final.def,$(RELEASE_140_DEF_SHA256),release 3.0 final DEF)
+
+release-3.0-%: $(TREE_3_0)/release.commit
+	$(call tree_make,$(TREE_3_0)) $* $(RELEASE_3_0_SETTINGS)
+
+# a synthesized netlist with one gate changed and a final DEF with one cell
+# moved by one site must be rejected
+RELEASE_3_0_CHANGED := build/release_3_0_checksum
+
+release-3.0-checksum-selftest:
+	@mkdir -p $(RELEASE_3_0_CHANGED)
+	sed '0,/sg13g2_nand2_1 /s//sg13g2_nor2_1 /' $(RELEASE_140)/synth.v > $(RELEASE_3_0_CHANGED)/synth.v
+	awk '!moved && match($$0, / \+ PLACED \( [0-9]+ /) { split(substr($$0, RSTART, RLENGTH), parts, " "); \
+		sub(/ \+ PLACED \( [0-9]+ /, " + PLACED ( " parts[4] + 480 " "); moved = 1 } { print }' \
+		$(RELEASE_140)/final.def > $(RELEASE_3_0_CHANGED)/final.def
+	! cmp -s $(RELEASE_140)/synth.v $(RELEASE_3_0_CHANGED)/synth.v
+	! cmp -s $(RELEASE_140)/final.def $(RELEASE_3_0_CHANGED)/final.def
+	! ( $(call check_released,$(RELEASE_3_0_CHANGED)/synth.v,$(RELEASE_140_SYNTH_SHA256),release 3.0 synthesized netlist) ) \
+		> $(RELEASE_3_0_CHANGED)/synth.check 2>&1
+	grep -E '^release 3.0 synthesized netlist: .* is not the released one' $(RELEASE_3_0_CHANGED)/synth.check
+	! ( $(call check_released,$(RELEASE_3_0_CHANGED)/final.def,$(RELEASE_140_DEF_SHA256),release 3.0 final DEF) ) \
+		> $(RELEASE_3_0_CHANGED)/def.check 2>&1
+	grep -E '^release 3.0 final DEF: .* is not the released one' $(RELEASE_3_0_CHANGED)/def.check
+
 # further metal-only ECOs on the routed database of release 1.2, by the
 # flow's stage script on the main line, each in a build folder of its own
 ECO ?= eco/rehearsal.eco
@@ -1099,6 +1144,97 @@ check-views-selftest:
 		WORK_DIR=$(VIEWS_CHECK)/bad_views LAYOUT_DEF=$(FINAL_DEF) $(LAYOUT) scripts/check_views.tcl > $(VIEWS_CHECK)/bad_views/views.check 2>&1
 	grep -E '^  pins .*m_axi_bvalid missing from the slow Liberty.*FAIL' $(VIEWS_CHECK)/bad_views/views.check
 	grep -E '^  pin sides .*m_axis_tvalid on west.*FAIL' $(VIEWS_CHECK)/bad_views/views.check
+
+# The SoC is timed against release 3.0's views, so the speed grade's pins,
+# port timing and clock arrival are held to tables of release 3.0, written
+# from the layout and hand-off set that make release-3.0 builds.
+RELEASE_VIEWS := tests/cases/release_3_0_views
+RELEASE_VIEWS_BUILD := build/release_3_0_views
+RELEASE_VIEWS_SOURCE := release 3.0 (commit be14630, run 49), hand-off set and routed layout built by make release-3.0
+
+# $(1) corner, $(2) final DEF, $(3) its SPEF at that corner, $(4) constraints,
+# $(5) table
+define measure_arrival
+LAYOUT_DESIGN=turtledove_hdr_140 CORNER=$(1) DEF_FILE=$(2) SPEF_FILE=$(3) SDC_FILE=$(4) ARRIVAL_FILE=$(5) \
+	$(LAYOUT) scripts/measure_clock_arrival.tcl > $(5:.tsv=.log) 2>&1 || { tail -5 $(5:.tsv=.log); exit 1; }
+endef
+
+.PHONY: release-3.0-views
+release-3.0-views:
+	rm -rf $(RELEASE_VIEWS_BUILD)
+	mkdir -p $(RELEASE_VIEWS_BUILD)/tables
+	for corner in slow fast; do \
+		$(call measure_arrival,$$corner,$(RELEASE_140)/final.def,$(RELEASE_140)/final_$$corner.spef,$(TREE_3_0)/constraints/func.sdc,$(RELEASE_VIEWS_BUILD)/clock_arrival_$$corner.tsv); \
+	done
+	python3 scripts/views_reference.py tables --lef $(RELEASE_140)/handoff/turtledove_hdr_140.lef \
+		--liberty slow=$(RELEASE_140)/handoff/turtledove_hdr_140_slow.lib --liberty fast=$(RELEASE_140)/handoff/turtledove_hdr_140_fast.lib \
+		--arrival $(RELEASE_VIEWS_BUILD)/clock_arrival_slow.tsv --arrival $(RELEASE_VIEWS_BUILD)/clock_arrival_fast.tsv \
+		--source "$(RELEASE_VIEWS_SOURCE)" --out $(RELEASE_VIEWS_BUILD)/tables
+	diff -r -x README.rst $(RELEASE_VIEWS) $(RELEASE_VIEWS_BUILD)/tables
+
+ifeq ($(CHECKED),140)
+ARRIVAL := $(MEASURE)/clock_arrival
+RELEASE_VIEWS_BAD := $(VIEWS_CHECK)/release_3_0
+
+.PHONY: check-pins check-pins-selftest check-port-timing check-port-timing-selftest \
+	check-clock-arrival check-clock-arrival-selftest
+
+check-pins:
+	@mkdir -p $(VIEWS_CHECK)
+	python3 scripts/views_reference.py pins --lef $(VIEWS_DIR)/$(CHECKED_TOP).lef --reference $(RELEASE_VIEWS) \
+		2>&1 | tee $(VIEWS_CHECK)/pins.log
+
+check-port-timing:
+	@mkdir -p $(VIEWS_CHECK)
+	python3 scripts/views_reference.py port-timing --liberty slow=$(VIEWS_DIR)/$(CHECKED_TOP)_slow.lib \
+		--liberty fast=$(VIEWS_DIR)/$(CHECKED_TOP)_fast.lib --reference $(RELEASE_VIEWS) 2>&1 | tee $(VIEWS_CHECK)/port_timing.log
+
+# s_axis_tvalid moved by one track and m_axis_tvalid on the other layer of
+# its direction, and in both models the setup arc of m_axi_arready left out
+# and the late delays of m_axis_tvalid raised by 0.3 ns
+$(RELEASE_VIEWS_BAD)/$(CHECKED_TOP).lef: FORCE
+	rm -rf $(RELEASE_VIEWS_BAD)
+	python3 tests/cases/bad_views/make_moved_views.py $(VIEWS_DIR) $(FINAL_DEF) $(RELEASE_VIEWS_BAD) $(CHECKED_TOP)
+
+check-pins-selftest: $(RELEASE_VIEWS_BAD)/$(CHECKED_TOP).lef
+	! python3 scripts/views_reference.py pins --lef $< --reference $(RELEASE_VIEWS) > $(RELEASE_VIEWS_BAD)/pins.check 2>&1
+	grep -E '^  s_axis_tvalid moved: Metal3 .*FAIL$$' $(RELEASE_VIEWS_BAD)/pins.check
+	grep -E '^  m_axis_tvalid on another layer: Metal5 .*release 3.0 Metal3 .*FAIL$$' $(RELEASE_VIEWS_BAD)/pins.check
+	grep -E '^PINS FAIL, faults: 2$$' $(RELEASE_VIEWS_BAD)/pins.check
+
+check-port-timing-selftest: $(RELEASE_VIEWS_BAD)/$(CHECKED_TOP).lef
+	! python3 scripts/views_reference.py port-timing --liberty slow=$(RELEASE_VIEWS_BAD)/$(CHECKED_TOP)_slow.lib \
+		--liberty fast=$(RELEASE_VIEWS_BAD)/$(CHECKED_TOP)_fast.lib --reference $(RELEASE_VIEWS) \
+		> $(RELEASE_VIEWS_BAD)/port_timing.check 2>&1
+	test $$(grep -cE '^  m_axi_arready: setup_rising from pix_clk, (rise|fall)_constraint, missing  FAIL$$' \
+		$(RELEASE_VIEWS_BAD)/port_timing.check) = 4
+	test $$(grep -cE '^  m_axis_tvalid: rising_edge from pix_clk, late cell_(rise|fall), moved by \+0.300 ns.*FAIL$$' \
+		$(RELEASE_VIEWS_BAD)/port_timing.check) = 4
+	grep -E '^PORT TIMING FAIL, faults: 8$$' $(RELEASE_VIEWS_BAD)/port_timing.check
+
+$(ARRIVAL)_slow.tsv $(ARRIVAL)_fast.tsv: $(ARRIVAL)_%.tsv:
+	@mkdir -p $(MEASURE)
+	$(call measure_arrival,$*,$(FINAL_DEF),$(if $(filter slow,$*),$(FINAL_SPEF_SLOW),$(FINAL_SPEF_FAST)),$(CHECKED_CONSTRAINTS)/func.sdc,$@)
+
+check-clock-arrival:
+	rm -f $(ARRIVAL)_slow.tsv $(ARRIVAL)_fast.tsv
+	$(MAKE) --no-print-directory $(ARRIVAL)_slow.tsv $(ARRIVAL)_fast.tsv
+	python3 scripts/views_reference.py clock-arrival --arrival $(ARRIVAL)_slow.tsv --arrival $(ARRIVAL)_fast.tsv \
+		--reference $(RELEASE_VIEWS) 2>&1 | tee $(ARRIVAL).log
+
+# release 3.0's arrivals made 0.2 ns later, which every mean must miss
+check-clock-arrival-selftest: $(ARRIVAL)_slow.tsv $(ARRIVAL)_fast.tsv
+	@mkdir -p $(MEASURE)/bad_reference
+	awk -F'\t' -v OFS='\t' '/^#/ || $$1 == "corner" { print; next } \
+		{ $$4 = sprintf("%.3f", $$4 + 0.2); $$5 = sprintf("%.3f", $$5 + 0.2); $$6 = sprintf("%.3f", $$6 + 0.2); print }' \
+		$(RELEASE_VIEWS)/clock_arrival.tsv > $(MEASURE)/bad_reference/clock_arrival.tsv
+	! cmp -s $(RELEASE_VIEWS)/clock_arrival.tsv $(MEASURE)/bad_reference/clock_arrival.tsv
+	! python3 scripts/views_reference.py clock-arrival --arrival $(ARRIVAL)_slow.tsv --arrival $(ARRIVAL)_fast.tsv \
+		--reference $(MEASURE)/bad_reference > $(MEASURE)/bad_reference/clock_arrival.check 2>&1
+	test $$(grep -cE '^  (flops|SRAMs) at the (slow|fast) corner: mean .* moved by -0.200 ns .*FAIL$$' \
+		$(MEASURE)/bad_reference/clock_arrival.check) = 4
+	grep -E '^CLOCK ARRIVAL FAIL, faults: 4$$' $(MEASURE)/bad_reference/clock_arrival.check
+endif
 
 # cells and flops by unit, and the cells that the layout adds
 
