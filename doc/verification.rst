@@ -1284,9 +1284,9 @@ Cases
 ~~~~~
 
 The speed grade's DRAM answers in 750 ns, 105 cycles at 140 MHz.
-``model/generate_cases.py`` writes four more cases in the released format,
+``model/generate_cases.py`` writes five more cases in the released format,
 whose latencies are in ``pix_clk`` cycles. ``python3
-model/generate_cases.py --check`` regenerates all fifteen cases of the
+model/generate_cases.py --check`` regenerates all sixteen cases of the
 generator into a scratch folder, and every one is byte for byte the
 committed one.
 
@@ -1322,6 +1322,12 @@ committed one.
        whose row 0 ends at beat 5 with ``tlast`` and no beat behind it,
        after which ``STATUS`` must read ``BUSY`` clear.
      - interface, malformed frames and pixel input
+   * - workload_140_motion
+     - The frames and windows of ``workload_140`` at the same latencies,
+       with a scene that pans by 7 pixels a frame across the accumulator
+       and bands at and just below the saturation threshold. Workload
+       figures, and the second activity of the power measurement.
+     - interface, throughput and latency
 
 The frames of ``throughput_140`` are taller than those of ``throughput``
 because a frame of a few narrow rows is read within the lead that the
@@ -1349,6 +1355,13 @@ testbench on ``turtledove_hdr_4k``, both in CI.
 
 The twelve runs take 9.1 s together on the RTL, of which ``malformed_140``
 takes 1.6 s, and all pass with a latency of at most 18 cycles.
+
+``workload_140_motion`` is not a run of the sign-off. The design description
+already holds the twelve runs that the sign-off's bench check accepts, and
+that check does not run the extra runs of the configuration, which count
+only for coverage and mutants. The power measurement runs it on the final
+netlist, and it passes on the RTL in both simulators with the workload's
+figures (2.0 pixels a cycle, at most 17 cycles of latency).
 
 Mutants
 ~~~~~~~

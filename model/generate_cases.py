@@ -781,6 +781,52 @@ def throughput_140_margin():
                       beats_from_row_1=2000, more_shapes=[(1920, 4)])
 
 
+# A second partial-load activity of the speed grade. The scene pans across
+# the accumulator and carries bright bands at and just below the saturation
+# threshold, so that the codes, the motion bins and the saturation ages all
+# change from frame to frame. m_axis_tready stays high, because the
+# testbench stalls it over the whole run, and even 1% of stalls takes the
+# full-rate frames below two pixels a cycle.
+
+def panned_scene(case, width, height, frame, pan=7, noise=24):
+    offset = pan * frame
+    rows = []
+    for y in range(height):
+        row = []
+        for x in range(width):
+            u = x + offset
+            pixel = (case.phase + 13 * u + 29 * y + (u * y) % 97) % 3600 + 200
+            pixel += case.rng.randint(-noise, noise)
+            if (u // 96) % 4 == 0 or (x // 64 + frame + y // 3) % 7 == 0:
+                pixel = 4095 - case.rng.randrange(200)
+            row.append(max(0, min(4095, pixel)))
+        rows.append(row)
+    for _ in range(6):
+        bx = case.rng.randrange(width - 48)
+        by = case.rng.randrange(height - 2)
+        step = case.rng.choice((-1500, 1500))
+        for y in range(by, by + 3):
+            for x in range(bx, bx + 48):
+                rows[y][x] = max(0, min(4095, rows[y][x] + step))
+    return rows
+
+
+def workload_140_motion():
+    case = Case("workload_140_motion", 25)
+    case.meta.update(flags=WORKLOAD, timeout_us=1500, read_latency=(106, 106),
+                     write_latency=(70, 70))
+    bank = settings(case.rng, 1920, 8, 0x00180000, exposure=0x1000, threshold=4000)
+    case.region(bank)
+    case.program(bank)
+    for frame in range(3):
+        case.frame(panned_scene(case, 1920, 8, frame + 1), flags=FULL_RATE)
+    case.frame(panned_scene(case, 1920, 8, 4), gap=3, flags=PARTIAL_RATE)
+    case.drain()
+    case.op(OP_FIGURES, len(case.beats), data=20000)
+    final_checks(case)
+    return case
+
+
 
 def row_zero_fault(case, rows, beat):
     """Row 0 up to beat, which carries tlast, and nothing after it."""
@@ -875,6 +921,7 @@ CASES = {
     "throughput_140": throughput_140,
     "throughput_140_margin": throughput_140_margin,
     "malformed_140": malformed_140,
+    "workload_140_motion": workload_140_motion,
 }
 
 
