@@ -1,20 +1,21 @@
 # simulator runs of the power measurement
 
 # The workload on a netlist, with the simulator of the netlist checks, pinned
-# to the layout's cores like every other run.
+# to the layout's cores like every other run. $(3) names another case than
+# the checked design's workload.
 ACTIVITY_SIMULATOR = taskset -c $(CORES) $(CHECK_SIMULATOR) --seed 1 --threads 1 --build-threads 1
 
 define netlist_workload
-	$(ACTIVITY_SIMULATOR) -f $(1) +test=$(CHECKED_WORKLOAD) $(CHECKED_WORKLOAD_ARGS) > $(2) 2>&1
+	$(ACTIVITY_SIMULATOR) -f $(1) +test=$(or $(3),$(CHECKED_WORKLOAD)) $(CHECKED_WORKLOAD_ARGS) > $(2) 2>&1
 endef
 
 # Activity of the dut's nets and cell pins from $(3) to $(4) ns, written as
-# SAIF to $(2). The simulator counts time in ticks of the finest precision,
-# 1 ps here, and ends the run at the time limit with exit status 1, so the
-# status is not judged. The power script checks that the file covers the
-# whole window.
+# SAIF to $(2), of the case $(5) or else the workload. The simulator counts
+# time in ticks of the finest precision, 1 ps here, and ends the run at the
+# time limit with exit status 1, so the status is not judged. The power
+# script checks that the file covers the whole window.
 define activity_window
-	$(ACTIVITY_SIMULATOR) -f $(1) +test=$(CHECKED_WORKLOAD) $(CHECKED_WORKLOAD_ARGS) --activity $(2) --activity-scope $(CHECK_TOP).dut \
+	$(ACTIVITY_SIMULATOR) -f $(1) +test=$(or $(5),$(CHECKED_WORKLOAD)) $(CHECKED_WORKLOAD_ARGS) --activity $(2) --activity-scope $(CHECK_TOP).dut \
 		--activity-from $$(awk -v ns=$(3) 'BEGIN { printf "%d", ns * 1000 }') \
 		-timeout $$(awk -v ns=$(4) 'BEGIN { printf "%d", ns * 1000 }') > $(2:.saif=.log) 2>&1 || true
 endef
