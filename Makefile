@@ -492,6 +492,7 @@ CHECKED_SCOPE := u_core.
 CHECKED_SRAMS := $(call design_list,$(DESIGN_FILE),macros)
 CHECKED_BENCH := tb/axi_dram_model_140.sv tb/tb_turtledove_hdr_140.sv
 CHECKED_WORKLOAD := workload_140
+SECOND_WORKLOAD := workload_140_motion
 # The testbench clocks pix_clk at 8.333 ns unless told; the power runs take
 # the speed grade's own period from its design description.
 CHECKED_WORKLOAD_ARGS := +period_ns=$(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' $(DESIGN_FILE))
@@ -523,6 +524,7 @@ CHECKED_BENCH ?= tb/axi_dram_model.sv tb/tb_turtledove_hdr.sv
 CHECKED_BENCH_TOP ?= tb
 CHECKED_WORKLOAD ?= workload
 CHECKED_WORKLOAD_ARGS ?=
+SECOND_WORKLOAD ?=
 CHECKED_RTL_FILES = $(shell sed -e 's@//.*@@' -e 's@\#.*@@' $(CHECKED_RTL_LIST))
 HANDOFF := $(CHECKED_BUILD)/handoff
 
@@ -895,29 +897,49 @@ POWER_SPEF_typical = $(FINAL_SPEF_TYPICAL)
 POWER_SPEF_slow = $(FINAL_SPEF_SLOW)
 POWER_WINDOWS = full $(POWER)/full.saif partial $(POWER)/partial.saif idle $(POWER)/idle.saif
 
+# The speed grade's second activity is another case on the same netlist, with
+# other scene data, measured by the same script and held to the same limits.
+# Its reports go to a folder of their own, so that the hand-off and the power
+# split find the first activity's where they were.
+SECOND_POWER := $(POWER)/$(SECOND_WORKLOAD)
+SECOND_POWER_WINDOWS = full $(SECOND_POWER)/full.saif partial $(SECOND_POWER)/partial.saif idle $(SECOND_POWER)/idle.saif
+
 # $(1) corner, $(2) workload log with the windows, $(3) window and activity
 # pairs, $(4) report folder
 define power_at_corner
 CORNER=$(1) BENCH_LOG=$(2) SDC_FILE=$(CHECKED_CONSTRAINTS)/func.sdc SPEF_FILE=$(POWER_SPEF_$(1)) NETLIST_FILE=$(FINAL_NETLIST) DEF_FILE=$(FINAL_DEF) RESULT_DIR=$(4) WINDOWS="$(3)" SAIF_SCOPE=$(CHECKED_BENCH_TOP)/dut $(LAYOUT) scripts/measure_power.tcl
 endef
 
-measure-power: $(FINAL_LAYOUT)
-	@mkdir -p $(POWER)
-	rm -f $(POWER)/*.saif $(POWER)/*.rpt
-	$(call write_cell_models,$(POWER)/cell_models.v)
-	printf '%s\n' +define+FUNCTIONAL $(POWER_SOURCES) > $(POWER)/netlist.f
-	$(call netlist_workload,$(POWER)/netlist.f,$(POWER)/workload.log)
+# $(1) case, $(2) folder: the case on the netlist, then the activity of its
+# three windows side by side
+define window_activity
+	$(call netlist_workload,$(POWER)/netlist.f,$(2)/workload.log,$(1))
 	for window in full partial idle; do \
-		from=$$(sed -n "s/^FIGURE $${window}_from_ns //p" $(POWER)/workload.log); \
-		to=$$(sed -n "s/^FIGURE $${window}_to_ns //p" $(POWER)/workload.log); \
+		from=$$(sed -n "s/^FIGURE $${window}_from_ns //p" $(2)/workload.log); \
+		to=$$(sed -n "s/^FIGURE $${window}_to_ns //p" $(2)/workload.log); \
 		[ -n "$$from" ] && [ -n "$$to" ] || exit 1; \
-		$(call activity_window,$(POWER)/netlist.f,$(POWER)/$$window.saif,$$from,$$to) & \
+		$(call activity_window,$(POWER)/netlist.f,$(2)/$$window.saif,$$from,$$to,$(1)) & \
 	done; \
 	wait
+endef
+
+# $(1) workload log, $(2) window and activity pairs, $(3) report folder: both
+# corners and their joint summary, setting the shell's status to 1 where one
+# fails
+power_of_activity = $(foreach corner,$(POWER_CORNERS),$(call power_at_corner,$(corner),$(1),$(2),$(3)) \
+	2>&1 | tee $(3)/power_$(corner).log || status=1;) \
+	cat $(foreach corner,$(POWER_CORNERS),$(3)/power_summary_$(corner).rpt) > $(3)/power_summary.rpt || status=1;
+
+measure-power: $(FINAL_LAYOUT)
+	@mkdir -p $(POWER) $(if $(SECOND_WORKLOAD),$(SECOND_POWER))
+	rm -f $(POWER)/*.saif $(POWER)/*.rpt $(if $(SECOND_WORKLOAD),$(SECOND_POWER)/*.saif $(SECOND_POWER)/*.rpt)
+	$(call write_cell_models,$(POWER)/cell_models.v)
+	printf '%s\n' +define+FUNCTIONAL $(POWER_SOURCES) > $(POWER)/netlist.f
+	$(call window_activity,$(CHECKED_WORKLOAD),$(POWER))
+	$(if $(SECOND_WORKLOAD),$(call window_activity,$(SECOND_WORKLOAD),$(SECOND_POWER)))
 	status=0; \
-	$(foreach corner,$(POWER_CORNERS),$(call power_at_corner,$(corner),$(POWER)/workload.log,$(POWER_WINDOWS),$(POWER)) \
-		2>&1 | tee $(POWER)/power_$(corner).log || status=1;) \
-	cat $(foreach corner,$(POWER_CORNERS),$(POWER)/power_summary_$(corner).rpt) > $(POWER)/power_summary.rpt || status=1; \
+	$(call power_of_activity,$(POWER)/workload.log,$(POWER_WINDOWS),$(POWER)) \
+	$(if $(SECOND_WORKLOAD),$(call power_of_activity,$(SECOND_POWER)/workload.log,$(SECOND_POWER_WINDOWS),$(SECOND_POWER))) \
 	exit $$status
 
 # Shift-mode power from the scan shift simulation at the shift period, and
@@ -978,6 +1000,22 @@ measurements:
 # window given as idle, at each corner of the power measurement.
 BAD_POWER_WINDOWS = full $(POWER)/full.saif partial $(POWER)/partial.saif idle $(POWER)/full.saif
 
+# The second activity goes through the same steps as in measure-power, with
+# its full window given as the partial one, and must fail at both corners.
+BAD_SECOND_POWER := $(MEASURE)/bad_layouts/$(SECOND_WORKLOAD)
+BAD_SECOND_POWER_WINDOWS = full $(SECOND_POWER)/full.saif partial $(SECOND_POWER)/full.saif idle $(SECOND_POWER)/idle.saif
+
+define second_power_selftest
+	@mkdir -p $(BAD_SECOND_POWER)
+	sed -e '/^FIGURE partial_/d' -e 's/^FIGURE full_\(from\|to\)_ns \(.*\)/&\nFIGURE partial_\1_ns \2/' \
+		$(SECOND_POWER)/workload.log > $(BAD_SECOND_POWER)/workload.log
+	status=0; \
+	$(call power_of_activity,$(BAD_SECOND_POWER)/workload.log,$(BAD_SECOND_POWER_WINDOWS),$(BAD_SECOND_POWER)) \
+	test $$status = 1
+	test $$(grep -cE '^partial +/ full +100.0% .*FAIL$$' $(BAD_SECOND_POWER)/power_summary.rpt) = 2
+	$(foreach corner,$(POWER_CORNERS),grep -E '^POWER FAIL \($(corner)\)' $(BAD_SECOND_POWER)/power_$(corner).log || exit 1;)
+endef
+
 measurements-selftest: $(FLOORPLAN_LAYOUT)
 	@mkdir -p $(MEASURE)/bad_layouts
 	python3 tests/cases/bad_layouts/make_bad_gds.py $(MEASURE)/bad_layouts
@@ -1004,6 +1042,7 @@ measurements-selftest: $(FLOORPLAN_LAYOUT)
 		> $(MEASURE)/bad_layouts/power_$(corner).check 2>&1 && \
 		grep -E '^idle +/ full +100.0%.*FAIL' $(MEASURE)/bad_layouts/power_$(corner).check && \
 		grep -E '^POWER FAIL \($(corner)\)' $(MEASURE)/bad_layouts/power_$(corner).check || exit 1;)
+	$(if $(SECOND_WORKLOAD),$(second_power_selftest))
 
 # metal-only ECO against its start, layer by layer
 COMPARE_BEFORE ?= $(BASE)/final.gds
