@@ -196,6 +196,31 @@ and take no part in the ratios. Without a SPEF the placed design is read
 from ``FINAL_DEF`` with wires estimated from the placement, and the output
 says so.
 
+The speed grade has a second activity, the case ``workload_140_motion``,
+with the frames, windows and DRAM latencies of ``workload_140`` and other
+scene data. Its scene pans by 7 pixels a frame over the accumulator and
+holds bands at and just below the saturation threshold, so that 16 to 19%
+of the pixels are saturated, another 17% lie within 200 codes below the
+threshold, and the mean motion bin is 10.5 to 13.5 of 15 (about 4 in
+``workload_140``). Saturated pixels hold their accumulator words, and the
+motion bins select the blend weights, so such a scene loads the lanes
+differently from the calm workload, and the partial-load ratio must hold
+for both. The same runs and script measure it into
+``power/workload_140_motion/``, which holds the same reports and its own
+``power_summary.rpt``. ``make measure-power`` fails when a ratio of either
+activity misses its limit at either corner. The hand-off set and the power
+split take the first activity's reports alone. With both activities the
+measurement took 141 s on three cores.
+
+``m_axis_tready`` stays high in both activities. The testbench draws its
+ready stalls over the whole run, and the block takes an input beat only
+while the output stage has room for its result, so every stall in a
+full-rate frame costs an input cycle once the few spare entries are used.
+A copy of the case with 1% of stalls fell to 1.9826 pixels a cycle and
+broke the 18-cycle latency bound in its full frames. A partial window with
+stalls therefore needs a testbench that stalls only outside the full-rate
+frames.
+
 Decaps
 ------
 
@@ -285,6 +310,8 @@ global-placement DEF, no clock tree                              insertion delay
 clock-path slew limit of 0.01 ns through a variable, same DEF    clock slew, worst 37.1 ns
 clock-path slew limit in a branch that never runs, same DEF      limit not recorded as it was read
 full-load window given as the idle one                           idle over full, 100%, at the
+                                                                 typical and the slow corner
+second activity's full window given as the partial one           partial over full, 100%, at the
                                                                  typical and the slow corner
 ===============================================================  ========================================
 
@@ -566,3 +593,21 @@ its area to the 3,900,000 um2 of the specification and the starting
 utilization to 52% within one point (52.65% on run 47). Beside the released
 measurements the speed grade has the SRAM access check and the port-path
 report (above).
+
+On release 3.0's layout (run 49) the two activities give the standard-cell
+power below, in mW.
+
+=========================  =======  =====  =======  =====  ============  ===============
+Activity                   Corner   Full   Partial  Idle   Idle / full   Partial / full
+=========================  =======  =====  =======  =====  ============  ===============
+``workload_140``           slow     32.19  12.64    4.08   12.7%         39.3%
+``workload_140``           typical  38.25  15.14    5.03   13.2%         39.6%
+``workload_140_motion``    slow     30.67  12.18    4.08   13.3%         39.7%
+``workload_140_motion``    typical  36.47  14.60    5.03   13.8%         40.05%, fail
+=========================  =======  =====  =======  =====  ============  ===============
+
+The second activity misses the partial-load limit at the typical corner.
+Its full load is 1.52 mW lower at the slow corner, 0.71 mW of it in the
+registers and 0.75 mW in the logic, while the clock tree draws nearly the
+same. Its partial load falls by only 0.46 mW, so the ratio rises. The first
+activity's reports equal those of run 49 byte for byte.
