@@ -3,6 +3,7 @@ module hdr_blend_lane (
   input  logic        rst_n,
   input  logic        scan_en,
   input  logic        in_valid,
+  input  logic [12:1] stage_valid,
   input  logic [11:0] in_pixel,
   input  logic [31:0] in_acc_word,
   input  logic [15:0] exposure,
@@ -126,37 +127,27 @@ module hdr_blend_lane (
   logic [23:0] value_next;
   logic [3:0]  age_next;
 
+  // the stage valids come from the result's chain, shared by both lanes
+  assign valid_s1 = stage_valid[1];
+  assign valid_s2 = stage_valid[2];
+  assign valid_s3 = stage_valid[3];
+  assign valid_s4 = stage_valid[4];
+  assign valid_s5 = stage_valid[5];
+  assign valid_s6 = stage_valid[6];
+  assign valid_s7 = stage_valid[7];
+  assign valid_s8 = stage_valid[8];
+  assign valid_s9 = stage_valid[9];
+  assign valid_s10 = stage_valid[10];
+  assign valid_s11 = stage_valid[11];
+  assign valid_s12 = stage_valid[12];
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      valid_s1 <= 1'b0;
-      valid_s2 <= 1'b0;
-      valid_s3 <= 1'b0;
-      valid_s4 <= 1'b0;
-      valid_s5 <= 1'b0;
-      valid_s6 <= 1'b0;
-      valid_s7 <= 1'b0;
-      valid_s8 <= 1'b0;
-      valid_s9 <= 1'b0;
-      valid_s10 <= 1'b0;
-      valid_s11 <= 1'b0;
-      valid_s12 <= 1'b0;
       blend_s7 <= 1'b0;
       blend_s8 <= 1'b0;
       blend_s9 <= 1'b0;
       blend_s10 <= 1'b0;
     end else begin
-      valid_s1 <= in_valid;
-      valid_s2 <= valid_s1;
-      valid_s3 <= valid_s2;
-      valid_s4 <= valid_s3;
-      valid_s5 <= valid_s4;
-      valid_s6 <= valid_s5;
-      valid_s7 <= valid_s6;
-      valid_s8 <= valid_s7;
-      valid_s9 <= valid_s8;
-      valid_s10 <= valid_s9;
-      valid_s11 <= valid_s10;
-      valid_s12 <= valid_s11;
       blend_s7 <= valid_s6 && !saturated_s6;
       blend_s8 <= blend_s7;
       blend_s9 <= blend_s8;

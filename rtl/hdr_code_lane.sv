@@ -3,6 +3,7 @@ module hdr_code_lane (
   input  logic        rst_n,
   input  logic        scan_en,
   input  logic        in_valid,
+  input  logic [6:1]  stage_valid,
   input  logic [11:0] in_pixel,
   input  logic [23:0] in_acc,
   input  logic [15:0] exposure,
@@ -55,23 +56,15 @@ module hdr_code_lane (
 
   logic [32:0] scaled_sum;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      valid_s1 <= 1'b0;
-      valid_s2 <= 1'b0;
-      valid_s3 <= 1'b0;
-      valid_s4 <= 1'b0;
-      valid_s5 <= 1'b0;
-      valid_s6 <= 1'b0;
-    end else begin
-      valid_s1 <= in_valid;
-      valid_s2 <= valid_s1;
-      valid_s3 <= valid_s2;
-      valid_s4 <= valid_s3;
-      valid_s5 <= valid_s4;
-      valid_s6 <= valid_s5;
-    end
-  end
+  // Both lanes and the row cache share one chain of stage valids, kept in
+  // the motion window, since a chain of their own in each unit toggled at
+  // every beat of a sparse stream.
+  assign valid_s1 = stage_valid[1];
+  assign valid_s2 = stage_valid[2];
+  assign valid_s3 = stage_valid[3];
+  assign valid_s4 = stage_valid[4];
+  assign valid_s5 = stage_valid[5];
+  assign valid_s6 = stage_valid[6];
 
   assign out_valid = valid_s6;
 

@@ -19,7 +19,8 @@ module hdr_core_result #(
   output logic                wb_valid,
   output logic [127:0]        wb_data,
 
-  output logic                pipeline_empty
+  output logic                pipeline_empty,
+  output logic [12:1]         valid_stages
 );
 
   localparam int DEPTH = 12;
@@ -68,5 +69,6 @@ module hdr_core_result #(
   assign wb_data = {lane_word, pack_word};
 
   assign pipeline_empty = ~(|stage_valid);
+  assign valid_stages = stage_valid;
 
 endmodule

@@ -12,11 +12,12 @@ module hdr_motion_window #(
   input  logic               slot_top,
   input  logic [LANES*4-1:0] code_row,
   input  logic [LANES*4-1:0] code_prev,
-  input  logic               blend_valid,
+  input  logic [6:1]         blend_stages,
   input  logic               blend_last,
 
   input  logic [LANES*4-1:0] lane_code,
-  output logic [LANES*4-1:0] motion_bin
+  output logic [LANES*4-1:0] motion_bin,
+  output logic [6:1]         real_stages
 );
 
   localparam int DEPTH = 6;
@@ -50,18 +51,21 @@ module hdr_motion_window #(
       stage_valid <= '0;
       stage_real <= '0;
       stage_first <= '0;
-      stage_blend <= '0;
       stage_last <= '0;
       window_load <= 1'b0;
     end else begin
       stage_valid <= {stage_valid[DEPTH-1:1], slot_valid};
       stage_real <= {stage_real[DEPTH-1:1], slot_real};
       stage_first <= {stage_first[DEPTH-1:1], slot_first};
-      stage_blend <= {stage_blend[DEPTH-1:1], blend_valid};
       stage_last <= {stage_last[DEPTH-1:1], blend_last};
       window_load <= stage_valid[DEPTH-1] | stage_blend[DEPTH-1];
     end
   end
+
+  // the blend valids are the result's chain, and the real-beat chain serves
+  // the lanes and the row cache too
+  assign stage_blend = blend_stages;
+  assign real_stages = stage_real;
 
   // codes of rows r and r-1 travel with the beat to stage 6
   for (genvar k = 1; k <= DEPTH; k++) begin : gen_stage

@@ -18,6 +18,7 @@ module hdr_row_cache #(
   input  logic                slot_enable,
   input  logic                slot_valid,
   input  logic                slot_real,
+  input  logic [6:1]          real_stages,
   input  logic                slot_odd,
   input  logic [LANES*12-1:0] pixel_pair,
   input  logic [LANES*4-1:0]  lane_code,
@@ -618,17 +619,18 @@ module hdr_row_cache #(
   // raw pixels follow their beat until the codes leave the lanes
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stage_real <= '0;
       stage_odd <= '0;
       hold_load <= 1'b0;
       buffer_load <= 1'b0;
     end else begin
-      stage_real <= {stage_real[DELAY-1:1], slot_real};
       stage_odd <= {stage_odd[DELAY-1:1], slot_odd};
       hold_load <= stage_real[DELAY-1] & ~stage_odd[DELAY-1];
       buffer_load <= stage_real[DELAY-1] & stage_odd[DELAY-1];
     end
   end
+
+  // real beats from the motion window's chain
+  assign stage_real = real_stages;
 
   assign stage_pixel[0] = pixel_pair;
 

@@ -127,6 +127,8 @@ module turtledove_hdr #(
   logic         slot_top;
   logic [ROW_BITS-1:0] row_index;
   logic         blend_valid;
+  logic [12:1]  valid_stages;
+  logic [6:1]   real_stages;
   logic         blend_user;
   logic         blend_last;
   logic         blend_odd;
@@ -368,6 +370,7 @@ module turtledove_hdr #(
     .slot_enable     (slot_enable),
     .slot_valid      (slot_valid),
     .slot_real       (slot_real),
+    .real_stages     (real_stages),
     .slot_odd        (slot_odd),
     .pixel_pair      (pixel_pair),
     .lane_code       (lane_code),
@@ -398,10 +401,11 @@ module turtledove_hdr #(
     .slot_top    (slot_top),
     .code_row    (code_row),
     .code_prev   (code_prev),
-    .blend_valid (blend_valid),
+    .blend_stages (valid_stages[6:1]),
     .blend_last  (blend_last),
     .lane_code   (lane_code),
-    .motion_bin  (motion_bin)
+    .motion_bin  (motion_bin),
+    .real_stages (real_stages)
   );
 
   for (genvar i = 0; i < LANES; i++) begin : gen_lane
@@ -410,6 +414,7 @@ module turtledove_hdr #(
       .rst_n       (pix_rst_n_sync),
       .scan_en     (scan_en),
       .in_valid    (slot_real),
+      .stage_valid (real_stages),
       .in_pixel    (pixel_pair[i*12 +: 12]),
       .in_acc      (code_acc[i*24 +: 24]),
       .exposure    (exposure),
@@ -425,6 +430,7 @@ module turtledove_hdr #(
       .rst_n         (pix_rst_n_sync),
       .scan_en       (scan_en),
       .in_valid      (blend_valid),
+      .stage_valid   (valid_stages),
       .in_pixel      (blend_pixel[i*12 +: 12]),
       .in_acc_word   (blend_word[i*32 +: 32]),
       .exposure      (exposure),
@@ -454,7 +460,8 @@ module turtledove_hdr #(
     .out_last       (out_last),
     .wb_valid       (wb_valid),
     .wb_data        (wb_data),
-    .pipeline_empty (pipeline_empty)
+    .pipeline_empty (pipeline_empty),
+    .valid_stages   (valid_stages)
   );
 
   hdr_output_stage #(
@@ -538,12 +545,5 @@ module turtledove_hdr #(
     .m_axi_bready    (m_axi_bready),
     .evt_write_error (evt_write_error)
   );
-
-`ifndef SYNTHESIS
-  // the lanes keep valids of their own, which must agree with the core's
-  lane_valid_check : assert property (@(posedge pix_clk) disable iff (!pix_rst_n_sync)
-    (lane_code_valid == {LANES{u_window.stage_real[6]}}) && (lane_word_valid == {LANES{out_valid}}))
-    else $error("turtledove_hdr: lane valid differs from the core pipeline");
-`endif
 
 endmodule
