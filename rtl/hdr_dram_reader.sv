@@ -260,8 +260,9 @@ module hdr_dram_reader #(
     end
   end
 
-  // The capture register loads on every cycle with m_axi_rvalid, taken or
-  // not, so that the port drives its gates with no logic on the way. Its
+  // The capture register loads only on the handshake, with m_axi_rready
+  // from its flop as the one gate between the port and the clock gates,
+  // since the DRAM holds a refused beat on the bus for several cycles. Its
   // beat always moves on at the next edge, and the handshake, registered,
   // says whether it holds one.
   always_ff @(posedge clk or negedge rst_n) begin
@@ -288,7 +289,7 @@ module hdr_dram_reader #(
 
     hdr_clock_gate u_gate_capture (
       .clk     (clk),
-      .enable  (m_axi_rvalid),
+      .enable  (m_axi_rvalid && m_axi_rready),
       .scan_en (scan_en),
       .gclk    (gclk_capture)
     );
