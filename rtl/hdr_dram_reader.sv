@@ -83,6 +83,8 @@ module hdr_dram_reader #(
 
   logic         gclk_row;
   logic         gclk_burst;
+  logic         count_load;
+  logic         gclk_count;
   logic         gclk_address;
 
   // next burst
@@ -179,8 +181,19 @@ module hdr_dram_reader #(
     end
   end
 
+  // The credit and in-flight counts change only at a start, an issue, a
+  // release or a taken beat, so they share a gate rather than the free clock.
+  assign count_load = rd_start || issue || pf_release || taken;
+
+  hdr_clock_gate u_gate_count (
+    .clk     (clk),
+    .enable  (count_load),
+    .scan_en (scan_en),
+    .gclk    (gclk_count)
+  );
+
   // ring credit
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gclk_count or negedge rst_n) begin
     if (!rst_n) begin
       credit <= '0;
     end else if (rd_start) begin
@@ -221,7 +234,7 @@ module hdr_dram_reader #(
   // bursts and beats in flight, counted from the address load
   assign beats_due_next = beats_due + (issue ? DUE_BITS'(burst_len) : '0) - DUE_BITS'(taken);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gclk_count or negedge rst_n) begin
     if (!rst_n) begin
       bursts_out <= '0;
       beats_due <= '0;

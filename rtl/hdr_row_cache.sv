@@ -63,6 +63,8 @@ module hdr_row_cache #(
   logic [ROW_BITS-1:0] read_row_next;
   logic [ROW_BITS-1:0] last_row_next;
   logic        reading;
+  logic        row_load;
+  logic        gclk_row;
   logic        read_allowed;
   logic        gclk_read;
   logic        read_word_load;
@@ -175,14 +177,27 @@ module hdr_row_cache #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stream_active <= 1'b0;
-      read_row <= '0;
-      last_row <= '0;
       reading <= 1'b0;
     end else begin
       stream_active <= stream_active_next;
+      reading <= stream_active_next & (read_row_next <= last_row_next);
+    end
+  end
+
+  // The row registers change only at a frame start, an abort or the last
+  // word of a row, and on the free clock they drew as much at idle as at
+  // full load.
+  assign row_load = frame_start | abort | (issue & (read_word == words_last));
+
+  hdr_clock_gate u_gate_row (.clk(clk), .enable(row_load), .scan_en(scan_en), .gclk(gclk_row));
+
+  always_ff @(posedge gclk_row or negedge rst_n) begin
+    if (!rst_n) begin
+      read_row <= '0;
+      last_row <= '0;
+    end else begin
       read_row <= read_row_next;
       last_row <= last_row_next;
-      reading <= stream_active_next & (read_row_next <= last_row_next);
     end
   end
 
