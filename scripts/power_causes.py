@@ -15,12 +15,13 @@ WINDOWS = ["full", "partial", "idle"]
 GROUPS = ["clock trunk", "clock gates", "gated leaves", "registers, gated", "registers, ungated", "combinational"]
 STREAMS = ["input", "output", "read", "write"]
 
-# the beats that set each unit's load: the input side counts input beats, the
-# blend side output beats, the DRAM sides their data beats, and the register
+# the beats that set each unit's load: the input side and the motion window,
+# whose stages follow the admitted beats, count input beats, the blend side and
+# the write-back FIFO output beats, the reader its read beats, and the register
 # file and the register port none
 UNIT_STREAMS = {
     "register file, banks and tables": None,
-    "write-back FIFO and DRAM writer": "write",
+    "write-back FIFO and DRAM writer": "output",
     "output queue": "output",
     "row-cache word queues and SRAM wrappers": "input",
     "lane 0, code path": "input",
@@ -31,7 +32,7 @@ UNIT_STREAMS = {
     "lane 1, code path gain stage": "input",
     "lane 1, blend path": "output",
     "lane 1, blend path gain stage": "output",
-    "motion window": "output",
+    "motion window": "input",
     "result packing": "output",
     "DRAM reader": "read",
     "input stage and frame control": "input",
