@@ -556,6 +556,14 @@ SCAN_NETLIST ?= $(CHECKS)/final.v
 SCAN_CHAINS ?= $(CHECKED_START)/scan_chains_cts.txt
 XCHECK_NETLIST ?= $(CHECKED_BUILD)/final.v
 
+# The reset, SRAM and previous-code checks run pix_clk at the period of the
+# checked design's description, and the scan shift runs both clocks at the
+# shift mode's period, 40 ns in every part. Each self-test also puts a 10 ns
+# clock on the testbench ahead of the check's own, which the check must
+# reject.
+SHIFT_SDC = $(CHECKED_CONSTRAINTS)/shift.sdc
+OTHER_PERIOD := +period_ns=10.0
+
 SCAN_SOURCES = $(CHECKS)/cell_models.v tb/scan/sg13g2_slgcp_1.sv $(SRAM_MODELS) tb/scan/tb_scan_shift.sv
 XCHECK_SOURCES = $(KIT_CELL_MODELS) $(SRAM_MODELS) tb/xcheck/tb_reset_xcheck.sv
 
@@ -596,14 +604,19 @@ scan-shift-selftest: $(SCAN_NETLIST) $(CHECKS)/cell_models.v
 
 reset-xcheck: $(XCHECK_NETLIST) $(CHECKED_RTL_LIST)
 	python3 scripts/reset_xcheck.py --simulator "$(CHECK_SIMULATOR)" --work $(CHECKS)/reset_xcheck_rtl \
-		$(CHECKED_RTL_FILES) $(XCHECK_SOURCES)
+		--design $(CHECKED_DESIGN) $(CHECKED_RTL_FILES) $(XCHECK_SOURCES)
 	python3 scripts/reset_xcheck.py --simulator "$(CHECK_SIMULATOR)" --work $(CHECKS)/reset_xcheck_netlist \
-		$(XCHECK_NETLIST) $(XCHECK_SOURCES)
+		--design $(CHECKED_DESIGN) $(XCHECK_NETLIST) $(XCHECK_SOURCES)
 
-# the RTL with the reset of m_axis_tvalid removed
+# the RTL with the reset of m_axis_tvalid removed, and the testbench held to
+# another clock
 reset-xcheck-selftest: $(CHECKED_RTL_LIST)
 	python3 scripts/reset_xcheck.py --simulator "$(CHECK_SIMULATOR)" --work $(CHECKS)/reset_xcheck_selftest \
-		--drop-reset m_axis_tvalid $(CHECKED_RTL_FILES) $(XCHECK_SOURCES)
+		--design $(CHECKED_DESIGN) --drop-reset m_axis_tvalid $(CHECKED_RTL_FILES) $(XCHECK_SOURCES)
+	! python3 scripts/reset_xcheck.py --simulator "$(CHECK_SIMULATOR) $(OTHER_PERIOD)" \
+		--work $(CHECKS)/reset_xcheck_period --design $(CHECKED_DESIGN) $(CHECKED_RTL_FILES) $(XCHECK_SOURCES) \
+		> $(CHECKS)/reset_xcheck_period.log 2>&1
+	grep -E '^reset xcheck FAIL: pix_clk ran at 10.000 ns, not at the [0-9.]+ ns of ' $(CHECKS)/reset_xcheck_period.log
 
 # The SRAM pins are probed on a case of the top-level testbench, which
 # starts from power-up and reaches every macro, on the reset check's netlist.

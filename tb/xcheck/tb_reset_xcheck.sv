@@ -7,7 +7,6 @@
 
 module tb;
 
-  localparam real PIX_PERIOD = 8.333;
   localparam real CFG_PERIOD = 20.0;
   localparam real RESET_LENGTH = 160.0;
   localparam real WATCH_LENGTH = 2000.0;
@@ -37,9 +36,28 @@ module tb;
   wire  [31:0]  reg_rdata;
   wire  [8:0]   scan_out;
 
+  // The pixel period is the checked design's own, so the check has no
+  // default for it.
+  real pix_period = 0.0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", pix_period) || pix_period <= 0.0)
+      $fatal(1, "reset xcheck: no pix_clk period given (+period_ns)");
+  end
+
   // clocks out of phase
-  initial #1.7 forever #(PIX_PERIOD / 2) pix_clk = ~pix_clk;
+  initial #1.7 forever #(pix_period / 2) pix_clk = ~pix_clk;
   initial #3.1 forever #(CFG_PERIOD / 2) cfg_clk = ~cfg_clk;
+
+  // period seen at the clock input, between the last two rising edges
+  realtime pix_edge = -1.0;
+  realtime pix_period_seen = 0.0;
+
+  always @(posedge pix_clk) begin
+    if (pix_edge >= 0.0)
+      pix_period_seen = $realtime - pix_edge;
+    pix_edge = $realtime;
+  end
 
   // Inputs are idle: no valid, request or ready, and the payloads that these
   // qualify are unknown.
@@ -136,6 +154,7 @@ module tb;
     watching = 1'b1;
     #(WATCH_LENGTH);
     watching = 1'b0;
+    $display("reset xcheck: pix_clk period %0.3f ns", pix_period_seen);
     $display("reset xcheck: %0d outputs, %0d samples after reset, %0d unknown", $bits(pix_controls) + $bits(cfg_controls),
              samples, unknown);
     if (unknown != 0)
