@@ -626,13 +626,18 @@ sram-xcheck sram-xcheck-selftest: CHECK_TOP = $(CHECKED_BENCH_TOP)
 
 sram-xcheck: $(XCHECK_NETLIST)
 	python3 scripts/sram_xcheck.py --simulator "taskset -c $(CORES) $(CHECK_SIMULATOR)" --work $(CHECKS)/sram_xcheck \
-		--case $(SRAM_XCHECK_CASE) --netlist $(XCHECK_NETLIST) $(SRAM_XCHECK_SOURCES)
+		--case $(SRAM_XCHECK_CASE) --netlist $(XCHECK_NETLIST) --design $(CHECKED_DESIGN) $(SRAM_XCHECK_SOURCES)
 
-# the netlist with the reset of the delay-row write enable cut
+# the netlist with the reset of the delay-row write enable cut, and the
+# testbench held to another clock
 sram-xcheck-selftest: $(XCHECK_NETLIST)
 	python3 scripts/sram_xcheck.py --simulator "taskset -c $(CORES) $(CHECK_SIMULATOR)" \
 		--work $(CHECKS)/sram_xcheck_selftest --case $(SRAM_XCHECK_CASE) --netlist $(XCHECK_NETLIST) \
-		--cut-reset $(CHECKED_SCOPE)u_row_cache.delay_write $(SRAM_XCHECK_SOURCES)
+		--design $(CHECKED_DESIGN) --cut-reset $(CHECKED_SCOPE)u_row_cache.delay_write $(SRAM_XCHECK_SOURCES)
+	! python3 scripts/sram_xcheck.py --simulator "taskset -c $(CORES) $(CHECK_SIMULATOR) $(OTHER_PERIOD)" \
+		--work $(CHECKS)/sram_xcheck_period --case $(SRAM_XCHECK_CASE) --netlist $(XCHECK_NETLIST) \
+		--design $(CHECKED_DESIGN) $(SRAM_XCHECK_SOURCES) > $(CHECKS)/sram_xcheck_period.log 2>&1
+	grep -E '^sram xcheck FAIL: .* clocked at 10.000 ns' $(CHECKS)/sram_xcheck_period.log
 
 # previous-code words that the row cache leaves unwritten are never used
 

@@ -27,6 +27,8 @@ module sram_probe #(
   int reads = 0;
   int writes = 0;
   int unknown = 0;
+  realtime last_edge = -1.0;
+  realtime period = 0.0;
 
   // the macro's path below the design's top
   initial begin
@@ -74,6 +76,11 @@ module sram_probe #(
     if (write && $isunknown($sampled(A_BM)))
       faults = {faults, $sformatf(", A_BM %h", $sampled(A_BM))};
 
+    // the clock period, the shortest time between two rising edges
+    if (last_edge >= 0.0 && (period == 0.0 || $realtime - last_edge < period))
+      period = $realtime - last_edge;
+    last_edge = $realtime;
+
     edges++;
     if (!released)
       edges_in_reset++;
@@ -88,9 +95,12 @@ module sram_probe #(
       reads++;
   end
 
-  final
+  final begin
     $display("sram xcheck: %s: %0d edges, %0d of them before the reset ends, %0d reads and %0d writes after it, %0d with an unknown pin",
              macro, edges, edges_in_reset, reads, writes, unknown);
+    if (period > 0.0)
+      $display("sram xcheck: %s: clock period %0.3f ns", macro, period);
+  end
 
 endmodule
 
