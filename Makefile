@@ -659,7 +659,8 @@ prev-code-check: $(CHECKED_RTL_LIST)
 		--work $(CHECKS)/prev_code_check --rtl $(CHECKED_RTL) $(PREV_CODE_SOURCES)
 
 # the motion window without its top-row rule, so that row 1 takes the
-# previous-code word
+# previous-code word, and the saturation run alone with the testbench held to
+# another clock
 prev-code-check-selftest: $(CHECKED_RTL_LIST)
 	rm -rf $(PREV_CODE_MUTANT)
 	mkdir -p $(PREV_CODE_MUTANT)/rtl
@@ -671,6 +672,14 @@ prev-code-check-selftest: $(CHECKED_RTL_LIST)
 		--work $(PREV_CODE_MUTANT)/runs --rtl $(PREV_CODE_MUTANT)/rtl $(PREV_CODE_SOURCES) \
 		> $(PREV_CODE_MUTANT)/check.log 2>&1
 	grep -E '^prev code check FAIL: the monitor failed in [0-9]+ of [0-9]+ runs' $(PREV_CODE_MUTANT)/check.log
+	python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); runs = design["bench"]["plusargs"]; \
+		design["bench"]["plusargs"] = [run + " " + sys.argv[3] for run in runs if run.startswith("+test=saturation ")]; \
+		json.dump(design, open(sys.argv[2], "w"), indent=2)' $(CHECKED_DESIGN) $(PREV_CODE_MUTANT)/saturation.json \
+		$(OTHER_PERIOD)
+	! python3 scripts/prev_code_check.py --simulator "$(PREV_CODE_SIMULATOR)" --design $(PREV_CODE_MUTANT)/saturation.json \
+		--work $(PREV_CODE_MUTANT)/period --rtl $(CHECKED_RTL) $(PREV_CODE_SOURCES) > $(PREV_CODE_MUTANT)/period.log 2>&1
+	grep -E '^prev code check FAIL: 1 of 1 runs failed: saturation' $(PREV_CODE_MUTANT)/period.log
+	grep -E '^prev code check: saturation.*clocked at 10.000 ns, not [0-9.]+ ns' $(PREV_CODE_MUTANT)/period.log
 
 # every delay write four edges after its read's issue, which the row-0 flag
 # of the previous-code row relies on

@@ -7,8 +7,9 @@
 COMMAND is the simulator's command line up to the name of its top, which the
 script adds with the file list. SOURCES are the SRAM and cell models and the
 monitor. The design description (design.json unless --design names another)
-gives the RTL files, the testbench's top, files and runs, and the first
-clock's period, which is added last to each run's plusargs. --rtl takes the
+gives the RTL files, the testbench's top, files and runs, and the period of
+pix_clk, which is added last to each run's plusargs. A run fails unless the
+monitor reports that period at the row cache's clock. --rtl takes the
 RTL files from another folder (a copy of the RTL), and --dump writes each
 run's port dump there, for which SOURCES must hold the dump module.
 --timeout limits each run (300 s).
@@ -21,6 +22,8 @@ import re
 import shlex
 import subprocess
 import sys
+
+import clock_period
 
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 FIELDS = ["edges", "reads", "writes", "row_zero_writes", "pixcode_writes", "uses", "top_beats",
@@ -51,11 +54,13 @@ def main():
         bench = design["bench"]
         top = bench["top"]
         runs = bench["plusargs"]
-        period = design["clocks"][0]["period_ns"]
         names = [os.path.basename(name) for name in design["files"]]
         bench_files = [os.path.join(REPOSITORY, name) for name in bench["files"]]
     except (OSError, ValueError, KeyError, IndexError, TypeError) as error:
         sys.exit(f"prev code check FAIL: no testbench, runs or files in {arguments.design}: {error!r}")
+    period = clock_period.design_period(arguments.design)
+    if period is None:
+        sys.exit(f"prev code check FAIL: no pix_clk period in {arguments.design}")
     rtl = [os.path.join(os.path.abspath(arguments.rtl), name) for name in names]
     sources = [os.path.abspath(source) for source in arguments.sources]
     for source in rtl + bench_files + sources:
@@ -73,6 +78,7 @@ def main():
 
     unjudged = []
     failing = []
+    periods = []
     totals = dict.fromkeys(FIELDS, 0)
     first_error = None
     for plusargs in runs:
@@ -111,6 +117,12 @@ def main():
             print(f"prev code check: {name}: no port dump {dump_path}")
             unjudged.append(name)
             continue
+        seen = clock_period.seen_periods(text, r"^prev code check: clock period ([0-9.]+) ns$")
+        if len(seen) != 1:
+            print(f"prev code check: {name}: no clock period reported (log {log_path})")
+            unjudged.append(name)
+            continue
+        periods.append(seen[0])
         figures = dict(zip(FIELDS, (int(value) for value in summary.groups())))
         for field in FIELDS:
             totals[field] += figures[field]
@@ -124,12 +136,14 @@ def main():
             faults.append("BENCH " + bench.group(1))
         if result.returncode != 0:
             faults.append(f"simulator exit {result.returncode}")
+        if clock_period.differs(seen[0], period):
+            faults.append(f"clocked at {seen[0]:.3f} ns, not {period:.3f} ns")
         idle = [field for field in ("edges", "reads", "writes", "uses", "blends") if figures[field] == 0]
         if idle:
             faults.append("no " + ", ".join(idle))
         print(f"prev code check: {name}: {figures['edges']} edges, {figures['reads']} reads, "
               f"{figures['writes']} writes ({figures['row_zero_writes']} from read row 0), {figures['uses']} uses "
-              f"checked, {figures['top_beats']} beats of row 1, {figures['blends']} blends, "
+              f"checked, {figures['top_beats']} beats of row 1, {figures['blends']} blends, clock {seen[0]:.3f} ns, "
               f"{'; '.join(faults) if faults else 'pass'}")
         if faults:
             failing.append((name, figures["failures"] > 0))
@@ -145,7 +159,8 @@ def main():
     if failing:
         sys.exit(f"prev code check FAIL: {len(failing)} of {len(runs)} runs failed: {', '.join(name for name, _ in failing)}")
     print(f"prev code check PASS: {len(runs)} runs, {totals['uses']} uses of a previous-code word checked, "
-          f"{totals['reads']} reads and {totals['writes']} writes, {totals['blends']} blends with no stale word")
+          f"{totals['reads']} reads and {totals['writes']} writes, {totals['blends']} blends with no stale word, "
+          f"at a clock period of {max(periods):.3f} ns")
 
 
 if __name__ == "__main__":

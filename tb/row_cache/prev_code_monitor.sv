@@ -298,9 +298,22 @@ module prev_code_monitor #(
       frame++;
   end
 
-  final
+  // the clock period, the shortest time between two rising edges
+  realtime last_edge = -1.0;
+  realtime period = 0.0;
+
+  always @(posedge clk) begin
+    if (last_edge >= 0.0 && (period == 0.0 || $realtime - last_edge < period))
+      period = $realtime - last_edge;
+    last_edge = $realtime;
+  end
+
+  final begin
     $display("prev code check: %0d edges, %0d reads, %0d writes (%0d from read row 0), %0d pixel and code writes, %0d uses checked, %0d beats of row 1, %0d beats of row 0, %0d blends checked, %0d failures",
              edges, reads, writes, row_zero_writes, pixcode_writes, uses, top_beats, first_beats, blends, failures);
+    if (period > 0.0)
+      $display("prev code check: clock period %0.3f ns", period);
+  end
 
 endmodule
 
