@@ -594,13 +594,18 @@ equivalence-selftest: $(EQUIVALENCE_NETLIST)
 
 scan-shift: $(SCAN_NETLIST) $(CHECKS)/cell_models.v
 	python3 scripts/scan_shift.py --chains $(SCAN_CHAINS) --simulator "$(CHECK_SIMULATOR)" \
-		--work $(CHECKS)/scan_shift $(SCAN_NETLIST) $(SCAN_SOURCES)
+		--work $(CHECKS)/scan_shift --sdc $(SHIFT_SDC) $(SCAN_NETLIST) $(SCAN_SOURCES)
 
-# the scan input of one flop in the middle of chain 3 tied low
+# the scan input of one flop in the middle of chain 3 tied low, and the
+# testbench held to another clock
 scan-shift-selftest: $(SCAN_NETLIST) $(CHECKS)/cell_models.v
 	python3 scripts/netlist_edit.py cut-scan $(SCAN_NETLIST) $(CHECKS)/scan_cut.v $(SCAN_CHAINS) 3
 	python3 scripts/scan_shift.py --chains $(SCAN_CHAINS) --simulator "$(CHECK_SIMULATOR)" \
-		--work $(CHECKS)/scan_shift_selftest --expect-failure 3 $(CHECKS)/scan_cut.v $(SCAN_SOURCES)
+		--work $(CHECKS)/scan_shift_selftest --sdc $(SHIFT_SDC) --expect-failure 3 $(CHECKS)/scan_cut.v $(SCAN_SOURCES)
+	! python3 scripts/scan_shift.py --chains $(SCAN_CHAINS) --simulator "$(CHECK_SIMULATOR) $(OTHER_PERIOD)" \
+		--work $(CHECKS)/scan_shift_period --sdc $(SHIFT_SDC) $(SCAN_NETLIST) $(SCAN_SOURCES) \
+		> $(CHECKS)/scan_shift_period.log 2>&1
+	grep -E '^scan shift FAIL: shifted at 10.000 ns, not at the [0-9.]+ ns of ' $(CHECKS)/scan_shift_period.log
 
 reset-xcheck: $(XCHECK_NETLIST) $(CHECKED_RTL_LIST)
 	python3 scripts/reset_xcheck.py --simulator "$(CHECK_SIMULATOR)" --work $(CHECKS)/reset_xcheck_rtl \
@@ -955,7 +960,9 @@ measure-power: $(FINAL_LAYOUT)
 SHIFT_POWER := $(MEASURE)/shift_power
 SHIFT_CHAINS ?= $(firstword $(wildcard $(FINAL_BUILD)/scan_chains_cts.txt) $(SCAN_CHAINS))
 SHIFT_SOURCES = $(SHIFT_POWER)/cell_models.v tb/scan/sg13g2_slgcp_1.sv $(SRAM_MODELS) tb/scan/tb_scan_shift.sv
-SHIFT_EARLY_NS = $(shell awk '$$1 == "chain" && $$NF > longest { longest = $$NF } END { printf "%d", int(longest / 10) * 40 }' $(SHIFT_CHAINS))
+SHIFT_PERIOD_NS = $(shell awk '$$1 == "create_clock" && $$3 == "pix_clk" { print $$5 }' constraints/shift.sdc)
+SHIFT_EARLY_NS = $(shell awk -v period=$(SHIFT_PERIOD_NS) '$$1 == "chain" && $$NF > longest { longest = $$NF } \
+	END { printf "%d", int(longest / 10) * period }' $(SHIFT_CHAINS))
 SHIFT_LENGTHS = $(shell awk '$$1 == "chain" { printf "+length_%d=%d ", $$2, $$NF }' $(SHIFT_CHAINS))
 SHIFT_WINDOWS = whole $(SHIFT_POWER)/whole.saif 0 end early $(SHIFT_POWER)/early.saif 0 $(SHIFT_EARLY_NS)
 
@@ -966,8 +973,9 @@ measure-shift-power: $(FINAL_LAYOUT)
 	rm -f $(SHIFT_POWER)/*.saif $(SHIFT_POWER)/*.rpt
 	$(call write_cell_models,$(SHIFT_POWER)/cell_models.v)
 	python3 scripts/scan_shift.py --chains $(SHIFT_CHAINS) --simulator "$(call shift_activity,$(SHIFT_POWER)/whole.saif)" \
-		--work $(SHIFT_POWER)/whole $(FINAL_NETLIST) $(SHIFT_SOURCES)
-	$(call shift_activity_until,$(SHIFT_POWER)/early.saif,$(SHIFT_POWER)/whole/scan_shift.f,$(SHIFT_EARLY_NS),$(SHIFT_LENGTHS))
+		--work $(SHIFT_POWER)/whole --sdc constraints/shift.sdc $(FINAL_NETLIST) $(SHIFT_SOURCES)
+	$(call shift_activity_until,$(SHIFT_POWER)/early.saif,$(SHIFT_POWER)/whole/scan_shift.f,$(SHIFT_EARLY_NS),\
+		$(SHIFT_LENGTHS) +period_ns=$(SHIFT_PERIOD_NS))
 	status=0; \
 	for corner in $(POWER_CORNERS); do \
 		spef=$$([ $$corner = slow ] && echo "$(FINAL_SPEF_SLOW)" || echo "$(FINAL_SPEF_TYPICAL)"); \

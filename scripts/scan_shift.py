@@ -1,11 +1,14 @@
 #!/usr/bin/env python3
 """Shifts a pattern through every scan chain of a netlist and checks it at the chain's end.
 
-  scan_shift.py --chains CHAINS --simulator COMMAND --work FOLDER [--expect-failure CHAIN] SOURCES...
+  scan_shift.py --chains CHAINS --simulator COMMAND --work FOLDER --sdc SHIFT_SDC [--expect-failure CHAIN]
+                SOURCES...
 
 COMMAND is the simulator's command line up to its file list. The chain
 lengths come from the stitcher's chain file, and the run fails unless every
-chain reports its whole pattern back. With --expect-failure, for a netlist
+chain reports its whole pattern back. Both clocks run at the period of
+pix_clk in the shift mode's constraints SHIFT_SDC, which must give cfg_clk
+the same period, and the run fails unless the testbench reports it back. With --expect-failure, for a netlist
 with one chain cut, it passes only if that chain alone fails.
 """
 
@@ -15,6 +18,8 @@ import re
 import shlex
 import subprocess
 import sys
+
+import clock_period
 
 CHAINS = 9
 TIMEOUT_SECONDS = 900
@@ -50,11 +55,15 @@ def main():
     parser.add_argument("--chains", required=True)
     parser.add_argument("--simulator", required=True)
     parser.add_argument("--work", required=True)
+    parser.add_argument("--sdc", required=True)
     parser.add_argument("--expect-failure", type=int)
     parser.add_argument("sources", nargs="+")
     arguments = parser.parse_args()
 
     lengths = chain_lengths(arguments.chains)
+    period = clock_period.sdc_period(arguments.sdc)
+    if period is None or clock_period.sdc_period(arguments.sdc, "cfg_clk") != period:
+        sys.exit(f"scan shift FAIL: {arguments.sdc} gives no single shift period for pix_clk and cfg_clk")
     for source in arguments.sources:
         if not os.path.isfile(source):
             sys.exit(f"scan shift: no file {source}")
@@ -65,7 +74,7 @@ def main():
         for source in arguments.sources:
             handle.write(os.path.abspath(source) + "\n")
     command = shlex.split(arguments.simulator) + ["-f", file_list]
-    command += [f"+length_{chain}={lengths[chain]}" for chain in range(CHAINS)]
+    command += [f"+length_{chain}={lengths[chain]}" for chain in range(CHAINS)] + [f"+period_ns={period}"]
 
     log_path = os.path.join(arguments.work, "scan_shift.log")
     with open(log_path, "w") as log:
@@ -87,9 +96,17 @@ def main():
         passed[int(chain)] = verdict == "PASS" and int(length) == lengths[int(chain)] and matched == total
     summary = re.search(r"^scan shift: (\d+) chains, (\d+) failed$", text, re.M)
 
+    seen = clock_period.seen_periods(text, r"^scan shift: shift clock period ([0-9.]+) ns$")
+    if seen:
+        print(f"scan shift: shift clock period {seen[0]:.3f} ns")
+
     failures = []
     if summary is None:
         failures.append("no summary line")
+    if len(seen) != 1:
+        failures.append("no shift clock period reported")
+    elif clock_period.differs(seen[0], period):
+        failures.append(f"shifted at {seen[0]:.3f} ns, not at the {period:.3f} ns of {arguments.sdc}")
     for chain in range(CHAINS):
         if chain not in passed:
             failures.append(f"no result for chain {chain}")
@@ -100,9 +117,11 @@ def main():
     if failures:
         sys.exit(f"scan shift FAIL: {', '.join(failures)} (log {log_path})")
     if arguments.expect_failure is not None:
-        print(f"scan shift PASS: the cut in chain {arguments.expect_failure} was found")
+        print(f"scan shift PASS: the cut in chain {arguments.expect_failure} was found at a shift period of "
+              f"{seen[0]:.3f} ns")
     else:
-        print(f"scan shift PASS: {CHAINS} chains of {min(lengths.values())} to {max(lengths.values())} flops")
+        print(f"scan shift PASS: {CHAINS} chains of {min(lengths.values())} to {max(lengths.values())} flops "
+              f"at a shift period of {seen[0]:.3f} ns")
 
 
 if __name__ == "__main__":

@@ -8,7 +8,6 @@
 module tb;
 
   localparam int CHAINS = 9;
-  localparam real PERIOD = 40.0;
 
   // alternating bits, a walking one and a walking zero
   localparam int PATTERN_LENGTH = 48;
@@ -37,8 +36,25 @@ module tb;
   wire          reg_ack;
   wire  [31:0]  reg_rdata;
 
-  // shift mode: both clocks at the scan rate, resets released
-  always #(PERIOD / 2) clock = ~clock;
+  // shift mode: both clocks at the scan rate of the shift constraints, resets
+  // released
+  real period = 0.0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period) || period <= 0.0)
+      $fatal(1, "scan shift: no shift clock period given (+period_ns)");
+    forever #(period / 2) clock = ~clock;
+  end
+
+  // period seen at the clock, between the last two rising edges
+  realtime last_edge = -1.0;
+  realtime period_seen = 0.0;
+
+  always @(posedge clock) begin
+    if (last_edge >= 0.0)
+      period_seen = $realtime - last_edge;
+    last_edge = $realtime;
+  end
 
   `DESIGN_TOP dut (
     .pix_clk       (clock),
@@ -132,6 +148,7 @@ module tb;
       if (matched[chain] != PATTERN_LENGTH)
         failed++;
     end
+    $display("scan shift: shift clock period %0.3f ns", period_seen);
     $display("scan shift: %0d chains, %0d failed", CHAINS, failed);
     if (failed != 0)
       $error("scan shift failed on %0d chains", failed);
