@@ -30,6 +30,46 @@ Target                      Design under check                Negative test     
 ``prove-output-queue``      output stage RTL                  ``prove-output-queue-selftest``  1 s
 ==========================  ================================  ===============================  ========
 
+The simulation checks run the clocks at the periods of the layout under
+check. The reset check, the SRAM check and the previous-code check give the
+testbench the period of ``pix_clk`` from the checked design's description as
+``+period_ns``. The scan shift runs both clocks at the period that the shift
+mode's constraints of the checked layout give ``pix_clk`` and ``cfg_clk``,
+40 ns (25 MHz) in every part (Turtledove-HDR specification, clocks and
+modes). Each testbench, monitor or probe measures the time between rising
+edges of the clock that it watches and prints it, and the check fails when
+its source gives no period, when the run reports none, or when the two
+differ by more than 0.1%. The testbenches resolve 1 ps, so 8.333 ns runs as
+two halves of 4.167 ns and is reported as 8.334 ns.
+
+===================  ===========================  ===========================  ===============  ===================
+Target               Clock measured               Period taken from            ``CHECKED=140``  ``CHECKED=release``
+===================  ===========================  ===========================  ===============  ===================
+``scan-shift``       ``pix_clk`` and ``cfg_clk``  ``shift.sdc`` of the layout  40 ns            40 ns
+``reset-xcheck``     ``pix_clk``                  design description           7.142 ns         8.333 ns
+``sram-xcheck``      ``A_CLK`` of every SRAM      design description           7.142 ns         8.333 ns
+``prev-code-check``  clock of the row cache       design description           7.142 ns         8.333 ns
+===================  ===========================  ===========================  ===============  ===================
+
+The reset check keeps ``cfg_clk`` at its 20 ns, which is the same in every
+part. Before the checks took their period from the design, the reset and
+SRAM checks ran the speed grade at the testbenches' 8.333 ns. On the
+speed grade's layout of run 49 they give:
+
+===================  ==================================================  ====================================
+Target               At 7.142 ns                                         At 8.333 ns (run 49)
+===================  ==================================================  ====================================
+``reset-xcheck``     380 samples after reset, none unknown, on the RTL   340 samples, none unknown
+                     and on the netlist
+``sram-xcheck``      16,863 edges a macro, 23 before the reset ends,     15,146 edges, 19 before the reset
+                     none with an unknown pin                            ends, none with an unknown pin
+``prev-code-check``  12 runs, 129,448 uses checked                       ran at 7.142 ns already, the same
+``scan-shift``       chains of 1,465, 1,466 and 81 flops, 48 of 48 bits  the same, also at 40 ns
+===================  ==================================================  ====================================
+
+Release 1.3 keeps 8.333 ns, and its figures in the sections below are
+unchanged.
+
 Run times are for the checks alone at three threads, after the flow has
 built its netlist. The flow through global placement adds about 25 s, and
 the negative equivalence test takes about 90 s because the checker searches
@@ -70,7 +110,7 @@ Scan shift
 ``make scan-shift`` simulates the netlist named by ``SCAN_NETLIST`` (by
 default the final routed netlist) in shift mode. ``test_mode`` and
 ``scan_en`` are 1, both resets are released, and ``pix_clk`` and
-``cfg_clk`` run in phase at 40 ns. Every ``scan_in`` receives the same 48-bit
+``cfg_clk`` run in phase at the shift period, 40 ns. Every ``scan_in`` receives the same 48-bit
 pattern: 16 alternating bits, a walking one in 16 zeros and a walking zero
 in 16 ones. After the chain's length in clock edges, which is taken from the
 chain file that the clock-tree stage writes once it has ordered the chains
@@ -103,8 +143,9 @@ Reset check
 -----------
 
 ``make reset-xcheck`` runs the same testbench on the RTL and on the final
-netlist of the release layout, in four states from an unknown start. Both clocks run at
-their functional periods, out of phase. Both resets go from unknown to low
+netlist of the checked layout, in four states from an unknown start. Both
+clocks run at their functional periods, out of phase, ``pix_clk`` at the
+period of the checked design. Both resets go from unknown to low
 before the first clock edge, stay low for the minimum length of 160 ns and
 are released together between clock edges. The inputs are idle: every valid,
 ``reg_req`` and every ready input is 0, ``test_mode``, ``scan_en`` and
@@ -150,7 +191,9 @@ these cases:
 * ``A_BIST_EN`` is not 0.
 
 An unknown enable counts as an access, because the functional model ignores
-such an access and the macro need not. The check also fails when the run
+such an access and the macro need not. The probe also takes the shortest
+time between two rising edges of the macro's clock as its period, which must
+be that of ``pix_clk`` in the design description. The check also fails when the run
 ends without the testbench's result or without a summary for every macro of
 the netlist, when a macro sees no edge or no read and write after the first
 release of the pixel reset, and when the testbench fails. It prints for each
@@ -226,7 +269,7 @@ Target                             Broken input                                 
 ``scan-shift-selftest``            scan input of the middle flop of chain 3 tied     chain 3 matched 24 of 48 bits, the
                                    low                                               other eight all 48
 ``reset-xcheck-selftest``          RTL copy without the reset value of               240 unknown samples of
-                                   ``m_axis_tvalid``                                 ``m_axis_tvalid``
+                                   ``m_axis_tvalid``                                 ``m_axis_tvalid`` (280 at 7.142 ns)
 ``sram-xcheck-selftest``           netlist copy with the reset input of the flop     unknown enable at 4.167 ns at both
                                    of ``u_row_cache.delay_write`` tied high          accumulator delay macros and
                                                                                      ``u_prev_code``
@@ -237,6 +280,12 @@ Target                             Broken input                                 
                                    too many, a log of an unknown stage
 ``prove-output-queue-selftest``    wrap of the read index moved to 23                induction failed on the bound
 =================================  ================================================  =====================================
+
+The negative tests of the scan shift, the reset check, the SRAM check and
+the previous-code check also put a 10 ns clock on the testbench ahead of the
+check's own period, on the intact netlist or RTL, and the check must reject
+the run with the period that it saw. The previous-code check does this on
+its ``saturation`` run alone.
 
 Each negative test passes only when its check ran to a result and rejected
 the broken input. A run that cannot start or ends without a result fails it.

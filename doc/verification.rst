@@ -704,9 +704,12 @@ exits with a nonzero status.
 
 ``make prev-code-check`` runs ``scripts/prev_code_check.py``, which plays
 every run of the testbench with the sign-off's plusargs in the team's
-four-state simulator, starting from unknown values. It fails when a file is
-missing or a run crashes, runs past 300 s, prints no summary, fails the
-testbench, fails an assertion, or checks no use. All twelve runs pass on the
+four-state simulator, starting from unknown values. Each run gets the
+period of ``pix_clk`` in the design description as its last plusarg, 7.142 ns
+for the speed grade. It fails when a file is missing or a run crashes, runs
+past 300 s, prints no summary, fails the testbench, fails an assertion,
+checks no use, or reports a clock period at the row cache that is not the
+design's. All twelve runs pass on the
 RTL, and on release 1.2's RTL (commit ``ce15d82``) with the same uses
 checked.
 
