@@ -1449,17 +1449,62 @@ below can be told apart from the RTL by a legal input.
      - It is bit 31 of an accumulator word, in the old motion field, which
        the blend replaces with the new motion bin. No output beat or DRAM
        word depends on it.
-   * - The read, capture and delay-write terms of ``cache_idle`` dropped
-       from the drain check
-     - The terms are high in the four cycles after a read issue. At the end
-       of a flush pass the last issue comes before the last virtual slot,
-       whose blend keeps ``pipeline_empty`` low for 12 cycles. After a fault
-       in row 0 the last issue is in the fault cycle at the latest, and the
-       next frame can start at the earliest in the cycle after the last
-       delay-row write. Only the start moves, by at most four cycles, and it
-       still follows the drain as the interface description defines it.
+   * - Every term of ``cache_idle`` but the raw-pixel stages dropped from
+       the drain check (the read, capture and delay-write terms and the
+       pixel and code write terms)
+     - The read terms are high in the four cycles after a read issue, and
+       the pixel and code write terms for at most three cycles after the
+       raw-pixel stages empty. At the end of a flush pass the last issue
+       comes before the last virtual slot, whose blend keeps
+       ``pipeline_empty`` low for 12 cycles. After a fault in row 0 the last
+       issue is in the fault cycle at the latest, and the next frame can
+       start at the earliest four cycles after the check first passes,
+       after the last delay-row and pixel and code writes. Only the start
+       moves, by at most four cycles, and it still follows the drain as the
+       interface description defines it.
    * - ``completion_pending`` dropped from the drain check
      - A completion follows a slot at the last beat of a row from row 1 on.
        A running frame is at least 64 pixels wide, so that slot also
        launched a blend, and ``pipeline_empty`` is low in the cycle of every
        completion.
+
+Each survivor was also applied by hand to a copy of the RTL, lane 0 alone
+for the two valids, and the sixteen runs of the sign-off (the twelve and
+the four extra runs) were simulated on it with the speed grade's testbench
+at ``+period_ns=7.142`` in the team's four-state simulator, and each run's
+port dump (``tb/row_cache/port_dump.sv``, old against new RTL, above) was
+compared with that of the RTL without a mutant. Every run passed on every
+mutant. A probe on the RTL without a mutant counted the cycles in which each
+mutant's own signal would differ:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 36 30
+
+   * - Mutant
+     - Difference reached in the runs
+     - Port dump against the RTL
+   * - Stage 2 valid of code lane 0 and stage 5 valid of blend lane 0
+       without reset
+     - at 2 of the 138 pixel resets (power-up resets included), both in
+       ``resets``, with the valid high
+     - identical in all 16 runs
+   * - Bit 63 of prefetch ring entry 1 stuck at 1
+     - 9 to 5,760 captures of a low bit in every run
+     - identical in all 16 runs
+   * - Terms of ``cache_idle`` dropped
+     - 4 cycles, in ``malformed_140`` alone, after three of its faults in
+       row 0
+     - identical in 15 runs. In ``malformed_140`` the frames from the first
+       of those faults on start 2 to 6 cycles earlier, with the same output
+       beats, read requests, write data and final DRAM
+   * - ``completion_pending`` dropped
+     - never
+     - identical in all 16 runs
+
+No case of the locked testbench can fail on these mutants, so none was
+added for them. The two valids and the motion bit reach no output, and
+``completion_pending`` never decides the drain check. The terms of
+``cache_idle`` move only the start of a frame, within the rule of the
+interface description, and a ``BUSY`` read placed in the cycles in which
+they differ would test timing that the description leaves free.
