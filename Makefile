@@ -603,6 +603,14 @@ SCAN_NETLIST ?= $(CHECKS)/final.v
 SCAN_CHAINS ?= $(CHECKED_START)/scan_chains_cts.txt
 XCHECK_NETLIST ?= $(CHECKED_BUILD)/final.v
 
+# The reset, SRAM and previous-code checks run pix_clk at the period of the
+# checked design's description, and the scan shift runs both clocks at the
+# shift mode's period, 40 ns in every part. Each self-test also puts a 10 ns
+# clock on the testbench ahead of the check's own, which the check must
+# reject.
+SHIFT_SDC = $(CHECKED_CONSTRAINTS)/shift.sdc
+OTHER_PERIOD := +period_ns=10.0
+
 SCAN_SOURCES = $(CHECKS)/cell_models.v tb/scan/sg13g2_slgcp_1.sv $(SRAM_MODELS) tb/scan/tb_scan_shift.sv
 XCHECK_SOURCES = $(KIT_CELL_MODELS) $(SRAM_MODELS) tb/xcheck/tb_reset_xcheck.sv
 
@@ -633,24 +641,34 @@ equivalence-selftest: $(EQUIVALENCE_NETLIST)
 
 scan-shift: $(SCAN_NETLIST) $(CHECKS)/cell_models.v
 	python3 scripts/scan_shift.py --chains $(SCAN_CHAINS) --simulator "$(CHECK_SIMULATOR)" \
-		--work $(CHECKS)/scan_shift $(SCAN_NETLIST) $(SCAN_SOURCES)
+		--work $(CHECKS)/scan_shift --sdc $(SHIFT_SDC) $(SCAN_NETLIST) $(SCAN_SOURCES)
 
-# the scan input of one flop in the middle of chain 3 tied low
+# the scan input of one flop in the middle of chain 3 tied low, and the
+# testbench held to another clock
 scan-shift-selftest: $(SCAN_NETLIST) $(CHECKS)/cell_models.v
 	python3 scripts/netlist_edit.py cut-scan $(SCAN_NETLIST) $(CHECKS)/scan_cut.v $(SCAN_CHAINS) 3
 	python3 scripts/scan_shift.py --chains $(SCAN_CHAINS) --simulator "$(CHECK_SIMULATOR)" \
-		--work $(CHECKS)/scan_shift_selftest --expect-failure 3 $(CHECKS)/scan_cut.v $(SCAN_SOURCES)
+		--work $(CHECKS)/scan_shift_selftest --sdc $(SHIFT_SDC) --expect-failure 3 $(CHECKS)/scan_cut.v $(SCAN_SOURCES)
+	! python3 scripts/scan_shift.py --chains $(SCAN_CHAINS) --simulator "$(CHECK_SIMULATOR) $(OTHER_PERIOD)" \
+		--work $(CHECKS)/scan_shift_period --sdc $(SHIFT_SDC) $(SCAN_NETLIST) $(SCAN_SOURCES) \
+		> $(CHECKS)/scan_shift_period.log 2>&1
+	grep -E '^scan shift FAIL: shifted at 10.000 ns, not at the [0-9.]+ ns of ' $(CHECKS)/scan_shift_period.log
 
 reset-xcheck: $(XCHECK_NETLIST) $(CHECKED_RTL_LIST)
 	python3 scripts/reset_xcheck.py --simulator "$(CHECK_SIMULATOR)" --work $(CHECKS)/reset_xcheck_rtl \
-		$(CHECKED_RTL_FILES) $(XCHECK_SOURCES)
+		--design $(CHECKED_DESIGN) $(CHECKED_RTL_FILES) $(XCHECK_SOURCES)
 	python3 scripts/reset_xcheck.py --simulator "$(CHECK_SIMULATOR)" --work $(CHECKS)/reset_xcheck_netlist \
-		$(XCHECK_NETLIST) $(XCHECK_SOURCES)
+		--design $(CHECKED_DESIGN) $(XCHECK_NETLIST) $(XCHECK_SOURCES)
 
-# the RTL with the reset of m_axis_tvalid removed
+# the RTL with the reset of m_axis_tvalid removed, and the testbench held to
+# another clock
 reset-xcheck-selftest: $(CHECKED_RTL_LIST)
 	python3 scripts/reset_xcheck.py --simulator "$(CHECK_SIMULATOR)" --work $(CHECKS)/reset_xcheck_selftest \
-		--drop-reset m_axis_tvalid $(CHECKED_RTL_FILES) $(XCHECK_SOURCES)
+		--design $(CHECKED_DESIGN) --drop-reset m_axis_tvalid $(CHECKED_RTL_FILES) $(XCHECK_SOURCES)
+	! python3 scripts/reset_xcheck.py --simulator "$(CHECK_SIMULATOR) $(OTHER_PERIOD)" \
+		--work $(CHECKS)/reset_xcheck_period --design $(CHECKED_DESIGN) $(CHECKED_RTL_FILES) $(XCHECK_SOURCES) \
+		> $(CHECKS)/reset_xcheck_period.log 2>&1
+	grep -E '^reset xcheck FAIL: pix_clk ran at 10.000 ns, not at the [0-9.]+ ns of ' $(CHECKS)/reset_xcheck_period.log
 
 # The SRAM pins are probed on a case of the top-level testbench, which
 # starts from power-up and reaches every macro, on the reset check's netlist.
@@ -660,13 +678,18 @@ sram-xcheck sram-xcheck-selftest: CHECK_TOP = $(CHECKED_BENCH_TOP)
 
 sram-xcheck: $(XCHECK_NETLIST)
 	python3 scripts/sram_xcheck.py --simulator "taskset -c $(CORES) $(CHECK_SIMULATOR)" --work $(CHECKS)/sram_xcheck \
-		--case $(SRAM_XCHECK_CASE) --netlist $(XCHECK_NETLIST) $(SRAM_XCHECK_SOURCES)
+		--case $(SRAM_XCHECK_CASE) --netlist $(XCHECK_NETLIST) --design $(CHECKED_DESIGN) $(SRAM_XCHECK_SOURCES)
 
-# the netlist with the reset of the delay-row write enable cut
+# the netlist with the reset of the delay-row write enable cut, and the
+# testbench held to another clock
 sram-xcheck-selftest: $(XCHECK_NETLIST)
 	python3 scripts/sram_xcheck.py --simulator "taskset -c $(CORES) $(CHECK_SIMULATOR)" \
 		--work $(CHECKS)/sram_xcheck_selftest --case $(SRAM_XCHECK_CASE) --netlist $(XCHECK_NETLIST) \
-		--cut-reset $(CHECKED_SCOPE)u_row_cache.delay_write $(SRAM_XCHECK_SOURCES)
+		--design $(CHECKED_DESIGN) --cut-reset $(CHECKED_SCOPE)u_row_cache.delay_write $(SRAM_XCHECK_SOURCES)
+	! python3 scripts/sram_xcheck.py --simulator "taskset -c $(CORES) $(CHECK_SIMULATOR) $(OTHER_PERIOD)" \
+		--work $(CHECKS)/sram_xcheck_period --case $(SRAM_XCHECK_CASE) --netlist $(XCHECK_NETLIST) \
+		--design $(CHECKED_DESIGN) $(SRAM_XCHECK_SOURCES) > $(CHECKS)/sram_xcheck_period.log 2>&1
+	grep -E '^sram xcheck FAIL: .* clocked at 10.000 ns' $(CHECKS)/sram_xcheck_period.log
 
 # previous-code words that the row cache leaves unwritten are never used
 
@@ -688,7 +711,8 @@ prev-code-check: $(CHECKED_RTL_LIST)
 		--work $(CHECKS)/prev_code_check --rtl $(CHECKED_RTL) $(PREV_CODE_SOURCES)
 
 # the motion window without its top-row rule, so that row 1 takes the
-# previous-code word
+# previous-code word, and the saturation run alone with the testbench held to
+# another clock
 prev-code-check-selftest: $(CHECKED_RTL_LIST)
 	rm -rf $(PREV_CODE_MUTANT)
 	mkdir -p $(PREV_CODE_MUTANT)/rtl
@@ -700,6 +724,14 @@ prev-code-check-selftest: $(CHECKED_RTL_LIST)
 		--work $(PREV_CODE_MUTANT)/runs --rtl $(PREV_CODE_MUTANT)/rtl $(PREV_CODE_SOURCES) \
 		> $(PREV_CODE_MUTANT)/check.log 2>&1
 	grep -E '^prev code check FAIL: the monitor failed in [0-9]+ of [0-9]+ runs' $(PREV_CODE_MUTANT)/check.log
+	python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); runs = design["bench"]["plusargs"]; \
+		design["bench"]["plusargs"] = [run + " " + sys.argv[3] for run in runs if run.startswith("+test=saturation ")]; \
+		json.dump(design, open(sys.argv[2], "w"), indent=2)' $(CHECKED_DESIGN) $(PREV_CODE_MUTANT)/saturation.json \
+		$(OTHER_PERIOD)
+	! python3 scripts/prev_code_check.py --simulator "$(PREV_CODE_SIMULATOR)" --design $(PREV_CODE_MUTANT)/saturation.json \
+		--work $(PREV_CODE_MUTANT)/period --rtl $(CHECKED_RTL) $(PREV_CODE_SOURCES) > $(PREV_CODE_MUTANT)/period.log 2>&1
+	grep -E '^prev code check FAIL: 1 of 1 runs failed: saturation' $(PREV_CODE_MUTANT)/period.log
+	grep -E '^prev code check: saturation.*clocked at 10.000 ns, not [0-9.]+ ns' $(PREV_CODE_MUTANT)/period.log
 
 # every delay write four edges after its read's issue, which the row-0 flag
 # of the previous-code row relies on
@@ -995,7 +1027,9 @@ measure-power: $(FINAL_LAYOUT)
 SHIFT_POWER := $(MEASURE)/shift_power
 SHIFT_CHAINS ?= $(firstword $(wildcard $(FINAL_BUILD)/scan_chains_cts.txt) $(SCAN_CHAINS))
 SHIFT_SOURCES = $(SHIFT_POWER)/cell_models.v tb/scan/sg13g2_slgcp_1.sv $(SRAM_MODELS) tb/scan/tb_scan_shift.sv
-SHIFT_EARLY_NS = $(shell awk '$$1 == "chain" && $$NF > longest { longest = $$NF } END { printf "%d", int(longest / 10) * 40 }' $(SHIFT_CHAINS))
+SHIFT_PERIOD_NS = $(shell awk '$$1 == "create_clock" && $$3 == "pix_clk" { print $$5 }' constraints/shift.sdc)
+SHIFT_EARLY_NS = $(shell awk -v period=$(SHIFT_PERIOD_NS) '$$1 == "chain" && $$NF > longest { longest = $$NF } \
+	END { printf "%d", int(longest / 10) * period }' $(SHIFT_CHAINS))
 SHIFT_LENGTHS = $(shell awk '$$1 == "chain" { printf "+length_%d=%d ", $$2, $$NF }' $(SHIFT_CHAINS))
 SHIFT_WINDOWS = whole $(SHIFT_POWER)/whole.saif 0 end early $(SHIFT_POWER)/early.saif 0 $(SHIFT_EARLY_NS)
 
@@ -1006,8 +1040,9 @@ measure-shift-power: $(FINAL_LAYOUT)
 	rm -f $(SHIFT_POWER)/*.saif $(SHIFT_POWER)/*.rpt
 	$(call write_cell_models,$(SHIFT_POWER)/cell_models.v)
 	python3 scripts/scan_shift.py --chains $(SHIFT_CHAINS) --simulator "$(call shift_activity,$(SHIFT_POWER)/whole.saif)" \
-		--work $(SHIFT_POWER)/whole $(FINAL_NETLIST) $(SHIFT_SOURCES)
-	$(call shift_activity_until,$(SHIFT_POWER)/early.saif,$(SHIFT_POWER)/whole/scan_shift.f,$(SHIFT_EARLY_NS),$(SHIFT_LENGTHS))
+		--work $(SHIFT_POWER)/whole --sdc constraints/shift.sdc $(FINAL_NETLIST) $(SHIFT_SOURCES)
+	$(call shift_activity_until,$(SHIFT_POWER)/early.saif,$(SHIFT_POWER)/whole/scan_shift.f,$(SHIFT_EARLY_NS),\
+		$(SHIFT_LENGTHS) +period_ns=$(SHIFT_PERIOD_NS))
 	status=0; \
 	for corner in $(POWER_CORNERS); do \
 		spef=$$([ $$corner = slow ] && echo "$(FINAL_SPEF_SLOW)" || echo "$(FINAL_SPEF_TYPICAL)"); \
