@@ -16,18 +16,18 @@ module hdr_blend_lane (
 );
 
   // stage valids, which are also the gate enables
-  (* keep *) logic valid_s1;
-  (* keep *) logic valid_s2;
-  (* keep *) logic valid_s3;
-  (* keep *) logic valid_s4;
-  (* keep *) logic valid_s5;
-  (* keep *) logic valid_s6;
-  (* keep *) logic valid_s7;
-  (* keep *) logic valid_s8;
-  (* keep *) logic valid_s9;
-  (* keep *) logic valid_s10;
-  (* keep *) logic valid_s11;
-  (* keep *) logic valid_s12;
+  logic valid_s1;
+  logic valid_s2;
+  logic valid_s3;
+  logic valid_s4;
+  logic valid_s5;
+  logic valid_s6;
+  logic valid_s7;
+  logic valid_s8;
+  logic valid_s9;
+  logic valid_s10;
+  logic valid_s11;
+  logic valid_s12;
 
   // valid and not saturated, for the multiplier registers
   (* keep *) logic blend_s7;

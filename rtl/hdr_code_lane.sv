@@ -15,12 +15,12 @@ module hdr_code_lane (
 );
 
   // stage valids, which are also the gate enables
-  (* keep *) logic valid_s1;
-  (* keep *) logic valid_s2;
-  (* keep *) logic valid_s3;
-  (* keep *) logic valid_s4;
-  (* keep *) logic valid_s5;
-  (* keep *) logic valid_s6;
+  logic valid_s1;
+  logic valid_s2;
+  logic valid_s3;
+  logic valid_s4;
+  logic valid_s5;
+  logic valid_s6;
 
   logic clk_s1;
   logic clk_s2;
