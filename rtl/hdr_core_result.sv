@@ -31,9 +31,17 @@ module hdr_core_result #(
   logic [DEPTH:1] stage_odd;
   logic           pack_load;
   logic [63:0]    pack_word;
+  logic           flags_load;
+  logic           gclk_flags;
+
+  // Every flag is zero outside a valid beat, so the chains only shift zeros
+  // while nothing is in flight and their gate can stay shut.
+  assign flags_load = blend_valid | (|stage_valid);
+
+  hdr_clock_gate u_gate_flags (.clk(clk), .enable(flags_load), .scan_en(scan_en), .gclk(gclk_flags));
 
   // flags of each output beat, alongside the blend lanes
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge gclk_flags or negedge rst_n) begin
     if (!rst_n) begin
       stage_valid <= '0;
       stage_user <= '0;

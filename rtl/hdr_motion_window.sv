@@ -28,6 +28,8 @@ module hdr_motion_window #(
   logic [DEPTH:1] stage_blend;
   logic [DEPTH:1] stage_last;
   logic           window_load;
+  logic           chain_load;
+  logic           gclk_chain;
 
   logic [LANES*8-1:0] stage_codes [DEPTH+1];
 
@@ -46,20 +48,32 @@ module hdr_motion_window #(
     assign stage_codes[0][l*8 + 4 +: 4] = slot_top ? code_row[l*4 +: 4] : code_prev[l*4 +: 4];
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The valid, real and last chains hold zeros while nothing is in flight,
+  // so their gate stays shut then. The first-column flag is read only with
+  // its stage valid, so it may keep a stale value meanwhile.
+  assign chain_load = slot_valid | blend_last | (|stage_valid) | (|stage_last);
+
+  hdr_clock_gate u_gate_chain (.clk(clk), .enable(chain_load), .scan_en(scan_en), .gclk(gclk_chain));
+
+  always_ff @(posedge gclk_chain or negedge rst_n) begin
     if (!rst_n) begin
       stage_valid <= '0;
       stage_real <= '0;
       stage_first <= '0;
       stage_last <= '0;
-      window_load <= 1'b0;
     end else begin
       stage_valid <= {stage_valid[DEPTH-1:1], slot_valid};
       stage_real <= {stage_real[DEPTH-1:1], slot_real};
       stage_first <= {stage_first[DEPTH-1:1], slot_first};
       stage_last <= {stage_last[DEPTH-1:1], blend_last};
-      window_load <= stage_valid[DEPTH-1] | stage_blend[DEPTH-1];
     end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      window_load <= 1'b0;
+    else
+      window_load <= stage_valid[DEPTH-1] | stage_blend[DEPTH-1];
   end
 
   // the blend valids are the result's chain, and the real-beat chain serves
