@@ -44,7 +44,7 @@ $(BUILD)/synth.v: $(BUILD)/synth.sum
 	$(synthesize)
 
 $(BUILD)/floorplan.sum: $(BUILD)/synth.v FORCE
-	$(call fingerprint,$@,$< flow/floorplan.tcl $(FLOW_COMMON))
+	$(call fingerprint,$@,$< flow/floorplan.tcl flow/pins_140.tcl $(FLOW_COMMON))
 $(BUILD)/floorplan.odb: $(BUILD)/floorplan.sum
 	$(call lay_out,flow/floorplan.tcl,floorplan)
 
@@ -1245,6 +1245,14 @@ release-3.0-views:
 		--arrival $(RELEASE_VIEWS_BUILD)/clock_arrival_slow.tsv --arrival $(RELEASE_VIEWS_BUILD)/clock_arrival_fast.tsv \
 		--source "$(RELEASE_VIEWS_SOURCE)" --out $(RELEASE_VIEWS_BUILD)/tables
 	diff -r -x README.rst $(RELEASE_VIEWS) $(RELEASE_VIEWS_BUILD)/tables
+
+# the speed grade's pins, placed by the floorplan where release 3.0 has them
+.PHONY: release-3.0-pins
+release-3.0-pins:
+	@mkdir -p $(RELEASE_VIEWS_BUILD)
+	python3 scripts/freeze_pins.py $(RELEASE_140)/final.def $(RELEASE_VIEWS_BUILD)/pins_140.tcl \
+		--source "release 3.0's final DEF (commit be14630, run 49), built by make release-3.0"
+	diff flow/pins_140.tcl $(RELEASE_VIEWS_BUILD)/pins_140.tcl
 
 ifeq ($(CHECKED),140)
 ARRIVAL := $(MEASURE)/clock_arrival

@@ -187,15 +187,21 @@ odb::dbBlockage_create $block [expr {round($west_x * $dbu)}] [expr {round(($inne
 cut_rows -halo_width_x $halo -halo_width_y $halo -row_min_width 30
 
 # pins by interface
-set middle [expr {$die_height / 2.0}]
-set west_pins [concat [get_ports s_axis_*] [get_ports {pix_rst_n test_mode scan_en scan_in* scan_out*}]]
-# pix_clk on Metal5, the layer of its trunk, with a pin as wide as the trunk wire
-place_pin -pin_name pix_clk -layer Metal5 -location [list 0.0 $middle] -pin_size {1.0 0.8} -force_to_die_boundary
-set_io_pin_constraint -pin_names $west_pins -region left:*
-set_io_pin_constraint -pin_names [get_ports m_axis_*] -region [format "right:%.2f-%.2f" $core_ly [expr {$keepout_y - $halo}]]
-set_io_pin_constraint -pin_names [get_ports m_axi_*] -region bottom:*
-set_io_pin_constraint -pin_names [get_ports {reg_* cfg_clk cfg_rst_n}] -region [format "top:%.2f-%.2f" $arm_east $keepout_x]
-place_pins -hor_layers {Metal3 Metal5} -ver_layers {Metal2 Metal4} -min_distance 1 -min_distance_in_tracks
+# A released part's pins are placed from its table, since the pin placer
+# follows the netlist and moved most pins of a respin.
+if {[design_setting frozen_pins] ne ""} {
+    source [file join [file dirname [info script]] [design_setting frozen_pins]]
+} else {
+    set middle [expr {$die_height / 2.0}]
+    set west_pins [concat [get_ports s_axis_*] [get_ports {pix_rst_n test_mode scan_en scan_in* scan_out*}]]
+    # pix_clk on Metal5, the layer of its trunk, with a pin as wide as the trunk wire
+    place_pin -pin_name pix_clk -layer Metal5 -location [list 0.0 $middle] -pin_size {1.0 0.8} -force_to_die_boundary
+    set_io_pin_constraint -pin_names $west_pins -region left:*
+    set_io_pin_constraint -pin_names [get_ports m_axis_*] -region [format "right:%.2f-%.2f" $core_ly [expr {$keepout_y - $halo}]]
+    set_io_pin_constraint -pin_names [get_ports m_axi_*] -region bottom:*
+    set_io_pin_constraint -pin_names [get_ports {reg_* cfg_clk cfg_rst_n}] -region [format "top:%.2f-%.2f" $arm_east $keepout_x]
+    place_pins -hor_layers {Metal3 Metal5} -ver_layers {Metal2 Metal4} -min_distance 1 -min_distance_in_tracks
+}
 
 fail_on_macros
 write_db $build/floorplan.odb

@@ -3,7 +3,8 @@
 # derivative's north arm is placed from the east arm, which at 336.46 um is
 # wider than the keep-out, so that a passage stays between the two arms. The
 # speed grade's outline is the one derived from its first synthesis at
-# 7.142 ns (cells 999,430 um2 and macros 795,821 um2), frozen with its RTL.
+# 7.142 ns (cells 999,430 um2 and macros 795,821 um2), frozen with its RTL,
+# and its pins stand where release 3.0 has them.
 set design_settings {
     turtledove_hdr {
         macros {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist}
@@ -11,6 +12,7 @@ set design_settings {
         frozen_outline {2188.32 1640.94}
         max_die_area {}
         passage {}
+        frozen_pins {}
     }
     turtledove_hdr_4k {
         macros {RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_1024x16_c2_bm_bist}
@@ -18,6 +20,7 @@ set design_settings {
         frozen_outline {2520.96 1890.42}
         max_die_area 4765680
         passage 90.0
+        frozen_pins {}
     }
     turtledove_hdr_140 {
         macros {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist}
@@ -25,6 +28,7 @@ set design_settings {
         frozen_outline {2186.88 1640.10}
         max_die_area 3900000
         passage {}
+        frozen_pins pins_140.tcl
     }
 }
 set design_name turtledove_hdr
