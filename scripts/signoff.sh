@@ -121,6 +121,8 @@ for part in "${parts[@]}"; do
         step "140: arrival check rejects a reference 0.2 ns later" make check-clock-arrival-selftest
         step "140: port paths against their budgets" make report-port-paths
         step "140: power by group and unit" make power-split
+        step "140: power of each unit against the beats it handles" make power-causes
+        step "140: power cause record rejects a window without beats" make power-causes-selftest
         step "140: cells by layout step" make layout-spend THREADS="$threads"
         step "140: cells by layout step reject a lost cell and an untimed hold cell" make layout-spend-selftest THREADS="$threads"
         step "140: metal-only ECO rehearsal changes only metal and signs off in its groups" \
