@@ -76,6 +76,7 @@ for part in "${parts[@]}"; do
         step "release 1.3: whole sign-off" whole_signoff signoff/turtledove_hdr.toml build/signoff/turtledove_hdr
         layout_checks release
         step "release: power by group and unit" make power-split CHECKED=release
+        step "release: power of each unit against the beats it handles" make power-causes CHECKED=release
         step "release: cells by layout step" make layout-spend CHECKED=release
         step "release: cells by layout step reject a lost cell and an untimed hold cell" \
             make layout-spend-selftest CHECKED=release
