@@ -358,9 +358,9 @@ Target                   Compared with release 3.0                        Fails 
                          of pins, and each pin's rectangles with their    use or the size differs, or
                          layers, direction and use                        a pin is missing or added
 ``check-port-timing``    every timing table of the slow and fast          an arc or port is missing or
-                         Liberty models: setup and hold constraints at    added, or a worst value moved
-                         inputs, early and late clock-to-output delays    by more than 0.15 ns
-                         at outputs and the clock-tree paths at the
+                         Liberty models: setup and hold constraints at    added; an arc whose worst
+                         inputs, early and late clock-to-output delays    value moved by more than
+                         at outputs and the clock-tree paths at the       0.15 ns is listed
                          clock pins, as the worst value of each table
 ``check-clock-arrival``  mean ``pix_clk`` arrival at flop and at SRAM     a mean moved by more than
                          clock pins at the slow and fast corners, from    0.15 ns, or a pin is reached
@@ -370,9 +370,11 @@ Target                   Compared with release 3.0                        Fails 
 The worst value of a table is its largest, except for the early delays of
 an output and the early clock-tree path, where it is the smallest. Checks
 of the clock waveform (minimum period and pulse width) and transitions are
-not compared. The port timing has no tolerance of its own, so it takes
-that of the mean arrival, 0.15 ns, since a change of the arrival reaches
-every port arc. The port
+not compared. Port timing follows the placement of each port's registers,
+which any new layout moves, and the sign-off holds every port path to the
+specification's budgets, so the port check lists every arc that moved by
+more than the arrival tolerance of 0.15 ns, for the integration notes,
+and fails only where a port or an arc is missing or added. The port
 check prints the largest changes at each corner, and the arrival check
 the pins, mean, earliest and latest arrival of each kind of sink. Spare
 flops, whose clock pins are tied low, are not sinks.
@@ -397,14 +399,20 @@ Negative test                      Broken input                                 
                                    one Metal3 track (0.42 um), ``m_axis_tvalid`` on
                                    Metal5 instead of Metal3
 ``check-port-timing-selftest``     both models without the setup arc of               both constraint tables missing
-                                   ``m_axi_arready``, with the late delays of         and both delays moved by
-                                   ``m_axis_tvalid`` raised by 0.3 ns                 +0.300 ns at each corner,
-                                                                                      8 faults
+                                   ``m_axi_arready``, with the late delays of         at each corner, 4 faults, and
+                                   ``m_axis_tvalid`` raised by 0.3 ns, against        both delays listed as moved
+                                   tables of the views they were made from            by +0.300 ns
 ``check-clock-arrival-selftest``   the release table with every arrival 0.2 ns        all four means moved by
                                    later                                              -0.200 ns, 4 faults
 =================================  =================================================  ==============================
 
 The bad views are written by ``tests/cases/bad_views/make_moved_views.py``.
+The speed grade's floorplan places every signal pin from
+``flow/pins_140.tcl``, which ``scripts/freeze_pins.py`` writes from release
+3.0's final DEF, because the pin placer follows the netlist and moved 516 of
+the 545 pins of the first release 3.1 layout (run 54). ``make
+release-3.0-pins`` writes the file again from the release-3.0 build and
+fails on any difference.
 Each check takes about a second, and the arrival check about 7 s with its
 two sessions of the layout tool. They are defined for ``CHECKED=140``
 alone, and a missing view, table or measurement fails

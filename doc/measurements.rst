@@ -24,6 +24,7 @@ Target                   Reads                               Negative test      
 ``measure-decaps``       final DEF, the kit's SPICE netlist  a DEF without decaps              2 s
 ``check-sram-access``    final layout and slow SPEF          ``check-sram-access-selftest``    5 s
 ``report-port-paths``    final or placed layout              none, it gives no verdict         4 s
+``power-causes``         measure-power's activity, netlist   ``power-causes-selftest``         45 s
 =======================  ==================================  ================================  ========
 
 ``make measurements`` runs the first four measurements and fails if any
@@ -220,6 +221,43 @@ A copy of the case with 1% of stalls fell to 1.9826 pixels a cycle and
 broke the 18-cycle latency bound in its full frames. A partial window with
 stalls therefore needs a testbench that stalls only outside the full-rate
 frames.
+
+Power against the beats
+-----------------------
+
+``make power-causes`` sets each unit's power against the beats that it
+handles in each window, from the activity of the last ``measure-power``
+run. ``tb/power/beat_counts.sv`` wraps the workload testbench and counts, at
+the falling edge before each rising edge inside a window, the handshakes of
+the input stream, the output stream, the read data and the write data. It
+runs on the same netlist with the same case and takes the windows from the
+workload log. ``scripts/measure_power.tcl`` then measures both corners again
+with a table of every instance, and each window's report must equal that of
+``measure-power``.
+
+``scripts/power_causes.py`` gives each cell its unit as the power split does
+and puts it in one of six groups: the clock trunk (every clock buffer that no
+gate drives, the SRAM clock buffers among them), the clock gates, the gated
+leaves (the buffers below a gate), the registers that a gate clocks, the
+registers that the trunk clocks, and the combinational cells. A unit's
+expected partial load is its idle power plus its load-dependent part (full
+less idle) scaled by its beats a cycle in the partial window over those in
+the full window. The input stage, the row cache, the code lanes and the
+motion window count input beats, the blend lanes, the result packing, the
+output queue and the writer output beats, the reader read beats, and the
+register file and the register port none. The excess is the measured
+partial load less the expected one, split into clock, registers and
+combinational logic.
+
+Every clock gate's duty in the partial window is the high time of its gated
+clock over that of its clock, from the SAIF, and is set against its unit's
+beats a cycle. The power of the gate, its leaves and its flops, scaled by
+the share of the duty above the beats, ranks the 20 gates listed, and
+``power/causes/gates.tsv`` holds every gate. The last table gives the flops
+that the trunk clocks, by unit. The record fails when the beat log lacks a
+window, when a gate has no activity in the SAIF, or when the groups do not
+add up to the report's standard-cell power within 0.1%. Its negative test
+gives it a beat log without the partial window.
 
 Decaps
 ------
