@@ -12,7 +12,10 @@ frames, ``turtledove_hdr_4k``, made with the requirements, the whole plan and
 the released design's documents. Rows G1 to G3 come from the review of the
 plan of the speed grade for 1080p120, ``turtledove_hdr_140``, made with the
 requirements, the whole plan, the released design's documents, run records
-and constraints, and the kit's SRAM data. The runs named in the last columns are those of the testbench
+and constraints, and the kit's SRAM data. Rows P1 to P4 come from the review
+of the plan of release 3.1, the power recovery of the speed grade, made with
+the requirements, the whole plan and the released speed grade's documents,
+run records, testbench windows, cases and row-cache and input-stage RTL. The runs named in the last columns are those of the testbench
 (Turtledove-HDR verification, runs), and the result is that of the latest
 run against the RTL.
 
@@ -344,6 +347,80 @@ run against the RTL.
        gap of at most 2,528 cycles and a latency of at most 18 cycles, and
        its goals on them passed. ``throughput_140_margin`` at 112 cycles
        gave 2.0 on the same RTL in the sign-off's bench build
+   * - P1
+     - The nominal linear estimate takes one beat in four against full rate,
+       but the full window holds two frame gaps and the partial window a
+       frame whose row 0 blends nothing and whose last flush falls after the
+       window, so about one point of the apparent excess is window
+       arithmetic, which no fix can remove. The 4K part's four-row partial
+       frame blends three rows inside its window, which alone explains most
+       of the 2.3 points between 38.2% and 35.9%.
+     - high
+     - Each unit's expected power comes from the beats and output beats
+       that it handles inside each window, counted on the measured run. The
+       4K part is compared only on a partial frame of the same height, and
+       its locked workload has none, so it is left out.
+     - the cause record, ``make power-causes`` on release 3.0's and release
+       1.3's layouts (run 51, run record 25)
+     - input beats scale by 0.297 and output beats by 0.272 from the full
+       to the partial window. Release 3.0's expected partial load is 37.5%
+       of full load at slow, and its excess 0.569 mW (1.77 points); release
+       1.3's excess is 1.79 points
+   * - P2
+     - Two layouts of nearly the same RTL (runs 46 and 47) read 38.7% and
+       39.6% partial over full at typical, so a 1.3-point target can be
+       reached by layout noise or missed after real fixes, and caps with no
+       tolerance on full load and idle fail on noise. The single workload
+       holds ``m_axis_tready`` high, so the scene and stall pattern are
+       never measured.
+     - high
+     - Fixes are judged against release 3.0's RTL laid out by the same flow
+       and settings and must take at least 1.5 points off together. Full
+       load may rise by at most 2% and idle by at most 1 point. A second
+       activity with other scene data runs under 40%. Output stalls cannot
+       run in the locked testbench's full-rate frames, which stays open in
+       ``signoff/pending`` (``second-activity-stalls``).
+     - like-for-like layouts of release 3.1's fixes (runs 52 to 58), the
+       second activity ``workload_140_motion`` on release 3.0's and release
+       3.1's layouts
+     - 39.3% to 37.4% at slow and 39.6% to 37.7% at typical on run 58. The
+       same logic moved by 0.5 points between runs 54 and 56, whose RTL
+       differs only in attributes. The second activity reads 39.7% and
+       40.05% on release 3.0's layout and 37.6% and 38.0% on run 54's
+   * - P3
+     - The plan's rule of 16 to 64 flops a gate contradicts the
+       specification's 9 to 64 and would exclude the row cache's 9-flop
+       address registers. A rule that every enable comes from a flop or one
+       gate from flops would force registered admission and add a cycle,
+       while release 3.0 already reaches 18 cycles.
+     - medium
+     - Gates drive 9 to 64 flops, or fewer where the record shows the gain.
+       An enable may use flops and the registered handshake if it meets the
+       gate's setup against its early clock with +0.10 ns, and no cycle is
+       added between acceptance and output.
+     - the gate-enable slacks at the slow corner, the flops of each gate in
+       the cause record, ``max_latency_cycles`` on the locked testbenches
+     - every one of the 308 gates drives 9 to 64 flops. On run 58 at the
+       slow corner the reader's capture gates, the only new enables from a
+       port, keep +0.585 ns, the new row, count, flag and chain gates
+       +1.550 ns or more, and the worst of all 308 enables +0.414 ns
+       (``u_reg_file.g_active_alpha[5]``). Latency at most 18 cycles on
+       every bench run
+   * - P4
+     - The plan held only the 2.7 ns insertion cap, but the SoC is timed
+       against release 3.0's clock arrival. A tree at 2.10 to 2.69 ns passes
+       every target and moves the mean by about 0.3 ns, which the SoC loses
+       as hold margin at its inputs and setup at its outputs.
+     - medium
+     - Release 3.1's mean ``pix_clk`` arrival at flops and SRAMs stays
+       within 0.15 ns of release 3.0's at the slow and fast corners, the
+       hand-off Liberty's port timing is compared with release 3.0's, and
+       the integration notes state what moved.
+     - ``make check-clock-arrival``, ``make check-port-timing`` and ``make
+       check-pins`` against release 3.0's tables
+     - run 58: mean arrival -0.048 ns at the flops and -0.124 ns at the
+       SRAMs at slow, -0.024 and -0.056 ns at fast; every pin in place;
+       every port arc present, 873 arcs at slow moved by more than 0.15 ns
 
 The review of the speed grade also recomputed the frame budget, the read
 latency in cycles, the writer's bursts against a 70-cycle response, the
@@ -353,3 +430,10 @@ with the late derate, the two-cycle capture, the die cap and the power
 ratios, and found them holding. It estimated that a registered
 ``m_axi_rvalid`` with ungated read data flops would bring the partial load
 to about 39.7% of full load at the typical corner, close to the 40% limit.
+
+The review of release 3.1 recomputed and found holding the partial-load cap
+(0.38 x 32.19 = 12.23 mW), the nominal linear estimate (34.5% at slow), one
+beat in four as the harsher side of 1080p30 at 140 MHz, the insertion
+headroom, the SRAM access margin, the cells ceiling, the hold margin and
+the outline's room for gating changes (about 11,900 um2 inside the floorplan
+check's one-point band, about 390 clock gates).
