@@ -1521,3 +1521,23 @@ added for them. The two valids and the motion bit reach no output, and
 ``cache_idle`` move only the start of a frame, within the rule of the
 interface description, and a ``BUSY`` read placed in the cycles in which
 they differ would test timing that the description leaves free.
+
+Release 3.1's RTL (run 59) gives the same figures over all modules, 26 of
+30, and 20 of 20 in control logic. Its draw replaces the two valids, which
+are now wires of the shared chains, by one new survivor, with the ring bit,
+``cache_idle`` and ``completion_pending`` as above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Mutant
+     - Reason
+   * - Bit 6 of the reader's ``beats_due_next`` stuck at 1 in the test
+       ``beats_due_next != '0`` that forms ``m_axi_rready``
+     - The test then always passes, so ``m_axi_rready`` may rise while no
+       read beat is due, still limited by the held and forwarding
+       registers. AXI lets a master hold ready high at any time, and no read
+       data comes without a request, so no beat is taken that the RTL
+       would refuse and no port differs but ``m_axi_rready`` itself while
+       the read channel is idle.
