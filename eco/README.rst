@@ -180,12 +180,17 @@ speed grade's routed layout, ``build/turtledove_hdr_140``, into
 ECO. ``make eco-rehearsal-140`` runs it on that file, compares the GDS with
 the speed grade's own, checks the stage's warnings and runs the groups of
 ``signoff/turtledove_hdr_140_rehearsal.toml`` as the other rehearsals do.
-The speed grade has the released spare cells under the same names. The
-rehearsal moves the NOR gate that drives
+The speed grade has the released spare cells under the same names. On
+release 3.0's layout the rehearsal moved the NOR gate that drives
 ``u_core.u_row_cache.ring_write_ptr[1]`` to ``spare_row_cache_nor2_4``,
-12 um away, and touches two cells and five nets. A first choice in the
-register file, 37 um from its spare, left one short that the router could
-not clear among the held wires, and the stage stopped at extraction.
+12 um away. A first choice in the register file, 37 um from its spare, left
+one short that the router could not clear among the held wires, and the
+stage stopped at extraction. Release 3.1's layout has other cell and net
+names, and that gate stands 156 um from the spare, so the rehearsal now
+moves the NOR gate that drives ``u_core.u_reg_file.noise_write[7]`` to
+``spare_reg_file_nor2_0``, 19 um away (``scripts/eco_candidates.py`` on run
+58's final DEF, the nearest pair over every NOR spare), and touches two
+cells and five nets.
 
 Release 1.3: the previous-code write of row 0
 ---------------------------------------------
