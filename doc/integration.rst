@@ -467,3 +467,64 @@ The partial load lies 0.4 points under its limit of 40% at the typical
 corner. The SRAMs read within 0.36 ns of the period at the slow corner with
 the late derate (Turtledove-HDR measurements, SRAM access), so the speed
 grade has no margin for a faster pixel clock.
+
+Release 3.1 of the speed grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 3.1 is integrated exactly as release 3.0: the same ports, function,
+latency, register map, outline, memories, keep-out, supply straps, clocks,
+resets, test ports and port budgets, and every LEF pin at the same place on
+the same layer (``make check-pins`` against release 3.0's table). Its
+hand-off set has the same names. What the SoC sees change is the clock
+arrival, the port timing of the models and the power, all measured on the
+final layout of run 58, which run 60 rebuilt.
+
+The mean ``pix_clk`` arrival moves by -0.048 ns at the flops and -0.124 ns
+at the SRAMs at the slow corner (2.032 and 1.352 ns), and by -0.024 and
+-0.056 ns at the fast corner (0.859 and 0.587 ns), within 0.15 ns of release
+3.0's. The insertion delay is 1.778 to 2.228 ns at the flops and 1.119 to
+1.524 ns at the SRAMs at the slow corner (0.746 to 0.930 ns and 0.481 to
+0.662 ns at fast), and every clock-tree pin sees an edge within 0.269 ns.
+The model's earliest clock-tree path at the slow corner is 0.261 ns
+shorter.
+
+The port timing of the models follows the placement of the port registers,
+so many arcs move by more than 0.15 ns (873 at the slow corner and 164 at
+the fast one, out of 2,082). The table gives, for each interface, the
+largest change that takes margin from the SoC: a larger setup or hold
+requirement at an input, a later late delay or an earlier early delay at an
+output (``make check-port-timing``, values in ns from release 3.0 to release
+3.1). The other changes give the SoC margin. Every port path of release 3.1
+meets its budget in the sign-off.
+
+===================  ==============================  =========================  =========================
+Interface            Arc                             Slow corner                Fast corner
+===================  ==============================  =========================  =========================
+AXI4 master inputs   setup, ``m_axi_rdata``          -0.600 to +0.095 (+0.695)  -0.289 to +0.063 (+0.352)
+AXI4 master inputs   setup, ``m_axi_arready``        -0.601 to -0.042 (+0.559)  -0.291 to +0.039 (+0.330)
+AXI4 master outputs  early delay, ``m_axi_wlast``    3.162 to 2.770 (-0.393)    within 0.15
+AXI4 master outputs  late delay, ``m_axi_wdata``     4.110 to 4.296 (+0.186)    within 0.15
+output stream        early delay, ``m_axis_tdata``   3.432 to 2.774 (-0.658)    1.346 to 1.119 (-0.227)
+output stream        late delay, ``m_axis_tdata``    4.817 to 4.992 (+0.175)    within 0.15
+input stream         setup, ``s_axis_tdata``         -0.343 to -0.036 (+0.307)  within 0.15
+input stream         early delay, ``s_axis_tready``  3.150 to 2.747 (-0.402)    1.260 to 1.097 (-0.163)
+register port        setup, ``reg_wdata``            0.596 to 0.930 (+0.334)    within 0.15
+register port        hold, ``reg_req``               0.041 to 0.344 (+0.303)    within 0.15
+register port        early delay, ``reg_rdata``      2.026 to 1.406 (-0.620)    0.775 to 0.570 (-0.205)
+resets and scan      setup, ``scan_in``              1.147 to 1.633 (+0.486)    -0.246 to 0.000 (+0.245)
+resets and scan      setup, ``pix_rst_n``            1.312 to 1.617 (+0.305)    0.505 to 0.668 (+0.163)
+===================  ==============================  =========================  =========================
+
+The standard cells draw less power (project power measurement on the final
+layout of run 58, workload ``workload_140``):
+
+=======================  =========  ===========  ========  ===========  ==============
+Corner                   Full load  Partial      Idle      Idle / full  Partial / full
+=======================  =========  ===========  ========  ===========  ==============
+slow, 1.08 V, 125 C      31.06 mW   11.62 mW     2.98 mW   9.6%         37.4%
+typical, 1.20 V, 25 C    36.85 mW   13.89 mW     3.65 mW   9.9%         37.7%
+=======================  =========  ===========  ========  ===========  ==============
+
+The SRAMs read within 0.357 ns of the period at the slow corner with the
+late derate, as in release 3.0.
+
