@@ -1310,13 +1310,15 @@ check-clock-arrival:
 	python3 scripts/views_reference.py clock-arrival --arrival $(ARRIVAL)_slow.tsv --arrival $(ARRIVAL)_fast.tsv \
 		--reference $(RELEASE_VIEWS) 2>&1 | tee $(ARRIVAL).log
 
-# release 3.0's arrivals made 0.2 ns later, which every mean must miss
+# The layout's own arrivals made 0.2 ns later, which every mean must miss by
+# exactly that much on any layout; a table of release 3.0's moved by 0.2 ns
+# missed it by the layout's own change as well.
 check-clock-arrival-selftest: $(ARRIVAL)_slow.tsv $(ARRIVAL)_fast.tsv
 	@mkdir -p $(MEASURE)/bad_reference
-	awk -F'\t' -v OFS='\t' '/^#/ || $$1 == "corner" { print; next } \
+	awk -F'\t' -v OFS='\t' 'FNR == 1 && NR > 1 { next } $$1 == "corner" { print; next } \
 		{ $$4 = sprintf("%.3f", $$4 + 0.2); $$5 = sprintf("%.3f", $$5 + 0.2); $$6 = sprintf("%.3f", $$6 + 0.2); print }' \
-		$(RELEASE_VIEWS)/clock_arrival.tsv > $(MEASURE)/bad_reference/clock_arrival.tsv
-	! cmp -s $(RELEASE_VIEWS)/clock_arrival.tsv $(MEASURE)/bad_reference/clock_arrival.tsv
+		$(ARRIVAL)_slow.tsv $(ARRIVAL)_fast.tsv > $(MEASURE)/bad_reference/clock_arrival.tsv
+	test $$(grep -cE '^(slow|fast)\s' $(MEASURE)/bad_reference/clock_arrival.tsv) = 4
 	! python3 scripts/views_reference.py clock-arrival --arrival $(ARRIVAL)_slow.tsv --arrival $(ARRIVAL)_fast.tsv \
 		--reference $(MEASURE)/bad_reference > $(MEASURE)/bad_reference/clock_arrival.check 2>&1
 	test $$(grep -cE '^  (flops|SRAMs) at the (slow|fast) corner: mean .* moved by -0.200 ns .*FAIL$$' \

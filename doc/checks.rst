@@ -402,8 +402,8 @@ Negative test                      Broken input                                 
                                    ``m_axi_arready``, with the late delays of         at each corner, 4 faults, and
                                    ``m_axis_tvalid`` raised by 0.3 ns, against        both delays listed as moved
                                    tables of the views they were made from            by +0.300 ns
-``check-clock-arrival-selftest``   the release table with every arrival 0.2 ns        all four means moved by
-                                   later                                              -0.200 ns, 4 faults
+``check-clock-arrival-selftest``   a table of the layout's own arrivals, every one    all four means moved by
+                                   0.2 ns later                                       -0.200 ns, 4 faults
 =================================  =================================================  ==============================
 
 The bad views are written by ``tests/cases/bad_views/make_moved_views.py``.
