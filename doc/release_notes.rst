@@ -1,6 +1,104 @@
 Turtledove-HDR release notes
 ============================
 
+Release 3.1
+-----------
+
+Release 3.1 is a respin of the speed grade ``turtledove_hdr_140`` that
+recovers partial-load power at its causes and keeps everything that the SoC
+sees: the function, the ports and their pins, the outline, the memories,
+the clocks and the port budgets. Release 3.0 read 39.3% partial over full
+load at the slow corner and 39.6% at typical, within a layout's spread of
+the 40% limit. Its RTL freeze is commit ``81ab1a1``. ``make signoff THREADS=8
+JOBS=12 RECORD=1`` on a clean clone of ``0e65a27``, with ``build/`` linked to
+an empty folder, signed off release 1.3, release 2.0 and release 3.1 (run
+60, run record 26), with SIGNOFF PASS from the sign-off command on each
+layout. One of its project steps failed, the negative test of the
+clock-arrival check, whose expected message held only on release 3.0's own
+layout; ``b4ee3c0`` fixes the test, which then passed on run 60's layout in
+the same clone. The release run on the fixed commit is still to be made.
+
+What changed from release 3.0:
+
+- A record of the partial-load power (``make power-causes``, run record 25)
+  sets every unit against the power that the beats it handles in each
+  window explain, counted on the measured run, and gives each clock gate's
+  duty and the flops on the trunk. Release 3.0's expected partial load is
+  37.5% of full load, and its excess of 1.77 points lay in four causes.
+- The code lanes and the row cache take their stage valids from the motion
+  window's chain of real beats, and the blend lanes and the window's blend
+  stages from the result's chain, instead of keeping 48 copies on the free
+  clock that rose and fell with every beat of a sparse stream.
+- The reader's capture register loads on the read handshake, with
+  ``m_axi_rready`` from its flop as the one gate after the port, since the
+  DRAM holds a refused beat for several cycles.
+- The row cache's row registers and the reader's credit and in-flight
+  counts, and the result's and the motion window's flag chains, move from
+  the free clock to gates of their own, four gates in all (308).
+- The speed grade's pins are placed from a table of release 3.0's final
+  DEF, so every pin stands where release 3.0 has it, and checks hold the
+  pins, the mean ``pix_clk`` arrival and the port timing to release 3.0's
+  views (``make check-pins``, ``check-clock-arrival``,
+  ``check-port-timing``).
+- A second power activity, ``workload_140_motion``, panning and partly
+  saturated, is measured beside the workload on every layout.
+- The speed grade's simulation checks (four-state reset, SRAM pins,
+  previous-code words) run at its 7.142 ns period, and scan shift at the
+  shift constraints' period, each reporting the period it ran at.
+- Release 3.0 is rebuilt from its release commit's own tree by ``make
+  release-3.0`` and held to the checksums of its synthesized netlist and
+  final DEF (run 50).
+- The metal-only ECO rehearsal moves a NOR gate of the register file to its
+  spare, since release 3.1's layout renames the cells of the former one.
+
+Figures of release 3.1 from run 60 beside release 3.0 (run 49), power ratios
+at the slow corner with the typical one in brackets:
+
+===================================  =========================  ===============  ===============
+Target                               Specification or goal      Release 3.1      Release 3.0
+===================================  =========================  ===============  ===============
+setup, ``func``, slow corner         goal +0.10 ns              +0.456 ns        +0.633 ns
+setup, ``shift``, slow corner        25 MHz                     +0.626 ns        +0.827 ns
+hold, both modes, fast corner        goal +0.10 ns              +0.141 ns        +0.133 ns
+pixel-clock insertion, slow          at most 2.7 ns             1.119-2.228 ns   1.386-2.355 ns
+mean arrival, flops and SRAMs, slow  within 0.15 ns of 3.0      2.032, 1.352 ns  2.080, 1.476 ns
+mean arrival, flops and SRAMs, fast  within 0.15 ns of 3.0      0.859, 0.587 ns  0.883, 0.643 ns
+clock-tree pin transition, slow      at most 0.5 ns             0.269 ns         0.288 ns
+SRAM clock-to-output, slow, derated  0.30 ns inside the period  6.785 ns         6.781 ns
+static IR drop per rail              at most 3%                 0.115%           0.109%
+full load, standard cells, slow      at most 32.83 mW           31.06 mW         32.19 mW
+partial load, standard cells, slow   at most 12.30 mW           11.62 mW         12.64 mW
+one beat in four over full load      at most 38.0%              37.4% (37.7%)    39.3% (39.6%)
+idle over full load                  at most 15%                9.6% (9.9%)      12.7% (13.2%)
+second activity, partial over full   at most 40%                37.8% (38.1%)    39.7% (40.05%)
+pixels a cycle, every run            2.0                        2.0              2.0
+output latency under its condition   at most 18 cycles          17, 18           17, 18
+die area                             at most 3,586,710 um2      3,586,702 um2    3,586,702 um2
+placed cells                         at most 60,000             50,343           50,864
+mutants, all and control             85% and 70%                86.7%, 100%      86.7%, 95%
+DRC and LVS                          clean                      pass             pass
+===================================  =========================  ===============  ===============
+
+Known limits of release 3.1, besides those of release 3.0 that still hold:
+
+- The second activity runs without output stalls. The locked testbench
+  draws a case's stalls over the whole run, and a stall in the full-rate
+  frames holds the input below 2.0 pixels a cycle, which fails the case.
+  The item stands open in ``signoff/pending`` (``second-activity-stalls``).
+- Port timing follows the placement of the port registers: on release
+  3.1's layout 873 arcs at the slow corner and 164 at the fast one differ
+  from release 3.0's by more than 0.15 ns, by up to 1.11 ns. The
+  integration notes list the largest, and the sign-off holds every port
+  path to its budget.
+- Idle falls from 12.7% to 9.6% of full load at the slow corner (13.2% to
+  9.9% at typical). The target of idle within a point of release 3.0's is
+  read as a cap against a rise, since every fix that takes a clocked flop
+  off the trunk lowers idle too.
+- The typical-corner ratio is 0.3 points under the 38.0% goal, and two
+  layouts of the same logic (runs 54 and 56) differed by 0.5 points.
+- The mutant check is at 86.7% over all modules, with four survivors that
+  no legal input can tell from the RTL (Turtledove-HDR verification).
+
 Release 3.0
 -----------
 

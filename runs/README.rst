@@ -60,6 +60,17 @@ Run    Record                  Stage reached  WNS         TNS     Hold    Overfl
 47     23_signoff_140          sign-off       +0.633      0       +0.133  0 (1)      0      55.2%         a171f2d
 48     23_signoff_140          sign-off       +0.633      0       +0.133  0 (1)      0      55.2%         3d5d85d
 49     24_release_3_0          sign-off       +0.633      0       +0.133  0 (1)      0      55.2%         7659f79
+50     25_power_recovery_3_1   final                                                                      1ea3cf1
+51     25_power_recovery_3_1   power record                                                               021261a
+52     25_power_recovery_3_1   final                                                                      fa47dd4
+53     25_power_recovery_3_1   final                                                                      77a0292
+54     25_power_recovery_3_1   final                                                                      e4650ef
+55     25_power_recovery_3_1   sign-off                                                                   f7e9c71
+56     25_power_recovery_3_1   final                                                                      4d71451
+57     25_power_recovery_3_1   final                                                                      81ab1a1
+58     25_power_recovery_3_1   final                                                                      c5b5f28
+59     25_power_recovery_3_1   sign-off       +0.456      0       +0.141                                  b4ce81b
+60     26_release_3_1          sign-off       +0.456      0       +0.141  0 (1)      0      55.0%         0e65a27
 =====  ======================  =============  ==========  ======  ======  =========  =====  ============  =======
 
 Run 2 had a pixel-clock latency of 2.59 to 4.48 ns and was not routed. Run 4
@@ -166,8 +177,24 @@ of release 3.0: SIGNOFF PASS on the three layouts and every project check
 passing (record 24). Its row gives the speed grade, whose final DEF is that
 of runs 47 and 48.
 
+Run 50 is ``make release-3.0 THREADS=8``, release 3.0 rebuilt from its
+release commit's tree with run 49's checksums, and run 51 the power cause
+record of release 3.0's and release 1.3's layouts (record 25). Runs 52 to
+54 and 56 to 58 lay out release 3.1's fixes one change set a run with the
+flow and settings of release 3.0, for the power measurement (record 25);
+their power figures are in the record. Runs 55 and 59 are ``make
+signoff-140`` on the working checkout, on run 54's and run 58's layouts,
+each stopped in DRC with every earlier group passing; run 59's row gives the
+sign-off's setup and hold of run 58's layout, from ``signoff run --only
+slack`` on the same layout. Run 60 is ``make signoff THREADS=8 JOBS=12
+RECORD=1`` on a clean clone of ``0e65a27`` (record 26): SIGNOFF PASS on the
+three layouts, and one project step failed, the clock-arrival check's
+negative test, fixed in ``b4ee3c0``. Its row gives the speed grade, whose
+final DEF is that of runs 58 and 59.
+
 ``layout.png`` shows run 34, which looks as run 28, and ``layout_4k.png`` the
 4K part's final DEF of runs 41 and 42, the same file in both, and
-``layout_140.png`` the speed grade's final DEF of run 47
+``layout_140.png`` the speed grade's final DEF of run 47 and
+``layout_140_3_1.png`` that of run 58
 (``scripts/layout_picture.py`` on the final DEF; drawn again from run 42's
 DEF, the picture came out byte for byte the same).

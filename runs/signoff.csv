@@ -31,20 +31,20 @@ turtledove_hdr_140,bench_max_latency_cycles,17
 turtledove_hdr_140,bench_partial_from_ns,225619
 turtledove_hdr_140,bench_partial_to_ns,452621
 turtledove_hdr_140,bench_pixels_per_cycle,2
-turtledove_hdr_140,cell_area_um2,1.1401e+06
+turtledove_hdr_140,cell_area_um2,1.13344e+06
 turtledove_hdr_140,core_area_um2,3.50541e+06
 turtledove_hdr_140,die_area_um2,3.5867e+06
 turtledove_hdr_140,excepted_endpoints,11676
 turtledove_hdr_140,exceptions,19
-turtledove_hdr_140,hold_slack_ns,0.133092
+turtledove_hdr_140,hold_slack_ns,0.141172
 turtledove_hdr_140,max_delays_ns,7.142
 turtledove_hdr_140,multicycles,3
 turtledove_hdr_140,period_ns,7.142
-turtledove_hdr_140,power_mw,81.0532
-turtledove_hdr_140,setup_slack_ns,0.633111
-turtledove_hdr_140,synth_cells,38764
-turtledove_hdr_140,timed_endpoints,53589
-turtledove_hdr_140,wire_length_um,3.8306e+06
+turtledove_hdr_140,power_mw,79.3808
+turtledove_hdr_140,setup_slack_ns,0.456309
+turtledove_hdr_140,synth_cells,38731
+turtledove_hdr_140,timed_endpoints,53357
+turtledove_hdr_140,wire_length_um,3.77812e+06
 turtledove_hdr_4k,bench_frame_gap_cycles,1429
 turtledove_hdr_4k,bench_full_from_ns,15522.1
 turtledove_hdr_4k,bench_full_to_ns,737946
