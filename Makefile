@@ -44,7 +44,7 @@ $(BUILD)/synth.v: $(BUILD)/synth.sum
 	$(synthesize)
 
 $(BUILD)/floorplan.sum: $(BUILD)/synth.v FORCE
-	$(call fingerprint,$@,$< flow/floorplan.tcl flow/pins_140.tcl $(FLOW_COMMON))
+	$(call fingerprint,$@,$< flow/floorplan.tcl flow/pins_140.tcl signoff/$(DESIGN).limits.toml $(FLOW_COMMON))
 $(BUILD)/floorplan.odb: $(BUILD)/floorplan.sum
 	$(call lay_out,flow/floorplan.tcl,floorplan)
 
@@ -861,7 +861,8 @@ FLOORPLAN_FAULTS := macro_in_keepout='cell (u_core\.)?u_row_cache\.(gen_macros\.
 	pin_on_wrong_side='pin sides.*s_axis_tvalid on south.*FAIL' \
 	rotated_macro='orientation.*u_acc_delay_low.*pins face north.*FAIL' \
 	chain_on_synchronizer='chain 8.*ends on synchronizer stage.*FAIL' \
-	wire_in_keepout='wire of reg_ack'
+	wire_in_keepout='wire of reg_ack' \
+	die_over_goal='die.area.*um2.\(goal.at.most.[0-9]+\).+FAIL'
 
 # the derivative's north arm moved east, into the passage between the arms
 ifeq ($(DESIGN),$(DERIVATIVE))

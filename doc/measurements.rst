@@ -16,7 +16,7 @@ into ``build/measure_140/`` or ``build/measure_release/``.
 =======================  ==================================  ================================  ========
 Target                   Reads                               Negative test                     Run time
 =======================  ==================================  ================================  ========
-``check-floorplan``      CI flow's DEF, the flow's settings  ``check-floorplan-selftest``      1 s
+``check-floorplan``      CI DEF, flow settings, die goal     ``check-floorplan-selftest``      1 s
 ``measure-keepout``      final DEF and GDS                   both selftests                    5 s
 ``measure-tm2-spacing``  final GDS                           ``measurements-selftest``         4 s
 ``measure-clock-tree``   final DEF and SPEF, both modes      ``measurements-selftest``         9 s
@@ -627,7 +627,7 @@ responses of 70, with ``pix_clk`` at the speed grade's own 7.142 ns
 (``+period_ns``, taken from its design description), since the testbench
 clocks it at 8.333 ns unless told, and the ratios keep their limits. The
 floorplan check holds the frozen outline, 2,186.88 x 1,640.10 um, to 4:3,
-its area to the 3,900,000 um2 of the specification and the starting
+its area to the specification's goal of at most 3,586,710 um2 and the starting
 utilization to 52% within one point (52.65% on run 47). Beside the released
 measurements the speed grade has the SRAM access check and the port-path
 report (above).

@@ -51,9 +51,9 @@ if {[llength [design_setting frozen_outline]]} {
     puts [format "frozen outline: die %.2f x %.2f um, utilization %.1f%%" $die_width $die_height \
         [expr {100.0 * ($cell_area + $macro_area) / (($die_width - 2 * $core_margin) * ($die_height - 2 * $core_margin) - pow($keepout - $core_margin, 2))}]]
 }
-set max_die_area [design_setting max_die_area]
-if {$max_die_area ne "" && $die_width * $die_height > $max_die_area} {
-    error [format "the die of %.0f um2 exceeds the %.0f um2 that the specification allows" [expr {$die_width * $die_height}] $max_die_area]
+set max_die_area [die_area_goal]
+if {$die_width * $die_height > $max_die_area} {
+    error [format "the die of %.0f um2 exceeds the specification's die-area goal of at most %.0f um2" [expr {$die_width * $die_height}] $max_die_area]
 }
 
 initialize_floorplan -site CoreSite \

@@ -10,7 +10,6 @@ set design_settings {
         macros {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist}
         core_scope {}
         frozen_outline {2188.32 1640.94}
-        max_die_area {}
         passage {}
         frozen_pins {}
     }
@@ -18,7 +17,6 @@ set design_settings {
         macros {RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_1024x16_c2_bm_bist}
         core_scope u_core.
         frozen_outline {2520.96 1890.42}
-        max_die_area 4765680
         passage 90.0
         frozen_pins {}
     }
@@ -26,7 +24,6 @@ set design_settings {
         macros {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist}
         core_scope u_core.
         frozen_outline {2186.88 1640.10}
-        max_die_area 3900000
         passage {}
         frozen_pins pins_140.tcl
     }
@@ -37,6 +34,20 @@ if {[info exists ::env(LAYOUT_DESIGN)] && $::env(LAYOUT_DESIGN) ne ""} {
 }
 if {![dict exists $design_settings $design_name]} { error "no flow settings for design $design_name" }
 proc design_setting {name} { dict get $::design_settings $::design_name $name }
+
+# The die-area goal of the design's limits (signoff/DESIGN.limits.toml), which
+# the floorplan stage and the floorplan check hold the outline to.
+set flow_dir [file dirname [file normalize [info script]]]
+proc die_area_goal {} {
+    set file [file join $::flow_dir .. signoff $::design_name.limits.toml]
+    if {![file readable $file]} { error "cannot read the limits $file" }
+    set handle [open $file]
+    set text [read $handle]
+    close $handle
+    set goals [regexp -all -inline {figure\s*=\s*"die_area_um2"\s*\nmax\s*=\s*([0-9.]+)} $text]
+    if {[llength $goals] != 2} { error "no single die_area_um2 goal with a max in $file" }
+    return [lindex $goals 1]
+}
 set sram_masters [design_setting macros]
 
 # Scripts that read the views of one corner themselves take the settings alone.

@@ -45,11 +45,9 @@ puts "floorplan of [$block getName] from $def_file"
 set ratio [expr {$die_width / $die_height}]
 judge outline [expr {abs($ratio / (4.0 / 3.0) - 1.0) < 0.001}] \
     [format "%.2f x %.2f um, ratio %.4f (4:3 within 0.1%%)" $die_width $die_height $ratio]
-set max_die_area [design_setting max_die_area]
-if {$max_die_area ne ""} {
-    judge "die area" [expr {$die_width * $die_height <= $max_die_area}] \
-        [format "%.0f um2 (at most %.0f)" [expr {$die_width * $die_height}] $max_die_area]
-}
+set max_die_area [die_area_goal]
+judge "die area" [expr {$die_width * $die_height <= $max_die_area}] \
+    [format "%.0f um2 (goal at most %.0f)" [expr {$die_width * $die_height}] $max_die_area]
 
 # utilization at the start of placement
 set physical_only {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL ENDCAP_PRE ENDCAP_POST}

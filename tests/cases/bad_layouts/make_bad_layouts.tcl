@@ -91,6 +91,16 @@ switch $fault {
             $inst setPlacementStatus FIRM
         }
     }
+    die_over_goal {
+        # A respin whose netlist grows by 6%: the die grown by 6% in area,
+        # 4:3 on the row grid (2,252.16 x 1,688.82 um, 3,803,493 um2, on the
+        # speed grade's frozen outline), everything else where it stands.
+        set height [expr {ceil([$die dy] / double($dbu) * sqrt(1.06) / 0.42) * 0.42}]
+        set width [expr {ceil($height * 4.0 / 3.0 / 0.48) * 0.48}]
+        puts [format "die grown to %.2f x %.2f um, %.0f um2" $width $height [expr {$width * $height}]]
+        $block setDieArea [odb::Rect [$die xMin] [$die yMin] \
+            [expr {[$die xMin] + round($width * $dbu)}] [expr {[$die yMin] + round($height * $dbu)}]]
+    }
     default {
         error "unknown case $fault"
     }
