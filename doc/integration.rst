@@ -71,7 +71,9 @@ Clock        Frequency  Period       Use
 ``cfg_clk``  50 MHz     20 ns        register port, asynchronous to ``pix_clk``
 ===========  =========  ===========  ==================================================
 
-Both clocks must run whenever either reset is asserted or released. The
+Both clocks must run whenever either reset is asserted or released. At
+other times either clock may stop, and an access or a frame in progress
+waits for it. The
 register handshake crosses between the two clocks inside the block, so the
 SoC needs no relation between them. In scan shift both clocks run at 40 ns
 (25 MHz).
@@ -203,7 +205,8 @@ Read bursts have up to 16 beats and never cross a 256-byte boundary. Write
 bursts have up to 4 beats and never cross a 64-byte boundary. At full rate
 the block reads and writes 8 bytes a cycle each (960 MB/s each way at
 120 MHz). At most 64 words in at most eight read bursts are in flight, which
-covers a read latency of about 90 cycles. A longer latency stalls the
+covers a steady read latency of at most about 90 cycles from a read's
+address to its first beat. A longer latency stalls the
 input. An error response
 sets ``STATUS.READ_ERROR`` or ``STATUS.WRITE_ERROR``, and the data is used
 as returned.
@@ -256,10 +259,11 @@ and ``COMMIT`` reads 0 once the copy has been made. To change settings while
 frames run, write any group of them, then write ``CONTROL`` = 0x3. No frame
 uses part of a group, because nothing is copied until ``COMMIT`` is written.
 To stop the block at a frame boundary, write ``CONTROL`` = 0x2, and the
-following frames are dropped with ``STATUS.DROP_DISABLED``. A frame with a
-setting out of range is dropped with ``STATUS.DROP_RANGE``, without any DRAM
+following frames are dropped with ``STATUS.DROP_DISABLED``. An enabled frame
+with a setting out of range is dropped with ``STATUS.DROP_RANGE``, without any DRAM
 access. The error bits of ``STATUS`` are sticky and are cleared by writing 1.
-``STATUS.BUSY`` reads 0 when no frame is in progress or draining, which is
+``STATUS.BUSY`` reads 0 when no frame is in progress or draining (a dropped
+frame is not in progress), which is
 the time to move the buffer or read it out.
 
 Hand-off views
@@ -336,7 +340,9 @@ frames                         ``W`` a multiple of 4 from 64 to 4,096, ``H``
 memories                       five ``RM_IHPSG13_1P_1024x64_c2_bm_bist`` and one
                                ``RM_IHPSG13_1P_1024x16_c2_bm_bist``, inside the
                                macro
-DRAM reads                     at most 1,024 words ahead of the input
+DRAM reads                     at most 1,024 words ahead of the words read
+                               from the prefetch row, which is at most 1,027
+                               beyond the words whose beats have been taken
 scan chains                    eight on ``pix_clk`` of 1,453 or 1,454 flops and
                                one on ``cfg_clk`` of 81
 =============================  ==================================================
@@ -406,8 +412,9 @@ frames                         up to 1,920 x 1,080 at 120 frames/s, 1,036,800
                                input beats in the 1,166,667 cycles of a frame
 minimum reset                  160 ns, 22 ``pix_clk`` cycles
 DRAM reads                     at most 80 words in at most ten bursts in flight,
-                               which cover a read latency of 105 cycles (750 ns)
-                               at the port
+                               which cover a steady read latency of 105 cycles
+                               (750 ns) at the port from a read's address to
+                               its first beat
 DRAM traffic at full rate      8 bytes a cycle each way, 1,120 MB/s each way
 =============================  ==================================================
 

@@ -68,9 +68,9 @@ beat of every read burst that it issued has arrived. At that point
 the pending bank is copied to the active bank if ``COMMIT`` is set
 (registers). If the active bank then has ``ENABLE`` clear, or a setting out of
 range, the whole frame is accepted and dropped. No DRAM request is issued for
-it, no output beat is produced, and ``STATUS.DROP_DISABLED`` or
-``STATUS.DROP_RANGE`` is set. Beats are then dropped up to the next beat
-with ``tuser``.
+it, no output beat is produced, and ``STATUS.DROP_DISABLED`` if
+``ENABLE`` is clear, and otherwise ``STATUS.DROP_RANGE``, is set. Beats are
+then dropped up to the next beat with ``tuser``.
 
 Between frames, a beat without ``tuser`` is accepted and dropped. While the
 active bank runs, such a beat sets ``STATUS.FRAME_ERROR``.
@@ -100,10 +100,11 @@ were the number of complete rows received, ``k``:
   discarded. Every read burst that was issued is still accepted in full.
 - ``STATUS.FRAME_ERROR`` is set.
 
-A beat with ``tuser`` that caused the fault is not dropped: it is held at
-the input and starts the next frame once this one has drained. After the
-other faults the offending beat and those after it are dropped up to the next
-beat with ``tuser``.
+A beat with ``tuser`` in mid-frame is a ``tuser`` fault whatever its
+``tlast``. A beat with ``tuser`` that caused the fault is not dropped: it is
+held at the input and starts the next frame once this one has drained. After
+the other faults the offending beat and those after it are dropped up to the
+next beat with ``tuser``, and set no status bit.
 
 Output stream
 -------------
@@ -130,10 +131,14 @@ of the output, every output beat still ahead of it at that acceptance met
 the same condition (a beat queued behind one that ``m_axis_tready`` held
 waits for it), and the next input beat of the same row, if there is one, is
 accepted at most 5 cycles after the beat that carries the column, and the
-DRAM answers within about 90 cycles, as in the throughput condition below.
-Write responses held for hundreds of cycles fill the write-back FIFO, and
-beats already taken into the skid buffer then wait for admission beyond the
-bound. A longer pause in a row delays column ``2j`` beyond the bound, because that column
+DRAM answers every read at a steady latency of at most about 90 cycles (105
+in ``turtledove_hdr_140``) from its address to its first beat, as in the
+throughput condition below. Write responses held for hundreds of cycles fill
+the write-back FIFO, and beats already taken into the skid buffer then wait
+for admission beyond the bound. A read answered later than the rows before
+it take, as at a frame start whose first row returns early, holds the input
+at the start of its row, and beats already taken into the skid buffer then
+wait for admission beyond the bound. A longer pause in a row delays column ``2j`` beyond the bound, because that column
 leaves in the same beat as column ``2j+1``, which waits for the code of column
 ``2j+2``. The last row of a frame is blended in the flush pass and is not
 bound.
@@ -142,8 +147,9 @@ Throughput
 ~~~~~~~~~~
 
 With ``s_axis_tvalid`` and ``m_axis_tready`` held high and the DRAM answering
-reads within about 90 cycles (105 cycles, 750 ns, in ``turtledove_hdr_140``),
-the block accepts one beat (two pixels) every cycle from the first beat of
+every read at a steady latency of at most about 90 cycles (105 cycles,
+750 ns, in ``turtledove_hdr_140``) from its address to its first beat, the
+block accepts one beat (two pixels) every cycle from the first beat of
 row 1 to the last beat of the frame. Before row 0 the block waits for the
 prefetch of the first row, and after the last row it spends one row time on
 the flush pass. The gap between the last input beat of a frame and the first
@@ -165,9 +171,11 @@ remaining ``(W / 4) mod 16`` beats if that is not zero. No burst crosses a
 256-byte boundary. Rows are read in order from row 0, at most 64 words in at
 most eight bursts are in flight (80 words in ten bursts in
 ``turtledove_hdr_140``), and the reader stays at most 512 words (1,024 in
-``turtledove_hdr_4k``) ahead of the input. At one word every two cycles,
-sixty-four words cover a read latency of about 90 cycles and eighty words a
-latency of 105 cycles, also where short bursts at the row ends leave fewer
+``turtledove_hdr_4k``) ahead of the words read from the prefetch row, which
+is at most 515 (1,027) beyond the words whose beats have been taken at
+``s_axis``. At one word every two cycles, sixty-four words cover a steady
+read latency of at most about 90 cycles and eighty words one of 105 cycles,
+also where short bursts at the row ends leave fewer
 words in each burst (Turtledove-HDR specification, speed grade for
 1080p120).
 ``m_axi_rready`` is registered. Read data is used as returned, and a
@@ -179,7 +187,9 @@ Writes
 Each row is written in bursts of 4 beats, and the last burst of a row has the
 remaining ``(W / 4) mod 4`` beats if that is not zero. No burst crosses a
 64-byte boundary. A burst's address is issued once all its words are in the
-write-back FIFO, and its data follows in order. At most 32 bursts await
+write-back FIFO, and its data follows in order, no earlier than the cycle
+after its address is first valid, and may be taken while the address waits
+for ``m_axi_awready``. At most 32 bursts await
 their response. ``m_axi_bready`` is registered. A response other than OKAY sets ``STATUS.WRITE_ERROR``.
 
 Ordering
@@ -216,7 +226,8 @@ Addr   Name            Access  Fields
 0x004  STATUS          W1C/RO  0 DROP_DISABLED, 1 DROP_RANGE, 2 FRAME_ERROR, 3 READ_ERROR,
                                4 WRITE_ERROR (sticky, write 1 to clear); 8 RUNNING (active
                                bank enabled and in range), 9 BUSY (a frame in progress or
-                               draining) (read only)
+                               draining; a dropped frame is not in progress)
+                               (read only)
 0x008  FRAME_SIZE      RW      10:0 width ``W``, 26:16 height ``H`` (banked); 12:0 and
                                27:16 in ``turtledove_hdr_4k``
 0x00C  EXPOSURE        RW      15:0 exposure ratio ``G``, U5.11 (banked)

@@ -547,8 +547,9 @@ workload case ``workload_4k``, whose full-rate frames are 4,096 pixels wide.
 The floorplan check of the derivative is ``make check-floorplan-4k``, which
 CI runs on the 4K part of ``rtl/``, and ``make
 release-2.0-check-floorplan-4k`` on release 2.0. It holds the outline that the
-floorplan derives from the netlist to 4:3, its area to the 4,800,000 um2 of
-the specification and the starting utilization to 52%, and these three bars
+floorplan derives from the netlist to 4:3, its area to the die goal of the
+specification (4,765,680 um2 on the main line, 4,800,000 um2 in release
+2.0's tree) and the starting utilization to 52%, and these three bars
 are the rule by which the outline is derived, so no further check repeats
 the derivation.
 

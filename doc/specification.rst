@@ -580,7 +580,7 @@ sum over 0.52, core less keep-out           4,619,013 um2
 core margin                                 10 um
 keep-out inside the core, 240 x 240 um      57,600 um2
 die, height on the row grid, 4:3            2,520.96 x 1,890.42 um
-die area (at most 4,800,000 um2)            4,765,673 um2
+die area (at most 4,765,680 um2)            4,765,673 um2
 starting utilization                        52.1%
 ==========================================  ==================
 
@@ -679,7 +679,7 @@ the released limits). Rows of 68 pixels give the shortest bursts, one of 16
 words and one of 1 word a row. Nine such bursts hold 69 words, so ten bursts
 never stop the reader before the word limit does, while eight would stop it
 with as few as 52 words due. In the simulator, on the RTL of commit
-``ecd88db``, the speed grade's reader keeps 2.0 pixels a cycle in tall frames from 68 to 1,920 pixels wide up to a read
+``ecd88db``, the speed grade's reader keeps 2.0 pixels a cycle in tall frames from 68 to 1,920 pixels wide up to a steady read
 latency of 128 cycles at the port, about 20 cycles beyond the 105 cycles,
 where the released limits fall to 1.83 pixels a cycle at 106 cycles.
 
@@ -756,7 +756,7 @@ The floorplan keeps the released L of macros, the keep-out and the pin sides
 whose core, less the keep-out, is filled to 52% by standard cells at their
 scan-flop area and macros, applied to the speed grade's own first synthesis
 at 7.142 ns. Synthesis at the shorter period takes more area, and the die is
-limited to 3,900,000 um2, 8.6% above the released die. The flow derives the
+limited to 3,586,710 um2. The flow derives the
 outline from each netlist until the speed grade's RTL is frozen, and keeps
 the frozen outline from then on.
 
@@ -787,7 +787,9 @@ Power grid and clock tree
 
 Standard-cell rails are on Metal1, and the core grid is on TopMetal1
 (vertical) and TopMetal2 (horizontal). Over the SRAMs, Metal5 straps cross
-their Metal4 supply pins and TopMetal1 joins them to the grid. The block's
+their Metal4 supply pins and TopMetal1 joins them to the grid; over the
+turned macros of the east arm, whose Metal4 pins run parallel to Metal5,
+TopMetal1 straps cross the pins. The block's
 supply pins are its TopMetal2 straps. A TopMetal2 strap is at most 5 um wide,
 or keeps 5 um from any parallel strap that runs beside it for over 50 um. No
 strap enters the keep-out. Signals use Metal1 to Metal5. The static drop

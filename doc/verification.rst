@@ -400,11 +400,6 @@ follows, and the cases depend on it.
 
 - A beat with ``tlast`` low at the last column of a row is not processed,
   so the partial row has ``W / 2 - 1`` beats.
-- A beat without ``tuser`` sets ``FRAME_ERROR`` only between frames and only
-  while ``STATUS.RUNNING`` would read 1. Beats dropped inside a frame that
-  was dropped for ``ENABLE`` or range, or after a fault, set nothing more.
-- When ``ENABLE`` is clear and a setting is also out of range, only
-  ``DROP_DISABLED`` is set. No case has both.
 - The exposure ratio is not part of the range check, so 0 is a valid ratio.
 - A write with an error response still writes its data into the DRAM
   model when the response is given, so the final image holds the blended
@@ -417,6 +412,10 @@ follows, and the cases depend on it.
   forced from the ports. The ``settings`` run issues writes near a frame
   start whose two possible orders give the same frames, and checks the
   pending bank afterwards.
+
+The status bits of dropped beats and frames follow the interface
+description (pixel input, malformed frames). No case has ``ENABLE`` clear
+together with a setting out of range.
 
 Results
 -------
