@@ -342,6 +342,7 @@ delay macro mirrored, pins facing north                          orientation
 chain 8 ending on the acknowledge synchronizer's first stage     chain 8
 Metal4 wire of ``reg_ack`` in the keep-out                       keep-out contents
 signal routing up to TopMetal1 in a copy of the flow's settings  routing layers
+die grown by 6% in area, 4:3 on the row grid (3,803,493 um2)     die area, against the goal of the limits
 Metal3 wire 10 um into a keep-out (GDS)                          GDS keep-out, layer 30/0
 TopMetal2 4 um beside a 6 um line over 100 um                    TopMetal2 spacing, one place at 4.000 um
 global-placement DEF, no clock tree                              insertion delay, 21.1 to 37.2 ns
