@@ -484,7 +484,7 @@ resets, test ports and port budgets, and every LEF pin at the same place on
 the same layer (``make check-pins`` against release 3.0's table). Its
 hand-off set has the same names. What the SoC sees change is the clock
 arrival, the port timing of the models and the power, all measured on the
-final layout of run 58, which run 60 rebuilt.
+final layout of run 58, which runs 60 and 61 rebuilt.
 
 The mean ``pix_clk`` arrival moves by -0.048 ns at the flops and -0.124 ns
 at the SRAMs at the slow corner (2.032 and 1.352 ns), and by -0.024 and

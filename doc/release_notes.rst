@@ -10,13 +10,13 @@ sees: the function, the ports and their pins, the outline, the memories,
 the clocks and the port budgets. Release 3.0 read 39.3% partial over full
 load at the slow corner and 39.6% at typical, within a layout's spread of
 the 40% limit. Its RTL freeze is commit ``81ab1a1``. ``make signoff THREADS=8
-JOBS=12 RECORD=1`` on a clean clone of ``0e65a27``, with ``build/`` linked to
-an empty folder, signed off release 1.3, release 2.0 and release 3.1 (run
-60, run record 26), with SIGNOFF PASS from the sign-off command on each
-layout. One of its project steps failed, the negative test of the
-clock-arrival check, whose expected message held only on release 3.0's own
-layout; ``b4ee3c0`` fixes the test, which then passed on run 60's layout in
-the same clone. The release run on the fixed commit is still to be made.
+JOBS=12 RECORD=1`` on a clean clone of ``dc13b69``, with ``build/`` linked
+to an empty folder, signed off release 1.3, release 2.0 and release 3.1 (run
+61, run record 27), with SIGNOFF PASS from the sign-off command on each
+layout and all 98 of the project's own steps passing. Release 3.1's final
+DEF is the file of run 60 (run record 26), and its figures are the same. The
+release commit adds only that run's record and the documents to
+``dc13b69``.
 
 What changed from release 3.0:
 
@@ -40,6 +40,10 @@ What changed from release 3.0:
   pins, the mean ``pix_clk`` arrival and the port timing to release 3.0's
   views (``make check-pins``, ``check-clock-arrival``,
   ``check-port-timing``).
+- The floorplan stage and the floorplan check read the die-area goal from
+  the design's limits, so the speed grade's die is held to 3,586,710 um2,
+  where the flow's settings had held 3,900,000 um2; the outline and layout
+  are unchanged.
 - A second power activity, ``workload_140_motion``, panning and partly
   saturated, is measured beside the workload on every layout.
 - The speed grade's simulation checks (four-state reset, SRAM pins,
@@ -51,7 +55,7 @@ What changed from release 3.0:
 - The metal-only ECO rehearsal moves a NOR gate of the register file to its
   spare, since release 3.1's layout renames the cells of the former one.
 
-Figures of release 3.1 from run 60 beside release 3.0 (run 49), power ratios
+Figures of release 3.1 from run 61 (the same as run 60) beside release 3.0 (run 49), power ratios
 at the slow corner with the typical one in brackets:
 
 ===================================  =========================  ===============  ===============

@@ -15,9 +15,8 @@ of the shifted reference, but the test matched only a move of exactly
 means moved by -0.224 to -0.324 ns). ``b4ee3c0`` makes the test shift the
 layout's own arrivals instead, and ``make check-clock-arrival-selftest
 CHECKED=140`` passed in the same clone at that commit on run 60's layout.
-The release run of release 3.1 on the fixed commit is still to be made;
-this record and the documents on top of it change no file that the build
-or the checks read.
+The release run of release 3.1 on the fixed commit is run 61 (run record
+27).
 
 Layouts
 -------

@@ -71,6 +71,7 @@ Run    Record                  Stage reached  WNS         TNS     Hold    Overfl
 58     25_power_recovery_3_1   final                                                                      c5b5f28
 59     25_power_recovery_3_1   sign-off       +0.456      0       +0.141                                  b4ce81b
 60     26_release_3_1          sign-off       +0.456      0       +0.141  0 (1)      0      55.0%         0e65a27
+61     27_release_3_1_final    sign-off       +0.456      0       +0.141  0 (1)      0      55.0%         dc13b69
 =====  ======================  =============  ==========  ======  ======  =========  =====  ============  =======
 
 Run 2 had a pixel-clock latency of 2.59 to 4.48 ns and was not routed. Run 4
@@ -190,7 +191,10 @@ slack`` on the same layout. Run 60 is ``make signoff THREADS=8 JOBS=12
 RECORD=1`` on a clean clone of ``0e65a27`` (record 26): SIGNOFF PASS on the
 three layouts, and one project step failed, the clock-arrival check's
 negative test, fixed in ``b4ee3c0``. Its row gives the speed grade, whose
-final DEF is that of runs 58 and 59.
+final DEF is that of runs 58 and 59. Run 61 is the same command on a clean
+clone of ``dc13b69``, the release run of release 3.1 (record 27): SIGNOFF
+PASS on the three layouts and all 98 project steps passing, on the final DEF
+of run 60.
 
 ``layout.png`` shows run 34, which looks as run 28, and ``layout_4k.png`` the
 4K part's final DEF of runs 41 and 42, the same file in both, and
